@@ -1,0 +1,570 @@
+.. ===========================================================================
+.. specification.rst : Rectorite-PCA functional and physical specification
+.. ===========================================================================
+
+=====================================
+Rectorite-PCA specification
+=====================================
+
+1. Design
+=========
+
+Rectorite-PCA is the pulse-to-pulse coherence analyzer of a four-channel
+radar transmitter test instrument. It is built on IHP SG13G2 and runs at
+130 MHz. Four identical channel partitions (``pca_channel``, instances
+``u_channel0`` to ``u_channel3``) align every transmitted pulse to a running
+coherent-average reference and store 16 measurement gates per pulse in a
+double-buffered corner-turn memory. The top (``pca_top``) reads each
+channel's gate columns through a 64-point slow-time FFT, accumulates bin
+power over a programmed number of CPIs and streams per-gate zero-Doppler and
+peak-sideband power to the reporting block. The host derives improvement
+factor and spurious sidebands from these results.
+
+Data enters on the west edge, configuration arrives over AXI4-Lite on the
+north edge and results leave on the east edge.
+
+The design has two hardened levels.
+
+.. table:: Levels
+
+   =============  ======================  ===============================
+   Level          Module                  Instances
+   =============  ======================  ===============================
+   Partition      ``pca_channel``         ``u_channel0`` .. ``u_channel3``
+   Top            ``pca_top``             the block
+   =============  ======================  ===============================
+
+The correlator lane count is the parameter ``LANES`` of ``pca_channel``
+(range 2 to 8). It is set by its default value and is never overridden.
+Section 9 gives the value chosen and its derivation.
+
+2. Number formats
+=================
+
+A sample or gate word is 32 bits, with I in bits 31 to 16 and Q in bits
+15 to 0, each a two's complement 16-bit integer. All shifts of signed values
+in this specification are arithmetic (rounding toward minus infinity), and
+``>>`` denotes such a shift. ``sat(v, n)`` clamps a signed value to the
+range of an n-bit two's complement integer, and ``usat(v, n)`` clamps an
+unsigned value to ``2**n - 1``. ``hi8(v)`` of a 16-bit value is ``v >> 8``,
+its bits 15 to 8.
+
+3. Channel partition
+====================
+
+3.1 Sample capture and windows
+------------------------------
+
+The sample port carries one sample per ``smp_clk`` cycle when
+``smp_valid`` is high. A cycle with ``smp_valid`` and ``smp_start`` both high
+begins a new window, and its sample is sample 0. ``smp_start`` without
+``smp_valid`` is ignored. A window is complete after 48 valid samples.
+Valid samples outside a window are ignored. A ``smp_start`` in mid-window
+discards the window in progress and begins a new one. Samples without
+``smp_valid`` are skipped, so a window may arrive with gaps.
+
+The port is registered on ``smp_clk`` and written into an 8-entry FIFO whose
+pointers cross to ``core_clk`` in Gray code. The window assembler reads the
+FIFO and writes samples into one of two window buffers of 48 words.
+
+A window is assigned a buffer at its sample 0. If no buffer is free, or if
+the channel is disabled (``ctl_enable`` low) at that moment, the whole window
+is ignored. A window ignored for lack of a buffer is counted as dropped. A
+buffer is free when no complete window waits in it and neither the
+correlator nor the realignment still needs it.
+
+3.2 Slot schedule
+-----------------
+
+A complete window is processed in one slot of the channel engine. With
+``P = ceil(17 / LANES)`` correlation passes a slot lasts
+``T = 32 * P + 32`` core cycles (128 at ``LANES = 8``). A slot starts when a
+complete window waits and at least T cycles have passed since the previous
+slot start. Windows are processed in arrival order. The averaging shift
+``ctl_alpha`` and a pending clear are taken at the slot start.
+
+Within a slot the passes run back to back. Pass p computes lags
+``p * LANES`` to ``p * LANES + LANES - 1`` (lags above 16 are computed and
+discarded). The passes end at cycle ``32 * P + LANES - 1`` of the slot (103
+at ``LANES = 8``). At that cycle the correlator copy of the reference for
+the next slot is loaded, word by word, from the reference. The peak search,
+divider and CORDIC follow. The realignment of the pulse then starts at once
+and never waits for another pulse. At the rated interval it ends in the
+first 64 cycles of the next slot.
+
+Every pulse carries the settings taken at its own slot start through its
+realignment and gate writes.
+
+3.3 Reference and the one-pulse lag
+-----------------------------------
+
+The reference holds 32 samples at 16-bit I/Q. The correlator reads an
+8-bit copy, ``hi8`` of each component, held in its own array. Because the
+copy for slot n+1 is loaded when slot n's passes end, slot n+1 correlates
+against the reference that contains the updates of pulses up to n-1. This
+one-pulse lag holds at every pulse interval.
+
+After reset, or after a clear, the reference is empty. The next pulse to
+start a slot is a *first pulse*. It is not correlated. At cycle 64 of its
+slot it loads the reference with its window samples 8 to 39 (lag 8, zero
+delay, zero phase, no averaging) and writes its gates from the same samples.
+The load ends before cycle 103, so the copy for the next slot contains it.
+Cycle 64 falls after the realignment of the previous pulse, which is still
+written normally when a clear is taken in traffic.
+
+In terms of accepted pulses m = 0, 1, 2, ... counted from the first pulse,
+the reference used by pulse m (m >= 1) is ``R[max(m - 2, 0)]``, where
+``R[0]`` is the first pulse's load and ``R[m]`` is the reference after
+pulse m's update.
+
+A clear is requested per channel by a one-cycle ``ctl_clear`` pulse. It is
+held pending and applied at the next slot start, whose pulse is then a first
+pulse.
+
+3.4 Correlation
+---------------
+
+For window samples ``x[0..47]`` and reference copy ``r8[0..31]`` the lane
+result for lag k (0 to 16) is
+
+``C[k] = sum over j = 0..31 of x8[j + k] * conj(r8[j])``
+
+where ``x8`` and ``r8`` take ``hi8`` of each component (bits 31 to 24 and
+15 to 8 of the word). With ``x8 = a + jb`` and ``r8 = c + jd`` the product is
+``(a*c + b*d) + j(b*c - a*d)``. Each component of ``C[k]`` is a 22-bit signed
+integer.
+
+3.5 Peak and fraction
+---------------------
+
+Each lane result is truncated to ``Ct[k] = C[k] >> 6`` per component and its
+lag power is ``Pw[k] = Ct_re**2 + Ct_im**2`` (unsigned, at most 2**29). The
+peak lag ``kp`` is the lag of the largest ``Pw``, the lower lag winning a
+tie. With ``Pm = Pw[kp-1]``, ``P0 = Pw[kp]`` and ``Pp = Pw[kp+1]``:
+
+- ``N = Pp - Pm`` and ``D = 2 * P0 - Pm - Pp``;
+- if ``kp`` is 0 or 16, or ``D <= 0``, the fraction is ``f = 0``;
+- otherwise ``f = sign(N) * floor(|N| * 128 / D)``, an integer in -128 to
+  128, in units of 1/256 sample.
+
+The delay position is ``pos = 256 * kp + f``. Its integer part is
+``base = pos >> 8`` and its fraction ``mu = pos & 255``.
+
+3.6 Phase
+---------
+
+The vectoring CORDIC works on ``(X, Y) = C[kp]``, in 25-bit signed
+arithmetic. If X and Y are both 0 the pulse is *unrotated*. Otherwise:
+
+1. If ``X < 0``, X and Y are negated and the flag ``neg`` is set.
+2. For i = 0 to 11: if ``Y >= 0`` then ``d[i] = 1``,
+   ``X, Y = X + (Y >> i), Y - (X >> i)``; else ``d[i] = 0``,
+   ``X, Y = X - (Y >> i), Y + (X >> i)``.
+
+The 13 bits ``neg`` and ``d[0..11]`` describe the phase, and the rotator
+applies the same micro-rotations to the aligned samples (section 3.7), which
+rotates them by minus the phase.
+
+3.7 Realignment
+---------------
+
+The realignment produces the aligned pulse ``z[0..31]`` at one sample per
+cycle.
+
+Interpolation. The four cubic convolution coefficients for ``m = mu`` are
+
+- ``H0 = -m**3 + 512 * m**2 - 65536 * m``
+- ``H1 = 3 * m**3 - 1280 * m**2 + 33554432``
+- ``H2 = -3 * m**3 + 1024 * m**2 + 65536 * m``
+- ``H3 = m**3 - 256 * m**2``
+
+and ``c_i = (H_i + 4096) >> 13``, a 12-bit fraction (``c1 = 4096`` and the
+others 0 at ``m = 0``). For n = 0 to 31, with taps ``t_i = x[clamp(base + n - 1 + i, 0,
+47)]`` for i = 0 to 3, each component is
+``y = sat((c0*t0 + c1*t1 + c2*t2 + c3*t3 + 2048) >> 12, 16)``.
+
+Rotation. An unrotated pulse passes ``y`` unchanged. Otherwise, per sample:
+
+1. ``(X, Y) = (y_re, y_im)``, negated if ``neg`` is set (in 20-bit signed
+   arithmetic, so -32768 negates exactly).
+2. For i = 0 to 11: if ``d[i] = 1`` then ``X, Y = X + (Y >> i), Y - (X >> i)``,
+   else ``X, Y = X - (Y >> i), Y + (X >> i)``.
+3. ``z_re = sat((X * 19898 + 16384) >> 15, 16)`` and likewise ``z_im``
+   from Y. 19898 is ``round(32768 / 1.646760)``, the inverse CORDIC gain.
+
+First pulse. A first pulse takes ``z[n] = x[n + 8]``, with no
+interpolation or rotation.
+
+Reference update. For every sample and component,
+``R_new = R + ((z - R) >> alpha)``, with ``alpha`` (0 to 7) taken at the
+pulse's slot start. A first pulse writes ``R_new = z``.
+
+Gates. Gate g (0 to 15) is ``(z[2g] + z[2g + 1] + 1) >> 1`` per component.
+
+3.8 Corner-turn memory
+----------------------
+
+A CPI is 64 written pulses. Pulse p (0 to 63) of CPI buffer b (0 or 1)
+writes gate g into bank ``g[1:0]`` at address ``{b, p[5:0], g[3:2]}``. The
+four banks are ``RM_IHPSG13_1P_512x32_c2_bm_bist`` macros behind
+``pca_sram_512x32``. A column (gate g, pulses 0 to 63 of one buffer) lies in
+one bank.
+
+The bank arbiter gives a column read priority over a gate write to the same
+bank. A write that loses waits in an 8-entry write queue, which writes its
+oldest entry to a free bank in any later cycle. A column holds its bank for
+64 cycles, and at most 8 gate writes can meet one column read (4 from one
+pulse, 4 more when a first pulse follows a clear in the same interval), so
+the queue never overflows. An overflow would set the status event
+``sts_wq_overflow``.
+
+The writer takes the buffer after the last one written. At the first pulse
+of a CPI, if that buffer has not been released, the whole CPI (64 pulses)
+is discarded, ``sts_overrun`` pulses, and the writer tries again at the next
+CPI boundary. A buffer becomes full when its 64th pulse's gates are all in
+the macros.
+
+``cpi_ready`` is high while a full buffer waits, and ``cpi_buf`` names the
+oldest one. The top reads the 16 columns and then pulses ``cpi_release``
+for one cycle. Because ``cpi_ready`` stays high for a few cycles after a
+release, the top serves a channel only when ``cpi_buf`` equals the buffer it
+expects next. Buffers strictly alternate, starting with buffer 0 after
+reset.
+
+Column read. ``col_req`` (one cycle) with ``col_gate`` asks for gate
+``col_gate`` of buffer ``cpi_buf``. A fixed number of cycles later
+``col_valid`` is high for 64 consecutive cycles, with ``col_data`` carrying
+pulses 0 to 63 in order. A new request is allowed 64 cycles after the
+previous one.
+
+3.9 Unit interfaces
+-------------------
+
+The channel's units meet at the signals below. All run on ``core_clk`` with
+the synchronized core reset ``rst_n`` (active low, synchronous to the
+clock). Read ports of arrays return data one cycle after the address.
+
+.. table:: Estimator interfaces
+
+   ==================  ==============================  =========================================
+   Unit                Inputs                          Outputs
+   ==================  ==============================  =========================================
+   ``pca_correlator``  ``start`` (slot start, not for  ``win_re``, ``win_addr[5:0]`` to the
+                       a first pulse), ``win_data``,   window buffer; ``refc_addr[4:0]`` to the
+                       ``refc_data[15:0]``             copy; ``pass_valid`` (one cycle at the end
+                                                       of each pass), ``pass_index[1:0]``,
+                                                       ``lane_re``, ``lane_im`` (``LANES`` x 22
+                                                       bits, valid with ``pass_valid``);
+                                                       ``passes_done`` (cycle 32P + LANES - 1)
+   ``pca_peak``        ``start``, ``pass_valid``,      ``done`` (one cycle), ``peak_lag[4:0]``,
+                       ``pass_index``, ``lane_re``,    ``frac[8:0]`` (signed), ``peak_re[21:0]``,
+                       ``lane_im``                     ``peak_im[21:0]``
+   ``pca_cordic_vec``  ``start``, ``x[21:0]``,         ``done`` (one cycle), ``unrotated``,
+                       ``y[21:0]``                     ``neg``, ``dirs[11:0]`` (bit i is d[i])
+   ``pca_corner_turn`` ``gate_valid``,                 ``col_valid``, ``col_data[31:0]``,
+                       ``gate_index[3:0]``,            ``cpi_ready``, ``cpi_buf``,
+                       ``gate_data[31:0]`` (gates 0    ``sts_overrun``, ``sts_wq_overflow``
+                       to 15 of a pulse in order, at   (registered)
+                       most one every 2 cycles);
+                       ``col_req``, ``col_gate[3:0]``,
+                       ``cpi_release`` (from the port
+                       registers)
+   ==================  ==============================  =========================================
+
+The sequencer in ``pca_channel_ctrl`` starts the realignment on
+``pca_cordic_vec``'s ``done`` with the pulse's window buffer, ``base``,
+``mu``, the phase bits, ``alpha`` and its first-pulse flag, and has
+``pca_reference`` stream its words into the correlator copy on
+``passes_done`` (or at the end of a first pulse's load).
+
+3.10 Status
+-----------
+
+The partition counts accepted pulses (``sts_pulses``) and dropped windows
+(``sts_drops``), both 16-bit and wrapping, and records in ``sts_interval``
+the largest number of core cycles between two successive slot starts where
+the later window was already complete when the earlier slot reached T
+cycles. ``sts_overrun`` and ``sts_wq_overflow`` are one-cycle events. Every
+counter is cleared by ``core_rst_n``.
+
+4. Top
+======
+
+4.1 Column scheduler
+--------------------
+
+The scheduler serves channels whose ``cpi_ready`` is set and whose
+``cpi_buf`` equals the buffer expected next for that channel, in round-robin
+order from the channel after the one last served. It requests the 16
+columns of that CPI in gate order, one every 64 cycles, and pulses
+``cpi_release`` after the last column's data has arrived. It starts a
+column only when the result FIFO has room for that column's result.
+
+4.2 FFT
+-------
+
+The FFT (``pca_fft64``) is a radix-2^2 single-path delay feedback pipeline
+of three radix-4 stages, each a BF2I and a BF2II butterfly, with twiddle
+multipliers after the first and second stages. It takes a column in natural
+order and gives it in bit-reversed order: output position s holds bin
+``k = bitrev6(s)``. The arithmetic is defined recursively for a length N
+(64, 16, 4) and is exact apart from the twiddle rounding.
+
+For ``q = N / 4`` and ``n = 0 .. q-1``, with ``a_i = x[n + i * q]``:
+
+- ``s0 = a0 + a2``, ``s1 = a1 + a3``, ``d0 = a0 - a2``, ``d1 = -j * (a1 - a3)``;
+- ``y[0] = s0 + s1``, ``y[1] = s0 - s1``, ``y[2] = d0 + d1``, ``y[3] = d0 - d1``;
+- group G (0 to 3) receives ``y[G] * W(N, n * e[G])`` at index n, with
+  ``e = (0, 2, 1, 3)``.
+
+The output is the four groups' transforms of length q, concatenated in
+group order. ``-j * (a + jb) = b - ja``. For N = 4 no twiddle is applied.
+A twiddle ``W(N, m) = (Wr, Wi)`` has ``Wr = round(16384 * cos(2 pi m / N))``
+and ``Wi = round(-16384 * sin(2 pi m / N))``, rounded to nearest, and the
+product of ``(a, b)`` with it is ``((a*Wr - b*Wi + 8192) >> 14,
+(a*Wi + b*Wr + 8192) >> 14)``. Outputs are 23-bit signed, which holds full
+growth.
+
+4.3 Bin power and accumulation
+------------------------------
+
+Bin power is ``usat((I**2 + Q**2) >> pwr_shift, 32)``. The accumulator keeps
+a 32-bit sum for each channel c, gate g and output position s, in bank
+``s[2:0]`` at address ``{c, g, s[5:3]}``. In the first CPI of an
+accumulation period the sum is the power. In later CPIs it is
+``usat(sum + power, 32)``.
+
+4.4 Report
+----------
+
+In the last CPI of a period, for each gate, the zero-Doppler power ``Z`` is
+bin 0's new sum and the peak-sideband power ``S`` is the largest new sum of
+bins 1 to 63, the lower bin winning a tie, at bin ``kb``. The result word is
+
+.. table:: Result word
+
+   ========  ==========================================
+   Bits      Field
+   ========  ==========================================
+   63:62     channel
+   61:58     gate
+   57:52     ``kb``
+   51:26     ``usat(Z >> rpt_shift, 26)``
+   25:0      ``usat(S >> rpt_shift, 26)``
+   ========  ==========================================
+
+Results of one channel leave in gate order and period order. Results of
+different channels may interleave at period boundaries.
+
+4.5 Settings per channel
+------------------------
+
+The CPI count of a period, ``pwr_shift`` and ``rpt_shift`` are captured for
+each channel at the first column of that channel's accumulation period and
+travel with the column through power, accumulation and report. A change
+written by the host therefore acts on each channel at its own next period.
+A CPI count of 0 acts as 1.
+
+5. Clocks, resets and modes
+===========================
+
+.. table:: Clocks
+
+   ============  ==========  =================================================
+   Clock         Period      Source and use
+   ============  ==========  =================================================
+   ``core_clk``  7.692 ns    chip clock pad; all processing at both levels
+   ``cfg_clk``   15.384 ns   ``core_clk`` divided by 2 outside, edge-aligned;
+                             AXI4-Lite slave and register file, top only
+   ``smp_clk``   10.0 ns     digitizer capture block, asynchronous; capture
+                             registers and FIFO write side in each partition
+   ``scan_clk``  40.0 ns     tester; every register in scan shift
+   ============  ==========  =================================================
+
+Every clock enters as a top port and passes a ``pca_clock_mux`` in the top,
+which selects ``scan_clk`` when ``scan_mode`` is high. The partitions'
+``core_clk`` and ``smp_clk`` pins are driven from these multiplexers.
+
+Paths between ``cfg_clk`` and ``core_clk`` are synchronous. A one-cycle
+command written over AXI is edge-detected in the core domain so that it acts
+in exactly one core cycle, and sticky status bits are set and held in the
+core domain. Every AXI output is driven by a ``cfg_clk`` register.
+
+Resets are active low and asynchronous at the ports.
+
+.. table:: Reset synchronizers
+
+   ==================  ========================================================
+   Reset               Internal behaviour
+   ==================  ========================================================
+   ``core_rst_n``      Asserted and released synchronously to ``core_clk``
+                       through 8 stages, at both levels alike, so that every
+                       core register of the block enters and leaves reset in
+                       the same cycle. In the top it is also synchronized into
+                       ``cfg_clk`` through 2 stages, which lowers the AXI ready
+                       outputs before the core enters reset.
+   ``cfg_rst_n``       Asserted asynchronously and released through 2
+                       ``cfg_clk`` stages.
+   ``smp_rst_n``       Asserted asynchronously and released through 2
+                       ``smp_clk`` stages, for the capture register.
+   FIFO reset          Asserted while ``smp_rst_n`` or ``core_rst_n`` is low.
+                       The read side and the current window are reset by it,
+                       asserted and released synchronously in ``core_clk``;
+                       the write pointer is cleared only once the read side
+                       is in reset.
+   ==================  ========================================================
+
+.. table:: Reset of one domain alone
+
+   ==============  ============================================================
+   Reset           Effect
+   ==============  ============================================================
+   ``smp_rst_n``   The sample port ignores ``valid`` and ``start``. The FIFO is
+                   emptied on both sides and a window in progress is discarded.
+                   Complete windows, the reference and the corner-turn are
+                   kept. Capture restarts at the first ``start`` after release.
+   ``core_rst_n``  All processing, corner-turn state, FFT, accumulator control
+                   and the result stream return to idle and ``res_valid`` is
+                   low. The FIFO is emptied and the sample port ignores
+                   ``valid`` and ``start``. The AXI slave holds its ready
+                   outputs low. Memory contents are not cleared, because the
+                   first write of every CPI and period overwrites them.
+   ``cfg_rst_n``   The AXI slave and register file return to their reset
+                   values, which disable every channel at its next window.
+                   Processing state in the core domain is kept.
+   ==============  ============================================================
+
+Modes are ``func`` and ``shift``. In ``shift``, ``scan_mode`` and ``scan_en``
+are 1, every clock multiplexer selects ``scan_clk``, reset synchronizers are
+bypassed so that the reset ports drive every register, and SRAM enables are
+held off.
+
+6. Memories
+===========
+
+Every SRAM is ``RM_IHPSG13_1P_512x32_c2_bm_bist`` behind
+``pca_sram_512x32``, which ties ``A_BIST_EN`` low, ``A_DLY`` high and the
+bit mask to all ones, and holds ``A_MEN`` low while ``scan_mode`` is high.
+Read data appears after the clock edge that samples a read and holds until
+the next read.
+
+Small stores are latch arrays behind ``pca_latch_rf`` (write data from a
+flip-flop, one ``sg13g2_lgcp_1`` word gate per word, ``sg13g2_dlhq_1``
+latches, combinational read). A write in cycle t is readable in cycle t+1.
+
+.. table:: Memories
+
+   ===============================  =====  ==========  ==============
+   Use                              Count  Level       Kind
+   ===============================  =====  ==========  ==============
+   Corner-turn banks                4      partition   SRAM 512 x 32
+   Window buffers                   2      partition   latch 48 x 32
+   Reference                        1      partition   latch 32 x 32
+   Correlator copy                  1      partition   latch 32 x 16
+   Accumulator banks                8      top         SRAM 512 x 32
+   FFT delay lines 32 and 16        2      top         latch, 46 bits
+   ===============================  =====  ==========  ==============
+
+7. Ports
+========
+
+7.1 Top
+-------
+
+.. table:: Top ports
+
+   =====================  =====  ===========  ======================================
+   Port                   Dir    Clock        Description
+   =====================  =====  ===========  ======================================
+   ``core_clk``           in                  main clock
+   ``cfg_clk``            in                  AXI clock, ``core_clk`` / 2
+   ``smp_clk``            in                  sample clock
+   ``scan_clk``           in                  scan shift clock
+   ``core_rst_n``         in                  core reset
+   ``cfg_rst_n``          in                  AXI reset
+   ``smp_rst_n``          in                  sample reset
+   ``scan_mode``          in                  test mode
+   ``scan_en``            in                  scan shift enable
+   ``scan_in[29:0]``      in     ``scan_clk`` chain inputs
+   ``scan_out[29:0]``     out    ``scan_clk`` chain outputs
+   ``chC_smp_data[31:0]`` in     ``smp_clk``  channel C sample, C = 0 .. 3
+   ``chC_smp_valid``      in     ``smp_clk``  sample valid
+   ``chC_smp_start``      in     ``smp_clk``  window start
+   ``res_data[63:0]``     out    ``core_clk`` result word
+   ``res_valid``          out    ``core_clk`` result valid
+   ``res_ready``          in     ``core_clk`` result ready
+   ``axi_*``              both   ``cfg_clk``  AXI4-Lite slave, 12-bit address,
+                                              32-bit data, ``awprot`` and
+                                              ``arprot`` unused
+   =====================  =====  ===========  ======================================
+
+Scan chains 6c to 6c+5 belong to channel c, chains 24 to 28 are the top's
+``core_clk`` chains and chain 29 its ``cfg_clk`` chain.
+
+7.2 Partition
+-------------
+
+Every partition output is driven by a register and every input is captured
+by a register before any logic.
+
+.. table:: Partition ports
+
+   =====================  =====  ===========  ======================================
+   Port                   Dir    Clock        Description
+   =====================  =====  ===========  ======================================
+   ``core_clk``           in                  main clock (from the top's mux)
+   ``smp_clk``            in                  sample clock (from the top's mux)
+   ``core_rst_n``         in                  core reset, raw
+   ``smp_rst_n``          in                  sample reset, raw
+   ``scan_mode``          in                  test mode
+   ``scan_en``            in                  scan shift enable
+   ``scan_in[5:0]``       in                  chains 0 to 4 ``core_clk``, 5 ``smp_clk``
+   ``scan_out[5:0]``      out                 chain outputs
+   ``smp_data[31:0]``     in     ``smp_clk``  sample
+   ``smp_valid``          in     ``smp_clk``  sample valid
+   ``smp_start``          in     ``smp_clk``  window start
+   ``ctl_enable``         in     ``core_clk`` channel enable
+   ``ctl_alpha[2:0]``     in     ``core_clk`` averaging shift
+   ``ctl_clear``          in     ``core_clk`` one-cycle clear request
+   ``col_req``            in     ``core_clk`` column request
+   ``col_gate[3:0]``      in     ``core_clk`` column gate
+   ``cpi_release``        in     ``core_clk`` buffer release
+   ``col_valid``          out    ``core_clk`` column word valid
+   ``col_data[31:0]``     out    ``core_clk`` column word
+   ``cpi_ready``          out    ``core_clk`` a full buffer waits
+   ``cpi_buf``            out    ``core_clk`` oldest full buffer
+   ``sts_pulses[15:0]``   out    ``core_clk`` accepted pulses
+   ``sts_drops[15:0]``    out    ``core_clk`` dropped windows
+   ``sts_interval[8:0]``  out    ``core_clk`` largest slot interval
+   ``sts_overrun``        out    ``core_clk`` CPI discarded (event)
+   ``sts_wq_overflow``    out    ``core_clk`` write queue overflow (event)
+   =====================  =====  ===========  ======================================
+
+8. Registers
+============
+
+The register file is at byte addresses on a 12-bit space, 32 bits wide.
+Unmapped addresses read as 0 and ignore writes, and every response is OKAY.
+A read and a write accepted in the same cycle are both carried out, and the
+read returns the value from before the write. A status event in the same
+core cycle as a write of 1 to its bit leaves the bit set. A write to CLEAR
+acts once, at the next slot start of each named channel.
+
+.. table:: Register map
+
+   =======  ===========  ====  =====================================================
+   Offset   Name         Type  Fields
+   =======  ===========  ====  =====================================================
+   0x000    ID           RO    0x50434101
+   0x004    CTRL         RW    [3:0] channel enable, reset 0
+   0x008    CLEAR        WO    [3:0] clear the reference of channel c (command)
+   0x00C    ALPHA        RW    [2:0] averaging shift, reset 3
+   0x010    ACCUM        RW    [7:0] CPIs per period, reset 1; [12:8] power shift,
+                               reset 0; [20:16] report shift, reset 0
+   0x014    STATUS       W1C   [3:0] window dropped, [7:4] CPI overrun,
+                               [11:8] write queue overflow, per channel; sticky
+   0x018    RESULTS      RO    [15:0] results sent, wrapping
+   0x020    CHn_PULSES   RO    [15:0] ``sts_pulses`` of channel n, at 0x020 + 16n
+   0x024    CHn_DROPS    RO    [15:0] ``sts_drops``, at 0x024 + 16n
+   0x028    CHn_INTERVAL RO    [8:0] ``sts_interval``, at 0x028 + 16n
+   =======  ===========  ====  =====================================================

@@ -1,0 +1,61 @@
+// ============================================================================
+// pca_latch_rf.sv : latch-array register file, one write, one read
+// ============================================================================
+module pca_latch_rf #(
+  parameter int WORDS = 32,
+  parameter int WIDTH = 32,
+  parameter int AW    = $clog2(WORDS)
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             we,
+  input  logic [AW-1:0]    waddr,
+  input  logic [WIDTH-1:0] wdata,
+  input  logic [AW-1:0]    raddr,
+  output logic [WIDTH-1:0] rdata
+);
+
+  logic [WIDTH-1:0] wdata_q;
+  logic [WIDTH-1:0] word_q [WORDS];
+
+  // Write data register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wdata_q <= '0;
+    end else if (we) begin
+      wdata_q <= wdata;
+    end
+  end
+
+  // Word gates and latches
+  // Each word opens only in the high phase after its write cycle. The word
+  // gates have no test enable, so scan shift leaves the array untouched.
+  for (genvar w = 0; w < WORDS; w++) begin : g_word
+    logic word_gclk;
+
+    sg13g2_lgcp_1 u_word_gate (
+      .CLK  (clk),
+      .GATE (we && (waddr == AW'(w))),
+      .GCLK (word_gclk)
+    );
+
+    for (genvar b = 0; b < WIDTH; b++) begin : g_bit
+      sg13g2_dlhq_1 u_latch (
+        .D    (wdata_q[b]),
+        .GATE (word_gclk),
+        .Q    (word_q[w][b])
+      );
+    end
+  end
+
+  // Read port
+  always_comb begin
+    rdata = '0;
+    for (int w = 0; w < WORDS; w++) begin
+      if (raddr == AW'(w)) begin
+        rdata = word_q[w];
+      end
+    end
+  end
+
+endmodule
