@@ -117,6 +117,12 @@ the reference used by pulse m (m >= 1) is ``R[max(m - 2, 0)]``, where
 ``R[0]`` is the first pulse's load and ``R[m]`` is the reference after
 pulse m's update.
 
+A first pulse is not rotated, while every later pulse passes the rotator,
+whose net rotation is never exactly zero (about 0.02 degrees for a pulse
+equal to the reference). Identical windows after a first pulse therefore
+give identical gates in pulses 1 to 63 of the CPI, and the first pulse's
+gates differ from them by a few LSB at full scale.
+
 A clear is requested per channel by a one-cycle ``ctl_clear`` pulse. It is
 held pending and applied at the next slot start, whose pulse is then a first
 pulse.
@@ -146,6 +152,10 @@ tie. With ``Pm = Pw[kp-1]``, ``P0 = Pw[kp]`` and ``Pp = Pw[kp+1]``:
 - if ``kp`` is 0 or 16, or ``D <= 0``, the fraction is ``f = 0``;
 - otherwise ``f = sign(N) * floor(|N| * 128 / D)``, an integer in -128 to
   128, in units of 1/256 sample.
+
+Because ties go to the lower lag, ``P0 > Pm`` whenever kp is 1 to 15, so
+``D > 0`` there and the fraction lies in -127 to 128. The rule for
+``D <= 0`` never acts.
 
 The delay position is ``pos = 256 * kp + f``. Its integer part is
 ``base = pos >> 8`` and its fraction ``mu = pos & 255``.
@@ -244,32 +254,35 @@ The channel's units meet at the signals below. All run on ``core_clk`` with
 the synchronized core reset ``rst_n`` (active low, synchronous to the
 clock). Read ports of arrays return data one cycle after the address.
 
-.. table:: Estimator interfaces
+.. list-table:: Channel unit interfaces
+   :header-rows: 1
+   :widths: 18 36 46
 
-   ==================  ==============================  =========================================
-   Unit                Inputs                          Outputs
-   ==================  ==============================  =========================================
-   ``pca_correlator``  ``start`` (slot start, not for  ``win_re``, ``win_addr[5:0]`` to the
-                       a first pulse), ``win_data``,   window buffer; ``refc_addr[4:0]`` to the
-                       ``refc_data[15:0]``             copy; ``pass_valid`` (one cycle at the end
-                                                       of each pass), ``pass_index[1:0]``,
-                                                       ``lane_re``, ``lane_im`` (``LANES`` x 22
-                                                       bits, valid with ``pass_valid``);
-                                                       ``passes_done`` (cycle 32P + LANES - 1)
-   ``pca_peak``        ``start``, ``pass_valid``,      ``done`` (one cycle), ``peak_lag[4:0]``,
-                       ``pass_index``, ``lane_re``,    ``frac[8:0]`` (signed), ``peak_re[21:0]``,
-                       ``lane_im``                     ``peak_im[21:0]``
-   ``pca_cordic_vec``  ``start``, ``x[21:0]``,         ``done`` (one cycle), ``unrotated``,
-                       ``y[21:0]``                     ``neg``, ``dirs[11:0]`` (bit i is d[i])
-   ``pca_corner_turn`` ``gate_valid``,                 ``col_valid``, ``col_data[31:0]``,
-                       ``gate_index[3:0]``,            ``cpi_ready``, ``cpi_buf``,
-                       ``gate_data[31:0]`` (gates 0    ``sts_overrun``, ``sts_wq_overflow``
-                       to 15 of a pulse in order, at   (registered)
-                       most one every 2 cycles);
-                       ``col_req``, ``col_gate[3:0]``,
-                       ``cpi_release`` (from the port
-                       registers)
-   ==================  ==============================  =========================================
+   * - Unit
+     - Inputs
+     - Outputs
+   * - ``pca_correlator``
+     - ``start`` (slot start, not for a first pulse), ``win_data``,
+       ``refc_data[15:0]``
+     - ``win_re`` and ``win_addr[5:0]`` to the window buffer,
+       ``refc_addr[4:0]`` to the copy, ``pass_valid`` (one cycle at the end
+       of each pass), ``pass_index[1:0]``, ``lane_re`` and ``lane_im``
+       (``LANES`` x 22 bits, valid with ``pass_valid``), ``passes_done``
+       (cycle 32P + LANES - 1)
+   * - ``pca_peak``
+     - ``start``, ``pass_valid``, ``pass_index``, ``lane_re``, ``lane_im``
+     - ``done`` (one cycle), ``peak_lag[4:0]``, ``frac[8:0]`` (signed),
+       ``peak_re[21:0]``, ``peak_im[21:0]``
+   * - ``pca_cordic_vec``
+     - ``start``, ``x[21:0]``, ``y[21:0]``
+     - ``done`` (one cycle), ``unrotated``, ``neg``, ``dirs[11:0]`` (bit i
+       is d[i])
+   * - ``pca_corner_turn``
+     - ``gate_valid``, ``gate_index[3:0]``, ``gate_data[31:0]`` (gates 0
+       to 15 of a pulse in order, at most one every 2 cycles), ``col_req``,
+       ``col_gate[3:0]`` and ``cpi_release`` from the port registers
+     - ``col_valid``, ``col_data[31:0]``, ``cpi_ready``, ``cpi_buf``,
+       ``sts_overrun``, ``sts_wq_overflow`` (registered)
 
 The sequencer in ``pca_channel_ctrl`` starts the realignment on
 ``pca_cordic_vec``'s ``done`` with the pulse's window buffer, ``base``,
@@ -398,7 +411,7 @@ Resets are active low and asynchronous at the ports.
    Reset               Internal behaviour
    ==================  ========================================================
    ``core_rst_n``      Asserted and released synchronously to ``core_clk``
-                       through 8 stages, at both levels alike, so that every
+                       through 12 stages, at both levels alike, so that every
                        core register of the block enters and leaves reset in
                        the same cycle. In the top it is also synchronized into
                        ``cfg_clk`` through 2 stages, which lowers the AXI ready
@@ -473,30 +486,30 @@ latches, combinational read). A write in cycle t is readable in cycle t+1.
 
 .. table:: Top ports
 
-   =====================  =====  ===========  ======================================
-   Port                   Dir    Clock        Description
-   =====================  =====  ===========  ======================================
-   ``core_clk``           in                  main clock
-   ``cfg_clk``            in                  AXI clock, ``core_clk`` / 2
-   ``smp_clk``            in                  sample clock
-   ``scan_clk``           in                  scan shift clock
-   ``core_rst_n``         in                  core reset
-   ``cfg_rst_n``          in                  AXI reset
-   ``smp_rst_n``          in                  sample reset
-   ``scan_mode``          in                  test mode
-   ``scan_en``            in                  scan shift enable
-   ``scan_in[29:0]``      in     ``scan_clk`` chain inputs
-   ``scan_out[29:0]``     out    ``scan_clk`` chain outputs
-   ``chC_smp_data[31:0]`` in     ``smp_clk``  channel C sample, C = 0 .. 3
-   ``chC_smp_valid``      in     ``smp_clk``  sample valid
-   ``chC_smp_start``      in     ``smp_clk``  window start
-   ``res_data[63:0]``     out    ``core_clk`` result word
-   ``res_valid``          out    ``core_clk`` result valid
-   ``res_ready``          in     ``core_clk`` result ready
-   ``axi_*``              both   ``cfg_clk``  AXI4-Lite slave, 12-bit address,
-                                              32-bit data, ``awprot`` and
-                                              ``arprot`` unused
-   =====================  =====  ===========  ======================================
+   =======================  =====  ============  ======================================
+   Port                     Dir    Clock         Description
+   =======================  =====  ============  ======================================
+   ``core_clk``             in                   main clock
+   ``cfg_clk``              in                   AXI clock, ``core_clk`` / 2
+   ``smp_clk``              in                   sample clock
+   ``scan_clk``             in                   scan shift clock
+   ``core_rst_n``           in                   core reset
+   ``cfg_rst_n``            in                   AXI reset
+   ``smp_rst_n``            in                   sample reset
+   ``scan_mode``            in                   test mode
+   ``scan_en``              in                   scan shift enable
+   ``scan_in[29:0]``        in     ``scan_clk``  chain inputs
+   ``scan_out[29:0]``       out    ``scan_clk``  chain outputs
+   ``chC_smp_data[31:0]``   in     ``smp_clk``   channel C sample, C = 0 .. 3
+   ``chC_smp_valid``        in     ``smp_clk``   sample valid
+   ``chC_smp_start``        in     ``smp_clk``   window start
+   ``res_data[63:0]``       out    ``core_clk``  result word
+   ``res_valid``            out    ``core_clk``  result valid
+   ``res_ready``            in     ``core_clk``  result ready
+   ``axi_*``                both   ``cfg_clk``   AXI4-Lite slave, 12-bit address,
+                                                 32-bit data, ``awprot`` and
+                                                 ``arprot`` unused
+   =======================  =====  ============  ======================================
 
 Scan chains 6c to 6c+5 belong to channel c, chains 24 to 28 are the top's
 ``core_clk`` chains and chain 29 its ``cfg_clk`` chain.
@@ -509,36 +522,36 @@ by a register before any logic.
 
 .. table:: Partition ports
 
-   =====================  =====  ===========  ======================================
-   Port                   Dir    Clock        Description
-   =====================  =====  ===========  ======================================
-   ``core_clk``           in                  main clock (from the top's mux)
-   ``smp_clk``            in                  sample clock (from the top's mux)
-   ``core_rst_n``         in                  core reset, raw
-   ``smp_rst_n``          in                  sample reset, raw
-   ``scan_mode``          in                  test mode
-   ``scan_en``            in                  scan shift enable
-   ``scan_in[5:0]``       in                  chains 0 to 4 ``core_clk``, 5 ``smp_clk``
-   ``scan_out[5:0]``      out                 chain outputs
-   ``smp_data[31:0]``     in     ``smp_clk``  sample
-   ``smp_valid``          in     ``smp_clk``  sample valid
-   ``smp_start``          in     ``smp_clk``  window start
-   ``ctl_enable``         in     ``core_clk`` channel enable
-   ``ctl_alpha[2:0]``     in     ``core_clk`` averaging shift
-   ``ctl_clear``          in     ``core_clk`` one-cycle clear request
-   ``col_req``            in     ``core_clk`` column request
-   ``col_gate[3:0]``      in     ``core_clk`` column gate
-   ``cpi_release``        in     ``core_clk`` buffer release
-   ``col_valid``          out    ``core_clk`` column word valid
-   ``col_data[31:0]``     out    ``core_clk`` column word
-   ``cpi_ready``          out    ``core_clk`` a full buffer waits
-   ``cpi_buf``            out    ``core_clk`` oldest full buffer
-   ``sts_pulses[15:0]``   out    ``core_clk`` accepted pulses
-   ``sts_drops[15:0]``    out    ``core_clk`` dropped windows
-   ``sts_interval[8:0]``  out    ``core_clk`` largest slot interval
-   ``sts_overrun``        out    ``core_clk`` CPI discarded (event)
-   ``sts_wq_overflow``    out    ``core_clk`` write queue overflow (event)
-   =====================  =====  ===========  ======================================
+   =======================  =====  ============  ======================================
+   Port                     Dir    Clock         Description
+   =======================  =====  ============  ======================================
+   ``core_clk``             in                   main clock (from the top's mux)
+   ``smp_clk``              in                   sample clock (from the top's mux)
+   ``core_rst_n``           in                   core reset, raw
+   ``smp_rst_n``            in                   sample reset, raw
+   ``scan_mode``            in                   test mode
+   ``scan_en``              in                   scan shift enable
+   ``scan_in[5:0]``         in                   chains 0 to 4 ``core_clk``, 5 ``smp_clk``
+   ``scan_out[5:0]``        out                  chain outputs
+   ``smp_data[31:0]``       in     ``smp_clk``   sample
+   ``smp_valid``            in     ``smp_clk``   sample valid
+   ``smp_start``            in     ``smp_clk``   window start
+   ``ctl_enable``           in     ``core_clk``  channel enable
+   ``ctl_alpha[2:0]``       in     ``core_clk``  averaging shift
+   ``ctl_clear``            in     ``core_clk``  one-cycle clear request
+   ``col_req``              in     ``core_clk``  column request
+   ``col_gate[3:0]``        in     ``core_clk``  column gate
+   ``cpi_release``          in     ``core_clk``  buffer release
+   ``col_valid``            out    ``core_clk``  column word valid
+   ``col_data[31:0]``       out    ``core_clk``  column word
+   ``cpi_ready``            out    ``core_clk``  a full buffer waits
+   ``cpi_buf``              out    ``core_clk``  oldest full buffer
+   ``sts_pulses[15:0]``     out    ``core_clk``  accepted pulses
+   ``sts_drops[15:0]``      out    ``core_clk``  dropped windows
+   ``sts_interval[8:0]``    out    ``core_clk``  largest slot interval
+   ``sts_overrun``          out    ``core_clk``  CPI discarded (event)
+   ``sts_wq_overflow``      out    ``core_clk``  write queue overflow (event)
+   =======================  =====  ============  ======================================
 
 8. Registers
 ============
@@ -552,19 +565,19 @@ acts once, at the next slot start of each named channel.
 
 .. table:: Register map
 
-   =======  ===========  ====  =====================================================
-   Offset   Name         Type  Fields
-   =======  ===========  ====  =====================================================
-   0x000    ID           RO    0x50434101
-   0x004    CTRL         RW    [3:0] channel enable, reset 0
-   0x008    CLEAR        WO    [3:0] clear the reference of channel c (command)
-   0x00C    ALPHA        RW    [2:0] averaging shift, reset 3
-   0x010    ACCUM        RW    [7:0] CPIs per period, reset 1; [12:8] power shift,
-                               reset 0; [20:16] report shift, reset 0
-   0x014    STATUS       W1C   [3:0] window dropped, [7:4] CPI overrun,
-                               [11:8] write queue overflow, per channel; sticky
-   0x018    RESULTS      RO    [15:0] results sent, wrapping
-   0x020    CHn_PULSES   RO    [15:0] ``sts_pulses`` of channel n, at 0x020 + 16n
-   0x024    CHn_DROPS    RO    [15:0] ``sts_drops``, at 0x024 + 16n
-   0x028    CHn_INTERVAL RO    [8:0] ``sts_interval``, at 0x028 + 16n
-   =======  ===========  ====  =====================================================
+   =======  ==============  ====  =====================================================
+   Offset   Name            Type  Fields
+   =======  ==============  ====  =====================================================
+   0x000    ID              RO    0x50434101
+   0x004    CTRL            RW    [3:0] channel enable, reset 0
+   0x008    CLEAR           WO    [3:0] clear the reference of channel c (command)
+   0x00C    ALPHA           RW    [2:0] averaging shift, reset 3
+   0x010    ACCUM           RW    [7:0] CPIs per period, reset 1; [12:8] power shift,
+                                  reset 0; [20:16] report shift, reset 0
+   0x014    STATUS          W1C   [3:0] window dropped, [7:4] CPI overrun,
+                                  [11:8] write queue overflow, per channel; sticky
+   0x018    RESULTS         RO    [15:0] results sent, wrapping
+   0x020    CHn_PULSES      RO    [15:0] ``sts_pulses`` of channel n, at 0x020 + 16n
+   0x024    CHn_DROPS       RO    [15:0] ``sts_drops``, at 0x024 + 16n
+   0x028    CHn_INTERVAL    RO    [8:0] ``sts_interval``, at 0x028 + 16n
+   =======  ==============  ====  =====================================================

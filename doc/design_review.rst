@@ -1,0 +1,197 @@
+.. ===========================================================================
+.. design_review.rst : review findings against the plan and their fixes
+.. ===========================================================================
+
+=========================
+Design review findings
+=========================
+
+1. Findings
+===========
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan, and who worked concrete cases through it. The
+table below lists every fault that they showed, with the failing case, its
+severity, the fix now in the specification, and the testbench run or flow
+step that covers it. Runs are the testbench's ``+test`` names.
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - The reference was loaded by the first pulse only during the next
+       slot, after that slot's copy was taken, so the second pulse after
+       reset or a clear correlated against an empty reference and its gates
+       were shifted by four gates.
+     - serious
+     - A first pulse is not correlated and loads the reference from its
+       window samples 8 to 39 in its own slot, before the next copy is
+       taken (specification 3.3).
+     - ``first_pulse``: identical pulses after reset and after a clear give
+       identical gates in every pulse of the CPI.
+   * - DR-2
+     - The realignment waited for the next pulse, so the last pulse of a
+       burst of exactly one CPI was never written and the CPI never
+       reported.
+     - serious
+     - The realignment starts as soon as fraction and phase are known, and
+       the copy for slot n+1 is loaded when slot n's passes end
+       (specification 3.2, 3.3).
+     - ``burst``: one CPI exactly, at the rated and at a long interval.
+   * - DR-3
+     - ``cpi_ready`` stays high for a few cycles after a release, and the
+       round robin served the same buffer twice.
+     - serious
+     - Buffers strictly alternate and the top serves a channel only when
+       ``cpi_buf`` equals the buffer it expects next (specification 3.8,
+       4.1).
+     - ``single`` and ``workload``: no duplicate or missing result; an
+       assertion in the scheduler.
+   * - DR-4
+     - One 8-bit window read port could not serve the correlator and the
+       realignment in one slot (152 reads in 128 cycles).
+     - serious
+     - Each window buffer has its own 32-bit read port, owned by one reader
+       at a time (specification 3.1).
+     - ``workload``: ``FIGURE pulse_interval_cycles`` against the goal of
+       128.
+   * - DR-5
+     - Priming the lane shift register for every pass made the passes 117
+       cycles long at ``LANES = 8``.
+     - serious
+     - A shadow register keeps each pass's first samples for the next pass,
+       so the passes take 32P + LANES - 1 cycles (specification 3.2).
+     - ``workload``: the same figure.
+   * - DR-6
+     - ``core_rst_n`` alone left the sample FIFO's write side running, so
+       the read side saw stale and duplicated entries.
+     - serious
+     - The FIFO has its own reset, asserted while either reset is low, and
+       the port ignores ``valid`` and ``start`` meanwhile (specification 5).
+     - ``reset_core``: reset in mid-window with samples arriving, then a
+       start in the first cycle after release.
+   * - DR-7
+     - Gates, the interpolator, the rotator and the FFT overflowed at full
+       scale.
+     - serious
+     - Gates are rounded means, the interpolator and rotator saturate to 16
+       bits, and the FFT output is 23 bits with a 46-bit power
+       (specification 3.7, 4.2, 4.3).
+     - ``edges``: full-scale, saturating and rotating-sign cases against
+       the model.
+   * - DR-8
+     - The partition and top area budgets cannot hold the planned cell
+       counts, so the 7.0 mm2 outline is at risk.
+     - serious
+     - Latch arrays for the channel storage and the FFT's long delay
+       lines, shared arithmetic, ``LANES`` set from the trial synthesis, and
+       an outline above 7.0 mm2 reported as open (specification 9).
+     - The trial synthesis area report and the floorplan script's outline
+       figure.
+   * - DR-9
+     - A bank with two 40 um halos left about 23 um beside the accumulator
+       banks for the bin broadcast and the southern column buses.
+     - serious
+     - Banks flush with the core's east edge with a west halo only, 20 um
+       between die and core, and a logic column of at least 80 um.
+     - The top's floorplan script and the global-route overflow report.
+   * - DR-10
+     - A one-core-cycle event on an odd edge is never seen by ``cfg_clk``,
+       and a one-``cfg_clk`` strobe acts on two core edges.
+     - minor
+     - Sticky bits are held in the core domain and AXI commands are
+       edge-detected to one core cycle (specification 5, 8).
+     - ``axi``: a one-cycle event and a clear that acts once.
+   * - DR-11
+     - The setup of ``A_MEN`` and ``A_WEN`` is positive (0.3 to 1.0 ns at
+       the slow corner), so the arbiter path into the macro is a real path.
+     - minor
+     - The arbiter path is budgeted at about 6 ns with the early macro
+       clock, and the arbiter keeps the logic into the pins shallow.
+     - Placed timing of the arbiter paths.
+   * - DR-12
+     - Asynchronous reset assertion cleared configuration while the core
+       captured it, and cleared the FIFO read side while the window
+       assembler sampled it.
+     - minor
+     - ``cfg_rst_n`` acts through a synchronizer, and the FIFO read side and
+       the current window are reset by the same synchronized reset.
+     - ``reset_cfg`` and ``reset_smp``.
+   * - DR-13
+     - An AXI output from a ``core_clk`` register misses the 7.7 ns output
+       budget by 8 ps before clock-to-output.
+     - minor
+     - Every AXI output is driven by a ``cfg_clk`` register.
+     - Sign-off timing of the ``axi_*`` outputs in mode ``func``.
+   * - DR-14
+     - The top's 60% utilization target was on a different basis from the
+       sign-off figure, which counts the partitions as macros.
+     - minor
+     - The top's utilization counts its own cells and SRAMs over the core
+       less the partition outlines, computed by the floorplan script.
+     - The floorplan check in CI.
+
+2. Second reading
+=================
+
+A second reading of the plan worked five more cases. Each held against the
+plan and was settled in the specification.
+
+.. list-table:: Second reading
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SR-1
+     - ``smp_rst_n`` alone asserted the FIFO read side's reset
+       asynchronously in the running core domain, so a completing window
+       could be half recorded.
+     - serious
+     - The FIFO read side and the current window are reset synchronously in
+       ``core_clk``, assertion included, and the write pointer is cleared
+       only once the read side is in reset (specification 5).
+     - ``reset_smp``.
+   * - SR-2
+     - A clear taken in traffic let the last pulse's update and the first
+       pulse's load write the reference in the same cycles.
+     - serious
+     - A clear acts at a slot start and the first pulse's load starts at
+       cycle 64 of its slot, after the previous realignment (specification
+       3.3).
+     - ``first_pulse`` (case ``clear_traffic``).
+   * - SR-3
+     - One set of accumulation settings for all channels let a change
+       between channels' periods scale one channel's last CPI differently.
+     - serious
+     - CPI count and shifts are captured per channel at the first column of
+       its period and travel with the column (specification 4.5).
+     - ``settings``.
+   * - SR-4
+     - The port delays had no stated clock reference, and the top's
+       insertion delay would defeat the east output budget.
+     - serious
+     - Port delays are counted from the mean clock arrival at the port
+       registers, and the integration notes give the latency that the
+       neighbouring blocks must match.
+     - Sign-off timing of the port budgets, with the latency figure from the
+       clock tree.
+   * - SR-5
+     - The AXI slave learned of ``core_rst_n`` one ``cfg_clk`` edge late
+       through a single register, so it accepted a transfer while the core
+       was in reset.
+     - serious
+     - ``core_rst_n`` reaches the AXI slave through two ``cfg_clk`` stages,
+       and the core's own reset is asserted synchronously twelve
+       ``core_clk`` edges after the port, so the ready outputs fall first
+       (at most eight edges, a metastable first stage included).
+     - ``reset_core``.
