@@ -1,0 +1,206 @@
+// ============================================================================
+// pca_correlator.sv : lane bank, sample shift register and pass sequence
+// ============================================================================
+module pca_correlator #(
+  parameter int LANES = 8
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   scan_en,
+  input  logic                   start,
+  output logic                   win_re,
+  output logic [5:0]             win_addr,
+  input  logic [31:0]            win_data,
+  output logic [4:0]             refc_addr,
+  input  logic [15:0]            refc_data,
+  output logic                   pass_valid,
+  output logic [3:0]             pass_index,
+  output logic [LANES-1:0][21:0] lane_re,
+  output logic [LANES-1:0][21:0] lane_im,
+  output logic                   passes_done
+);
+
+  localparam int PASSES = (17 + LANES - 1) / LANES;
+
+  // --------------------------------------------------------------------------
+  // Pass sequence
+  // --------------------------------------------------------------------------
+
+  // The beat is the copy address, which leads the lanes by one cycle, so a
+  // pass ends in the cycle where it is 0. The priming reads count up to the
+  // first 0, so the beat is loaded with 2 - LANES (modulo 32) after start.
+  logic       run_q;
+  logic       prime_q;
+  logic [4:0] beat_q;
+  logic [3:0] pass_q;
+  logic [5:0] addr_q;
+  logic       pass_end;
+  logic       last_end;
+  logic       flush_q;
+
+  assign pass_end = run_q && !prime_q && (beat_q == 5'd0);
+  assign last_end = pass_end && (pass_q == 4'(PASSES - 1));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_q   <= 1'b0;
+      prime_q <= 1'b0;
+      beat_q  <= '0;
+      pass_q  <= '0;
+      addr_q  <= '0;
+    end else if (start) begin
+      run_q   <= 1'b1;
+      prime_q <= 1'b1;
+      beat_q  <= 5'(34 - LANES);
+      pass_q  <= '0;
+      addr_q  <= 6'd1;
+    end else if (last_end) begin
+      run_q   <= 1'b0;
+      beat_q  <= '0;
+      pass_q  <= '0;
+      addr_q  <= '0;
+    end else if (run_q) begin
+      beat_q <= beat_q + 5'd1;
+      if (beat_q == 5'd0) begin
+        prime_q <= 1'b0;
+      end
+      if (pass_end) begin
+        pass_q <= pass_q + 4'd1;
+      end
+      // Pass p reads from word p * LANES + LANES - 1, so the address steps
+      // back one cycle before each pass ends.
+      if (!prime_q && (beat_q == 5'd31)) begin
+        addr_q <= addr_q + 6'(LANES - 31);
+      end else begin
+        addr_q <= addr_q + 6'd1;
+      end
+    end
+  end
+
+  // Window reads start in the cycle of start, from the idle address 0
+  assign win_re    = start || (run_q && !passes_done);
+  assign win_addr  = addr_q;
+  assign refc_addr = beat_q;
+
+  // --------------------------------------------------------------------------
+  // Result strobes
+  // --------------------------------------------------------------------------
+
+  logic       first_q;
+  logic       result_q;
+  logic [3:0] result_pass_q;
+  logic       pass_valid_q;
+  logic [3:0] pass_index_q;
+  logic       passes_done_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_q       <= 1'b0;
+      result_q      <= 1'b0;
+      result_pass_q <= '0;
+      pass_valid_q  <= 1'b0;
+      pass_index_q  <= '0;
+      passes_done_q <= 1'b0;
+      flush_q       <= 1'b0;
+    end else begin
+      first_q       <= run_q && !prime_q && (beat_q == 5'd1);
+      result_q      <= pass_end;
+      result_pass_q <= pass_q;
+      pass_valid_q  <= result_q;
+      pass_index_q  <= result_pass_q;
+      passes_done_q <= run_q && !prime_q && (beat_q == 5'd31) && (pass_q == 4'(PASSES - 1));
+      flush_q       <= run_q;
+    end
+  end
+
+  assign pass_valid  = pass_valid_q;
+  assign pass_index  = pass_index_q;
+  assign passes_done = passes_done_q;
+
+  // --------------------------------------------------------------------------
+  // Datapath clock gate
+  // --------------------------------------------------------------------------
+
+  logic gclk;
+
+  pca_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (start || run_q || flush_q),
+    .test_enable (scan_en),
+    .gclk        (gclk)
+  );
+
+  // --------------------------------------------------------------------------
+  // Sample shift register and shadow
+  // --------------------------------------------------------------------------
+
+  // The window read register is the last stage, so only LANES - 1 stages
+  // are held here. The shadow takes the samples that reach the last stage
+  // in cycles 1 to LANES - 1 of a pass, which are the next pass's start.
+  logic [15:0] tap    [LANES];
+  logic [15:0] stage  [LANES-1];
+  logic [15:0] shadow [LANES-1];
+  logic        shadow_take;
+
+  assign tap[LANES-1] = {win_data[31:24], win_data[15:8]};
+
+  for (genvar l = 0; l < LANES - 1; l++) begin : g_tap
+    assign tap[l] = stage[l];
+  end
+
+  assign shadow_take = !prime_q && (beat_q >= 5'd2) && (beat_q <= 5'(LANES));
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int l = 0; l < LANES - 1; l++) begin
+        stage[l] <= '0;
+      end
+    end else if (pass_end) begin
+      for (int l = 0; l < LANES - 1; l++) begin
+        stage[l] <= shadow[l];
+      end
+    end else begin
+      for (int l = 0; l < LANES - 1; l++) begin
+        stage[l] <= tap[l+1];
+      end
+    end
+  end
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int l = 0; l < LANES - 1; l++) begin
+        shadow[l] <= '0;
+      end
+    end else if (shadow_take) begin
+      for (int l = 0; l < LANES - 2; l++) begin
+        shadow[l] <= shadow[l+1];
+      end
+      shadow[LANES-2] <= tap[LANES-1];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Lanes
+  // --------------------------------------------------------------------------
+
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    pca_corr_lane u_lane (
+      .clk    (gclk),
+      .rst_n  (rst_n),
+      .first  (first_q),
+      .x_re   (tap[l][15:8]),
+      .x_im   (tap[l][7:0]),
+      .r_re   (refc_data[15:8]),
+      .r_im   (refc_data[7:0]),
+      .acc_re (lane_re[l]),
+      .acc_im (lane_im[l])
+    );
+  end
+
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+
+  start_when_idle : assert property (@(posedge clk) disable iff (!rst_n) start |-> !run_q);
+
+endmodule
