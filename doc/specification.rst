@@ -71,7 +71,8 @@ A window is assigned a buffer at its sample 0. If no buffer is free, or if
 the channel is disabled (``ctl_enable`` low) at that moment, the whole window
 is ignored. A window ignored for lack of a buffer is counted as dropped. A
 buffer is free when no complete window waits in it and neither the
-correlator nor the realignment still needs it.
+correlator nor the realignment still needs it. When both are free, buffer 0
+is taken. A window ignored because the channel is disabled is not counted.
 
 3.2 Slot schedule
 -----------------
@@ -266,9 +267,9 @@ clock). Read ports of arrays return data one cycle after the address.
        ``refc_data[15:0]``
      - ``win_re`` and ``win_addr[5:0]`` to the window buffer,
        ``refc_addr[4:0]`` to the copy, ``pass_valid`` (one cycle at the end
-       of each pass), ``pass_index[1:0]``, ``lane_re`` and ``lane_im``
-       (``LANES`` x 22 bits, valid with ``pass_valid``), ``passes_done``
-       (cycle 32P + LANES - 1)
+       of each pass), ``pass_index[3:0]``, ``lane_re`` and ``lane_im``
+       (``LANES`` x 22 bits packed, lane l holding lag p x LANES + l, valid
+       with ``pass_valid``), ``passes_done`` (cycle 32P + LANES - 1)
    * - ``pca_peak``
      - ``start``, ``pass_valid``, ``pass_index``, ``lane_re``, ``lane_im``
      - ``done`` (one cycle), ``peak_lag[4:0]``, ``frac[8:0]`` (signed),
@@ -297,7 +298,9 @@ The partition counts accepted pulses (``sts_pulses``) and dropped windows
 (``sts_drops``), both 16-bit and wrapping, and records in ``sts_interval``
 the largest number of core cycles between two successive slot starts where
 the later window was already complete when the earlier slot reached T
-cycles. ``sts_overrun`` and ``sts_wq_overflow`` are one-cycle events. Every
+cycles. ``sts_pulses`` counts slot starts. ``sts_overrun`` and ``sts_wq_overflow``
+are one-cycle events. A clear that arrives in the same cycle as a slot start
+applies to that slot. Every
 counter is cleared by ``core_rst_n``.
 
 4. Top
@@ -422,9 +425,11 @@ Resets are active low and asynchronous at the ports.
                        ``smp_clk`` stages, for the capture register.
    FIFO reset          Asserted while ``smp_rst_n`` or ``core_rst_n`` is low.
                        The read side and the current window are reset by it,
-                       asserted and released synchronously in ``core_clk``;
-                       the write pointer is cleared only once the read side
-                       is in reset.
+                       asserted and released synchronously in ``core_clk``
+                       through 12 stages. The write side is reset from the
+                       read side's reset and released through 2 ``smp_clk``
+                       stages, so the write pointer is cleared only once the
+                       read side is in reset.
    ==================  ========================================================
 
 .. table:: Reset of one domain alone

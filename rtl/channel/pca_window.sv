@@ -1,0 +1,161 @@
+// ============================================================================
+// pca_window.sv : window assembler and two window buffers
+// ============================================================================
+module pca_window (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        fifo_rst_n,
+  input  logic        scan_en,
+  input  logic        ctl_enable,
+  input  logic        sample_valid,
+  input  logic        sample_start,
+  input  logic [31:0] sample_data,
+  output logic        win_ready,
+  output logic        win_head,
+  input  logic        take,
+  input  logic        release_valid,
+  input  logic        release_buf,
+  output logic        drop,
+  input  logic        corr_active,
+  input  logic        corr_buf,
+  input  logic        corr_re,
+  input  logic [5:0]  corr_addr,
+  output logic [31:0] corr_data,
+  input  logic        rlg_buf,
+  input  logic        rlg_re,
+  input  logic [5:0]  rlg_addr,
+  output logic [31:0] rlg_data
+);
+
+  localparam logic [1:0] FREE = 2'd0;
+  localparam logic [1:0] WAIT = 2'd2;
+  localparam logic [1:0] BUSY = 2'd3;
+
+  logic [1:0]  state_q [2];
+  logic        older_q;
+  logic        fill_active_q;
+  logic        fill_buf_q;
+  logic [5:0]  fill_count_q;
+  logic        fill_gclk;
+  logic [1:0]  waiting;
+  logic [1:0]  free;
+  logic        assign_ok;
+  logic        assign_buf;
+  logic        complete;
+  logic        write;
+  logic        write_buf;
+  logic [5:0]  write_addr;
+  logic [5:0]  read_addr [2];
+  logic [31:0] read_data [2];
+
+  // ==========================================================================
+  // Buffer states
+  // ==========================================================================
+
+  // A buffer being filled stays FREE here, so a restart can reuse it
+  for (genvar b = 0; b < 2; b++) begin : g_flags
+    assign waiting[b] = state_q[b] == WAIT;
+    assign free[b]    = state_q[b] == FREE;
+  end
+
+  assign win_ready = |waiting;
+  assign win_head  = (waiting[0] && waiting[1]) ? older_q : waiting[1];
+
+  assign assign_ok  = ctl_enable && (|free);
+  assign assign_buf = !free[0];
+  assign complete   = sample_valid && !sample_start && fill_active_q && fill_count_q == 6'd47;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state_q[0] <= FREE;
+      state_q[1] <= FREE;
+      older_q    <= 1'b0;
+      drop       <= 1'b0;
+    end else begin
+      drop <= sample_valid && sample_start && ctl_enable && !(|free);
+      if (complete) begin
+        state_q[fill_buf_q] <= WAIT;
+        older_q             <= (waiting[!fill_buf_q] && !(take && win_head == !fill_buf_q)) ? !fill_buf_q : fill_buf_q;
+      end
+      if (take) begin
+        state_q[win_head] <= BUSY;
+      end
+      if (release_valid) begin
+        state_q[release_buf] <= FREE;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Current window
+  // ==========================================================================
+
+  pca_clock_gate u_fill_gate (
+    .clk         (clk),
+    .enable      (sample_valid),
+    .test_enable (scan_en),
+    .gclk        (fill_gclk)
+  );
+
+  // A start restarts the window whether or not one is in progress
+  always_ff @(posedge fill_gclk or negedge fifo_rst_n) begin
+    if (!fifo_rst_n) begin
+      fill_active_q <= 1'b0;
+      fill_buf_q    <= 1'b0;
+      fill_count_q  <= '0;
+    end else if (sample_start) begin
+      fill_active_q <= assign_ok;
+      fill_buf_q    <= assign_buf;
+      fill_count_q  <= 6'd1;
+    end else if (fill_active_q) begin
+      fill_active_q <= fill_count_q != 6'd47;
+      fill_count_q  <= fill_count_q + 6'd1;
+    end
+  end
+
+  assign write      = sample_valid && (sample_start ? assign_ok : fill_active_q);
+  assign write_buf  = sample_start ? assign_buf : fill_buf_q;
+  assign write_addr = sample_start ? 6'd0 : fill_count_q;
+
+  // ==========================================================================
+  // Buffers and read ports
+  // ==========================================================================
+
+  for (genvar b = 0; b < 2; b++) begin : g_buffer
+    assign read_addr[b] = (corr_active && corr_buf == b[0]) ? corr_addr : rlg_addr;
+
+    pca_latch_rf #(
+      .WORDS (48),
+      .WIDTH (32)
+    ) u_buffer (
+      .clk   (clk),
+      .rst_n (rst_n),
+      .we    (write && write_buf == b[0]),
+      .waddr (write_addr),
+      .wdata (sample_data),
+      .raddr (read_addr[b]),
+      .rdata (read_data[b])
+    );
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      corr_data <= '0;
+      rlg_data  <= '0;
+    end else begin
+      if (corr_re) begin
+        corr_data <= read_data[corr_buf];
+      end
+      if (rlg_re) begin
+        rlg_data <= read_data[rlg_buf];
+      end
+    end
+  end
+
+  // Checks
+  a_corr_owns: assert property (@(posedge clk) disable iff (!rst_n) corr_re |-> corr_active && (state_q[corr_buf] == BUSY || take));
+  a_rlg_owns: assert property (@(posedge clk) disable iff (!rst_n) rlg_re |-> state_q[rlg_buf] == BUSY && !(corr_active && corr_buf == rlg_buf));
+  a_take_waits: assert property (@(posedge clk) disable iff (!rst_n) take |-> win_ready);
+  a_release_busy: assert property (@(posedge clk) disable iff (!rst_n) release_valid |-> state_q[release_buf] == BUSY);
+
+endmodule
