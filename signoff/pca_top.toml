@@ -1,0 +1,136 @@
+# =============================================================================
+# pca_top.toml : sign-off of the top level
+# =============================================================================
+
+include  = "signoff/pca_top.limits.toml"
+design   = "designs/pca_top.json"
+patience = 2
+
+[files]
+synth = "build/pca_top/synth.v"
+def   = "build/pca_top/final.def"
+gds   = "build/pca_top/final.gds"
+
+# The flow places and routes with the kit's own technology and cell views, so
+# sign-off reads the same ones.
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
+       "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/pca_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/pca_top.shift.sdc"]
+
+# -----------------------------------------------------------------------------
+# Hardened partition
+# -----------------------------------------------------------------------------
+[[macro]]
+name = "pca_channel"
+lef  = "build/pca_channel/pca_channel.lef"
+gds  = "build/pca_channel/final.gds"
+
+[macro.lib]
+slow    = "build/pca_channel/pca_channel_slow.lib"
+typical = "build/pca_channel/pca_channel_typ.lib"
+fast    = "build/pca_channel/pca_channel_fast.lib"
+
+# -----------------------------------------------------------------------------
+# Port budgets
+# -----------------------------------------------------------------------------
+# Scan chain ends are timed on their own chain's clock in functional mode
+[[timing.port]]
+name       = ["scan_in*", "scan_out*"]
+modes      = ["func"]
+input_pct  = [0, 50]
+output_pct = [0, 50]
+
+# The tester's share of the scan_clk period
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+
+[[timing.port]]
+name   = ["core_clk", "cfg_clk", "smp_clk", "scan_clk"]
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name    = "*"
+driver  = "sg13g2_buf_4"
+load_ff = 10
+
+# -----------------------------------------------------------------------------
+# Crossings
+# -----------------------------------------------------------------------------
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "smp_rst_n"]
+to     = ["u_channel*.core_rst_n", "u_channel*.smp_rst_n"]
+modes  = ["func"]
+reason = "the raw resets go on to every partition, whose own reset synchronizers release them and whose own sign-off checks them"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "cfg_rst_n"]
+modes  = ["func"]
+reason = "reset ports from outside, asserted asynchronously and released through the top's reset synchronizers"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "cfg_rst_n", "smp_rst_n"]
+modes  = ["shift"]
+reason = "in shift the reset synchronizers are bypassed, so the tester drives every reset from the ports on scan_clk"
+
+# -----------------------------------------------------------------------------
+# Structure
+# -----------------------------------------------------------------------------
+[[allow]]
+what   = "latch"
+names  = ["*.u_latch"]
+reason = "the FFT's 32-deep and 16-deep delay lines are latch arrays behind pca_latch_rf"
+
+[[allow]]
+what   = "constant_output"
+names  = ["axi_bresp", "axi_rresp"]
+reason = "every AXI4-Lite response is OKAY"
+
+[[allow]]
+what   = "constant_output"
+names  = ["axi_rdata[21]", "axi_rdata[23]", "axi_rdata[24]", "axi_rdata[25]",
+          "axi_rdata[26]", "axi_rdata[27]", "axi_rdata[29]", "axi_rdata[31]"]
+reason = "no register field and no bit of the ID value lies at these read data bits"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_awprot", "axi_arprot"]
+reason = "the register file takes no notice of AXI4-Lite protection"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "registers are 32 bits wide at byte addresses, so the two lowest address bits select nothing"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_wdata[13]", "axi_wdata[14]", "axi_wdata[15]", "axi_wdata[21]",
+          "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]",
+          "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]",
+          "axi_wdata[30]", "axi_wdata[31]", "axi_wstrb[3]"]
+reason = "no writable register field lies at these write data bits, the highest being ACCUM bit 20"
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched by location after global placement, which wires the scan ports that the RTL leaves unread or tied low"
