@@ -29,7 +29,8 @@ module pca_latch_rf #(
 
   // Word gates and latches
   // Each word opens only in the high phase after its write cycle. The word
-  // gates have no test enable, so scan shift leaves the array untouched.
+  // gates have no test enable: the array is not scanned, and is tested
+  // through its own write and read ports.
   for (genvar w = 0; w < WORDS; w++) begin : g_word
     logic word_gclk;
 
