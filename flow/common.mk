@@ -1,0 +1,67 @@
+# ============================================================================
+# common.mk : kit views and corners shared by both levels
+# ============================================================================
+
+export PLATFORM = ihp-sg13g2
+
+KIT_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
+KIT_SRAM  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM      = RM_IHPSG13_1P_512x32_c2_bm_bist
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+
+export TECH_LEF  = $(KIT_CELLS)/lef/sg13g2_tech.lef
+export SC_LEF    = $(KIT_CELLS)/lef/sg13g2_stdcell.lef
+export GDS_FILES = $(KIT_CELLS)/gds/sg13g2_stdcell.gds
+
+export ADDITIONAL_LEFS += $(KIT_SRAM)/lef/$(SRAM).lef
+export ADDITIONAL_GDS  += $(KIT_SRAM)/gds/$(SRAM).gds
+
+# ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(KIT_CELLS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(KIT_SRAM)/lib/$(SRAM)_slow_1p08V_125C.lib \
+                        $(PARTITION_SLOW_LIBS)
+export FAST_LIB_FILES = $(KIT_CELLS)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(KIT_SRAM)/lib/$(SRAM)_fast_1p32V_m55C.lib \
+                        $(PARTITION_FAST_LIBS)
+export LIB_FILES      = $(SLOW_LIB_FILES)
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export MAKE_TRACKS       = $(PCA_ROOT)/flow/tracks.tcl
+export FASTROUTE_TCL     = $(PCA_ROOT)/flow/fastroute.tcl
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+export POST_FLOORPLAN_TCL    = $(PCA_ROOT)/flow/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(PCA_ROOT)/flow/scan_stitch.tcl
+export SCAN_MAX_LENGTH       = 1000
+export SCAN_SYNC_FILE        = $(PCA_BUILD)/sync_first.txt
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export GPL_TIMING_DRIVEN      = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY_LB_ADDON = 0.20
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+# Placed utilization may sit below the target by the tree and repair
+# buffers still to come.
+export UTILIZATION_TOLERANCE = 0.08

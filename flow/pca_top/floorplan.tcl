@@ -1,0 +1,111 @@
+# ============================================================================
+# floorplan.tcl : top outline from the two utilization targets
+# ============================================================================
+
+source $::env(PCA_ROOT)/flow/scan_map.tcl
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Synthesized areas
+# ----------------------------------------------------------------------------
+
+set cell_area  0.0
+set scan_area  0.0
+set sram_area  0.0
+set sram_count 0
+set partitions 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master getName] eq $::env(PARTITION_MASTER)} {
+    set partition $master
+    incr partitions
+    continue
+  }
+  if {[$master getType] eq "BLOCK"} {
+    set sram $master
+    set sram_area [expr {$sram_area + $area}]
+    incr sram_count
+    continue
+  }
+  set cell_area [expr {$cell_area + $area}]
+  if {[dict exists $::scan_twin [$master getName]]} {
+    set twin [$db findMaster [dict get $::scan_twin [$master getName]]]
+    set scan_area [expr {$scan_area + double([$twin getWidth]) * [$twin getHeight] / $dbu / $dbu - $area}]
+  }
+}
+if {$partitions != 4 || $sram_count != 8} {
+  error "expected 4 partitions and 8 SRAMs, found $partitions and $sram_count"
+}
+
+set growth      $::env(BUFFER_GROWTH)
+set placed_area [expr {($cell_area + $scan_area) * (1.0 + $growth)}]
+set own_area    [expr {($placed_area + $sram_area) / $::env(UTILIZATION_TARGET)}]
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# The partition column sets the height. The width follows from the top's
+# own utilization, counted over the core less the four partition outlines.
+# The margin in y is rounded up to whole rows, because the core's lower
+# edge snaps to the row grid.
+set row_height 3.78
+set site_width 0.48
+set margin_x   $::env(DIE_MARGIN)
+set margin_y   [expr {ceil($margin_x / $row_height) * $row_height}]
+set channel    $::env(PARTITION_CHANNEL)
+
+set partition_width  [expr {double([$partition getWidth]) / $dbu}]
+set partition_height [expr {double([$partition getHeight]) / $dbu}]
+set sram_width       [expr {double([$sram getWidth]) / $dbu}]
+
+set core_height [expr {4.0 * $partition_height + 3.0 * $channel}]
+set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+set fill_width  [expr {($own_area + 4.0 * $partition_width * $partition_height) / $core_height}]
+
+# The banks sit flush with the east edge behind their west halo, and the
+# logic column west of them must keep its least width.
+set least_width [expr {$partition_width + $::env(PARTITION_GAP) + $::env(LOGIC_COLUMN_MIN) \
+  + $::env(BANK_WEST_HALO) + $sram_width}]
+set core_width [expr {max($fill_width, $least_width)}]
+set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+
+set die_width  [expr {$core_width + 2.0 * $margin_x}]
+set die_height [expr {$core_height + 2.0 * $margin_y}]
+set die_area   [expr {$die_width * $die_height / 1e6}]
+set strip      [expr {$core_width - $partition_width}]
+set column     [expr {$strip - $::env(PARTITION_GAP) - $::env(BANK_WEST_HALO) - $sram_width}]
+set free_area  [expr {$core_width * $core_height - 4.0 * $partition_width * $partition_height}]
+set utilization [expr {($placed_area + $sram_area) / $free_area}]
+
+set ::env(DIE_AREA)  [format "0 0 %.3f %.3f" $die_width $die_height]
+set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y \
+  [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+unset -nocomplain ::env(CORE_UTILIZATION)
+
+set lines [list \
+  [format "%-34s %12.1f um2" "synthesized standard cells" $cell_area] \
+  [format "%-34s %12.1f um2" "scan twins" $scan_area] \
+  [format "%-34s %12.1f um2" "placed estimate (+[expr {round($growth * 100)}]%)" $placed_area] \
+  [format "%-34s %12.1f um2" "SRAMs ($sram_count)" $sram_area] \
+  [format "%-34s %12s um" "partition" [format "%.2f x %.2f" $partition_width $partition_height]] \
+  [format "%-34s %12.1f %%" "utilization" [expr {100.0 * $utilization}]] \
+  [format "%-34s %12s um" "core" [format "%.2f x %.2f" $core_width $core_height]] \
+  [format "%-34s %12.1f um" "east strip" $strip] \
+  [format "%-34s %12.1f um" "logic column west of the banks" $column] \
+  [format "%-34s %12s um" "die" [format "%.2f x %.2f" $die_width $die_height]] \
+  [format "%-34s %12.2f" "height over width" [expr {$die_height / $die_width}]] \
+  [format "%-34s %12.4f mm2" "die area" $die_area]]
+if {$die_area > $::env(OUTLINE_LIMIT)} {
+  lappend lines [format "%-34s %12.4f mm2" "over the outline limit by" [expr {$die_area - $::env(OUTLINE_LIMIT)}]]
+}
+set report [open $::env(PCA_BUILD)/outline.rpt w]
+foreach line $lines {
+  puts "OUTLINE $line"
+  puts $report $line
+}
+close $report

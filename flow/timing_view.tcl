@@ -1,0 +1,27 @@
+# ============================================================================
+# timing_view.tcl : Liberty view of the placed partition, one corner
+# ============================================================================
+
+# One corner per session, because a session with several corners writes
+# the slow clock-to-output into the fast view.
+foreach lib $::env(VIEW_LIBS) {
+  read_liberty $lib
+}
+read_db $::env(VIEW_DB)
+
+# Driving cells name the slow library, which this corner may not have read,
+# and they would count into every arc of the view.
+set source [open $::env(VIEW_SDC)]
+set constraints [open $::env(VIEW_LIB).sdc w]
+foreach line [split [read $source] \n] {
+  if {![string match "set_driving_cell*" $line]} {
+    puts $constraints $line
+  }
+}
+close $source
+close $constraints
+read_sdc $::env(VIEW_LIB).sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+write_timing_model -library_name $::env(VIEW_NAME) $::env(VIEW_LIB)
