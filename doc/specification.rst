@@ -222,8 +222,10 @@ four banks are ``RM_IHPSG13_1P_512x32_c2_bm_bist`` macros behind
 one bank.
 
 The bank arbiter gives a column read priority over a gate write to the same
-bank. A write that loses waits in an 8-entry write queue, which writes its
-oldest entry to a free bank in any later cycle. A column holds its bank for
+bank. A gate whose bank is free is written at once. A write that loses waits
+in an 8-entry write queue of flip-flops, which writes its oldest entry in a
+later cycle that no new gate uses and whose bank is free. A full queue takes
+a new entry in a cycle in which it also writes one. A column holds its bank for
 64 cycles, and at most 8 gate writes can meet one column read (4 from one
 pulse, 4 more when a first pulse follows a clear in the same interval), so
 the queue never overflows. An overflow would set the status event
@@ -232,7 +234,9 @@ the queue never overflows. An overflow would set the status event
 The writer takes the buffer after the last one written. At the first pulse
 of a CPI, if that buffer has not been released, the whole CPI (64 pulses)
 is discarded, ``sts_overrun`` pulses, and the writer tries again at the next
-CPI boundary. A buffer becomes full when its 64th pulse's gates are all in
+CPI boundary. A release in the same cycle as a CPI's first gate counts from
+the next cycle, so that CPI is discarded. A release while ``cpi_ready`` is
+low is ignored. A buffer becomes full when its 64th pulse's gates are all in
 the macros.
 
 ``cpi_ready`` is high while a full buffer waits, and ``cpi_buf`` names the
@@ -469,6 +473,8 @@ the next read.
 Small stores are latch arrays behind ``pca_latch_rf`` (write data from a
 flip-flop, one ``sg13g2_lgcp_1`` word gate per word, ``sg13g2_dlhq_1``
 latches, combinational read). A write in cycle t is readable in cycle t+1.
+A word is never read in the cycle of its own write, whose result is
+undefined.
 
 .. table:: Memories
 
