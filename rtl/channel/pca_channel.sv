@@ -2,7 +2,7 @@
 // pca_channel.sv : channel partition, alignment and corner-turn
 // ============================================================================
 module pca_channel #(
-  parameter int LANES = 8
+  parameter int LANES = 2
 ) (
   input  logic        core_clk,
   input  logic        smp_clk,

@@ -202,9 +202,11 @@ module pca_channel_ctrl #(
   // Status
   // ==========================================================================
 
+  // Held open in reset, because a simulator applies an asynchronous
+  // reset to a gated register only on a clock edge
   pca_clock_gate u_status_gate (
     .clk         (clk),
-    .enable      (slot_start || drop),
+    .enable      (slot_start || drop || !rst_n),
     .test_enable (scan_en),
     .gclk        (status_gclk)
   );
@@ -231,10 +233,10 @@ module pca_channel_ctrl #(
   // Checks
   // ==========================================================================
 
-  a_copy_after_realign: assert property (@(posedge clk) disable iff (!rst_n) (passes_done && corr_active_q) |-> !rlg_busy_q);
-  a_load_after_realign: assert property (@(posedge clk) disable iff (!rst_n) load |-> !rlg_busy_q && !launch_pending_q);
-  a_estimate_free: assert property (@(posedge clk) disable iff (!rst_n) (passes_done && corr_active_q) |-> !estimate_q);
-  a_buffers_apart: assert property (@(posedge clk) disable iff (!rst_n) !(corr_active && rlg_active_q && corr_buf == release_buf));
-  a_launch_alone: assert property (@(posedge clk) disable iff (!rst_n) !(launch && load));
+  a_copy_after_realign: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (passes_done && corr_active_q) |-> !rlg_busy_q);
+  a_load_after_realign: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) load |-> !rlg_busy_q && !launch_pending_q);
+  a_estimate_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (passes_done && corr_active_q) |-> !estimate_q);
+  a_buffers_apart: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(corr_active && rlg_active_q && corr_buf == release_buf));
+  a_launch_alone: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(launch && load));
 
 endmodule

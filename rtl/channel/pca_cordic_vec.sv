@@ -49,9 +49,11 @@ module pca_cordic_vec (
 
   logic gclk;
 
+  // Held open in reset, because a simulator applies an asynchronous
+  // reset to a gated register only on a clock edge
   pca_clock_gate u_gate (
     .clk         (clk),
-    .enable      (start || busy_q),
+    .enable      (start || busy_q || !rst_n),
     .test_enable (scan_en),
     .gclk        (gclk)
   );

@@ -164,9 +164,11 @@ module pca_corner_turn (
     end
   end
 
+  // Held open in reset, because a simulator applies an asynchronous
+  // reset to a gated register only on a clock edge
   pca_clock_gate u_stage_gate (
     .clk         (clk),
-    .enable      (stage_load),
+    .enable      (stage_load || !rst_n),
     .test_enable (scan_en),
     .gclk        (stage_gclk)
   );
@@ -295,29 +297,29 @@ module pca_corner_turn (
   // Assertions
   // --------------------------------------------------------------------------
 
-  a_read_full : assert property (@(posedge clk) disable iff (!rst_n)
+  a_read_full : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (|read_sel_q) |-> buf_full_q[read_buf_q]);
 
-  a_request_full : assert property (@(posedge clk) disable iff (!rst_n)
+  a_request_full : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     col_req |-> buf_full_q[ready_buf_q]);
 
-  a_request_spacing : assert property (@(posedge clk) disable iff (!rst_n)
+  a_request_spacing : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     col_req |-> (read_sel_q == 4'b0000) || read_last);
 
-  a_release_full : assert property (@(posedge clk) disable iff (!rst_n)
+  a_release_full : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     cpi_release |-> buf_full_q[ready_buf_q] && (read_sel_q == 4'b0000));
 
-  a_closing_once : assert property (@(posedge clk) disable iff (!rst_n)
+  a_closing_once : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (cpi_end && keep) |-> !closing_q);
 
   for (genvar b = 0; b < 2; b++) begin : g_buf_check
-    a_full_not_free : assert property (@(posedge clk) disable iff (!rst_n)
+    a_full_not_free : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       !(buf_full_q[b] && buf_free_q[b]));
 
-    a_full_drained : assert property (@(posedge clk) disable iff (!rst_n)
+    a_full_drained : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       buf_full_q[b] |-> !queue_pending[b] && !(|stage_sel_q && (stage_addr_q[8] == b)));
 
-    a_handover_written : assert property (@(posedge clk) disable iff (!rst_n)
+    a_handover_written : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       $rose(buf_full_q[b]) |-> $past(closing_q && (closing_buf_q == b) && !buf_free_q[b]));
   end
 

@@ -123,9 +123,11 @@ module pca_correlator #(
 
   logic gclk;
 
+  // Held open in reset, because a simulator applies an asynchronous
+  // reset to a gated register only on a clock edge
   pca_clock_gate u_gate (
     .clk         (clk),
-    .enable      (start || run_q || flush_q),
+    .enable      (start || run_q || flush_q || !rst_n),
     .test_enable (scan_en),
     .gclk        (gclk)
   );
@@ -201,6 +203,6 @@ module pca_correlator #(
   // Checks
   // --------------------------------------------------------------------------
 
-  start_when_idle : assert property (@(posedge clk) disable iff (!rst_n) start |-> !run_q);
+  start_when_idle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) start |-> !run_q);
 
 endmodule

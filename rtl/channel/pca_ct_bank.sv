@@ -57,9 +57,11 @@ module pca_ct_bank (
     end
   end
 
+  // Held open in reset, because a simulator applies an asynchronous
+  // reset to a gated register only on a clock edge
   pca_clock_gate u_capture_gate (
     .clk         (clk),
-    .enable      (capture_valid),
+    .enable      (capture_valid || !rst_n),
     .test_enable (scan_en),
     .gclk        (capture_gclk)
   );
@@ -76,7 +78,7 @@ module pca_ct_bank (
   // Assertions
   // --------------------------------------------------------------------------
 
-  a_no_lost_write : assert property (@(posedge clk) disable iff (!rst_n)
+  a_no_lost_write : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(read_sel && write_sel));
 
 endmodule

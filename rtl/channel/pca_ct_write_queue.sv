@@ -70,9 +70,11 @@ module pca_ct_write_queue (
     logic        entry_gclk;
     logic [41:0] entry_q;
 
+    // Held open in reset, because a simulator applies an asynchronous
+    // reset to a gated register only on a clock edge
     pca_clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (accept && (tail_q == 3'(i))),
+      .enable      ((accept && tail_q == 3'(i)) || !rst_n),
       .test_enable (scan_en),
       .gclk        (entry_gclk)
     );
@@ -97,10 +99,10 @@ module pca_ct_write_queue (
   // Assertions
   // --------------------------------------------------------------------------
 
-  a_no_overflow : assert property (@(posedge clk) disable iff (!rst_n)
+  a_no_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(push && full && !pop));
 
-  a_pop_valid : assert property (@(posedge clk) disable iff (!rst_n)
+  a_pop_valid : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     pop |-> head_valid);
 
 endmodule

@@ -47,9 +47,11 @@ module pca_divider (
 
   logic gclk;
 
+  // Held open in reset, because a simulator applies an asynchronous
+  // reset to a gated register only on a clock edge
   pca_clock_gate u_gate (
     .clk         (clk),
-    .enable      (start || busy_q),
+    .enable      (start || busy_q || !rst_n),
     .test_enable (scan_en),
     .gclk        (gclk)
   );
@@ -89,6 +91,6 @@ module pca_divider (
   // Checks
   // --------------------------------------------------------------------------
 
-  numerator_in_range : assert property (@(posedge clk) disable iff (!rst_n) start |-> ({1'b0, numerator} <= denominator));
+  numerator_in_range : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) start |-> ({1'b0, numerator} <= denominator));
 
 endmodule

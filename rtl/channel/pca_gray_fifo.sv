@@ -37,9 +37,11 @@ module pca_gray_fifo (
   assign wr_take     = wr_valid && !full;
   assign wr_bin_next = wr_bin_q + 4'd1;
 
+  // Held open in reset, because a simulator applies an asynchronous
+  // reset to a gated register only on a clock edge
   pca_clock_gate u_wr_gate (
     .clk         (wr_clk),
-    .enable      (wr_take),
+    .enable      (wr_take || !wr_rst_n),
     .test_enable (scan_en),
     .gclk        (wr_gclk)
   );
@@ -103,6 +105,6 @@ module pca_gray_fifo (
   end
 
   // Checks
-  a_no_overflow: assert property (@(posedge wr_clk) disable iff (!wr_rst_n) wr_valid |-> !full);
+  a_no_overflow: assert property (@(posedge wr_clk) disable iff (wr_rst_n !== 1'b1) wr_valid |-> !full);
 
 endmodule

@@ -52,9 +52,11 @@ module pca_interp (
 
   assign active = start || win_re || data_valid_q || product_valid_q || y_valid || load_valid;
 
+  // Held open in reset, because a simulator applies an asynchronous
+  // reset to a gated register only on a clock edge
   pca_clock_gate u_gate (
     .clk         (clk),
-    .enable      (active),
+    .enable      (active || !rst_n),
     .test_enable (scan_en),
     .gclk        (gclk)
   );

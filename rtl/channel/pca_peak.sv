@@ -74,9 +74,11 @@ module pca_peak #(
 
   logic gclk;
 
+  // Held open in reset, because a simulator applies an asynchronous
+  // reset to a gated register only on a clock edge
   pca_clock_gate u_gate (
     .clk         (clk),
-    .enable      (pass_valid || busy),
+    .enable      (pass_valid || busy || !rst_n),
     .test_enable (scan_en),
     .gclk        (gclk)
   );
@@ -252,8 +254,8 @@ module pca_peak #(
   // Checks
   // --------------------------------------------------------------------------
 
-  capture_when_idle : assert property (@(posedge clk) disable iff (!rst_n) pass_valid |-> !busy);
+  capture_when_idle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pass_valid |-> !busy);
 
-  denominator_positive : assert property (@(posedge clk) disable iff (!rst_n) (fraction_go_q && !edge_peak) |-> (denom > 0));
+  denominator_positive : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (fraction_go_q && !edge_peak) |-> (denom > 0));
 
 endmodule

@@ -52,9 +52,11 @@ module pca_reference (
 
   assign active = start || sample_valid || update_valid_q || gate_valid || copy_start || copy_busy;
 
+  // Held open in reset, because a simulator applies an asynchronous
+  // reset to a gated register only on a clock edge
   pca_clock_gate u_gate (
     .clk         (clk),
-    .enable      (active),
+    .enable      (active || !rst_n),
     .test_enable (scan_en),
     .gclk        (gclk)
   );
@@ -185,7 +187,7 @@ module pca_reference (
   end
 
   // Checks
-  a_one_reader: assert property (@(posedge clk) disable iff (!rst_n) !(copy_busy && sample_valid));
-  a_one_source: assert property (@(posedge clk) disable iff (!rst_n) !(z_valid && load_valid));
+  a_one_reader: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(copy_busy && sample_valid));
+  a_one_source: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(z_valid && load_valid));
 
 endmodule

@@ -41,9 +41,11 @@ module pca_rotator (
 
   assign active = start || y_valid || (|valid_q) || scale_valid_q || z_valid;
 
+  // Held open in reset, because a simulator applies an asynchronous
+  // reset to a gated register only on a clock edge
   pca_clock_gate u_gate (
     .clk         (clk),
-    .enable      (active),
+    .enable      (active || !rst_n),
     .test_enable (scan_en),
     .gclk        (gclk)
   );

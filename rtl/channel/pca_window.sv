@@ -90,9 +90,11 @@ module pca_window (
   // Current window
   // ==========================================================================
 
+  // Held open in reset, because a simulator applies an asynchronous
+  // reset to a gated register only on a clock edge
   pca_clock_gate u_fill_gate (
     .clk         (clk),
-    .enable      (sample_valid),
+    .enable      (sample_valid || !rst_n),
     .test_enable (scan_en),
     .gclk        (fill_gclk)
   );
@@ -153,9 +155,9 @@ module pca_window (
   end
 
   // Checks
-  a_corr_owns: assert property (@(posedge clk) disable iff (!rst_n) corr_re |-> corr_active && (state_q[corr_buf] == BUSY || take));
-  a_rlg_owns: assert property (@(posedge clk) disable iff (!rst_n) rlg_re |-> state_q[rlg_buf] == BUSY && !(corr_active && corr_buf == rlg_buf));
-  a_take_waits: assert property (@(posedge clk) disable iff (!rst_n) take |-> win_ready);
-  a_release_busy: assert property (@(posedge clk) disable iff (!rst_n) release_valid |-> state_q[release_buf] == BUSY);
+  a_corr_owns: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) corr_re |-> corr_active && (state_q[corr_buf] == BUSY || take));
+  a_rlg_owns: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) rlg_re |-> state_q[rlg_buf] == BUSY && !(corr_active && corr_buf == rlg_buf));
+  a_take_waits: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) take |-> win_ready);
+  a_release_busy: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) release_valid |-> state_q[release_buf] == BUSY);
 
 endmodule
