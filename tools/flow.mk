@@ -5,6 +5,8 @@
 NUM_CORES      ?= 6
 GATESYN        ?= gatesyn
 LAYPNR         ?= /usr/local/bin/laypnr
+OPENROAD       ?= openroad
+MAGICK         ?= magick
 SDC_HELPER_DIR ?= /opt/signoff
 
 KIT      = $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -12,8 +14,30 @@ KIT_LIB  = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SRAM_LIB = $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 TECH_LEF = $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
 
-# Flow results of one level
-results = $(BUILD)/$(1)/orfs/results/ihp-sg13g2/$(1)/base
+# Flow results and logs of one level
+results   = $(BUILD)/$(1)/orfs/results/ihp-sg13g2/$(1)/base
+orfs_logs = $(BUILD)/$(1)/orfs/logs/ihp-sg13g2/$(1)/base
+
+# ----------------------------------------------------------------------------
+# Stamp contents
+# ----------------------------------------------------------------------------
+
+# Tool versions and the tools' own scripts enter the stamps, so that a new
+# release or a changed stock script reruns the stages it serves. The thread
+# count does not, since it changes no result.
+SYNTH_VALUES = 'synthesis=$(shell $(GATESYN) --version 2>&1 | head -1)'
+SYNTH_FILES  = $(ROOT)/tools/synth.tcl $(ROOT)/tools/flow.mk $(KIT_LIB) $(SRAM_LIB) $(TECH_LEF) \
+               $(SDC_HELPER_DIR)/sdc.tcl
+
+PNR_VALUES = 'placement=$(shell $(LAYPNR) -version 2>&1 | head -1)' 'FLOW_HOME=$(FLOW_HOME)'
+PNR_FILES  = $(ROOT)/tools/flow.mk $(SDC_HELPER_DIR)/sdc.tcl $(FLOW_HOME)/Makefile \
+             $(sort $(wildcard $(FLOW_HOME)/scripts/*.tcl $(FLOW_HOME)/scripts/*.sh \
+                               $(FLOW_HOME)/scripts/*.mk $(FLOW_HOME)/scripts/*.py)) \
+             $(sort $(wildcard $(FLOW_HOME)/platforms/ihp-sg13g2/*.tcl)) \
+             $(FLOW_HOME)/platforms/ihp-sg13g2/config.mk
+
+IMAGE_VALUES = 'picture=$(shell $(OPENROAD) -version 2>&1 | head -1)' \
+               'scaling=$(shell $(MAGICK) -version 2>&1 | head -1)'
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -54,4 +78,20 @@ endef
 define pnr_script
 env $(2) PCA_ROOT=$(ROOT) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
   $(LAYPNR) -exit -no_init -threads $(NUM_CORES) $(1)
+endef
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+
+# The place and route tool draws no picture, so OpenROAD reads the DEF.
+# $(call draw,SCRIPT,VARIABLES,LOG)
+define draw
+env $(2) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -threads $(NUM_CORES) $(1) \
+  > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+endef
+
+# $(call halve,LARGE,PICTURE)
+define halve
+$(MAGICK) $(1) -resize 50% $(2)
 endef
