@@ -42,20 +42,57 @@ VIEWS_pca_top     = $(PARTITION_VIEWS)
 LIBS_pca_channel = $(KIT_LIB) $(SRAM_LIB)
 LIBS_pca_top     = $(KIT_LIB) $(SRAM_LIB) $(PARTITION)/pca_channel_slow.lib
 
+CORNER_slow      = slow_1p08V_125C
+CORNER_fast      = fast_1p32V_m40C
+CORNER_typ       = typ_1p20V_25C
+SRAM_CORNER_slow = slow_1p08V_125C
+SRAM_CORNER_fast = fast_1p32V_m55C
+SRAM_CORNER_typ  = typ_1p20V_25C
+
+KIT_VIEWS = $(TECH_LEF) $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+            $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef \
+            $(foreach corner,slow fast typ,\
+              $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(CORNER_$(corner)).lib \
+              $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_$(SRAM_CORNER_$(corner)).lib)
+
+# ----------------------------------------------------------------------------
+# Stage inputs
+# ----------------------------------------------------------------------------
+
+# Each stage depends on a stamp that holds the sha256 of every input and the
+# settings that matter. The stamp is rewritten only when one of them
+# changes, so a stage reruns on an edit and not on a touch.
+STAMP = $(ROOT)/flow/stamp.sh
+
+# Scripts that one stage alone reads are kept out of the other stage's
+# stamp. Any other flow script counts for both.
+FLOW_SCRIPTS     = $(sort $(wildcard $(ROOT)/flow/*.tcl $(ROOT)/flow/*.mk $(ROOT)/flow/$(1)/*))
+SIDE_SCRIPTS     = $(addprefix $(ROOT)/flow/,check_floorplan.tcl timing_view.tcl draw_layout.tcl)
+FLOORPLAN_ONLY   = $(addprefix $(ROOT)/flow/,rows.tcl tracks.tcl scan_swap.tcl \
+                     $(addprefix $(1)/,floorplan.tcl macros.tcl pdn.tcl pins.tcl))
+PLACE_ONLY       = $(addprefix $(ROOT)/flow/,scan_stitch.tcl repair_timing.tcl report_place.tcl)
+FLOORPLAN_INPUTS = $(filter-out $(SIDE_SCRIPTS) $(PLACE_ONLY),$(call FLOW_SCRIPTS,$(1)))
+PLACE_INPUTS     = $(filter-out $(SIDE_SCRIPTS) $(call FLOORPLAN_ONLY,$(1)),$(call FLOW_SCRIPTS,$(1)))
+
+.PHONY: FORCE
+FORCE:
+
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: all synth floorplan place
+.PHONY: all synth floorplan place images
 all: place
 synth:     $(addprefix synth-,$(LEVELS))
 floorplan: $(addprefix floorplan-,$(LEVELS))
 place:     $(addprefix place-,$(LEVELS))
+images:    $(addprefix image-,$(LEVELS))
 
-.PHONY: $(foreach stage,synth floorplan place check-floorplan,$(addprefix $(stage)-,$(LEVELS)))
+.PHONY: $(foreach stage,synth floorplan place image check-floorplan,$(addprefix $(stage)-,$(LEVELS)))
 $(addprefix synth-,$(LEVELS)):           synth-%:           $(BUILD)/%/synth.v ;
 $(addprefix floorplan-,$(LEVELS)):       floorplan-%:       $(BUILD)/%/floorplan.def ;
 $(addprefix place-,$(LEVELS)):           place-%:           $(BUILD)/%/placed.def ;
+$(addprefix image-,$(LEVELS)):           image-%:           $(ROOT)/doc/images/%_placed.png ;
 $(addprefix check-floorplan-,$(LEVELS)): check-floorplan-%: $(BUILD)/%/placed.def
 	$(call pnr_script,$(ROOT)/flow/check_floorplan.tcl,CHECK_LEVEL=$* CHECK_DB=$(BUILD)/$*/placed.odb \
 	  CHECK_SDC=$(BUILD)/$*/placed.sdc CHECK_BUILD=$(BUILD)/$* CHECK_CONFIG=$(ROOT)/flow/$*/config.mk)
@@ -70,25 +107,38 @@ $(LATER):
 # Synthesis
 # ----------------------------------------------------------------------------
 
-$(BUILD)/%/synth.v: $$(RTL_$$*) $$(SDC_$$*) $(ROOT)/tools/synth.tcl
+$(BUILD)/%/synth.stamp: FORCE
+	@$(STAMP) $@ $(SYNTH_VALUES) LEVEL=$* 'BLACKBOXES=$(BLACKBOXES_$*)' \
+	  -- $(RTL_$*) $(SDC_$*) $(SYNTH_FILES)
+
+$(BUILD)/%/synth.v: $(BUILD)/%/synth.stamp
 	$(call synthesize,$*,$(SDC_$*),$(RTL_$*),$(BLACKBOXES_$*))
 
 # ----------------------------------------------------------------------------
 # Floorplan and placement
 # ----------------------------------------------------------------------------
 
-FLOW_SCRIPTS = $(filter-out %/check_floorplan.tcl %/report_place.tcl %/timing_view.tcl,\
-               $(wildcard $(ROOT)/flow/*.tcl $(ROOT)/flow/*.mk))
-LEVEL_SCRIPTS = $(wildcard $(ROOT)/flow/$(1)/*)
+$(BUILD)/%/floorplan.stamp: FORCE $(BUILD)/%/synth.v $$(VIEWS_$$*)
+	@$(STAMP) $@ $(PNR_VALUES) LEVEL=$* \
+	  -- $(BUILD)/$*/synth.v $(SDC_$*) $(VIEWS_$*) \
+	  $(call FLOORPLAN_INPUTS,$*) $(KIT_VIEWS) $(PNR_FILES)
 
-$(BUILD)/%/floorplan.def: $(BUILD)/%/synth.v $$(VIEWS_$$*) $(FLOW_SCRIPTS) $$(call LEVEL_SCRIPTS,$$*)
+$(BUILD)/%/floorplan.def: $(BUILD)/%/floorplan.stamp
 	rm -rf $(BUILD)/$*/orfs
 	$(call orfs,$*,$(SDC_$*),floorplan)
 	cp $(call results,$*)/2_floorplan.odb $(BUILD)/$*/floorplan.odb
 	$(call pnr_script,$(ROOT)/flow/write_views.tcl,VIEW_DB=$(BUILD)/$*/floorplan.odb VIEW_DEF=$@)
 
-$(BUILD)/%/placed.def: $(BUILD)/%/floorplan.def
-	$(call orfs,$*,$(SDC_$*),place)
+$(BUILD)/%/placed.stamp: FORCE $(BUILD)/%/floorplan.def $$(VIEWS_$$*)
+	@$(STAMP) $@ $(PNR_VALUES) LEVEL=$* \
+	  -- $(BUILD)/$*/floorplan.odb $(BUILD)/$*/sync_first.txt $(SDC_$*) $(VIEWS_$*) \
+	  $(call PLACE_INPUTS,$*) $(KIT_VIEWS) $(PNR_FILES)
+
+# The placement steps start again from the saved floorplan, so that a change
+# of the placement scripts alone leaves the floorplan as it is.
+$(BUILD)/%/placed.def: $(BUILD)/%/placed.stamp
+	rm -f $(call results,$*)/3_* $(call orfs_logs,$*)/3_*
+	$(call orfs,$*,$(SDC_$*),do-place)
 	cp $(call results,$*)/3_place.odb $(BUILD)/$*/placed.odb
 	cp $(call results,$*)/3_place.sdc $(BUILD)/$*/placed.sdc
 	$(call pnr_script,$(ROOT)/flow/write_views.tcl,VIEW_DB=$(BUILD)/$*/placed.odb VIEW_DEF=$@ \
@@ -102,17 +152,41 @@ $(BUILD)/%/placed.def: $(BUILD)/%/floorplan.def
 
 $(PARTITION)/pca_channel.lef: $(PARTITION)/placed.def ;
 
-$(PARTITION)/pca_channel_%.lib: $(PARTITION)/placed.def
+VIEW_LIBS = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(CORNER_$(1)).lib \
+            $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_$(SRAM_CORNER_$(1)).lib
+
+$(PARTITION)/view_%.stamp: FORCE $(PARTITION)/placed.def
+	@$(STAMP) $@ $(PNR_VALUES) CORNER=$* \
+	  -- $(PARTITION)/placed.odb $(PARTITION)/placed.sdc $(ROOT)/flow/timing_view.tcl \
+	  $(call VIEW_LIBS,$*) $(PNR_FILES)
+
+$(PARTITION)/pca_channel_%.lib: $(PARTITION)/view_%.stamp
 	$(call pnr_script,$(ROOT)/flow/timing_view.tcl,VIEW_DB=$(PARTITION)/placed.odb \
 	  VIEW_SDC=$(PARTITION)/placed.sdc VIEW_NAME=pca_channel_$* VIEW_LIB=$@ \
-	  VIEW_LIBS="$(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(CORNER_$*).lib $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_$(SRAM_CORNER_$*).lib")
+	  VIEW_LIBS="$(call VIEW_LIBS,$*)")
 
-CORNER_slow      = slow_1p08V_125C
-CORNER_fast      = fast_1p32V_m40C
-CORNER_typ       = typ_1p20V_25C
-SRAM_CORNER_slow = slow_1p08V_125C
-SRAM_CORNER_fast = fast_1p32V_m55C
-SRAM_CORNER_typ  = typ_1p20V_25C
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+
+# Cells narrower than about two pixels are left out of a picture, so it is
+# drawn with 2000 pixels on its long side and then halved.
+DRAW_WIDTH = 2000
+
+KIT_LEFS = $(TECH_LEF) $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+           $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
+IMAGE_LEFS_pca_channel = $(KIT_LEFS)
+IMAGE_LEFS_pca_top     = $(KIT_LEFS) $(PARTITION)/pca_channel.lef
+
+$(BUILD)/%/image.stamp: FORCE $(BUILD)/%/placed.def $$(VIEWS_$$*)
+	@$(STAMP) $@ $(IMAGE_VALUES) DRAW_WIDTH=$(DRAW_WIDTH) \
+	  -- $(BUILD)/$*/placed.def $(IMAGE_LEFS_$*) $(ROOT)/flow/draw_layout.tcl $(ROOT)/tools/flow.mk
+
+$(ROOT)/doc/images/%_placed.png: $(BUILD)/%/image.stamp
+	mkdir -p $(dir $@)
+	$(call draw,$(ROOT)/flow/draw_layout.tcl,DRAW_DEF=$(BUILD)/$*/placed.def DRAW_LEFS="$(IMAGE_LEFS_$*)" \
+	  DRAW_PNG=$(BUILD)/$*/placed_large.png DRAW_WIDTH=$(DRAW_WIDTH),$(BUILD)/$*/image.log)
+	$(call halve,$(BUILD)/$*/placed_large.png,$@)
 
 .PHONY: clean
 clean:

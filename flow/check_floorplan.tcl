@@ -345,9 +345,11 @@ foreach {clock indices} [setting SCAN_CHAINS] {
   }
 }
 
-# Follows a chain from its scan_in net through buffers to the next scan data
-# pin, until it meets a port or a partition's scan pin.
-proc next_hop {net} {
+# Follows a chain from its scan_in net through buffers and inverters to the
+# next scan data pin, until it meets a port or a partition's scan pin. Setup
+# repair splits chain nets with inverter pairs, so the hop also returns how
+# many inverters it passed.
+proc next_hop {net {inverters 0}} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       continue
@@ -356,15 +358,21 @@ proc next_hop {net} {
     set master [$inst getMaster]
     set pin [[$iterm getMTerm] getName]
     if {$pin eq "SCD"} {
-      return [list flop $inst]
+      return [list flop $inst $inverters]
     }
     if {[$master getType] eq "BLOCK" && [string match scan_in* $pin]} {
-      return [list partition $inst $pin]
+      return [list partition $inst $pin $inverters]
     }
+    set passed -1
     if {[string match sg13g2_buf_* [$master getName]] || [string match sg13g2_dly* [$master getName]]} {
+      set passed $inverters
+    } elseif {[string match sg13g2_inv_* [$master getName]]} {
+      set passed [expr {$inverters + 1}]
+    }
+    if {$passed >= 0} {
       foreach out [$inst getITerms] {
         if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-          set found [next_hop [$out getNet]]
+          set found [next_hop [$out getNet] $passed]
           if {[lindex $found 0] ne "none"} {
             return $found
           }
@@ -374,7 +382,7 @@ proc next_hop {net} {
   }
   foreach bterm [$net getBTerms] {
     if {[string match scan_out* [$bterm getName]]} {
-      return [list port [$bterm getName]]
+      return [list port [$bterm getName] $inverters]
     }
   }
   return [list none]
@@ -401,6 +409,9 @@ foreach {clock indices} [setting SCAN_CHAINS] {
       }
       set inst [lindex $hop 1]
       set name [$inst getName]
+      if {[lindex $hop 2] % 2} {
+        lappend problems "inverted into $name"
+      }
       if {![dict exists $clock_of $name] || [dict get $clock_of $name] ne $clock} {
         lappend problems "[$inst getName] is not on $clock"
       }
@@ -411,7 +422,7 @@ foreach {clock indices} [setting SCAN_CHAINS] {
         break
       }
     }
-    if {$hop ne [list port "scan_out\[$index\]"]} {
+    if {[lrange $hop 0 1] ne [list port "scan_out\[$index\]"] || [lindex $hop 2] % 2} {
       lappend problems "ends at $hop"
     }
     if {$length > [setting SCAN_MAX_LENGTH]} {
@@ -436,7 +447,8 @@ if {$level eq "pca_top"} {
   for {set index 0} {$index < 24} {incr index} {
     set hop [next_hop [[$block findBTerm "scan_in\[$index\]"] getNet]]
     set expected [list partition u_channel[expr {$index / 6}] "scan_in\[[expr {$index % 6}]\]"]
-    if {[lindex $hop 0] ne "partition" || [[lindex $hop 1] getName] ne [lindex $expected 1] || [lindex $hop 2] ne [lindex $expected 2]} {
+    if {[lindex $hop 0] ne "partition" || [[lindex $hop 1] getName] ne [lindex $expected 1]
+        || [lindex $hop 2] ne [lindex $expected 2] || [lindex $hop 3] % 2} {
       incr wrong
     }
   }

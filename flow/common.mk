@@ -58,6 +58,16 @@ export GPL_TIMING_DRIVEN      = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY_LB_ADDON = 0.20
 
+# Setup repair on the legal placement
+export POST_DETAIL_PLACE_TCL = $(PCA_ROOT)/flow/repair_timing.tcl
+export PLACE_SETUP_MARGIN    = 0
+export TNS_END_PERCENT       = 100
+
+# Where setup still fails after repair, chains of eight or more rebuffer
+# buffers are taken out and the repair runs again.
+export REPAIR_BUFFER_CELLS   = sg13g2_buf_*
+export REPAIR_CHAIN_LENGTH   = 8
+
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------

@@ -27,6 +27,8 @@ foreach clock [all_clocks] {
   }
   lappend lines [format "%-30s %12.3f ns" "worst setup slack $name" [get_property [lindex $paths 0] slack]]
 }
+lappend lines [format "%-30s %12s ns" "total negative setup slack" \
+  [sta::format_time [sta::total_negative_slack_cmd max] 3]]
 
 # ----------------------------------------------------------------------------
 # Area and outline

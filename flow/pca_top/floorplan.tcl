@@ -74,6 +74,14 @@ set least_width [expr {$partition_width + $::env(PARTITION_GAP) + $::env(LOGIC_C
 set core_width [expr {max($fill_width, $least_width)}]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 
+# With the strip rule binding, the top's utilization follows the partition
+# alone. The free area grows linearly with the partition height h at a fixed
+# partition aspect, which gives the height at which the target is met.
+set strip_rule [expr {$least_width - $partition_width}]
+set aspect     [expr {$partition_width / $partition_height}]
+set target_height [expr {($own_area - 3.0 * $channel * $strip_rule) \
+  / (3.0 * $channel * $aspect + 4.0 * $strip_rule)}]
+
 set die_width  [expr {$core_width + 2.0 * $margin_x}]
 set die_height [expr {$core_height + 2.0 * $margin_y}]
 set die_area   [expr {$die_width * $die_height / 1e6}]
@@ -95,6 +103,9 @@ set lines [list \
   [format "%-34s %12s um" "partition" [format "%.2f x %.2f" $partition_width $partition_height]] \
   [format "%-34s %12.1f %%" "utilization" [expr {100.0 * $utilization}]] \
   [format "%-34s %12s um" "core" [format "%.2f x %.2f" $core_width $core_height]] \
+  [format "%-34s %12.1f um" "core width for the target" $fill_width] \
+  [format "%-34s %12.1f um" "core width from the strip rule" $least_width] \
+  [format "%-34s %12.1f um" "partition height for the target" $target_height] \
   [format "%-34s %12.1f um" "east strip" $strip] \
   [format "%-34s %12.1f um" "logic column west of the banks" $column] \
   [format "%-34s %12s um" "die" [format "%.2f x %.2f" $die_width $die_height]] \

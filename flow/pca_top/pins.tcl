@@ -111,7 +111,10 @@ foreach side {west north east south} {
 }
 
 set_io_pin_constraint -pin_names [dict get $edge_pins west]  -region left:*
-set_io_pin_constraint -pin_names [dict get $edge_pins north] -region top:*
+# The register file sits at the north end of the east strip, so the AXI
+# pins stay above the strip and off the partition column.
+set strip_west [expr {double($partition_east) / $dbu + $::env(PARTITION_GAP)}]
+set_io_pin_constraint -pin_names [dict get $edge_pins north] -region top:$strip_west-$die_width
 set_io_pin_constraint -pin_names [dict get $edge_pins east]  -region right:$result_low-$die_height
 set_io_pin_constraint -pin_names [dict get $edge_pins south] -region bottom:*
 
