@@ -167,13 +167,15 @@ not counted towards a period.
 -------------
 
 The slave follows AXI4-Lite on ``cfg_clk`` with a 12-bit address and 32-bit
-data. ``axi_awprot`` and ``axi_arprot`` are ignored, and ``axi_wstrb`` is
-ignored (every write is a full word). Write address and write data may
+data. ``axi_awprot`` and ``axi_arprot`` are ignored, and so are address bits
+1:0. Byte lanes whose ``axi_wstrb`` bit is low are not written, and command
+bits in them count as 0. Write address and write data may
 arrive in either order or together. Every response is OKAY. Each direction
 takes one transaction at a time.
 
 A read and a write accepted in the same cycle both take effect, and the read
-returns the value from before the write. A command that reaches the core
+returns the value from before the write. A write takes effect one cycle
+after both its address and its data have been accepted. A command that reaches the core
 domain (CLEAR, or a write of 1 to a STATUS bit) acts in exactly one
 ``core_clk`` cycle.
 

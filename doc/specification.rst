@@ -318,7 +318,10 @@ The scheduler serves channels whose ``cpi_ready`` is set and whose
 order from the channel after the one last served. It requests the 16
 columns of that CPI in gate order, one every 64 cycles, and pulses
 ``cpi_release`` after the last column's data has arrived. It starts a
-column only when the result FIFO has room for that column's result.
+column only when the result FIFO has room for that column's result: columns
+of the last CPI of a period are counted from request until their result
+leaves the FIFO, at most 4 at a time. A request follows the previous one by
+at least 64 cycles and only after that column's first word has arrived.
 
 4.2 FFT
 -------
@@ -373,7 +376,10 @@ bins 1 to 63, the lower bin winning a tie, at bin ``kb``. The result word is
    25:0      ``usat(S >> rpt_shift, 26)``
    ========  ==========================================
 
-Results of one channel leave in gate order and period order. Results of
+The result word is formed as it enters a 4-entry result FIFO, which feeds a
+registered output stage with a skid register, so ``res_ready`` drives only
+register inputs. Results of one channel leave in gate order and period
+order. Results of
 different channels may interleave at period boundaries.
 
 4.5 Settings per channel
@@ -384,6 +390,28 @@ each channel at the first column of that channel's accumulation period and
 travel with the column through power, accumulation and report. A change
 written by the host therefore acts on each channel at its own next period.
 A CPI count of 0 acts as 1.
+
+4.6 Result latency
+------------------
+
+The last corner-turn read of a column and that gate's result at the east
+port are 84 ``core_clk`` cycles apart while ``res_ready`` is high, against a
+limit of 90. The stages add up as follows.
+
+.. table:: Result latency
+
+   =============================================================  ======  ==========
+   Step                                                           Cycles  Cumulative
+   =============================================================  ======  ==========
+   SRAM read, capture, partition output and top input registers   4       4
+   FFT delay lines (last input to last output)                    63      67
+   FFT pipeline registers                                         10      77
+   Bin power (squares, sum, shift and saturation)                 3       80
+   Accumulator add                                                1       81
+   Sideband compare                                               1       82
+   Result FIFO entry                                              1       83
+   Output register                                                1       84
+   =============================================================  ======  ==========
 
 5. Clocks, resets and modes
 ===========================
