@@ -595,28 +595,69 @@ by a register before any logic.
 8. Registers
 ============
 
-The register file is at byte addresses on a 12-bit space, 32 bits wide.
-Unmapped addresses read as 0 and ignore writes, and every response is OKAY.
-A read and a write accepted in the same cycle are both carried out, and the
-read returns the value from before the write. A status event in the same
-core cycle as a write of 1 to its bit leaves the bit set. A write to CLEAR
-acts once, at the next slot start of each named channel.
+The register map and the rules of access are given in the Rectorite-PCA
+interface, section 5. Configuration lives in ``cfg_clk`` registers and is
+taken into the core domain by ``core_clk`` registers, which are ordinary
+synchronous paths. Status counters live in the partitions and sticky bits in
+the top's core domain.
 
-.. table:: Register map
+9. Size and lane count
+======================
 
-   =======  ==============  ====  =====================================================
-   Offset   Name            Type  Fields
-   =======  ==============  ====  =====================================================
-   0x000    ID              RO    0x50434101
-   0x004    CTRL            RW    [3:0] channel enable, reset 0
-   0x008    CLEAR           WO    [3:0] clear the reference of channel c (command)
-   0x00C    ALPHA           RW    [2:0] averaging shift, reset 3
-   0x010    ACCUM           RW    [7:0] CPIs per period, reset 1; [12:8] power shift,
-                                  reset 0; [20:16] report shift, reset 0
-   0x014    STATUS          W1C   [3:0] window dropped, [7:4] CPI overrun,
-                                  [11:8] write queue overflow, per channel; sticky
-   0x018    RESULTS         RO    [15:0] results sent, wrapping
-   0x020    CHn_PULSES      RO    [15:0] ``sts_pulses`` of channel n, at 0x020 + 16n
-   0x024    CHn_DROPS       RO    [15:0] ``sts_drops``, at 0x024 + 16n
-   0x028    CHn_INTERVAL    RO    [8:0] ``sts_interval``, at 0x028 + 16n
-   =======  ==============  ====  =====================================================
+9.1 Trial synthesis
+-------------------
+
+The first synthesis of the full RTL, at the planned ``LANES = 8``, gave the
+figures below (run R1 in the run records). The partition's largest units
+were the correlator (0.148 mm2), the window buffers (0.141 mm2), the
+interpolator (0.106 mm2) and the reference (0.087 mm2). The top's largest
+was the FFT (0.278 mm2).
+
+.. table:: Trial synthesis at LANES = 8
+
+   =========================  ===============  ===========  =============
+   Figure                     ``pca_channel``  ``pca_top``  Plan
+   =========================  ===============  ===========  =============
+   Synthesized cells          46,800           31,807       26,000 / 21,000
+   Flip-flops                 3,948            3,522
+   Latches                    4,608            1,664
+   Standard-cell area         0.701 mm2        0.475 mm2
+   Placed cells               51,353           36,103
+   =========================  ===============  ===========  =============
+
+9.2 Lane count
+--------------
+
+``LANES`` is set within 2 to 8 to come nearest 125,000 placed cells for the
+whole block. One lane, with its share of the peak search, adds about 1,930
+placed cells and 0.026 mm2 to a partition, so 7,720 cells to the block. The
+block placed 241,500 cells at ``LANES = 8`` (four partitions of 51,353 and a
+top of 36,103), and every lane count from 2 to 8 stays above 125,000. The
+nearest is ``LANES = 2``, which placed 195,600 cells (four partitions of
+39,755 and a top of 36,566, run R2).
+
+At ``LANES = 2`` a slot has ``P = 9`` passes and lasts ``32 * 9 + 32 = 320``
+core cycles, so a channel accepts a pulse every 320 cycles (2.46 us).
+
+9.3 Outline
+-----------
+
+A partition holds its standard cells, their scan twins and 17.5% for tree
+and repair buffers, beside its four SRAMs (0.319 mm2), at 62% utilization.
+At ``LANES = 2`` that gives a core of 1847.5 x 911.0 um and a 2:1 die of
+1867.7 x 933.7 um (1.744 mm2).
+
+The top's core is four partition heights and three channels of 37.8 um tall
+(3848.0 um). Its width is the larger of two figures: the width at which the
+top's own cells and its eight SRAMs fill 60% of the core less the partition
+outlines (2359.8 um), and the width that the east strip needs for a bank, its
+40 um west halo, the 37.8 um gap to the partitions and an 80 um logic column
+(2442.1 um). The strip rule wins, so the top's utilization is 52% rather
+than 60%, and the die is 2482.6 x 3893.4 um (9.67 mm2, height over width
+1.57).
+
+This is 2.67 mm2 above the 7.0 mm2 limit, which stays open. The partitions
+alone take 6.98 mm2. A 7.0 mm2 die needs a partition no taller than about
+771 um, whose core leaves 0.39 mm2 at 62% for standard cells with their
+scan twins and growth, against the 0.72 mm2 that the floorplan estimates at
+``LANES = 2``.

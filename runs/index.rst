@@ -1,0 +1,23 @@
+.. ===========================================================================
+.. index.rst : table of implementation runs
+.. ===========================================================================
+
+===========
+Run records
+===========
+
+Each run that decided something has a record beside this table. Slacks are
+at the slow corner with ideal clocks until the clock tree is built, and are
+worst negative slack (WNS) and total negative slack (TNS) of ``core_clk``.
+Hold, overflow and DRC counts appear once routing is part of the flow.
+
+.. table:: Runs
+
+   ====  ===========  ====================  =======  ========  ========  ====  ========  ====  ===========
+   Run   Commit       Stage reached         Level    WNS (ns)  TNS (ns)  Hold  Overflow  DRC   Area (mm2)
+   ====  ===========  ====================  =======  ========  ========  ====  ========  ====  ===========
+   R1    ``bc96189``  placement, no repair  channel  -5.32     n/a       n/a   n/a       n/a   0.796 cells
+   R1    working      placement, no repair  top      -4.36     n/a       n/a   n/a       n/a   0.559 cells
+   R2    ``813543c``  placement, repaired   channel  0.000     0.000     n/a   n/a       n/a   0.637 cells
+   R2    ``813543c``  placement, repaired   top      -0.017    -0.066    n/a   n/a       n/a   0.568 cells
+   ====  ===========  ====================  =======  ========  ========  ====  ========  ====  ===========
