@@ -104,7 +104,7 @@ reason = "in shift the reset synchronizers are bypassed, so the tester drives ev
 # -----------------------------------------------------------------------------
 [[allow]]
 what   = "latch"
-names  = ["*.u_latch"]
+names  = ["*.word_q*"]
 reason = "window buffers, reference, correlator copy and write queue are latch arrays behind pca_latch_rf"
 
 # -----------------------------------------------------------------------------

@@ -94,7 +94,7 @@ reason = "in shift the reset synchronizers are bypassed, so the tester drives ev
 # -----------------------------------------------------------------------------
 [[allow]]
 what   = "latch"
-names  = ["*.u_latch"]
+names  = ["*.word_q*"]
 reason = "the FFT's 32-deep and 16-deep delay lines are latch arrays behind pca_latch_rf"
 
 [[allow]]

@@ -40,12 +40,13 @@ module pca_latch_rf #(
       .GCLK (word_gclk)
     );
 
-    for (genvar b = 0; b < WIDTH; b++) begin : g_bit
-      sg13g2_dlhq_1 u_latch (
-        .D    (wdata_q[b]),
-        .GATE (word_gclk),
-        .Q    (word_q[w][b])
-      );
+    // Inferred latches, mapped to the kit's latch cell by synthesis. No word
+    // is read on the edge that opens it, so a simulator's ordering of that
+    // edge never shows.
+    always_latch begin
+      if (word_gclk) begin
+        word_q[w] = wdata_q;
+      end
     end
   end
 
