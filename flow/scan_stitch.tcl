@@ -234,3 +234,6 @@ foreach chain $chains {
   puts $report $line
 }
 close $report
+
+# Supplies of the new scan-out buffers
+global_connect
