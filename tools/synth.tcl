@@ -64,7 +64,10 @@ read_sdc -read_dir $env(SDC_HELPER_DIR) $sdc_file
 # Build and write
 # ----------------------------------------------------------------------------
 
-synthesize
+# The inner stages guide the equivalence check and leave the netlist as it
+# is.
+file delete -force $out_dir/stages
+synthesize -stages $out_dir/stages
 report_results
 write_netlist -flat -paths $out_dir/synth.v
 
