@@ -6,12 +6,16 @@ ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 BUILD := $(ROOT)/build
 
 include $(ROOT)/tools/flow.mk
+include $(ROOT)/tools/equiv.mk
 
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
 .SECONDARY:
 
 LEVELS = pca_channel pca_top
+
+comma := ,
+space := $(subst ,, )
 
 # ----------------------------------------------------------------------------
 # Sources
@@ -67,7 +71,8 @@ STAMP = $(ROOT)/flow/stamp.sh
 # Scripts that one stage alone reads are kept out of the other stage's
 # stamp. Any other flow script counts for both.
 FLOW_SCRIPTS     = $(sort $(wildcard $(ROOT)/flow/*.tcl $(ROOT)/flow/*.mk $(ROOT)/flow/$(1)/*))
-SIDE_SCRIPTS     = $(addprefix $(ROOT)/flow/,check_floorplan.tcl timing_view.tcl draw_layout.tcl)
+SIDE_SCRIPTS     = $(addprefix $(ROOT)/flow/,check_floorplan.tcl check_placed.tcl timing_view.tcl \
+                     draw_layout.tcl write_netlist.tcl)
 FLOORPLAN_ONLY   = $(addprefix $(ROOT)/flow/,rows.tcl tracks.tcl scan_swap.tcl \
                      $(addprefix $(1)/,floorplan.tcl macros.tcl pdn.tcl pins.tcl))
 PLACE_ONLY       = $(addprefix $(ROOT)/flow/,scan_stitch.tcl repair_timing.tcl report_place.tcl)
@@ -187,6 +192,80 @@ $(ROOT)/doc/images/%_placed.png: $(BUILD)/%/image.stamp
 	$(call draw,$(ROOT)/flow/draw_layout.tcl,DRAW_DEF=$(BUILD)/$*/placed.def DRAW_LEFS="$(IMAGE_LEFS_$*)" \
 	  DRAW_PNG=$(BUILD)/$*/placed_large.png DRAW_WIDTH=$(DRAW_WIDTH),$(BUILD)/$*/image.log)
 	$(call halve,$(BUILD)/$*/placed_large.png,$@)
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+SIGNOFF   ?= signoff
+CI         = $(BUILD)/ci
+CI_BUDGET ?= 9600
+
+# Steps in running order. A step written STEP:NEEDED runs only once NEEDED
+# has passed in the same run, and fails otherwise. Mutants come last
+# because they repeat every bench run many times.
+CI_STEPS = lock model cases \
+           $(foreach level,$(LEVELS),bench-$(level)) \
+           place \
+           $(foreach check,early floorplan placed equiv,$(foreach level,$(LEVELS),$(check)-$(level):place)) \
+           $(foreach level,$(LEVELS),mutants-$(level):bench-$(level))
+
+.PHONY: ci $(addprefix ci-,$(foreach step,$(CI_STEPS),$(firstword $(subst :, ,$(step)))))
+ci:
+	@MAKE="$(MAKE)" CI_BUDGET=$(CI_BUDGET) $(ROOT)/flow/ci_steps.sh $(CI)/logs $(CI_STEPS)
+
+ci-lock:
+	cd $(ROOT) && $(SIGNOFF) lock
+
+ci-model:
+	cd $(ROOT) && python3 model/test_model.py
+
+# The generators write beside their own copy of the model, so the committed
+# files are compared and never rewritten.
+ci-cases:
+	rm -rf $(CI)/generated
+	mkdir -p $(CI)/generated/model $(CI)/generated/rtl
+	cp $(ROOT)/model/*.py $(CI)/generated/model/
+	python3 $(CI)/generated/model/gen_cases.py
+	python3 $(CI)/generated/model/gen_twiddles.py $(CI)/generated/rtl/pca_fft_twiddle_rom.sv
+	diff -r $(CI)/generated/tests/cases $(ROOT)/tests/cases
+	diff $(CI)/generated/rtl/pca_fft_twiddle_rom.sv $(ROOT)/rtl/top/pca_fft_twiddle_rom.sv
+
+# Sign-off runs of a few checks end SIGNOFF PARTIAL at best.
+# $(call signoff_partial,LEVEL,OPTIONS,OUT,CHECKS)
+define signoff_partial
+mkdir -p $(CI)
+cd $(ROOT) && $(SIGNOFF) run signoff/$(1).toml -j $(NUM_CORES) $(2) --out $(CI)/$(3) \
+  > $(CI)/$(3).log 2>&1; echo $$? > $(CI)/$(3).status; cat $(CI)/$(3).log
+python3 $(ROOT)/flow/ci_verdict.py $(CI)/$(3) $(4)
+endef
+
+$(addprefix ci-bench-,$(LEVELS)): ci-bench-%:
+	$(call signoff_partial,$*,--only lock$(comma)design$(comma)bench,bench-$*,lock design bench)
+
+$(addprefix ci-mutants-,$(LEVELS)): ci-mutants-%:
+	$(call signoff_partial,$*,--only mutants,mutants-$*,mutants)
+
+ci-place: place ;
+
+$(addprefix ci-early-,$(LEVELS)): ci-early-%: $(BUILD)/%/placed.def
+	$(call signoff_partial,$*,--early build/$*/placed.def,early-$*,lock sdc constrained exceptions)
+
+# The floorplan check may miss a target that signoff/pending lists under
+# LEVEL/floorplan/ITEM, and fails on any other miss.
+$(addprefix ci-floorplan-,$(LEVELS)): ci-floorplan-%: $(BUILD)/%/placed.def
+	mkdir -p $(CI)
+	$(MAKE) --no-print-directory check-floorplan-$* > $(CI)/floorplan-$*.log 2>&1; \
+	  echo $$? > $(CI)/floorplan-$*.status; cat $(CI)/floorplan-$*.log
+	python3 $(ROOT)/flow/ci_pending.py $(ROOT)/signoff/pending $*/floorplan \
+	  $(CI)/floorplan-$*.log $(CI)/floorplan-$*.status
+
+$(addprefix ci-placed-,$(LEVELS)): ci-placed-%: $(BUILD)/%/placed.def
+	$(call pnr_script,$(ROOT)/flow/check_placed.tcl,CHECK_DB=$(BUILD)/$*/placed.odb \
+	  CHECK_REPORT=$(BUILD)/$*/placed_check.rpt)
+
+$(addprefix ci-equiv-,$(LEVELS)): ci-equiv-%: $(BUILD)/%/placed.def
+	$(call equivalence,$*)
 
 .PHONY: clean
 clean:
