@@ -50,9 +50,9 @@ regard to any clock, and must be held low for at least 16 cycles of its own
 clock, with ``core_clk`` and ``cfg_clk`` running. Release may also be
 asynchronous.
 
-The core reset acts 12 ``core_clk`` edges after ``core_rst_n`` falls and ends
-12 edges after it rises, at the same edge in every partition and in the
-top. Before it acts, the AXI ready outputs have fallen, so no AXI transfer
+The core reset acts within 12 ``core_clk`` edges after ``core_rst_n`` falls
+and ends 12 edges after it rises, at the same edge in every partition and in
+the top. Before it acts, the AXI ready outputs have fallen, so no AXI transfer
 is accepted while the core is in reset. After release, the AXI ready outputs
 rise once the core reset has ended.
 
@@ -182,8 +182,9 @@ domain (CLEAR, or a write of 1 to a STATUS bit) acts in exactly one
 5.2 Registers
 -------------
 
-The registers are listed below at their byte offsets. Unmapped offsets read
-0 and ignore writes.
+The registers are listed below at their byte offsets. Unmapped offsets and
+unused bits read 0, and writes to them and to read-only registers are
+ignored.
 
 .. table:: Register map
 
@@ -231,6 +232,11 @@ of each channel, so that no pulse, CPI or period mixes two settings.
 
 A STATUS bit whose event occurs in the same core cycle as a write of 1 to it
 stays set. Writing CLEAR twice before the next slot start clears once.
+
+``CHn_PULSES`` counts every accepted window, including the pulses of a CPI
+that is later discarded. A window that arrives while its channel is disabled
+is not counted as dropped, whether or not a buffer was free. STATUS lives in
+the core domain and is kept through ``cfg_rst_n``.
 
 6. Scan
 =======
