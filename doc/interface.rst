@@ -250,3 +250,76 @@ selects shift. The block has 30 chains of at most 1,000 flip-flops:
 and ``scan_out[29]`` its ``cfg_clk`` chain. The latch arrays and SRAMs are
 not in the chains, and the SRAMs are disabled while ``scan_mode`` is high.
 In functional operation ``scan_mode`` and ``scan_en`` are held low.
+
+7. Port timing
+==============
+
+Every port budget counts from the mean arrival of the port's clock at the
+block's own registers, not from the clock port. The neighbouring blocks
+(the capture block on the west, the reporting block on the east and the
+control fabric on the north) must therefore be clocked with the same
+insertion delay from the chip clock as this block's registers, so that a
+budget means the same on both sides. The block's insertion delay per
+corner is given here once the clock tree is built, and at most 5.1 ns at
+the slow corner for ``core_clk``.
+
+The budgets and the driver and load that the constraints assume at each port
+are listed below.
+
+.. list-table:: Port budgets, drivers and loads
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay (ns)
+     - Output delay (ns)
+     - Driver
+     - Load
+   * - ``chC_smp_*``
+     - ``smp_clk``
+     - 0.8 to 4.0
+     - n/a
+     - ``sg13g2_buf_4``
+     - n/a
+   * - ``res_ready``
+     - ``core_clk``
+     - 0 to 3.1
+     - n/a
+     - ``sg13g2_buf_4``
+     - n/a
+   * - ``res_data``, ``res_valid``
+     - ``core_clk``
+     - n/a
+     - 0 to 3.1
+     - n/a
+     - 10 fF
+   * - ``axi_*`` inputs
+     - ``cfg_clk``
+     - 0 to 7.7
+     - n/a
+     - ``sg13g2_buf_4``
+     - n/a
+   * - ``axi_*`` outputs
+     - ``cfg_clk``
+     - n/a
+     - 0 to 7.7
+     - n/a
+     - 10 fF
+   * - clock ports
+     - n/a
+     - n/a
+     - n/a
+     - ``sg13g2_buf_8``
+     - n/a
+   * - resets, ``scan_*``
+     - n/a
+     - n/a
+     - n/a
+     - ``sg13g2_buf_4``
+     - 10 fF
+
+The reset ports are asynchronous and carry a
+delay bound of 6.0 ns to every synchronizer and no hold check. In
+functional mode ``scan_in`` and ``scan_out`` of each chain are timed on that
+chain's clock at half its period. In scan shift every port is timed on
+``scan_clk`` with 8.0 ns in and out.
