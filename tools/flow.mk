@@ -95,3 +95,17 @@ endef
 define halve
 $(MAGICK) $(1) -resize 50% $(2)
 endef
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+KLAYOUT ?= klayout
+
+GDS_VALUES = 'stream=$(shell $(KLAYOUT) -v 2>&1 | head -1)'
+
+# $(call check_gds,GDS,DEF,TOP)
+define check_gds
+$(KLAYOUT) -b -r $(ROOT)/flow/check_gds.py -rd gds=$(1) -rd def_file=$(2) -rd topcell=$(3) \
+  -rd tech_lef=$(TECH_LEF)
+endef
