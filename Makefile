@@ -102,12 +102,6 @@ $(addprefix check-floorplan-,$(LEVELS)): check-floorplan-%: $(BUILD)/%/placed.de
 	$(call pnr_script,$(ROOT)/flow/check_floorplan.tcl,CHECK_LEVEL=$* CHECK_DB=$(BUILD)/$*/placed.odb \
 	  CHECK_SDC=$(BUILD)/$*/placed.sdc CHECK_BUILD=$(BUILD)/$* CHECK_CONFIG=$(ROOT)/flow/$*/config.mk)
 
-# Later stages are not part of the flow yet, so they fail rather than pass.
-LATER = $(foreach stage,cts route finish,$(addprefix $(stage)-,$(LEVELS)))
-.PHONY: $(LATER)
-$(LATER):
-	@echo "$@: stage not implemented"; exit 1
-
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
@@ -146,29 +140,18 @@ $(BUILD)/%/placed.def: $(BUILD)/%/placed.stamp
 	$(call orfs,$*,$(SDC_$*),do-place)
 	cp $(call results,$*)/3_place.odb $(BUILD)/$*/placed.odb
 	cp $(call results,$*)/3_place.sdc $(BUILD)/$*/placed.sdc
-	$(call pnr_script,$(ROOT)/flow/write_views.tcl,VIEW_DB=$(BUILD)/$*/placed.odb VIEW_DEF=$@ \
-	  $(if $(filter pca_channel,$*),VIEW_LEF=$(BUILD)/$*/$*.lef))
+	$(call pnr_script,$(ROOT)/flow/write_views.tcl,VIEW_DB=$(BUILD)/$*/placed.odb VIEW_DEF=$@)
 	$(call pnr_script,$(ROOT)/flow/report_place.tcl,REPORT_DB=$(BUILD)/$*/placed.odb \
 	  REPORT_SDC=$(BUILD)/$*/placed.sdc REPORT_LIBS="$(LIBS_$*)" REPORT_FILE=$(BUILD)/$*/placed.rpt)
 
 # ----------------------------------------------------------------------------
-# Partition views
+# Back end and measurements
 # ----------------------------------------------------------------------------
 
-$(PARTITION)/pca_channel.lef: $(PARTITION)/placed.def ;
-
-VIEW_LIBS = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(CORNER_$(1)).lib \
-            $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_$(SRAM_CORNER_$(1)).lib
-
-$(PARTITION)/view_%.stamp: FORCE $(PARTITION)/placed.def
-	@$(STAMP) $@ $(PNR_VALUES) CORNER=$* \
-	  -- $(PARTITION)/placed.odb $(PARTITION)/placed.sdc $(ROOT)/flow/timing_view.tcl \
-	  $(call VIEW_LIBS,$*) $(PNR_FILES)
-
-$(PARTITION)/pca_channel_%.lib: $(PARTITION)/view_%.stamp
-	$(call pnr_script,$(ROOT)/flow/timing_view.tcl,VIEW_DB=$(PARTITION)/placed.odb \
-	  VIEW_SDC=$(PARTITION)/placed.sdc VIEW_NAME=pca_channel_$* VIEW_LIB=$@ \
-	  VIEW_LIBS="$(call VIEW_LIBS,$*)")
+# The partition's clock tree, routing, GDS and views for the top, and the
+# project's own measurements of the targets that sign-off does not judge
+include $(ROOT)/flow/backend.mk
+include $(ROOT)/flow/measure.mk
 
 # ----------------------------------------------------------------------------
 # Pictures

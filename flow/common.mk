@@ -14,7 +14,10 @@ SRAM      = RM_IHPSG13_1P_512x32_c2_bm_bist
 
 export TECH_LEF  = $(KIT_CELLS)/lef/sg13g2_tech.lef
 export SC_LEF    = $(KIT_CELLS)/lef/sg13g2_stdcell.lef
-export GDS_FILES = $(KIT_CELLS)/gds/sg13g2_stdcell.gds
+
+# The GDS merge reads GDS_FILES alone, so the macros' layouts are named in
+# it too, or their cells stream out empty.
+export GDS_FILES = $(KIT_CELLS)/gds/sg13g2_stdcell.gds $(ADDITIONAL_GDS)
 
 export ADDITIONAL_LEFS += $(KIT_SRAM)/lef/$(SRAM).lef
 export ADDITIONAL_GDS  += $(KIT_SRAM)/gds/$(SRAM).gds
@@ -57,6 +60,10 @@ export SCAN_SYNC_FILE        = $(PCA_BUILD)/sync_first.txt
 export GPL_TIMING_DRIVEN      = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY_LB_ADDON = 0.20
+
+# Sign-off times the slow corner with 12% more capacitance than the
+# extraction rules give, so load repair keeps that much in hand and more.
+export CAP_MARGIN = 20
 
 # Setup repair on the legal placement
 export POST_DETAIL_PLACE_TCL = $(PCA_ROOT)/flow/repair_timing.tcl

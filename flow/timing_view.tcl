@@ -1,5 +1,5 @@
 # ============================================================================
-# timing_view.tcl : Liberty view of the placed partition, one corner
+# timing_view.tcl : Liberty view of the routed partition, one corner
 # ============================================================================
 
 # One corner per session, because a session with several corners writes
@@ -20,8 +20,11 @@ foreach line [split [read $source] \n] {
 }
 close $source
 close $constraints
+
+set ::clock_tree_built 1
 read_sdc $::env(VIEW_LIB).sdc
+set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
 
 write_timing_model -library_name $::env(VIEW_NAME) $::env(VIEW_LIB)

@@ -3,7 +3,9 @@
 # ============================================================================
 
 read_db $::env(VIEW_DB)
-write_def $::env(VIEW_DEF)
+if {[info exists ::env(VIEW_DEF)]} {
+  write_def $::env(VIEW_DEF)
+}
 
 # The default bloat is kept, because -bloat_occupied_layers writes the
 # signal pins without shapes.

@@ -13,11 +13,12 @@ Hold, overflow and DRC counts appear once routing is part of the flow.
 
 .. table:: Runs
 
-   ====  ===========  ====================  =======  ========  ========  ====  ========  ====  ===========
-   Run   Commit       Stage reached         Level    WNS (ns)  TNS (ns)  Hold  Overflow  DRC   Area (mm2)
-   ====  ===========  ====================  =======  ========  ========  ====  ========  ====  ===========
-   R1    ``bc96189``  placement, no repair  channel  -5.32     n/a       n/a   n/a       n/a   0.796 cells
-   R1    working      placement, no repair  top      -4.36     n/a       n/a   n/a       n/a   0.559 cells
-   R2    ``813543c``  placement, repaired   channel  0.000     0.000     n/a   n/a       n/a   0.637 cells
-   R2    ``813543c``  placement, repaired   top      -0.017    -0.066    n/a   n/a       n/a   0.568 cells
-   ====  ===========  ====================  =======  ========  ========  ====  ========  ====  ===========
+   ====  ===========  ====================  =======  ========  ========  ======  ========  ====  ===========
+   Run   Commit       Stage reached         Level    WNS (ns)  TNS (ns)  Hold    Overflow  DRC   Area (mm2)
+   ====  ===========  ====================  =======  ========  ========  ======  ========  ====  ===========
+   R1    ``bc96189``  placement, no repair  channel  -5.32     n/a       n/a     n/a       n/a   0.796 cells
+   R1    working      placement, no repair  top      -4.36     n/a       n/a     n/a       n/a   0.559 cells
+   R2    ``813543c``  placement, repaired   channel  0.000     0.000     n/a     n/a       n/a   0.637 cells
+   R2    ``813543c``  placement, repaired   top      -0.017    -0.066    n/a     n/a       n/a   0.568 cells
+   R3    ``c34f24b``  GDS, views            channel  0.000     0.000     0.104   0         0     0.654 cells
+   ====  ===========  ====================  =======  ========  ========  ======  ========  ====  ===========

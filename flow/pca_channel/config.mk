@@ -49,3 +49,66 @@ export PDN_TCL = $(PCA_ROOT)/flow/pca_channel/pdn.tcl
 
 export SCAN_CHAINS = core_clk {0 1 2 3 4} smp_clk {5}
 export SCAN_BAND   = 20
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The liberty fanout limit of 8 binds the tree too. CTS_ARGS replaces the
+# flow's own tree options, so the cluster size and buffer distance are
+# repeated there. The tree builder takes no distance under 40 rows (151 um),
+# and one of 500 um gave 1.69 ns of insertion where 150 um gave 2.33 ns.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 500
+export CTS_MAX_SKEW     = 0.3
+export CTS_ARGS         = -sink_clustering_enable -repair_clock_nets \
+                          -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+                          -distance_between_buffers $(CTS_BUF_DISTANCE) \
+                          -max_skew $(CTS_MAX_SKEW)
+
+# The corner-turn SRAM clocks are scheduled 0.7 ns before the mean register
+# arrival, because their read data has little time left to its capture
+# register. The pins leave the clock net before the tree and are fed from
+# an earlier tap afterwards.
+export PRE_CTS_TCL              = $(PCA_ROOT)/flow/pre_cts.tcl
+export CLOCK_OFFSET_CLOCK       = core_clk
+export CLOCK_OFFSET_PINS        = u_corner_turn.g_bank*.u_bank.u_sram.u_macro/A_CLK
+export CLOCK_OFFSET_NS          = 0.7
+export CLOCK_OFFSET_TOLERANCE   = 0.05
+export CLOCK_OFFSET_LIMIT       = 0.10
+export CLOCK_OFFSET_SCENE       = slow
+export CLOCK_OFFSET_REACH       = 700
+export CLOCK_OFFSET_WIRE_NS_PER_MM = 0.25
+export CLOCK_OFFSET_BUFFER      = sg13g2_buf_4
+export CLOCK_OFFSET_TAP_CELLS   = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CLOCK_OFFSET_HEAD_CELLS  = sg13g2_buf_4 sg13g2_dlygate4sd1_1 \
+                                  sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
+
+# scan_clk drives both trees in scan shift, so the smp_clk tree is delayed
+# at its root to the core_clk tree's mean register arrival.
+export CLOCK_BALANCE_CLOCK     = smp_clk
+export CLOCK_BALANCE_REFERENCE = core_clk
+export CLOCK_BALANCE_TOLERANCE = 0.05
+
+# Port budgets follow the tree, so timing is repaired in the hook once the
+# constraints are read again. Hold into the SRAMs needs a margin of 0.1 ns,
+# since 0.03 ns left nothing at sign-off.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(PCA_ROOT)/flow/post_cts.tcl
+export SHIFT_SDC              = $(PCA_ROOT)/constraints/pca_channel.shift.sdc
+export SETUP_SLACK_MARGIN     = 0
+export HOLD_SLACK_MARGIN      = 0.1
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL = $(PCA_ROOT)/flow/pre_grt.tcl
+export PORT_BUFFER_CELL     = sg13g2_buf_4
+export SRAM_OUTPUT_BUFFER   = sg13g2_buf_4
+export SRAM_OUTPUT_REACH    = 100
+export PORT_DIODE_CELL      = sg13g2_antennanp
+export PORT_DIODE_PIN       = A
+
+# Decap cells break rule M1.b, so the rows get plain fill only.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

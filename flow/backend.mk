@@ -1,0 +1,142 @@
+# ============================================================================
+# backend.mk : clock tree, routing and finish of the channel partition
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Stage inputs
+# ----------------------------------------------------------------------------
+
+# The back-end scripts serve none of the earlier stages.
+BACKEND_SCRIPTS = $(addprefix $(ROOT)/flow/,backend.mk pre_cts.tcl post_cts.tcl timing_modes.tcl \
+                    clock_balance.tcl clock_offset.tcl pin_arrival.tcl pre_grt.tcl report_clocks.tcl \
+                    check_grid.tcl check_gds.py)
+SIDE_SCRIPTS   += $(BACKEND_SCRIPTS)
+
+CHANNEL_RESULTS = $(call results,pca_channel)
+CHANNEL_LOGS    = $(call orfs_logs,pca_channel)
+CHANNEL_CONFIG  = $(ROOT)/flow/pca_channel/config.mk $(ROOT)/flow/common.mk
+
+CTS_INPUTS    = $(PARTITION)/placed.odb $(PARTITION)/placed.sdc $(SDC_pca_channel) \
+                $(SDC_DIR)/pca_channel.shift.sdc \
+                $(addprefix $(ROOT)/flow/,pre_cts.tcl post_cts.tcl timing_modes.tcl clock_balance.tcl \
+                  clock_offset.tcl pin_arrival.tcl) \
+                $(CHANNEL_CONFIG) $(KIT_VIEWS) $(PNR_FILES)
+ROUTE_INPUTS  = $(PARTITION)/cts.odb $(PARTITION)/cts.sdc \
+                $(addprefix $(ROOT)/flow/,pre_grt.tcl timing_modes.tcl fastroute.tcl) \
+                $(SDC_DIR)/pca_channel.shift.sdc \
+                $(CHANNEL_CONFIG) $(KIT_VIEWS) $(PNR_FILES)
+FINISH_INPUTS = $(PARTITION)/route.odb $(PARTITION)/route.sdc \
+                $(addprefix $(ROOT)/flow/,check_grid.tcl check_gds.py report_clocks.tcl pin_arrival.tcl) \
+                $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+                $(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds \
+                $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
+                $(CHANNEL_CONFIG) $(KIT_VIEWS) $(PNR_FILES)
+
+# $(call CORNER_LIBS,CORNER)
+CORNER_LIBS = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(CORNER_$(1)).lib \
+              $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_$(SRAM_CORNER_$(1)).lib
+
+# $(call report_clocks,STAGE,ROUTED)
+define report_clocks
+$(call pnr_script,$(ROOT)/flow/report_clocks.tcl,REPORT_DB=$(PARTITION)/$(1).odb \
+  REPORT_SDC=$(SDC_pca_channel) REPORT_ROUTED=$(2) REPORT_CLOCKS="core_clk smp_clk" \
+  REPORT_CORNERS="slow fast" REPORT_LIBS_SLOW="$(call CORNER_LIBS,slow)" \
+  REPORT_LIBS_FAST="$(call CORNER_LIBS,fast)" REPORT_OFFSETS=$(PARTITION)/clock_offsets.txt \
+  REPORT_FILE=$(PARTITION)/$(1)_clocks.rpt)
+endef
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+
+.PHONY: cts-pca_channel route-pca_channel finish-pca_channel
+cts-pca_channel:    $(PARTITION)/cts.def ;
+route-pca_channel:  $(PARTITION)/route.def ;
+finish-pca_channel: $(PARTITION)/final.def $(PARTITION_VIEWS) ;
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Each stage starts again from the database that the stage before it saved.
+$(PARTITION)/cts.stamp: FORCE $(PARTITION)/placed.def
+	@$(STAMP) $@ $(PNR_VALUES) -- $(CTS_INPUTS)
+
+$(PARTITION)/cts.def: $(PARTITION)/cts.stamp
+	rm -f $(CHANNEL_RESULTS)/4_* $(CHANNEL_LOGS)/4_*
+	cp $(PARTITION)/placed.odb $(CHANNEL_RESULTS)/3_place.odb
+	cp $(PARTITION)/placed.sdc $(CHANNEL_RESULTS)/3_place.sdc
+	$(call orfs,pca_channel,$(SDC_pca_channel),do-cts)
+	cp $(CHANNEL_RESULTS)/4_cts.odb $(PARTITION)/cts.odb
+	cp $(CHANNEL_RESULTS)/4_cts.sdc $(PARTITION)/cts.sdc
+	$(call pnr_script,$(ROOT)/flow/write_views.tcl,VIEW_DB=$(PARTITION)/cts.odb VIEW_DEF=$@)
+	$(call report_clocks,cts,0)
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+$(PARTITION)/route.stamp: FORCE $(PARTITION)/cts.def
+	@$(STAMP) $@ $(PNR_VALUES) -- $(ROUTE_INPUTS)
+
+$(PARTITION)/route.def: $(PARTITION)/route.stamp
+	rm -f $(CHANNEL_RESULTS)/5_* $(CHANNEL_LOGS)/5_*
+	cp $(PARTITION)/cts.odb $(CHANNEL_RESULTS)/4_cts.odb
+	cp $(PARTITION)/cts.sdc $(CHANNEL_RESULTS)/4_cts.sdc
+	$(call orfs,pca_channel,$(SDC_pca_channel),do-route)
+	cp $(CHANNEL_RESULTS)/5_1_grt.odb $(PARTITION)/grt.odb
+	cp $(CHANNEL_RESULTS)/5_route.odb $(PARTITION)/route.odb
+	cp $(CHANNEL_RESULTS)/5_route.sdc $(PARTITION)/route.sdc
+	$(call pnr_script,$(ROOT)/flow/write_views.tcl,VIEW_DB=$(PARTITION)/grt.odb VIEW_DEF=$(PARTITION)/grt.def)
+	$(call pnr_script,$(ROOT)/flow/write_views.tcl,VIEW_DB=$(PARTITION)/route.odb VIEW_DEF=$@)
+
+# ----------------------------------------------------------------------------
+# Finish
+# ----------------------------------------------------------------------------
+
+# The final DEF is written before extraction, which drops the router's
+# patches. The GDS is streamed in the results folder, because the KLayout
+# technology finds its LEFs relative to the DEF, and a GDS streamed elsewhere
+# loses its vias with only a warning.
+$(PARTITION)/final.stamp: FORCE $(PARTITION)/route.def
+	@$(STAMP) $@ $(PNR_VALUES) $(GDS_VALUES) -- $(FINISH_INPUTS)
+
+$(PARTITION)/final.def: $(PARTITION)/final.stamp
+	rm -f $(CHANNEL_RESULTS)/6_* $(CHANNEL_LOGS)/6_*
+	cp $(PARTITION)/route.odb $(CHANNEL_RESULTS)/5_route.odb
+	cp $(PARTITION)/route.sdc $(CHANNEL_RESULTS)/5_route.sdc
+	$(call orfs,pca_channel,$(SDC_pca_channel),do-finish)
+	$(call orfs,pca_channel,$(SDC_pca_channel),do-gds)
+	$(call check_gds,$(CHANNEL_RESULTS)/6_final.gds,$(CHANNEL_RESULTS)/6_final.def,pca_channel)
+	cp $(CHANNEL_RESULTS)/6_final.odb $(PARTITION)/final.odb
+	cp $(CHANNEL_RESULTS)/6_final.sdc $(PARTITION)/final.sdc
+	cp $(CHANNEL_RESULTS)/6_final.v   $(PARTITION)/final.v
+	cp $(CHANNEL_RESULTS)/6_final.gds $(PARTITION)/final.gds
+	$(call pnr_script,$(ROOT)/flow/check_grid.tcl,GRID_DB=$(PARTITION)/final.odb GRID_NETS="VDD VSS" \
+	  GRID_REPORT_DIR=$(PARTITION))
+	$(call report_clocks,final,1)
+	cp $(CHANNEL_RESULTS)/6_final.def $@
+
+$(PARTITION)/final.v $(PARTITION)/final.gds: $(PARTITION)/final.def ;
+
+# ----------------------------------------------------------------------------
+# Partition views
+# ----------------------------------------------------------------------------
+
+# The top reads the routed partition. Each corner's view is written in a
+# session of its own (timing_view.tcl).
+$(PARTITION)/pca_channel.lef: $(PARTITION)/final.def
+	$(call pnr_script,$(ROOT)/flow/write_views.tcl,VIEW_DB=$(PARTITION)/final.odb VIEW_LEF=$@)
+
+VIEW_STAMPS = $(addprefix $(PARTITION)/view_,$(addsuffix .stamp,slow typ fast))
+VIEW_FILES  = $(addprefix $(PARTITION)/pca_channel_,$(addsuffix .lib,slow typ fast))
+
+$(VIEW_STAMPS): $(PARTITION)/view_%.stamp: FORCE $(PARTITION)/final.def
+	@$(STAMP) $@ $(PNR_VALUES) CORNER=$* \
+	  -- $(PARTITION)/final.odb $(SDC_pca_channel) $(ROOT)/flow/timing_view.tcl \
+	  $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules $(call CORNER_LIBS,$*) $(PNR_FILES)
+
+$(VIEW_FILES): $(PARTITION)/pca_channel_%.lib: $(PARTITION)/view_%.stamp
+	$(call pnr_script,$(ROOT)/flow/timing_view.tcl,VIEW_DB=$(PARTITION)/final.odb \
+	  VIEW_SDC=$(SDC_pca_channel) VIEW_NAME=pca_channel_$* VIEW_LIB=$@ \
+	  VIEW_LIBS="$(call CORNER_LIBS,$*)")

@@ -1,0 +1,131 @@
+# ============================================================================
+# measure.mk : project measurements of the clock and area targets
+# ============================================================================
+
+MEASURE = $(BUILD)/measure
+
+.PHONY: measure $(addprefix measure-,$(LEVELS))
+
+# ----------------------------------------------------------------------------
+# Targets and inputs
+# ----------------------------------------------------------------------------
+
+MEASURE_TARGETS = MEASURE_INSERTION_MAX=5.1 MEASURE_SKEW_MAX=0.6 MEASURE_PIN_SPREAD_MAX=0.15 \
+                  MEASURE_OFFSET_TOLERANCE=0.15 MEASURE_OFFSET_MAX=1.2 MEASURE_HOLD_AREA_MAX=2.0 \
+                  MEASURE_CHANNEL_MAX=40
+
+MEASURE_UTILIZATION_pca_channel = 62
+MEASURE_UTILIZATION_pca_top     = 60
+
+MEASURE_DB_pca_channel ?= $(BUILD)/pca_channel/final.odb
+MEASURE_DB_pca_top     ?= $(BUILD)/pca_top/final.odb
+
+MEASURE_CLOCKS_pca_channel = core_clk smp_clk
+MEASURE_CLOCKS_pca_top     = core_clk cfg_clk
+
+# Label, pins, plan in ns and pin count of each scheduled offset
+MEASURE_OFFSETS_pca_channel = CT u_corner_turn.g_bank*.u_bank.u_sram.u_macro/A_CLK 0.7 4
+MEASURE_OFFSETS_pca_top     = ACC u_accum.g_bank*.u_bank.u_sram.u_macro/A_CLK 0.7 8
+
+MEASURE_PIN_GROUPS_pca_channel =
+MEASURE_PIN_GROUPS_pca_top     = u_channel*/core_clk 4
+
+MEASURE_PARTITIONS_pca_channel =
+MEASURE_PARTITIONS_pca_top     = pca_channel
+
+# A clock net with more registers than the cells' fanout limit of 8 means
+# that the level has no tree yet.
+MEASURE_CLOCK_FANOUT_MAX = 8
+
+# Hold repair names its cells hold1, hold2 and so on.
+MEASURE_HOLD_NAMES = ^hold[0-9]+$$
+MEASURE_HOLD_CELLS = sg13g2_buf_* sg13g2_dlygate*
+
+MEASURE_LIBS_slow = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(CORNER_slow).lib \
+                    $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_$(SRAM_CORNER_slow).lib
+MEASURE_LIBS_fast = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(CORNER_fast).lib \
+                    $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_$(SRAM_CORNER_fast).lib
+MEASURE_VIEW_pca_channel =
+MEASURE_VIEW_pca_top     = $(PARTITION)/pca_channel_slow.lib
+
+# ----------------------------------------------------------------------------
+# Levels
+# ----------------------------------------------------------------------------
+
+# Each script runs even when an earlier one fails, and a failure is kept in
+# the shell variable status until the recipe ends.
+# $(call measure_level,LEVEL)
+define measure_level
+mkdir -p $(MEASURE)/$(1); \
+$(call pnr_script,$(ROOT)/flow/measure_clocks.tcl,$(MEASURE_TARGETS) MEASURE_LEVEL=$(1) \
+  MEASURE_DB=$(MEASURE_DB_$(1)) MEASURE_SDC=$(SDC_$(1)) \
+  MEASURE_LIBS="$(MEASURE_LIBS_slow) $(MEASURE_VIEW_$(1))" \
+  MEASURE_CLOCKS="$(MEASURE_CLOCKS_$(1))" MEASURE_OFFSETS="$(MEASURE_OFFSETS_$(1))" \
+  MEASURE_PIN_GROUPS="$(MEASURE_PIN_GROUPS_$(1))" MEASURE_CLOCK_FANOUT_MAX=$(MEASURE_CLOCK_FANOUT_MAX) \
+  MEASURE_REPORT=$(MEASURE)/$(1)/clocks.rpt) \
+  > $(MEASURE)/$(1)/clocks.log 2>&1 || status=1; \
+grep -E "^MEASURE |ERROR|Error" $(MEASURE)/$(1)/clocks.log; \
+$(call pnr_script,$(ROOT)/flow/measure_area.tcl,$(MEASURE_TARGETS) MEASURE_LEVEL=$(1) \
+  MEASURE_DB=$(MEASURE_DB_$(1)) MEASURE_UTILIZATION_MIN=$(MEASURE_UTILIZATION_$(1)) \
+  MEASURE_HOLD_NAMES='$(MEASURE_HOLD_NAMES)' MEASURE_HOLD_CELLS="$(MEASURE_HOLD_CELLS)" \
+  MEASURE_PARTITION_MASTER="$(MEASURE_PARTITIONS_$(1))" MEASURE_PARTITION_COUNT=4 \
+  MEASURE_REPORT=$(MEASURE)/$(1)/area.rpt) \
+  > $(MEASURE)/$(1)/area.log 2>&1 || status=1; \
+grep -E "^MEASURE |ERROR|Error" $(MEASURE)/$(1)/area.log; \
+
+endef
+
+# ----------------------------------------------------------------------------
+# Flat timing
+# ----------------------------------------------------------------------------
+
+# Each level's parasitics are extracted from its final database. The flat
+# run then reads both netlists with every partition copy annotated, one
+# corner and mode per session. A level without a final database leaves its
+# SPEF missing, which fails every flat item.
+MEASURE_COPIES = u_channel0 u_channel1 u_channel2 u_channel3
+MEASURE_MODE_CLOCKS_func  = core_clk cfg_clk smp_clk
+MEASURE_MODE_CLOCKS_shift = scan_clk
+
+define measure_flat
+mkdir -p $(MEASURE)/flat; \
+for level in $(LEVELS); do \
+  rm -f $(MEASURE)/flat/$$level.spef; \
+  if [ -f $(BUILD)/$$level/final.odb ]; then \
+    $(call pnr_script,$(ROOT)/flow/measure_spef.tcl,MEASURE_DB=$(BUILD)/$$level/final.odb \
+      MEASURE_SPEF=$(MEASURE)/flat/$$level.spef) > $(MEASURE)/flat/$$level.spef.log 2>&1 \
+      || { tail -5 $(MEASURE)/flat/$$level.spef.log; status=1; }; \
+  fi; \
+done; \
+for corner in slow fast; do \
+  for mode in func shift; do \
+    case $$corner in slow) libs="$(MEASURE_LIBS_slow)";; *) libs="$(MEASURE_LIBS_fast)";; esac; \
+    case $$mode in func) clocks="$(MEASURE_MODE_CLOCKS_func)";; *) clocks="$(MEASURE_MODE_CLOCKS_shift)";; esac; \
+    $(call pnr_script,$(ROOT)/flow/measure_flat.tcl,$(MEASURE_TARGETS) MEASURE_CORNER=$$corner \
+      MEASURE_MODE=$$mode MEASURE_CLOCKS="$$clocks" MEASURE_LIBS="$$libs" \
+      MEASURE_SDC=$(SDC_DIR)/pca_top.$$mode.sdc \
+      MEASURE_TOP_NETLIST=$(BUILD)/pca_top/final.v MEASURE_TOP_SPEF=$(MEASURE)/flat/pca_top.spef \
+      MEASURE_PARTITION_NETLIST=$(BUILD)/pca_channel/final.v \
+      MEASURE_PARTITION_SPEF=$(MEASURE)/flat/pca_channel.spef \
+      MEASURE_COPIES="$(MEASURE_COPIES)" MEASURE_REPORT=$(MEASURE)/flat/$$mode.$$corner.rpt) \
+      > $(MEASURE)/flat/$$mode.$$corner.log 2>&1 || status=1; \
+    grep -E "^MEASURE |ERROR|Error" $(MEASURE)/flat/$$mode.$$corner.log; \
+  done; \
+done; \
+
+endef
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+
+# The top's measurements include the flat timing across the hierarchy.
+.PHONY: measure-flat
+$(addprefix measure-,$(LEVELS)): measure-%:
+	@status=0; $(call measure_level,$*) $(if $(filter pca_top,$*),$(measure_flat)) exit $$status
+
+measure-flat:
+	@status=0; $(measure_flat) exit $$status
+
+measure:
+	@status=0; $(foreach level,$(LEVELS),$(call measure_level,$(level))) $(measure_flat) exit $$status
