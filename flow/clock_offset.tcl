@@ -95,7 +95,7 @@ foreach tap $taps {
 # and the next best pair is tried. Where no pair meets the tolerance, the
 # best try is made again if it lies within the limit.
 set estimate {}
-foreach cell $::env(CLOCK_OFFSET_HEAD_CELLS) guess {0.30 0.50 0.70 0.95} {
+foreach cell $::env(CLOCK_OFFSET_HEAD_CELLS) guess $::env(CLOCK_OFFSET_HEAD_GUESS) {
   dict set estimate $cell $guess
 }
 set wire_delay [expr {$::env(CLOCK_OFFSET_WIRE_NS_PER_MM) / 1000.0 / $dbu}]
@@ -160,7 +160,7 @@ foreach sink $::offset_sinks {
   set tried {}
   set placed 0
   set best_try ""
-  for {set attempt 0} {$attempt < 8 && !$placed} {incr attempt} {
+  for {set attempt 0} {$attempt < 16 && !$placed} {incr attempt} {
     set best ""
     dict for {net distance} $nearby {
       if {[llength [$net getITerms]] > 8} {

@@ -14,8 +14,11 @@ export SYNTH_NETLIST_FILES = $(PCA_BUILD)/synth.v
 # Floorplan
 # ----------------------------------------------------------------------------
 
+# Tree, repair and port buffers added 6.2% to the scan netlist's cell area
+# in the first routed partition (run R3), so the core is sized for that and
+# not for the 15 to 20% of the plan.
 export UTILIZATION_TARGET = 0.62
-export BUFFER_GROWTH      = 0.175
+export BUFFER_GROWTH      = 0.065
 export OUTLINE_ASPECT     = 2.0
 export DIE_MARGIN         = 10.08
 export PRE_FLOORPLAN_TCL  = $(PCA_ROOT)/flow/pca_channel/floorplan.tcl
@@ -81,8 +84,10 @@ export CLOCK_OFFSET_REACH       = 700
 export CLOCK_OFFSET_WIRE_NS_PER_MM = 0.25
 export CLOCK_OFFSET_BUFFER      = sg13g2_buf_4
 export CLOCK_OFFSET_TAP_CELLS   = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
-export CLOCK_OFFSET_HEAD_CELLS  = sg13g2_buf_4 sg13g2_dlygate4sd1_1 \
-                                  sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
+export CLOCK_OFFSET_HEAD_CELLS  = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 \
+                                  sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 \
+                                  sg13g2_dlygate4sd3_1
+export CLOCK_OFFSET_HEAD_GUESS  = 0.32 0.30 0.28 0.50 0.70 0.95
 
 # scan_clk drives both trees in scan shift, so the smp_clk tree is delayed
 # at its root to the core_clk tree's mean register arrival.
