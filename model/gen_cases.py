@@ -125,7 +125,7 @@ def rotating_sign_windows(count, doppler_bin=31):
 
 
 def lag_edge_windows(count):
-    """Channel 2: peaks at lags 0 and 16, and pulses without correlation."""
+    """Channel 2: peaks at lags 0 and 16, a faint pulse, and pulses without correlation."""
     rng = random.Random(503)
     windows = []
     for pulse in range(count):
@@ -135,8 +135,13 @@ def lag_edge_windows(count):
         elif kind == 14:
             windows.append([(rng.randrange(256), rng.randrange(256)) for _ in range(model.WINDOW_SAMPLES)])
         else:
+            # The faint pulse after the lag 16 peak has every lag power below
+            # the discarded lag 17 power of the pulse before, so the peak
+            # search must start afresh at each pulse.
             offset = {5: -8.0, 9: 8.0}.get(kind, rng.uniform(-0.5, 0.5))
-            windows.append(chirp_window(rng, centre=24.0, length=16, delay=offset, noise=10.0))
+            amplitude = 0.05 if kind == 10 else 0.6
+            windows.append(chirp_window(rng, centre=24.0, length=16, amplitude=amplitude, delay=offset,
+                                        noise=10.0))
     return windows
 
 

@@ -108,6 +108,14 @@ names  = ["*.word_q*"]
 reason = "window buffers, reference, correlator copy and write queue are latch arrays behind pca_latch_rf"
 
 # -----------------------------------------------------------------------------
+# Coverage
+# -----------------------------------------------------------------------------
+[[coverage.exclude]]
+module = "pca_peak"
+text   = ["if (denom_bad_q) begin"]
+reason = "the fraction rule for D <= 0 never acts, because ties go to the lower lag, which makes P0 > Pm and D > 0 at every peak lag from 1 to 15 (specification, section 3.5), and lags 0 and 16 never start the divider"
+
+# -----------------------------------------------------------------------------
 # Scan
 # -----------------------------------------------------------------------------
 [[inserted]]

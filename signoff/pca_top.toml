@@ -127,6 +127,24 @@ names  = ["axi_wdata[13]", "axi_wdata[14]", "axi_wdata[15]", "axi_wdata[21]",
 reason = "no writable register field lies at these write data bits, the highest being ACCUM bit 20"
 
 # -----------------------------------------------------------------------------
+# Coverage
+# -----------------------------------------------------------------------------
+[[coverage.exclude]]
+module = "pca_peak"
+text   = ["if (denom_bad_q) begin"]
+reason = "the fraction rule for D <= 0 never acts, because ties go to the lower lag, which makes P0 > Pm and D > 0 at every peak lag from 1 to 15 (specification, section 3.5), and lags 0 and 16 never start the divider"
+
+[[coverage.exclude]]
+module = "pca_fft_twiddle_rom"
+text   = ["6'd17 :", "6'd19 :", "6'd23 :", "6'd25 :", "6'd29 :", "6'd31 :",
+          "6'd32 :", "6'd34 :", "6'd35 :", "6'd37 :", "6'd38 :", "6'd40 :",
+          "6'd41 :", "6'd43 :", "6'd44 :", "6'd46 :", "6'd47 :", "6'd48 :",
+          "6'd49 :", "6'd50 :", "6'd51 :", "6'd52 :", "6'd53 :", "6'd54 :",
+          "6'd55 :", "6'd56 :", "6'd57 :", "6'd58 :", "6'd59 :", "6'd60 :",
+          "6'd61 :", "6'd62 :", "6'd63 :"]
+reason = "the table holds W(64, m) for every m, but the twiddle multipliers address only m = n * e for n = 0 to 15 and e = 0 to 3, and four times those for the 16-point stage, so these 33 entries are never read"
+
+# -----------------------------------------------------------------------------
 # Scan
 # -----------------------------------------------------------------------------
 [[inserted]]

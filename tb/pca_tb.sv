@@ -47,6 +47,7 @@ module pca_tb;
   localparam int FEED_LONG   = 1;
   localparam int FEED_ROUGH  = 2;
   localparam int FEED_BURST  = 3;
+  localparam int FEED_SHIFT  = 4;
 
   // Lane count of pca_channel, which sets the slot length
   localparam int LANES       = 2;
@@ -55,6 +56,10 @@ module pca_tb;
   // Window start intervals in smp_clk cycles
   localparam int LONG_INTERVAL  = 2600;
   localparam int BURST_INTERVAL = 50;
+
+  // More stray samples than the 16 that a 6-bit sample count needs to wrap
+  // from 48 back into the window just completed
+  localparam int LONG_STRAY     = 40;
 
   // res_ready patterns
   localparam int READY_HIGH   = 0;
@@ -408,6 +413,44 @@ module pca_tb;
     end
   endfunction
 
+  // ==========================================================================
+  // Result latency probe
+  // ==========================================================================
+  // While res_ready is low, at most 6 results of last-CPI columns can have
+  // been requested: 4 held by the result FIFO's credit and 2 that left it for
+  // the output and skid registers. The 7th result after res_ready rises
+  // therefore comes from a column requested after that edge, and all 64 reads
+  // of that column follow the edge.
+  localparam int BUFFERED_RESULTS = 6;
+  localparam int COLUMN_READS     = 64;
+  localparam int LATENCY_LIMIT    = 90;
+
+  int core_cycle;
+  bit latency_armed;
+  int latency_start = -1;
+  int latency_seen;
+  int latency_cycles = -1;
+
+  always @(posedge core_clk) begin
+    core_cycle++;
+  end
+
+  // Called after drive_ready, so res_ready is the value for the next edge
+  function automatic void probe_latency();
+    if (!latency_armed || !res_ready) begin
+      return;
+    end
+    if (latency_start < 0) begin
+      latency_start = core_cycle + 1;
+    end
+    if (res_valid === 1'b1) begin
+      if (latency_seen == BUFFERED_RESULTS) begin
+        latency_cycles = core_cycle - latency_start - COLUMN_READS;
+      end
+      latency_seen++;
+    end
+  endfunction
+
   // Sampled at the falling edge, where every output of the core domain is
   // stable. res_ready for the next rising edge is set first.
   always @(negedge core_clk) begin
@@ -420,6 +463,7 @@ module pca_tb;
     end
 
     drive_ready();
+    probe_latency();
 
     // Core reset reaches the outputs through the 8-stage synchronizer
     if (core_low_edges > RELEASE_CORE_EDGES + 1 && res_valid !== 1'b0) begin
@@ -835,6 +879,7 @@ module pca_tb;
                               input int style, input bit resend, input bit aligned = 1'b0);
     bit cut;
     int interval;
+    int stray;
 
     if (!aligned) @(negedge smp_clk);
     repeat (start_offset[c]) @(negedge smp_clk);
@@ -851,6 +896,13 @@ module pca_tb;
         interval = LONG_INTERVAL;
       end
 
+      // The first window of CPI k comes 3k smp_clk cycles late. This moves its
+      // gate writes against the column reads of the CPI before, so the
+      // corner-turn write queue fills from a different entry at every CPI.
+      if (style == FEED_SHIFT && i % 64 == 63) begin
+        interval += 3 * (i / 64 + 1);
+      end
+
       // Aborted partial window, restarted by the real one
       if (style == FEED_ROUGH && i % 4 == 1) begin
         send_window(c, i + 17, 0, 1'b0, 5 + (i % 23), cut);
@@ -865,7 +917,10 @@ module pca_tb;
       if (i + 1 < first + count && clear_before[c] == i + 1 && enabled(c)) begin
         clear_request[c] = 1'b1;
       end
-      idle_edges(c, interval - WINDOW, (style == FEED_ROUGH && i % 4 == 2) ? 3 : 0);
+      stray = 0;
+      if (style == FEED_ROUGH && i % 4 == 2) stray = 3;
+      if (style == FEED_ROUGH && i % 4 == 3) stray = LONG_STRAY;
+      idle_edges(c, interval - WINDOW, stray);
     end
   endtask
 
@@ -997,17 +1052,57 @@ module pca_tb;
 
     deadline_ns = run_limit(128);
     reset_all();
-    run_case("workload");
 
+    // res_ready stays low until the result path is full, then stays high
+    ready_mode    = READY_LOW;
+    latency_armed = 1'b0;
+    latency_start = -1;
+    latency_seen  = 0;
+    fork
+      run_case("workload");
+      begin
+        wait (res_valid === 1'b1);
+        quiet(10 * COLUMN_READS);
+        if (results_total != 0) fail("result sent while res_ready was low");
+        @(negedge core_clk);
+        latency_armed = 1'b1;
+        ready_mode    = READY_HIGH;
+      end
+
+      // A CPI count 128 higher, written after every channel has begun its
+      // period, must not act before the next period
+      begin
+        wait (window_index[0] == 100);
+        axi_write(ADDR_ACCUM, setup[1] ^ 32'h80);
+      end
+    join
+    latency_armed = 1'b0;
+
+    $display("FIGURE result_latency_cycles %0d", latency_cycles);
+    if (latency_seen <= BUFFERED_RESULTS) begin
+      fail($sformatf("only %0d results after res_ready rose, no latency measured", latency_seen));
+    end else if (latency_cycles < 0) begin
+      fail($sformatf("result %0d came %0d cycles after res_ready rose, before its column was read",
+                     BUFFERED_RESULTS + 1, latency_cycles + COLUMN_READS));
+    end else if (latency_cycles > LATENCY_LIMIT) begin
+      fail($sformatf("result latency at most %0d cycles, above %0d", latency_cycles,
+                     LATENCY_LIMIT));
+    end
+
+    // Windows of the rated feed often wait, so each channel records exactly
+    // one slot
     largest = 0;
     for (int c = 0; c < CHANNELS; c++) begin
       axi_read(ADDR_INTERVAL + 12'(16 * c), value);
       $display("CH%0d_INTERVAL %0d", c, value);
       if (value > largest) largest = value;
+      if (value != SLOT_CYCLES) begin
+        fail($sformatf("CH%0d_INTERVAL %0d, expected %0d", c, value, SLOT_CYCLES));
+      end
     end
     $display("FIGURE pulse_interval_cycles %0d", largest);
-    if (largest == 0) fail("no slot interval was recorded");
     check_read(ADDR_RESULTS, 32'(results_total & 16'hFFFF), "RESULTS");
+    check_read(ADDR_ACCUM, (setup[1] ^ 32'h80) & MASK_ACCUM, "ACCUM");
   endtask
 
   task automatic run_reset_core();
@@ -1188,7 +1283,9 @@ module pca_tb;
     fork
       feed_case(FEED_RATED, 1'b1);
       begin
-        wait (window_index[0] == 30 && sample_index[0] == 30);
+        // Three samples short of the end, so that samples taken during the
+        // reset would complete the window before the FIFO read side resets
+        wait (window_index[0] == 30 && sample_index[0] == 46);
         #2.9;
         smp_rst_n = 1'b0;
         fall_time = $realtime;
@@ -1217,9 +1314,11 @@ module pca_tb;
     configure();
     arm_results();
     extra_left[0] = GATES;
+    extra_left[3] = GATES;
 
-    // Channel 0 goes on for two more CPIs while no result can leave, so
-    // neither of its buffers is released and its third CPI is discarded.
+    // Channels 0 and 3 go on for two more CPIs while no result can leave, so
+    // neither of their buffers is released and their third CPIs are
+    // discarded, at different cycles.
     fork
       begin
         feed_channel(0, 0, windows, FEED_RATED, 1'b0);
@@ -1237,6 +1336,7 @@ module pca_tb;
       begin
         feed_channel(3, 0, windows, FEED_RATED, 1'b0);
         fed[3] = 1'b1;
+        feed_channel(3, windows, windows + 2, FEED_RATED, 1'b0);
       end
       begin
         wait (fed[0] && fed[1] && fed[2] && fed[3]);
@@ -1246,8 +1346,9 @@ module pca_tb;
     join
     #3000;
     axi_read(ADDR_STATUS, value);
-    if (value[7:4] !== 4'b0001 || value[11:8] !== 4'd0 || value[3:0] !== 4'd0) begin
-      fail($sformatf("STATUS %h after back-pressure, expected overrun of channel 0", value));
+    if (value[7:4] !== 4'b1001 || value[11:8] !== 4'd0 || value[3:0] !== 4'd0) begin
+      fail($sformatf("STATUS %h after back-pressure, expected overruns of channels 0 and 3",
+                     value));
     end
     $display("[%0t] STATUS %h with %0d results sent", $time, value, results_total);
 
@@ -1258,7 +1359,7 @@ module pca_tb;
     ready_mode = READY_HIGH;
 
     for (int c = 0; c < CHANNELS; c++) begin
-      pulses[c] = (c == 0) ? -1 : windows;
+      pulses[c] = (c == 0 || c == 3) ? -1 : windows;
       drops[c]  = 0;
     end
     check_counters(pulses, drops);
@@ -1423,7 +1524,7 @@ module pca_tb;
     axi_write(ADDR_CLEAR, 32'h0000_000F);
     check_read(ADDR_CTRL, 32'd0, "CTRL after CLEAR");
     check_read(ADDR_RESULTS, 32'd0, "RESULTS");
-    quiet(2000);
+    quiet(200);
   endtask
 
   // ==========================================================================
@@ -1464,7 +1565,11 @@ module pca_tb;
       "single":       begin deadline_ns = run_limit(128); reset_all(); run_case("single"); end
       "edges":        begin deadline_ns = run_limit(64); reset_all(); run_case("edges"); end
       "axi":          run_axi();
-      "settings":     begin deadline_ns = run_limit(256); reset_all(); run_case("settings"); end
+      "settings":     begin
+                        deadline_ns = run_limit(256);
+                        reset_all();
+                        run_case("settings", FEED_SHIFT);
+                      end
       default:        fail({"unknown test ", test});
     endcase
     finish_run();
