@@ -16,12 +16,12 @@ quoted    = $(subst $(space),$(comma)$(space),$(foreach word,$(1),'$(word)'))
 
 # The scan outputs are stitched in the layout and tied in the RTL, so they
 # are taken off both sides. Scan is held off by the job's constants.
-# $(call equivalence,LEVEL)
+# $(call equivalence,LEVEL,DATABASE)
 define equivalence
 rm -rf $(call equiv_dir,$(1))
 mkdir -p $(call equiv_dir,$(1))/in
-$(call pnr_script,$(ROOT)/flow/write_netlist.tcl,NETLIST_DB=$(BUILD)/$(1)/placed.odb \
-  NETLIST_FILE=$(BUILD)/$(1)/placed.v NETLIST_COPY=$(call equiv_dir,$(1))/in/netlist.v \
+$(call pnr_script,$(ROOT)/flow/write_netlist.tcl,NETLIST_DB=$(2) \
+  NETLIST_FILE=$(call equiv_dir,$(1))/netlist_full.v NETLIST_COPY=$(call equiv_dir,$(1))/in/netlist.v \
   NETLIST_REMOVE='scan_out*') > $(call equiv_dir,$(1))/netlist.log 2>&1 \
   || { tail -20 $(call equiv_dir,$(1))/netlist.log; exit 1; }
 $(GATESYN) ref --top $(1) --lib $(KIT_LIB) --lib $(SRAM_LIB) $(addprefix --blackbox ,$(BLACKBOXES_$(1))) \

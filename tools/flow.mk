@@ -17,6 +17,7 @@ TECH_LEF = $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
 # Flow results and logs of one level
 results   = $(BUILD)/$(1)/orfs/results/ihp-sg13g2/$(1)/base
 orfs_logs = $(BUILD)/$(1)/orfs/logs/ihp-sg13g2/$(1)/base
+orfs_reports = $(BUILD)/$(1)/orfs/reports/ihp-sg13g2/$(1)/base
 
 # ----------------------------------------------------------------------------
 # Stamp contents
@@ -108,4 +109,11 @@ GDS_VALUES = 'stream=$(shell $(KLAYOUT) -v 2>&1 | head -1)'
 define check_gds
 $(KLAYOUT) -b -r $(ROOT)/flow/check_gds.py -rd gds=$(1) -rd def_file=$(2) -rd topcell=$(3) \
   -rd tech_lef=$(TECH_LEF)
+endef
+
+# The via count of a level that holds hardened blocks leaves their cells
+# out, as it does the library cells.
+# $(call check_gds_blocks,GDS,DEF,TOP,BLOCKS)
+define check_gds_blocks
+$(call check_gds,$(1),$(2),$(3)) -rd blocks="$(4)"
 endef
