@@ -151,7 +151,9 @@ $(BUILD)/%/placed.def: $(BUILD)/%/placed.stamp
 # The partition's clock tree, routing, GDS and views for the top, and the
 # project's own measurements of the targets that sign-off does not judge
 include $(ROOT)/flow/backend.mk
+include $(ROOT)/flow/backend_top.mk
 include $(ROOT)/flow/measure.mk
+include $(ROOT)/flow/dft.mk
 
 # ----------------------------------------------------------------------------
 # Pictures
@@ -177,6 +179,35 @@ $(ROOT)/doc/images/%_placed.png: $(BUILD)/%/image.stamp
 	$(call halve,$(BUILD)/$*/placed_large.png,$@)
 
 # ----------------------------------------------------------------------------
+# Sign-off and hand-off
+# ----------------------------------------------------------------------------
+
+# Every level is built to GDS, then judged by the sign-off command one level
+# at a time (the partition first, since the top reads its run), and then by
+# the project's own measurements. A failing level does not stop the others.
+.PHONY: signoff handoff
+signoff: $(addprefix finish-,$(LEVELS))
+	status=0; \
+	for level in $(LEVELS); do \
+	  cd $(ROOT) && signoff run signoff/$$level.toml -j $(NUM_CORES) || status=1; \
+	done; \
+	$(MAKE) --no-print-directory measure || status=1; \
+	exit $$status
+
+# Views for chip integration, one folder a level
+HANDOFF = $(BUILD)/handoff
+
+handoff: $(addprefix finish-,$(LEVELS)) measure-flat
+	for level in $(LEVELS); do \
+	  mkdir -p $(HANDOFF)/$$level; \
+	  cp $(BUILD)/$$level/final.gds $(BUILD)/$$level/final.v $(BUILD)/$$level/final.def $(HANDOFF)/$$level/; \
+	  cp $(ROOT)/constraints/$$level.func.sdc $(ROOT)/constraints/$$level.shift.sdc $(HANDOFF)/$$level/; \
+	  cp $(MEASURE)/flat/$$level.spef $(HANDOFF)/$$level/; \
+	done
+	cp $(PARTITION)/pca_channel.lef $(PARTITION)/pca_channel_slow.lib $(PARTITION)/pca_channel_typ.lib \
+	  $(PARTITION)/pca_channel_fast.lib $(HANDOFF)/pca_channel/
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
@@ -190,7 +221,9 @@ CI_BUDGET ?= 9600
 CI_STEPS = lock model cases \
            $(foreach level,$(LEVELS),bench-$(level)) \
            place \
-           $(foreach check,early floorplan placed equiv,$(foreach level,$(LEVELS),$(check)-$(level):place)) \
+           $(foreach check,early floorplan placed,$(foreach level,$(LEVELS),$(check)-$(level):place)) \
+           route:place \
+           $(foreach check,routed-slow routed-fast equiv,$(foreach level,$(LEVELS),$(check)-$(level):route)) \
            $(foreach level,$(LEVELS),mutants-$(level):bench-$(level))
 
 .PHONY: ci $(addprefix ci-,$(foreach step,$(CI_STEPS),$(firstword $(subst :, ,$(step)))))
@@ -247,8 +280,31 @@ $(addprefix ci-placed-,$(LEVELS)): ci-placed-%: $(BUILD)/%/placed.def
 	$(call pnr_script,$(ROOT)/flow/check_placed.tcl,CHECK_DB=$(BUILD)/$*/placed.odb \
 	  CHECK_REPORT=$(BUILD)/$*/placed_check.rpt)
 
-$(addprefix ci-equiv-,$(LEVELS)): ci-equiv-%: $(BUILD)/%/placed.def
-	$(call equivalence,$*)
+ci-route: $(addprefix finish-,$(LEVELS)) ;
+
+# A router marker or a negative slack passes only when signoff/pending lists
+# it under LEVEL/routed/ITEM.
+ROUTED_LIBS_pca_channel = $(call CORNER_LIBS,$(1))
+ROUTED_LIBS_pca_top     = $(call CORNER_LIBS,$(1)) $(PARTITION)/pca_channel_$(1).lib
+
+define routed_check
+mkdir -p $(CI)
+$(call pnr_script,$(ROOT)/flow/check_routed.tcl,CHECK_DB=$(BUILD)/$(1)/final.odb \
+  CHECK_SDC=$(BUILD)/$(1)/final.sdc CHECK_CORNER=$(2) CHECK_LIBS="$(call ROUTED_LIBS_$(1),$(2))" \
+  CHECK_DRC=$(call orfs_reports,$(1))/5_route_drc.rpt) > $(CI)/routed-$(2)-$(1).log 2>&1; \
+  echo $$? > $(CI)/routed-$(2)-$(1).status; cat $(CI)/routed-$(2)-$(1).log
+python3 $(ROOT)/flow/ci_pending.py $(ROOT)/signoff/pending $(1)/routed \
+  $(CI)/routed-$(2)-$(1).log $(CI)/routed-$(2)-$(1).status
+endef
+
+$(addprefix ci-routed-slow-,$(LEVELS)): ci-routed-slow-%: $(BUILD)/%/final.def
+	$(call routed_check,$*,slow)
+
+$(addprefix ci-routed-fast-,$(LEVELS)): ci-routed-fast-%: $(BUILD)/%/final.def
+	$(call routed_check,$*,fast)
+
+$(addprefix ci-equiv-,$(LEVELS)): ci-equiv-%: $(BUILD)/%/final.def
+	$(call equivalence,$*,$(BUILD)/$*/final.odb)
 
 .PHONY: clean
 clean:

@@ -14,6 +14,9 @@ import klayout.db as kdb
 CUT_LAYERS = {"Via1": (19, 0), "Via2": (29, 0), "Via3": (49, 0), "Via4": (66, 0), "TopVia1": (125, 0)}
 LIBRARY_PREFIXES = ("sg13g2_", "RM_IHPSG13_")
 
+# Hardened blocks named with -rd blocks are left out like library cells
+LIBRARY_PREFIXES += tuple(globals().get("blocks", "").split())
+
 # Cut layer of every via that the technology LEF and the DEF define
 via_cut = {}
 name = None

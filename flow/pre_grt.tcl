@@ -70,6 +70,11 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "BLOCK"} {
     continue
   }
+  # At the top the partitions are blocks too, but their outputs lie on
+  # edges with no rows beside them, so they are left to the top's repair
+  if {[info exists ::env(PARTITION_MASTER)] && [[$inst getMaster] getName] eq $::env(PARTITION_MASTER)} {
+    continue
+  }
   foreach iterm [$inst getITerms] {
     if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
       continue

@@ -39,9 +39,11 @@ export PINS_NORTH         = axi_* cfg_rst_n
 # ----------------------------------------------------------------------------
 
 # The pin script places the column and banks first, since the sample pins
-# follow the partitions.
+# follow the partitions. Each bank pair's corridor is 17 rows high, because
+# global routing overflowed at the pins of the southern pairs with 11 rows
+# (run R4).
 export MACRO_PLACEMENT_TCL =
-export BANK_CORRIDOR       = 41.58
+export BANK_CORRIDOR       = 64.26
 export BANK_PAIR_GAP       = 7.56
 export BANK_WEST_HALO      = 40
 export MACRO_PLACE_HALO    = 2 2
@@ -61,3 +63,92 @@ export PDN_TCL = $(PCA_ROOT)/flow/pca_top/pdn.tcl
 
 export SCAN_CHAINS = core_clk {24 25 26 27 28} cfg_clk {29}
 export SCAN_BAND   = 20
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The stock tree is built for the top's own registers only. The partition
+# pins and the accumulator SRAM clocks leave their nets before it, and the
+# hooks after it add the trunks, the balance delays and the ACC offset.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 500
+export CTS_MAX_SKEW     = 0.3
+export CTS_ARGS         = -sink_clustering_enable -repair_clock_nets \
+                          -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+                          -distance_between_buffers $(CTS_BUF_DISTANCE) \
+                          -max_skew $(CTS_MAX_SKEW)
+export PRE_CTS_TCL      = $(PCA_ROOT)/flow/pca_top/pre_cts.tcl
+export POST_CTS_TCL     = $(PCA_ROOT)/flow/pca_top/post_cts.tcl
+
+# Trunks to the partition pins. The wire values are the clock wire RC of
+# the platform's setRC.tcl (kohm and pF per um), which the estimates use.
+export TRUNK_BUFFER       = sg13g2_buf_16
+export CLOCK_PORT_BUFFER  = sg13g2_buf_8
+export TRUNK_SEGMENT      = 480
+export TRUNK_WIRE_RES     = 2.48603e-3
+export TRUNK_WIRE_CAP     = 1.44812e-4
+export TRUNK_PIN_SPREAD   = 0.15
+
+# Mean register arrival behind the partition's clock pin at the slow
+# corner, from the routed partition's clock report
+export PARTITION_CLOCK_REPORT = $(PARTITION_VIEWS)/final_clocks.rpt
+
+# The top's registers of core_clk and cfg_clk are delayed at their roots
+# to the partitions' register mean. Delay cells are tried from the longest.
+export BALANCE_CELLS     = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 \
+                           sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1
+export BALANCE_TOLERANCE = 0.05
+export BALANCE_SCENE     = slow
+export BALANCE_SAMPLE    = 300
+
+# The accumulator SRAM clocks are scheduled 0.7 ns before the top's mean
+# register arrival, for the read-modify-write loop through the macros.
+# They stay behind the accumulator's clock gate, which moves to an earlier
+# tap while a delay chain at its output keeps its registers in place.
+export CLOCK_OFFSET_PINS        = u_accum.g_bank*.u_bank.u_sram.u_macro/A_CLK
+export CLOCK_OFFSET_NS          = 0.7
+export CLOCK_OFFSET_TOLERANCE   = 0.05
+export CLOCK_OFFSET_LIMIT       = 0.10
+export CLOCK_OFFSET_BUFFER      = sg13g2_buf_8
+export CLOCK_OFFSET_DELAY_CELLS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 \
+                                  sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 \
+                                  sg13g2_dlygate4sd3_1
+export CLOCK_OFFSET_DELAY_GUESS = 0.32 0.30 0.28 0.50 0.70 0.95
+export CLOCK_OFFSET_LEAD        = 0.45
+export CLOCK_OFFSET_TRIM_CELLS  = sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1
+
+# The SRAM clocks are aimed 0.10 ns earlier than the plan, because routing
+# made their buffered wires 0.10 ns slower against the registers than the
+# placement estimate did (run R4: 0.64 ns at the tree, 0.55 ns routed).
+export CLOCK_OFFSET_ROUTED_BIAS = 0.10
+
+# Port budgets follow the tree, so timing is repaired in the hook once the
+# constraints are read again.
+export SKIP_CTS_REPAIR_TIMING = 1
+export SHIFT_SDC              = $(PCA_ROOT)/constraints/pca_top.shift.sdc
+export SETUP_SLACK_MARGIN     = 0
+export HOLD_SLACK_MARGIN      = 0.1
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export FASTROUTE_TCL         = $(PCA_ROOT)/flow/pca_top/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(PCA_ROOT)/flow/pca_top/pre_grt.tcl
+export PORT_BUFFER_CELL      = sg13g2_buf_4
+export SRAM_OUTPUT_BUFFER    = sg13g2_buf_4
+export SRAM_OUTPUT_REACH     = 100
+export PORT_DIODE_CELL       = sg13g2_antennanp
+export PORT_DIODE_PIN        = A
+export PARTITION_DIODE_REACH = 40
+
+# ----------------------------------------------------------------------------
+# Finish
+# ----------------------------------------------------------------------------
+
+# The partition's layout is merged with the kit's and the SRAM's.
+export ADDITIONAL_GDS += $(PARTITION_VIEWS)/final.gds
+
+# Decap cells break rule M1.b, so the rows get plain fill only.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

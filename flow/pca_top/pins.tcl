@@ -116,6 +116,9 @@ set_io_pin_constraint -pin_names [dict get $edge_pins west]  -region left:*
 set strip_west [expr {double($partition_east) / $dbu + $::env(PARTITION_GAP)}]
 set_io_pin_constraint -pin_names [dict get $edge_pins north] -region top:$strip_west-$die_width
 set_io_pin_constraint -pin_names [dict get $edge_pins east]  -region right:$result_low-$die_height
-set_io_pin_constraint -pin_names [dict get $edge_pins south] -region bottom:*
+# South pins stay east of the partition column. Under it they would reach
+# the partitions' scan pins only through the west margin, which the sample
+# wires already fill.
+set_io_pin_constraint -pin_names [dict get $edge_pins south] -region bottom:$strip_west-$die_width
 
 place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 0.84

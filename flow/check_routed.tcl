@@ -1,0 +1,72 @@
+# ============================================================================
+# check_routed.tcl : routed nets, router markers and slack of a level
+# ============================================================================
+
+foreach lib $::env(CHECK_LIBS) {
+  read_liberty $lib
+}
+read_db $::env(CHECK_DB)
+set block [ord::get_db_block]
+set corner $::env(CHECK_CORNER)
+set failures 0
+
+proc result {ok name detail} {
+  puts [format "%-6s %-34s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
+  if {!$ok} {
+    incr ::failures
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Unrouted nets
+# ----------------------------------------------------------------------------
+
+# A signal net with two or more pins needs wires; supply nets are judged by
+# the grid checks.
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+    continue
+  }
+  set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+  if {$pins >= 2 && [$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
+  }
+}
+result [expr {[llength $unrouted] == 0}] "signal nets routed" \
+  [expr {[llength $unrouted] ? "[llength $unrouted] unrouted, such as [lindex $unrouted 0]" : "every net"}]
+
+# ----------------------------------------------------------------------------
+# Router markers
+# ----------------------------------------------------------------------------
+
+# The router writes its remaining markers to this report, empty when none is
+# left; a missing report is a failure, not a clean route.
+if {![file exists $::env(CHECK_DRC)]} {
+  result 0 "router markers" "no report $::env(CHECK_DRC)"
+} else {
+  set stream [open $::env(CHECK_DRC)]
+  set markers [regexp -all -line {^\s*violation type} [read $stream]]
+  close $stream
+  result [expr {$markers == 0}] "router markers" "$markers"
+}
+
+# ----------------------------------------------------------------------------
+# Slack
+# ----------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+read_sdc $::env(CHECK_SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+set setup [sta::worst_slack_cmd max]
+set hold  [sta::worst_slack_cmd min]
+if {$corner eq "slow"} {
+  result [expr {$setup >= 0}] "setup slack $corner" [format "%.3f ns" $setup]
+}
+result [expr {$hold >= 0}] "hold slack $corner" [format "%.3f ns" $hold]
+
+puts "[expr {$failures ? "FAILED" : "PASSED"}] [$block getName]-$corner: $failures checks failed"
+exit [expr {$failures ? 1 : 0}]

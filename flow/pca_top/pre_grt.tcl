@@ -1,0 +1,94 @@
+# ============================================================================
+# pre_grt.tcl : top port buffers and diodes, partition pin diodes
+# ============================================================================
+
+# Modes, port buffers, SRAM read buffers and the diodes on the top's own
+# inputs are as in the partition.
+source $::env(PCA_ROOT)/flow/pre_grt.tcl
+
+# ----------------------------------------------------------------------------
+# Partition pin diodes
+# ----------------------------------------------------------------------------
+
+# The partition's abstract does not carry the antenna values of every pin,
+# so a long top wire into a partition input, or from a partition output
+# into a top gate, can break the rule in the merged GDS while the top's
+# check passes. Each such pin and gate gets a diode beside it.
+set block  [ord::get_db_block]
+set diode  [[ord::get_db] findMaster $::env(PORT_DIODE_CELL)]
+set diodes 0
+
+# Nearest point in a row, since the west edge of the partition column has
+# no rows beside it
+set ::row_boxes [lmap row [$block getRows] {$row getBBox}]
+proc ::nearest_row_point {x y} {
+  set best ""
+  foreach box $::row_boxes {
+    set px [expr {min(max($x, [$box xMin]), [$box xMax] - 2000)}]
+    set py [$box yMin]
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best [list $px $py]
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+proc ::place_diode {block master net x y index} {
+  set inst [odb::dbInst_create $block $master partition_diode_$index]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  # Clock trunk nets are kept from repair, which also bars a new pin
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  [$inst findITerm $::env(PORT_DIODE_PIN)] connect $net
+  $net setDoNotTouch $kept
+}
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(PARTITION_MASTER)} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      # Along the west edge of the column the nearest row lies in a channel
+      # far from the pin, so the diode goes beside the net's driver there.
+      set box [$iterm getBBox]
+      set at [::nearest_row_point [$box xCenter] [$box yCenter]]
+      set reach [expr {abs([lindex $at 0] - [$box xCenter]) + abs([lindex $at 1] - [$box yCenter])}]
+      set driver [$net getFirstOutput]
+      if {$reach > $::env(PARTITION_DIODE_REACH) * [$block getDbUnitsPerMicron] && $driver ne "NULL"} {
+        lassign [[$driver getInst] getLocation] x y
+        set at [::nearest_row_point $x $y]
+      }
+      ::place_diode $block $diode $net {*}$at $diodes
+      incr diodes
+    } elseif {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal] || [$load getInst] eq $inst} {
+          continue
+        }
+        if {[[[$load getInst] getMaster] getType] in {BLOCK CORE_ANTENNACELL}} {
+          continue
+        }
+        lassign [[$load getInst] getLocation] x y
+        ::place_diode $block $diode $net $x $y $diodes
+        incr diodes
+      }
+    }
+  }
+}
+puts "DIODES $diodes antenna diodes on partition inputs and the gates that partitions drive"
+
+# ----------------------------------------------------------------------------
+# Legalize
+# ----------------------------------------------------------------------------
+
+global_connect
+detailed_placement
+check_placement -verbose
