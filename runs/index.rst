@@ -21,5 +21,6 @@ Hold, overflow and DRC counts appear once routing is part of the flow.
    R2    ``813543c``  placement, repaired   channel  0.000     0.000     n/a     n/a       n/a   0.637 cells
    R2    ``813543c``  placement, repaired   top      -0.017    -0.066    n/a     n/a       n/a   0.568 cells
    R3    ``c34f24b``  GDS, views            channel  0.000     0.000     0.104   0         0     0.654 cells
-   R4    working      GDS                   top      0.000     0.000     0.078   15        0     0.597 cells
+   R4    ``357ffeb``  GDS                   top      0.000     0.000     0.078   15        0     0.597 cells
+   R5    ``295617b``  whole sign-off        channel  0.000     0.000     0.096   0         0     0.654 cells
    ====  ===========  ====================  =======  ========  ========  ======  ========  ====  ===========

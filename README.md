@@ -1,0 +1,91 @@
+# Rectorite-PCA
+
+Rectorite-PCA is the pulse-to-pulse coherence analyzer of a four-channel
+radar transmitter test instrument, on IHP SG13G2 at 130 MHz. Four hardened
+channel partitions (`pca_channel`) align every transmitted pulse to a running
+coherent-average reference and store 16 measurement gates per pulse in a
+double-buffered corner-turn memory. The top (`pca_top`) reads each channel's
+gate columns through a 64-point slow-time FFT, accumulates bin power over a
+programmed number of CPIs in eight SRAM banks, and streams per-gate
+zero-Doppler and peak-sideband power to the reporting block. Registers sit
+behind AXI4-Lite.
+
+<img src="doc/images/pca_top_placed.png" alt="Placed top level" width="300">
+
+**The design is not signed off.** Both levels are built to GDS. The
+partition's first whole sign-off run passes 27 checks and fails gate
+simulation (an RTL assertion that judges the random start before the
+synchronous core reset acts); the top's outline is 9.0 mm2 against 7.0 mm2.
+The RTL is not frozen. Open items stand in `signoff/pending`.
+
+## Targets and results
+
+Each target of the specification is listed against its latest measured
+figure, with the run record (in `runs/`) and the commit that made it. Slow
+corner unless stated.
+
+| Target | Limit | Measured | Run, commit | State |
+|---|---|---|---|---|
+| Pulse interval (bench) | 128 cycles locked (the L = 8 figure) | 320 cycles at LANES = 2, as the requirement gives | R5, `daa8c98` | open, pending |
+| Result latency, last column read to east port | 90 cycles | 88 cycles (bench bound) | R5, `daa8c98` | met |
+| Setup and hold, partition, both modes and corners | 0 ns | setup 0.000, hold +0.096 ns | R5, `295617b` | met |
+| Setup and hold, top (partition views), both modes | 0 ns | setup 0.000, hold +0.078 ns | R4, `357ffeb` | met |
+| Setup and hold, flat, both modes | 0 ns | hold +0.033 ns (shift, fast) | R4, `357ffeb` | met (own script) |
+| `core_clk` insertion delay | 5.1 ns | 3.11 ns flat | R4, `357ffeb` | met (own script) |
+| Skew outside scheduled offsets | 0.6 ns | 0.24 ns flat | R4, `357ffeb` | met (own script) |
+| Partition clock pins, spread | 0.15 ns | 0.007 ns | R4, `357ffeb` | met (own script) |
+| Offset CT, corner-turn SRAMs | 0.7 ns, within 0.15 | 0.674 to 0.728 ns | R5, `295617b` | met (own script) |
+| Offset ACC, accumulator SRAMs | 0.7 ns, within 0.15 | 0.648 to 0.726 ns | R4, `357ffeb` | met (own script) |
+| Hold buffers | 2% of cell area | 0.40% partition, 1.42% top | R5, R4 | met (own script) |
+| Utilization, partition | 62% | 62.9% | R5, `295617b` | met |
+| Utilization, top (own cells and SRAMs over core less partitions) | 60% | 52.8% | R4, `357ffeb` | open, pending |
+| Die area | 7.0 mm2 | 9.02 mm2 | R4, `357ffeb` | open, pending |
+| Outline, height over width | about 1.5 | 1.56 | R4, `357ffeb` | met |
+| Channels between partitions | 40 um | 37.8 um | R4, `357ffeb` | met |
+| Static IR drop, partition share | 1.5% | 0.06% | R5, `295617b` | met |
+| DRC and LVS, partition | clean | clean | R5, `295617b` | met |
+| Coverage, lines and branches | 90% | 100% and 99.7% (partition), 100% and 99.6% (top) | R5, `daa8c98` | met |
+| Mutants caught | 26 of 30, 14 of 20 control | 28 and 17 (partition), 26 and 17 (top) | `daa8c98` | met |
+| Gate simulation | every run passes | fails at random starts | R5, `295617b` | open, pending |
+| Whole sign-off of the top | SIGNOFF PASS | not yet run to the end | | open |
+
+Figures marked "own script" come from the project's measurement scripts
+(`make measure`), since the sign-off command does not judge them.
+
+## Building
+
+The repository builds from its own checkout and the installed tools. The
+required tools are the sign-off command `signoff`, OpenROAD-flow-scripts in
+`$FLOW_HOME`, the IHP SG13G2 kit in `$PDK_ROOT`, KLayout, Python 3 and the
+implementation tools listed in [tools/README.rst](tools/README.rst), which
+also says which tool runs each step.
+
+Make `build/` a link to a folder with room for the databases, then:
+
+    make place          # synthesis, floorplan, scan, placement, both levels
+    make finish-pca_top # clock trees, routing and GDS of both levels
+    make measure        # the project's own measurements
+    make signoff        # every level to GDS, sign-off, then the measurements
+    make handoff        # GDS, LEF, Liberty, netlist, SPEF and SDC for integration
+
+The test command is `make ci`. It checks the lock, the reference model and
+the generated cases, runs the testbench on the RTL at both levels through
+`signoff run --only lock,design,bench`, builds both levels through detailed
+routing, runs `signoff run --early` on each placed layout, checks the
+floorplan, scan chains, macros and supplies, routed nets, router markers and
+slack at both corners, proves each routed netlist equal to its RTL, and runs
+the mutants. A miss passes CI only where `signoff/pending` lists it.
+
+Only a `SIGNOFF PASS` from `signoff run` at every level counts as signed
+off.
+
+## Documents
+
+| Document | Contents |
+|---|---|
+| [doc/specification.rst](doc/specification.rst) | function, number formats, schedule, clocks, resets, memories, size and outline |
+| [doc/interface.rst](doc/interface.rst) | ports, registers, transfer rules and port timing |
+| [doc/skew_schedule.rst](doc/skew_schedule.rst) | clock structure and scheduled offsets |
+| [doc/design_review.rst](doc/design_review.rst) | review findings and their fixes |
+| [tb/README.rst](tb/README.rst) | testbench runs and what they cover |
+| [runs/index.rst](runs/index.rst) | table and records of the implementation runs |
