@@ -661,3 +661,50 @@ alone take 6.98 mm2. A 7.0 mm2 die needs a partition no taller than about
 771 um, whose core leaves 0.39 mm2 at 62% for standard cells with their
 scan twins and growth, against the 0.72 mm2 that the floorplan estimates at
 ``LANES = 2``.
+
+10. Implementation
+==================
+
+10.1 Partition
+--------------
+
+The partition's four SRAMs form a 2 x 2 block at the east end, the north
+pair at R0 and the south pair at MX, so that all their pins face a central
+corridor that opens onto the column pins on the east edge. The ``core_clk``
+pin is at the centre of the east edge and the sample pins and ``smp_clk`` on
+the west edge. Signals route on Metal1 to Metal5, and the grid uses Metal1
+rails, TopMetal1 stripes (the supply pins) and Metal5 stripes across each
+SRAM's supply pins.
+
+The ``core_clk`` tree is built with clusters of 8 sinks, buffers every 500
+um and a skew bound of 0.3 ns. The corner-turn SRAM clock pins are taken off
+the tree and fed from an earlier tap through a head cell beside the tap and
+a leaf buffer beside each pin, so that they arrive 0.7 ns before the mean
+register arrival at the slow corner (offset CT). The offset is defined and
+measured at the slow corner; at the fast corner the same cells give about
+0.3 ns. The ``smp_clk`` tree is delayed at its root to the ``core_clk``
+tree's mean arrival, because in scan shift both pins carry ``scan_clk``.
+Hold is repaired in both modes with a margin of 0.1 ns. Each SRAM read net
+longer than 100 um gets a buffer beside its pin, and every partition input
+gets an antenna diode for the top's wires.
+
+10.2 Top
+--------
+
+The partitions stand in one column flush with the core's west edge, channel
+0 at the north, with channels of 37.8 um between them. The accumulator banks
+stand at the east edge of the southern part in four face-to-face pairs, with
+corridors of 64.26 um. The top adds TopMetal2 straps that join the
+partitions' TopMetal1 supply pins.
+
+The ``core_clk`` and ``cfg_clk`` multiplexers stand at mid-height in the
+channel between the partition column and the east strip, fed from their
+south pins through repeaters. From there an H-tree reaches the four
+partition ``core_clk`` pins, with its branch points placed by Elmore-delay
+zero-skew merging; since the four pins carry equal loads, the merge points
+fall at the wire midpoints. The top's own registers are held to the
+partitions' mean register arrival (pin arrival plus the partition's own
+1.53 ns) by delay cells. The accumulator's clock gate is fed early from the
+root, so that the eight SRAM clock pins arrive 0.7 ns before the top's mean
+register arrival (offset ACC); they are aimed 0.1 ns earlier at placement,
+because routing slows those paths.
