@@ -103,12 +103,6 @@ names  = ["axi_bresp", "axi_rresp"]
 reason = "every AXI4-Lite response is OKAY"
 
 [[allow]]
-what   = "constant_output"
-names  = ["axi_rdata[21]", "axi_rdata[23]", "axi_rdata[24]", "axi_rdata[25]",
-          "axi_rdata[26]", "axi_rdata[27]", "axi_rdata[29]", "axi_rdata[31]"]
-reason = "no register field and no bit of the ID value lies at these read data bits"
-
-[[allow]]
 what   = "unread_input"
 names  = ["axi_awprot", "axi_arprot"]
 reason = "the register file takes no notice of AXI4-Lite protection"
