@@ -71,8 +71,9 @@ STAMP = $(ROOT)/flow/stamp.sh
 # Scripts that one stage alone reads are kept out of the other stage's
 # stamp. Any other flow script counts for both.
 FLOW_SCRIPTS     = $(sort $(wildcard $(ROOT)/flow/*.tcl $(ROOT)/flow/*.mk $(ROOT)/flow/$(1)/*))
-SIDE_SCRIPTS     = $(addprefix $(ROOT)/flow/,check_floorplan.tcl check_placed.tcl timing_view.tcl \
-                     draw_layout.tcl write_netlist.tcl)
+SIDE_SCRIPTS     = $(addprefix $(ROOT)/flow/,check_floorplan.tcl check_placed.tcl check_routed.tcl \
+                     timing_view.tcl draw_layout.tcl write_netlist.tcl measure.mk dft.mk) \
+                   $(wildcard $(ROOT)/flow/measure_*.tcl)
 FLOORPLAN_ONLY   = $(addprefix $(ROOT)/flow/,rows.tcl tracks.tcl scan_swap.tcl \
                      $(addprefix $(1)/,floorplan.tcl macros.tcl pdn.tcl pins.tcl))
 PLACE_ONLY       = $(addprefix $(ROOT)/flow/,scan_stitch.tcl repair_timing.tcl report_place.tcl)
@@ -291,7 +292,8 @@ define routed_check
 mkdir -p $(CI)
 $(call pnr_script,$(ROOT)/flow/check_routed.tcl,CHECK_DB=$(BUILD)/$(1)/final.odb \
   CHECK_SDC=$(BUILD)/$(1)/final.sdc CHECK_CORNER=$(2) CHECK_LIBS="$(call ROUTED_LIBS_$(1),$(2))" \
-  CHECK_DRC=$(call orfs_reports,$(1))/5_route_drc.rpt) > $(CI)/routed-$(2)-$(1).log 2>&1; \
+  CHECK_DRC=$(call orfs_reports,$(1))/5_route_drc.rpt \
+  CHECK_REPORT=$(CI)/routed-$(2)-$(1).rpt) > $(CI)/routed-$(2)-$(1).log 2>&1; \
   echo $$? > $(CI)/routed-$(2)-$(1).status; cat $(CI)/routed-$(2)-$(1).log
 python3 $(ROOT)/flow/ci_pending.py $(ROOT)/signoff/pending $(1)/routed \
   $(CI)/routed-$(2)-$(1).log $(CI)/routed-$(2)-$(1).status
