@@ -48,8 +48,10 @@ export BANK_PAIR_GAP       = 7.56
 export BANK_WEST_HALO      = 40
 export MACRO_PLACE_HALO    = 2 2
 export TAPCELL_TCL         = $(PCA_ROOT)/flow/rows.tcl
+# A row 2 um from a bank's edge left an NWell gap under the kit's 1.8 um
+# (rule NW.b1) in run R6, so rows keep 5 um from the banks above and below.
 export ROW_HALO_X          = 2
-export ROW_HALO_Y          = 2
+export ROW_HALO_Y          = 5
 
 # ----------------------------------------------------------------------------
 # Power grid
