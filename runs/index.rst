@@ -23,4 +23,5 @@ Hold, overflow and DRC counts appear once routing is part of the flow.
    R3    ``c34f24b``  GDS, views            channel  0.000     0.000     0.104   0         0     0.654 cells
    R4    ``357ffeb``  GDS                   top      0.000     0.000     0.078   15        0     0.597 cells
    R5    ``295617b``  whole sign-off        channel  0.000     0.000     0.096   0         0     0.654 cells
+   R6    ``357ffeb``  whole sign-off        top      0.000     0.000     0.078   15        1     0.597 cells
    ====  ===========  ====================  =======  ========  ========  ======  ========  ====  ===========

@@ -12,10 +12,10 @@ behind AXI4-Lite.
 
 <img src="doc/images/pca_top_placed.png" alt="Placed top level" width="300">
 
-**The design is not signed off.** Both levels are built to GDS. The
-partition's first whole sign-off run passes 27 checks and fails gate
-simulation (an RTL assertion that judges the random start before the
-synchronous core reset acts); the top's outline is 9.0 mm2 against 7.0 mm2.
+**The design is not signed off.** Both levels are built to GDS. The first
+whole sign-off runs pass 27 checks at the partition and 26 at the top, and
+both fail gate simulation (RTL assertions judge the random start before the
+synchronous core reset acts). The top's outline is 9.0 mm2 against 7.0 mm2.
 The RTL is not frozen. Open items stand in `signoff/pending`.
 
 ## Targets and results
@@ -47,7 +47,7 @@ corner unless stated.
 | Coverage, lines and branches | 90% | 100% and 99.7% (partition), 100% and 99.6% (top) | R5, `daa8c98` | met |
 | Mutants caught | 26 of 30, 14 of 20 control | 28 and 17 (partition), 26 and 17 (top) | `daa8c98` | met |
 | Gate simulation | every run passes | fails at random starts | R5, `295617b` | open, pending |
-| Whole sign-off of the top | SIGNOFF PASS | not yet run to the end | | open |
+| Whole sign-off of the top | SIGNOFF PASS | first run: 26 checks pass; structure (fixed since), LVS of the partition inside, gate simulation and one DRC well marker (fixed since) open | R6, `357ffeb` | open |
 
 Figures marked "own script" come from the project's measurement scripts
 (`make measure`), since the sign-off command does not judge them.
