@@ -259,9 +259,20 @@ block's own registers, not from the clock port. The neighbouring blocks
 (the capture block on the west, the reporting block on the east and the
 control fabric on the north) must therefore be clocked with the same
 insertion delay from the chip clock as this block's registers, so that a
-budget means the same on both sides. The block's insertion delay per
-corner is given here once the clock tree is built, and at most 5.1 ns at
-the slow corner for ``core_clk``.
+budget means the same on both sides. The mean arrival at the block's
+registers, from the clock port, is given below for the routed top of run
+R4. The ``smp_clk`` registers all lie in the partitions, 1.41 ns behind
+their pin at the slow corner (run R5); the top's figure for them is still
+open.
+
+.. table:: Mean register arrival from the clock port
+
+   ============  ==========  ==========
+   Clock         Slow        Fast
+   ============  ==========  ==========
+   ``core_clk``  2.78 ns     1.20 ns
+   ``cfg_clk``   2.80 ns     1.22 ns
+   ============  ==========  ==========
 
 The budgets and the driver and load that the constraints assume at each port
 are listed below.
