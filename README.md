@@ -75,7 +75,7 @@ routing, runs `signoff run --early` on each placed layout, checks the
 floorplan, scan chains, macros and supplies, routed nets, router markers and
 slack at both corners, proves each routed netlist equal to its RTL, and runs
 the mutants. A miss passes CI only where `signoff/pending` lists it. From a
-clean clone of commit `c65b7c0` it took 22 min 35 s, with 21 steps passed
+clean clone of commit `0759b32` it took 22 min 47 s, with 21 steps passed
 and none failed.
 
 Only a `SIGNOFF PASS` from `signoff run` at every level counts as signed
