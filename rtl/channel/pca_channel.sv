@@ -37,6 +37,7 @@ module pca_channel #(
   logic                  smp_reset_n;
   logic                  fifo_rd_rst_n;
   logic                  fifo_wr_rst_n;
+  logic                  block_rst_n;
 
   // Port registers
   logic                  enable_q;
@@ -121,6 +122,10 @@ module pca_channel #(
   // ==========================================================================
   // Resets
   // ==========================================================================
+  // Both reset pins low together is a block reset, as at power-up. It clears
+  // the core synchronizers at once, so the core is reset without a clock and
+  // no register keeps its power-up value for the twelve stages.
+  assign block_rst_n = core_rst_n || smp_rst_n;
 
   pca_reset_sync #(
     .STAGES      (12),
@@ -128,6 +133,7 @@ module pca_channel #(
   ) u_core_reset (
     .clk       (core_clk),
     .rst_in_n  (core_rst_n),
+    .clear_n   (block_rst_n),
     .scan_mode (scan_mode),
     .rst_out_n (rst_n)
   );
@@ -138,6 +144,7 @@ module pca_channel #(
   ) u_smp_reset (
     .clk       (smp_clk),
     .rst_in_n  (smp_rst_n),
+    .clear_n   (1'b1),
     .scan_mode (scan_mode),
     .rst_out_n (smp_reset_n)
   );
@@ -150,6 +157,7 @@ module pca_channel #(
   ) u_fifo_read_reset (
     .clk       (core_clk),
     .rst_in_n  (core_rst_n && smp_rst_n),
+    .clear_n   (block_rst_n),
     .scan_mode (scan_mode),
     .rst_out_n (fifo_rd_rst_n)
   );
@@ -161,6 +169,7 @@ module pca_channel #(
   ) u_fifo_write_reset (
     .clk       (smp_clk),
     .rst_in_n  (fifo_rd_rst_n),
+    .clear_n   (1'b1),
     .scan_mode (scan_mode),
     .rst_out_n (fifo_wr_rst_n)
   );

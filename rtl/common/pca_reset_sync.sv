@@ -7,21 +7,31 @@ module pca_reset_sync #(
 ) (
   input  logic clk,
   input  logic rst_in_n,
+  input  logic clear_n,
   input  logic scan_mode,
   output logic rst_out_n
 );
 
   logic [STAGES-1:0] chain;
 
-  // Both edges synchronous: the reset acts on a clock edge, all registers
-  // of the domain together, a fixed number of cycles after the port.
+  // With SYNC_ASSERT the port acts on a clock edge, all registers of the
+  // domain together, a fixed number of cycles after it. clear_n still clears
+  // the chain at once, so the domain is reset without a clock at power-up.
   if (SYNC_ASSERT) begin : g_sync_assert
-    always_ff @(posedge clk) begin
-      chain <= {chain[STAGES-2:0], rst_in_n};
+    always_ff @(posedge clk or negedge clear_n) begin
+      if (!clear_n) begin
+        chain <= '0;
+      end else begin
+        chain <= {chain[STAGES-2:0], rst_in_n};
+      end
     end
   end else begin : g_async_assert
-    always_ff @(posedge clk or negedge rst_in_n) begin
-      if (!rst_in_n) begin
+    logic chain_clear_n;
+
+    assign chain_clear_n = rst_in_n && clear_n;
+
+    always_ff @(posedge clk or negedge chain_clear_n) begin
+      if (!chain_clear_n) begin
         chain <= '0;
       end else begin
         chain <= {chain[STAGES-2:0], 1'b1};

@@ -4,6 +4,7 @@
 module pca_axi_regs (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        ready_rst_n,
   input  logic        scan_en,
   input  logic        core_active,
   input  logic        core_rst_n,
@@ -63,12 +64,13 @@ module pca_axi_regs (
   // ==========================================================================
   // The ready outputs stay low while the core is in reset. core_active falls
   // before the core reset asserts, and core_released rises only after the
-  // core reset has been released.
+  // core reset has been released. A block reset asserts the core reset at
+  // once, so it also clears the ready registers at once, through ready_rst_n.
   logic core_released;
   logic open;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge ready_rst_n) begin
+    if (!ready_rst_n) begin
       core_released <= 1'b0;
     end else begin
       core_released <= core_rst_n;
@@ -109,15 +111,11 @@ module pca_axi_regs (
       write_address <= '0;
       write_data    <= '0;
       write_strobe  <= '0;
-      axi_awready   <= 1'b0;
-      axi_wready    <= 1'b0;
       axi_bvalid    <= 1'b0;
     end else begin
       address_full <= address_full_next;
       data_full    <= data_full_next;
       axi_bvalid   <= bvalid_next;
-      axi_awready  <= open && !address_full_next && !bvalid_next;
-      axi_wready   <= open && !data_full_next && !bvalid_next;
       if (address_handshake) begin
         write_address <= axi_awaddr;
       end
@@ -125,6 +123,16 @@ module pca_axi_regs (
         write_data   <= axi_wdata[20:0];
         write_strobe <= axi_wstrb;
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge ready_rst_n) begin
+    if (!ready_rst_n) begin
+      axi_awready <= 1'b0;
+      axi_wready  <= 1'b0;
+    end else begin
+      axi_awready <= open && !address_full_next && !bvalid_next;
+      axi_wready  <= open && !data_full_next && !bvalid_next;
     end
   end
 
@@ -239,19 +247,25 @@ module pca_axi_regs (
     if (!rst_n) begin
       read_full    <= 1'b0;
       read_address <= '0;
-      axi_arready  <= 1'b0;
       axi_rvalid   <= 1'b0;
       axi_rdata    <= '0;
     end else begin
       read_full   <= read_full_next;
       axi_rvalid  <= rvalid_next;
-      axi_arready <= open && !read_full_next && !rvalid_next;
       if (read_handshake) begin
         read_address <= axi_araddr;
       end
       if (read_full) begin
         axi_rdata <= read_value;
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge ready_rst_n) begin
+    if (!ready_rst_n) begin
+      axi_arready <= 1'b0;
+    end else begin
+      axi_arready <= open && !read_full_next && !rvalid_next;
     end
   end
 
