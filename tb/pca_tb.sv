@@ -75,9 +75,12 @@ module pca_tb;
   logic cfg_clk   = 1'b0;
   logic smp_clk   = 1'b0;
   logic scan_clk  = 1'b0;
-  logic core_rst_n = 1'b0;
-  logic cfg_rst_n  = 1'b0;
-  logic smp_rst_n  = 1'b0;
+
+  // The resets start released and fall at 1.1 ns, so that the design's
+  // asynchronous clears see an edge before the first clock edge.
+  logic core_rst_n = 1'b1;
+  logic cfg_rst_n  = 1'b1;
+  logic smp_rst_n  = 1'b1;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
