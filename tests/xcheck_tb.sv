@@ -20,9 +20,9 @@ module xcheck_tb;
   logic core_clk   = 1'b0;
   logic cfg_clk    = 1'b0;
   logic smp_clk    = 1'b0;
-  logic core_rst_n = 1'b0;
-  logic cfg_rst_n  = 1'b0;
-  logic smp_rst_n  = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic cfg_rst_n  = 1'b1;
+  logic smp_rst_n  = 1'b1;
 
   always #(CORE_PERIOD / 2) core_clk = ~core_clk;
   always #(SMP_PERIOD / 2)  smp_clk  = ~smp_clk;
@@ -165,10 +165,11 @@ module xcheck_tb;
   // ==========================================================================
   // Reset, release and check
   // ==========================================================================
-  // The core reset is asserted synchronously through 12 stages, so it is
-  // held for longer than that before the release. Outputs that are already
-  // known before the first clock edge would mean that the simulation did
-  // not start from X, and the check would prove nothing.
+  // The resets start released, so every register starts at X. Outputs that
+  // are already known at 1 ns would mean that the simulation did not start
+  // from X, and the check would prove nothing. All resets then fall
+  // together, a block reset, and are held for longer than the 12 stages of
+  // the core reset before the release.
   int unknown_at_start;
   int failed;
 
@@ -184,6 +185,10 @@ module xcheck_tb;
     if (unknown_at_start == 0) begin
       $fatal(1, "no checked output starts unknown");
     end
+
+    core_rst_n = 1'b0;
+    cfg_rst_n  = 1'b0;
+    smp_rst_n  = 1'b0;
 
     repeat (RESET_CYCLES) @(posedge core_clk);
     #1;
