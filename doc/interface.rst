@@ -56,6 +56,13 @@ the top. Before it acts, the AXI ready outputs have fallen, so no AXI transfer
 is accepted while the core is in reset. After release, the AXI ready outputs
 rise once the core reset has ended.
 
+``core_rst_n`` and ``smp_rst_n`` low together is a block reset, as at
+power-up. It resets the core at once, without a clock edge, and clears the
+AXI ready outputs at the same time. The block reset ends as the core reset
+does, 12 ``core_clk`` edges after ``core_rst_n`` rises. Every register of the
+block has its reset value once every reset port has been low together and
+``core_clk``, ``cfg_clk`` and ``smp_clk`` have each given one rising edge.
+
 The table below gives the effect of each reset asserted alone.
 
 .. table:: Reset of one domain alone

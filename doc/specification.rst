@@ -451,6 +451,11 @@ Resets are active low and asynchronous at the ports.
                        the same cycle. In the top it is also synchronized into
                        ``cfg_clk`` through 2 stages, which lowers the AXI ready
                        outputs before the core enters reset.
+   Block reset         ``core_rst_n`` and ``smp_rst_n`` low together, as at
+                       power-up. Clears the 12-stage chains of the core and
+                       FIFO read resets at once, at both levels, and the AXI
+                       ready registers through their own 2-stage ``cfg_clk``
+                       synchronizer. Released as each reset alone.
    ``cfg_rst_n``       Asserted asynchronously and released through 2
                        ``cfg_clk`` stages.
    ``smp_rst_n``       Asserted asynchronously and released through 2

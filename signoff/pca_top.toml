@@ -79,9 +79,9 @@ reason = "the raw resets go on to every partition, whose own reset synchronizers
 
 [[crossing]]
 scheme = "reset"
-from   = ["core_rst_n", "cfg_rst_n"]
+from   = ["core_rst_n", "cfg_rst_n", "smp_rst_n"]
 modes  = ["func"]
-reason = "reset ports from outside, asserted asynchronously and released through the top's reset synchronizers"
+reason = "reset ports from outside, asserted asynchronously (core_rst_n alone synchronously) and released through the top's reset synchronizers"
 
 [[crossing]]
 scheme = "other"
