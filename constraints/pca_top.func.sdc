@@ -48,7 +48,12 @@ source /opt/signoff/sdc.tcl
 
 set core_outside [at_mean_arrival core_clk]
 set cfg_outside  [at_mean_arrival cfg_clk]
-set smp_outside  [at_mean_arrival smp_clk]
+
+# No smp_clk register lies in the top itself, so the sample budgets count
+# from the smp_clk port. This is stated outright, because in flat timing the
+# mean would move to the partitions' registers, which the top's own
+# implementation cannot see.
+set smp_outside  [list -clock smp_clk]
 
 # West sample ports
 set smp_inputs [get_ports ch*_smp_*]
