@@ -36,6 +36,15 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {core_clk smp_clk}]
 set_load         0.020                         [all_outputs]
 
+# The scan chain ends are the exception: the top carries them to its south
+# edge without repeaters, and the south pins of the southernmost partition
+# face the die margin, where no repeater can stand. That run is about 1.3 mm,
+# 0.16 pF routed in run R7, where a smallest buffer inside the partition drove
+# it with a 0.98 ns slew and the top missed setup on smp_clk by 0.17 ns. The
+# scan outputs are therefore built for 0.20 pF at a slew of 0.4 ns.
+set_load           0.200 [get_ports {scan_out[*]}]
+set_max_transition 0.400 [get_ports {scan_out[*]}]
+
 # -----------------------------------------------------------------------------
 # Port budgets
 # -----------------------------------------------------------------------------
