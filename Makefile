@@ -258,7 +258,7 @@ python3 $(ROOT)/flow/ci_verdict.py $(CI)/$(3) $(4)
 endef
 
 $(addprefix ci-bench-,$(LEVELS)): ci-bench-%:
-	$(call signoff_partial,$*,--only lock$(comma)design$(comma)bench,bench-$*,lock design bench)
+	$(call signoff_partial,$*,--only lock$(comma)design$(comma)bench$(comma)coverage,bench-$*,lock design bench coverage)
 
 $(addprefix ci-mutants-,$(LEVELS)): ci-mutants-%:
 	$(call signoff_partial,$*,--only mutants,mutants-$*,mutants)

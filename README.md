@@ -70,7 +70,7 @@ Make `build/` a link to a folder with room for the databases, then:
 
 The test command is `make ci`. It checks the lock, the reference model and
 the generated cases, runs the testbench on the RTL at both levels through
-`signoff run --only lock,design,bench`, builds both levels through detailed
+`signoff run --only lock,design,bench,coverage`, builds both levels through detailed
 routing, runs `signoff run --early` on each placed layout, checks the
 floorplan, scan chains, macros and supplies, routed nets, router markers and
 slack at both corners, proves each routed netlist equal to its RTL, and runs
