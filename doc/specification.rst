@@ -713,3 +713,15 @@ partitions' mean register arrival (pin arrival plus the partition's own
 root, so that the eight SRAM clock pins arrive 0.7 ns before the top's mean
 register arrival (offset ACC); they are aimed 0.1 ns earlier at placement,
 because routing slows those paths.
+
+10.3 RTL freeze
+---------------
+
+The RTL is frozen at commit ``f0ef263`` (the block reset of section 5), the
+last change that the first whole sign-off runs called for: gate simulation
+from random starts failed in runs R5 and R6 because the core reset was
+asserted only through its 12-stage synchronizer. With that change both
+levels pass gate simulation and the comparison of the final netlist with
+the RTL in run R8. From the freeze on, an RTL change needs a reason from a
+report, a review finding or a failing test, and its run record names which.
+Coverage runs in CI from the freeze on.
