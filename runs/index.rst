@@ -24,4 +24,7 @@ Hold, overflow and DRC counts appear once routing is part of the flow.
    R4    ``357ffeb``  GDS                   top      0.000     0.000     0.078   15        0     0.597 cells
    R5    ``295617b``  whole sign-off        channel  0.000     0.000     0.096   0         0     0.654 cells
    R6    ``357ffeb``  whole sign-off        top      0.000     0.000     0.078   15        1     0.597 cells
+   R7    ``f0ef263``  GDS                   top      0.000     0.000     n/a     27        0     0.598 cells
+   R8    ``af5a383``  whole sign-off        channel  0.000     0.000     0.084   0         0     0.651 cells
+   R8    ``af5a383``  whole sign-off        top      0.000     0.000     0.091   n/a       open  0.598 cells
    ====  ===========  ====================  =======  ========  ========  ======  ========  ====  ===========

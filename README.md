@@ -12,11 +12,15 @@ behind AXI4-Lite.
 
 <img src="doc/images/pca_top_placed.png" alt="Placed top level" width="300">
 
-**The design is not signed off.** Both levels are built to GDS. The first
-whole sign-off runs pass 27 checks at the partition and 26 at the top, and
-both fail gate simulation (RTL assertions judge the random start before the
-synchronous core reset acts). The top's outline is 9.0 mm2 against 7.0 mm2.
-The RTL is not frozen. Open items stand in `signoff/pending`.
+**The design is not signed off.** Both levels are built to GDS and the RTL
+is frozen at commit `f0ef263`. In the whole sign-off run R8 (commit
+`af5a383`) the partition passes 28 checks and is open only on the locked
+pulse-interval goal (128 cycles at L = 8, against the 320 that LANES = 2
+gives). The top passes 26 checks; LVS (passed when run again after the
+partition's run), the hierarchy check and DRC (killed, exit -9, out of
+memory beside a CI run) failed and are open. The top's outline is 9.0 mm2
+against 7.0 mm2 and its utilization 52.9% against 60%. Open items stand in
+`signoff/pending`.
 
 ## Targets and results
 
@@ -28,26 +32,27 @@ corner unless stated.
 |---|---|---|---|---|
 | Pulse interval (bench) | 128 cycles locked (the L = 8 figure) | 320 cycles at LANES = 2, as the requirement gives | R5, `daa8c98` | open, pending |
 | Result latency, last column read to east port | 90 cycles | 88 cycles (bench bound) | R5, `daa8c98` | met |
-| Setup and hold, partition, both modes and corners | 0 ns | setup 0.000, hold +0.096 ns | R5, `295617b` | met |
-| Setup and hold, top (partition views), both modes | 0 ns | setup 0.000, hold +0.078 ns | R4, `357ffeb` | met |
-| Setup and hold, flat, both modes | 0 ns | hold +0.033 ns (shift, fast) | R4, `357ffeb` | met (own script) |
-| `core_clk` insertion delay | 5.1 ns | 3.11 ns flat | R4, `357ffeb` | met (own script) |
-| Skew outside scheduled offsets | 0.6 ns | 0.24 ns flat | R4, `357ffeb` | met (own script) |
-| Partition clock pins, spread | 0.15 ns | 0.007 ns | R4, `357ffeb` | met (own script) |
-| Offset CT, corner-turn SRAMs | 0.7 ns, within 0.15 | 0.674 to 0.728 ns | R5, `295617b` | met (own script) |
-| Offset ACC, accumulator SRAMs | 0.7 ns, within 0.15 | 0.648 to 0.726 ns | R4, `357ffeb` | met (own script) |
-| Hold buffers | 2% of cell area | 0.40% partition, 1.42% top | R5, R4 | met (own script) |
-| Utilization, partition | 62% | 62.9% | R5, `295617b` | met |
-| Utilization, top (own cells and SRAMs over core less partitions) | 60% | 52.8% | R4, `357ffeb` | open, pending |
+| Setup and hold, partition, both modes and corners | 0 ns | setup 0.000, hold +0.084 ns | R8, `af5a383` | met |
+| Setup and hold, top (partition views), both modes | 0 ns | setup 0.000, hold +0.091 ns | R8, `af5a383` | met |
+| Setup and hold, flat, both modes | 0 ns | setup 0.000, hold +0.038 ns (shift, fast) | R8, `af5a383` | met (own script) |
+| `core_clk` insertion delay | 5.1 ns | 3.08 ns flat | R8, `af5a383` | met (own script) |
+| Skew outside scheduled offsets | 0.6 ns | 0.18 ns flat | R8, `af5a383` | met (own script) |
+| Partition clock pins, spread | 0.15 ns | 0.011 ns | R8, `af5a383` | met (own script) |
+| Offset CT, corner-turn SRAMs | 0.7 ns, within 0.15 | 0.602 to 0.676 ns | R8, `af5a383` | met (own script) |
+| Offset ACC, accumulator SRAMs | 0.7 ns, within 0.15 | 0.634 to 0.723 ns | R8, `af5a383` | met (own script) |
+| Hold buffers | 2% of cell area | 0.42% partition, 1.30% top | R8, `af5a383` | met (own script) |
+| Utilization, partition | 62% | 62.7% | R8, `af5a383` | met |
+| Utilization, top (own cells and SRAMs over core less partitions) | 60% | 52.9% | R8, `af5a383` | open, pending |
 | Die area | 7.0 mm2 | 9.02 mm2 | R4, `357ffeb` | open, pending |
 | Outline, height over width | about 1.5 | 1.56 | R4, `357ffeb` | met |
 | Channels between partitions | 40 um | 37.8 um | R4, `357ffeb` | met |
-| Static IR drop, partition share | 1.5% | 0.06% | R5, `295617b` | met |
-| DRC and LVS, partition | clean | clean | R5, `295617b` | met |
-| Coverage, lines and branches | 90% | 100% and 99.7% (partition), 100% and 99.6% (top) | R5, `daa8c98` | met |
-| Mutants caught | 26 of 30, 14 of 20 control | 28 and 17 (partition), 26 and 17 (top) | `daa8c98` | met |
-| Gate simulation | every run passes | fails at random starts | R5, `295617b` | open, pending |
-| Whole sign-off of the top | SIGNOFF PASS | first run: 26 checks pass; structure (fixed since), LVS of the partition inside, gate simulation and one DRC well marker (fixed since) open | R6, `357ffeb` | open |
+| Static IR drop, partition share | 1.5% | 0.08% (ideal pin feeds) | R8, `af5a383` | met |
+| DRC and LVS, partition | clean | clean | R8, `af5a383` | met |
+| Coverage, lines and branches | 90% | 100% and 99.7% (partition) | R8, `af5a383` | met |
+| Mutants caught | 26 of 30, 14 of 20 control | 93% and 85% (partition); both levels pass | R8, `af5a383` | met |
+| Gate simulation | every run passes | passes at both levels (24 of 24 each) | R8, `af5a383` | met |
+| Whole sign-off, partition | SIGNOFF PASS | SIGNOFF OPEN: 28 passed, goals open (pulse interval) | R8, `af5a383` | open, pending |
+| Whole sign-off of the top | SIGNOFF PASS | SIGNOFF FAIL: 26 passed; LVS (passes when run again), levels and DRC (killed) open | R8, `af5a383` | open |
 
 Figures marked "own script" come from the project's measurement scripts
 (`make measure`), since the sign-off command does not judge them.
@@ -75,7 +80,7 @@ routing, runs `signoff run --early` on each placed layout, checks the
 floorplan, scan chains, macros and supplies, routed nets, router markers and
 slack at both corners, proves each routed netlist equal to its RTL, and runs
 the mutants. A miss passes CI only where `signoff/pending` lists it. From a
-clean clone of commit `0759b32` it took 22 min 47 s, with 21 steps passed
+clean clone of commit `af5a383` it took 19 min 44 s, with 21 steps passed
 and none failed.
 
 Only a `SIGNOFF PASS` from `signoff run` at every level counts as signed
