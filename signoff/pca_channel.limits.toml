@@ -34,4 +34,9 @@ uncertainty_ns = [0.05, 0.25]
 
 [[goal]]
 figure = "bench_pulse_interval_cycles"
-max = 128                           # 32 x ceil(17/L) + 32 at L = 8
+max = 320                           # 32 x ceil(17/L) + 32 at L = 2, the lane count set at trial synthesis
+
+# outline at the specified 62% utilization: standard cells and four SRAMs at RTL freeze, LANES = 2
+[[goal]]
+figure = "die_area_um2"
+max = 1620000

@@ -60,4 +60,9 @@ output_ns = [0.0, 7.7]
 
 [[goal]]
 figure = "bench_pulse_interval_cycles"
-max = 128                           # 32 x ceil(17/L) + 32 at L = 8
+max = 320                           # 32 x ceil(17/L) + 32 at L = 2, the lane count set at trial synthesis
+
+# outline at the specified utilizations: four partitions at 62%, the top's own cells and eight SRAMs at 60% of the core less the partitions (RTL freeze, LANES = 2)
+[[goal]]
+figure = "die_area_um2"
+max = 8800000
