@@ -72,6 +72,39 @@ $(call pnr_script,$(ROOT)/flow/measure_area.tcl,$(MEASURE_TARGETS) MEASURE_LEVEL
   MEASURE_REPORT=$(MEASURE)/$(1)/area.rpt) \
   > $(MEASURE)/$(1)/area.log 2>&1 || status=1; \
 grep -E "^MEASURE |ERROR|Error" $(MEASURE)/$(1)/area.log; \
+$(call measure_margins,$(1))
+endef
+
+# ----------------------------------------------------------------------------
+# Setup margins apart from latch borrowing
+# ----------------------------------------------------------------------------
+
+# Borrowing latches read zero setup slack, which hides every other margin.
+# Each mode is timed at the slow corner with the flow's own parasitics, and
+# the two reports are joined into margins.rpt.
+MEASURE_SPEF_pca_channel ?= $(call results,pca_channel)/6_final.spef
+MEASURE_SPEF_pca_top     ?= $(call results,pca_top)/6_final.spef
+
+MEASURE_SRAM        = RM_IHPSG13_1P_512x32_c2_bm_bist
+MEASURE_SRAM_ENABLE = A_MEN
+MEASURE_MODES       = func shift
+
+# $(call measure_margins,LEVEL)
+define measure_margins
+mkdir -p $(MEASURE)/$(1); \
+rm -f $(MEASURE)/$(1)/margins.rpt; \
+for mode in $(MEASURE_MODES); do \
+  rm -f $(MEASURE)/$(1)/margins.$$mode.rpt; \
+  $(call pnr_script,$(ROOT)/flow/measure_margins.tcl,MEASURE_LEVEL=$(1) MEASURE_MODE=$$mode \
+    MEASURE_DB=$(MEASURE_DB_$(1)) MEASURE_SPEF=$(MEASURE_SPEF_$(1)) \
+    MEASURE_SDC=$(SDC_DIR)/$(1).$$mode.sdc MEASURE_LIBS="$(MEASURE_LIBS_slow) $(MEASURE_VIEW_$(1))" \
+    MEASURE_SRAM=$(MEASURE_SRAM) MEASURE_SRAM_ENABLE=$(MEASURE_SRAM_ENABLE) \
+    MEASURE_PARTITION_MASTER="$(MEASURE_PARTITIONS_$(1))" MEASURE_REPORT=$(MEASURE)/$(1)/margins.$$mode.rpt) \
+    > $(MEASURE)/$(1)/margins.$$mode.log 2>&1 || status=1; \
+  grep -E "^MEASURE |ERROR|Error" $(MEASURE)/$(1)/margins.$$mode.log; \
+  cat $(MEASURE)/$(1)/margins.$$mode.rpt >> $(MEASURE)/$(1)/margins.rpt 2>/dev/null \
+    || echo "FAILED $(1) $$mode margins: no report" >> $(MEASURE)/$(1)/margins.rpt; \
+done; \
 
 endef
 
@@ -120,9 +153,12 @@ endef
 # ----------------------------------------------------------------------------
 
 # The top's measurements include the flat timing across the hierarchy.
-.PHONY: measure-flat
+.PHONY: measure-flat $(addprefix measure-margins-,$(LEVELS))
 $(addprefix measure-,$(LEVELS)): measure-%:
 	@status=0; $(call measure_level,$*) $(if $(filter pca_top,$*),$(measure_flat)) exit $$status
+
+$(addprefix measure-margins-,$(LEVELS)): measure-margins-%:
+	@status=0; $(call measure_margins,$*) exit $$status
 
 measure-flat:
 	@status=0; $(measure_flat) exit $$status
