@@ -186,11 +186,19 @@ $(ROOT)/doc/images/%_placed.png: $(BUILD)/%/image.stamp
 # Every level is built to GDS, then judged by the sign-off command one level
 # at a time (the partition first, since the top reads its run), and then by
 # the project's own measurements. A failing level does not stop the others.
+# The top runs four jobs at most, because a part of the DRC deck's extra
+# rules held 15.6 GB on the top's GDS. SIGNOFF_FLAGS=--record records a run.
+SIGNOFF_JOBS_pca_channel = $(NUM_CORES)
+SIGNOFF_JOBS_pca_top     = 4
+SIGNOFF_FLAGS           ?=
+
 .PHONY: signoff handoff
 signoff: $(addprefix finish-,$(LEVELS))
 	status=0; \
 	for level in $(LEVELS); do \
-	  cd $(ROOT) && signoff run signoff/$$level.toml -j $(NUM_CORES) || status=1; \
+	  jobs=$(SIGNOFF_JOBS_pca_channel); \
+	  if [ $$level = pca_top ]; then jobs=$(SIGNOFF_JOBS_pca_top); fi; \
+	  cd $(ROOT) && signoff run signoff/$$level.toml -j $$jobs $(SIGNOFF_FLAGS) || status=1; \
 	done; \
 	$(MAKE) --no-print-directory measure || status=1; \
 	exit $$status
