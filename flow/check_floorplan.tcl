@@ -197,8 +197,8 @@ if {$level eq "pca_channel"} {
   result [expr {[llength $srams] == 4 && [llength $wrong] == 0 && $east == [$core xMax]}] \
     "SRAM block orientation" "[llength $srams] banks, pins facing the corridor: [expr {[llength $wrong] ? $wrong : {all}}]"
 } else {
-  # Partitions in one column at the west edge, channel 0 north, R0, with
-  # plain channels of at most 40 um.
+  # Partitions in one column behind the sample band, channel 0 north, R0,
+  # with plain channels of at most 40 um.
   set column [lsort -command {apply {{a b} {expr {[[$b getBBox] yMin] - [[$a getBBox] yMin]}}}} $partitions]
   set order [lmap inst $column {regexp -inline {[0-9]+$} [$inst getName]}]
   set gaps {}
@@ -206,16 +206,18 @@ if {$level eq "pca_channel"} {
     lappend gaps [um [expr {[[[lindex $column [expr {$k - 1}]] getBBox] yMin] - [[[lindex $column $k] getBBox] yMax]}]]
   }
   set west [lsort -unique [lmap inst $partitions {[$inst getBBox] xMin}]]
+  set column_west [expr {[$core xMin] + round([setting SAMPLE_BAND] * $dbu)}]
   set orients [lsort -unique [lmap inst $partitions {$inst getOrient}]]
-  result [expr {$order eq {0 1 2 3} && $west eq [list [$core xMin]] && $orients eq {R0}
+  result [expr {$order eq {0 1 2 3} && $west eq [list $column_west] && $orients eq {R0}
                 && [tcl::mathfunc::max {*}$gaps] <= 40.0}] "partition column" \
     "north to south $order, channels [lmap gap $gaps {format %.1f $gap}] um"
 
-  # Banks flush with the east edge, alternating MX and R0 from the south.
+  # Banks flush with the east edge, alternating MX and R0 from the south,
+  # and the top bank MX with its pins to the north.
   set stack [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $srams]
   set orients [lmap inst $stack {$inst getOrient}]
   set east [lsort -unique [lmap inst $srams {[$inst getBBox] xMax}]]
-  result [expr {$orients eq {MX R0 MX R0 MX R0 MX R0} && $east eq [list [$core xMax]]}] \
+  result [expr {$orients eq {MX R0 MX R0 MX R0 MX MX} && $east eq [list [$core xMax]]}] \
     "bank stack orientation" "south to north $orients"
 
   set bank_west [tcl::mathfunc::min {*}[lmap inst $srams {[$inst getBBox] xMin}]]

@@ -149,7 +149,8 @@ foreach port {core_clk cfg_clk smp_clk} {
 
 # scan_clk takes the same channel to mid-height, where it feeds the muxes
 # of core_clk and cfg_clk, and runs on west along the middle channel to the
-# mux of smp_clk. The buffers that placement gave the old wire are removed.
+# mux of smp_clk. The buffers and inverter pairs that placement gave the old
+# wire are removed.
 set scan_inputs {}
 foreach port {core_clk cfg_clk smp_clk} {
   set input [[$block findInst $::clock_mux($port)] findITerm A1]
@@ -171,8 +172,9 @@ proc ::remove_dead {net} {
       continue
     }
     set inst [$iterm getInst]
-    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-      error "scan_clk drives [$inst getName], which is no buffer"
+    set master [[$inst getMaster] getName]
+    if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} {
+      error "scan_clk drives [$inst getName], which is no buffer or inverter"
     }
     set output [::output_net $inst]
     if {$output ne "NULL"} {
@@ -212,9 +214,10 @@ foreach port {core_clk cfg_clk smp_clk} {
 # ----------------------------------------------------------------------------
 
 # The column of the core_clk trunk is the channel between the partition
-# column and the east strip. smp_clk runs in the west margin, with its
-# buffers at the west end of the channels between partitions.
-set columns [dict create core_clk $::trunk_x smp_clk [expr {double([$core xMin]) / $dbu + 4.0}]]
+# column and the east strip. smp_clk runs in the sample band west of the
+# partitions.
+set columns [dict create core_clk $::trunk_x \
+  smp_clk [expr {double([$core xMin]) / $dbu + $::env(SAMPLE_BAND) / 2.0}]]
 
 foreach {pin port} {core_clk core_clk smp_clk smp_clk} {
   set x [dict get $columns $pin]

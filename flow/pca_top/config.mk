@@ -19,13 +19,24 @@ export SYNTH_NETLIST_FILES = $(PCA_BUILD)/synth.v
 # Floorplan
 # ----------------------------------------------------------------------------
 
-export UTILIZATION_TARGET = 0.60
-export BUFFER_GROWTH      = 0.175
+# The outline aims one point above the 60% floor, because the placed
+# estimate of run R8 came within one point of the routed figure.
+export UTILIZATION_TARGET = 0.61
+export BUFFER_GROWTH      = 0.14
 export DIE_MARGIN         = 20.16
+# Every bank corridor opens east onto this margin, which the wires to the
+# logic north of the stack share with the logic column.
+export DIE_MARGIN_EAST    = 40.32
 export OUTLINE_LIMIT      = 7.0
 export PARTITION_MASTER   = pca_channel
-export PARTITION_CHANNEL  = 37.8
-export PARTITION_GAP      = 37.8
+# The channels carry the partitions' south pins and no rows, since a row in
+# them drew antenna diodes whose wires then crossed the partitions.
+export PARTITION_CHANNEL  = 11.34
+export PARTITION_GAP      = 15.12
+# The sample band holds the smp_clk trunk's 12 um buffers beside the row
+# halo. It is a whole number of 0.48 um sites, which keeps the partitions'
+# pins on the top's vertical tracks.
+export SAMPLE_BAND        = 15.36
 export LOGIC_COLUMN_MIN   = 80
 export PRE_FLOORPLAN_TCL  = $(PCA_ROOT)/flow/pca_top/floorplan.tcl
 export IO_CONSTRAINTS     = $(PCA_ROOT)/flow/pca_top/pins.tcl
@@ -45,7 +56,7 @@ export PINS_NORTH         = axi_* cfg_rst_n
 export MACRO_PLACEMENT_TCL =
 export BANK_CORRIDOR       = 64.26
 export BANK_PAIR_GAP       = 7.56
-export BANK_WEST_HALO      = 40
+export BANK_WEST_HALO      = 10.08
 export MACRO_PLACE_HALO    = 2 2
 export TAPCELL_TCL         = $(PCA_ROOT)/flow/rows.tcl
 # A row 2 um from a bank's edge left an NWell gap under the kit's 1.8 um
@@ -130,7 +141,9 @@ export CLOCK_OFFSET_ROUTED_BIAS = 0.10
 export SKIP_CTS_REPAIR_TIMING = 1
 export SHIFT_SDC              = $(PCA_ROOT)/constraints/pca_top.shift.sdc
 export SETUP_SLACK_MARGIN     = 0
-export HOLD_SLACK_MARGIN      = 0.1
+# Routing left the top's hold 0.09 ns above the 0.1 ns margin in run R8, so
+# the margin is 0.08 ns, which keeps the hold buffers within 2% of the area.
+export HOLD_SLACK_MARGIN      = 0.08
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -4,10 +4,11 @@
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# The top has few cells under its long buses, so Metal2 and Metal3 keep a
-# smaller reserve for pin access than in the partition. With the partition's
-# reserve the logic column beside the southern banks overflowed.
-set_global_routing_layer_adjustment Metal2 0.20
-set_global_routing_layer_adjustment Metal3 0.15
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+# Vertical tracks beside the bank stack bind the top, so Metal2 and Metal4
+# keep no reserve there, and Metal3 and Metal5 keep less than in the
+# partition. The top's cells are mostly registers and buffers in rows of
+# moderate density, and detailed routing ended clean with these reserves.
+set_global_routing_layer_adjustment Metal2 0.00
+set_global_routing_layer_adjustment Metal3 0.10
+set_global_routing_layer_adjustment Metal4 0.00
+set_global_routing_layer_adjustment Metal5 0.10

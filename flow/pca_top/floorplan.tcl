@@ -56,6 +56,7 @@ set own_area    [expr {($placed_area + $sram_area) / $::env(UTILIZATION_TARGET)}
 set row_height 3.78
 set site_width 0.48
 set margin_x   $::env(DIE_MARGIN)
+set margin_east $::env(DIE_MARGIN_EAST)
 set margin_y   [expr {ceil($margin_x / $row_height) * $row_height}]
 set channel    $::env(PARTITION_CHANNEL)
 
@@ -69,7 +70,8 @@ set fill_width  [expr {($own_area + 4.0 * $partition_width * $partition_height) 
 
 # The banks sit flush with the east edge behind their west halo, and the
 # logic column west of them must keep its least width.
-set least_width [expr {$partition_width + $::env(PARTITION_GAP) + $::env(LOGIC_COLUMN_MIN) \
+set band        $::env(SAMPLE_BAND)
+set least_width [expr {$band + $partition_width + $::env(PARTITION_GAP) + $::env(LOGIC_COLUMN_MIN) \
   + $::env(BANK_WEST_HALO) + $sram_width}]
 set core_width [expr {max($fill_width, $least_width)}]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
@@ -77,15 +79,15 @@ set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 # With the strip rule binding, the top's utilization follows the partition
 # alone. The free area grows linearly with the partition height h at a fixed
 # partition aspect, which gives the height at which the target is met.
-set strip_rule [expr {$least_width - $partition_width}]
+set strip_rule [expr {$least_width - $band - $partition_width}]
 set aspect     [expr {$partition_width / $partition_height}]
-set target_height [expr {($own_area - 3.0 * $channel * $strip_rule) \
-  / (3.0 * $channel * $aspect + 4.0 * $strip_rule)}]
+set target_height [expr {($own_area - 3.0 * $channel * ($strip_rule + $band)) \
+  / (3.0 * $channel * $aspect + 4.0 * ($strip_rule + $band))}]
 
-set die_width  [expr {$core_width + 2.0 * $margin_x}]
+set die_width  [expr {$core_width + $margin_x + $margin_east}]
 set die_height [expr {$core_height + 2.0 * $margin_y}]
 set die_area   [expr {$die_width * $die_height / 1e6}]
-set strip      [expr {$core_width - $partition_width}]
+set strip      [expr {$core_width - $band - $partition_width}]
 set column     [expr {$strip - $::env(PARTITION_GAP) - $::env(BANK_WEST_HALO) - $sram_width}]
 set free_area  [expr {$core_width * $core_height - 4.0 * $partition_width * $partition_height}]
 set utilization [expr {($placed_area + $sram_area) / $free_area}]
@@ -106,6 +108,7 @@ set lines [list \
   [format "%-34s %12.1f um" "core width for the target" $fill_width] \
   [format "%-34s %12.1f um" "core width from the strip rule" $least_width] \
   [format "%-34s %12.1f um" "partition height for the target" $target_height] \
+  [format "%-34s %12.1f um" "sample band west of the partitions" $band] \
   [format "%-34s %12.1f um" "east strip" $strip] \
   [format "%-34s %12.1f um" "logic column west of the banks" $column] \
   [format "%-34s %12s um" "die" [format "%.2f x %.2f" $die_width $die_height]] \

@@ -38,22 +38,43 @@ proc place_fixed {inst x y orient} {
 # ----------------------------------------------------------------------------
 
 # Channel 0 is at the north. All four keep R0, so their clock pins sit at
-# the same place on each.
+# the same place on each. The band west of the column holds the rows for
+# the sample ports' buffers, diodes and hold cells.
 set channel [expr {round($::env(PARTITION_CHANNEL) * $dbu)}]
+set west    [expr {[$core xMin] + round($::env(SAMPLE_BAND) * $dbu)}]
 foreach index [lsort -integer [dict keys $channels]] {
   set inst [dict get $channels $index]
   set height [[$inst getMaster] getHeight]
   set y [expr {[$core yMax] - ($index + 1) * $height - $index * $channel}]
-  place_fixed $inst [$core xMin] $y R0
+  place_fixed $inst $west $y R0
+}
+
+# The partition's abstract gives its own metal shape by shape, so the
+# router took free tracks inside it and left spacing faults against that
+# metal at the pins. Top wires stay out of the partitions but for the
+# pins, which reach 0.72 um in from the edge.
+set keep_out [expr {round(1.2 * $dbu)}]
+set tech [[ord::get_db] getTech]
+if {[llength [$block getObstructions]] == 0} {
+  foreach inst [dict values $channels] {
+    set box [$inst getBBox]
+    foreach layer {Metal2 Metal3 Metal4 Metal5} {
+      odb::dbObstruction_create $block [$tech findLayer $layer] \
+        [expr {[$box xMin] + $keep_out}] [expr {[$box yMin] + $keep_out}] \
+        [expr {[$box xMax] - $keep_out}] [expr {[$box yMax] - $keep_out}]
+    }
+  }
 }
 
 # ----------------------------------------------------------------------------
 # Accumulator banks
 # ----------------------------------------------------------------------------
 
-# Four face-to-face pairs from the south edge, each an MX bank below its
-# corridor and an R0 bank above it, flush with the east edge. Only the west
-# side gets a halo, which keeps the logic column clear of the pins' ends.
+# Four pairs from the south edge, each an MX bank below its corridor and an
+# R0 bank above it, flush with the east edge. Only the west side gets a
+# halo, which keeps the logic column clear of the pins' ends. The top bank
+# is turned to MX, so that its pins face the accumulator's logic north of
+# the stack and its wires leave the column beside the stack.
 set master   [[lindex $banks 0] getMaster]
 set width    [$master getWidth]
 set height   [$master getHeight]
@@ -63,9 +84,10 @@ set halo     [expr {round($::env(BANK_WEST_HALO) * $dbu)}]
 set x [expr {[$core xMax] - $width}]
 set y [$core yMin]
 
+set last [lindex $banks end]
 foreach {lower upper} $banks {
   place_fixed $lower $x $y MX
-  place_fixed $upper $x [expr {$y + $height + $corridor}] R0
+  place_fixed $upper $x [expr {$y + $height + $corridor}] [expr {$upper eq $last ? "MX" : "R0"}]
   foreach bank [list $lower $upper] {
     set box [$bank getBBox]
     odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [$box yMin] [$box xMin] [$box yMax]

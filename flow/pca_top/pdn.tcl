@@ -19,9 +19,35 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # ----------------------------------------------------------------------------
 
+# Each TopMetal1 stripe drops a via stack onto every Metal1 rail, which
+# takes Metal2 to Metal5 tracks under it. The stripes therefore come in
+# VDD and VSS pairs about 150 um apart. One pair stands over the rows under
+# the banks' west halo, where no cell needs the tracks, so that the logic
+# column beside the banks keeps all of its own, and the pitch is chosen so
+# that another pair stands in the sample band west of the partitions.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set bank_west [$core xMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK" && [[$inst getMaster] getName] ne $::env(PARTITION_MASTER)} {
+    set bank_west [expr {min($bank_west, [[$inst getBBox] xMin])}]
+  }
+}
+set stripe_width 2.20
+set pair_spacing 3.00
+set pair_width   [expr {2 * $stripe_width + $pair_spacing}]
+set band_pair    [expr {($::env(SAMPLE_BAND) - $::env(ROW_HALO_X) - $pair_width) / 2.0}]
+set halo_pair    [expr {double($bank_west - [$core xMin]) / $dbu - $::env(ROW_HALO_X) - 0.34 - $pair_width}]
+set pairs        [expr {round(($halo_pair - $band_pair) / 150.0)}]
+set pair_pitch   [format %.2f [expr {($halo_pair - $band_pair) / $pairs}]]
+set pair_offset  [format %.2f [expr {$band_pair + $stripe_width / 2.0}]]
+puts "GRID TopMetal1 pairs every $pair_pitch um from $pair_offset um"
+
 define_pdn_grid -name core_grid -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core_grid -layer Metal1    -width 0.44 -followpins
-add_pdn_stripe -grid core_grid -layer TopMetal1 -width 2.20 -pitch 75.60 -offset 13.60 -extend_to_boundary
+add_pdn_stripe -grid core_grid -layer TopMetal1 -width $stripe_width -spacing $pair_spacing \
+  -pitch $pair_pitch -offset $pair_offset -extend_to_boundary
 add_pdn_stripe -grid core_grid -layer TopMetal2 -width 4.00 -pitch 75.60 -offset 20.00 -extend_to_boundary
 add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}

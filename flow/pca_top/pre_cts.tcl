@@ -20,8 +20,9 @@ proc ::port_load {block port} {
 
 # The muxes of core_clk and cfg_clk sit side by side in the channel between
 # the partition column and the east strip, at mid-height, where the top's
-# trees and the core_clk trunk to the partitions start. smp_clk enters in
-# the middle channel of the partition column, whose west end takes its mux.
+# trees and the core_clk trunk to the partitions start. smp_clk enters at
+# the middle channel of the partition column, and its mux stands in the
+# sample band west of it.
 # Every clock port gets a buffer beside it, and the wires from the ports to
 # the muxes get their repeaters after the tree.
 set partition_east 0
