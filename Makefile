@@ -203,6 +203,15 @@ signoff: $(addprefix finish-,$(LEVELS))
 	$(MAKE) --no-print-directory measure || status=1; \
 	exit $$status
 
+# Supply feed points in both sign-off configurations, from the top's layout.
+# The partition's points depend on where the top's straps cross it, so the
+# partition's sign-off is run again after this.
+.PHONY: power-feeds
+power-feeds: $(BUILD)/pca_top/final.def
+	$(call pnr_script,$(ROOT)/flow/power_feeds.tcl,FEEDS_LEFS="$(KIT_LEFS) $(PARTITION)/pca_channel.lef" \
+	  FEEDS_DEF=$(BUILD)/pca_top/final.def FEEDS_NETS="VDD VSS" FEEDS_PARTITION=pca_channel \
+	  FEEDS_TOP_CONFIG=$(ROOT)/signoff/pca_top.toml FEEDS_PARTITION_CONFIG=$(ROOT)/signoff/pca_channel.toml)
+
 # Views for chip integration, one folder a level
 HANDOFF = $(BUILD)/handoff
 
