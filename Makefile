@@ -200,6 +200,8 @@ signoff: $(addprefix finish-,$(LEVELS))
 	  if [ $$level = pca_top ]; then jobs=$(SIGNOFF_JOBS_pca_top); fi; \
 	  cd $(ROOT) && signoff run signoff/$$level.toml -j $$jobs $(SIGNOFF_FLAGS) || status=1; \
 	done; \
+	python3 $(ROOT)/flow/ir_budget.py --top $(BUILD)/signoff/pca_top \
+	  --partition $(BUILD)/signoff/pca_channel || status=1; \
 	$(MAKE) --no-print-directory measure || status=1; \
 	exit $$status
 
