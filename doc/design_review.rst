@@ -195,3 +195,65 @@ plan and was settled in the specification.
        ``core_clk`` edges after the port, so the ready outputs fall first
        (at most eight edges, a metastable first stage included).
      - ``reset_core``.
+
+3. Implementation findings
+==========================
+
+The first whole sign-off runs (R5 to R8) showed five more faults in the
+implementation. Each is listed with the run that covers it.
+
+.. list-table:: Implementation findings
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RF-1
+     - The strip rule of DR-9 (a 37.8 um gap, an 80 um logic column and a
+       40 um bank halo beside each bank) set the top's core width, so the
+       top reached 52.9% utilization against 60% and a 9.02 mm2 die
+       against the 8.8 mm2 goal (run R8).
+     - serious
+     - The strip is derived from the data flow (specification 9.3): the
+       banks need no west halo for pin access, the partitions' east pins
+       face the column registers across a 15.12 um gap, and the channels
+       carry only the south pins. The width follows from the utilization
+       target again.
+     - Run R9: 61.0% routed, die 8.779 mm2.
+   * - RF-2
+     - Global routing of the top left 27 tracks over capacity (run R7),
+       which the earlier records put beside the clock trunks. At the start
+       of run R9 the overflow lay in the west die margin, where the sample
+       wires ran to buffers in the channels and back.
+     - minor
+     - Rows in a sample band west of the partitions, TopMetal1 stripe
+       pairs placed off the logic column, the top bank facing north, an
+       east margin onto which the bank corridors open, no vertical reserve
+       at the top, and top wires kept out of the partitions.
+     - Run R9: one track over capacity on one gcell edge, no router marker.
+   * - RF-3
+     - The top's DRC never finished: the extra rules were killed for want
+       of memory beside other runs (runs R6 and R8).
+     - serious
+     - The top's sign-off runs alone with at most four jobs, since one part
+       of the extra rules held 15.6 GB.
+     - Run R9, section 5.
+   * - RF-4
+     - Setup slack read 0.000 ns at both levels because latches borrow, so
+       the margin of flip-flop and SRAM paths was not shown.
+     - minor
+     - ``make measure`` gives, per level and mode, the worst setup slack on
+       flip-flop, partition-pin and SRAM endpoints and the largest borrow
+       against each latch's open phase.
+     - Run R9, section 5.
+   * - RF-5
+     - Static IR drop was taken with ideal feeds at every supply pin.
+     - minor
+     - The top is fed at the ends of its TopMetal2 straps on the die edges
+       and each partition only at the top's vias onto its pins, with the
+       SRAMs' access power added from the workload. The top's drop at each
+       partition plus the partition's own is held within 3% per rail.
+     - Run R9, section 5.

@@ -649,23 +649,55 @@ core cycles, so a channel accepts a pulse every 320 cycles (2.46 us).
 
 A partition holds its standard cells, their scan twins and 17.5% for tree
 and repair buffers, beside its four SRAMs (0.319 mm2), at 62% utilization.
-At ``LANES = 2`` that gives a core of 1847.5 x 911.0 um and a 2:1 die of
-1867.7 x 933.7 um (1.744 mm2).
+Its die is 1791.84 x 895.86 um (1.605 mm2, run R8), within the 1.62 mm2
+goal.
 
-The top's core is four partition heights and three channels of 37.8 um tall
-(3848.0 um). Its width is the larger of two figures: the width at which the
-top's own cells and its eight SRAMs fill 60% of the core less the partition
-outlines (2359.8 um), and the width that the east strip needs for a bank, its
-40 um west halo, the 37.8 um gap to the partitions and an 80 um logic column
-(2442.1 um). The strip rule wins, so the top's utilization is 52% rather
-than 60%, and the die is 2482.6 x 3893.4 um (9.67 mm2, height over width
-1.57).
+The top's core is four partition heights and three channels of 11.34 um
+tall (3621.24 um, 958 rows). The channels carry only the partitions' south
+pins (scan chains and core reset), so they hold no rows. The core width
+follows from the top's own cells and its eight SRAMs at the utilization
+target, counted over the core less the partition outlines. The placed
+estimate adds 14% to the synthesized cells and their scan twins, the growth
+that run R8 measured from synthesis to the routed top. The outline aims at
+61%, one point above the 60% floor, because the estimate came within one
+point of the routed figure in run R8. That gives a core width of 2333.76 um.
 
-This is 2.67 mm2 above the 7.0 mm2 limit, which stays open. The partitions
-alone take 6.98 mm2. A 7.0 mm2 die needs a partition no taller than about
-771 um, whose core leaves 0.39 mm2 at 62% for standard cells with their
-scan twins and growth, against the 0.72 mm2 that the floorplan estimates at
-``LANES = 2``.
+The width is shared from west to east as follows.
+
+.. table:: Top core width
+
+   ==================================  ==========  ==========================================
+   Part                                Width (um)  Reason
+   ==================================  ==========  ==========================================
+   Sample band                         15.36       sample port buffers, diodes and hold
+                                                   cells, and the 12 um buffers of the
+                                                   ``smp_clk`` trunk; 32 sites, so that the
+                                                   partitions stay on the vertical tracks
+   Partition column                    1791.84     four partitions
+   Gap                                 15.12       ``core_clk`` trunk and the partitions'
+                                                   east pins
+   Logic column                        84.72       at least 80 um (DR-9)
+   Bank halo                           10.08       no cells beside the banks, a pair of
+                                                   supply stripes
+   Bank                                416.64      accumulator SRAM
+   ==================================  ==========  ==========================================
+
+The east strip (gap, logic column, halo and bank) is 526.6 um, against 574.6
+um in run R8, where a 37.8 um gap and a 40 um halo were kept. The banks'
+pins are all on the edge that faces their corridor, so the west halo needs
+no room for pin access, and the partitions' east pins face the top's
+column registers across the gap. The die adds 20.16 um on the west, 22.68
+um on the south and north, and 40.32 um on the east, where every bank
+corridor opens and the wires from the southern banks share the vertical
+tracks with the logic column. The die is 2394.24 x 3666.60 um (8.779 mm2,
+height over width 1.53), within the 8.8 mm2 goal, and the routed top's
+utilization is 61.0% (run R9).
+
+This is 1.78 mm2 above the 7.0 mm2 of the requirements' size estimate,
+which stays open. The partitions alone take 6.42 mm2. A 7.0 mm2 die needs
+a partition no taller than about 771 um, whose core leaves 0.39 mm2 at 62%
+for standard cells with their scan twins and growth, against the 0.64 mm2
+that a partition places at ``LANES = 2``.
 
 10. Implementation
 ==================
@@ -696,23 +728,31 @@ gets an antenna diode for the top's wires.
 10.2 Top
 --------
 
-The partitions stand in one column flush with the core's west edge, channel
-0 at the north, with channels of 37.8 um between them. The accumulator banks
-stand at the east edge of the southern part in four face-to-face pairs, with
-corridors of 64.26 um. The top adds TopMetal2 straps that join the
-partitions' TopMetal1 supply pins.
+The partitions stand in one column behind the sample band, channel 0 at the
+north, with channels of 11.34 um between them. Top wires stay out of the
+partitions but for their pins, which reach 0.72 um in from the edge,
+because the partition's abstract gives its metal shape by shape. The
+accumulator banks stand at the east edge of the southern half in four
+pairs, each an MX bank below a 64.26 um corridor and an R0 bank above it.
+The top bank is turned to MX, so that its pins face the accumulator's
+logic north of the stack. The grid has Metal1 rails, TopMetal1 stripes in
+VDD and VSS pairs about 146.5 um apart and TopMetal2 straps that join the
+partitions' TopMetal1 supply pins. One stripe pair stands over the rows
+under the banks' halo and one in the sample band, so that the via stacks
+of the stripes leave the logic column's vertical tracks free.
 
 The ``core_clk`` and ``cfg_clk`` multiplexers stand at mid-height in the
-channel between the partition column and the east strip, fed from their
+gap between the partition column and the logic column, fed from their
 south pins through repeaters. From there an H-tree reaches the four
 partition ``core_clk`` pins, with its branch points placed by Elmore-delay
 zero-skew merging; since the four pins carry equal loads, the merge points
-fall at the wire midpoints. The top's own registers are held to the
-partitions' mean register arrival (pin arrival plus the partition's own
-1.53 ns) by delay cells. The accumulator's clock gate is fed early from the
-root, so that the eight SRAM clock pins arrive 0.7 ns before the top's mean
-register arrival (offset ACC); they are aimed 0.1 ns earlier at placement,
-because routing slows those paths.
+fall at the wire midpoints. The ``smp_clk`` trunk runs the same way in the
+sample band. The top's own registers are held to the partitions' mean
+register arrival (pin arrival plus the partition's own 1.53 ns) by delay
+cells. The accumulator's clock gate is fed early from the root, so that
+the eight SRAM clock pins arrive 0.7 ns before the top's mean register
+arrival (offset ACC); they are aimed 0.1 ns earlier at placement, because
+routing slows those paths. Hold is repaired with a margin of 0.08 ns.
 
 10.3 RTL freeze
 ---------------
