@@ -14,7 +14,7 @@ TOP_CONFIG  = $(ROOT)/flow/pca_top/config.mk $(ROOT)/flow/common.mk
 # The top's back-end scripts serve none of the earlier stages.
 TOP_BACKEND_SCRIPTS = $(ROOT)/flow/backend_top.mk \
                       $(addprefix $(ROOT)/flow/pca_top/,pre_cts.tcl post_cts.tcl clock_trunk.tcl \
-                        clock_schedule.tcl pre_grt.tcl)
+                        clock_schedule.tcl pre_grt.tcl post_grt.tcl)
 SIDE_SCRIPTS += $(TOP_BACKEND_SCRIPTS)
 
 # The partition enters through its views, its clock report and its layout.
@@ -26,7 +26,7 @@ TOP_CTS_INPUTS    = $(TOP)/placed.odb $(TOP)/placed.sdc $(SDC_pca_top) $(SDC_DIR
                     $(addprefix $(ROOT)/flow/,timing_modes.tcl pin_arrival.tcl) \
                     $(TOP_PARTITION) $(TOP_CONFIG) $(KIT_VIEWS) $(PNR_FILES)
 TOP_ROUTE_INPUTS  = $(TOP)/cts.odb $(TOP)/cts.sdc $(SDC_DIR)/pca_top.shift.sdc \
-                    $(addprefix $(ROOT)/flow/pca_top/,pre_grt.tcl fastroute.tcl) \
+                    $(addprefix $(ROOT)/flow/pca_top/,pre_grt.tcl post_grt.tcl fastroute.tcl) \
                     $(addprefix $(ROOT)/flow/,pre_grt.tcl timing_modes.tcl) \
                     $(TOP_PARTITION) $(TOP_CONFIG) $(KIT_VIEWS) $(PNR_FILES)
 TOP_FINISH_INPUTS = $(TOP)/route.odb $(TOP)/route.sdc \

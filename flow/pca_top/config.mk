@@ -144,6 +144,7 @@ export SETUP_SLACK_MARGIN     = 0
 # Routing left the top's hold 0.09 ns above the 0.1 ns margin in run R8, so
 # the margin is 0.08 ns, which keeps the hold buffers within 2% of the area.
 export HOLD_SLACK_MARGIN      = 0.08
+export SHIFT_OUTPUT_HOLD_PAD  = 0.30
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -151,6 +152,8 @@ export HOLD_SLACK_MARGIN      = 0.08
 
 export FASTROUTE_TCL         = $(PCA_ROOT)/flow/pca_top/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL  = $(PCA_ROOT)/flow/pca_top/pre_grt.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PCA_ROOT)/flow/pca_top/post_grt.tcl
+export PORT_REPEATER_LENGTH  = 1000
 export PORT_BUFFER_CELL      = sg13g2_buf_4
 export SRAM_OUTPUT_BUFFER    = sg13g2_buf_4
 export SRAM_OUTPUT_REACH     = 100

@@ -1,0 +1,51 @@
+# ============================================================================
+# post_grt.tcl : repeaters on long wires into output port buffers
+# ============================================================================
+
+# A top scan chain ends near the AXI registers, 1.9 mm from its port buffer
+# on the south edge. Timing repair left that wire behind a small inverter,
+# and after extraction its slew at the port buffer was 3.2 ns (run R9),
+# which the global-route estimate did not show. Each such wire from a cell
+# of the top gets a repeater at its middle. Wires from partition pins are
+# left alone, since the partitions drive them with buffers built for them.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set repeaters 0
+foreach inst [$block getInsts] {
+  if {![string match port_buffer_* [$inst getName]]} {
+    continue
+  }
+  set output [[$inst findITerm X] getNet]
+  if {$output eq "NULL" || [llength [$output getBTerms]] == 0} {
+    continue
+  }
+  set net [[$inst findITerm A] getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] getType] eq "BLOCK"} {
+    continue
+  }
+  set from [[$driver getInst] getBBox]
+  set to   [$inst getBBox]
+  set length [expr {double(abs([$from xCenter] - [$to xCenter]) + abs([$from yCenter] - [$to yCenter])) / $dbu}]
+  if {$length < $::env(PORT_REPEATER_LENGTH)} {
+    continue
+  }
+  set middle [list [expr {([$from xCenter] + [$to xCenter]) / 2.0 / $dbu}] \
+                   [expr {([$from yCenter] + [$to yCenter]) / 2.0 / $dbu}]]
+  # Port buffers are kept from repair, which also bars a new driver
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  insert_buffer -buffer_cell $::env(PORT_BUFFER_CELL) -load_pins [get_pins [$inst getName]/A] \
+    -location $middle -buffer_name port_repeater_$repeaters -net_name port_repeater_net_$repeaters
+  $inst setDoNotTouch $kept
+  puts [format "REPEATER %s %.0f um, at %.1f %.1f" [$net getName] $length {*}$middle]
+  incr repeaters
+}
+puts "REPEATER $repeaters wires into output port buffers"
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repeaters.rpt
+
+estimate_parasitics -global_routing
+write_guides $::env(RESULTS_DIR)/route.guide
