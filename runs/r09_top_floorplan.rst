@@ -119,3 +119,73 @@ sign-off:
    ==============================  ==============  ==============
 
 The whole sign-off of this layout is in section 5.
+
+5. Whole sign-off of step P
+===========================
+
+``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` ran from a clean clone
+of commit ``d3d9fdd`` with nothing else on the machine. It took 1 h 18 min
+and at most 6.0 GB in one process: the partition's run 30 min, the top's 43
+min and the measurements the rest.
+
+.. code-block:: text
+
+   SIGNOFF PASS pca_channel: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   PASS  drc          3 of 3 items passed, 1644 s
+         note: black boxes, not checked inside: pca_channel (passed in .../pca_channel/report.json)
+   FAIL  electrical   15 of 19 items passed, 235 s
+         fail slew/func/slow_1p08V_125C: 1 pins over; worst port_buffer_712955/A 3.369 ns (at most 2.507)
+   SIGNOFF FAIL pca_top (not signed off): 29 passed; failed: electrical; not applicable: frozen, rebuilt, faults, record
+   IR BUDGET PASS
+   MEASURE PASS  flip-flop setup slack, pca_top func         0.193 ns
+   MEASURE PASS  latch borrow, pca_top func                  1.166 ns   limit 3.588 ns, 30.3% of the 3.846 ns open phase
+
+The partition is signed off. The top's DRC, extra rules included, finished
+in 27 min alone, with the partition as a black box that its own run had
+passed, and found nothing, so the NW.b1 marker of run R6 is gone. In runs
+R6 and R8 the deck ran over the merged GDS and its extra rules were killed
+for want of memory beside other runs. A probe of R8's layout with four jobs
+beside the floorplan runs of this record kept one part of the extra rules
+at 15.6 GB after 95 min, when it was killed; the other five parts took 41
+to 70 min and up to 10.1 GB each.
+
+The one failure is a slew of 3.4 ns at the input of the ``scan_out[29]``
+port buffer, 1.9 mm from the end of the top's ``cfg_clk`` scan chain near
+the AXI registers. Timing repair after global routing had left that wire
+behind an ``sg13g2_inv_4``, and the flow's estimate kept it within the
+limit. The fix (commit ``ee60a59``) puts a repeater at the middle of every
+wire of over 1000 um from a top cell into an output port buffer (two wires).
+A partial sign-off (electrical, slack, routing, clocks, sdc) of the fixed
+layout passed. The same commit pads the outputs' hold in shift mode by 0.3
+ns in the flow, because the flat measurement, which counts the shift budgets
+from the mean arrival over the partitions' registers too, had missed output
+hold by 3 ps on ``axi_rdata[12]`` at the fast corner.
+
+The margins that latch borrowing hides, at the slow corner, are below.
+
+.. table:: Setup margins apart from borrowing (run R9)
+
+   ============  ======  =========  ==========  ========  ====================  ============
+   Level         Mode    Flip-flop  Partition   SRAM      Largest borrow        After borrow
+                                    pins
+   ============  ======  =========  ==========  ========  ====================  ============
+   pca_channel   func    0.459 ns   n/a         4.529 ns  1.361 ns, 35% of open 1.584 ns
+   pca_channel   shift   28.33 ns   n/a         no check  1.361 ns, 7% of open  33.89 ns
+   pca_top       func    0.193 ns   0.725 ns    1.173 ns  1.166 ns, 30% of open 0.597 ns
+   pca_top       shift   27.03 ns   26.79 ns    no check  1.166 ns, 6% of open  32.85 ns
+   ============  ======  =========  ==========  ========  ====================  ============
+
+In shift mode the SRAMs are disabled (``A_MEN`` held low), so their setup
+checks do not apply. The static drop, with the top fed at its TopMetal2
+strap ends and the partition at the top's vias onto its pins, is below.
+
+.. table:: Static IR drop, typical corner, testbench workload (run R9)
+
+   ==============================  ==========  ==========
+   Figure                          VDD         VSS
+   ==============================  ==========  ==========
+   Partition, own                  0.083%      0.073%
+   Top, worst                      0.29%       0.28%
+   Top at a partition, worst       0.067%      0.061%
+   Top at a partition plus own     0.150%      0.134%
+   ==============================  ==========  ==========

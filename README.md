@@ -12,50 +12,57 @@ behind AXI4-Lite.
 
 <img src="doc/images/pca_top_placed.png" alt="Placed top level" width="300">
 
-**The design is not signed off.** Both levels are built to GDS and the RTL
-is frozen at commit `f0ef263`. In the whole sign-off run R8 (commit
-`af5a383`) the partition passes 28 checks and is open only on the locked
-pulse-interval goal (128 cycles at L = 8, against the 320 that LANES = 2
-gives). The top passes 26 checks; LVS (passed when run again after the
-partition's run), the hierarchy check and DRC (killed, exit -9, out of
-memory beside a CI run) failed and are open. The top's outline is 9.0 mm2
-against 7.0 mm2 and its utilization 52.9% against 60%. Open items stand in
-`signoff/pending`.
+**Sign-off state.** Both levels are built to GDS from a clean checkout by
+`make signoff`, and the RTL is frozen at commit `f0ef263`. In run R9
+(commit `d3d9fdd`) the partition gave SIGNOFF PASS (29 checks) and the top
+29 passed checks and one failure, a 3.4 ns slew at one port buffer input.
+Commit `ee60a59` fixes that slew and the one flat hold miss of the
+measurements; its whole run, R10, is in `runs/`. Every project measurement
+of R9 passed but one (flat output hold in shift mode, -3 ps, fixed in the
+same commit). The die is 8.78 mm2, within the 8.8 mm2 goal and above the
+7.0 mm2 of the size estimate, which stays open in `signoff/pending`.
 
 ## Targets and results
 
-Each target of the specification is listed against its latest measured
-figure, with the run record (in `runs/`) and the commit that made it. Slow
-corner unless stated.
+Each target of the specification is listed against its measured figure,
+with the run record (in `runs/`) and the commit that made it. Slow corner
+unless stated.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Pulse interval (bench) | 128 cycles locked (the L = 8 figure) | 320 cycles at LANES = 2, as the requirement gives | R5, `daa8c98` | open, pending |
-| Result latency, last column read to east port | 90 cycles | 88 cycles (bench bound) | R5, `daa8c98` | met |
-| Setup and hold, partition, both modes and corners | 0 ns | setup 0.000, hold +0.084 ns | R8, `af5a383` | met |
-| Setup and hold, top (partition views), both modes | 0 ns | setup 0.000, hold +0.091 ns | R8, `af5a383` | met |
-| Setup and hold, flat, both modes | 0 ns | setup 0.000, hold +0.038 ns (shift, fast) | R8, `af5a383` | met (own script) |
-| `core_clk` insertion delay | 5.1 ns | 3.08 ns flat | R8, `af5a383` | met (own script) |
-| Skew outside scheduled offsets | 0.6 ns | 0.18 ns flat | R8, `af5a383` | met (own script) |
-| Partition clock pins, spread | 0.15 ns | 0.011 ns | R8, `af5a383` | met (own script) |
-| Offset CT, corner-turn SRAMs | 0.7 ns, within 0.15 | 0.602 to 0.676 ns | R8, `af5a383` | met (own script) |
-| Offset ACC, accumulator SRAMs | 0.7 ns, within 0.15 | 0.634 to 0.723 ns | R8, `af5a383` | met (own script) |
-| Hold buffers | 2% of cell area | 0.42% partition, 1.30% top | R8, `af5a383` | met (own script) |
-| Utilization, partition | 62% | 62.7% | R8, `af5a383` | met |
-| Utilization, top (own cells and SRAMs over core less partitions) | 60% | 52.9% | R8, `af5a383` | open, pending |
-| Die area | 7.0 mm2 | 9.02 mm2 | R4, `357ffeb` | open, pending |
-| Outline, height over width | about 1.5 | 1.56 | R4, `357ffeb` | met |
-| Channels between partitions | 40 um | 37.8 um | R4, `357ffeb` | met |
-| Static IR drop, partition share | 1.5% | 0.08% (ideal pin feeds) | R8, `af5a383` | met |
-| DRC and LVS, partition | clean | clean | R8, `af5a383` | met |
-| Coverage, lines and branches | 90% | 100% and 99.7% (partition) | R8, `af5a383` | met |
-| Mutants caught | 26 of 30, 14 of 20 control | 93% and 85% (partition); both levels pass | R8, `af5a383` | met |
-| Gate simulation | every run passes | passes at both levels (24 of 24 each) | R8, `af5a383` | met |
-| Whole sign-off, partition | SIGNOFF PASS | SIGNOFF OPEN: 28 passed, goals open (pulse interval) | R8, `af5a383` | open, pending |
-| Whole sign-off of the top | SIGNOFF PASS | SIGNOFF FAIL: 26 passed; LVS (passes when run again), levels and DRC (killed) open | R8, `af5a383` | open |
+| Pulse interval (bench) | 320 cycles | 320 cycles at LANES = 2 | R9, `d3d9fdd` | met |
+| Result latency, last column read to east port | 90 cycles | 88 cycles (bench bound) | R9, `d3d9fdd` | met |
+| Setup and hold, partition, both modes and corners | 0 ns | setup 0.000, hold +0.084 ns | R9, `d3d9fdd` | met |
+| Setup and hold, top (partition views), both modes | 0 ns | setup 0.000, hold +0.049 ns | R9, `d3d9fdd` | met |
+| Setup on flip-flops and SRAMs apart from latch borrowing, func | 0 ns | partition 0.459 ns, top 0.193 ns | R9, `d3d9fdd` | met (own script) |
+| Largest latch borrow against the open phase, func | within the phase | 35% partition, 30% top | R9, `d3d9fdd` | met (own script) |
+| Setup and hold, flat, both modes and corners | 0 ns | setup 0.000, hold -0.003 ns (shift, fast), fixed in `ee60a59` (+0.071 ns) | R9, `d3d9fdd` | see R10 |
+| `core_clk` insertion delay | 5.1 ns | 3.18 ns flat | R9, `d3d9fdd` | met (own script) |
+| Skew outside scheduled offsets | 0.6 ns | 0.32 ns flat | R9, `d3d9fdd` | met (own script) |
+| Partition clock pins, spread | 0.15 ns | 0.032 ns | R9, `d3d9fdd` | met (own script) |
+| Offset CT, corner-turn SRAMs | 0.7 ns, within 0.15 | 0.602 to 0.676 ns | R9, `d3d9fdd` | met (own script) |
+| Offset ACC, accumulator SRAMs | 0.7 ns, within 0.15 | 0.613 to 0.704 ns | R9, `d3d9fdd` | met (own script) |
+| Hold buffers | 2% of cell area | 0.42% partition, 1.38% top | R9, `d3d9fdd` | met (own script) |
+| Utilization, partition | 62% | 62.7% | R9, `d3d9fdd` | met |
+| Utilization, top (own cells and SRAMs over core less partitions) | 60% | 61.0% | R9, `d3d9fdd` | met (own script) |
+| Die area, goal | 1.62 mm2 partition, 8.8 mm2 top | 1.605 and 8.779 mm2 | R9, `d3d9fdd` | met |
+| Die area, size estimate of the requirements | 7.0 mm2 | 8.78 mm2 | R9, `d3d9fdd` | open, pending |
+| Outline, height over width | about 1.5 | 1.53 | R9, `d3d9fdd` | met |
+| Channels between partitions | 40 um | 11.34 um | R9, `d3d9fdd` | met |
+| Static IR drop, worst | 5% | 0.083% partition, 0.29% top | R9, `d3d9fdd` | met |
+| IR drop, top at a partition plus the partition's own | 3% per rail | 0.150% VDD, 0.134% VSS | R9, `d3d9fdd` | met (own script) |
+| Global-route overflow of the top | none | 1 track on 1 gcell edge, no router marker | R9, `d3d9fdd` | open |
+| DRC and LVS, both levels | clean | clean (extra rules included) | R9, `d3d9fdd` | met |
+| Coverage, lines and branches | 90% | 100% and 99.7% | R9, `d3d9fdd` | met |
+| Mutants caught | 26 of 30, 14 of 20 control | 93% and 85% partition, 87% and 85% top | R9, `d3d9fdd` | met |
+| Gate simulation | every run passes | 24 of 24 at both levels | R9, `d3d9fdd` | met |
+| Whole sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 29 passed | R9, `d3d9fdd` | met |
+| Whole sign-off, top | SIGNOFF PASS | SIGNOFF FAIL, 29 passed, electrical failed (one slew), fixed in `ee60a59` | R9, `d3d9fdd` | see R10 |
 
 Figures marked "own script" come from the project's measurement scripts
-(`make measure`), since the sign-off command does not judge them.
+(`make measure`, `flow/ir_budget.py`), since the sign-off command does not
+judge them. Power and IR figures rest on the typical corner and the
+testbench's workload, and are estimates for other workloads.
 
 ## Building
 
@@ -94,5 +101,6 @@ off.
 | [doc/interface.rst](doc/interface.rst) | ports, registers, transfer rules and port timing |
 | [doc/skew_schedule.rst](doc/skew_schedule.rst) | clock structure and scheduled offsets |
 | [doc/design_review.rst](doc/design_review.rst) | review findings and their fixes |
+| [doc/integration.rst](doc/integration.rst) | notes for the chip team that places the block |
 | [tb/README.rst](tb/README.rst) | testbench runs and what they cover |
 | [runs/index.rst](runs/index.rst) | table and records of the implementation runs |
