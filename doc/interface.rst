@@ -268,24 +268,24 @@ the control fabric on the north) must therefore be clocked with the same
 insertion delay from the chip clock as this block's registers, so that a
 budget means the same on both sides. The mean arrival at the block's
 registers, from the clock port, is given below for the routed top of run
-R8 (commit ``cd9de0e`` with the partition constraints of run R8).
+R10 (commit ``ee60a59``).
 
 No ``smp_clk`` register lies in the top itself, so the sample budgets and
 the ``smp_clk`` scan chain budgets count from the ``smp_clk`` port. The
 partitions' ``smp_clk`` registers lie 1.25 ns behind their partition pin at
-the slow corner (run R8), and the top's trunk comes before that; the top
+the slow corner (run R10), and the top's trunk comes before that; the top
 delays the sample inputs for hold. The partitions' scan outputs are built
 to drive 0.20 pF at a slew of at most 0.4 ns, since the top carries the
 chain ends to its south edge without repeaters.
 
-.. table:: Mean register arrival from the clock port, run R8
+.. table:: Mean register arrival from the clock port, run R10
 
-   ============  ==========  ==========
-   Clock         Slow        Fast
-   ============  ==========  ==========
-   ``core_clk``  2.78 ns     1.21 ns
-   ``cfg_clk``   2.73 ns     1.18 ns
-   ============  ==========  ==========
+   ============  ==========  ==========  ==========
+   Clock         Slow        Typical     Fast
+   ============  ==========  ==========  ==========
+   ``core_clk``  2.94 ns     1.85 ns     1.23 ns
+   ``cfg_clk``   2.83 ns     1.76 ns     1.16 ns
+   ============  ==========  ==========  ==========
 
 The budgets and the driver and load that the constraints assume at each port
 are listed below.

@@ -752,7 +752,11 @@ register arrival (pin arrival plus the partition's own 1.53 ns) by delay
 cells. The accumulator's clock gate is fed early from the root, so that
 the eight SRAM clock pins arrive 0.7 ns before the top's mean register
 arrival (offset ACC); they are aimed 0.1 ns earlier at placement, because
-routing slows those paths. Hold is repaired with a margin of 0.08 ns.
+routing slows those paths. Hold is repaired with a margin of 0.08 ns, and
+the outputs' hold in shift mode with 0.3 ns more, because flat timing
+counts the shift budgets from the mean arrival over the partitions'
+registers too. After global routing, every wire of over 1000 um from a top
+cell into an output port buffer gets a repeater at its middle.
 
 10.3 RTL freeze
 ---------------

@@ -1,10 +1,10 @@
 .. ===========================================================================
-.. r09_top_floorplan.rst : top strip at 60% and its routing
+.. r09_top_floorplan.rst : top strip at 60%, routing and sign-off
 .. ===========================================================================
 
-=============================================
-R9: top floorplan at 60%, routing and margins
-=============================================
+=========================================================
+R9 and R10: top floorplan at 60%, sign-off of both levels
+=========================================================
 
 1. Starting point
 =================
@@ -165,15 +165,14 @@ The margins that latch borrowing hides, at the slow corner, are below.
 
 .. table:: Setup margins apart from borrowing (run R9)
 
-   ============  ======  =========  ==========  ========  ====================  ============
-   Level         Mode    Flip-flop  Partition   SRAM      Largest borrow        After borrow
-                                    pins
-   ============  ======  =========  ==========  ========  ====================  ============
-   pca_channel   func    0.459 ns   n/a         4.529 ns  1.361 ns, 35% of open 1.584 ns
-   pca_channel   shift   28.33 ns   n/a         no check  1.361 ns, 7% of open  33.89 ns
-   pca_top       func    0.193 ns   0.725 ns    1.173 ns  1.166 ns, 30% of open 0.597 ns
-   pca_top       shift   27.03 ns   26.79 ns    no check  1.166 ns, 6% of open  32.85 ns
-   ============  ======  =========  ==========  ========  ====================  ============
+   ===========  =====  =========  ==============  ========  =====================  ============
+   Level        Mode   Flip-flop  Partition pins  SRAM      Largest borrow         After borrow
+   ===========  =====  =========  ==============  ========  =====================  ============
+   pca_channel  func   0.459 ns   n/a             4.529 ns  1.361 ns, 35% of open  1.584 ns
+   pca_channel  shift  28.33 ns   n/a             no check  1.361 ns, 7% of open   33.89 ns
+   pca_top      func   0.193 ns   0.725 ns        1.173 ns  1.166 ns, 30% of open  0.597 ns
+   pca_top      shift  27.03 ns   26.79 ns        no check  1.166 ns, 6% of open   32.85 ns
+   ===========  =====  =========  ==============  ========  =====================  ============
 
 In shift mode the SRAMs are disabled (``A_MEN`` held low), so their setup
 checks do not apply. The static drop, with the top fed at its TopMetal2
@@ -189,3 +188,45 @@ strap ends and the partition at the top's vias onto its pins, is below.
    Top at a partition, worst       0.067%      0.061%
    Top at a partition plus own     0.150%      0.134%
    ==============================  ==========  ==========
+
+6. R10: signed-off run
+======================
+
+``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` ran again from a clean
+clone of commit ``ee60a59``, with nothing else on the machine, in 1 h 5 min
+and at most 6.2 GB in one process. Both levels passed, and so did the IR
+budget and every project measurement (exit 0).
+
+.. code-block:: text
+
+   SIGNOFF PASS pca_channel: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS pca_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+   IR BUDGET PASS
+   REPEATER 2 wires into output port buffers
+
+The figures of R10 that differ from R9 are below. The partition's are those
+of R9.
+
+.. table:: Top, R9 and R10
+
+   ==============================  ==================  ==================
+   Figure                          R9                  R10
+   ==============================  ==================  ==================
+   Sign-off verdict                FAIL, one slew      PASS
+   Hold, partition views           +0.049 ns           +0.067 ns
+   Flat hold, fast corner          -0.003 ns           +0.071 ns
+   Hold buffers                    1.38%               1.82%
+   Utilization, routed             61.0%               61.1%
+   Flip-flop setup, func           0.193 ns            0.121 ns
+   SRAM setup, func                1.173 ns            0.829 ns
+   Largest borrow, func            1.166 ns (30%)      1.162 ns (30%)
+   Slack after borrowing, func     0.597 ns            0.599 ns
+   ACC offsets                     0.613 to 0.704 ns   0.602 to 0.696 ns
+   ``core_clk`` insertion, flat    3.178 ns            3.192 ns
+   Flat skew, ``core_clk``         0.318 ns            0.318 ns
+   Static drop, worst              0.29%               0.29%
+   ==============================  ==================  ==================
+
+The hold buffers rose with the 0.3 ns shift pad on the outputs, and stay
+within 2%. Not run: the release bars (``--release``), the hand-off views
+and a CI run of ``ee60a59`` before this record.

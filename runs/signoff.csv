@@ -16,16 +16,16 @@ pca_channel,timed_endpoints,28093
 pca_channel,wire_length_um,1.74072e+06
 pca_top,bench_pulse_interval_cycles,320
 pca_top,bench_result_latency_cycles,88
-pca_top,cell_area_um2,600396
+pca_top,cell_area_um2,602000
 pca_top,core_area_um2,8.45111e+06
 pca_top,die_area_um2,8.77872e+06
 pca_top,excepted_endpoints,80
 pca_top,exceptions,6
-pca_top,hold_slack_ns,0.048744
+pca_top,hold_slack_ns,0.066649
 pca_top,max_delays_ns,6
 pca_top,period_ns,7.692
-pca_top,power_mw,63.2349
+pca_top,power_mw,63.2447
 pca_top,setup_slack_ns,0
 pca_top,synth_cells,32139
 pca_top,timed_endpoints,25876
-pca_top,wire_length_um,2.42995e+06
+pca_top,wire_length_um,2.44304e+06

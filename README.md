@@ -12,15 +12,14 @@ behind AXI4-Lite.
 
 <img src="doc/images/pca_top_placed.png" alt="Placed top level" width="300">
 
-**Sign-off state.** Both levels are built to GDS from a clean checkout by
-`make signoff`, and the RTL is frozen at commit `f0ef263`. In run R9
-(commit `d3d9fdd`) the partition gave SIGNOFF PASS (29 checks) and the top
-29 passed checks and one failure, a 3.4 ns slew at one port buffer input.
-Commit `ee60a59` fixes that slew and the one flat hold miss of the
-measurements; its whole run, R10, is in `runs/`. Every project measurement
-of R9 passed but one (flat output hold in shift mode, -3 ps, fixed in the
-same commit). The die is 8.78 mm2, within the 8.8 mm2 goal and above the
-7.0 mm2 of the size estimate, which stays open in `signoff/pending`.
+**Signed off.** One `make signoff` from a clean clone of commit `ee60a59`
+(run R10) gave SIGNOFF PASS at both levels, in the modes `func` and `shift`
+at the slow, typical and fast corners, with DRC (extra rules included) and
+LVS clean, and every project measurement passed. The RTL is frozen at
+commit `f0ef263`. Open: the die is 8.78 mm2, within the 8.8 mm2 goal but
+above the 7.0 mm2 of the requirements' size estimate (`signoff/pending`),
+and the top's global route leaves one track over capacity on one gcell
+edge, which detailed routing resolves without a marker.
 
 ## Targets and results
 
@@ -30,34 +29,34 @@ unless stated.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Pulse interval (bench) | 320 cycles | 320 cycles at LANES = 2 | R9, `d3d9fdd` | met |
-| Result latency, last column read to east port | 90 cycles | 88 cycles (bench bound) | R9, `d3d9fdd` | met |
-| Setup and hold, partition, both modes and corners | 0 ns | setup 0.000, hold +0.084 ns | R9, `d3d9fdd` | met |
-| Setup and hold, top (partition views), both modes | 0 ns | setup 0.000, hold +0.049 ns | R9, `d3d9fdd` | met |
-| Setup on flip-flops and SRAMs apart from latch borrowing, func | 0 ns | partition 0.459 ns, top 0.193 ns | R9, `d3d9fdd` | met (own script) |
-| Largest latch borrow against the open phase, func | within the phase | 35% partition, 30% top | R9, `d3d9fdd` | met (own script) |
-| Setup and hold, flat, both modes and corners | 0 ns | setup 0.000, hold -0.003 ns (shift, fast), fixed in `ee60a59` (+0.071 ns) | R9, `d3d9fdd` | see R10 |
-| `core_clk` insertion delay | 5.1 ns | 3.18 ns flat | R9, `d3d9fdd` | met (own script) |
-| Skew outside scheduled offsets | 0.6 ns | 0.32 ns flat | R9, `d3d9fdd` | met (own script) |
-| Partition clock pins, spread | 0.15 ns | 0.032 ns | R9, `d3d9fdd` | met (own script) |
-| Offset CT, corner-turn SRAMs | 0.7 ns, within 0.15 | 0.602 to 0.676 ns | R9, `d3d9fdd` | met (own script) |
-| Offset ACC, accumulator SRAMs | 0.7 ns, within 0.15 | 0.613 to 0.704 ns | R9, `d3d9fdd` | met (own script) |
-| Hold buffers | 2% of cell area | 0.42% partition, 1.38% top | R9, `d3d9fdd` | met (own script) |
-| Utilization, partition | 62% | 62.7% | R9, `d3d9fdd` | met |
-| Utilization, top (own cells and SRAMs over core less partitions) | 60% | 61.0% | R9, `d3d9fdd` | met (own script) |
-| Die area, goal | 1.62 mm2 partition, 8.8 mm2 top | 1.605 and 8.779 mm2 | R9, `d3d9fdd` | met |
-| Die area, size estimate of the requirements | 7.0 mm2 | 8.78 mm2 | R9, `d3d9fdd` | open, pending |
-| Outline, height over width | about 1.5 | 1.53 | R9, `d3d9fdd` | met |
-| Channels between partitions | 40 um | 11.34 um | R9, `d3d9fdd` | met |
-| Static IR drop, worst | 5% | 0.083% partition, 0.29% top | R9, `d3d9fdd` | met |
-| IR drop, top at a partition plus the partition's own | 3% per rail | 0.150% VDD, 0.134% VSS | R9, `d3d9fdd` | met (own script) |
-| Global-route overflow of the top | none | 1 track on 1 gcell edge, no router marker | R9, `d3d9fdd` | open |
-| DRC and LVS, both levels | clean | clean (extra rules included) | R9, `d3d9fdd` | met |
-| Coverage, lines and branches | 90% | 100% and 99.7% | R9, `d3d9fdd` | met |
-| Mutants caught | 26 of 30, 14 of 20 control | 93% and 85% partition, 87% and 85% top | R9, `d3d9fdd` | met |
-| Gate simulation | every run passes | 24 of 24 at both levels | R9, `d3d9fdd` | met |
-| Whole sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 29 passed | R9, `d3d9fdd` | met |
-| Whole sign-off, top | SIGNOFF PASS | SIGNOFF FAIL, 29 passed, electrical failed (one slew), fixed in `ee60a59` | R9, `d3d9fdd` | see R10 |
+| Pulse interval (bench) | 320 cycles | 320 cycles at LANES = 2 | R10, `ee60a59` | met |
+| Result latency, last column read to east port | 90 cycles | 88 cycles (bench bound) | R10, `ee60a59` | met |
+| Setup and hold, partition, both modes and corners | 0 ns | setup 0.000, hold +0.084 ns | R10, `ee60a59` | met |
+| Setup and hold, top (partition views), both modes and corners | 0 ns | setup 0.000, hold +0.067 ns | R10, `ee60a59` | met |
+| Setup on flip-flops and SRAMs apart from latch borrowing, func | 0 ns | flip-flops 0.459 ns partition, 0.121 ns top; SRAMs 4.529 and 0.829 ns | R10, `ee60a59` | met (own script) |
+| Largest latch borrow against the open phase, func | within the phase | 1.361 ns (35%) partition, 1.162 ns (30%) top | R10, `ee60a59` | met (own script) |
+| Setup and hold, flat, both modes and corners | 0 ns | setup 0.000, hold +0.071 ns (shift, fast) | R10, `ee60a59` | met (own script) |
+| `core_clk` insertion delay | 5.1 ns | 3.19 ns flat | R10, `ee60a59` | met (own script) |
+| Skew outside scheduled offsets | 0.6 ns | 0.32 ns flat | R10, `ee60a59` | met (own script) |
+| Partition clock pins, spread | 0.15 ns | 0.036 ns | R10, `ee60a59` | met (own script) |
+| Offset CT, corner-turn SRAMs | 0.7 ns, within 0.15 | 0.602 to 0.676 ns | R10, `ee60a59` | met (own script) |
+| Offset ACC, accumulator SRAMs | 0.7 ns, within 0.15 | 0.602 to 0.696 ns | R10, `ee60a59` | met (own script) |
+| Hold buffers | 2% of cell area | 0.42% partition, 1.82% top | R10, `ee60a59` | met (own script) |
+| Utilization, partition | 62% | 62.7% | R10, `ee60a59` | met |
+| Utilization, top (own cells and SRAMs over core less partitions) | 60% | 61.1% | R10, `ee60a59` | met (own script) |
+| Die area, goal | 1.62 mm2 partition, 8.8 mm2 top | 1.605 and 8.779 mm2 | R10, `ee60a59` | met |
+| Die area, size estimate of the requirements | 7.0 mm2 | 8.78 mm2 at LANES = 2, the least lane count | R10, `ee60a59` | open, pending |
+| Outline, height over width | about 1.5 | 1.53 | R10, `ee60a59` | met |
+| Channels between partitions | 40 um | 11.34 um | R10, `ee60a59` | met |
+| Static IR drop, worst | 5% | 0.083% partition, 0.29% top | R10, `ee60a59` | met |
+| IR drop, top at a partition plus the partition's own | 3% per rail | 0.150% VDD, 0.134% VSS | R10, `ee60a59` | met (own script) |
+| Global-route overflow of the top | none | 1 track on 1 gcell edge, no router marker | R10, `ee60a59` | open |
+| DRC and LVS, both levels | clean | clean (extra rules included) | R10, `ee60a59` | met |
+| Coverage, lines and branches | 90% | 100% and 99.7% partition, 100% and 99.6% top | R10, `ee60a59` | met |
+| Mutants caught | 26 of 30, 14 of 20 control | 93% and 85% partition, 87% and 85% top | R10, `ee60a59` | met |
+| Gate simulation | every run passes | 24 of 24 at both levels | R10, `ee60a59` | met |
+| Whole sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 29 passed | R10, `ee60a59` | met |
+| Whole sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 passed | R10, `ee60a59` | met |
 
 Figures marked "own script" come from the project's measurement scripts
 (`make measure`, `flow/ir_budget.py`), since the sign-off command does not
