@@ -86,8 +86,8 @@ routing, runs `signoff run --early` on each placed layout, checks the
 floorplan, scan chains, macros and supplies, routed nets, router markers and
 slack at both corners, proves each routed netlist equal to its RTL, and runs
 the mutants. A miss passes CI only where `signoff/pending` lists it. From a
-clean clone of commit `af5a383` it took 19 min 44 s, with 21 steps passed
-and none failed.
+clean clone of commit `2df48d6` (the flow of `ee60a59`) its steps took
+21 min 7 s, with 21 passed and none failed.
 
 Only a `SIGNOFF PASS` from `signoff run` at every level counts as signed
 off.
