@@ -149,11 +149,60 @@ done; \
 endef
 
 # ----------------------------------------------------------------------------
+# Skew schedule
+# ----------------------------------------------------------------------------
+
+# Each level is read three times, one corner per session: at the slow corner
+# with the flow's own extraction, which must give make measure's offsets,
+# and at the slow and fast corners with sign-off's parasitics. The fast
+# session also traces the hold buffers. SKEW_RUN names the run in the table.
+SKEW              = $(MEASURE)/skew
+SKEW_RUN         ?= unnamed
+SKEW_HOLD_BUDGET  = $(patsubst MEASURE_HOLD_AREA_MAX=%,%,$(filter MEASURE_HOLD_AREA_MAX=%,$(MEASURE_TARGETS)))
+SKEW_SIGNOFF     ?= $(BUILD)/signoff
+SKEW_SPEF         = $(SKEW_SIGNOFF)/$(1)/parasitics/$(CORNER_$(2)).spef
+
+# Sign-off reads the flow platform's copy of the cell libraries. Its pin
+# capacitances have no range, unlike the kit's, and the kit's copy gave an
+# ACC SRAM input 18 ps less hold slack than sign-off reports.
+SKEW_LIBS_measure = $(MEASURE_LIBS_slow)
+SKEW_LIBS_slow    = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$(CORNER_slow).lib \
+                    $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_$(SRAM_CORNER_slow).lib
+SKEW_LIBS_fast    = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$(CORNER_fast).lib \
+                    $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_$(SRAM_CORNER_fast).lib
+
+# $(call skew_session,LEVEL,CORNER,NAME,SPEF)
+define skew_session
+rm -f $(SKEW)/$(1).$(3).rpt; \
+$(call pnr_script,$(ROOT)/flow/measure_skew.tcl,SKEW_LEVEL=$(1) SKEW_CORNER=$(2) \
+  SKEW_DB=$(MEASURE_DB_$(1)) SKEW_SPEF=$(4) SKEW_SDC=$(SDC_$(1)) \
+  SKEW_LIBS="$(SKEW_LIBS_$(3)) $(if $(MEASURE_PARTITIONS_$(1)),$(PARTITION)/pca_channel_$(2).lib)" \
+  SKEW_OFFSETS="$(MEASURE_OFFSETS_$(1))" \
+  SKEW_HOLD_NAMES='$(MEASURE_HOLD_NAMES)' SKEW_HOLD_CELLS="$(MEASURE_HOLD_CELLS)" \
+  SKEW_REPORT=$(SKEW)/$(1).$(3).rpt) \
+  > $(SKEW)/$(1).$(3).log 2>&1 || status=1; \
+grep -E "^SKEW |ERROR|Error" $(SKEW)/$(1).$(3).log; \
+
+endef
+
+define skew_report
+mkdir -p $(SKEW); \
+$(foreach level,$(LEVELS),\
+  $(call skew_session,$(level),slow,measure,extract) \
+  $(call skew_session,$(level),slow,slow,$(call SKEW_SPEF,$(level),slow)) \
+  $(call skew_session,$(level),fast,fast,$(call SKEW_SPEF,$(level),fast))) \
+SKEW_DIR=$(SKEW) SKEW_MEASURE_DIR=$(MEASURE) SKEW_LEVELS="$(LEVELS)" SKEW_RUN=$(SKEW_RUN) \
+  SKEW_HOLD_BUDGET=$(SKEW_HOLD_BUDGET) SKEW_TABLE=$(SKEW)/skew.rpt \
+  tclsh $(ROOT)/flow/measure_skew_table.tcl || status=1; \
+
+endef
+
+# ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
 
 # The top's measurements include the flat timing across the hierarchy.
-.PHONY: measure-flat $(addprefix measure-margins-,$(LEVELS))
+.PHONY: measure-flat skew-report $(addprefix measure-margins-,$(LEVELS))
 $(addprefix measure-,$(LEVELS)): measure-%:
 	@status=0; $(call measure_level,$*) $(if $(filter pca_top,$*),$(measure_flat)) exit $$status
 
@@ -165,3 +214,6 @@ measure-flat:
 
 measure:
 	@status=0; $(foreach level,$(LEVELS),$(call measure_level,$(level))) $(measure_flat) exit $$status
+
+skew-report:
+	@status=0; $(skew_report) exit $$status
