@@ -9,105 +9,414 @@ Rectorite-PCA integration notes
 1. Block
 ========
 
-``pca_top`` is delivered as one hard block of 2394.24 x 3666.60 um (8.779
-mm2), with its four channel partitions and twelve SRAMs inside. It is
-placed with the capture block on its west edge, the reporting block on its
-east edge and the control fabric on its north edge. Clocks, resets and scan
-enter on the south edge. The ports and their function are given in the
-Rectorite-PCA interface document. The figures below are from run R9 unless
-stated.
+``pca_top`` is delivered as one hard block on IHP SG13G2, with its four
+channel partitions (``pca_channel``) and eight accumulator SRAMs inside, and
+the four corner-turn SRAMs of each partition inside the partition. It sits
+between the capture block on its west edge, the reporting block on its east
+edge and the control fabric on its north edge. Clocks, resets and test
+controls enter on the south edge. The function of every port and register is
+given in the Rectorite-PCA interface document.
 
-The ports sit on the four edges as listed below.
+Every figure in these notes is from run R10, made by ``make signoff`` from a
+clean checkout of commit ``ee60a59``, unless another run is named. In run
+R10 both levels gave SIGNOFF PASS in the modes ``func`` and ``shift`` at the
+slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C)
+corners.
 
-.. table:: Pin sides
+The outline is given below.
 
-   ======  ============================================  ======================
-   Edge    Ports                                         Layer
-   ======  ============================================  ======================
-   West    ``chC_smp_*``, ``smp_clk``, ``smp_rst_n``     Metal3
-   East    ``res_*``, between the bank stack and the     Metal3
-           north end
-   North   ``axi_*``, ``cfg_rst_n``, east of the         Metal2
-           partition column
-   South   ``core_clk``, ``cfg_clk``, ``scan_clk``,      Metal2
-           ``core_rst_n``, ``scan_*``, east of the
-           partition column
-   ======  ============================================  ======================
+.. table:: Outline, run R10
 
-Each sample pin stands at the height of the partition pin that it feeds,
-so the capture block's wires can run straight across the west edge. Signal
-wires use Metal2 to Metal5. TopMetal1 and TopMetal2 carry the block's
-supply grid over its whole area, so chip wires must not cross the block.
+   =============================  ==============================
+   Figure                         Value
+   =============================  ==============================
+   Die                            2394.24 x 3666.60 um, 8.779 mm2
+   Core                           2333.76 x 3621.24 um
+   Margin, west                   20.16 um
+   Margin, south and north        22.68 um
+   Margin, east                   40.32 um
+   Partition die                  1791.84 x 895.86 um
+   =============================  ==============================
 
 2. Clocks
 =========
 
-``core_clk`` comes from the chip clock. ``cfg_clk`` is ``core_clk`` divided
-by two in the chip clock block, with rising edges aligned at the block's
-ports. ``smp_clk`` comes from the capture block with its sample data, and
-``scan_clk`` from the tester. Every ``core_clk`` and ``cfg_clk`` port budget
-counts from the mean arrival of the clock at the block's own registers, so
-the neighbouring blocks' registers must be clocked with the same insertion
-delay from the chip clock. The mean arrivals are given in the interface
-document, section 7, per corner. The sample budgets count from the
-``smp_clk`` port, because no ``smp_clk`` register lies in the top itself.
+2.1 Sources
+-----------
+
+The block has four clock pins. ``core_clk`` (130 MHz) comes from the chip
+clock pad. ``cfg_clk`` (65 MHz) is ``core_clk`` divided by 2 in the chip
+clock block. ``smp_clk`` (100 MHz) comes from the capture block with the
+sample data and is asynchronous to the others. ``scan_clk`` (25 MHz) comes
+from the tester and is used in scan shift only. ``core_clk``, ``cfg_clk``
+and ``smp_clk`` each pass a multiplexer in the top that selects
+``scan_clk`` while ``scan_mode`` is high. ``cfg_clk`` must run whenever ``core_clk`` runs, because the core
+reset reaches the AXI slave through ``cfg_clk`` registers.
+
+2.2 Latency
+-----------
+
+The port budgets of ``core_clk`` and ``cfg_clk`` count from the mean
+arrival of each clock at the block's own registers, not from the clock pin.
+The registers of the neighbouring blocks that talk to these ports (the
+reporting block and the control fabric) must therefore be clocked with the
+same insertion delay, measured from this block's clock pin, so that a budget
+means the same on both sides. The mean arrivals are listed below, with the
+largest difference between a port register of the block and that mean.
+
+.. table:: Mean register arrival from the clock pin, run R10
+
+   ==========================  =========  =========  =========  ==================
+   Clock                       Slow       Typical    Fast       Port registers
+   ==========================  =========  =========  =========  ==================
+   ``core_clk``, ``func``      2.94 ns    1.85 ns    1.23 ns    within 0.076 ns
+   ``cfg_clk``, ``func``       2.83 ns    1.76 ns    1.16 ns    within 0.015 ns
+   ``scan_clk``, ``shift``     3.38 ns    2.12 ns    1.42 ns    within 0.124 ns
+   ==========================  =========  =========  =========  ==================
+
+``core_clk`` reaches every register of the block within 3.19 ns of its pin at
+the slow corner, with a skew of 0.32 ns outside the scheduled SRAM offsets
+(flat timing of run R10).
+
+2.3 Phase of ``cfg_clk``
+------------------------
+
+``cfg_clk`` must arrive at its pin with a 50% duty cycle and with its rising
+edges at the same time as every second rising edge of ``core_clk`` at the
+``core_clk`` pin. The constraints make it a clock generated from the
+``core_clk`` pin by division by 2, with no latency of its own, and time
+every path between the two domains as a synchronous path. A phase error
+between the two pins adds directly to those paths. Its tolerance was not
+analysed, so the chip clock block must hold the two pins aligned within its
+own skew budget.
+
+2.4 ``smp_clk``
+---------------
+
+``smp_clk`` enters on the west edge at mid-height, beside the sample pins.
+No ``smp_clk`` register lies in the top itself, so the sample budgets (input
+delay 0.8 ns to 4.0 ns) count from the ``smp_clk`` edge at this pin. The
+capture block must launch the samples so that they reach the block's pins
+within that window after its own ``smp_clk`` edge reaches the ``smp_clk``
+pin. Inside each partition the ``smp_clk`` registers lie 1.25 ns (slow),
+0.79 ns (typical) and 0.52 ns (fast) behind the partition pin. Only the
+sample FIFO of each partition crosses between ``smp_clk`` and
+``core_clk``.
 
 3. Resets
 =========
 
-Each domain has its own active-low reset, which may be asserted and
-released without regard to any clock, and must be held low for at least 16
-cycles of its own clock with ``core_clk`` and ``cfg_clk`` running.
-``core_rst_n`` and ``smp_rst_n`` low together reset the block at once, as
-at power-up. The order of release is free. The effect of each reset alone
-and the cycles after release are given in the interface document, section
-2.2.
+Each clock domain has its own active-low reset pin. A reset may be asserted
+and released at any time, without regard to any clock, and must be held low
+for at least 16 cycles of its own clock with ``core_clk`` and ``cfg_clk``
+running. The order of release is free. The reset pins need no timing from
+the chip beyond that pulse width, because each is synchronized inside the
+block. The table below gives how each pin acts and is released.
+
+.. table:: Reset pins
+
+   ==============  =========================================  ==================================
+   Pin             Assertion                                  Release
+   ==============  =========================================  ==================================
+   ``core_rst_n``  within 12 ``core_clk`` edges after the     12 ``core_clk`` edges after the
+                   pin falls, on the same edge in the top     pin rises, on the same edge
+                   and in every partition. The AXI ready      everywhere
+                   outputs fall before it acts.
+   ``cfg_rst_n``   at once                                    2 ``cfg_clk`` edges. The AXI
+                                                              ready outputs rise at the fifth
+                                                              or sixth ``cfg_clk`` edge.
+   ``smp_rst_n``   at once at the capture registers           2 ``smp_clk`` edges
+   ==============  =========================================  ==================================
+
+Asserted alone, the core reset stops all processing and holds ``res_valid`` and the AXI ready outputs
+low, and keeps the register contents on ``cfg_clk``. The configuration
+reset returns the registers to their reset values and disables every channel
+from its next window, while processing in the core domain goes on. The
+sample reset discards the window in progress and keeps complete windows,
+references and results. The interface document, section 2.2, gives the full
+effect of each and the first transfers accepted after release.
+
+``core_rst_n`` and ``smp_rst_n`` low together are a block reset, as at
+power-up. It resets the core at once, without a clock edge, and clears the
+AXI ready outputs at the same time. At power-up all three reset pins are
+held low together while every functional clock gives at least 16 cycles,
+and may then be released in any order.
 
 4. Power
 ========
 
-The block has one supply pair, VDD and VSS at 1.2 V. Its supply pins are
-horizontal TopMetal2 straps, 4 um wide on a 75.6 um pitch, that run from
-the west to the east die edge. The chip's grid must join every strap at
-both ends, which is the feed that the block's static drop was judged with.
-The straps feed TopMetal1 stripes and, through them, the partitions'
-TopMetal1 supply pins. The testbench's workload draws 63.2 mW at the
-typical corner, of which the four partitions take 49.8 mW and the twelve
-SRAMs' accesses are included. With that feed the worst static drop in the
-top is 0.29% of the supply, and the top's drop at a partition plus the
-partition's own drop is at most 0.15% per rail, against the 3% that the
-block may use. The rest of the chip's IR budget is left to the chip's
-grid. These figures rest on the typical corner and the testbench's
-activity, and are estimates for other workloads.
+4.1 Supply pins
+---------------
+
+The block has one supply pair, VDD and VSS at 1.2 V. The supply pins are the
+block's TopMetal2 straps, which run across the whole width from the west
+edge to the east edge. The table below gives their positions, measured from
+the lower left corner of the block.
+
+.. table:: Supply pins, run R10
+
+   =====  =========  ======  ======  ==========  ==========================
+   Net    Layer      Count   Width   Pitch       Centre of the first and last
+   =====  =========  ======  ======  ==========  ==========================
+   VSS    TopMetal2  48      4.0 um  75.6 um     y = 42.68 and 3595.88 um
+   VDD    TopMetal2  48      4.0 um  75.6 um     y = 80.48 and 3633.68 um
+   =====  =========  ======  ======  ==========  ==========================
+
+VSS and VDD straps alternate every 37.8 um. The chip's grid must join every
+strap at both of its ends on the west and east edges, which gives 96 feed
+points per net. That is the feed with which the block's static drop was
+judged, and a feed at fewer points has not been analysed. The pins also
+carry the ends of four TopMetal1 stripes per net on the north and south
+edges (VDD at x = 28.34, 1932.71, 2079.20 and 2225.69 um, VSS 5.2 um west
+of each, 2.2 um wide). These are not feed points, and the chip does not
+need to connect them.
+
+4.2 Grid inside the block
+-------------------------
+
+The grid that the chip's straps feed is built as listed below.
+
+.. table:: Supply grid, run R10
+
+   ==========  ==========  ============================================================
+   Level       Layer       Shapes
+   ==========  ==========  ============================================================
+   Top         TopMetal2   horizontal straps, 4.0 um at 75.6 um per net, the supply pins
+   Top         TopMetal1   vertical VDD and VSS pairs of 2.2 um stripes 3.0 um apart,
+                           one pair in the sample band and three pairs 146.49 um
+                           apart in the east strip
+   Top         Metal1      0.44 um rails along every row
+   Partition   TopMetal1   the partition's supply pins, joined by the top's straps
+   Partition   Metal5      2.0 um stripes at 15.12 um over each SRAM's supply pins
+   Partition   Metal1      rails along every row
+   ==========  ==========  ============================================================
+
+4.3 Current
+-----------
+
+Power was computed at the typical corner with the activity of the
+testbench's workload, in which all four channels are fed at the rated pulse
+interval for 368.8 us. The currents per rail follow from it at 1.20 V and are listed
+below. They are estimates for other workloads.
+
+.. table:: Power and current from the workload, run R10
+
+   ====================================  ==========  ===================
+   Part                                  Power       Current per rail
+   ====================================  ==========  ===================
+   Block                                 63.24 mW    52.7 mA
+   Four partitions, 12.44 mW each        49.75 mW    41.5 mA
+   Top logic, clock trees and 8 SRAMs    13.49 mW    11.2 mA
+   ====================================  ==========  ===================
+
+VDD carries the current in and VSS carries it out. Spread over the 96 feed
+points of a net this is 0.55 mA per strap end on average. The largest
+current in one segment of the top's grid is 0.99 mA on VDD and 1.05 mA on
+VSS.
+
+4.4 IR drop
+-----------
+
+The specification allows a static drop of 3% of the supply per rail and
+shares it out as 1.5% for the top's grid and 1.5% for the partition's own
+grid, the limits that sign-off applied at each level. Both were judged with
+ideal supplies at the strap ends, so the drop of the chip's grid up to those
+ends is not in these figures. The figures are listed below.
+
+.. table:: Static IR drop, run R10
+
+   ======================================================  =========  =========
+   Figure                                                  VDD        VSS
+   ======================================================  =========  =========
+   Top's grid, worst cell                                  0.241%     0.287%
+   Partition's own grid, worst cell                        0.083%     0.073%
+   Top at a partition pin plus the partition's own, worst  0.150%     0.134%
+   Left to the chip's grid within 3%                       2.76%      2.71%
+   ======================================================  =========  =========
+
+The worst drop of both rails lies in the top at the centre of the
+``core_clk`` trunk. The share left to the chip is 3% less the block's worst
+figure for that rail, and rests on the workload above.
 
 5. Placement
 ============
 
-No cell of the chip may be placed inside the block's outline. A chip wire
-that passes the block's edges on Metal2 to Metal5 must keep the kit's
-spacing to the block's pins, which stand 0.72 um deep at the edge. The
-block needs no keep-out beyond its outline.
+5.1 Orientation and neighbours
+------------------------------
+
+The block is placed as built (orientation R0), with the capture block
+abutting its west edge, the reporting block its east edge and the control
+fabric on its north side. The partitions stand in one column along the west
+edge, channel 0 at the north, so that every sample pin lies opposite its
+partition. The eight accumulator SRAMs and the top's logic fill the east
+strip.
+
+5.2 Pins
+--------
+
+Every signal pin is a rectangle of 0.20 x 0.72 um that reaches 0.72 um into
+the block from its edge, on a pitch of at least 0.84 um. The pins lie on the
+edges listed below.
+
+.. table:: Pin sides, run R10
+
+   ======  =======  ==================================  ==============================
+   Edge    Layer    Pins                                Position
+   ======  =======  ==================================  ==============================
+   West    Metal3   ``ch0_smp_*``                       y = 2913.12 to 2941.68 um
+   West    Metal3   ``ch1_smp_*``                       y = 2005.92 to 2034.48 um
+   West    Metal3   ``ch2_smp_*``                       y = 1098.72 to 1127.28 um
+   West    Metal3   ``ch3_smp_*``                       y = 191.52 to 220.08 um
+   West    Metal3   ``smp_clk``                         y = 1833.30 um
+   West    Metal3   ``smp_rst_n``                       y = 3264.66 um
+   East    Metal3   ``res_data``, ``res_valid``,        y = 1919.82 to 2167.62 um
+                    ``res_ready``
+   North   Metal2   ``axi_*``, ``cfg_rst_n``            x = 1842.72 to 2391.84 um
+   South   Metal2   ``core_clk``                        x = 1835.04 um
+   South   Metal2   ``cfg_clk``                         x = 1839.84 um
+   South   Metal2   ``scan_clk``                        x = 1842.72 um
+   South   Metal2   ``core_rst_n``                      x = 1851.36 um
+   South   Metal2   ``scan_mode``, ``scan_en``,         x = 1843.68 to 2391.84 um
+                    ``scan_in``, ``scan_out``
+   ======  =======  ==================================  ==============================
+
+Each sample pin stands at the height of the partition pin that it feeds, so
+the capture block's wires can run straight across the west edge. Every
+signal pin is buffered inside the block (``sg13g2_buf_8`` on the clock
+pins, ``sg13g2_buf_4`` on the others), and every input carries an
+``sg13g2_antennanp`` diode beside the first cell that it drives, so the
+chip's wire into an input does not reach a gate of the block without a
+diode.
+
+5.3 Keep-outs and routing layers
+--------------------------------
+
+The block uses every metal layer of the kit over its whole area. Its signal
+wires run on Metal2 to Metal5 in the top and on Metal1 to Metal5 in the
+partitions, and its supply grid takes TopMetal1 and TopMetal2. No chip cell
+may be placed and no chip wire may be routed inside the outline. The rows
+of the block keep the margins of section 1 from its edges, so a
+neighbouring block can abut the outline. A chip wire that passes along an
+edge on Metal2 or Metal3 must keep the kit's spacing to the pins there.
 
 6. Test
 =======
 
-For scan, ``scan_mode`` is held high, which selects ``scan_clk`` for every
-register and bypasses the reset synchronizers, and ``scan_en`` selects
-shift. The block has 30 chains. Chains 0 to 23 belong to the partitions
-(five ``core_clk`` chains and one ``smp_clk`` chain each, of 542 and 318
-flip-flops at most), chains 24 to 28 are the top's ``core_clk`` chains of
-682 flip-flops, and chain 29 its ``cfg_clk`` chain of 131. In functional
-operation ``scan_mode`` and ``scan_en`` must be held low. The SRAMs'
-built-in self-test is not used: each SRAM wrapper ties ``A_BIST_EN`` low and
-``A_DLY`` high, and the SRAMs are disabled while ``scan_mode`` is high. The
-latch arrays and SRAMs are not in the chains.
+6.1 Scan mode
+-------------
+
+The block has full scan with 30 chains. For scan shift ``scan_mode`` and
+``scan_en`` are held high. ``scan_mode`` selects ``scan_clk`` at every clock
+multiplexer, bypasses every reset synchronizer so that the reset pins drive
+the registers directly, and holds every SRAM disabled. ``scan_en`` selects
+the scan input of every scan flip-flop and opens the clock gates in front of
+them. The reset
+pins must therefore be held high during shift. In functional operation
+``scan_mode`` and ``scan_en`` are held low.
+
+In shift mode every port is timed on ``scan_clk`` with 8.0 ns for the
+tester's input and output delay, counted from the mean ``scan_clk``
+arrival of section 2.2. In ``func`` each chain's ``scan_in`` and
+``scan_out`` pins are timed on the clock of their chain at half its period.
+
+6.2 Chains
+----------
+
+The chains are stitched by location in the layout and have the lengths
+listed below.
+
+.. table:: Scan chains, run R10
+
+   ===========  ===================  ============  =========  ====================
+   Chains       Level                Clock         Length     Scan pins
+   ===========  ===================  ============  =========  ====================
+   6c to 6c+4   channel c (0 to 3)   ``core_clk``  542 each   ``scan_in[6c+4:6c]``
+   6c+5         channel c (0 to 3)   ``smp_clk``   318        ``scan_in[6c+5]``
+   24 to 28     top                  ``core_clk``  682 each   ``scan_in[28:24]``
+   29           top                  ``cfg_clk``   131        ``scan_in[29]``
+   ===========  ===================  ============  =========  ====================
+
+``scan_out`` has the same bit numbers as ``scan_in``. The chains hold 15,653
+flip-flops in all, and a full load takes 682 ``scan_clk`` cycles (27.3 us).
+The latch arrays of the partitions and of the FFT and the SRAMs are not in
+any chain.
+
+6.3 SRAM test pins
+------------------
+
+The SRAMs' built-in self-test port is not used. Every SRAM is wrapped by
+``pca_sram_512x32``, which ties the test and delay pins as listed below.
+
+.. table:: SRAM pin ties
+
+   ==================================================  =============
+   Pin                                                 Tied to
+   ==================================================  =============
+   ``A_BIST_EN``, ``A_BIST_CLK``, ``A_BIST_MEN``,      0
+   ``A_BIST_WEN``, ``A_BIST_REN``
+   ``A_BIST_ADDR``, ``A_BIST_DIN``, ``A_BIST_BM``      all 0
+   ``A_DLY``                                           1
+   ``A_BM``                                            all 1
+   ==================================================  =============
+
+None of these pins reaches a port of the block.
 
 7. Views
 ========
 
-``make handoff`` writes, for each level, the GDS, the final netlist, the
-DEF, the SPEF of the flat top, and the SDC of both modes (``func`` and
-``shift``), and for the partition its LEF and its Liberty views at the slow,
-typical and fast corners. The Liberty views are timing models written from
-the routed partition, one corner per session. The static drop and power
-figures rest on the typical corner alone and are estimates.
+``make handoff HANDOFF_RUN=R10`` builds the views below from the signed-off
+databases, one folder per level under ``build/handoff``. Each view names in
+its header the run and the commit that made it, and a manifest lists every
+file with its sha256.
+
+.. table:: Hand-off views
+
+   ========================  ===================================================
+   View                      Content
+   ========================  ===================================================
+   GDS                       each level, the top with the partition and the
+                             SRAMs merged
+   LEF                       abstract of each level
+   Liberty                   slow, typical and fast, each written from the routed
+                             database with only that corner loaded
+   Netlist                   final netlist of each level
+   SPEF                      slow, typical and fast, from sign-off's extraction
+   SDC                       modes ``func`` and ``shift`` of each level
+   ========================  ===================================================
+
+The partition's LEF and Liberty views are the ones that the top's sign-off
+read in run R10. The top's own LEF and Liberty views are new. Sign-off did
+not judge them, so they are abstract models, and the timing that the top's
+Liberty gives is an estimate.
+
+The SDC files are copies of those that sign-off read. Their port budgets count from
+the mean register arrival through the helper ``at_mean_arrival`` of the
+sign-off installation. A chip flow without that helper must give the
+latencies of section 2.2 instead.
+
+8. Estimates and items not checked
+==================================
+
+The items below rest on a model or were not checked in run R10.
+
+- The static IR drop rests on ideal supplies at the 96 strap ends of each
+  net. Dynamic drop and electromigration were not judged.
+- Power and the currents of section 4.3 are at the typical corner with the
+  testbench's workload. The activity comes from a simulation without cell
+  delays, so glitch power is left out. The SRAMs' access energy is added
+  from the workload's access rates (0.1636 mW per top SRAM, 0.0975 mW per
+  partition SRAM), because the power analysis counts only a fraction of it.
+  Every partition counts in the top with the 12.44 mW of its own run.
+- The slow and fast parasitics are the nominal extraction with its
+  capacitance scaled by 1.12 and 0.88, because the kit's extraction rules
+  are nominal only.
+- The top's own LEF and Liberty views are abstract models and were not
+  judged by sign-off.
+- DRC at the top treats the partitions and the SRAMs as black boxes. The
+  partitions passed DRC and LVS in their own sign-off of run R10, and the
+  SRAMs are the kit's. Metal density was not checked at either level, and
+  the flow inserts no metal fill.
+- The tolerance of the block to a phase error between ``cfg_clk`` and
+  ``core_clk`` at the pins was not analysed.
+- Scan is timed in shift mode only. No test patterns have been generated,
+  and a shift simulation through every chain is not part of run R10.

@@ -17,6 +17,29 @@ edge. This document gives everything that can be seen at the ports and in
 the registers. The processing itself is defined in the Rectorite-PCA
 specification, sections 2 to 4.
 
+The ports of ``pca_top`` are listed below by group. The ports of the
+channel partition are given in section 8.
+
+.. table:: Ports of the block
+
+   ========================================  =====  ============  =======
+   Ports                                     Dir    Clock         Section
+   ========================================  =====  ============  =======
+   ``core_clk``, ``cfg_clk``,                in                   2.1
+   ``smp_clk``, ``scan_clk``
+   ``core_rst_n``, ``cfg_rst_n``,            in     none          2.2
+   ``smp_rst_n``
+   ``chC_smp_data[31:0]``,                   in     ``smp_clk``   3
+   ``chC_smp_valid``, ``chC_smp_start``,
+   C = 0 to 3
+   ``res_data[63:0]``, ``res_valid``         out    ``core_clk``  4
+   ``res_ready``                             in     ``core_clk``  4
+   ``axi_*``, 19 ports                       both   ``cfg_clk``   5.1
+   ``scan_mode``, ``scan_en``                in     none          6
+   ``scan_in[29:0]``                         in     per chain     6
+   ``scan_out[29:0]``                        out    per chain     6
+   ========================================  =====  ============  =======
+
 2. Clocks and resets
 ====================
 
@@ -85,7 +108,10 @@ The table below gives the effect of each reset asserted alone.
    ``cfg_rst_n``   The registers return to their reset values, and every
                    channel is disabled from its next window on. Windows
                    already accepted are processed and reported. Status in the
-                   core domain is kept.
+                   core domain is kept. The AXI ready and valid outputs fall
+                   at once, and a transaction in progress ends without a
+                   response. The ready outputs rise again at the fifth or
+                   sixth ``cfg_clk`` edge after ``cfg_rst_n`` rises.
    ==============  ============================================================
 
 A transfer in the first cycle after a reset ends is taken normally. A
@@ -121,8 +147,8 @@ A window is accepted if, at its first sample, its channel is enabled and one
 of the channel's two window buffers is free. Otherwise it is ignored, and if
 the channel was enabled it is counted as dropped (``CHn_DROPS`` and
 ``STATUS`` bit n). Accepted windows are processed in arrival order, one
-every 128 core cycles at most, so windows that arrive no faster than that on
-average are all accepted.
+every 320 core cycles (2.46 us) at most, so windows that arrive no faster
+than that on average are all accepted.
 
 4. Result stream
 ================
@@ -174,11 +200,43 @@ not counted towards a period.
 -------------
 
 The slave follows AXI4-Lite on ``cfg_clk`` with a 12-bit address and 32-bit
-data. ``axi_awprot`` and ``axi_arprot`` are ignored, and so are address bits
+data. Its ports are listed below.
+
+.. table:: AXI4-Lite ports
+
+   ======================  ====  ==============================================
+   Port                    Dir   Description
+   ======================  ====  ==============================================
+   ``axi_awaddr[11:0]``    in    write address
+   ``axi_awprot[2:0]``     in    ignored
+   ``axi_awvalid``         in    write address valid
+   ``axi_awready``         out   write address accepted
+   ``axi_wdata[31:0]``     in    write data
+   ``axi_wstrb[3:0]``      in    byte lanes written
+   ``axi_wvalid``          in    write data valid
+   ``axi_wready``          out   write data accepted
+   ``axi_bresp[1:0]``      out   always 0 (OKAY)
+   ``axi_bvalid``          out   write response valid
+   ``axi_bready``          in    write response taken
+   ``axi_araddr[11:0]``    in    read address
+   ``axi_arprot[2:0]``     in    ignored
+   ``axi_arvalid``         in    read address valid
+   ``axi_arready``         out   read address accepted
+   ``axi_rdata[31:0]``     out   read data
+   ``axi_rresp[1:0]``      out   always 0 (OKAY)
+   ``axi_rvalid``          out   read data valid
+   ``axi_rready``          in    read data taken
+   ======================  ====  ==============================================
+
+``axi_awprot`` and ``axi_arprot`` are ignored, and so are address bits
 1:0. Byte lanes whose ``axi_wstrb`` bit is low are not written, and command
 bits in them count as 0. Write address and write data may
 arrive in either order or together. Every response is OKAY. Each direction
-takes one transaction at a time.
+takes one transaction at a time. ``axi_bvalid`` rises two cycles after the
+later of the write address and the write data is accepted, and
+``axi_rvalid`` with the read data two cycles after the read address is
+accepted. A new address is accepted only once the response of the previous
+transaction in the same direction has been taken.
 
 A read and a write accepted in the same cycle both take effect, and the read
 returns the value from before the write. A write takes effect one cycle
@@ -238,7 +296,12 @@ of each channel, so that no pulse, CPI or period mixes two settings.
    ==========================  ===================================================
 
 A STATUS bit whose event occurs in the same core cycle as a write of 1 to it
-stays set. Writing CLEAR twice before the next slot start clears once.
+stays set. Writing CLEAR twice before the next slot start clears once, and a
+clear that reaches the channel in the cycle of a slot start applies to that
+slot. A read of a counter or of STATUS returns its value at one
+``cfg_clk`` edge, so an event in the cycles around the read may or may not
+be included. That order is free, and the event is counted in the next
+read.
 
 ``CHn_PULSES`` counts every accepted window, including the pulses of a CPI
 that is later discarded. A window that arrives while its channel is disabled
@@ -256,7 +319,9 @@ selects shift. The block has 30 chains of at most 1,000 flip-flops:
 ``scan_out[28:24]`` are the top's ``core_clk`` chains, and ``scan_in[29]``
 and ``scan_out[29]`` its ``cfg_clk`` chain. The latch arrays and SRAMs are
 not in the chains, and the SRAMs are disabled while ``scan_mode`` is high.
-In functional operation ``scan_mode`` and ``scan_en`` are held low.
+In functional operation ``scan_mode`` and ``scan_en`` are held low. While
+``scan_mode`` is high the reset ports reach the registers directly, so they
+must be held high during shift.
 
 7. Port timing
 ==============
@@ -346,4 +411,123 @@ The reset ports are asynchronous and carry a
 delay bound of 6.0 ns to every synchronizer and no hold check. In
 functional mode ``scan_in`` and ``scan_out`` of each chain are timed on that
 chain's clock at half its period. In scan shift every port is timed on
-``scan_clk`` with 8.0 ns in and out.
+``scan_clk`` with 8.0 ns in and out, counted from the mean arrival of
+``scan_clk`` at the registers (3.38 ns slow, 2.12 ns typical and 1.42 ns fast
+in run R10).
+
+8. Channel partition
+====================
+
+8.1 Ports
+---------
+
+The channel partition ``pca_channel`` is delivered as a hard block of its
+own, placed four times in the top. Every input is captured by a register
+before any logic and every output is driven by a register. Its ports are
+listed below.
+
+.. table:: Partition ports
+
+   =======================  ====  ============  ===============================================
+   Port                     Dir   Clock         Description
+   =======================  ====  ============  ===============================================
+   ``core_clk``             in                  main clock, from the top's multiplexer
+   ``smp_clk``              in                  sample clock, from the top's multiplexer
+   ``core_rst_n``           in    none          core reset, from the top's port
+   ``smp_rst_n``            in    none          sample reset, from the top's port
+   ``scan_mode``            in    none          test mode
+   ``scan_en``              in    none          scan shift enable
+   ``scan_in[5:0]``         in    per chain     chains 0 to 4 on ``core_clk``, 5 on ``smp_clk``
+   ``scan_out[5:0]``        out   per chain     chain outputs
+   ``smp_data[31:0]``       in    ``smp_clk``   sample, as ``chC_smp_data``
+   ``smp_valid``            in    ``smp_clk``   sample valid, as ``chC_smp_valid``
+   ``smp_start``            in    ``smp_clk``   window start, as ``chC_smp_start``
+   ``ctl_enable``           in    ``core_clk``  channel enable, taken at a window's first sample
+   ``ctl_alpha[2:0]``       in    ``core_clk``  averaging shift, taken at a slot start
+   ``ctl_clear``            in    ``core_clk``  one-cycle clear request
+   ``col_req``              in    ``core_clk``  one-cycle column request
+   ``col_gate[3:0]``        in    ``core_clk``  gate of the requested column, with ``col_req``
+   ``cpi_release``          in    ``core_clk``  one-cycle release of the oldest full buffer
+   ``col_valid``            out   ``core_clk``  ``col_data`` holds a column word
+   ``col_data[31:0]``       out   ``core_clk``  column word, one pulse of the gate
+   ``cpi_ready``            out   ``core_clk``  a full buffer waits
+   ``cpi_buf``              out   ``core_clk``  the oldest full buffer, 0 or 1
+   ``sts_pulses[15:0]``     out   ``core_clk``  accepted pulses, wrapping
+   ``sts_drops[15:0]``      out   ``core_clk``  dropped windows, wrapping
+   ``sts_interval[8:0]``    out   ``core_clk``  largest slot interval while a window waited
+   ``sts_overrun``          out   ``core_clk``  one-cycle event, a CPI was discarded
+   ``sts_wq_overflow``      out   ``core_clk``  one-cycle event, the write queue overflowed
+   =======================  ====  ============  ===============================================
+
+The top drives ``ctl_enable``, ``ctl_alpha`` and ``ctl_clear`` from the
+registers of section 5, and reads the status outputs into ``CHn_PULSES``,
+``CHn_DROPS``, ``CHn_INTERVAL`` and ``STATUS``. The sample ports behave as
+in section 3.
+
+8.2 Column read and buffer release
+----------------------------------
+
+A CPI buffer is full once the gates of its 64th pulse are all written.
+``cpi_ready`` is high while a full buffer waits, and ``cpi_buf`` names the
+oldest one. Buffers fill and are released in turn, starting with buffer 0
+after a core reset. A column is read by a one-cycle ``col_req`` with
+``col_gate``, which is allowed only while ``cpi_ready`` is high. If
+``col_req`` is high in cycle t, ``col_valid`` is high in cycles t+5 to t+68,
+and ``col_data`` carries pulses 0 to 63 of that gate of buffer ``cpi_buf`` in
+order. The next ``col_req`` may follow 64 cycles after the previous one,
+not sooner.
+
+Once the last column's data has arrived, a one-cycle ``cpi_release`` frees
+the buffer. ``cpi_ready`` can stay high for a few cycles after a release, so
+the reader must serve the partition only when ``cpi_buf`` equals the buffer
+that it expects next.
+
+The outcomes where requests meet on one resource are listed below.
+
+.. table:: Partition requests that meet
+
+   ==========================================  ==========================================
+   Case                                        Outcome
+   ==========================================  ==========================================
+   Column read and gate write to one bank in   The read is served. The write waits in an
+   one cycle                                   8-entry queue and is written in a later
+                                               free cycle of its bank.
+   ``cpi_release`` in the cycle of the first   The release counts from the next cycle, so
+   gate write of a new CPI into that buffer    that CPI is discarded and ``sts_overrun``
+                                               pulses.
+   ``cpi_release`` while ``cpi_ready`` is low  Ignored.
+   ``ctl_clear`` in the cycle of a slot start  The clear applies to that slot.
+   Two ``ctl_clear`` pulses before a slot      One clear.
+   start
+   ==========================================  ==========================================
+
+At most 8 gate writes can meet one column read, so the queue does not
+overflow in operation. ``sts_wq_overflow`` pulses if it ever does.
+
+8.3 Port timing
+---------------
+
+The partition's budgets count from the mean arrival of each clock at the
+partition's own registers, measured from its clock pin. In run R10 that is
+1.59 ns (slow), 1.00 ns (typical) and 0.67 ns (fast) for ``core_clk`` and
+1.25 ns, 0.79 ns and 0.52 ns for ``smp_clk``. The budgets are listed below.
+
+.. table:: Partition port budgets, ``func``
+
+   ==========================================  ============  ==============  ===============
+   Ports                                       Clock         Input (ns)      Output (ns)
+   ==========================================  ============  ==============  ===============
+   ``smp_data``, ``smp_valid``, ``smp_start``  ``smp_clk``   0.8 to 4.3      n/a
+   ``ctl_*``, ``col_req``, ``col_gate``,       ``core_clk``  0.1 to 2.6      n/a
+   ``cpi_release``
+   ``col_valid``, ``col_data``, ``cpi_*``,     ``core_clk``  n/a             -0.1 to 2.4
+   ``sts_*``
+   ``scan_in[4:0]``, ``scan_out[4:0]``         ``core_clk``  0 to 3.846      0 to 3.846
+   ``scan_in[5]``, ``scan_out[5]``             ``smp_clk``   0 to 5.0        0 to 5.0
+   ==========================================  ============  ==============  ===============
+
+Every input is assumed to be driven by an ``sg13g2_buf_4`` (``sg13g2_buf_8``
+for the clock pins) and every output to drive 20 fF. The scan outputs are
+built to drive 0.20 pF at a slew of at most 0.4 ns. The reset pins carry a
+delay bound of 3.0 ns to every synchronizer and no hold check. In scan shift
+every port is timed on ``scan_clk`` with 10.0 ns in and out.
