@@ -13,7 +13,8 @@ The plan was reviewed before design work by readers who had only the
 requirements and the plan, and who worked concrete cases through it. The
 table below lists every fault that they showed, with the failing case, its
 severity, the fix now in the specification, and the testbench run or flow
-step that covers it. Runs are the testbench's ``+test`` names.
+step that covers it. Runs are the testbench's ``+test`` names, and every
+one of them passed on the RTL and on the final netlists in run R10.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -59,15 +60,15 @@ step that covers it. Runs are the testbench's ``+test`` names.
      - serious
      - Each window buffer has its own 32-bit read port, owned by one reader
        at a time (specification 3.1).
-     - ``workload``: ``FIGURE pulse_interval_cycles`` against the goal of
-       128.
+     - ``workload``: ``FIGURE pulse_interval_cycles``, 320 cycles at
+       ``LANES = 2`` against the limit of 320 (run R10).
    * - DR-5
      - Priming the lane shift register for every pass made the passes 117
        cycles long at ``LANES = 8``.
      - serious
      - A shadow register keeps each pass's first samples for the next pass,
        so the passes take 32P + LANES - 1 cycles (specification 3.2).
-     - ``workload``: the same figure.
+     - ``workload``: the same figure (run R10).
    * - DR-6
      - ``core_rst_n`` alone left the sample FIFO's write side running, so
        the read side saw stale and duplicated entries.
@@ -92,8 +93,10 @@ step that covers it. Runs are the testbench's ``+test`` names.
      - Latch arrays for the channel storage and the FFT's long delay
        lines, shared arithmetic, ``LANES`` set from the trial synthesis, and
        an outline above 7.0 mm2 reported as open (specification 9).
-     - The trial synthesis area report and the floorplan script's outline
-       figure.
+     - The trial synthesis area report (run R1) and the floorplan
+       script's outline figure. Still open: the die is 8.779 mm2 in run
+       R10, within the 8.8 mm2 goal and 1.78 mm2 above the estimate,
+       because ``LANES = 2`` is the least lane count (specification 9.3).
    * - DR-9
      - A bank with two 40 um halos left about 23 um beside the accumulator
        banks for the bin broadcast and the southern column buses.
@@ -101,6 +104,8 @@ step that covers it. Runs are the testbench's ``+test`` names.
      - Banks flush with the core's east edge with a west halo only, 20 um
        between die and core, and a logic column of at least 80 um.
      - The top's floorplan script and the global-route overflow report.
+       The strip was derived again in RF-1 (logic column 84.72 um, run
+       R10).
    * - DR-10
      - A one-core-cycle event on an odd edge is never seen by ``cfg_clk``,
        and a one-``cfg_clk`` strobe acts on two core edges.
@@ -114,7 +119,9 @@ step that covers it. Runs are the testbench's ``+test`` names.
      - minor
      - The arbiter path is budgeted at about 6 ns with the early macro
        clock, and the arbiter keeps the logic into the pins shallow.
-     - Placed timing of the arbiter paths.
+     - Sign-off timing in both modes (run R10), and the SRAM setup margin
+       of ``make measure`` (0.829 ns at the top, 4.529 ns in the
+       partition, slow corner, run R10).
    * - DR-12
      - Asynchronous reset assertion cleared configuration while the core
        captured it, and cleared the FIFO read side while the window
@@ -128,14 +135,15 @@ step that covers it. Runs are the testbench's ``+test`` names.
        budget by 8 ps before clock-to-output.
      - minor
      - Every AXI output is driven by a ``cfg_clk`` register.
-     - Sign-off timing of the ``axi_*`` outputs in mode ``func``.
+     - Sign-off timing of the ``axi_*`` outputs in mode ``func`` (run
+       R10).
    * - DR-14
      - The top's 60% utilization target was on a different basis from the
        sign-off figure, which counts the partitions as macros.
      - minor
      - The top's utilization counts its own cells and SRAMs over the core
        less the partition outlines, computed by the floorplan script.
-     - The floorplan check in CI.
+     - The floorplan check in CI and ``make measure`` (61.1%, run R10).
 
 2. Second reading
 =================
@@ -183,8 +191,8 @@ plan and was settled in the specification.
      - Port delays are counted from the mean clock arrival at the port
        registers, and the integration notes give the latency that the
        neighbouring blocks must match.
-     - Sign-off timing of the port budgets, with the latency figure from the
-       clock tree.
+     - Sign-off timing of the port budgets (run R10), with the latency
+       figures of the integration notes, section 1.
    * - SR-5
      - The AXI slave learned of ``core_rst_n`` one ``cfg_clk`` edge late
        through a single register, so it accepted a transfer while the core
@@ -199,7 +207,7 @@ plan and was settled in the specification.
 3. Implementation findings
 ==========================
 
-The first whole sign-off runs (R5 to R8) showed five more faults in the
+The whole sign-off runs (R5 to R9) showed seven more faults in the
 implementation. Each is listed with the run that covers it.
 
 .. list-table:: Implementation findings
@@ -257,3 +265,21 @@ implementation. Each is listed with the run that covers it.
        SRAMs' access power added from the workload. The top's drop at each
        partition plus the partition's own is held within 3% per rail.
      - Run R9, section 5.
+   * - RF-6
+     - The wire from a top register to the ``scan_out[29]`` port buffer ran
+       1.9 mm, and its slew reached 3.4 ns at the buffer (run R9, top
+       FAIL on one slew item).
+     - serious
+     - After global routing, every wire of over 1000 um from a top cell
+       into an output port buffer gets a repeater at its middle
+       (specification 10.2).
+     - Run R10: SIGNOFF PASS at the top, slew items included.
+   * - RF-7
+     - Flat timing of the output ports in mode ``shift`` missed hold by
+       3 ps at the fast corner (run R9), because the flat budgets count
+       from the mean arrival over the partitions' registers as well as the
+       top's.
+     - minor
+     - The outputs' hold in shift mode is repaired with 0.3 ns more margin
+       (specification 10.2).
+     - Run R10: flat hold +0.071 ns (``make measure``, shift, fast).

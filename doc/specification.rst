@@ -649,7 +649,7 @@ core cycles, so a channel accepts a pulse every 320 cycles (2.46 us).
 
 A partition holds its standard cells, their scan twins and 17.5% for tree
 and repair buffers, beside its four SRAMs (0.319 mm2), at 62% utilization.
-Its die is 1791.84 x 895.86 um (1.605 mm2, run R8), within the 1.62 mm2
+Its die is 1791.84 x 895.86 um (1.605 mm2, runs R8 to R10), within the 1.62 mm2
 goal.
 
 The top's core is four partition heights and three channels of 11.34 um
@@ -691,7 +691,7 @@ um on the south and north, and 40.32 um on the east, where every bank
 corridor opens and the wires from the southern banks share the vertical
 tracks with the logic column. The die is 2394.24 x 3666.60 um (8.779 mm2,
 height over width 1.53), within the 8.8 mm2 goal, and the routed top's
-utilization is 61.0% (run R9).
+utilization is 61.1% (run R10).
 
 This is 1.78 mm2 above the 7.0 mm2 of the requirements' size estimate,
 which stays open. The partitions alone take 6.42 mm2. A 7.0 mm2 die needs
@@ -748,7 +748,8 @@ partition ``core_clk`` pins, with its branch points placed by Elmore-delay
 zero-skew merging; since the four pins carry equal loads, the merge points
 fall at the wire midpoints. The ``smp_clk`` trunk runs the same way in the
 sample band. The top's own registers are held to the partitions' mean
-register arrival (pin arrival plus the partition's own 1.53 ns) by delay
+register arrival (pin arrival plus the partition's own 1.48 ns in run
+R10) by delay
 cells. The accumulator's clock gate is fed early from the root, so that
 the eight SRAM clock pins arrive 0.7 ns before the top's mean register
 arrival (offset ACC); they are aimed 0.1 ns earlier at placement, because
@@ -758,7 +759,35 @@ counts the shift budgets from the mean arrival over the partitions'
 registers too. After global routing, every wire of over 1000 um from a top
 cell into an output port buffer gets a repeater at its middle.
 
-10.3 RTL freeze
+10.3 Margins as built
+---------------------
+
+The signed-off run R10 leaves the margins below at the slow corner in mode
+``func``, unless another corner or mode is named. Setup slack reads 0.000
+ns at both levels, because latches borrow up to their slack, so the
+flip-flop, SRAM and borrow figures come from ``make measure``.
+
+.. table:: Margins, run R10
+
+   ==========================================  ===============  ===========
+   Figure                                      ``pca_channel``  ``pca_top``
+   ==========================================  ===============  ===========
+   Setup, flip-flop and partition-pin ends     0.459 ns         0.121 ns
+   Setup, SRAM inputs                          4.529 ns         0.829 ns
+   Largest latch borrow, share of open phase   1.361 ns, 35%    1.162 ns, 30%
+   Slack after borrowing                       1.584 ns         0.599 ns
+   Hold, worst mode and corner                 0.084 ns         0.067 ns
+   Hold, flat (shift, fast)                                     0.071 ns
+   Hold buffers, share of cell area            0.42%            1.82%
+   Static IR drop, worst rail                  0.083%           0.29%
+   ==========================================  ===============  ===========
+
+The hold repair margins of 0.1 ns (partition) and 0.08 ns (top) thus leave
+0.067 to 0.084 ns at sign-off, and the 2% hold-buffer budget is 0.18 points
+from full at the top, where the sample inputs carry most of the buffers
+(the Rectorite-PCA clock skew schedule, section 2.2).
+
+10.4 RTL freeze
 ---------------
 
 The RTL is frozen at commit ``f0ef263`` (the block reset of section 5), the
