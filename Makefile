@@ -155,6 +155,7 @@ include $(ROOT)/flow/backend.mk
 include $(ROOT)/flow/backend_top.mk
 include $(ROOT)/flow/measure.mk
 include $(ROOT)/flow/dft.mk
+include $(ROOT)/flow/handoff.mk
 
 # ----------------------------------------------------------------------------
 # Pictures
@@ -214,18 +215,146 @@ power-feeds: $(BUILD)/pca_top/final.def
 	  FEEDS_DEF=$(BUILD)/pca_top/final.def FEEDS_NETS="VDD VSS" FEEDS_PARTITION=pca_channel \
 	  FEEDS_TOP_CONFIG=$(ROOT)/signoff/pca_top.toml FEEDS_PARTITION_CONFIG=$(ROOT)/signoff/pca_channel.toml)
 
-# Views for chip integration, one folder a level
-HANDOFF = $(BUILD)/handoff
+# ----------------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------------
 
-handoff: $(addprefix finish-,$(LEVELS)) measure-flat
-	for level in $(LEVELS); do \
-	  mkdir -p $(HANDOFF)/$$level; \
-	  cp $(BUILD)/$$level/final.gds $(BUILD)/$$level/final.v $(BUILD)/$$level/final.def $(HANDOFF)/$$level/; \
-	  cp $(ROOT)/constraints/$$level.func.sdc $(ROOT)/constraints/$$level.shift.sdc $(HANDOFF)/$$level/; \
-	  cp $(MEASURE)/flat/$$level.spef $(HANDOFF)/$$level/; \
-	done
-	cp $(PARTITION)/pca_channel.lef $(PARTITION)/pca_channel_slow.lib $(PARTITION)/pca_channel_typ.lib \
-	  $(PARTITION)/pca_channel_fast.lib $(HANDOFF)/pca_channel/
+# The views for chip integration come from the databases of run HANDOFF_RUN
+# and from the sign-off command's own exports of that run. No rule here
+# depends on a stage target, so no stage is built again. A database that
+# differs from the one sign-off read stops the hand-off at the gate.
+HANDOFF          = $(BUILD)/handoff
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff
+HANDOFF_SCRIPT   = $(ROOT)/flow/handoff.py
+HANDOFF_MODES    = func shift
+
+ifneq ($(filter handoff handoff-check,$(MAKECMDGOALS)),)
+ifeq ($(strip $(HANDOFF_RUN)),)
+$(error HANDOFF_RUN is not set: name the signed-off run, e.g. make handoff HANDOFF_RUN=R10)
+endif
+endif
+
+# A worktree that differs from its commit in anything that builds the design
+# is named as such in every header.
+HANDOFF_DIRS   = rtl constraints flow designs tools signoff
+HANDOFF_COMMIT = $(shell cd $(ROOT) && git rev-parse --short HEAD)$(if $(shell cd $(ROOT) && \
+                   git status --porcelain -- $(HANDOFF_DIRS)),-modified)
+
+SIDE_SCRIPTS += $(addprefix $(ROOT)/flow/,mode_constraints.tcl read_views.tcl)
+
+.PHONY: handoff handoff-check
+
+# Sign-off gate
+$(BUILD)/%/handoff_signoff.txt: FORCE
+	python3 $(HANDOFF_SCRIPT) verify --root $(ROOT) --run $(HANDOFF_RUN) \
+	  --report $(HANDOFF_SIGNOFF)/$*/report.json --out $@
+
+# Constraints by mode
+# Each mode's SDC is read on the routed layout with sign-off's slow SPEF and
+# written again, so that the port budgets name their reference register and
+# the file reads without the sign-off helper.
+MODE_LEFS_pca_channel = $(KIT_LEFS)
+MODE_LEFS_pca_top     = $(KIT_LEFS) $(PARTITION)/pca_channel.lef
+MODE_LIBS_pca_channel = $(call CORNER_LIBS,slow)
+MODE_LIBS_pca_top     = $(call CORNER_LIBS,slow) $(PARTITION)/pca_channel_slow.lib
+
+mode_level = $(notdir $(patsubst %/,%,$(dir $(1))))
+mode_name  = $(patsubst mode_%,%,$(basename $(notdir $(1))))
+
+MODE_FILES  = $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(BUILD)/$(level)/mode_$(mode).sdc))
+MODE_STAMPS = $(MODE_FILES:.sdc=.stamp)
+
+$(MODE_STAMPS): FORCE $$(dir $$@)handoff_signoff.txt
+	@$(STAMP) $@ $(PNR_VALUES) \
+	  -- $(BUILD)/$(call mode_level,$@)/final.def $(SDC_DIR)/$(call mode_level,$@).$(call mode_name,$@).sdc \
+	  $(HANDOFF_SIGNOFF)/$(call mode_level,$@)/parasitics/$(CORNER_slow).spef \
+	  $(ROOT)/flow/mode_constraints.tcl $(MODE_LEFS_$(call mode_level,$@)) \
+	  $(MODE_LIBS_$(call mode_level,$@)) $(PNR_FILES)
+
+$(MODE_FILES): %.sdc: %.stamp
+	$(call pnr_script,$(ROOT)/flow/mode_constraints.tcl,MODE_LEFS="$(MODE_LEFS_$(call mode_level,$@))" \
+	  MODE_LIBS="$(MODE_LIBS_$(call mode_level,$@))" MODE_DEF=$(BUILD)/$(call mode_level,$@)/final.def \
+	  MODE_SPEF=$(HANDOFF_SIGNOFF)/$(call mode_level,$@)/parasitics/$(CORNER_slow).spef \
+	  MODE_SDC=$(SDC_DIR)/$(call mode_level,$@).$(call mode_name,$@).sdc MODE_OUT=$@)
+
+# Hand-off contents
+# $(call handoff_items,LEVEL,LEF,LIBERTY)
+define handoff_items
+--item $(1).gds $(BUILD)/$(1)/final.gds "layout (GDSII)" \
+--item $(1).lef $(2) "abstract of the routed block" \
+$(foreach corner,slow typ fast,--item $(1)_$(corner).lib $(3)_$(corner).lib \
+  "timing model, $(corner) corner ($(CORNER_$(corner)))") \
+--item $(1).v $(HANDOFF_SIGNOFF)/$(1)/layout/final.v "routed netlist as exported by sign-off" \
+$(foreach corner,slow typ fast,--item $(1)_$(corner).spef \
+  $(HANDOFF_SIGNOFF)/$(1)/parasitics/$(CORNER_$(corner)).spef \
+  "parasitics of sign-off, $(corner) corner ($(CORNER_$(corner)))") \
+$(foreach mode,$(HANDOFF_MODES),--item $(1).$(mode).sdc $(BUILD)/$(1)/mode_$(mode).sdc \
+  "$(mode) mode constraints (constraints/$(1).$(mode).sdc) resolved on the routed layout")
+endef
+
+HANDOFF_ITEMS_pca_channel = $(call handoff_items,pca_channel,$(PARTITION)/pca_channel.lef,$(PARTITION)/pca_channel)
+HANDOFF_ITEMS_pca_top     = $(call handoff_items,pca_top,$(TOP)/pca_top.lef,$(TOP)/pca_top)
+HANDOFF_SOURCES           = $(filter /%,$(subst ",,$(HANDOFF_ITEMS_$(1))))
+
+# The partition's abstract and Liberty views were written from its final
+# database, and everything else from the DEF that sign-off read.
+HANDOFF_DATABASE_pca_channel = build/pca_channel/final.def and final.odb
+HANDOFF_DATABASE_pca_top     = build/pca_top/final.def
+
+# The partition's own views are the ones that the top's sign-off read, so
+# the partition's folder waits for both gates.
+HANDOFF_NEEDS_pca_channel = $(BUILD)/pca_top/handoff_signoff.txt
+HANDOFF_NEEDS_pca_top     = $(TOP)/pca_top.lef $(TOP_VIEW_FILES)
+
+$(HANDOFF)/%.stamp: FORCE $(BUILD)/%/handoff_signoff.txt $$(HANDOFF_NEEDS_$$*) \
+                    $$(foreach mode,$$(HANDOFF_MODES),$(BUILD)/$$*/mode_$$(mode).sdc)
+	@$(STAMP) $@ RUN=$(HANDOFF_RUN) COMMIT=$(HANDOFF_COMMIT) 'DATABASE=$(HANDOFF_DATABASE_$*)' \
+	  'ITEMS=$(HANDOFF_ITEMS_$*)' \
+	  -- $(call HANDOFF_SOURCES,$*) $(HANDOFF_SIGNOFF)/$*/report.json $(HANDOFF_SCRIPT)
+
+$(HANDOFF)/%/manifest.tsv: $(HANDOFF)/%.stamp
+	python3 $(HANDOFF_SCRIPT) assemble --root $(ROOT) --level $* --run $(HANDOFF_RUN) \
+	  --commit $(HANDOFF_COMMIT) --report $(HANDOFF_SIGNOFF)/$*/report.json \
+	  --database "$(HANDOFF_DATABASE_$*)" --out $(HANDOFF)/$* $(HANDOFF_ITEMS_$*)
+
+# View checks
+# Every Liberty, the netlist, the slow SPEF and both modes' SDC are read
+# back, and the clock-to-output of a few outputs must fall from the
+# slow to the fast view.
+HANDOFF_PORTS_pca_channel = col_valid col_data[0] cpi_ready
+HANDOFF_PORTS_pca_top     = res_valid res_data[0] axi_rvalid axi_rdata[0]
+HANDOFF_READ_LEFS_pca_channel = $(KIT_LEFS) $(HANDOFF)/pca_channel/pca_channel.lef
+HANDOFF_READ_LEFS_pca_top     = $(KIT_LEFS) $(HANDOFF)/pca_channel/pca_channel.lef
+HANDOFF_READ_LIBS_pca_channel = $(call CORNER_LIBS,slow)
+HANDOFF_READ_LIBS_pca_top     = $(call CORNER_LIBS,slow) $(HANDOFF)/pca_channel/pca_channel_slow.lib
+
+# One session a mode, because the timing engine crashed in its arrival
+# search with both modes' port budgets read into one session.
+# $(call handoff_read,LEVEL,MODE)
+define handoff_read
+$(call pnr_script,$(ROOT)/flow/read_views.tcl,READ_LEFS="$(HANDOFF_READ_LEFS_$(1))" \
+  READ_LIBS="$(HANDOFF_READ_LIBS_$(1))" READ_VIEWS="$(addprefix $(HANDOFF)/$(1)/$(1)_,slow.lib typ.lib fast.lib)" \
+  READ_NETLIST=$(HANDOFF)/$(1)/$(1).v READ_TOP=$(1) READ_SPEF=$(HANDOFF)/$(1)/$(1)_slow.spef \
+  READ_SDC=$(HANDOFF)/$(1)/$(1).$(2).sdc READ_ABSTRACT=$(HANDOFF)/$(1)/$(1).lef) \
+  > $(BUILD)/$(1)/handoff_read_$(2).log 2>&1 || { tail -20 $(BUILD)/$(1)/handoff_read_$(2).log; exit 1; }
+grep -q "^read back: 3 timing views" $(BUILD)/$(1)/handoff_read_$(2).log
+@echo "CHECK $(1) $(2): views read back, every loaded driver annotated"
+endef
+
+# $(call handoff_check,LEVEL)
+define handoff_check
+python3 $(HANDOFF_SCRIPT) check --folder $(HANDOFF)/$(1) --level $(1) --run $(HANDOFF_RUN) \
+  --def $(BUILD)/$(1)/final.def $(foreach port,$(HANDOFF_PORTS_$(1)),--port '$(port)')
+$(foreach mode,$(HANDOFF_MODES),$(call handoff_read,$(1),$(mode))
+)
+endef
+
+handoff: $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/manifest.tsv)
+	$(MAKE) --no-print-directory handoff-check
+
+handoff-check:
+	$(call handoff_check,pca_channel)
+	$(call handoff_check,pca_top)
 
 # ----------------------------------------------------------------------------
 # Continuous integration
