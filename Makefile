@@ -180,6 +180,22 @@ $(ROOT)/doc/images/%_placed.png: $(BUILD)/%/image.stamp
 	  DRAW_PNG=$(BUILD)/$*/placed_large.png DRAW_WIDTH=$(DRAW_WIDTH),$(BUILD)/$*/image.log)
 	$(call halve,$(BUILD)/$*/placed_large.png,$@)
 
+# The routed top for the README, small enough to open with the page
+ROUTED_DRAW_WIDTH = 1200
+
+$(BUILD)/pca_top/image_routed.stamp: FORCE $(BUILD)/pca_top/final.def $(VIEWS_pca_top)
+	@$(STAMP) $@ $(IMAGE_VALUES) DRAW_WIDTH=$(ROUTED_DRAW_WIDTH) \
+	  -- $(BUILD)/pca_top/final.def $(IMAGE_LEFS_pca_top) $(ROOT)/flow/draw_layout.tcl $(ROOT)/tools/flow.mk
+
+$(ROOT)/doc/images/pca_top_routed.png: $(BUILD)/pca_top/image_routed.stamp
+	mkdir -p $(dir $@)
+	$(call draw,$(ROOT)/flow/draw_layout.tcl,DRAW_DEF=$(BUILD)/pca_top/final.def DRAW_LEFS="$(IMAGE_LEFS_pca_top)" \
+	  DRAW_PNG=$(BUILD)/pca_top/routed_large.png DRAW_WIDTH=$(ROUTED_DRAW_WIDTH),$(BUILD)/pca_top/image_routed.log)
+	$(call halve,$(BUILD)/pca_top/routed_large.png,$@)
+
+.PHONY: image-routed
+image-routed: $(ROOT)/doc/images/pca_top_routed.png
+
 # ----------------------------------------------------------------------------
 # Sign-off and hand-off
 # ----------------------------------------------------------------------------

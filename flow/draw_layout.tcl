@@ -1,5 +1,5 @@
 # ============================================================================
-# draw_layout.tcl : picture of a placed level
+# draw_layout.tcl : picture of a level from its DEF
 # ============================================================================
 
 foreach lef $::env(DRAW_LEFS) {
