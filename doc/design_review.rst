@@ -207,8 +207,9 @@ plan and was settled in the specification.
 3. Implementation findings
 ==========================
 
-The whole sign-off runs (R5 to R9) showed seven more faults in the
-implementation. Each is listed with the run that covers it.
+The whole sign-off runs (R5 to R9) and the hand-off of run R10 showed
+eight more faults in the implementation. Each is listed with the run
+that covers it.
 
 .. list-table:: Implementation findings
    :header-rows: 1
@@ -283,3 +284,13 @@ implementation. Each is listed with the run that covers it.
      - The outputs' hold in shift mode is repaired with 0.3 ns more margin
        (specification 10.2).
      - Run R10: flat hold +0.071 ns (``make measure``, shift, fast).
+   * - RF-8
+     - The routed top of run R10 keeps one ``core_clk`` leaf buffer
+       (``clkbuf_leaf_1__0939_``, ``sg13g2_buf_16``) that drives no load,
+       found while the hand-off netlist was read back. Its sinks were
+       moved to the scheduled taps after the tree builder had placed it.
+     - minor
+     - None at this stage: it costs power only, sign-off passes with it,
+       and no layout change is made for the release. The flow should
+       remove tree buffers left without load once the sinks are moved.
+     - Open. The integration notes list it.

@@ -364,35 +364,50 @@ None of these pins reaches a port of the block.
 7. Views
 ========
 
-``make handoff HANDOFF_RUN=R10`` builds the views below from the signed-off
-databases, one folder per level under ``build/handoff``. Each view names in
-its header the run and the commit that made it, and a manifest lists every
-file with its sha256.
+``make handoff HANDOFF_RUN=R10`` builds the views below from the databases
+of run R10, one folder per level under ``build/handoff``. It first checks
+that each level's sign-off report says PASS and that every file that
+sign-off read still has its recorded sha256, so a view can come only from
+the signed-off layout. Every text file opens with a comment that names the
+run, the commit, the source database and the sign-off verdict, and
+``manifest.tsv`` gives the sha256 and source of every file, the GDS
+included.
 
-.. table:: Hand-off views
+.. table:: Hand-off views, each level
 
-   ========================  ===================================================
-   View                      Content
-   ========================  ===================================================
-   GDS                       each level, the top with the partition and the
-                             SRAMs merged
-   LEF                       abstract of each level
-   Liberty                   slow, typical and fast, each written from the routed
-                             database with only that corner loaded
-   Netlist                   final netlist of each level
-   SPEF                      slow, typical and fast, from sign-off's extraction
-   SDC                       modes ``func`` and ``shift`` of each level
-   ========================  ===================================================
+   ==========================  =====================  =======================================
+   File                        Corners or modes       Made from
+   ==========================  =====================  =======================================
+   ``LEVEL.gds``                                      routed layout, the partitions and the
+                                                      kit's SRAMs merged into the top
+   ``LEVEL.lef``                                      abstract of the routed database
+   ``LEVEL_CORNER.lib``        slow, typ, fast;       timing model of the routed block, one
+                               mode ``func``          corner loaded per session
+   ``LEVEL.v``                                        netlist exported by sign-off from the
+                                                      signed-off DEF, antenna diodes included
+   ``LEVEL_CORNER.spef``       slow, typ, fast        sign-off's extraction
+   ``LEVEL.func.sdc``,         ``func``, ``shift``    the block's constraints, with each port
+   ``LEVEL.shift.sdc``                                budget resolved to a register on the
+                                                      routed tree, so that no sign-off helper
+                                                      is needed to read them
+   ==========================  =====================  =======================================
 
-The partition's LEF and Liberty views are the ones that the top's sign-off
-read in run R10. The top's own LEF and Liberty views are new. Sign-off did
-not judge them, so they are abstract models, and the timing that the top's
-Liberty gives is an estimate.
+The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
+(1.32 V, -40 C, with the SRAM's -55 C Liberty). The timing models are
+abstract models of the routed block in mode ``func``, so figures taken from
+them are estimates, and they carry no shift-mode arcs. ``cfg_clk`` is a
+pin of its own in the models, so the chip's constraints must define it as
+``core_clk`` divided by 2, as section 2.3 describes.
 
-The SDC files are copies of those that sign-off read. Their port budgets count from
-the mean register arrival through the helper ``at_mean_arrival`` of the
-sign-off installation. A chip flow without that helper must give the
-latencies of section 2.2 instead.
+The partition's models are the ones that the top's sign-off read in run
+R10, and were written with the flow's nominal extraction at every corner.
+The top's own LEF and Liberty are new: they read sign-off's SPEF of each
+corner, and no sign-off run judged them. ``make handoff`` reads every view
+back, compares each abstract's size with its die, and checks that
+clock-to-output falls from slow to typical to fast on three or four
+outputs of each level (``res_valid`` 4.15 to 6.05 ns slow, 1.72 to 2.58 ns
+fast at the top, an estimate). The models were not compared with flat
+timing of the routed block.
 
 8. Estimates and items not checked
 ==================================
@@ -416,7 +431,14 @@ The items below rest on a model or were not checked in run R10.
   partitions passed DRC and LVS in their own sign-off of run R10, and the
   SRAMs are the kit's. Metal density was not checked at either level, and
   the flow inserts no metal fill.
+- One leaf buffer of the top's ``core_clk`` tree (``clkbuf_leaf_1__0939_``,
+  ``sg13g2_buf_16``) drives no load, because its sinks were moved to the
+  scheduled taps after the tree was built. It costs power only, and was
+  left in place, since no layout change is made at this stage (Rectorite-PCA
+  design review findings, RF-8).
 - The tolerance of the block to a phase error between ``cfg_clk`` and
   ``core_clk`` at the pins was not analysed.
-- Scan is timed in shift mode only. No test patterns have been generated,
-  and a shift simulation through every chain is not part of run R10.
+- Scan is timed in shift mode only. No test patterns have been generated.
+  A shift simulation through every chain (``make scan-shift-pca_channel``
+  and ``scan-shift-pca_top``) passed 6 of 6 and 30 of 30 chains on the
+  final netlists of run R10, run apart from ``make signoff``.
