@@ -31,4 +31,6 @@ Hold, overflow and DRC counts appear once routing is part of the flow.
    R9    ``d3d9fdd``  whole sign-off        top      0.000     0.000     0.049   1         0     0.600 cells
    R10   ``ee60a59``  whole sign-off        channel  0.000     0.000     0.084   0         0     0.651 cells
    R10   ``ee60a59``  whole sign-off        top      0.000     0.000     0.067   1         0     0.602 cells
+   R11   ``5c1ff1b``  release bars          channel  0.000     0.000     0.084   0         0     0.651 cells
+   R11   ``5c1ff1b``  release bars          top      0.000     0.000     0.067   1         0     0.602 cells
    ====  ===========  ====================  =======  ========  ========  ======  ========  ====  ===========
