@@ -33,4 +33,8 @@ Hold, overflow and DRC counts appear once routing is part of the flow.
    R10   ``ee60a59``  whole sign-off        top      0.000     0.000     0.067   1         0     0.602 cells
    R11   ``5c1ff1b``  release bars          channel  0.000     0.000     0.084   0         0     0.651 cells
    R11   ``5c1ff1b``  release bars          top      0.000     0.000     0.067   1         0     0.602 cells
+   R12   ``0eeb06b``  clean rebuild,        channel  0.000     0.000     0.084   0         0     0.651 cells
+                      release bars
+   R12   ``0eeb06b``  clean rebuild,        top      0.000     0.000     0.067   1         0     0.602 cells
+                      release bars
    ====  ===========  ====================  =======  ========  ========  ======  ========  ====  ===========

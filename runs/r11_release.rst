@@ -95,3 +95,48 @@ scheduled SRAM clock pin within 0.15 ns of its plan at the slow corner,
 and no hold buffer that an offset causes (the Rectorite-PCA clock skew
 schedule, section 2). The scan shift simulation passed 6 of 6 chains of
 the partition and 30 of 30 of the top on the final netlists.
+
+3. R12: clean rebuild of the release
+====================================
+
+Run R12 checked that a clean checkout rebuilds every figure that the README
+quotes. ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release`` ran from a
+fresh clone of commit ``0eeb06b``, with an empty build folder and nothing
+else on the machine. It built both levels from synthesis to GDS, judged
+each against the release bars, and ran the IR budget and every project
+measurement, in 51 min 27 s and at most 6.0 GB in one process (exit 0).
+
+.. code-block:: text
+
+   SIGNOFF PASS pca_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS pca_top: 31 passed; not applicable: frozen, rebuilt, faults
+   IR BUDGET PASS
+   MEASURE PASSED flat func slow: 10 items, 0 failed
+   MEASURE PASSED flat shift fast: 2 items, 0 failed
+
+The rebuilt layout is that of run R10. The synthesized netlist, the top's
+final DEF and the partition's LEF and Liberty views have the sha256 that
+run R10's sign-off recorded. The two GDS files differ only in the dates of
+their library and structure records (221 of 5,358,772 records in the
+partition's). All 87 figures of the partition's sign-off report and 89 of
+the top's equal those of R10, but for the simulator's run time, and the
+80 lines that the IR budget and ``make measure`` print are the same.
+
+.. table:: R10 against R12
+
+   ==============================  ======================  ======================
+   Item                            R10                     R12
+   ==============================  ======================  ======================
+   Commit                          ``ee60a59``             ``0eeb06b``
+   Bars                            sign-off, extra DRC     release
+                                   rules included
+   Verdicts                        PASS, PASS              PASS, PASS
+   Report figures, against R10                             simulation time only
+   Measurement lines, against R10                          none differ
+   Run time                        1 h 5 min               51 min 27 s
+   ==============================  ======================  ======================
+
+``make handoff HANDOFF_RUN=R12`` then wrote the views of release 1.0 from
+the databases and reports of R12, and every check passed. Not run in R12:
+the kit's extra DRC rules (left out at a release, and passed on the same
+layout in R10) and metal density at either level.

@@ -10,16 +10,44 @@ programmed number of CPIs in eight SRAM banks, and streams per-gate
 zero-Doppler and peak-sideband power to the reporting block. Registers sit
 behind AXI4-Lite.
 
-<img src="doc/images/pca_top_placed.png" alt="Placed top level" width="300">
+<img src="doc/images/pca_top_routed.png" alt="Routed top level" width="300">
+
+*The routed top of run R10: the four channel partitions in one column, the
+accumulator SRAMs at the east edge, the AXI and result ports on the north
+and east.*
+
+**Release 1.0.** Release 1.0 is the commit that added this paragraph,
+tagged `v1.0`. It rests on
+run R12: `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release` from a clean
+checkout of commit `0eeb06b`, whose flow this commit keeps. R12 passed the
+release bars at both levels and rebuilt the layout of the signed-off run
+R10 with every sign-off and measurement figure unchanged, so the figures
+below, made in R10, are those of the release. The views for chip
+integration come from R12 (`make handoff HANDOFF_RUN=R12`, the integration
+notes, section 7).
 
 **Signed off.** One `make signoff` from a clean clone of commit `ee60a59`
 (run R10) gave SIGNOFF PASS at both levels, in the modes `func` and `shift`
 at the slow, typical and fast corners, with DRC (extra rules included) and
-LVS clean, and every project measurement passed. The RTL is frozen at
-commit `f0ef263`. Open: the die is 8.78 mm2, within the 8.8 mm2 goal but
-above the 7.0 mm2 of the requirements' size estimate (`signoff/pending`),
-and the top's global route leaves one track over capacity on one gcell
-edge, which detailed routing resolves without a marker.
+LVS clean, and every project measurement passed. The same databases passed
+the release bars (`signoff run --release`, run R11). The RTL is frozen at
+commit `f0ef263`.
+
+**Open.**
+- The die is 8.78 mm2, within the 8.8 mm2 goal but 1.78 mm2 above the
+  7.0 mm2 of the requirements' size estimate, because `LANES = 2` is the
+  least lane count and places 195,600 cells against the 125,000 estimated
+  (`signoff/pending`, specification 9.3).
+- The top's global route leaves one track over capacity on one Metal5
+  gcell edge; detailed routing resolves it without a marker.
+- One `core_clk` leaf buffer of the routed top drives no load (finding
+  RF-8); it costs power only and stays, since no layout change is made
+  for the release.
+- Two surviving mutants are weaknesses of the testbench (a channel's 512th
+  pulse, and periods of two channels out of step); they are listed in
+  [tb/README.rst](tb/README.rst) and need a run that the next sign-off
+  would include.
+- Metal density was not checked, and the block carries no metal fill.
 
 ## Targets and results
 
@@ -48,7 +76,7 @@ unless stated.
 | Die area, size estimate of the requirements | 7.0 mm2 | 8.78 mm2 at LANES = 2, the least lane count | R10, `ee60a59` | open, pending |
 | Outline, height over width | about 1.5 | 1.53 | R10, `ee60a59` | met |
 | Channels between partitions | 40 um | 11.34 um | R10, `ee60a59` | met |
-| Static IR drop, worst | 5% | 0.083% partition, 0.29% top | R10, `ee60a59` | met |
+| Static IR drop, worst, each level | 1.5% | 0.083% partition, 0.29% top | R10, `ee60a59` | met |
 | IR drop, top at a partition plus the partition's own | 3% per rail | 0.150% VDD, 0.134% VSS | R10, `ee60a59` | met (own script) |
 | Global-route overflow of the top | none | 1 track on 1 gcell edge, no router marker | R10, `ee60a59` | open |
 | DRC and LVS, both levels | clean | clean (extra rules included) | R10, `ee60a59` | met |
@@ -57,6 +85,9 @@ unless stated.
 | Gate simulation | every run passes | 24 of 24 at both levels | R10, `ee60a59` | met |
 | Whole sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 29 passed | R10, `ee60a59` | met |
 | Whole sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 passed | R10, `ee60a59` | met |
+| Release bars, partition | SIGNOFF PASS | SIGNOFF PASS, 30 passed | R11, `5c1ff1b` | met |
+| Release bars, top | SIGNOFF PASS | SIGNOFF PASS, 31 passed | R11, `5c1ff1b` | met |
+| Clean rebuild, release bars, both levels | SIGNOFF PASS, figures as R10 | SIGNOFF PASS, 30 and 31 passed, every figure equal | R12, `0eeb06b` | met |
 
 Figures marked "own script" come from the project's measurement scripts
 (`make measure`, `flow/ir_budget.py`), since the sign-off command does not
@@ -77,7 +108,8 @@ Make `build/` a link to a folder with room for the databases, then:
     make finish-pca_top # clock trees, routing and GDS of both levels
     make measure        # the project's own measurements
     make signoff        # every level to GDS, sign-off, then the measurements
-    make handoff        # GDS, LEF, Liberty, netlist, SPEF and SDC for integration
+    make handoff HANDOFF_RUN=R12   # views for integration from a signed-off run
+    make skew-report    # scheduled SRAM clock offsets and their hold cost
 
 The test command is `make ci`. It checks the lock, the reference model and
 the generated cases, runs the testbench on the RTL at both levels through
