@@ -364,8 +364,10 @@ None of these pins reaches a port of the block.
 7. Views
 ========
 
-``make handoff HANDOFF_RUN=R10`` builds the views below from the databases
-of run R10, one folder per level under ``build/handoff``. It first checks
+``make handoff HANDOFF_RUN=R12`` builds the views of release 1.0 below from
+the databases of run R12, one folder per level under ``build/handoff``. Run
+R12 rebuilt the layout of run R10 from a clean checkout, with the same
+netlists, DEF and views, and passed the release bars. It first checks
 that each level's sign-off report says PASS and that every file that
 sign-off read still has its recorded sha256, so a view can come only from
 the signed-off layout. Every text file opens with a comment that names the
@@ -406,7 +408,7 @@ corner, and no sign-off run judged them. ``make handoff`` reads every view
 back, compares each abstract's size with its die, and checks that
 clock-to-output falls from slow to typical to fast on three or four
 outputs of each level (``res_valid`` 4.15 to 6.05 ns slow, 1.72 to 2.58 ns
-fast at the top, an estimate). The models were not compared with flat
+fast at the top in run R12, an estimate). The models were not compared with flat
 timing of the routed block.
 
 8. Estimates and items not checked

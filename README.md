@@ -16,10 +16,9 @@ behind AXI4-Lite.
 accumulator SRAMs at the east edge, the AXI and result ports on the north
 and east.*
 
-**Release 1.0.** Release 1.0 is the commit that added this paragraph,
-tagged `v1.0`. It rests on
-run R12: `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release` from a clean
-checkout of commit `0eeb06b`, whose flow this commit keeps. R12 passed the
+**Release 1.0.** Release 1.0 is tagged `v1.0`. It rests on run R12:
+`make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release` from a clean checkout
+of commit `0eeb06b`, whose flow the release keeps. R12 passed the
 release bars at both levels and rebuilt the layout of the signed-off run
 R10 with every sign-off and measurement figure unchanged, so the figures
 below, made in R10, are those of the release. The views for chip
@@ -118,8 +117,8 @@ routing, runs `signoff run --early` on each placed layout, checks the
 floorplan, scan chains, macros and supplies, routed nets, router markers and
 slack at both corners, proves each routed netlist equal to its RTL, and runs
 the mutants. A miss passes CI only where `signoff/pending` lists it. From a
-clean clone of commit `2df48d6` (the flow of `ee60a59`) its steps took
-21 min 7 s, with 21 passed and none failed.
+clean clone of commit `2735a32` (the flow of release 1.0) in an empty
+`HOME`, its steps took 21 min 39 s, with 21 passed and none failed.
 
 Only a `SIGNOFF PASS` from `signoff run` at every level counts as signed
 off.
