@@ -252,7 +252,13 @@ proc write_power_table {path generated} {
   close $handle
 }
 
-set source_def $::env(FEEDS_DEF)
+# The header names the layout relative to the project, so that the tables
+# read the same from any checkout.
+set root [string trimright $::env(PCA_ROOT) /]
+if {[string first "$root/" $::env(FEEDS_DEF)] != 0} {
+  error "FEEDS_DEF $::env(FEEDS_DEF) lies outside the project $root"
+}
+set source_def [string range $::env(FEEDS_DEF) [string length "$root/"] end]
 
 set generated [list "$marker from $source_def, do not edit." \
   "# Each net is fed where the chip's grid meets the [$strap_layer getName] strap ends on the die edge."]
