@@ -37,6 +37,30 @@ result [expr {[llength $unrouted] == 0}] "signal nets routed" \
   [expr {[llength $unrouted] ? "[llength $unrouted] unrouted, such as [lindex $unrouted 0]" : "every net"}]
 
 # ----------------------------------------------------------------------------
+# Buffers without a load
+# ----------------------------------------------------------------------------
+
+# A buffer or inverter whose output reaches no pin is left over from a tree
+# or repair step. The clock stage removes them, so any one left fails.
+set idle {}
+foreach inst [$block getInsts] {
+  if {![regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] == 1} {
+      lappend idle [$inst getName]
+    }
+  }
+}
+result [expr {[llength $idle] == 0}] "buffers driving a load" \
+  [expr {[llength $idle] ? "[llength $idle] without a load, such as [lindex $idle 0]" : "every buffer"}]
+
+# ----------------------------------------------------------------------------
 # Router markers
 # ----------------------------------------------------------------------------
 

@@ -14,6 +14,7 @@ source $::env(PCA_ROOT)/flow/timing_modes.tcl
 
 source $::env(PCA_ROOT)/flow/clock_balance.tcl
 source $::env(PCA_ROOT)/flow/clock_offset.tcl
+source $::env(PCA_ROOT)/flow/clock_prune.tcl
 
 # ----------------------------------------------------------------------------
 # Setup and hold repair

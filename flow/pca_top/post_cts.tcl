@@ -22,6 +22,7 @@ set_mode func
 
 source $::env(PCA_ROOT)/flow/pca_top/clock_trunk.tcl
 source $::env(PCA_ROOT)/flow/pca_top/clock_schedule.tcl
+source $::env(PCA_ROOT)/flow/clock_prune.tcl
 
 # ----------------------------------------------------------------------------
 # Setup and hold repair
