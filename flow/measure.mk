@@ -198,11 +198,73 @@ SKEW_DIR=$(SKEW) SKEW_MEASURE_DIR=$(MEASURE) SKEW_LEVELS="$(LEVELS)" SKEW_RUN=$(
 endef
 
 # ----------------------------------------------------------------------------
+# Area breakdown
+# ----------------------------------------------------------------------------
+
+# The databases are read from BREAKDOWN_BUILD, which may be another build
+# folder, and the reports are written to this build's own measure folder.
+# A level's area measurement must exist there, since it is one of the
+# figures that the breakdown reconciles with.
+BREAKDOWN_BUILD ?= $(BUILD)
+BREAKDOWN        = $(MEASURE)/breakdown
+
+BREAKDOWN_NETLIST_pca_channel ?= $(BREAKDOWN_BUILD)/pca_channel/synth.v
+BREAKDOWN_NETLIST_pca_top     ?= $(BREAKDOWN_BUILD)/pca_top/synth.v
+BREAKDOWN_DB_pca_channel      ?= $(BREAKDOWN_BUILD)/pca_channel/final.odb
+BREAKDOWN_DB_pca_top          ?= $(BREAKDOWN_BUILD)/pca_top/final.odb
+BREAKDOWN_MEASURED_pca_channel ?= $(BREAKDOWN_BUILD)/measure/pca_channel/area.rpt
+BREAKDOWN_MEASURED_pca_top     ?= $(BREAKDOWN_BUILD)/measure/pca_top/area.rpt
+
+BREAKDOWN_LEFS_pca_channel = $(KIT_LEFS)
+BREAKDOWN_LEFS_pca_top     = $(KIT_LEFS) $(BREAKDOWN_BUILD)/pca_channel/pca_channel.lef
+
+# Fixed part as label and instance-name prefix, with every index as [*]
+BREAKDOWN_FIXED_pca_channel = window_buffers u_window.g_buffer[*].u_buffer. \
+                              reference_array u_reference.u_reference. \
+                              correlator_copy u_reference.u_copy. \
+                              corner_turn u_corner_turn. \
+                              capture_fifo u_capture. \
+                              capture_fifo u_fifo_read_reset. \
+                              capture_fifo u_fifo_write_reset.
+BREAKDOWN_FIXED_pca_top     = fft_delay_lines u_fft.u_stage*.u_delay. \
+                              fft u_fft.
+
+# Placed standard cells that a 7.0 mm2 die leaves at each level, and the
+# die area that one um2 saved there gains
+BREAKDOWN_BUDGET_pca_channel = 410000
+BREAKDOWN_BUDGET_pca_top     = 420000
+BREAKDOWN_WEIGHT_pca_channel = 6.45
+BREAKDOWN_WEIGHT_pca_top     = 1.67
+
+# $(call breakdown_level,LEVEL)
+define breakdown_level
+mkdir -p $(BREAKDOWN); \
+rm -f $(BREAKDOWN)/$(1).cells $(BREAKDOWN)/$(1).rpt $(BREAKDOWN)/$(1).checks.rpt; \
+$(call pnr_script,$(ROOT)/flow/measure_breakdown.tcl,BREAKDOWN_STEP=netlist BREAKDOWN_LEVEL=$(1) \
+  BREAKDOWN_NETLIST=$(BREAKDOWN_NETLIST_$(1)) BREAKDOWN_LEFS="$(BREAKDOWN_LEFS_$(1))" \
+  BREAKDOWN_LIBS="$(KIT_LIB) $(SRAM_LIB)" BREAKDOWN_CELLS=$(BREAKDOWN)/$(1).cells) \
+  > $(BREAKDOWN)/$(1).netlist.log 2>&1 || { tail -5 $(BREAKDOWN)/$(1).netlist.log; status=1; }; \
+$(call pnr_script,$(ROOT)/flow/measure_breakdown.tcl,BREAKDOWN_STEP=layout BREAKDOWN_LEVEL=$(1) \
+  BREAKDOWN_CELLS=$(BREAKDOWN)/$(1).cells BREAKDOWN_DB=$(BREAKDOWN_DB_$(1)) \
+  BREAKDOWN_SYNTH_REPORT=$(BREAKDOWN_BUILD)/$(1)/synth_cells.rpt \
+  BREAKDOWN_OUTLINE=$(BREAKDOWN_BUILD)/$(1)/outline.rpt BREAKDOWN_AREA_REPORT=$(BREAKDOWN_MEASURED_$(1)) \
+  BREAKDOWN_PARTITION_MASTER="$(MEASURE_PARTITIONS_$(1))" BREAKDOWN_FIXED="$(BREAKDOWN_FIXED_$(1))" \
+  BREAKDOWN_BUDGET=$(BREAKDOWN_BUDGET_$(1)) BREAKDOWN_WEIGHT=$(BREAKDOWN_WEIGHT_$(1)) \
+  MEASURE_HOLD_NAMES='$(MEASURE_HOLD_NAMES)' MEASURE_HOLD_CELLS="$(MEASURE_HOLD_CELLS)" \
+  BREAKDOWN_REPORT=$(BREAKDOWN)/$(1).rpt MEASURE_REPORT=$(BREAKDOWN)/$(1).checks.rpt) \
+  > $(BREAKDOWN)/$(1).log 2>&1 || status=1; \
+cat $(BREAKDOWN)/$(1).rpt 2>/dev/null; \
+grep -E "^MEASURE |^BREAKDOWN unclassified|ERROR|Error" $(BREAKDOWN)/$(1).log; \
+
+endef
+
+# ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
 
 # The top's measurements include the flat timing across the hierarchy.
-.PHONY: measure-flat skew-report $(addprefix measure-margins-,$(LEVELS))
+.PHONY: measure-flat skew-report area-breakdown $(addprefix measure-margins-,$(LEVELS)) \
+        $(addprefix area-breakdown-,$(LEVELS))
 $(addprefix measure-,$(LEVELS)): measure-%:
 	@status=0; $(call measure_level,$*) $(if $(filter pca_top,$*),$(measure_flat)) exit $$status
 
@@ -217,3 +279,9 @@ measure:
 
 skew-report:
 	@status=0; $(skew_report) exit $$status
+
+area-breakdown:
+	@status=0; $(foreach level,$(LEVELS),$(call breakdown_level,$(level))) exit $$status
+
+$(addprefix area-breakdown-,$(LEVELS)): area-breakdown-%:
+	@status=0; $(call breakdown_level,$*) exit $$status
