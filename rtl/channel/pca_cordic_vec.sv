@@ -58,26 +58,29 @@ module pca_cordic_vec (
     .gclk        (gclk)
   );
 
-  logic signed [24:0] x_wide;
-  logic signed [24:0] y_wide;
+  logic signed [23:0] x_wide;
+  logic signed [23:0] y_wide;
   logic               x_negative;
   logic               zero;
-  logic signed [24:0] vx_q;
-  logic signed [24:0] vy_q;
-  logic signed [24:0] vx_shift;
-  logic signed [24:0] vy_shift;
+  logic signed [23:0] vx_q;
+  logic signed [23:0] vy_q;
+  logic signed [23:0] vx_shift;
+  logic signed [23:0] vy_shift;
   logic               up;
   logic               unrotated_q;
   logic               neg_q;
   logic [11:0]        dirs_q;
 
-  assign x_wide     = 25'($signed(x));
-  assign y_wide     = 25'($signed(y));
+  // Inputs of at most 2^21 grow to at most 2^21 x 1.414 x 1.647 plus the
+  // truncation of the steps, which is below 2^23, so 24 bits give the same
+  // results as 25.
+  assign x_wide     = 24'($signed(x));
+  assign y_wide     = 24'($signed(y));
   assign x_negative = x[21];
   assign zero       = (x == 22'd0) && (y == 22'd0);
   assign vx_shift   = vx_q >>> step_q;
   assign vy_shift   = vy_q >>> step_q;
-  assign up         = !vy_q[24];
+  assign up         = !vy_q[23];
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin

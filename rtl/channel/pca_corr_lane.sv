@@ -15,8 +15,6 @@ module pca_corr_lane (
 
   logic signed [16:0] prod_re;
   logic signed [16:0] prod_im;
-  logic signed [16:0] prod_re_q;
-  logic signed [16:0] prod_im_q;
   logic signed [21:0] acc_re_q;
   logic signed [21:0] acc_im_q;
 
@@ -24,27 +22,17 @@ module pca_corr_lane (
   assign prod_re = 17'(x_re * r_re) + 17'(x_im * r_im);
   assign prod_im = 17'(x_im * r_re) - 17'(x_re * r_im);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      prod_re_q <= '0;
-      prod_im_q <= '0;
-    end else begin
-      prod_re_q <= prod_re;
-      prod_im_q <= prod_im;
-    end
-  end
-
   // Accumulators
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       acc_re_q <= '0;
       acc_im_q <= '0;
     end else if (first) begin
-      acc_re_q <= 22'(prod_re_q);
-      acc_im_q <= 22'(prod_im_q);
+      acc_re_q <= 22'(prod_re);
+      acc_im_q <= 22'(prod_im);
     end else begin
-      acc_re_q <= acc_re_q + 22'(prod_re_q);
-      acc_im_q <= acc_im_q + 22'(prod_im_q);
+      acc_re_q <= acc_re_q + 22'(prod_re);
+      acc_im_q <= acc_im_q + 22'(prod_im);
     end
   end
 

@@ -136,15 +136,21 @@ module pca_correlator #(
   // Sample shift register and shadow
   // --------------------------------------------------------------------------
 
-  // The window read register is the last stage, so only LANES - 1 stages
-  // are held here. The shadow takes the samples that reach the last stage
-  // in cycles 1 to LANES - 1 of a pass, which are the next pass's start.
+  // The lanes multiply the pair of the previous cycle, so the shift register
+  // runs one cycle behind the window read. Its last stage holds the read
+  // register's sample of the cycle before, and it loads the shadow on
+  // result_q, one cycle after the pass end. The shadow takes the samples
+  // that reach the last stage in cycles 1 to LANES - 1 of a pass, which are
+  // the next pass's start.
   logic [15:0] tap    [LANES];
   logic [15:0] stage  [LANES-1];
   logic [15:0] shadow [LANES-1];
+  logic [15:0] sample_q;
+  logic [15:0] refc_q;
   logic        shadow_take;
+  logic        shadow_take_q;
 
-  assign tap[LANES-1] = {win_data[31:24], win_data[15:8]};
+  assign tap[LANES-1] = sample_q;
 
   for (genvar l = 0; l < LANES - 1; l++) begin : g_tap
     assign tap[l] = stage[l];
@@ -154,10 +160,22 @@ module pca_correlator #(
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
+      sample_q      <= '0;
+      refc_q        <= '0;
+      shadow_take_q <= 1'b0;
+    end else begin
+      sample_q      <= {win_data[31:24], win_data[15:8]};
+      refc_q        <= refc_data;
+      shadow_take_q <= shadow_take;
+    end
+  end
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
       for (int l = 0; l < LANES - 1; l++) begin
         stage[l] <= '0;
       end
-    end else if (pass_end) begin
+    end else if (result_q) begin
       for (int l = 0; l < LANES - 1; l++) begin
         stage[l] <= shadow[l];
       end
@@ -173,7 +191,7 @@ module pca_correlator #(
       for (int l = 0; l < LANES - 1; l++) begin
         shadow[l] <= '0;
       end
-    end else if (shadow_take) begin
+    end else if (shadow_take_q) begin
       for (int l = 0; l < LANES - 2; l++) begin
         shadow[l] <= shadow[l+1];
       end
@@ -192,8 +210,8 @@ module pca_correlator #(
       .first  (first_q),
       .x_re   (tap[l][15:8]),
       .x_im   (tap[l][7:0]),
-      .r_re   (refc_data[15:8]),
-      .r_im   (refc_data[7:0]),
+      .r_re   (refc_q[15:8]),
+      .r_im   (refc_q[7:0]),
       .acc_re (lane_re[l]),
       .acc_im (lane_im[l])
     );

@@ -25,30 +25,27 @@ module pca_interp (
   logic [7:0]         mu_q;
   logic [5:0]         count_q;
   logic signed [6:0]  position;
-  logic [15:0]        square_q;
-  logic [23:0]        cube_q;
-  logic [7:0]         mu_d1_q;
-  logic [7:0]         mu_d2_q;
-  logic [15:0]        square_d2_q;
-  logic signed [27:0] cube;
-  logic signed [27:0] square;
-  logic signed [27:0] linear;
-  logic signed [27:0] h [4];
-  logic signed [9:0]  outer_coef_q [2];
-  logic signed [13:0] inner_coef_q [2];
+  logic [15:0]        square;
+  logic [23:0]        cube;
+  logic [27:0]        outer_scaled [2];
+  logic [27:0]        inner_scaled;
+  logic [14:0]        remainder_sum;
+  logic signed [2:0]  excess;
+  logic [8:0]         outer_coef_q [2];
+  logic [12:0]        inner_coef_q;
+  logic signed [2:0]  excess_q;
   logic               data_valid_q;
   logic [1:0]         fill_q;
-  logic [31:0]        tap_q [3];
-  logic [31:0]        tap [4];
+  logic signed [15:0] centre_q [2];
+  logic signed [15:0] next_q [2];
+  logic signed [16:0] back_diff_q [2];
+  logic signed [15:0] newest [2];
+  logic signed [16:0] inner_diff [2];
+  logic signed [16:0] outer_diff [2];
+  logic signed [29:0] sum [2];
+  logic signed [17:0] level [2];
   logic               product_valid_q;
-  logic signed [25:0] outer_re_q [2];
-  logic signed [25:0] outer_im_q [2];
-  logic signed [29:0] inner_re_q [2];
-  logic signed [29:0] inner_im_q [2];
-  logic signed [31:0] sum_re;
-  logic signed [31:0] sum_im;
-  logic signed [19:0] level_re;
-  logic signed [19:0] level_im;
+  logic signed [17:0] level_q [2];
 
   assign active = start || win_re || data_valid_q || product_valid_q || y_valid || load_valid;
 
@@ -106,44 +103,34 @@ module pca_interp (
   // Coefficients
   // ==========================================================================
 
-  always_ff @(posedge gclk or negedge rst_n) begin
-    if (!rst_n) begin
-      square_q    <= '0;
-      mu_d1_q     <= '0;
-      cube_q      <= '0;
-      square_d2_q <= '0;
-      mu_d2_q     <= '0;
-    end else begin
-      square_q    <= mu_q * mu_q;
-      mu_d1_q     <= mu_q;
-      cube_q      <= square_q * mu_d1_q;
-      square_d2_q <= square_q;
-      mu_d2_q     <= mu_d1_q;
-    end
-  end
+  // The coefficients come from mu_q in one stage. A product is formed at
+  // least four cycles after the start that loaded mu_q, so this gives the
+  // same coefficients as a deeper pipeline would.
+  assign square = 16'(mu_q) * 16'(mu_q);
+  assign cube   = 24'(square) * 24'(mu_q);
 
-  assign cube   = $signed({4'b0, cube_q});
-  assign square = $signed({12'b0, square_d2_q});
-  assign linear = $signed({20'b0, mu_d2_q});
+  // c0 and c3 are never positive, so their magnitudes are formed from -H0
+  // and -H3, with the rounding constant taken as 4095 for the negation.
+  assign outer_scaled[0] = 28'(cube) - (28'(square) << 9) + (28'(mu_q) << 16) + 28'd4095;
+  assign outer_scaled[1] = (28'(square) << 8) - 28'(cube) + 28'd4095;
+  assign inner_scaled    = (28'(square) << 10) - (28'(cube) << 1) - 28'(cube) + (28'(mu_q) << 16) + 28'd4096;
 
-  assign h[0] = -cube + (square <<< 9) - (linear <<< 16);
-  assign h[1] = (cube <<< 1) + cube - (square <<< 10) - (square <<< 8) + 28'sd33554432;
-  assign h[2] = -(cube <<< 1) - cube + (square <<< 10) + (linear <<< 16);
-  assign h[3] = cube - (square <<< 8);
+  // The four H sum to 4096 << 13, so c1 is 4096 - c0 - c2 - c3 plus a
+  // rounding excess of -1 to 2, which the remainders of the other three give.
+  assign remainder_sum = {2'b00, ~outer_scaled[0][12:0]} + {2'b00, inner_scaled[12:0]} + {2'b00, ~outer_scaled[1][12:0]} + 15'd8191;
+  assign excess        = 3'sd2 - $signed({1'b0, remainder_sum[14:13]});
 
-  // The outer taps have coefficients of -303 to 0 and the inner taps 0 to
-  // 4096 at every mu, so the outer multipliers are narrower.
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       outer_coef_q[0] <= '0;
       outer_coef_q[1] <= '0;
-      inner_coef_q[0] <= '0;
-      inner_coef_q[1] <= '0;
+      inner_coef_q    <= '0;
+      excess_q        <= '0;
     end else begin
-      outer_coef_q[0] <= 10'((h[0] + 28'sd4096) >>> 13);
-      outer_coef_q[1] <= 10'((h[3] + 28'sd4096) >>> 13);
-      inner_coef_q[0] <= 14'((h[1] + 28'sd4096) >>> 13);
-      inner_coef_q[1] <= 14'((h[2] + 28'sd4096) >>> 13);
+      outer_coef_q[0] <= outer_scaled[0][21:13];
+      outer_coef_q[1] <= outer_scaled[1][21:13];
+      inner_coef_q    <= inner_scaled[25:13];
+      excess_q        <= excess;
     end
   end
 
@@ -151,19 +138,17 @@ module pca_interp (
   // Taps
   // ==========================================================================
 
-  // The newest tap is the window's read register itself
-  assign tap[0] = tap_q[0];
-  assign tap[1] = tap_q[1];
-  assign tap[2] = tap_q[2];
-  assign tap[3] = win_data;
-
+  // The oldest tap is kept as t1 - t0, which is the previous inner
+  // difference. The newest tap is the window's read register itself.
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       data_valid_q <= 1'b0;
       load_valid   <= 1'b0;
       fill_q       <= '0;
-      for (int i = 0; i < 3; i++) begin
-        tap_q[i] <= '0;
+      for (int i = 0; i < 2; i++) begin
+        centre_q[i]    <= '0;
+        next_q[i]      <= '0;
+        back_diff_q[i] <= '0;
       end
     end else begin
       data_valid_q <= win_re && !first_q;
@@ -171,52 +156,40 @@ module pca_interp (
       if (start) begin
         fill_q <= '0;
       end else if (data_valid_q) begin
-        fill_q   <= (fill_q == 2'd3) ? fill_q : fill_q + 2'd1;
-        tap_q[0] <= tap_q[1];
-        tap_q[1] <= tap_q[2];
-        tap_q[2] <= win_data;
+        fill_q <= (fill_q == 2'd3) ? fill_q : fill_q + 2'd1;
+        for (int i = 0; i < 2; i++) begin
+          back_diff_q[i] <= inner_diff[i];
+          centre_q[i]    <= next_q[i];
+          next_q[i]      <= newest[i];
+        end
       end
     end
   end
 
-  // ==========================================================================
-  // Products
-  // ==========================================================================
-
-  always_ff @(posedge gclk or negedge rst_n) begin
-    if (!rst_n) begin
-      product_valid_q <= 1'b0;
-      for (int i = 0; i < 2; i++) begin
-        outer_re_q[i] <= '0;
-        outer_im_q[i] <= '0;
-        inner_re_q[i] <= '0;
-        inner_im_q[i] <= '0;
-      end
-    end else begin
-      product_valid_q <= data_valid_q && fill_q == 2'd3;
-      for (int i = 0; i < 2; i++) begin
-        outer_re_q[i] <= outer_coef_q[i] * $signed(tap[3 * i][31:16]);
-        outer_im_q[i] <= outer_coef_q[i] * $signed(tap[3 * i][15:0]);
-        inner_re_q[i] <= inner_coef_q[i] * $signed(tap[i + 1][31:16]);
-        inner_im_q[i] <= inner_coef_q[i] * $signed(tap[i + 1][15:0]);
-      end
-    end
-  end
+  assign newest[0] = $signed(win_data[31:16]);
+  assign newest[1] = $signed(win_data[15:0]);
 
   // ==========================================================================
   // Sum, rounding and saturation
   // ==========================================================================
 
-  assign sum_re = 32'(outer_re_q[0]) + 32'(inner_re_q[0]) + 32'(inner_re_q[1]) + 32'(outer_re_q[1]) + 32'sd2048;
-  assign sum_im = 32'(outer_im_q[0]) + 32'(inner_im_q[0]) + 32'(inner_im_q[1]) + 32'(outer_im_q[1]) + 32'sd2048;
+  // c0 t0 + c1 t1 + c2 t2 + c3 t3 is taken as (4096 + excess) t1 plus each
+  // other coefficient times its tap's difference to t1. The outer magnitudes
+  // take t1 minus their tap. The sum fits 29 bits.
+  for (genvar i = 0; i < 2; i++) begin : g_part
+    assign inner_diff[i] = 17'(next_q[i]) - 17'(centre_q[i]);
+    assign outer_diff[i] = 17'(centre_q[i]) - 17'(newest[i]);
+    assign sum[i] = (30'(centre_q[i]) <<< 12) + 30'(excess_q * centre_q[i]) + 30'sd2048
+                  + 30'($signed({1'b0, outer_coef_q[0]}) * back_diff_q[i])
+                  + 30'($signed({1'b0, inner_coef_q}) * inner_diff[i])
+                  + 30'($signed({1'b0, outer_coef_q[1]}) * outer_diff[i]);
+    assign level[i] = sum[i][29:12];
+  end
 
-  assign level_re = 20'(sum_re >>> 12);
-  assign level_im = 20'(sum_im >>> 12);
-
-  function automatic logic [15:0] saturate(input logic signed [19:0] value);
-    if (value > 20'sd32767) begin
+  function automatic logic [15:0] saturate(input logic signed [17:0] value);
+    if (value > 18'sd32767) begin
       return 16'h7fff;
-    end else if (value < -20'sd32768) begin
+    end else if (value < -18'sd32768) begin
       return 16'h8000;
     end else begin
       return value[15:0];
@@ -225,12 +198,24 @@ module pca_interp (
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
+      product_valid_q <= 1'b0;
+      level_q[0]      <= '0;
+      level_q[1]      <= '0;
+    end else begin
+      product_valid_q <= data_valid_q && fill_q == 2'd3;
+      level_q[0]      <= level[0];
+      level_q[1]      <= level[1];
+    end
+  end
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
       y_valid <= 1'b0;
       y_data  <= '0;
     end else begin
       y_valid <= product_valid_q;
       if (product_valid_q) begin
-        y_data <= {saturate(level_re), saturate(level_im)};
+        y_data <= {saturate(level_q[0]), saturate(level_q[1])};
       end
     end
   end

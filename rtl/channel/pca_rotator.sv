@@ -23,21 +23,21 @@ module pca_rotator (
   logic               neg_q;
   logic [11:0]        dirs_q;
   logic [STAGES-1:0]  valid_q;
-  logic signed [19:0] x_q [STAGES];
-  logic signed [19:0] y_q [STAGES];
-  logic signed [19:0] x_in;
-  logic signed [19:0] y_in;
-  logic signed [19:0] x_first;
-  logic signed [19:0] y_first;
-  logic signed [19:0] x_mid [STAGES];
-  logic signed [19:0] y_mid [STAGES];
-  logic signed [19:0] x_out [STAGES];
-  logic signed [19:0] y_out [STAGES];
+  logic signed [17:0] x_q [STAGES];
+  logic signed [17:0] y_q [STAGES];
+  logic signed [17:0] x_in;
+  logic signed [17:0] y_in;
+  logic signed [17:0] x_first;
+  logic signed [17:0] y_first;
+  logic signed [17:0] x_mid [STAGES];
+  logic signed [17:0] y_mid [STAGES];
+  logic signed [17:0] x_out [STAGES];
+  logic signed [17:0] y_out [STAGES];
   logic               scale_valid_q;
-  logic signed [35:0] scaled_re_q;
-  logic signed [35:0] scaled_im_q;
-  logic signed [35:0] last_re;
-  logic signed [35:0] last_im;
+  logic signed [32:0] scaled_re;
+  logic signed [32:0] scaled_im;
+  logic signed [17:0] level_re_q;
+  logic signed [17:0] level_im_q;
 
   assign active = start || y_valid || (|valid_q) || scale_valid_q || z_valid;
 
@@ -67,12 +67,12 @@ module pca_rotator (
   // Micro-rotations
   // ==========================================================================
 
-  function automatic logic signed [19:0] turn(input logic signed [19:0] value,
-                                              input logic signed [19:0] other,
+  function automatic logic signed [17:0] turn(input logic signed [17:0] value,
+                                              input logic signed [17:0] other,
                                               input int               shift,
                                               input logic             minus,
                                               input logic             enable);
-    logic signed [19:0] term;
+    logic signed [17:0] term;
     term = other >>> shift;
     if (!enable) begin
       return value;
@@ -83,8 +83,11 @@ module pca_rotator (
     end
   endfunction
 
-  assign x_in = 20'($signed(y_data[31:16]));
-  assign y_in = 20'($signed(y_data[15:0]));
+  // A sample of at most 32768 per component grows to at most 76,400 through
+  // the twelve steps (gain 1.647 on a magnitude of 46,341, plus truncation),
+  // so 18 bits give the same values as wider arithmetic.
+  assign x_in = 18'($signed(y_data[31:16]));
+  assign y_in = 18'($signed(y_data[15:0]));
 
   // Negation and step 0 in one sum, so the first stage has two adders.
   // The unrotated pulse keeps its sample and still takes every stage.
@@ -120,28 +123,26 @@ module pca_rotator (
   // Inverse gain, rounding and saturation
   // ==========================================================================
 
-  // An unrotated sample is scaled by 32768, which the rounding shift undoes
-  assign last_re = 36'(x_q[STAGES-1]);
-  assign last_im = 36'(y_q[STAGES-1]);
+  // An unrotated sample passes the scaling unchanged
+  assign scaled_re = 33'(x_q[STAGES-1]) * 33'sd19898 + 33'sd16384;
+  assign scaled_im = 33'(y_q[STAGES-1]) * 33'sd19898 + 33'sd16384;
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       scale_valid_q <= 1'b0;
-      scaled_re_q   <= '0;
-      scaled_im_q   <= '0;
+      level_re_q    <= '0;
+      level_im_q    <= '0;
     end else begin
       scale_valid_q <= valid_q[STAGES-1];
-      scaled_re_q   <= (unrotated_q ? (last_re <<< 15) : last_re * 36'sd19898) + 36'sd16384;
-      scaled_im_q   <= (unrotated_q ? (last_im <<< 15) : last_im * 36'sd19898) + 36'sd16384;
+      level_re_q    <= unrotated_q ? x_q[STAGES-1] : scaled_re[32:15];
+      level_im_q    <= unrotated_q ? y_q[STAGES-1] : scaled_im[32:15];
     end
   end
 
-  function automatic logic [15:0] saturate(input logic signed [35:0] value);
-    logic signed [20:0] level;
-    level = 21'(value >>> 15);
-    if (level > 21'sd32767) begin
+  function automatic logic [15:0] saturate(input logic signed [17:0] level);
+    if (level > 18'sd32767) begin
       return 16'h7fff;
-    end else if (level < -21'sd32768) begin
+    end else if (level < -18'sd32768) begin
       return 16'h8000;
     end else begin
       return level[15:0];
@@ -155,7 +156,7 @@ module pca_rotator (
     end else begin
       z_valid <= scale_valid_q;
       if (scale_valid_q) begin
-        z_data <= {saturate(scaled_re_q), saturate(scaled_im_q)};
+        z_data <= {saturate(level_re_q), saturate(level_im_q)};
       end
     end
   end
