@@ -138,7 +138,6 @@ module pca_corner_turn (
   pca_ct_write_queue u_queue (
     .clk         (clk),
     .rst_n       (rst_n),
-    .scan_en     (scan_en),
     .push        (gate_push),
     .push_bank   (gate_bank),
     .push_addr   (gate_addr),

@@ -4,7 +4,6 @@
 module pca_ct_write_queue (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_en,
   input  logic        push,
   input  logic [1:0]  push_bank,
   input  logic [8:0]  push_addr,
@@ -60,40 +59,45 @@ module pca_ct_write_queue (
   // Entry store
   // --------------------------------------------------------------------------
 
-  // The entries are flip-flops, not a latch array. A push into a full queue
-  // that pops in the same cycle writes the head entry on the edge that reads
-  // it, which a latch would not resolve reliably in simulation.
-  logic [41:0] entry_word [8];
+  // The entries are a latch array of nine words with their own pointers, so
+  // the word that a push opens is never the head that a pop reads on the
+  // same edge, even when a full queue pushes and pops together.
+  localparam int WORDS = 9;
+
+  logic [3:0]  write_word_q;
+  logic [3:0]  read_word_q;
   logic [41:0] head_entry;
 
-  for (genvar i = 0; i < 8; i++) begin : g_entry
-    logic        entry_gclk;
-    logic [41:0] entry_q;
-
-    // Held open in reset, because a simulator applies an asynchronous
-    // reset to a gated register only on a clock edge
-    pca_clock_gate u_entry_gate (
-      .clk         (clk),
-      .enable      ((accept && tail_q == 3'(i)) || !rst_n),
-      .test_enable (scan_en),
-      .gclk        (entry_gclk)
-    );
-
-    always_ff @(posedge entry_gclk or negedge rst_n) begin
-      if (!rst_n) begin
-        entry_q <= '0;
-      end else begin
-        entry_q <= {push_bank, push_addr[7:0], push_data};
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_word_q <= '0;
+      read_word_q  <= '0;
+    end else begin
+      if (accept) begin
+        write_word_q <= (write_word_q == 4'(WORDS - 1)) ? '0 : write_word_q + 4'd1;
+      end
+      if (pop) begin
+        read_word_q <= (read_word_q == 4'(WORDS - 1)) ? '0 : read_word_q + 4'd1;
       end
     end
-
-    assign entry_word[i] = entry_q;
   end
 
-  assign head_entry = entry_word[head_q];
-  assign head_bank  = head_entry[41:40];
-  assign head_addr  = {buf_q[head_q], head_entry[39:32]};
-  assign head_data  = head_entry[31:0];
+  pca_latch_rf #(
+    .WORDS (WORDS),
+    .WIDTH (42)
+  ) u_entries (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .we    (accept),
+    .waddr (write_word_q),
+    .wdata ({push_bank, push_addr[7:0], push_data}),
+    .raddr (read_word_q),
+    .rdata (head_entry)
+  );
+
+  assign head_bank = head_entry[41:40];
+  assign head_addr = {buf_q[head_q], head_entry[39:32]};
+  assign head_data = head_entry[31:0];
 
   // --------------------------------------------------------------------------
   // Assertions

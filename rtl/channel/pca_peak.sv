@@ -110,24 +110,35 @@ module pca_peak #(
   // --------------------------------------------------------------------------
 
   // A lane result lies within 32 * 2**15 in magnitude, so each square of
-  // the truncated result fits 29 bits and their sum 30.
-  logic signed [15:0] trunc_re;
-  logic signed [15:0] trunc_im;
-  logic [28:0]        square_re_q;
-  logic [28:0]        square_im_q;
+  // the truncated result fits 29 bits and their sum 30. One squarer serves
+  // both parts. The real square of a lag is taken in the cycle before its
+  // first phase (the capture, or the compare of the lag before), and the
+  // imaginary square is added in the first phase.
+  logic signed [15:0] square_in;
+  logic [28:0]        square;
+  logic [29:0]        power_q;
   logic [29:0]        power;
 
-  assign trunc_re = cap_re[0][21:6];
-  assign trunc_im = cap_im[0][21:6];
-  assign power    = {1'b0, square_re_q} + {1'b0, square_im_q};
+  always_comb begin
+    if (pass_valid) begin
+      square_in = lane_re[0][21:6];
+    end else if (!phase_q) begin
+      square_in = cap_im[0][21:6];
+    end else begin
+      square_in = cap_re[1][21:6];
+    end
+  end
+
+  assign square = 29'(square_in * square_in);
+  assign power  = power_q;
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      square_re_q <= '0;
-      square_im_q <= '0;
-    end else if (!phase_q) begin
-      square_re_q <= 29'(trunc_re * trunc_re);
-      square_im_q <= 29'(trunc_im * trunc_im);
+      power_q <= '0;
+    end else if (pass_valid || phase_q) begin
+      power_q <= {1'b0, square};
+    end else begin
+      power_q <= power_q + {1'b0, square};
     end
   end
 
@@ -197,9 +208,15 @@ module pca_peak #(
 
   // A peak at lag 0 or 16 skips the divider and ends with a zero fraction
   assign edge_peak = (peak_lag_q == 5'd0) || (peak_lag_q == 5'(LAST_LAG));
-  assign numer_neg = plus_q < minus_q;
-  assign denom     = $signed({1'b0, centre_q, 1'b0}) - $signed({2'b00, minus_q}) - $signed({2'b00, plus_q});
-  assign numer_mag = numer_neg ? 30'(minus_q - plus_q) : 30'(plus_q - minus_q);
+  logic [30:0]        plus_less;
+  logic [29:0]        minus_less;
+
+  // The sign of the numerator is the borrow of its own subtraction
+  assign plus_less  = {1'b0, plus_q} - {1'b0, minus_q};
+  assign minus_less = minus_q - plus_q;
+  assign numer_neg  = plus_less[30];
+  assign denom      = $signed({1'b0, centre_q, 1'b0}) - $signed({2'b00, minus_q}) - $signed({2'b00, plus_q});
+  assign numer_mag  = numer_neg ? minus_less : plus_less[29:0];
 
   pca_divider u_divider (
     .clk         (clk),

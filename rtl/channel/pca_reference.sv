@@ -36,9 +36,7 @@ module pca_reference (
   logic [15:0]        step_im;
   logic               update_valid_q;
   logic [4:0]         update_index_q;
-  logic [31:0]        update_old_q;
-  logic [15:0]        update_step_re_q;
-  logic [15:0]        update_step_im_q;
+  logic [31:0]        update_new_q;
   logic [15:0]        new_re;
   logic [15:0]        new_im;
   logic [31:0]        even_q;
@@ -75,7 +73,7 @@ module pca_reference (
     .rst_n (rst_n),
     .we    (update_valid_q),
     .waddr (update_index_q),
-    .wdata ({new_re, new_im}),
+    .wdata (update_new_q),
     .raddr (read_addr),
     .rdata (read_data)
   );
@@ -89,6 +87,11 @@ module pca_reference (
   assign old     = first_q ? 32'd0 : read_data;
   assign step_re = 16'(($signed({sample[31], sample[31:16]}) - $signed({old[31], old[31:16]})) >>> alpha_q);
   assign step_im = 16'(($signed({sample[15], sample[15:0]}) - $signed({old[15], old[15:0]})) >>> alpha_q);
+  assign new_re  = old[31:16] + step_re;
+  assign new_im  = old[15:0] + step_im;
+
+  // The new word is formed in its sample's cycle and written a cycle
+  // later, so no word opens on the edge that ends its own read.
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -97,9 +100,7 @@ module pca_reference (
       index_q          <= '0;
       update_valid_q   <= 1'b0;
       update_index_q   <= '0;
-      update_old_q     <= '0;
-      update_step_re_q <= '0;
-      update_step_im_q <= '0;
+      update_new_q     <= '0;
     end else begin
       if (start) begin
         first_q <= first;
@@ -110,16 +111,11 @@ module pca_reference (
       end
       update_valid_q <= sample_valid;
       if (sample_valid) begin
-        update_index_q   <= index_q;
-        update_old_q     <= old;
-        update_step_re_q <= step_re;
-        update_step_im_q <= step_im;
+        update_index_q <= index_q;
+        update_new_q   <= {new_re, new_im};
       end
     end
   end
-
-  assign new_re = update_old_q[31:16] + update_step_re_q;
-  assign new_im = update_old_q[15:0] + update_step_im_q;
 
   assign update_done = update_valid_q && update_index_q == 5'd31;
 

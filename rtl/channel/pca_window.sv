@@ -45,6 +45,7 @@ module pca_window (
   logic        write;
   logic        write_buf;
   logic [5:0]  write_addr;
+  logic [31:0] write_data_q;
   logic [5:0]  read_addr [2];
   logic [31:0] read_data [2];
 
@@ -119,6 +120,16 @@ module pca_window (
   assign write_buf  = sample_start ? assign_buf : fill_buf_q;
   assign write_addr = sample_start ? 6'd0 : fill_count_q;
 
+  // One write data register serves both buffers, because a buffer's words
+  // open only in the high phase after its own write cycle
+  always_ff @(posedge fill_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_data_q <= '0;
+    end else begin
+      write_data_q <= sample_data;
+    end
+  end
+
   // ==========================================================================
   // Buffers and read ports
   // ==========================================================================
@@ -127,14 +138,15 @@ module pca_window (
     assign read_addr[b] = (corr_active && corr_buf == b[0]) ? corr_addr : rlg_addr;
 
     pca_latch_rf #(
-      .WORDS (48),
-      .WIDTH (32)
+      .WORDS     (48),
+      .WIDTH     (32),
+      .WDATA_REG (1'b0)
     ) u_buffer (
       .clk   (clk),
       .rst_n (rst_n),
       .we    (write && write_buf == b[0]),
       .waddr (write_addr),
-      .wdata (sample_data),
+      .wdata (write_data_q),
       .raddr (read_addr[b]),
       .rdata (read_data[b])
     );

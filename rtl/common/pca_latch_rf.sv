@@ -2,9 +2,10 @@
 // pca_latch_rf.sv : latch-array register file, one write, one read
 // ============================================================================
 module pca_latch_rf #(
-  parameter int WORDS = 32,
-  parameter int WIDTH = 32,
-  parameter int AW    = $clog2(WORDS)
+  parameter int WORDS     = 32,
+  parameter int WIDTH     = 32,
+  parameter bit WDATA_REG = 1'b1,
+  parameter int AW        = $clog2(WORDS)
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -15,16 +16,27 @@ module pca_latch_rf #(
   output logic [WIDTH-1:0] rdata
 );
 
-  logic [WIDTH-1:0] wdata_q;
+  logic [WIDTH-1:0] word_data;
   logic [WIDTH-1:0] word_q [WORDS];
 
   // Write data register
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      wdata_q <= '0;
-    end else if (we) begin
-      wdata_q <= wdata;
+  // With WDATA_REG clear, the caller's own register drives the words
+  // instead, and it must hold the data of the write cycle through the next
+  // high phase.
+  if (WDATA_REG) begin : g_wdata
+    logic [WIDTH-1:0] wdata_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        wdata_q <= '0;
+      end else if (we) begin
+        wdata_q <= wdata;
+      end
     end
+
+    assign word_data = wdata_q;
+  end else begin : g_wdata_in
+    assign word_data = wdata;
   end
 
   // Word gates and latches
@@ -45,7 +57,7 @@ module pca_latch_rf #(
     // edge never shows.
     always_latch begin
       if (word_gclk) begin
-        word_q[w] = wdata_q;
+        word_q[w] = word_data;
       end
     end
   end
