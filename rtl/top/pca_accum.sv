@@ -23,8 +23,14 @@ module pca_accum (
   logic        first;
   logic [2:0]  stage_valid;
   logic [5:0]  stage_position [3];
-  logic [7:0]  bank_valid;
-  logic [31:0] bank_sum [8];
+  logic [5:0]  stage_row [3];
+  logic [1:0]  stage_first;
+  logic [8:0]  write_address;
+  logic [31:0] read_value [8];
+  logic [31:0] old_sum;
+  logic [32:0] total;
+  logic [31:0] new_sum;
+  logic [31:0] sum_register;
   logic        gclk;
 
   // Clock gate
@@ -50,47 +56,73 @@ module pca_accum (
     end
   end
 
-  // Banks
-  for (genvar b = 0; b < 8; b++) begin : g_bank
-    pca_accum_bank u_bank (
-      .clk       (gclk),
-      .rst_n     (rst_n),
-      .scan_mode (scan_mode),
-      .select    (select[b]),
-      .first     (first),
-      .address   (address),
-      .power     (power),
-      .sum_valid (bank_valid[b]),
-      .sum       (bank_sum[b])
-    );
-  end
-
-  // Position alongside the bank pipeline
+  // Bank pipeline
+  // One bin enters per cycle, so at most one bank is in each step. The
+  // add, the sum register and the write address are therefore shared by
+  // all eight banks, and each bank's write is decoded from the position.
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       stage_valid <= '0;
       for (int i = 0; i < 3; i++) begin
         stage_position[i] <= '0;
+        stage_row[i]      <= '0;
       end
+      stage_first  <= '0;
+      sum_valid    <= 1'b0;
       sum_position <= '0;
     end else begin
       stage_valid       <= {stage_valid[1:0], bin_valid};
       stage_position[0] <= bin_position;
       stage_position[1] <= stage_position[0];
       stage_position[2] <= stage_position[1];
+      stage_row[0]      <= address[8:3];
+      stage_row[1]      <= stage_row[0];
+      stage_row[2]      <= stage_row[1];
+      stage_first       <= {stage_first[0], first};
+      sum_valid         <= stage_valid[2];
       sum_position      <= stage_position[2];
     end
   end
 
-  // New sum of the bank that wrote
+  assign write_address = {stage_row[2], sum_position[5:3]};
+
+  // Banks
+  for (genvar b = 0; b < 8; b++) begin : g_bank
+    pca_accum_bank u_bank (
+      .clk           (gclk),
+      .rst_n         (rst_n),
+      .scan_mode     (scan_mode),
+      .select        (select[b]),
+      .first         (first),
+      .address       (address),
+      .write         (sum_valid && (sum_position[2:0] == 3'(b))),
+      .write_address (write_address),
+      .write_data    (sum_register),
+      .read_value    (read_value[b])
+    );
+  end
+
+  // Saturating add
   always_comb begin
-    sum = '0;
+    old_sum = '0;
     for (int b = 0; b < 8; b++) begin
-      sum = sum | (bank_valid[b] ? bank_sum[b] : 32'd0);
+      old_sum = old_sum | ((stage_position[2][2:0] == 3'(b)) ? read_value[b] : 32'd0);
     end
   end
 
-  assign sum_valid = bank_valid != '0;
+  assign total   = 33'(old_sum) + 33'(power);
+  assign new_sum = stage_first[1] ? power : total[32] ? 32'hFFFF_FFFF : total[31:0];
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_register <= '0;
+    end else if (stage_valid[2]) begin
+      sum_register <= new_sum;
+    end
+  end
+
+  // The report sees zero between sums
+  assign sum = sum_valid ? sum_register : 32'd0;
 
   a_power_aligned: assert property (@(posedge gclk) disable iff (rst_n !== 1'b1) stage_valid[2] == power_valid);
 

@@ -140,9 +140,7 @@ module pca_col_sched (
       spacing      <= '0;
       awaiting     <= 1'b0;
       col_req      <= '0;
-      col_gate     <= '0;
       column_tag   <= '0;
-      current_last <= 1'b0;
       for (int c = 0; c < 4; c++) begin
         cpi_total[c] <= 8'd1;
         pwr_shift[c] <= '0;
@@ -158,10 +156,8 @@ module pca_col_sched (
         spacing           <= '0;
         awaiting          <= 1'b1;
         col_req[channel]  <= 1'b1;
-        col_gate          <= next_gate[3:0];
         column_tag        <= {channel, next_gate[3:0], column_first, column_last,
                               column_pwr_shift, column_rpt_shift};
-        current_last      <= column_last;
         if (use_config) begin
           cpi_total[channel] <= cfg_cpi_count;
           pwr_shift[channel] <= cfg_pwr_shift;
@@ -175,6 +171,10 @@ module pca_col_sched (
       end
     end
   end
+
+  // Gate and last flag of the requested column, taken from its tag
+  assign col_gate     = column_tag[15:12];
+  assign current_last = column_tag[10];
 
   // Results in flight, from request to FIFO read
   always_ff @(posedge gclk or negedge rst_n) begin

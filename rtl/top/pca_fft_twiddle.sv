@@ -19,23 +19,21 @@ module pca_fft_twiddle #(
 
   localparam int PRODUCT = WIDTH + 16;
 
-  logic [5:0]                 next_position;
-  logic [5:0]                 count;
-  logic [1:0]                 group;
-  logic [3:0]                 index;
-  logic [5:0]                 exponent;
-  logic signed [15:0]         table_re;
-  logic signed [15:0]         table_im;
-  logic signed [15:0]         factor_re;
-  logic signed [15:0]         factor_im;
-  logic                       start_input;
-  logic                       start_product;
-  logic signed [PRODUCT-1:0]  product_ar;
-  logic signed [PRODUCT-1:0]  product_bi;
-  logic signed [PRODUCT-1:0]  product_ai;
-  logic signed [PRODUCT-1:0]  product_br;
-  logic signed [PRODUCT:0]    sum_re;
-  logic signed [PRODUCT:0]    sum_im;
+  logic [5:0]                  next_position;
+  logic [5:0]                  count;
+  logic [1:0]                  group;
+  logic [3:0]                  index;
+  logic [5:0]                  exponent;
+  logic signed [15:0]          table_re;
+  logic signed [15:0]          table_im;
+  logic signed [15:0]          factor_re;
+  logic signed [15:0]          factor_im;
+  logic                        start_input;
+  logic                        start_product;
+  logic signed [PRODUCT:0]     sum_re;
+  logic signed [PRODUCT:0]     sum_im;
+  logic signed [OUT_WIDTH-1:0] rounded_re;
+  logic signed [OUT_WIDTH-1:0] rounded_im;
 
   // Position of the next input sample
   assign next_position = in_start_early ? 6'd0 : count + 6'd1;
@@ -88,35 +86,35 @@ module pca_fft_twiddle #(
     end
   end
 
-  // Products
+  // Complex product, rounded at bit 14
+  // The products and their sum form one adder tree in the first cycle, and
+  // the second cycle only delays the rounded result. This keeps the two
+  // cycles of the twiddle while registering the narrow result instead of
+  // four full products.
+  assign sum_re = (PRODUCT+1)'(in_re * factor_re) - (PRODUCT+1)'(in_im * factor_im) + (PRODUCT+1)'(8192);
+  assign sum_im = (PRODUCT+1)'(in_re * factor_im) + (PRODUCT+1)'(in_im * factor_re) + (PRODUCT+1)'(8192);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      product_ar    <= '0;
-      product_bi    <= '0;
-      product_ai    <= '0;
-      product_br    <= '0;
+      rounded_re    <= '0;
+      rounded_im    <= '0;
       start_product <= 1'b0;
     end else begin
-      product_ar    <= in_re * factor_re;
-      product_bi    <= in_im * factor_im;
-      product_ai    <= in_re * factor_im;
-      product_br    <= in_im * factor_re;
+      rounded_re    <= OUT_WIDTH'(sum_re >>> 14);
+      rounded_im    <= OUT_WIDTH'(sum_im >>> 14);
       start_product <= start_input;
     end
   end
 
-  // Sums, rounded at bit 14
-  assign sum_re = (PRODUCT+1)'(product_ar) - (PRODUCT+1)'(product_bi) + (PRODUCT+1)'(8192);
-  assign sum_im = (PRODUCT+1)'(product_ai) + (PRODUCT+1)'(product_br) + (PRODUCT+1)'(8192);
-
+  // Output register
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_re    <= '0;
       out_im    <= '0;
       out_start <= 1'b0;
     end else begin
-      out_re    <= OUT_WIDTH'(sum_re >>> 14);
-      out_im    <= OUT_WIDTH'(sum_im >>> 14);
+      out_re    <= rounded_re;
+      out_im    <= rounded_im;
       out_start <= start_product;
     end
   end
