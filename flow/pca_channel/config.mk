@@ -14,13 +14,14 @@ export SYNTH_NETLIST_FILES = $(PCA_BUILD)/synth.v
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Tree, repair and port buffers added 6.2% to the scan netlist's cell area
-# in the first routed partition (run R3), so the core is sized for that and
-# not for the 15 to 20% of the plan.
+# Tree, repair, hold and port buffers added 8.8% to the scan netlist's cell
+# area in the routed partition of release 1.0, so the core is sized for
+# 7.5% and routes at about 62.5% once rounded up to whole rows. The margin
+# holds only the pins' escape wires, since the grid has no ring.
 export UTILIZATION_TARGET = 0.62
-export BUFFER_GROWTH      = 0.065
+export BUFFER_GROWTH      = 0.075
 export OUTLINE_ASPECT     = 2.0
-export DIE_MARGIN         = 10.08
+export DIE_MARGIN         = 5.04
 export PRE_FLOORPLAN_TCL  = $(PCA_ROOT)/flow/pca_channel/floorplan.tcl
 export IO_CONSTRAINTS     = $(PCA_ROOT)/flow/pca_channel/pins.tcl
 export PINS_WEST          = smp_*

@@ -23,7 +23,9 @@ export SYNTH_NETLIST_FILES = $(PCA_BUILD)/synth.v
 # estimate of run R8 came within one point of the routed figure.
 export UTILIZATION_TARGET = 0.61
 export BUFFER_GROWTH      = 0.14
-export DIE_MARGIN         = 20.16
+# The west, north and south margins hold only port wires and the strap
+# ends where the chip's grid feeds the block.
+export DIE_MARGIN         = 10.08
 # Every bank corridor opens east onto this margin, which the wires to the
 # logic north of the stack share with the logic column.
 export DIE_MARGIN_EAST    = 40.32

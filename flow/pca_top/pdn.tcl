@@ -21,26 +21,55 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Each TopMetal1 stripe drops a via stack onto every Metal1 rail, which
 # takes Metal2 to Metal5 tracks under it. The stripes therefore come in
-# VDD and VSS pairs about 150 um apart. One pair stands over the rows under
-# the banks' west halo, where no cell needs the tracks, so that the logic
-# column beside the banks keeps all of its own, and the pitch is chosen so
-# that another pair stands in the sample band west of the partitions.
+# VDD and VSS pairs about 150 um apart, one of them in the sample band west
+# of the partitions and the last over the middle of the banks, where only
+# the corridor rows take its vias. No pair may stand in the gap, the logic
+# column or the banks' west halo, where the wires that cross over the banks
+# pass (one track over capacity beside a pair there in runs R9 and R10).
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
-set bank_west [$core xMax]
+set bank_west      [$core xMax]
+set partition_east [$core xMin]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "BLOCK" && [[$inst getMaster] getName] ne $::env(PARTITION_MASTER)} {
-    set bank_west [expr {min($bank_west, [[$inst getBBox] xMin])}]
+  set master [$inst getMaster]
+  if {[$master getName] eq $::env(PARTITION_MASTER)} {
+    set partition_east [expr {max($partition_east, [[$inst getBBox] xMax])}]
+  } elseif {[$master getType] eq "BLOCK"} {
+    set bank_west  [expr {min($bank_west, [[$inst getBBox] xMin])}]
+    set sram_width [expr {double([$master getWidth]) / $dbu}]
   }
 }
+set bank_start   [expr {double($bank_west - [$core xMin]) / $dbu}]
+set column_start [expr {double($partition_east - [$core xMin]) / $dbu}]
+
 set stripe_width 2.20
 set pair_spacing 3.00
 set pair_width   [expr {2 * $stripe_width + $pair_spacing}]
 set band_pair    [expr {($::env(SAMPLE_BAND) - $::env(ROW_HALO_X) - $pair_width) / 2.0}]
-set halo_pair    [expr {double($bank_west - [$core xMin]) / $dbu - $::env(ROW_HALO_X) - 0.34 - $pair_width}]
-set pairs        [expr {round(($halo_pair - $band_pair) / 150.0)}]
-set pair_pitch   [format %.2f [expr {($halo_pair - $band_pair) / $pairs}]]
+set bank_pair    [expr {$bank_start + ($sram_width - $pair_width) / 2.0}]
+
+# The pitch nearest 150 um that keeps every pair clear of them
+set pair_pitch ""
+set nearest [expr {round(($bank_pair - $band_pair) / 150.0)}]
+foreach step {0 1 -1 2 -2 3 -3} {
+  set pairs [expr {$nearest + $step}]
+  set pitch [expr {($bank_pair - $band_pair) / $pairs}]
+  set clear 1
+  for {set index 0} {$index <= $pairs} {incr index} {
+    set left [expr {$band_pair + $index * $pitch}]
+    if {$left + $pair_width > $column_start && $left < $bank_start} {
+      set clear 0
+    }
+  }
+  if {$clear} {
+    set pair_pitch [format %.2f $pitch]
+    break
+  }
+}
+if {$pair_pitch eq ""} {
+  error "no stripe pitch keeps the pairs out of the gap, logic column and halo"
+}
 set pair_offset  [format %.2f [expr {$band_pair + $stripe_width / 2.0}]]
 puts "GRID TopMetal1 pairs every $pair_pitch um from $pair_offset um"
 
