@@ -49,16 +49,33 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set cfg_outside  [at_mean_arrival cfg_clk]
 
-# No smp_clk register lies in the top itself, so the sample budgets count
-# from the smp_clk port. This is stated outright, because in flat timing the
-# mean would move to the partitions' registers, which the top's own
-# implementation cannot see.
-set smp_outside  [list -clock smp_clk]
+# No smp_clk register lies in the top itself. Each channel's sample ports
+# and smp_clk chain ends therefore count from that partition's smp_clk pin,
+# where its own timing starts, and in flat timing, where that pin belongs to
+# a module, from the leaf cell that drives it. Counted from the port, the
+# 0.96 ns trunk was made up by delay cells on every input. Before the tree
+# the port stands in for it.
+proc ::smp_outside {channel} {
+  if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+    return [list -clock smp_clk]
+  }
+  set pin [get_pins u_channel$channel/smp_clk]
+  if {[get_property $pin is_hierarchical]} {
+    set pin [get_pins -of_objects [get_nets -of_objects $pin] \
+      -filter "direction == output && is_hierarchical == 0"]
+  }
+  if {[llength $pin] != 1} {
+    error "no single reference pin for the samples of channel $channel"
+  }
+  return [list -clock smp_clk -reference_pin $pin]
+}
 
 # West sample ports
-set smp_inputs [get_ports ch*_smp_*]
-set_input_delay  {*}$smp_outside -max 4.0 $smp_inputs
-set_input_delay  {*}$smp_outside -min 0.8 $smp_inputs
+foreach channel {0 1 2 3} {
+  set smp_inputs [get_ports ch${channel}_smp_*]
+  set_input_delay  {*}[::smp_outside $channel] -max 4.0 $smp_inputs
+  set_input_delay  {*}[::smp_outside $channel] -min 0.8 $smp_inputs
+}
 
 # East result stream
 set_input_delay  {*}$core_outside -max 3.1 [get_ports res_ready]
@@ -80,13 +97,15 @@ set_output_delay {*}$cfg_outside -min 0.0 $axi_outputs
 # Chains 6c to 6c+4 are channel c on core_clk, 6c+5 its smp_clk chain,
 # 24 to 28 the top on core_clk and 29 the top on cfg_clk.
 set core_chains {0 1 2 3 4 6 7 8 9 10 12 13 14 15 16 18 19 20 21 22 24 25 26 27 28}
-set smp_chains  {5 11 17 23}
 set cfg_chains  {29}
 
 foreach {clock_outside period chains} [list \
-        $core_outside  7.692 $core_chains \
-        $cfg_outside  15.384 $cfg_chains \
-        $smp_outside  10.0   $smp_chains] {
+        $core_outside             7.692 $core_chains \
+        $cfg_outside             15.384 $cfg_chains \
+        [::smp_outside 0]          10.0 5 \
+        [::smp_outside 1]          10.0 11 \
+        [::smp_outside 2]          10.0 17 \
+        [::smp_outside 3]          10.0 23] {
     set chain_in  [get_ports [lmap chain $chains { string cat "scan_in\[$chain\]" }]]
     set chain_out [get_ports [lmap chain $chains { string cat "scan_out\[$chain\]" }]]
     set_input_delay  {*}$clock_outside -max [expr {0.5 * $period}] $chain_in
