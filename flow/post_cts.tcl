@@ -9,10 +9,13 @@
 source $::env(PCA_ROOT)/flow/timing_modes.tcl
 
 # ----------------------------------------------------------------------------
-# Tree balance and scheduled offsets
+# Scheduled offsets
 # ----------------------------------------------------------------------------
 
-source $::env(PCA_ROOT)/flow/clock_balance.tcl
+# The smp_clk tree is left at its own latency. Delaying it to the core_clk
+# tree for scan shift, where both carry scan_clk, made the top pad every
+# sample input to match; the few paths between the two trees are padded
+# here instead.
 source $::env(PCA_ROOT)/flow/clock_offset.tcl
 source $::env(PCA_ROOT)/flow/clock_prune.tcl
 

@@ -90,12 +90,6 @@ export CLOCK_OFFSET_HEAD_CELLS  = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 \
                                   sg13g2_dlygate4sd3_1
 export CLOCK_OFFSET_HEAD_GUESS  = 0.32 0.30 0.28 0.50 0.70 0.95
 
-# scan_clk drives both trees in scan shift, so the smp_clk tree is delayed
-# at its root to the core_clk tree's mean register arrival.
-export CLOCK_BALANCE_CLOCK     = smp_clk
-export CLOCK_BALANCE_REFERENCE = core_clk
-export CLOCK_BALANCE_TOLERANCE = 0.05
-
 # Port budgets follow the tree, so timing is repaired in the hook once the
 # constraints are read again. Hold into the SRAMs needs a margin of 0.1 ns,
 # since 0.03 ns left nothing at sign-off.
