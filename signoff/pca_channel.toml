@@ -138,195 +138,177 @@ macro_mw.RM_IHPSG13_1P_512x32_c2_bm_bist = 0.0975
 # Each net is fed only at the top's TopMetal2 vias onto its pins, in the instance with the fewest.
 # VDD as in u_channel0
 sources.VDD = [
-  ["TopMetal1", 61.480, 54.020], ["TopMetal1", 137.080, 54.020], ["TopMetal1", 212.680, 54.020],
-  ["TopMetal1", 288.280, 54.020], ["TopMetal1", 363.880, 54.020], ["TopMetal1", 439.480, 54.020],
-  ["TopMetal1", 515.080, 54.020], ["TopMetal1", 590.680, 54.020], ["TopMetal1", 666.280, 54.020],
-  ["TopMetal1", 741.880, 54.020], ["TopMetal1", 817.480, 54.020], ["TopMetal1", 893.080, 54.020],
-  ["TopMetal1", 968.680, 54.020], ["TopMetal1", 1044.280, 54.020], ["TopMetal1", 1119.880, 54.020],
-  ["TopMetal1", 1195.480, 54.020], ["TopMetal1", 1271.080, 54.020], ["TopMetal1", 1346.680, 54.020],
-  ["TopMetal1", 1422.280, 54.020], ["TopMetal1", 1497.880, 54.020], ["TopMetal1", 1573.480, 54.020],
-  ["TopMetal1", 1649.080, 54.020], ["TopMetal1", 1724.680, 54.020], ["TopMetal1", 61.480, 129.620],
-  ["TopMetal1", 137.080, 129.620], ["TopMetal1", 212.680, 129.620], ["TopMetal1", 288.280, 129.620],
-  ["TopMetal1", 363.880, 129.620], ["TopMetal1", 439.480, 129.620], ["TopMetal1", 515.080, 129.620],
-  ["TopMetal1", 590.680, 129.620], ["TopMetal1", 666.280, 129.620], ["TopMetal1", 741.880, 129.620],
-  ["TopMetal1", 817.480, 129.620], ["TopMetal1", 893.080, 129.620], ["TopMetal1", 968.680, 129.620],
-  ["TopMetal1", 1044.280, 129.620], ["TopMetal1", 1119.880, 129.620], ["TopMetal1", 1195.480, 129.620],
-  ["TopMetal1", 1271.080, 129.620], ["TopMetal1", 1346.680, 129.620], ["TopMetal1", 1422.280, 129.620],
-  ["TopMetal1", 1497.880, 129.620], ["TopMetal1", 1573.480, 129.620], ["TopMetal1", 1649.080, 129.620],
-  ["TopMetal1", 1724.680, 129.620], ["TopMetal1", 61.480, 205.220], ["TopMetal1", 137.080, 205.220],
-  ["TopMetal1", 212.680, 205.220], ["TopMetal1", 288.280, 205.220], ["TopMetal1", 363.880, 205.220],
-  ["TopMetal1", 439.480, 205.220], ["TopMetal1", 515.080, 205.220], ["TopMetal1", 590.680, 205.220],
-  ["TopMetal1", 666.280, 205.220], ["TopMetal1", 741.880, 205.220], ["TopMetal1", 817.480, 205.220],
-  ["TopMetal1", 893.080, 205.220], ["TopMetal1", 968.680, 205.220], ["TopMetal1", 1044.280, 205.220],
-  ["TopMetal1", 1119.880, 205.220], ["TopMetal1", 1195.480, 205.220], ["TopMetal1", 1271.080, 205.220],
-  ["TopMetal1", 1346.680, 205.220], ["TopMetal1", 1422.280, 205.220], ["TopMetal1", 1497.880, 205.220],
-  ["TopMetal1", 1573.480, 205.220], ["TopMetal1", 1649.080, 205.220], ["TopMetal1", 1724.680, 205.220],
-  ["TopMetal1", 61.480, 280.820], ["TopMetal1", 137.080, 280.820], ["TopMetal1", 212.680, 280.820],
-  ["TopMetal1", 288.280, 280.820], ["TopMetal1", 363.880, 280.820], ["TopMetal1", 439.480, 280.820],
-  ["TopMetal1", 515.080, 280.820], ["TopMetal1", 590.680, 280.820], ["TopMetal1", 666.280, 280.820],
-  ["TopMetal1", 741.880, 280.820], ["TopMetal1", 817.480, 280.820], ["TopMetal1", 893.080, 280.820],
-  ["TopMetal1", 968.680, 280.820], ["TopMetal1", 1044.280, 280.820], ["TopMetal1", 1119.880, 280.820],
-  ["TopMetal1", 1195.480, 280.820], ["TopMetal1", 1271.080, 280.820], ["TopMetal1", 1346.680, 280.820],
-  ["TopMetal1", 1422.280, 280.820], ["TopMetal1", 1497.880, 280.820], ["TopMetal1", 1573.480, 280.820],
-  ["TopMetal1", 1649.080, 280.820], ["TopMetal1", 1724.680, 280.820], ["TopMetal1", 61.480, 356.420],
-  ["TopMetal1", 137.080, 356.420], ["TopMetal1", 212.680, 356.420], ["TopMetal1", 288.280, 356.420],
-  ["TopMetal1", 363.880, 356.420], ["TopMetal1", 439.480, 356.420], ["TopMetal1", 515.080, 356.420],
-  ["TopMetal1", 590.680, 356.420], ["TopMetal1", 666.280, 356.420], ["TopMetal1", 741.880, 356.420],
-  ["TopMetal1", 817.480, 356.420], ["TopMetal1", 893.080, 356.420], ["TopMetal1", 968.680, 356.420],
-  ["TopMetal1", 1044.280, 356.420], ["TopMetal1", 1119.880, 356.420], ["TopMetal1", 1195.480, 356.420],
-  ["TopMetal1", 1271.080, 356.420], ["TopMetal1", 1346.680, 356.420], ["TopMetal1", 1422.280, 356.420],
-  ["TopMetal1", 1497.880, 356.420], ["TopMetal1", 1573.480, 356.420], ["TopMetal1", 1649.080, 356.420],
-  ["TopMetal1", 1724.680, 356.420], ["TopMetal1", 61.480, 432.020], ["TopMetal1", 137.080, 432.020],
-  ["TopMetal1", 212.680, 432.020], ["TopMetal1", 288.280, 432.020], ["TopMetal1", 363.880, 432.020],
-  ["TopMetal1", 439.480, 432.020], ["TopMetal1", 515.080, 432.020], ["TopMetal1", 590.680, 432.020],
-  ["TopMetal1", 666.280, 432.020], ["TopMetal1", 741.880, 432.020], ["TopMetal1", 817.480, 432.020],
-  ["TopMetal1", 893.080, 432.020], ["TopMetal1", 968.680, 432.020], ["TopMetal1", 1044.280, 432.020],
-  ["TopMetal1", 1119.880, 432.020], ["TopMetal1", 1195.480, 432.020], ["TopMetal1", 1271.080, 432.020],
-  ["TopMetal1", 1346.680, 432.020], ["TopMetal1", 1422.280, 432.020], ["TopMetal1", 1497.880, 432.020],
-  ["TopMetal1", 1573.480, 432.020], ["TopMetal1", 1649.080, 432.020], ["TopMetal1", 1724.680, 432.020],
-  ["TopMetal1", 61.480, 507.620], ["TopMetal1", 137.080, 507.620], ["TopMetal1", 212.680, 507.620],
-  ["TopMetal1", 288.280, 507.620], ["TopMetal1", 363.880, 507.620], ["TopMetal1", 439.480, 507.620],
-  ["TopMetal1", 515.080, 507.620], ["TopMetal1", 590.680, 507.620], ["TopMetal1", 666.280, 507.620],
-  ["TopMetal1", 741.880, 507.620], ["TopMetal1", 817.480, 507.620], ["TopMetal1", 893.080, 507.620],
-  ["TopMetal1", 968.680, 507.620], ["TopMetal1", 1044.280, 507.620], ["TopMetal1", 1119.880, 507.620],
-  ["TopMetal1", 1195.480, 507.620], ["TopMetal1", 1271.080, 507.620], ["TopMetal1", 1346.680, 507.620],
-  ["TopMetal1", 1422.280, 507.620], ["TopMetal1", 1497.880, 507.620], ["TopMetal1", 1573.480, 507.620],
-  ["TopMetal1", 1649.080, 507.620], ["TopMetal1", 1724.680, 507.620], ["TopMetal1", 61.480, 583.220],
-  ["TopMetal1", 137.080, 583.220], ["TopMetal1", 212.680, 583.220], ["TopMetal1", 288.280, 583.220],
-  ["TopMetal1", 363.880, 583.220], ["TopMetal1", 439.480, 583.220], ["TopMetal1", 515.080, 583.220],
-  ["TopMetal1", 590.680, 583.220], ["TopMetal1", 666.280, 583.220], ["TopMetal1", 741.880, 583.220],
-  ["TopMetal1", 817.480, 583.220], ["TopMetal1", 893.080, 583.220], ["TopMetal1", 968.680, 583.220],
-  ["TopMetal1", 1044.280, 583.220], ["TopMetal1", 1119.880, 583.220], ["TopMetal1", 1195.480, 583.220],
-  ["TopMetal1", 1271.080, 583.220], ["TopMetal1", 1346.680, 583.220], ["TopMetal1", 1422.280, 583.220],
-  ["TopMetal1", 1497.880, 583.220], ["TopMetal1", 1573.480, 583.220], ["TopMetal1", 1649.080, 583.220],
-  ["TopMetal1", 1724.680, 583.220], ["TopMetal1", 61.480, 658.820], ["TopMetal1", 137.080, 658.820],
-  ["TopMetal1", 212.680, 658.820], ["TopMetal1", 288.280, 658.820], ["TopMetal1", 363.880, 658.820],
-  ["TopMetal1", 439.480, 658.820], ["TopMetal1", 515.080, 658.820], ["TopMetal1", 590.680, 658.820],
-  ["TopMetal1", 666.280, 658.820], ["TopMetal1", 741.880, 658.820], ["TopMetal1", 817.480, 658.820],
-  ["TopMetal1", 893.080, 658.820], ["TopMetal1", 968.680, 658.820], ["TopMetal1", 1044.280, 658.820],
-  ["TopMetal1", 1119.880, 658.820], ["TopMetal1", 1195.480, 658.820], ["TopMetal1", 1271.080, 658.820],
-  ["TopMetal1", 1346.680, 658.820], ["TopMetal1", 1422.280, 658.820], ["TopMetal1", 1497.880, 658.820],
-  ["TopMetal1", 1573.480, 658.820], ["TopMetal1", 1649.080, 658.820], ["TopMetal1", 1724.680, 658.820],
-  ["TopMetal1", 61.480, 734.420], ["TopMetal1", 137.080, 734.420], ["TopMetal1", 212.680, 734.420],
-  ["TopMetal1", 288.280, 734.420], ["TopMetal1", 363.880, 734.420], ["TopMetal1", 439.480, 734.420],
-  ["TopMetal1", 515.080, 734.420], ["TopMetal1", 590.680, 734.420], ["TopMetal1", 666.280, 734.420],
-  ["TopMetal1", 741.880, 734.420], ["TopMetal1", 817.480, 734.420], ["TopMetal1", 893.080, 734.420],
-  ["TopMetal1", 968.680, 734.420], ["TopMetal1", 1044.280, 734.420], ["TopMetal1", 1119.880, 734.420],
-  ["TopMetal1", 1195.480, 734.420], ["TopMetal1", 1271.080, 734.420], ["TopMetal1", 1346.680, 734.420],
-  ["TopMetal1", 1422.280, 734.420], ["TopMetal1", 1497.880, 734.420], ["TopMetal1", 1573.480, 734.420],
-  ["TopMetal1", 1649.080, 734.420], ["TopMetal1", 1724.680, 734.420], ["TopMetal1", 61.480, 810.020],
-  ["TopMetal1", 137.080, 810.020], ["TopMetal1", 212.680, 810.020], ["TopMetal1", 288.280, 810.020],
-  ["TopMetal1", 363.880, 810.020], ["TopMetal1", 439.480, 810.020], ["TopMetal1", 515.080, 810.020],
-  ["TopMetal1", 590.680, 810.020], ["TopMetal1", 666.280, 810.020], ["TopMetal1", 741.880, 810.020],
-  ["TopMetal1", 817.480, 810.020], ["TopMetal1", 893.080, 810.020], ["TopMetal1", 968.680, 810.020],
-  ["TopMetal1", 1044.280, 810.020], ["TopMetal1", 1119.880, 810.020], ["TopMetal1", 1195.480, 810.020],
-  ["TopMetal1", 1271.080, 810.020], ["TopMetal1", 1346.680, 810.020], ["TopMetal1", 1422.280, 810.020],
-  ["TopMetal1", 1497.880, 810.020], ["TopMetal1", 1573.480, 810.020], ["TopMetal1", 1649.080, 810.020],
-  ["TopMetal1", 1724.680, 810.020], ["TopMetal1", 61.480, 885.620], ["TopMetal1", 137.080, 885.620],
-  ["TopMetal1", 212.680, 885.620], ["TopMetal1", 288.280, 885.620], ["TopMetal1", 363.880, 885.620],
-  ["TopMetal1", 439.480, 885.620], ["TopMetal1", 515.080, 885.620], ["TopMetal1", 590.680, 885.620],
-  ["TopMetal1", 666.280, 885.620], ["TopMetal1", 741.880, 885.620], ["TopMetal1", 817.480, 885.620],
-  ["TopMetal1", 893.080, 885.620], ["TopMetal1", 968.680, 885.620], ["TopMetal1", 1044.280, 885.620],
-  ["TopMetal1", 1119.880, 885.620], ["TopMetal1", 1195.480, 885.620], ["TopMetal1", 1271.080, 885.620],
-  ["TopMetal1", 1346.680, 885.620], ["TopMetal1", 1422.280, 885.620], ["TopMetal1", 1497.880, 885.620],
-  ["TopMetal1", 1573.480, 885.620], ["TopMetal1", 1649.080, 885.620], ["TopMetal1", 1724.680, 885.620],
+  ["TopMetal1", 56.680, 72.920], ["TopMetal1", 132.280, 72.920], ["TopMetal1", 207.880, 72.920],
+  ["TopMetal1", 283.480, 72.920], ["TopMetal1", 359.080, 72.920], ["TopMetal1", 434.680, 72.920],
+  ["TopMetal1", 510.280, 72.920], ["TopMetal1", 585.880, 72.920], ["TopMetal1", 661.480, 72.920],
+  ["TopMetal1", 737.080, 72.920], ["TopMetal1", 812.680, 72.920], ["TopMetal1", 888.280, 72.920],
+  ["TopMetal1", 963.880, 72.920], ["TopMetal1", 1039.480, 72.920], ["TopMetal1", 1115.080, 72.920],
+  ["TopMetal1", 1190.680, 72.920], ["TopMetal1", 1266.280, 72.920], ["TopMetal1", 1341.880, 72.920],
+  ["TopMetal1", 1417.480, 72.920], ["TopMetal1", 1493.080, 72.920], ["TopMetal1", 1568.680, 72.920],
+  ["TopMetal1", 1644.280, 72.920], ["TopMetal1", 1719.880, 72.920], ["TopMetal1", 56.680, 148.520],
+  ["TopMetal1", 132.280, 148.520], ["TopMetal1", 207.880, 148.520], ["TopMetal1", 283.480, 148.520],
+  ["TopMetal1", 359.080, 148.520], ["TopMetal1", 434.680, 148.520], ["TopMetal1", 510.280, 148.520],
+  ["TopMetal1", 585.880, 148.520], ["TopMetal1", 661.480, 148.520], ["TopMetal1", 737.080, 148.520],
+  ["TopMetal1", 812.680, 148.520], ["TopMetal1", 888.280, 148.520], ["TopMetal1", 963.880, 148.520],
+  ["TopMetal1", 1039.480, 148.520], ["TopMetal1", 1115.080, 148.520], ["TopMetal1", 1190.680, 148.520],
+  ["TopMetal1", 1266.280, 148.520], ["TopMetal1", 1341.880, 148.520], ["TopMetal1", 1417.480, 148.520],
+  ["TopMetal1", 1493.080, 148.520], ["TopMetal1", 1568.680, 148.520], ["TopMetal1", 1644.280, 148.520],
+  ["TopMetal1", 1719.880, 148.520], ["TopMetal1", 56.680, 224.120], ["TopMetal1", 132.280, 224.120],
+  ["TopMetal1", 207.880, 224.120], ["TopMetal1", 283.480, 224.120], ["TopMetal1", 359.080, 224.120],
+  ["TopMetal1", 434.680, 224.120], ["TopMetal1", 510.280, 224.120], ["TopMetal1", 585.880, 224.120],
+  ["TopMetal1", 661.480, 224.120], ["TopMetal1", 737.080, 224.120], ["TopMetal1", 812.680, 224.120],
+  ["TopMetal1", 888.280, 224.120], ["TopMetal1", 963.880, 224.120], ["TopMetal1", 1039.480, 224.120],
+  ["TopMetal1", 1115.080, 224.120], ["TopMetal1", 1190.680, 224.120], ["TopMetal1", 1266.280, 224.120],
+  ["TopMetal1", 1341.880, 224.120], ["TopMetal1", 1417.480, 224.120], ["TopMetal1", 1493.080, 224.120],
+  ["TopMetal1", 1568.680, 224.120], ["TopMetal1", 1644.280, 224.120], ["TopMetal1", 1719.880, 224.120],
+  ["TopMetal1", 56.680, 299.720], ["TopMetal1", 132.280, 299.720], ["TopMetal1", 207.880, 299.720],
+  ["TopMetal1", 283.480, 299.720], ["TopMetal1", 359.080, 299.720], ["TopMetal1", 434.680, 299.720],
+  ["TopMetal1", 510.280, 299.720], ["TopMetal1", 585.880, 299.720], ["TopMetal1", 661.480, 299.720],
+  ["TopMetal1", 737.080, 299.720], ["TopMetal1", 812.680, 299.720], ["TopMetal1", 888.280, 299.720],
+  ["TopMetal1", 963.880, 299.720], ["TopMetal1", 1039.480, 299.720], ["TopMetal1", 1115.080, 299.720],
+  ["TopMetal1", 1190.680, 299.720], ["TopMetal1", 1266.280, 299.720], ["TopMetal1", 1341.880, 299.720],
+  ["TopMetal1", 1417.480, 299.720], ["TopMetal1", 1493.080, 299.720], ["TopMetal1", 1568.680, 299.720],
+  ["TopMetal1", 1644.280, 299.720], ["TopMetal1", 1719.880, 299.720], ["TopMetal1", 56.680, 375.320],
+  ["TopMetal1", 132.280, 375.320], ["TopMetal1", 207.880, 375.320], ["TopMetal1", 283.480, 375.320],
+  ["TopMetal1", 359.080, 375.320], ["TopMetal1", 434.680, 375.320], ["TopMetal1", 510.280, 375.320],
+  ["TopMetal1", 585.880, 375.320], ["TopMetal1", 661.480, 375.320], ["TopMetal1", 737.080, 375.320],
+  ["TopMetal1", 812.680, 375.320], ["TopMetal1", 888.280, 375.320], ["TopMetal1", 963.880, 375.320],
+  ["TopMetal1", 1039.480, 375.320], ["TopMetal1", 1115.080, 375.320], ["TopMetal1", 1190.680, 375.320],
+  ["TopMetal1", 1266.280, 375.320], ["TopMetal1", 1341.880, 375.320], ["TopMetal1", 1417.480, 375.320],
+  ["TopMetal1", 1493.080, 375.320], ["TopMetal1", 1568.680, 375.320], ["TopMetal1", 1644.280, 375.320],
+  ["TopMetal1", 1719.880, 375.320], ["TopMetal1", 56.680, 450.920], ["TopMetal1", 132.280, 450.920],
+  ["TopMetal1", 207.880, 450.920], ["TopMetal1", 283.480, 450.920], ["TopMetal1", 359.080, 450.920],
+  ["TopMetal1", 434.680, 450.920], ["TopMetal1", 510.280, 450.920], ["TopMetal1", 585.880, 450.920],
+  ["TopMetal1", 661.480, 450.920], ["TopMetal1", 737.080, 450.920], ["TopMetal1", 812.680, 450.920],
+  ["TopMetal1", 888.280, 450.920], ["TopMetal1", 963.880, 450.920], ["TopMetal1", 1039.480, 450.920],
+  ["TopMetal1", 1115.080, 450.920], ["TopMetal1", 1190.680, 450.920], ["TopMetal1", 1266.280, 450.920],
+  ["TopMetal1", 1341.880, 450.920], ["TopMetal1", 1417.480, 450.920], ["TopMetal1", 1493.080, 450.920],
+  ["TopMetal1", 1568.680, 450.920], ["TopMetal1", 1644.280, 450.920], ["TopMetal1", 1719.880, 450.920],
+  ["TopMetal1", 56.680, 526.520], ["TopMetal1", 132.280, 526.520], ["TopMetal1", 207.880, 526.520],
+  ["TopMetal1", 283.480, 526.520], ["TopMetal1", 359.080, 526.520], ["TopMetal1", 434.680, 526.520],
+  ["TopMetal1", 510.280, 526.520], ["TopMetal1", 585.880, 526.520], ["TopMetal1", 661.480, 526.520],
+  ["TopMetal1", 737.080, 526.520], ["TopMetal1", 812.680, 526.520], ["TopMetal1", 888.280, 526.520],
+  ["TopMetal1", 963.880, 526.520], ["TopMetal1", 1039.480, 526.520], ["TopMetal1", 1115.080, 526.520],
+  ["TopMetal1", 1190.680, 526.520], ["TopMetal1", 1266.280, 526.520], ["TopMetal1", 1341.880, 526.520],
+  ["TopMetal1", 1417.480, 526.520], ["TopMetal1", 1493.080, 526.520], ["TopMetal1", 1568.680, 526.520],
+  ["TopMetal1", 1644.280, 526.520], ["TopMetal1", 1719.880, 526.520], ["TopMetal1", 56.680, 602.120],
+  ["TopMetal1", 132.280, 602.120], ["TopMetal1", 207.880, 602.120], ["TopMetal1", 283.480, 602.120],
+  ["TopMetal1", 359.080, 602.120], ["TopMetal1", 434.680, 602.120], ["TopMetal1", 510.280, 602.120],
+  ["TopMetal1", 585.880, 602.120], ["TopMetal1", 661.480, 602.120], ["TopMetal1", 737.080, 602.120],
+  ["TopMetal1", 812.680, 602.120], ["TopMetal1", 888.280, 602.120], ["TopMetal1", 963.880, 602.120],
+  ["TopMetal1", 1039.480, 602.120], ["TopMetal1", 1115.080, 602.120], ["TopMetal1", 1190.680, 602.120],
+  ["TopMetal1", 1266.280, 602.120], ["TopMetal1", 1341.880, 602.120], ["TopMetal1", 1417.480, 602.120],
+  ["TopMetal1", 1493.080, 602.120], ["TopMetal1", 1568.680, 602.120], ["TopMetal1", 1644.280, 602.120],
+  ["TopMetal1", 1719.880, 602.120], ["TopMetal1", 56.680, 677.720], ["TopMetal1", 132.280, 677.720],
+  ["TopMetal1", 207.880, 677.720], ["TopMetal1", 283.480, 677.720], ["TopMetal1", 359.080, 677.720],
+  ["TopMetal1", 434.680, 677.720], ["TopMetal1", 510.280, 677.720], ["TopMetal1", 585.880, 677.720],
+  ["TopMetal1", 661.480, 677.720], ["TopMetal1", 737.080, 677.720], ["TopMetal1", 812.680, 677.720],
+  ["TopMetal1", 888.280, 677.720], ["TopMetal1", 963.880, 677.720], ["TopMetal1", 1039.480, 677.720],
+  ["TopMetal1", 1115.080, 677.720], ["TopMetal1", 1190.680, 677.720], ["TopMetal1", 1266.280, 677.720],
+  ["TopMetal1", 1341.880, 677.720], ["TopMetal1", 1417.480, 677.720], ["TopMetal1", 1493.080, 677.720],
+  ["TopMetal1", 1568.680, 677.720], ["TopMetal1", 1644.280, 677.720], ["TopMetal1", 1719.880, 677.720],
+  ["TopMetal1", 56.680, 753.320], ["TopMetal1", 132.280, 753.320], ["TopMetal1", 207.880, 753.320],
+  ["TopMetal1", 283.480, 753.320], ["TopMetal1", 359.080, 753.320], ["TopMetal1", 434.680, 753.320],
+  ["TopMetal1", 510.280, 753.320], ["TopMetal1", 585.880, 753.320], ["TopMetal1", 661.480, 753.320],
+  ["TopMetal1", 737.080, 753.320], ["TopMetal1", 812.680, 753.320], ["TopMetal1", 888.280, 753.320],
+  ["TopMetal1", 963.880, 753.320], ["TopMetal1", 1039.480, 753.320], ["TopMetal1", 1115.080, 753.320],
+  ["TopMetal1", 1190.680, 753.320], ["TopMetal1", 1266.280, 753.320], ["TopMetal1", 1341.880, 753.320],
+  ["TopMetal1", 1417.480, 753.320], ["TopMetal1", 1493.080, 753.320], ["TopMetal1", 1568.680, 753.320],
+  ["TopMetal1", 1644.280, 753.320], ["TopMetal1", 1719.880, 753.320], ["TopMetal1", 56.680, 828.920],
+  ["TopMetal1", 132.280, 828.920], ["TopMetal1", 207.880, 828.920], ["TopMetal1", 283.480, 828.920],
+  ["TopMetal1", 359.080, 828.920], ["TopMetal1", 434.680, 828.920], ["TopMetal1", 510.280, 828.920],
+  ["TopMetal1", 585.880, 828.920], ["TopMetal1", 661.480, 828.920], ["TopMetal1", 737.080, 828.920],
+  ["TopMetal1", 812.680, 828.920], ["TopMetal1", 888.280, 828.920], ["TopMetal1", 963.880, 828.920],
+  ["TopMetal1", 1039.480, 828.920], ["TopMetal1", 1115.080, 828.920], ["TopMetal1", 1190.680, 828.920],
+  ["TopMetal1", 1266.280, 828.920], ["TopMetal1", 1341.880, 828.920], ["TopMetal1", 1417.480, 828.920],
+  ["TopMetal1", 1493.080, 828.920], ["TopMetal1", 1568.680, 828.920], ["TopMetal1", 1644.280, 828.920],
+  ["TopMetal1", 1719.880, 828.920],
 ]
 # VSS as in u_channel0
 sources.VSS = [
-  ["TopMetal1", 23.680, 16.220], ["TopMetal1", 99.280, 16.220], ["TopMetal1", 174.880, 16.220],
-  ["TopMetal1", 250.480, 16.220], ["TopMetal1", 326.080, 16.220], ["TopMetal1", 401.680, 16.220],
-  ["TopMetal1", 477.280, 16.220], ["TopMetal1", 552.880, 16.220], ["TopMetal1", 628.480, 16.220],
-  ["TopMetal1", 704.080, 16.220], ["TopMetal1", 779.680, 16.220], ["TopMetal1", 855.280, 16.220],
-  ["TopMetal1", 930.880, 16.220], ["TopMetal1", 1006.480, 16.220], ["TopMetal1", 1082.080, 16.220],
-  ["TopMetal1", 1157.680, 16.220], ["TopMetal1", 1233.280, 16.220], ["TopMetal1", 1308.880, 16.220],
-  ["TopMetal1", 1384.480, 16.220], ["TopMetal1", 1460.080, 16.220], ["TopMetal1", 1535.680, 16.220],
-  ["TopMetal1", 1611.280, 16.220], ["TopMetal1", 1686.880, 16.220], ["TopMetal1", 1762.480, 16.220],
-  ["TopMetal1", 23.680, 91.820], ["TopMetal1", 99.280, 91.820], ["TopMetal1", 174.880, 91.820],
-  ["TopMetal1", 250.480, 91.820], ["TopMetal1", 326.080, 91.820], ["TopMetal1", 401.680, 91.820],
-  ["TopMetal1", 477.280, 91.820], ["TopMetal1", 552.880, 91.820], ["TopMetal1", 628.480, 91.820],
-  ["TopMetal1", 704.080, 91.820], ["TopMetal1", 779.680, 91.820], ["TopMetal1", 855.280, 91.820],
-  ["TopMetal1", 930.880, 91.820], ["TopMetal1", 1006.480, 91.820], ["TopMetal1", 1082.080, 91.820],
-  ["TopMetal1", 1157.680, 91.820], ["TopMetal1", 1233.280, 91.820], ["TopMetal1", 1308.880, 91.820],
-  ["TopMetal1", 1384.480, 91.820], ["TopMetal1", 1460.080, 91.820], ["TopMetal1", 1535.680, 91.820],
-  ["TopMetal1", 1611.280, 91.820], ["TopMetal1", 1686.880, 91.820], ["TopMetal1", 1762.480, 91.820],
-  ["TopMetal1", 23.680, 167.420], ["TopMetal1", 99.280, 167.420], ["TopMetal1", 174.880, 167.420],
-  ["TopMetal1", 250.480, 167.420], ["TopMetal1", 326.080, 167.420], ["TopMetal1", 401.680, 167.420],
-  ["TopMetal1", 477.280, 167.420], ["TopMetal1", 552.880, 167.420], ["TopMetal1", 628.480, 167.420],
-  ["TopMetal1", 704.080, 167.420], ["TopMetal1", 779.680, 167.420], ["TopMetal1", 855.280, 167.420],
-  ["TopMetal1", 930.880, 167.420], ["TopMetal1", 1006.480, 167.420], ["TopMetal1", 1082.080, 167.420],
-  ["TopMetal1", 1157.680, 167.420], ["TopMetal1", 1233.280, 167.420], ["TopMetal1", 1308.880, 167.420],
-  ["TopMetal1", 1384.480, 167.420], ["TopMetal1", 1460.080, 167.420], ["TopMetal1", 1535.680, 167.420],
-  ["TopMetal1", 1611.280, 167.420], ["TopMetal1", 1686.880, 167.420], ["TopMetal1", 1762.480, 167.420],
-  ["TopMetal1", 23.680, 243.020], ["TopMetal1", 99.280, 243.020], ["TopMetal1", 174.880, 243.020],
-  ["TopMetal1", 250.480, 243.020], ["TopMetal1", 326.080, 243.020], ["TopMetal1", 401.680, 243.020],
-  ["TopMetal1", 477.280, 243.020], ["TopMetal1", 552.880, 243.020], ["TopMetal1", 628.480, 243.020],
-  ["TopMetal1", 704.080, 243.020], ["TopMetal1", 779.680, 243.020], ["TopMetal1", 855.280, 243.020],
-  ["TopMetal1", 930.880, 243.020], ["TopMetal1", 1006.480, 243.020], ["TopMetal1", 1082.080, 243.020],
-  ["TopMetal1", 1157.680, 243.020], ["TopMetal1", 1233.280, 243.020], ["TopMetal1", 1308.880, 243.020],
-  ["TopMetal1", 1384.480, 243.020], ["TopMetal1", 1460.080, 243.020], ["TopMetal1", 1535.680, 243.020],
-  ["TopMetal1", 1611.280, 243.020], ["TopMetal1", 1686.880, 243.020], ["TopMetal1", 1762.480, 243.020],
-  ["TopMetal1", 23.680, 318.620], ["TopMetal1", 99.280, 318.620], ["TopMetal1", 174.880, 318.620],
-  ["TopMetal1", 250.480, 318.620], ["TopMetal1", 326.080, 318.620], ["TopMetal1", 401.680, 318.620],
-  ["TopMetal1", 477.280, 318.620], ["TopMetal1", 552.880, 318.620], ["TopMetal1", 628.480, 318.620],
-  ["TopMetal1", 704.080, 318.620], ["TopMetal1", 779.680, 318.620], ["TopMetal1", 855.280, 318.620],
-  ["TopMetal1", 930.880, 318.620], ["TopMetal1", 1006.480, 318.620], ["TopMetal1", 1082.080, 318.620],
-  ["TopMetal1", 1157.680, 318.620], ["TopMetal1", 1233.280, 318.620], ["TopMetal1", 1308.880, 318.620],
-  ["TopMetal1", 1384.480, 318.620], ["TopMetal1", 1460.080, 318.620], ["TopMetal1", 1535.680, 318.620],
-  ["TopMetal1", 1611.280, 318.620], ["TopMetal1", 1686.880, 318.620], ["TopMetal1", 1762.480, 318.620],
-  ["TopMetal1", 23.680, 394.220], ["TopMetal1", 99.280, 394.220], ["TopMetal1", 174.880, 394.220],
-  ["TopMetal1", 250.480, 394.220], ["TopMetal1", 326.080, 394.220], ["TopMetal1", 401.680, 394.220],
-  ["TopMetal1", 477.280, 394.220], ["TopMetal1", 552.880, 394.220], ["TopMetal1", 628.480, 394.220],
-  ["TopMetal1", 704.080, 394.220], ["TopMetal1", 779.680, 394.220], ["TopMetal1", 855.280, 394.220],
-  ["TopMetal1", 930.880, 394.220], ["TopMetal1", 1006.480, 394.220], ["TopMetal1", 1082.080, 394.220],
-  ["TopMetal1", 1157.680, 394.220], ["TopMetal1", 1233.280, 394.220], ["TopMetal1", 1308.880, 394.220],
-  ["TopMetal1", 1384.480, 394.220], ["TopMetal1", 1460.080, 394.220], ["TopMetal1", 1535.680, 394.220],
-  ["TopMetal1", 1611.280, 394.220], ["TopMetal1", 1686.880, 394.220], ["TopMetal1", 1762.480, 394.220],
-  ["TopMetal1", 23.680, 469.820], ["TopMetal1", 99.280, 469.820], ["TopMetal1", 174.880, 469.820],
-  ["TopMetal1", 250.480, 469.820], ["TopMetal1", 326.080, 469.820], ["TopMetal1", 401.680, 469.820],
-  ["TopMetal1", 477.280, 469.820], ["TopMetal1", 552.880, 469.820], ["TopMetal1", 628.480, 469.820],
-  ["TopMetal1", 704.080, 469.820], ["TopMetal1", 779.680, 469.820], ["TopMetal1", 855.280, 469.820],
-  ["TopMetal1", 930.880, 469.820], ["TopMetal1", 1006.480, 469.820], ["TopMetal1", 1082.080, 469.820],
-  ["TopMetal1", 1157.680, 469.820], ["TopMetal1", 1233.280, 469.820], ["TopMetal1", 1308.880, 469.820],
-  ["TopMetal1", 1384.480, 469.820], ["TopMetal1", 1460.080, 469.820], ["TopMetal1", 1535.680, 469.820],
-  ["TopMetal1", 1611.280, 469.820], ["TopMetal1", 1686.880, 469.820], ["TopMetal1", 1762.480, 469.820],
-  ["TopMetal1", 23.680, 545.420], ["TopMetal1", 99.280, 545.420], ["TopMetal1", 174.880, 545.420],
-  ["TopMetal1", 250.480, 545.420], ["TopMetal1", 326.080, 545.420], ["TopMetal1", 401.680, 545.420],
-  ["TopMetal1", 477.280, 545.420], ["TopMetal1", 552.880, 545.420], ["TopMetal1", 628.480, 545.420],
-  ["TopMetal1", 704.080, 545.420], ["TopMetal1", 779.680, 545.420], ["TopMetal1", 855.280, 545.420],
-  ["TopMetal1", 930.880, 545.420], ["TopMetal1", 1006.480, 545.420], ["TopMetal1", 1082.080, 545.420],
-  ["TopMetal1", 1157.680, 545.420], ["TopMetal1", 1233.280, 545.420], ["TopMetal1", 1308.880, 545.420],
-  ["TopMetal1", 1384.480, 545.420], ["TopMetal1", 1460.080, 545.420], ["TopMetal1", 1535.680, 545.420],
-  ["TopMetal1", 1611.280, 545.420], ["TopMetal1", 1686.880, 545.420], ["TopMetal1", 1762.480, 545.420],
-  ["TopMetal1", 23.680, 621.020], ["TopMetal1", 99.280, 621.020], ["TopMetal1", 174.880, 621.020],
-  ["TopMetal1", 250.480, 621.020], ["TopMetal1", 326.080, 621.020], ["TopMetal1", 401.680, 621.020],
-  ["TopMetal1", 477.280, 621.020], ["TopMetal1", 552.880, 621.020], ["TopMetal1", 628.480, 621.020],
-  ["TopMetal1", 704.080, 621.020], ["TopMetal1", 779.680, 621.020], ["TopMetal1", 855.280, 621.020],
-  ["TopMetal1", 930.880, 621.020], ["TopMetal1", 1006.480, 621.020], ["TopMetal1", 1082.080, 621.020],
-  ["TopMetal1", 1157.680, 621.020], ["TopMetal1", 1233.280, 621.020], ["TopMetal1", 1308.880, 621.020],
-  ["TopMetal1", 1384.480, 621.020], ["TopMetal1", 1460.080, 621.020], ["TopMetal1", 1535.680, 621.020],
-  ["TopMetal1", 1611.280, 621.020], ["TopMetal1", 1686.880, 621.020], ["TopMetal1", 1762.480, 621.020],
-  ["TopMetal1", 23.680, 696.620], ["TopMetal1", 99.280, 696.620], ["TopMetal1", 174.880, 696.620],
-  ["TopMetal1", 250.480, 696.620], ["TopMetal1", 326.080, 696.620], ["TopMetal1", 401.680, 696.620],
-  ["TopMetal1", 477.280, 696.620], ["TopMetal1", 552.880, 696.620], ["TopMetal1", 628.480, 696.620],
-  ["TopMetal1", 704.080, 696.620], ["TopMetal1", 779.680, 696.620], ["TopMetal1", 855.280, 696.620],
-  ["TopMetal1", 930.880, 696.620], ["TopMetal1", 1006.480, 696.620], ["TopMetal1", 1082.080, 696.620],
-  ["TopMetal1", 1157.680, 696.620], ["TopMetal1", 1233.280, 696.620], ["TopMetal1", 1308.880, 696.620],
-  ["TopMetal1", 1384.480, 696.620], ["TopMetal1", 1460.080, 696.620], ["TopMetal1", 1535.680, 696.620],
-  ["TopMetal1", 1611.280, 696.620], ["TopMetal1", 1686.880, 696.620], ["TopMetal1", 1762.480, 696.620],
-  ["TopMetal1", 23.680, 772.220], ["TopMetal1", 99.280, 772.220], ["TopMetal1", 174.880, 772.220],
-  ["TopMetal1", 250.480, 772.220], ["TopMetal1", 326.080, 772.220], ["TopMetal1", 401.680, 772.220],
-  ["TopMetal1", 477.280, 772.220], ["TopMetal1", 552.880, 772.220], ["TopMetal1", 628.480, 772.220],
-  ["TopMetal1", 704.080, 772.220], ["TopMetal1", 779.680, 772.220], ["TopMetal1", 855.280, 772.220],
-  ["TopMetal1", 930.880, 772.220], ["TopMetal1", 1006.480, 772.220], ["TopMetal1", 1082.080, 772.220],
-  ["TopMetal1", 1157.680, 772.220], ["TopMetal1", 1233.280, 772.220], ["TopMetal1", 1308.880, 772.220],
-  ["TopMetal1", 1384.480, 772.220], ["TopMetal1", 1460.080, 772.220], ["TopMetal1", 1535.680, 772.220],
-  ["TopMetal1", 1611.280, 772.220], ["TopMetal1", 1686.880, 772.220], ["TopMetal1", 1762.480, 772.220],
-  ["TopMetal1", 23.680, 847.820], ["TopMetal1", 99.280, 847.820], ["TopMetal1", 174.880, 847.820],
-  ["TopMetal1", 250.480, 847.820], ["TopMetal1", 326.080, 847.820], ["TopMetal1", 401.680, 847.820],
-  ["TopMetal1", 477.280, 847.820], ["TopMetal1", 552.880, 847.820], ["TopMetal1", 628.480, 847.820],
-  ["TopMetal1", 704.080, 847.820], ["TopMetal1", 779.680, 847.820], ["TopMetal1", 855.280, 847.820],
-  ["TopMetal1", 930.880, 847.820], ["TopMetal1", 1006.480, 847.820], ["TopMetal1", 1082.080, 847.820],
-  ["TopMetal1", 1157.680, 847.820], ["TopMetal1", 1233.280, 847.820], ["TopMetal1", 1308.880, 847.820],
-  ["TopMetal1", 1384.480, 847.820], ["TopMetal1", 1460.080, 847.820], ["TopMetal1", 1535.680, 847.820],
-  ["TopMetal1", 1611.280, 847.820], ["TopMetal1", 1686.880, 847.820], ["TopMetal1", 1762.480, 847.820],
+  ["TopMetal1", 18.880, 35.120], ["TopMetal1", 94.480, 35.120], ["TopMetal1", 170.080, 35.120],
+  ["TopMetal1", 245.680, 35.120], ["TopMetal1", 321.280, 35.120], ["TopMetal1", 396.880, 35.120],
+  ["TopMetal1", 472.480, 35.120], ["TopMetal1", 548.080, 35.120], ["TopMetal1", 623.680, 35.120],
+  ["TopMetal1", 699.280, 35.120], ["TopMetal1", 774.880, 35.120], ["TopMetal1", 850.480, 35.120],
+  ["TopMetal1", 926.080, 35.120], ["TopMetal1", 1001.680, 35.120], ["TopMetal1", 1077.280, 35.120],
+  ["TopMetal1", 1152.880, 35.120], ["TopMetal1", 1228.480, 35.120], ["TopMetal1", 1304.080, 35.120],
+  ["TopMetal1", 1379.680, 35.120], ["TopMetal1", 1455.280, 35.120], ["TopMetal1", 1530.880, 35.120],
+  ["TopMetal1", 1606.480, 35.120], ["TopMetal1", 1682.080, 35.120], ["TopMetal1", 18.880, 110.720],
+  ["TopMetal1", 94.480, 110.720], ["TopMetal1", 170.080, 110.720], ["TopMetal1", 245.680, 110.720],
+  ["TopMetal1", 321.280, 110.720], ["TopMetal1", 396.880, 110.720], ["TopMetal1", 472.480, 110.720],
+  ["TopMetal1", 548.080, 110.720], ["TopMetal1", 623.680, 110.720], ["TopMetal1", 699.280, 110.720],
+  ["TopMetal1", 774.880, 110.720], ["TopMetal1", 850.480, 110.720], ["TopMetal1", 926.080, 110.720],
+  ["TopMetal1", 1001.680, 110.720], ["TopMetal1", 1077.280, 110.720], ["TopMetal1", 1152.880, 110.720],
+  ["TopMetal1", 1228.480, 110.720], ["TopMetal1", 1304.080, 110.720], ["TopMetal1", 1379.680, 110.720],
+  ["TopMetal1", 1455.280, 110.720], ["TopMetal1", 1530.880, 110.720], ["TopMetal1", 1606.480, 110.720],
+  ["TopMetal1", 1682.080, 110.720], ["TopMetal1", 18.880, 186.320], ["TopMetal1", 94.480, 186.320],
+  ["TopMetal1", 170.080, 186.320], ["TopMetal1", 245.680, 186.320], ["TopMetal1", 321.280, 186.320],
+  ["TopMetal1", 396.880, 186.320], ["TopMetal1", 472.480, 186.320], ["TopMetal1", 548.080, 186.320],
+  ["TopMetal1", 623.680, 186.320], ["TopMetal1", 699.280, 186.320], ["TopMetal1", 774.880, 186.320],
+  ["TopMetal1", 850.480, 186.320], ["TopMetal1", 926.080, 186.320], ["TopMetal1", 1001.680, 186.320],
+  ["TopMetal1", 1077.280, 186.320], ["TopMetal1", 1152.880, 186.320], ["TopMetal1", 1228.480, 186.320],
+  ["TopMetal1", 1304.080, 186.320], ["TopMetal1", 1379.680, 186.320], ["TopMetal1", 1455.280, 186.320],
+  ["TopMetal1", 1530.880, 186.320], ["TopMetal1", 1606.480, 186.320], ["TopMetal1", 1682.080, 186.320],
+  ["TopMetal1", 18.880, 261.920], ["TopMetal1", 94.480, 261.920], ["TopMetal1", 170.080, 261.920],
+  ["TopMetal1", 245.680, 261.920], ["TopMetal1", 321.280, 261.920], ["TopMetal1", 396.880, 261.920],
+  ["TopMetal1", 472.480, 261.920], ["TopMetal1", 548.080, 261.920], ["TopMetal1", 623.680, 261.920],
+  ["TopMetal1", 699.280, 261.920], ["TopMetal1", 774.880, 261.920], ["TopMetal1", 850.480, 261.920],
+  ["TopMetal1", 926.080, 261.920], ["TopMetal1", 1001.680, 261.920], ["TopMetal1", 1077.280, 261.920],
+  ["TopMetal1", 1152.880, 261.920], ["TopMetal1", 1228.480, 261.920], ["TopMetal1", 1304.080, 261.920],
+  ["TopMetal1", 1379.680, 261.920], ["TopMetal1", 1455.280, 261.920], ["TopMetal1", 1530.880, 261.920],
+  ["TopMetal1", 1606.480, 261.920], ["TopMetal1", 1682.080, 261.920], ["TopMetal1", 18.880, 337.520],
+  ["TopMetal1", 94.480, 337.520], ["TopMetal1", 170.080, 337.520], ["TopMetal1", 245.680, 337.520],
+  ["TopMetal1", 321.280, 337.520], ["TopMetal1", 396.880, 337.520], ["TopMetal1", 472.480, 337.520],
+  ["TopMetal1", 548.080, 337.520], ["TopMetal1", 623.680, 337.520], ["TopMetal1", 699.280, 337.520],
+  ["TopMetal1", 774.880, 337.520], ["TopMetal1", 850.480, 337.520], ["TopMetal1", 926.080, 337.520],
+  ["TopMetal1", 1001.680, 337.520], ["TopMetal1", 1077.280, 337.520], ["TopMetal1", 1152.880, 337.520],
+  ["TopMetal1", 1228.480, 337.520], ["TopMetal1", 1304.080, 337.520], ["TopMetal1", 1379.680, 337.520],
+  ["TopMetal1", 1455.280, 337.520], ["TopMetal1", 1530.880, 337.520], ["TopMetal1", 1606.480, 337.520],
+  ["TopMetal1", 1682.080, 337.520], ["TopMetal1", 18.880, 413.120], ["TopMetal1", 94.480, 413.120],
+  ["TopMetal1", 170.080, 413.120], ["TopMetal1", 245.680, 413.120], ["TopMetal1", 321.280, 413.120],
+  ["TopMetal1", 396.880, 413.120], ["TopMetal1", 472.480, 413.120], ["TopMetal1", 548.080, 413.120],
+  ["TopMetal1", 623.680, 413.120], ["TopMetal1", 699.280, 413.120], ["TopMetal1", 774.880, 413.120],
+  ["TopMetal1", 850.480, 413.120], ["TopMetal1", 926.080, 413.120], ["TopMetal1", 1001.680, 413.120],
+  ["TopMetal1", 1077.280, 413.120], ["TopMetal1", 1152.880, 413.120], ["TopMetal1", 1228.480, 413.120],
+  ["TopMetal1", 1304.080, 413.120], ["TopMetal1", 1379.680, 413.120], ["TopMetal1", 1455.280, 413.120],
+  ["TopMetal1", 1530.880, 413.120], ["TopMetal1", 1606.480, 413.120], ["TopMetal1", 1682.080, 413.120],
+  ["TopMetal1", 18.880, 488.720], ["TopMetal1", 94.480, 488.720], ["TopMetal1", 170.080, 488.720],
+  ["TopMetal1", 245.680, 488.720], ["TopMetal1", 321.280, 488.720], ["TopMetal1", 396.880, 488.720],
+  ["TopMetal1", 472.480, 488.720], ["TopMetal1", 548.080, 488.720], ["TopMetal1", 623.680, 488.720],
+  ["TopMetal1", 699.280, 488.720], ["TopMetal1", 774.880, 488.720], ["TopMetal1", 850.480, 488.720],
+  ["TopMetal1", 926.080, 488.720], ["TopMetal1", 1001.680, 488.720], ["TopMetal1", 1077.280, 488.720],
+  ["TopMetal1", 1152.880, 488.720], ["TopMetal1", 1228.480, 488.720], ["TopMetal1", 1304.080, 488.720],
+  ["TopMetal1", 1379.680, 488.720], ["TopMetal1", 1455.280, 488.720], ["TopMetal1", 1530.880, 488.720],
+  ["TopMetal1", 1606.480, 488.720], ["TopMetal1", 1682.080, 488.720], ["TopMetal1", 18.880, 564.320],
+  ["TopMetal1", 94.480, 564.320], ["TopMetal1", 170.080, 564.320], ["TopMetal1", 245.680, 564.320],
+  ["TopMetal1", 321.280, 564.320], ["TopMetal1", 396.880, 564.320], ["TopMetal1", 472.480, 564.320],
+  ["TopMetal1", 548.080, 564.320], ["TopMetal1", 623.680, 564.320], ["TopMetal1", 699.280, 564.320],
+  ["TopMetal1", 774.880, 564.320], ["TopMetal1", 850.480, 564.320], ["TopMetal1", 926.080, 564.320],
+  ["TopMetal1", 1001.680, 564.320], ["TopMetal1", 1077.280, 564.320], ["TopMetal1", 1152.880, 564.320],
+  ["TopMetal1", 1228.480, 564.320], ["TopMetal1", 1304.080, 564.320], ["TopMetal1", 1379.680, 564.320],
+  ["TopMetal1", 1455.280, 564.320], ["TopMetal1", 1530.880, 564.320], ["TopMetal1", 1606.480, 564.320],
+  ["TopMetal1", 1682.080, 564.320], ["TopMetal1", 18.880, 639.920], ["TopMetal1", 94.480, 639.920],
+  ["TopMetal1", 170.080, 639.920], ["TopMetal1", 245.680, 639.920], ["TopMetal1", 321.280, 639.920],
+  ["TopMetal1", 396.880, 639.920], ["TopMetal1", 472.480, 639.920], ["TopMetal1", 548.080, 639.920],
+  ["TopMetal1", 623.680, 639.920], ["TopMetal1", 699.280, 639.920], ["TopMetal1", 774.880, 639.920],
+  ["TopMetal1", 850.480, 639.920], ["TopMetal1", 926.080, 639.920], ["TopMetal1", 1001.680, 639.920],
+  ["TopMetal1", 1077.280, 639.920], ["TopMetal1", 1152.880, 639.920], ["TopMetal1", 1228.480, 639.920],
+  ["TopMetal1", 1304.080, 639.920], ["TopMetal1", 1379.680, 639.920], ["TopMetal1", 1455.280, 639.920],
+  ["TopMetal1", 1530.880, 639.920], ["TopMetal1", 1606.480, 639.920], ["TopMetal1", 1682.080, 639.920],
+  ["TopMetal1", 18.880, 715.520], ["TopMetal1", 94.480, 715.520], ["TopMetal1", 170.080, 715.520],
+  ["TopMetal1", 245.680, 715.520], ["TopMetal1", 321.280, 715.520], ["TopMetal1", 396.880, 715.520],
+  ["TopMetal1", 472.480, 715.520], ["TopMetal1", 548.080, 715.520], ["TopMetal1", 623.680, 715.520],
+  ["TopMetal1", 699.280, 715.520], ["TopMetal1", 774.880, 715.520], ["TopMetal1", 850.480, 715.520],
+  ["TopMetal1", 926.080, 715.520], ["TopMetal1", 1001.680, 715.520], ["TopMetal1", 1077.280, 715.520],
+  ["TopMetal1", 1152.880, 715.520], ["TopMetal1", 1228.480, 715.520], ["TopMetal1", 1304.080, 715.520],
+  ["TopMetal1", 1379.680, 715.520], ["TopMetal1", 1455.280, 715.520], ["TopMetal1", 1530.880, 715.520],
+  ["TopMetal1", 1606.480, 715.520], ["TopMetal1", 1682.080, 715.520], ["TopMetal1", 18.880, 791.120],
+  ["TopMetal1", 94.480, 791.120], ["TopMetal1", 170.080, 791.120], ["TopMetal1", 245.680, 791.120],
+  ["TopMetal1", 321.280, 791.120], ["TopMetal1", 396.880, 791.120], ["TopMetal1", 472.480, 791.120],
+  ["TopMetal1", 548.080, 791.120], ["TopMetal1", 623.680, 791.120], ["TopMetal1", 699.280, 791.120],
+  ["TopMetal1", 774.880, 791.120], ["TopMetal1", 850.480, 791.120], ["TopMetal1", 926.080, 791.120],
+  ["TopMetal1", 1001.680, 791.120], ["TopMetal1", 1077.280, 791.120], ["TopMetal1", 1152.880, 791.120],
+  ["TopMetal1", 1228.480, 791.120], ["TopMetal1", 1304.080, 791.120], ["TopMetal1", 1379.680, 791.120],
+  ["TopMetal1", 1455.280, 791.120], ["TopMetal1", 1530.880, 791.120], ["TopMetal1", 1606.480, 791.120],
+  ["TopMetal1", 1682.080, 791.120],
 ]
