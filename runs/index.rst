@@ -37,4 +37,10 @@ Hold, overflow and DRC counts appear once routing is part of the flow.
                       release bars
    R12   ``0eeb06b``  clean rebuild,        top      0.000     0.000     0.067   1         0     0.602 cells
                       release bars
+   R13   ``888103a``  GDS, area recovery    channel  0.000     0.000     n/a     0         0     0.600 cells
+   R13   ``888103a``  GDS, area recovery    top      0.000     0.000     n/a     2         0     0.542 cells
+   R14   ``6963d9b``  whole sign-off,       channel  0.000     0.000     0.091   0         0     0.600 cells
+                      release 1.1
+   R14   ``6963d9b``  whole sign-off,       top      0.000     0.000     0.066   2         0     0.536 cells
+                      release 1.1
    ====  ===========  ====================  =======  ========  ========  ======  ========  ====  ===========
