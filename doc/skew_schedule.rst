@@ -329,9 +329,12 @@ below the plan, by 0.051 ns at most with sign-off's parasitics.
 In shift mode ``scan_clk`` drives both trees through the muxes. It rises
 in the same gap to the ``core_clk`` and ``cfg_clk`` muxes and runs on
 west along the middle channel to the ``smp_clk`` mux in the sample band.
-Inside the partition ``smp_clk`` is delayed at its root to the mean of
-``core_clk`` (in run R10 one ``sg13g2_dlygate4sd1_1`` left 0.028 ns of a
-0.422 ns gap), so the partition's two clock pins must arrive together. In
+In release 1.0 the partition's ``smp_clk`` tree was delayed at its root
+to the mean of ``core_clk`` (in run R10 one ``sg13g2_dlygate4sd1_1`` left
+0.028 ns of a 0.422 ns gap). From release 1.1 on it keeps its own latency,
+and the few shift paths between the two trees are padded in the partition,
+because the delay had to be made up again on every sample input at the
+top (run R13). The partition's two clock pins still arrive together. In
 run R10 the ``core_clk`` side came 0.374 ns early at placement, and a chain
 on the scan inputs of the ``core_clk`` and ``cfg_clk`` muxes delays it,
 which leaves the functional clocks alone. Where the ``smp_clk`` side is

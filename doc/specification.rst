@@ -699,6 +699,65 @@ a partition no taller than about 771 um, whose core leaves 0.39 mm2 at 62%
 for standard cells with their scan twins and growth, against the 0.64 mm2
 that a partition places at ``LANES = 2``.
 
+9.4 Area by unit and kind
+-------------------------
+
+The placed standard-cell area of each level is broken down by unit (the
+first level of the hierarchy) and by kind, beside the area of the
+synthesized netlist. The kinds are plain flip-flops, the extra area of their
+scan twins, latches, clock gates, combinational logic, clock tree and trunk
+cells, repair buffers, hold buffers, antenna diodes and tie cells. A cell
+inserted by the flow is charged to the unit that drives it, and clock, hold
+and tie cells to the unit that they serve. ``make area-breakdown`` measures
+it and fails unless its totals agree with the synthesis report and the area
+measurement of the same databases.
+
+The fixed part is the area that the function holds at one sample per cycle.
+In a partition it is the window buffers, the reference array, the
+correlator copy, the corner-turn and the capture FIFO, and at the top it is
+the FFT. Release 1.0 gave the figures below (run R12, measured in run R13).
+
+.. table:: Routed area of release 1.0
+
+   ================================  ===============  ===========
+   Figure                            ``pca_channel``  ``pca_top``
+   ================================  ===============  ===========
+   Synthesized standard cells        0.554 mm2        0.475 mm2
+   Routed standard cells             0.651 mm2        0.602 mm2
+   Scan twins, extra area            0.044 mm2        0.051 mm2
+   Clock tree and trunk cells        0.024 mm2        0.020 mm2
+   Repair buffers                    0.033 mm2        0.041 mm2
+   Hold buffers                      0.003 mm2        0.011 mm2
+   Tie cells                         0.008 mm2        0.008 mm2
+   Fixed part                        0.259 mm2        0.319 mm2
+   Rest                              0.392 mm2        0.283 mm2
+   Budget for a 7.0 mm2 die          0.41 mm2         0.42 mm2
+   ================================  ===============  ===========
+
+The fixed part alone takes 63% of a partition's budget and 76% of the
+top's, so the rest would have to fall by 61% in a partition and by 64% at
+the top to reach a 7.0 mm2 die. The outline of the requirements is
+therefore not expected at fixed function.
+
+9.5 Area recovery
+-----------------
+
+Release 1.1 takes area out of the design without changing its function or
+any cycle that a port shows (run R13). Three attempts were made: shared and
+narrower arithmetic inside the existing cycles, implementation settings,
+and a floorplan derived afresh. The kept changes give a partition of
+510,296 um2 synthesized and 600,144 um2 routed on a die of 1731.36 x 865.62
+um (1.499 mm2), and a top of 418,639 um2 synthesized and 535,896 um2
+routed. The partition's die margin is 5.04 um and the top's 10.08 um on the
+west and 11.34 um on the south and north, since neither grid has a ring.
+
+The top's strip then sets its width (core width 2268.6 um from the strip
+rule against 2260.9 um from the utilization target), so further top
+savings gain no die. The die is 2319.36 x 3519.18 um (8.162 mm2, height
+over width 1.52), 7.0% below release 1.0, and the routed utilizations are
+62.8% and 60.5% (run R14). The requirements' 7.0 mm2 remains 1.16 mm2
+away, because the fixed part of section 9.4 and the strip rule bound it.
+
 10. Implementation
 ==================
 
@@ -719,9 +778,11 @@ the tree and fed from an earlier tap through a head cell beside the tap and
 a leaf buffer beside each pin, so that they arrive 0.7 ns before the mean
 register arrival at the slow corner (offset CT). The offset is defined and
 measured at the slow corner; at the fast corner the same cells give about
-0.3 ns. The ``smp_clk`` tree is delayed at its root to the ``core_clk``
-tree's mean arrival, because in scan shift both pins carry ``scan_clk``.
-Hold is repaired in both modes with a margin of 0.1 ns. Each SRAM read net
+0.3 ns. The ``smp_clk`` tree keeps its own latency. In scan shift both
+pins carry ``scan_clk``, and the few paths between the two trees get hold
+buffers in the partition, which costs far less than delaying the
+``smp_clk`` tree and then padding every sample input at the top. Hold is
+repaired in both modes with a margin of 0.1 ns. Each SRAM read net
 longer than 100 um gets a buffer beside its pin, and every partition input
 gets an antenna diode for the top's wires.
 
@@ -736,10 +797,19 @@ accumulator banks stand at the east edge of the southern half in four
 pairs, each an MX bank below a 64.26 um corridor and an R0 bank above it.
 The top bank is turned to MX, so that its pins face the accumulator's
 logic north of the stack. The grid has Metal1 rails, TopMetal1 stripes in
-VDD and VSS pairs about 146.5 um apart and TopMetal2 straps that join the
-partitions' TopMetal1 supply pins. One stripe pair stands over the rows
-under the banks' halo and one in the sample band, so that the via stacks
-of the stripes leave the logic column's vertical tracks free.
+VDD and VSS pairs and TopMetal2 straps that join the partitions' TopMetal1
+supply pins. One stripe pair stands in the sample band and the last over
+the middle of the banks, and the pitch between them (171.16 um in release
+1.1) is the one nearest 150 um that keeps every pair out of the gap, the
+logic column and the banks' halo, so that the via stacks leave the logic
+column's vertical tracks and the wires that cross over the banks free. The
+die adds 10.08 um on the west, 11.34 um on the south and north and 40.32 um
+on the east, and a partition's die adds 5.04 um to its core in x and
+7.56 um in y, since neither grid has a ring.
+
+Each channel's sample ports and ``smp_clk`` scan chain ends count from
+that partition's ``smp_clk`` pin, where the partition's own constraints
+start, and in flat timing from the leaf cell that drives the pin.
 
 The ``core_clk`` and ``cfg_clk`` multiplexers stand at mid-height in the
 gap between the partition column and the logic column, fed from their
@@ -762,30 +832,32 @@ cell into an output port buffer gets a repeater at its middle.
 10.3 Margins as built
 ---------------------
 
-The signed-off run R10 leaves the margins below at the slow corner in mode
-``func``, unless another corner or mode is named. Setup slack reads 0.000
-ns at both levels, because latches borrow up to their slack, so the
-flip-flop, SRAM and borrow figures come from ``make measure``.
+The signed-off run R14 (release 1.1) leaves the margins below at the slow
+corner in mode ``func``, unless another corner or mode is named. Setup
+slack reads 0.000 ns at both levels, because latches borrow up to their
+slack, so the flip-flop, SRAM and borrow figures come from ``make
+measure``. Release 1.0's figures (run R10) are given beside them.
 
-.. table:: Margins, run R10
+.. table:: Margins, runs R14 and R10
 
-   ==========================================  ===============  ===========
-   Figure                                      ``pca_channel``  ``pca_top``
-   ==========================================  ===============  ===========
-   Setup, flip-flop and partition-pin ends     0.459 ns         0.121 ns
-   Setup, SRAM inputs                          4.529 ns         0.829 ns
-   Largest latch borrow, share of open phase   1.361 ns, 35%    1.162 ns, 30%
-   Slack after borrowing                       1.584 ns         0.599 ns
-   Hold, worst mode and corner                 0.084 ns         0.067 ns
-   Hold, flat (shift, fast)                                     0.071 ns
-   Hold buffers, share of cell area            0.42%            1.82%
-   Static IR drop, worst rail                  0.083%           0.29%
-   ==========================================  ===============  ===========
+   ==========================================  ===============  ===============  ===============
+   Figure                                      ``pca_channel``  ``pca_top``      R10, both
+   ==========================================  ===============  ===============  ===============
+   Setup, flip-flop and partition-pin ends     0.329 ns         0.253 ns         0.459, 0.121 ns
+   Setup, SRAM inputs                          4.200 ns         1.072 ns         4.529, 0.829 ns
+   Largest latch borrow, share of open phase   1.564 ns, 41%    1.159 ns, 30%    35%, 30%
+   Slack after borrowing                       0.996 ns         0.724 ns         1.584, 0.599 ns
+   Hold, worst mode and corner                 0.091 ns         0.066 ns         0.084, 0.067 ns
+   Hold, flat (shift, fast)                                     0.031 ns         0.071 ns
+   Hold buffers, share of cell area            0.45%            1.87%            0.42%, 1.82%
+   Static IR drop, worst rail                  0.077%           0.25%            0.083%, 0.29%
+   ==========================================  ===============  ===============  ===============
 
 The hold repair margins of 0.1 ns (partition) and 0.08 ns (top) thus leave
-0.067 to 0.084 ns at sign-off, and the 2% hold-buffer budget is 0.18 points
-from full at the top, where the sample inputs carry most of the buffers
-(the Rectorite-PCA clock skew schedule, section 2.2).
+0.066 to 0.091 ns at sign-off, and flat hold in shift mode keeps 0.031 ns.
+The 2% hold-buffer budget is 0.13 points from full at the top, where the
+sample and scan inputs and the shift-mode outputs carry most of the
+buffers (the Rectorite-PCA clock skew schedule, section 2.2).
 
 10.4 RTL freeze
 ---------------
@@ -798,3 +870,9 @@ levels pass gate simulation and the comparison of the final netlist with
 the RTL in run R8. From the freeze on, an RTL change needs a reason from a
 report, a review finding or a failing test, and its run record names which.
 Coverage runs in CI from the freeze on.
+
+The area recovery of release 1.1 changed the RTL under that rule, with the
+die-area row of the pending list as its reason (run R13). Every changed
+module was compared cycle by cycle with its release 1.0 copy, the
+testbench and the model's cases were locked meanwhile, and release 1.1's
+RTL at commit ``7cb0927`` is frozen in turn.
