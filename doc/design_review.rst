@@ -207,9 +207,9 @@ plan and was settled in the specification.
 3. Implementation findings
 ==========================
 
-The whole sign-off runs (R5 to R9) and the hand-off of run R10 showed
-eight more faults in the implementation. Each is listed with the run
-that covers it.
+The whole sign-off runs (R5 to R9), the hand-off of run R10 and the
+release of run R12 showed ten more faults in the implementation. Each is
+listed with the run that covers it.
 
 .. list-table:: Implementation findings
    :header-rows: 1
@@ -242,7 +242,14 @@ that covers it.
        pairs placed off the logic column, the top bank facing north, an
        east margin onto which the bank corridors open, no vertical reserve
        at the top, and top wires kept out of the partitions.
-     - Run R9: one track over capacity on one gcell edge, no router marker.
+     - Run R9: one track over capacity on one gcell edge, no router
+       marker. In run R13 the last stripe pair moved from the banks' west
+       halo, beside which that edge lay, to the middle of the banks. That
+       edge is clear, but release 1.1 (run R14) keeps two tracks over
+       capacity where a partition channel meets the gap, with no router
+       marker. A 15.12 um channel cleared them and took the top's
+       utilization below 60%, so the item stays open in
+       ``signoff/pending``.
    * - RF-3
      - The top's DRC never finished: the extra rules were killed for want
        of memory beside other runs (runs R6 and R8).
@@ -290,7 +297,34 @@ that covers it.
        found while the hand-off netlist was read back. Its sinks were
        moved to the scheduled taps after the tree builder had placed it.
      - minor
-     - None at this stage: it costs power only, sign-off passes with it,
-       and no layout change is made for the release. The flow should
-       remove tree buffers left without load once the sinks are moved.
-     - Open. The integration notes list it.
+     - The clock stage removes every buffer or inverter whose output
+       reaches no pin once the sinks are on their taps, at both levels,
+       and the routed check fails on any left. On run R12's routed top
+       the check reports ``1 without a load, such as
+       clkbuf_leaf_1__0939_``.
+     - Runs R13 and R14: the routed check passes at both levels, and the
+       clock stage of R14 removed the top's one such buffer. Release 1.0
+       keeps it.
+   * - RF-9
+     - The README named release 1.0 by a tag, which does not reach the
+       repository that others receive.
+     - minor
+     - Every release is named by its commit in the README and in
+       ``runs/releases.csv`` (release, commit, flow commit, run and
+       verdicts), with the way to rebuild it while the main line moves on.
+     - Release 1.0: commit ``31d0983``, flow of ``0eeb06b``, run R12.
+   * - RF-10
+     - The supply feed tables that ``make power-feeds`` writes into both
+       sign-off configurations named a local build folder by its absolute
+       path.
+     - minor
+     - The header names the layout relative to the project, and the
+       script stops on a layout outside it.
+     - Regenerated from run R12's top layout: tables unchanged but for the
+       header. Run R14's tables name ``build/pca_top/final.def``.
+
+Two surviving mutants of release 1.0 remain weaknesses of the testbench (a
+channel's 512th pulse, and periods of two channels out of step), and run
+R14 adds one (a bank read right after an accumulation). The testbench is
+locked, so their runs come with its next change. The testbench's README
+lists every survivor with its reason.
