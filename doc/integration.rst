@@ -17,25 +17,25 @@ edge and the control fabric on its north edge. Clocks, resets and test
 controls enter on the south edge. The function of every port and register is
 given in the Rectorite-PCA interface document.
 
-Every figure in these notes is from run R10, made by ``make signoff`` from a
-clean checkout of commit ``ee60a59``, unless another run is named. In run
-R10 both levels gave SIGNOFF PASS in the modes ``func`` and ``shift`` at the
+Every figure in these notes describes release 1.1 and is from run R14, made
+by ``make signoff`` from a clean checkout of commit ``6963d9b``, unless
+another run is named. In run R14 both levels gave SIGNOFF PASS in the modes ``func`` and ``shift`` at the
 slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C)
 corners.
 
 The outline is given below.
 
-.. table:: Outline, run R10
+.. table:: Outline, run R14
 
    =============================  ==============================
    Figure                         Value
    =============================  ==============================
-   Die                            2394.24 x 3666.60 um, 8.779 mm2
-   Core                           2333.76 x 3621.24 um
-   Margin, west                   20.16 um
-   Margin, south and north        22.68 um
+   Die                            2319.36 x 3519.18 um, 8.162 mm2
+   Core                           2268.96 x 3496.50 um
+   Margin, west                   10.08 um
+   Margin, south and north        11.34 um
    Margin, east                   40.32 um
-   Partition die                  1791.84 x 895.86 um
+   Partition die                  1731.36 x 865.62 um
    =============================  ==============================
 
 2. Clocks
@@ -64,19 +64,19 @@ same insertion delay, measured from this block's clock pin, so that a budget
 means the same on both sides. The mean arrivals are listed below, with the
 largest difference between a port register of the block and that mean.
 
-.. table:: Mean register arrival from the clock pin, run R10
+.. table:: Mean register arrival from the clock pin, run R14
 
    ==========================  =========  =========  =========  ==================
    Clock                       Slow       Typical    Fast       Port registers
    ==========================  =========  =========  =========  ==================
-   ``core_clk``, ``func``      2.94 ns    1.85 ns    1.23 ns    within 0.076 ns
-   ``cfg_clk``, ``func``       2.83 ns    1.76 ns    1.16 ns    within 0.015 ns
-   ``scan_clk``, ``shift``     3.38 ns    2.12 ns    1.42 ns    within 0.124 ns
+   ``core_clk``, ``func``      3.06 ns    1.92 ns    1.29 ns    within 0.061 ns
+   ``cfg_clk``, ``func``       3.07 ns    1.92 ns    1.28 ns    within 0.007 ns
+   ``scan_clk``, ``shift``     3.53 ns    2.21 ns    1.49 ns    within 0.099 ns
    ==========================  =========  =========  =========  ==================
 
-``core_clk`` reaches every register of the block within 3.19 ns of its pin at
-the slow corner, with a skew of 0.32 ns outside the scheduled SRAM offsets
-(flat timing of run R10).
+``core_clk`` reaches every register of the block within 3.28 ns of its pin at
+the slow corner, with a skew of 0.26 ns outside the scheduled SRAM offsets
+(flat timing of run R14).
 
 2.3 Phase of ``cfg_clk``
 ------------------------
@@ -94,14 +94,19 @@ own skew budget.
 ---------------
 
 ``smp_clk`` enters on the west edge at mid-height, beside the sample pins.
-No ``smp_clk`` register lies in the top itself, so the sample budgets (input
-delay 0.8 ns to 4.0 ns) count from the ``smp_clk`` edge at this pin. The
-capture block must launch the samples so that they reach the block's pins
-within that window after its own ``smp_clk`` edge reaches the ``smp_clk``
-pin. Inside each partition the ``smp_clk`` registers lie 1.25 ns (slow),
-0.79 ns (typical) and 0.52 ns (fast) behind the partition pin. Only the
-sample FIFO of each partition crosses between ``smp_clk`` and
-``core_clk``.
+No ``smp_clk`` register lies in the top itself. The top carries ``smp_clk``
+from this pin to the ``smp_clk`` pin of each partition, and each channel's
+sample budgets (input delay 0.8 ns to 4.0 ns) count from the ``smp_clk``
+edge at that channel's partition pin (``u_channelC/smp_clk``), where the
+partition's own timing starts. The capture block must launch the samples of
+channel C so that they reach the block's pins within that window after the
+``smp_clk`` edge reaches that partition pin. The delay of the top's trunk
+from the ``smp_clk`` pin to the partition pins was not measured in run R14.
+
+Inside each partition the ``smp_clk`` registers lie 0.90 ns (slow), 0.58 ns
+(typical) and 0.40 ns (fast) behind the partition pin. The partition's
+``smp_clk`` tree is not delayed to match its ``core_clk`` tree. Only the
+sample FIFO of each partition crosses between ``smp_clk`` and ``core_clk``.
 
 3. Resets
 =========
@@ -153,21 +158,21 @@ block's TopMetal2 straps, which run across the whole width from the west
 edge to the east edge. The table below gives their positions, measured from
 the lower left corner of the block.
 
-.. table:: Supply pins, run R10
+.. table:: Supply pins, run R14
 
    =====  =========  ======  ======  ==========  ==========================
    Net    Layer      Count   Width   Pitch       Centre of the first and last
    =====  =========  ======  ======  ==========  ==========================
-   VSS    TopMetal2  48      4.0 um  75.6 um     y = 42.68 and 3595.88 um
-   VDD    TopMetal2  48      4.0 um  75.6 um     y = 80.48 and 3633.68 um
+   VSS    TopMetal2  46      4.0 um  75.6 um     y = 31.34 and 3433.34 um
+   VDD    TopMetal2  46      4.0 um  75.6 um     y = 69.14 and 3471.14 um
    =====  =========  ======  ======  ==========  ==========================
 
 VSS and VDD straps alternate every 37.8 um. The chip's grid must join every
-strap at both of its ends on the west and east edges, which gives 96 feed
+strap at both of its ends on the west and east edges, which gives 92 feed
 points per net. That is the feed with which the block's static drop was
 judged, and a feed at fewer points has not been analysed. The pins also
 carry the ends of four TopMetal1 stripes per net on the north and south
-edges (VDD at x = 28.34, 1932.71, 2079.20 and 2225.69 um, VSS 5.2 um west
+edges (VDD at x = 19.36, 1902.12, 2073.28 and 2244.44 um, VSS 5.2 um west
 of each, 2.2 um wide). These are not feed points, and the chip does not
 need to connect them.
 
@@ -176,15 +181,17 @@ need to connect them.
 
 The grid that the chip's straps feed is built as listed below.
 
-.. table:: Supply grid, run R10
+.. table:: Supply grid, run R14
 
    ==========  ==========  ============================================================
    Level       Layer       Shapes
    ==========  ==========  ============================================================
    Top         TopMetal2   horizontal straps, 4.0 um at 75.6 um per net, the supply pins
    Top         TopMetal1   vertical VDD and VSS pairs of 2.2 um stripes 3.0 um apart,
-                           one pair in the sample band and three pairs 146.49 um
-                           apart in the east strip
+                           one pair in the sample band and three pairs 171.16 um
+                           apart over the accumulator SRAMs, the middle pair
+                           over their centre line
+   Top         Metal5      2.0 um stripes at 15.12 um over each SRAM's supply pins
    Top         Metal1      0.44 um rails along every row
    Partition   TopMetal1   the partition's supply pins, joined by the top's straps
    Partition   Metal5      2.0 um stripes at 15.12 um over each SRAM's supply pins
@@ -199,19 +206,19 @@ testbench's workload, in which all four channels are fed at the rated pulse
 interval for 368.8 us. The currents per rail follow from it at 1.20 V and are listed
 below. They are estimates for other workloads.
 
-.. table:: Power and current from the workload, run R10
+.. table:: Power and current from the workload, run R14
 
    ====================================  ==========  ===================
    Part                                  Power       Current per rail
    ====================================  ==========  ===================
-   Block                                 63.24 mW    52.7 mA
-   Four partitions, 12.44 mW each        49.75 mW    41.5 mA
-   Top logic, clock trees and 8 SRAMs    13.49 mW    11.2 mA
+   Block                                 61.64 mW    51.4 mA
+   Four partitions, 12.21 mW each        48.83 mW    40.7 mA
+   Top logic, clock trees and 8 SRAMs    12.80 mW    10.7 mA
    ====================================  ==========  ===================
 
-VDD carries the current in and VSS carries it out. Spread over the 96 feed
-points of a net this is 0.55 mA per strap end on average. The largest
-current in one segment of the top's grid is 0.99 mA on VDD and 1.05 mA on
+VDD carries the current in and VSS carries it out. Spread over the 92 feed
+points of a net this is 0.56 mA per strap end on average. The largest
+current in one segment of the top's grid is 1.03 mA on VDD and 1.18 mA on
 VSS.
 
 4.4 IR drop
@@ -223,19 +230,19 @@ grid, the limits that sign-off applied at each level. Both were judged with
 ideal supplies at the strap ends, so the drop of the chip's grid up to those
 ends is not in these figures. The figures are listed below.
 
-.. table:: Static IR drop, run R10
+.. table:: Static IR drop, run R14
 
    ======================================================  =========  =========
    Figure                                                  VDD        VSS
    ======================================================  =========  =========
-   Top's grid, worst cell                                  0.241%     0.287%
-   Partition's own grid, worst cell                        0.083%     0.073%
-   Top at a partition pin plus the partition's own, worst  0.150%     0.134%
-   Left to the chip's grid within 3%                       2.76%      2.71%
+   Top's grid, worst cell                                  0.196%     0.248%
+   Partition's own grid, worst cell                        0.052%     0.077%
+   Top at a partition pin plus the partition's own, worst  0.118%     0.137%
+   Left to the chip's grid within 3%                       2.80%      2.75%
    ======================================================  =========  =========
 
-The worst drop of both rails lies in the top at the centre of the
-``core_clk`` trunk. The share left to the chip is 3% less the block's worst
+The worst drop of both rails lies in the top at buffers of the ``core_clk``
+trunk. The share left to the chip is 3% less the block's worst
 figure for that rail, and rests on the workload above.
 
 5. Placement
@@ -255,35 +262,38 @@ strip.
 --------
 
 Every signal pin is a rectangle of 0.20 x 0.72 um that reaches 0.72 um into
-the block from its edge, on a pitch of at least 0.84 um. The pins lie on the
-edges listed below.
+the block from its edge, on a pitch of at least 0.84 um. The one exception
+is ``smp_rst_n``, which lies between ``ch0_smp_data[28]`` and
+``ch0_smp_data[29]``, 0.42 um from each. The pins lie on the edges listed
+below.
 
-.. table:: Pin sides, run R10
+.. table:: Pin sides, run R14
 
    ======  =======  ==================================  ==============================
    Edge    Layer    Pins                                Position
    ======  =======  ==================================  ==============================
-   West    Metal3   ``ch0_smp_*``                       y = 2913.12 to 2941.68 um
-   West    Metal3   ``ch1_smp_*``                       y = 2005.92 to 2034.48 um
-   West    Metal3   ``ch2_smp_*``                       y = 1098.72 to 1127.28 um
-   West    Metal3   ``ch3_smp_*``                       y = 191.52 to 220.08 um
-   West    Metal3   ``smp_clk``                         y = 1833.30 um
-   West    Metal3   ``smp_rst_n``                       y = 3264.66 um
-   East    Metal3   ``res_data``, ``res_valid``,        y = 1919.82 to 2167.62 um
+   West    Metal3   ``ch0_smp_*``                       y = 2759.40 to 2787.96 um
+   West    Metal3   ``ch1_smp_*``                       y = 1882.44 to 1911.00 um
+   West    Metal3   ``ch2_smp_*``                       y = 1005.48 to 1034.04 um
+   West    Metal3   ``ch3_smp_*``                       y = 128.52 to 157.08 um
+   West    Metal3   ``smp_clk``                         y = 1759.80 um
+   West    Metal3   ``smp_rst_n``                       y = 2776.62 um
+   East    Metal3   ``res_data``, ``res_valid``,        y = 1903.02 to 2149.14 um
                     ``res_ready``
-   North   Metal2   ``axi_*``, ``cfg_rst_n``            x = 1842.72 to 2391.84 um
-   South   Metal2   ``core_clk``                        x = 1835.04 um
-   South   Metal2   ``cfg_clk``                         x = 1839.84 um
-   South   Metal2   ``scan_clk``                        x = 1842.72 um
-   South   Metal2   ``core_rst_n``                      x = 1851.36 um
-   South   Metal2   ``scan_mode``, ``scan_en``,         x = 1843.68 to 2391.84 um
+   North   Metal2   ``axi_*``, ``cfg_rst_n``            x = 1772.64 to 2316.96 um
+   South   Metal2   ``core_clk``                        x = 1764.48 um
+   South   Metal2   ``cfg_clk``                         x = 1769.28 um
+   South   Metal2   ``scan_clk``                        x = 1773.60 um
+   South   Metal2   ``core_rst_n``                      x = 1772.64 um
+   South   Metal2   ``scan_mode``, ``scan_en``,         x = 1774.56 to 2307.36 um
                     ``scan_in``, ``scan_out``
    ======  =======  ==================================  ==============================
 
 Each sample pin stands at the height of the partition pin that it feeds, so
 the capture block's wires can run straight across the west edge. Every
-signal pin is buffered inside the block (``sg13g2_buf_8`` on the clock
-pins, ``sg13g2_buf_4`` on the others), and every input carries an
+signal pin is buffered inside the block, with an ``sg13g2_buf_8`` on each
+clock pin and a buffer or hold delay cell sized by timing repair on the
+others, and every input carries an
 ``sg13g2_antennanp`` diode beside the first cell that it drives, so the
 chip's wire into an input does not reach a gate of the block without a
 diode.
@@ -318,6 +328,8 @@ In shift mode every port is timed on ``scan_clk`` with 8.0 ns for the
 tester's input and output delay, counted from the mean ``scan_clk``
 arrival of section 2.2. In ``func`` each chain's ``scan_in`` and
 ``scan_out`` pins are timed on the clock of their chain at half its period.
+The ``smp_clk`` chain of channel C counts, like its samples, from the
+``smp_clk`` edge at that channel's partition pin (section 2.4).
 
 6.2 Chains
 ----------
@@ -325,19 +337,22 @@ arrival of section 2.2. In ``func`` each chain's ``scan_in`` and
 The chains are stitched by location in the layout and have the lengths
 listed below.
 
-.. table:: Scan chains, run R10
+.. table:: Scan chains, run R14
 
    ===========  ===================  ============  =========  ====================
    Chains       Level                Clock         Length     Scan pins
    ===========  ===================  ============  =========  ====================
-   6c to 6c+4   channel c (0 to 3)   ``core_clk``  542 each   ``scan_in[6c+4:6c]``
+   6c to 6c+4   channel c (0 to 3)   ``core_clk``  398, 399   ``scan_in[6c+4:6c]``
    6c+5         channel c (0 to 3)   ``smp_clk``   318        ``scan_in[6c+5]``
-   24 to 28     top                  ``core_clk``  682 each   ``scan_in[28:24]``
+   24 to 28     top                  ``core_clk``  581, 582   ``scan_in[28:24]``
    29           top                  ``cfg_clk``   131        ``scan_in[29]``
    ===========  ===================  ============  =========  ====================
 
-``scan_out`` has the same bit numbers as ``scan_in``. The chains hold 15,653
-flip-flops in all, and a full load takes 682 ``scan_clk`` cycles (27.3 us).
+``scan_out`` has the same bit numbers as ``scan_in``. In each channel chains
+6c, 6c+2 hold 398 flip-flops and chains 6c+1, 6c+3 and 6c+4 hold 399. At
+the top chains 24 to 27 hold 581 and chain 28 holds 582. The chains hold
+12,281 flip-flops in all, and a full load takes 582 ``scan_clk`` cycles
+(23.3 us).
 The latch arrays of the partitions and of the FFT and the SRAMs are not in
 any chain.
 
@@ -364,13 +379,13 @@ None of these pins reaches a port of the block.
 7. Views
 ========
 
-``make handoff HANDOFF_RUN=R12`` builds the views of release 1.0 below from
-the databases of run R12, one folder per level under ``build/handoff``. Run
-R12 rebuilt the layout of run R10 from a clean checkout, with the same
-netlists, DEF and views, and passed the release bars. It first checks
-that each level's sign-off report says PASS and that every file that
-sign-off read still has its recorded sha256, so a view can come only from
-the signed-off layout. Every text file opens with a comment that names the
+``make handoff HANDOFF_RUN=R14`` builds the views of release 1.1 below from
+the databases of run R14, one folder per level under ``build/handoff``,
+11 files for each level and 396 MB in all. Their headers name run R14 and
+commit ``cb5ccdc``, which adds only run records to ``6963d9b``. The target
+first checks that each level's sign-off report says PASS and that every
+file that sign-off read still has its recorded sha256, so a view can come
+only from the signed-off layout. Every text file opens with a comment that names the
 run, the commit, the source database and the sign-off verdict, and
 ``manifest.tsv`` gives the sha256 and source of every file, the GDS
 included.
@@ -402,45 +417,42 @@ pin of its own in the models, so the chip's constraints must define it as
 ``core_clk`` divided by 2, as section 2.3 describes.
 
 The partition's models are the ones that the top's sign-off read in run
-R10, and were written with the flow's nominal extraction at every corner.
+R14, and were written with the flow's nominal extraction at every corner.
 The top's own LEF and Liberty are new: they read sign-off's SPEF of each
 corner, and no sign-off run judged them. ``make handoff`` reads every view
 back, compares each abstract's size with its die, and checks that
 clock-to-output falls from slow to typical to fast on three or four
-outputs of each level (``res_valid`` 4.15 to 6.05 ns slow, 1.72 to 2.58 ns
-fast at the top in run R12, an estimate). The models were not compared with flat
+outputs of each level (``res_valid`` 4.44 to 6.32 ns slow, 1.84 to 2.69 ns
+fast at the top in run R14, an estimate). The models were not compared with flat
 timing of the routed block.
 
 8. Estimates and items not checked
 ==================================
 
-The items below rest on a model or were not checked in run R10.
+The items below rest on a model or were not checked in run R14.
 
-- The static IR drop rests on ideal supplies at the 96 strap ends of each
+- The static IR drop rests on ideal supplies at the 92 strap ends of each
   net. Dynamic drop and electromigration were not judged.
 - Power and the currents of section 4.3 are at the typical corner with the
   testbench's workload. The activity comes from a simulation without cell
   delays, so glitch power is left out. The SRAMs' access energy is added
   from the workload's access rates (0.1636 mW per top SRAM, 0.0975 mW per
   partition SRAM), because the power analysis counts only a fraction of it.
-  Every partition counts in the top with the 12.44 mW of its own run.
+  Every partition counts in the top with the 12.21 mW of its own run.
 - The slow and fast parasitics are the nominal extraction with its
   capacitance scaled by 1.12 and 0.88, because the kit's extraction rules
   are nominal only.
 - The top's own LEF and Liberty views are abstract models and were not
   judged by sign-off.
 - DRC at the top treats the partitions and the SRAMs as black boxes. The
-  partitions passed DRC and LVS in their own sign-off of run R10, and the
+  partitions passed DRC and LVS in their own sign-off of run R14, and the
   SRAMs are the kit's. Metal density was not checked at either level, and
   the flow inserts no metal fill.
-- One leaf buffer of the top's ``core_clk`` tree (``clkbuf_leaf_1__0939_``,
-  ``sg13g2_buf_16``) drives no load, because its sinks were moved to the
-  scheduled taps after the tree was built. It costs power only, and was
-  left in place, since no layout change is made at this stage (Rectorite-PCA
-  design review findings, RF-8).
 - The tolerance of the block to a phase error between ``cfg_clk`` and
   ``core_clk`` at the pins was not analysed.
+- The delay of the top's ``smp_clk`` trunk from the ``smp_clk`` pin to the
+  partition pins, from which the sample budgets count, was not measured.
 - Scan is timed in shift mode only. No test patterns have been generated.
   A shift simulation through every chain (``make scan-shift-pca_channel``
   and ``scan-shift-pca_top``) passed 6 of 6 and 30 of 30 chains on the
-  final netlists of run R10, run apart from ``make signoff``.
+  final netlists of run R14, run apart from ``make signoff``.

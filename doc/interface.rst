@@ -333,23 +333,24 @@ the control fabric on the north) must therefore be clocked with the same
 insertion delay from the chip clock as this block's registers, so that a
 budget means the same on both sides. The mean arrival at the block's
 registers, from the clock port, is given below for the routed top of run
-R10 (commit ``ee60a59``).
+R14 (release 1.1, commit ``6963d9b``).
 
-No ``smp_clk`` register lies in the top itself, so the sample budgets and
-the ``smp_clk`` scan chain budgets count from the ``smp_clk`` port. The
-partitions' ``smp_clk`` registers lie 1.25 ns behind their partition pin at
-the slow corner (run R10), and the top's trunk comes before that; the top
-delays the sample inputs for hold. The partitions' scan outputs are built
+No ``smp_clk`` register lies in the top itself. Each channel's sample
+budgets and its ``smp_clk`` scan chain budgets count from the ``smp_clk``
+edge at that channel's partition pin, where the partition's own timing
+starts. The partitions' ``smp_clk`` registers lie 0.90 ns behind that pin
+at the slow corner (0.58 ns typical, 0.40 ns fast, run R14). Release 1.0
+counted these budgets from the ``smp_clk`` port. The partitions' scan outputs are built
 to drive 0.20 pF at a slew of at most 0.4 ns, since the top carries the
 chain ends to its south edge without repeaters.
 
-.. table:: Mean register arrival from the clock port, run R10
+.. table:: Mean register arrival from the clock port, run R14
 
    ============  ==========  ==========  ==========
    Clock         Slow        Typical     Fast
    ============  ==========  ==========  ==========
-   ``core_clk``  2.94 ns     1.85 ns     1.23 ns
-   ``cfg_clk``   2.83 ns     1.76 ns     1.16 ns
+   ``core_clk``  3.06 ns     1.92 ns     1.29 ns
+   ``cfg_clk``   3.07 ns     1.92 ns     1.28 ns
    ============  ==========  ==========  ==========
 
 The budgets and the driver and load that the constraints assume at each port
@@ -412,8 +413,8 @@ delay bound of 6.0 ns to every synchronizer and no hold check. In
 functional mode ``scan_in`` and ``scan_out`` of each chain are timed on that
 chain's clock at half its period. In scan shift every port is timed on
 ``scan_clk`` with 8.0 ns in and out, counted from the mean arrival of
-``scan_clk`` at the registers (3.38 ns slow, 2.12 ns typical and 1.42 ns fast
-in run R10).
+``scan_clk`` at the registers (3.53 ns slow, 2.21 ns typical and 1.49 ns fast
+in run R14).
 
 8. Channel partition
 ====================
@@ -508,9 +509,9 @@ overflow in operation. ``sts_wq_overflow`` pulses if it ever does.
 ---------------
 
 The partition's budgets count from the mean arrival of each clock at the
-partition's own registers, measured from its clock pin. In run R10 that is
-1.59 ns (slow), 1.00 ns (typical) and 0.67 ns (fast) for ``core_clk`` and
-1.25 ns, 0.79 ns and 0.52 ns for ``smp_clk``. The budgets are listed below.
+partition's own registers, measured from its clock pin. In run R14 that is
+1.75 ns (slow), 1.09 ns (typical) and 0.71 ns (fast) for ``core_clk`` and
+0.90 ns, 0.58 ns and 0.40 ns for ``smp_clk``. The budgets are listed below.
 
 .. table:: Partition port budgets, ``func``
 
