@@ -337,8 +337,9 @@ R14 (release 1.1, commit ``6963d9b``).
 
 No ``smp_clk`` register lies in the top itself. Each channel's sample
 budgets and its ``smp_clk`` scan chain budgets count from the ``smp_clk``
-edge at that channel's partition pin, where the partition's own timing
-starts. The partitions' ``smp_clk`` registers lie 0.90 ns behind that pin
+edge at that channel's partition pin. The partition's own constraints
+count from its registers' mean arrival, which is later, so the pin
+reference is the stricter one for hold. The partitions' ``smp_clk`` registers lie 0.90 ns behind that pin
 at the slow corner (0.58 ns typical, 0.40 ns fast, run R14). Release 1.0
 counted these budgets from the ``smp_clk`` port. The partitions' scan outputs are built
 to drive 0.20 pF at a slew of at most 0.4 ns, since the top carries the

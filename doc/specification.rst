@@ -808,8 +808,10 @@ on the east, and a partition's die adds 5.04 um to its core in x and
 7.56 um in y, since neither grid has a ring.
 
 Each channel's sample ports and ``smp_clk`` scan chain ends count from
-that partition's ``smp_clk`` pin, where the partition's own constraints
-start, and in flat timing from the leaf cell that drives the pin.
+that partition's ``smp_clk`` pin, and in flat timing from the leaf cell
+that drives the pin. The partition's own constraints count from its
+registers' mean arrival, which is later than the pin, so the pin reference
+is the stricter one for hold.
 
 The ``core_clk`` and ``cfg_clk`` multiplexers stand at mid-height in the
 gap between the partition column and the logic column, fed from their

@@ -99,15 +99,20 @@ size-8 delay line and hand-written squarers each came out larger.
                                                                      fails (676 registers)
    Recovery after repair                     -1,083       +755       reverted: top hold
                                                                      2.20%
-   Sample budgets from the partition pins    0            -2,127     reverted: flat timing
-                                                                     cannot time a module pin
+   Sample budgets from the partition's       0            -2,127     this form reverted:
+   module pin                                                        flat timing cannot time
+                                                                     a module pin (kept from
+                                                                     the leaf driver, section 3)
    Shared SRAM tie cells                     0            -          reverted: the clock
                                                                      stage splits them again
    Buffer growth 7.5% in the outline         -            -          kept
    ========================================  ===========  =========  =======================
 
 The sample-budget change removed 2,127 um2 of hold buffers and nothing
-else. The growth allowance only matches the outline to the routed area
+else. Its first form named the partition's ``smp_clk`` module pin as the
+reference, which flat timing cannot read, so that form was reverted.
+Section 3 keeps the budgets from the same pin in the partition-level
+analysis and from the leaf cell that drives the pin in flat timing. The growth allowance only matches the outline to the routed area
 (8.8% measured), so it moves no die by itself.
 
 2.3 Floorplan
@@ -151,10 +156,11 @@ Two changes remove the padding at its cause. The partition no longer
 delays its smp_clk tree (the few shift paths between its two trees get
 hold buffers inside the partition, 0.35% to 0.45% of its area), and the
 top counts each channel's sample budgets from that partition's smp_clk pin
-(in flat timing from the leaf cell that drives it), where the partition's
-own constraints start. Sign-off's limit counts these budgets from the
-registers' mean arrival, which is later still, so the constraint remains
-the stricter one for hold.
+(in flat timing from the leaf cell that drives it). The partition's own
+constraints count from its registers' mean arrival, not from the pin.
+Sign-off's limit counts these budgets from the registers' mean arrival,
+which is later than the pin, so the constraint remains the stricter one
+for hold.
 
 .. table:: Top hold buffers
 
