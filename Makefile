@@ -76,7 +76,8 @@ SIDE_SCRIPTS     = $(addprefix $(ROOT)/flow/,check_floorplan.tcl check_placed.tc
                    $(wildcard $(ROOT)/flow/measure_*.tcl)
 FLOORPLAN_ONLY   = $(addprefix $(ROOT)/flow/,rows.tcl tracks.tcl scan_swap.tcl \
                      $(addprefix $(1)/,floorplan.tcl macros.tcl pdn.tcl pins.tcl))
-PLACE_ONLY       = $(addprefix $(ROOT)/flow/,scan_stitch.tcl repair_timing.tcl report_place.tcl)
+PLACE_ONLY       = $(addprefix $(ROOT)/flow/,post_global_place.tcl spare_cells.tcl spare_plan.tcl \
+                     scan_stitch.tcl repair_timing.tcl report_place.tcl)
 FLOORPLAN_INPUTS = $(filter-out $(SIDE_SCRIPTS) $(PLACE_ONLY),$(call FLOW_SCRIPTS,$(1)))
 PLACE_INPUTS     = $(filter-out $(SIDE_SCRIPTS) $(call FLOORPLAN_ONLY,$(1)),$(call FLOW_SCRIPTS,$(1)))
 

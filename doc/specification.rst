@@ -878,3 +878,95 @@ die-area row of the pending list as its reason (run R13). Every changed
 module was compared cycle by cycle with its release 1.0 copy, the
 testbench and the model's cases were locked meanwhile, and release 1.1's
 RTL at commit ``7cb0927`` is frozen in turn.
+
+10.5 Spare cells
+----------------
+
+Each level carries groups of spare gates, so that a fix found after
+release can be made by a change of the metal and via layers alone. They
+are the only cells outside the RTL's function. Every group holds the cells
+below, one tie pair included, in 45.12 um of row (170.6 um2).
+
+.. table:: Spare group
+
+   ====================  ===============  =====  ==========
+   Cell                  Function         Count  Area (um2)
+   ====================  ===============  =====  ==========
+   ``sg13g2_sdfrbpq_1``  scan flip-flop   1      63.5
+   ``sg13g2_nand2_1``    NAND2            2      14.5
+   ``sg13g2_nor2_1``     NOR2             2      14.5
+   ``sg13g2_inv_2``      inverter         2      14.5
+   ``sg13g2_mux2_1``     MUX2             1      18.1
+   ``sg13g2_a21o_1``     AND-OR           1      12.7
+   ``sg13g2_buf_2``      buffer           2      18.1
+   ``sg13g2_tiehi``      tie high         1      7.3
+   ``sg13g2_tielo``      tie low          1      7.3
+   ====================  ===============  =====  ==========
+
+The flip-flop is the scan twin with reset that most registers of the
+design uses (``sg13g2_dfrbpq_1`` before the scan swap).
+
+The groups stand on a grid of about 200 um. In a partition the grid covers
+the core in 9 columns and 4 rows (192.1 x 213.6 um). A site over an SRAM or
+its halo moves 30 um clear of it, so 8 of the 36 groups stand at the edges
+of the SRAM corridor, beside the arbiter and read capture logic. At the top
+the grid covers the strip east of the partition column in 3 columns and 18
+rows (169.0 x 195.1 um). Sites in the bank rows are dropped, and sites in
+the banks' west halo, corridor mouths included, move into the logic column.
+That leaves 27 groups north of the bank stack and 9 in the logic column. No group stands in a channel,
+the sample band or a halo.
+
+A group is named by its site, numbered from the south-west corner row by
+row, and every cell by its kind and index in the group
+(``spare_07_nand2_1``). The tie cells are ``spare_NN_tiehi`` and
+``spare_NN_tielo`` on the nets ``spare_NN_high`` and ``spare_NN_low``.
+Every input of a combinational spare is on the tie-low net. The flip-flop
+has D on the tie-low net, ``RESET_B`` on the tie-high net and its clock on
+its domain's root net, behind the port and the scan clock multiplexer but
+ahead of every clock gate. A change that uses a spare flip-flop reconnects
+only D, Q and ``RESET_B``.
+
+A spare flip-flop is clocked by the domain that most registers within half
+a pitch of its site use, because a fix needs a register of the logic beside
+it. Every further domain of a level also gets the group nearest the centre
+of its registers, so that each clock has at least one spare flip-flop. In
+a partition groups 0 and 1, beside the capture FIFO, are on ``smp_clk`` and
+the other 34 on ``core_clk``. At the top group 33, beside the register file
+at the north edge, is on ``cfg_clk`` and the other 35 on ``core_clk``.
+
+The groups are created after global placement and before the scan chains
+are stitched, and the detailed placement legalizes them with the other
+cells. The flip-flops join their domain's chains (six per partition, with
+405 to 406 flops on ``core_clk`` and 320 on ``smp_clk``, and six at the top
+with 588 or 589 on ``core_clk`` and 132 on ``cfg_clk``), so the tree builder
+balances them and the scan checks and the shift simulation count them. The
+combinational spares, the tie cells and the tie nets are dont_touch from
+their creation. The flip-flops become dont_touch once the tree and its
+repair are done, since the tree builder stops on a dont_touch sink, and
+they are then kept from resizing, buffering and removal.
+
+The outline estimate of each level adds 1% of its placed standard cells
+for the spares, so that the function's own cells still meet the
+utilization targets. The targets are judged without the spares, and the
+spares add at most one point. The figures below are those of the routed
+levels with spares, beside release 1.1 (run R14).
+
+.. table:: Cost of the spare cells
+
+   ===================================  ===============  ===============
+   Figure                               ``pca_channel``  ``pca_top``
+   ===================================  ===============  ===============
+   Groups                               36               36
+   Spare area                           6,139.9 um2      6,139.9 um2
+   Share of routed standard cells       1.01%            1.13%
+   Die, release 1.1                     1.4987 mm2       8.1622 mm2
+   Die with spares                      1.5119 mm2       8.2245 mm2
+   Die cost                             0.88%            0.76%
+   Utilization without spares           62.4%            60.4%
+   Utilization with spares              62.8%            60.7%
+   ===================================  ===============  ===============
+
+The partition's die is 1739.04 x 869.40 um and the top's 2327.04 x
+3534.30 um. The top's width follows the strip rule of section 9.5, so its
+own spares widen nothing, and its whole cost comes from the four taller
+and wider partitions.

@@ -7,7 +7,7 @@
 # ----------------------------------------------------------------------------
 
 # The back-end scripts serve none of the earlier stages.
-BACKEND_SCRIPTS = $(addprefix $(ROOT)/flow/,backend.mk pre_cts.tcl post_cts.tcl timing_modes.tcl \
+BACKEND_SCRIPTS = $(addprefix $(ROOT)/flow/,backend.mk pre_cts.tcl post_cts.tcl spare_keep.tcl timing_modes.tcl \
                     clock_offset.tcl clock_prune.tcl pin_arrival.tcl pre_grt.tcl report_clocks.tcl \
                     check_grid.tcl check_gds.py)
 SIDE_SCRIPTS   += $(BACKEND_SCRIPTS)
@@ -18,7 +18,7 @@ CHANNEL_CONFIG  = $(ROOT)/flow/pca_channel/config.mk $(ROOT)/flow/common.mk
 
 CTS_INPUTS    = $(PARTITION)/placed.odb $(PARTITION)/placed.sdc $(SDC_pca_channel) \
                 $(SDC_DIR)/pca_channel.shift.sdc \
-                $(addprefix $(ROOT)/flow/,pre_cts.tcl post_cts.tcl timing_modes.tcl \
+                $(addprefix $(ROOT)/flow/,pre_cts.tcl post_cts.tcl spare_keep.tcl scan_map.tcl timing_modes.tcl \
                   clock_offset.tcl clock_prune.tcl pin_arrival.tcl) \
                 $(CHANNEL_CONFIG) $(KIT_VIEWS) $(PNR_FILES)
 ROUTE_INPUTS  = $(PARTITION)/cts.odb $(PARTITION)/cts.sdc \

@@ -442,6 +442,121 @@ foreach {clock indices} [setting SCAN_CHAINS] {
 }
 result [expr {$stitched == $scan_total}] "every scan flop in a chain" "$stitched of $scan_total"
 
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# The placed groups are held to the plan that the placement drew: one group
+# per grid site, each beside its site, with the planned cells, its inputs on
+# its own tie pair and its flip-flop on a scan clock.
+source [file join [setting PCA_ROOT] flow spare_plan.tcl]
+set optional [dict create BANK_WEST_HALO 0 PARTITION_GAP 0]
+foreach name {BANK_WEST_HALO PARTITION_GAP} {
+  if {[dict exists $::settings $name]} {
+    dict set optional $name [setting $name]
+  }
+}
+set pitch [setting SPARE_PITCH]
+set sites [::spare_sites $block $pitch [setting ROW_HALO_X] [setting ROW_HALO_Y] \
+  [dict get $optional BANK_WEST_HALO] [dict get $optional PARTITION_GAP] \
+  [setting SPARE_DROP_SRAM_ROWS] [setting SPARE_CLEARANCE]]
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+set groups [dict create]
+foreach inst $cells {
+  if {[regexp {^spare_([0-9]+)_} [$inst getName] -> group]} {
+    dict lappend groups [scan $group %d] $inst
+  }
+}
+
+set wanted [dict create [::spare_kind [setting SPARE_TIE_HIGH]] 1 [::spare_kind [setting SPARE_TIE_LOW]] 1]
+foreach {master count} [setting SPARE_CELLS] {
+  dict incr wanted [::spare_kind $master] $count
+}
+set wanted [lsort -stride 2 -index 0 $wanted]
+
+set spare_area 0.0
+set wrong_kinds {}
+set far {}
+set untied {}
+set loose {}
+set unclocked {}
+set farthest 0.0
+dict for {group members} $groups {
+  set kinds [dict create]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach inst $members {
+    set master [$inst getMaster]
+    dict incr kinds [::spare_kind [$master getName]]
+    set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    lassign [centre $inst] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+
+    set flop [expr {[$master getName] in {sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2}}]
+    if {$flop && ![dict exists $clock_of [$inst getName]]} {
+      lappend unclocked [$inst getName]
+    }
+    if {!$flop && ![string match sg13g2_tie* [$master getName]] && ![$inst isDoNotTouch]} {
+      lappend loose [$inst getName]
+    }
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {![$iterm isInputSignal] || $pin in {CLK SCD SCE}} {
+        continue
+      }
+      set net [$iterm getNet]
+      set tied 0
+      if {$net ne "NULL"} {
+        foreach driver [$net getITerms] {
+          if {[$driver isOutputSignal] && [string match [format "spare_%02d_tie*" $group] [[$driver getInst] getName]]} {
+            set tied 1
+          }
+        }
+      }
+      if {!$tied} {
+        lappend untied "[$inst getName]/$pin"
+      }
+    }
+  }
+  if {[lsort -stride 2 -index 0 $kinds] ne $wanted} {
+    lappend wrong_kinds $group
+  }
+  if {$group < [llength $sites]} {
+    lassign [lindex $sites $group] site_x site_y
+    set distance [um [expr {abs($sum_x / [llength $members] - $site_x) + abs($sum_y / [llength $members] - $site_y)}]]
+    set farthest [expr {max($farthest, $distance)}]
+    if {$distance > $pitch / 4.0} {
+      lappend far $group
+    }
+  } else {
+    lappend far $group
+  }
+}
+
+result [expr {[dict size $groups] == [llength $sites] && [llength $sites] > 0}] "spare groups on the grid" \
+  [format "%d of %d sites, %.0f um pitch, %.1f um2 (%.2f %% of cells)" [dict size $groups] [llength $sites] \
+    $pitch $spare_area [expr {100.0 * $spare_area / $cell_area}]]
+if {[dict size $groups] == 0} {
+  result 0 "spare groups beside their sites" "no spare groups"
+  result 0 "spare group contents" "no spare groups"
+} else {
+  result [expr {[llength $far] == 0}] "spare groups beside their sites" \
+    [expr {[llength $far] ? "[llength $far] away, such as group [lindex $far 0]" : [format "within %.1f um" $farthest]}]
+  result [expr {[llength $wrong_kinds] == 0}] "spare group contents" \
+    [expr {[llength $wrong_kinds] ? "[llength $wrong_kinds] groups differ, such as [lindex $wrong_kinds 0]" : $wanted}]
+}
+result [expr {[llength $untied] == 0 && [llength $loose] == 0}] "spare inputs tied, gates kept" \
+  [expr {[llength $untied] ? "[llength $untied] untied, such as [lindex $untied 0]" : \
+    [expr {[llength $loose] ? "[llength $loose] gates not dont_touch" : "every group"}]}]
+result [expr {[llength $unclocked] == 0}] "spare flip-flops clocked" \
+  [expr {[llength $unclocked] ? "[llength $unclocked] without a scan clock" : "[dict size $groups] on their domains"}]
+
 # The partitions' chains pass the top unchanged, chain 6c + k to pin k of
 # channel c.
 if {$level eq "pca_top"} {

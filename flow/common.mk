@@ -49,9 +49,23 @@ export FASTROUTE_TCL     = $(PCA_ROOT)/flow/fastroute.tcl
 # ----------------------------------------------------------------------------
 
 export POST_FLOORPLAN_TCL    = $(PCA_ROOT)/flow/scan_swap.tcl
-export POST_GLOBAL_PLACE_TCL = $(PCA_ROOT)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PCA_ROOT)/flow/post_global_place.tcl
 export SCAN_MAX_LENGTH       = 1000
 export SCAN_SYNC_FILE        = $(PCA_BUILD)/sync_first.txt
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# One group holds 170.6 um2, so the 36 groups of each level take about 1%
+# of its standard cells, which the outline estimate adds.
+export SPARE_PITCH     = 200
+export SPARE_CELLS     = sg13g2_sdfrbpq_1 1 sg13g2_nand2_1 2 sg13g2_nor2_1 2 \
+                         sg13g2_inv_2 2 sg13g2_mux2_1 1 sg13g2_a21o_1 1 sg13g2_buf_2 2
+export SPARE_TIE_HIGH  = sg13g2_tiehi
+export SPARE_TIE_LOW   = sg13g2_tielo
+export SPARE_CLEARANCE = 30
+export SPARE_GROWTH    = 0.010
 
 # ----------------------------------------------------------------------------
 # Placement

@@ -13,7 +13,7 @@ set hold_cells [::measure_env MEASURE_HOLD_CELLS]
 set partition_master $::env(MEASURE_PARTITION_MASTER)
 set channel_max      $::env(MEASURE_CHANNEL_MAX)
 
-set items [list "hold buffer area, $level" "utilization, $level"]
+set items [list "hold buffer area, $level" "utilization, $level" "utilization with spares, $level"]
 if {$partition_master ne ""} {
   lappend items "channels between partitions"
 }
@@ -41,6 +41,8 @@ proc ::area {box} {
 # buffers hold1, hold2 and so on. A cell of that name that is not a buffer or
 # delay cell stops the count, since the name would then mean something else.
 set cell_area 0.0
+set spare_area 0.0
+set spare_groups {}
 set hold_area 0.0
 set hold_count 0
 set macro_area 0.0
@@ -61,6 +63,10 @@ foreach inst [$block getInsts] {
   }
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   set cell_area [expr {$cell_area + $area}]
+  if {[regexp {^spare_([0-9]+)_} [$inst getName] -> group]} {
+    set spare_area [expr {$spare_area + $area}]
+    lappend spare_groups $group
+  }
   if {[regexp $hold_name [$inst getName]]} {
     set kinds [lmap pattern $hold_cells {string match $pattern [$master getName]}]
     if {1 ni $kinds} {
@@ -88,12 +94,23 @@ set share [expr {100.0 * $hold_area / $cell_area}]
 
 # At the top the partitions' outlines are taken off the core, and their
 # cells are not in this database.
+# The target holds without the spare groups, and the spares may add at
+# most one point to it.
 set core_area [::area [$block getCoreArea]]
 set partition_area [tcl::mathop::+ 0.0 {*}[lmap inst $partitions {::area [$inst getBBox]}]]
-set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_area - $partition_area)}]
+set free_area [expr {$core_area - $partition_area}]
+set utilization [expr {100.0 * ($cell_area - $spare_area + $macro_area) / $free_area}]
+set with_spares [expr {100.0 * ($cell_area + $macro_area) / $free_area}]
 ::measure_line [expr {$utilization >= $util_min}] [lindex $items 1] [format "%.1f %%" $utilization] \
-  [format "at least %.0f %% (cells %.4f, macros %.4f, free core %.4f mm2)" $util_min \
-    [expr {$cell_area / 1e6}] [expr {$macro_area / 1e6}] [expr {($core_area - $partition_area) / 1e6}]]
+  [format "at least %.0f %% (cells %.4f, macros %.4f, free core %.4f mm2, spares left out)" $util_min \
+    [expr {($cell_area - $spare_area) / 1e6}] [expr {$macro_area / 1e6}] [expr {$free_area / 1e6}]]
+if {[llength $spare_groups] == 0} {
+  ::measure_missing [lindex $items 2] "no spare cells in $db_file"
+} else {
+  ::measure_line [expr {$with_spares - $utilization <= 1.0}] [lindex $items 2] [format "%.1f %%" $with_spares] \
+    [format "within 1 point (%d groups, %.1f um2, %.2f %% of cells)" [llength [lsort -unique $spare_groups]] \
+      $spare_area [expr {100.0 * $spare_area / $cell_area}]]
+}
 
 # ----------------------------------------------------------------------------
 # Channels between partitions

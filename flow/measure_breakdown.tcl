@@ -112,6 +112,7 @@ set kinds {
   hold    hold    "hold buffers"
   diode   diode   "antenna diodes"
   tie     tie     "tie cells"
+  spare   spare   "spare groups, outside the function"
 }
 set kind_keys [lmap {key title text} $kinds {set key}]
 
@@ -119,7 +120,7 @@ set kind_keys [lmap {key title text} $kinds {set key}]
 # those of the project's own tree scripts at both levels.
 set inserted_names {
   tree   {^clkbuf_}
-  trunk  {^(offset_buf|offset_head|balance_delay|accum_offset_(leaf|head|trim)|accum_gate_(delay|tap))_|^accum_tap$|^(core|cfg|smp|scan)_clk_(rise|west|root|port_buffer|trunk_center)|^(cfg_top|core_shift)_delay_}
+  trunk  {^(offset_buf|offset_head|balance_delay|accum_offset_(leaf|head|trim)|accum_gate_(delay|tap))_|^accum_tap$|^(core|cfg|smp|scan)_clk_(rise|west|root|port_buffer|trunk_center)|^(cfg_top|core_top|core_shift)_delay_}
   timing {^(rebuffer|split)[0-9]+$}
   design {^(fanout|load_slew|max_cap|wire)[0-9]+$}
   port   {^(input|output)[0-9]+$|^(port_buffer|scan_out_buffer)_[0-9]+$}
@@ -228,7 +229,9 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [::plain_name [$inst getName]]
-  if {[dict exists $synth_names $name]} {
+  if {[string match spare_* $name]} {
+    set kind spare
+  } elseif {[dict exists $synth_names $name]} {
     if {$kind eq "cell"} {
       set kind logic
     }
@@ -446,7 +449,9 @@ dict for {inst kind} $placed_kind {
   set master [$inst getMaster]
   set area [::master_area $master]
   set name [::plain_name [$inst getName]]
-  if {[dict exists $synth_names $name]} {
+  if {$kind eq "spare"} {
+    set owner "(spare)"
+  } elseif {[dict exists $synth_names $name]} {
     set owner $name
   } else {
     set owner [::owner $inst]

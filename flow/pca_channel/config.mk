@@ -54,6 +54,10 @@ export PDN_TCL = $(PCA_ROOT)/flow/pca_channel/pdn.tcl
 export SCAN_CHAINS = core_clk {0 1 2 3 4} smp_clk {5}
 export SCAN_BAND   = 20
 
+# Groups over an SRAM or its halo move beside it, most of them into the
+# corridor, where the arbiter and read capture logic sit.
+export SPARE_DROP_SRAM_ROWS = 0
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------

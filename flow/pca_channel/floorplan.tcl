@@ -34,6 +34,11 @@ foreach inst [$block getInsts] {
 
 set growth      $::env(BUFFER_GROWTH)
 set placed_area [expr {($cell_area + $scan_area) * (1.0 + $growth)}]
+
+# The spare groups, the only cells outside the function, widen the core by
+# their share so that the function's cells keep the utilization target.
+set spare_area  [expr {$placed_area * $::env(SPARE_GROWTH)}]
+set placed_area [expr {$placed_area + $spare_area}]
 set core_area   [expr {($placed_area + $macro_area) / $::env(UTILIZATION_TARGET)}]
 
 # ----------------------------------------------------------------------------
@@ -75,6 +80,7 @@ set utilization [expr {($placed_area + $macro_area) / ($core_width * $core_heigh
 set lines [list \
   [format "%-34s %12.1f um2" "synthesized standard cells" $cell_area] \
   [format "%-34s %12.1f um2" "scan twins" $scan_area] \
+  [format "%-34s %12.1f um2" "spare groups (+[expr {round($::env(SPARE_GROWTH) * 100)}]%)" $spare_area] \
   [format "%-34s %12.1f um2" "placed estimate (+[expr {round($growth * 100)}]%)" $placed_area] \
   [format "%-34s %12.1f um2" "macros ($macro_count)" $macro_area] \
   [format "%-34s %12.1f %%" "utilization" [expr {100.0 * $utilization}]] \

@@ -79,6 +79,10 @@ export PDN_TCL = $(PCA_ROOT)/flow/pca_top/pdn.tcl
 export SCAN_CHAINS = core_clk {24 25 26 27 28} cfg_clk {29}
 export SCAN_BAND   = 20
 
+# Groups stay in the logic region: none in the bank rows, whose corridors
+# hold only the accumulator read paths, nor in the channels or halos.
+export SPARE_DROP_SRAM_ROWS = 1
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------

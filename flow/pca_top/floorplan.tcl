@@ -43,6 +43,11 @@ if {$partitions != 4 || $sram_count != 8} {
 
 set growth      $::env(BUFFER_GROWTH)
 set placed_area [expr {($cell_area + $scan_area) * (1.0 + $growth)}]
+
+# The spare groups, the only cells outside the function, widen the core by
+# their share so that the function's cells keep the utilization target.
+set spare_area  [expr {$placed_area * $::env(SPARE_GROWTH)}]
+set placed_area [expr {$placed_area + $spare_area}]
 set own_area    [expr {($placed_area + $sram_area) / $::env(UTILIZATION_TARGET)}]
 
 # ----------------------------------------------------------------------------
@@ -100,6 +105,7 @@ unset -nocomplain ::env(CORE_UTILIZATION)
 set lines [list \
   [format "%-34s %12.1f um2" "synthesized standard cells" $cell_area] \
   [format "%-34s %12.1f um2" "scan twins" $scan_area] \
+  [format "%-34s %12.1f um2" "spare groups (+[expr {round($::env(SPARE_GROWTH) * 100)}]%)" $spare_area] \
   [format "%-34s %12.1f um2" "placed estimate (+[expr {round($growth * 100)}]%)" $placed_area] \
   [format "%-34s %12.1f um2" "SRAMs ($sram_count)" $sram_area] \
   [format "%-34s %12s um" "partition" [format "%.2f x %.2f" $partition_width $partition_height]] \

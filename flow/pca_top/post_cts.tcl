@@ -34,6 +34,13 @@ repair_timing_helper -hold
 
 detailed_placement
 check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Spare flip-flops
+# ----------------------------------------------------------------------------
+
+source $::env(PCA_ROOT)/flow/spare_keep.tcl
+
 estimate_parasitics -placement
 foreach scene [sta::scenes] {
   report_checks -path_delay min_max -scene [$scene name] -format end -group_path_count 1 -digits 3
