@@ -17,6 +17,17 @@ create_clock -name smp_clk -period 10.0 [get_ports smp_clk]
 set_clock_uncertainty -setup 0.25 [get_clocks {core_clk cfg_clk smp_clk}]
 set_clock_uncertainty -hold  0.05 [get_clocks {core_clk cfg_clk smp_clk}]
 
+# cfg_clk and core_clk
+# The chip's clock tree aligns the two pins only to a tolerance, so paths
+# between them carry the 0.15 ns that the specification allows between the
+# partitions' clock pins, in both directions. An inter-clock uncertainty
+# replaces the clocks' own on those paths, so it is given as their sum.
+set phase_spread 0.15
+foreach {from to} {cfg_clk core_clk core_clk cfg_clk} {
+    set_clock_uncertainty -from [get_clocks $from] -to [get_clocks $to] -setup [expr {0.25 + $phase_spread}]
+    set_clock_uncertainty -from [get_clocks $from] -to [get_clocks $to] -hold  [expr {0.05 + $phase_spread}]
+}
+
 # -----------------------------------------------------------------------------
 # Mode
 # -----------------------------------------------------------------------------
@@ -51,10 +62,11 @@ set cfg_outside  [at_mean_arrival cfg_clk]
 
 # No smp_clk register lies in the top itself. Each channel's sample ports
 # and smp_clk chain ends therefore count from that partition's smp_clk pin,
-# where its own timing starts, and in flat timing, where that pin belongs to
-# a module, from the leaf cell that drives it. Counted from the port, the
-# 0.96 ns trunk was made up by delay cells on every input. Before the tree
-# the port stands in for it.
+# which is earlier than its registers' mean arrival, from which the
+# partition's own constraints count, and so stricter for hold. In flat
+# timing, where that pin belongs to a module, they count from the leaf cell
+# that drives it. Counted from the port, the 0.96 ns trunk was made up by
+# delay cells on every input. Before the tree the port stands in for it.
 proc ::smp_outside {channel} {
   if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
     return [list -clock smp_clk]

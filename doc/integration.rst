@@ -86,27 +86,104 @@ edges at the same time as every second rising edge of ``core_clk`` at the
 ``core_clk`` pin. The constraints make it a clock generated from the
 ``core_clk`` pin by division by 2, with no latency of its own, and time
 every path between the two domains as a synchronous path. A phase error
-between the two pins adds directly to those paths. Its tolerance was not
-analysed, so the chip clock block must hold the two pins aligned within its
-own skew budget.
+between the two pins adds directly to those paths.
+
+The chip's clock tree aligns the two pins only to a tolerance, so the
+constraints carry an inter-clock uncertainty of 0.15 ns in both directions
+on every path between the two clocks, for setup and for hold. This is the
+spread that the specification allows between the partitions' clock pins.
+Because an inter-clock uncertainty replaces the clocks' own on those paths,
+it is written as their sum (0.40 ns for setup, 0.20 ns for hold). The
+block then tolerates the phase error below, where a late ``cfg_clk`` edge
+reaches its pin after the ``core_clk`` edge. A late edge takes from the
+setup of the paths from ``cfg_clk`` to ``core_clk`` and from the hold of
+the paths back, and an early edge the opposite, so each tolerance is 0.15 ns
+plus the smaller of those two slacks.
+
+.. table:: Worst slack between ``cfg_clk`` and ``core_clk``, and phase tolerance
+
+   ==================================  =========  =========  =========
+   Figure                              Slow       Typical    Fast
+   ==================================  =========  =========  =========
+   ``cfg_clk`` to ``core_clk`` setup   4.296 ns   5.389 ns   6.016 ns
+   ``cfg_clk`` to ``core_clk`` hold    0.623 ns   0.309 ns   0.145 ns
+   ``core_clk`` to ``cfg_clk`` setup   1.400 ns   3.633 ns   4.901 ns
+   ``core_clk`` to ``cfg_clk`` hold    0.966 ns   0.503 ns   0.249 ns
+   Tolerance, ``cfg_clk`` late         1.116 ns   0.653 ns   0.399 ns
+   Tolerance, ``cfg_clk`` early        0.773 ns   0.459 ns   0.295 ns
+   ==================================  =========  =========  =========
+
+The fast corner binds in both directions. The chip clock block must hold
+the ``cfg_clk`` pin within 0.15 ns of the ``core_clk`` pin, the spread
+that the constraints allow for. Beyond that the block still meets timing,
+without margin, up to 0.399 ns late and 0.295 ns early. The hold of the ``cfg_clk`` registers that take the
+status of the core (``core_clk`` to ``cfg_clk``) and of the ``core_clk``
+registers that take the configuration (``cfg_clk`` to ``core_clk``) sets
+the fast figures.
 
 2.4 ``smp_clk``
 ---------------
 
 ``smp_clk`` enters on the west edge at mid-height, beside the sample pins.
 No ``smp_clk`` register lies in the top itself. The top carries ``smp_clk``
-from this pin to the ``smp_clk`` pin of each partition, and each channel's
-sample budgets (input delay 0.8 ns to 4.0 ns) count from the ``smp_clk``
-edge at that channel's partition pin (``u_channelC/smp_clk``), where the
-partition's own timing starts. The capture block must launch the samples of
-channel C so that they reach the block's pins within that window after the
-``smp_clk`` edge reaches that partition pin. The delay of the top's trunk
-from the ``smp_clk`` pin to the partition pins was not measured in run R14.
+from this pin through a balanced trunk to the ``smp_clk`` pin of each
+partition, and each channel's sample budgets (input delay 0.8 ns to 4.0 ns)
+count from the ``smp_clk`` edge at that channel's partition pin
+(``u_channelC/smp_clk``). The partition's own constraints count from the
+mean arrival at its registers, which lies behind the pin, so the reference
+at the pin is the stricter one for hold. The delay T of the trunk from the
+block's ``smp_clk`` pin to the partition pins is listed below, early and
+late, as the timing of the top uses them.
 
-Inside each partition the ``smp_clk`` registers lie 0.90 ns (slow), 0.58 ns
-(typical) and 0.40 ns (fast) behind the partition pin. The partition's
-``smp_clk`` tree is not delayed to match its ``core_clk`` tree. Only the
-sample FIFO of each partition crosses between ``smp_clk`` and ``core_clk``.
+.. table:: ``smp_clk`` trunk delay T, block pin to partition pins
+
+   ==========  ===================  ===================
+   Corner      T early              T late
+   ==========  ===================  ===================
+   Slow        0.716 to 0.723 ns    0.813 to 0.821 ns
+   Typical     0.458 to 0.464 ns    0.522 to 0.529 ns
+   Fast        0.314 to 0.319 ns    0.359 to 0.365 ns
+   ==========  ===================  ===================
+
+Channels 0 and 1 have the shorter trunk and channels 2 and 3 the longer,
+by at most 8 ps. Against the block's ``smp_clk`` pin the sample window is
+therefore [0.8 + T, 4.0 + T] ns: the hold side counts from the early edge
+and the setup side from the late one. The capture block must launch the
+samples so that they change at the block's pins no earlier than the start
+and settle no later than the end of the window below, measured from the
+``smp_clk`` edge at the block's pin, for every channel. The chip team
+balances the capture block's clock to it.
+
+.. table:: Sample window against the block's ``smp_clk`` pin, all channels
+
+   ==========  ===========  ===========
+   Corner      Start        End
+   ==========  ===========  ===========
+   Slow        1.523 ns     4.813 ns
+   Typical     1.264 ns     4.522 ns
+   Fast        1.119 ns     4.359 ns
+   ==========  ===========  ===========
+
+Inside each partition the ``smp_clk`` tree reaches 318 registers. Their
+insertion delay from the block's ``smp_clk`` pin, trunk included, is listed
+below from flat timing of both levels. The partition's ``smp_clk`` tree is
+not delayed to match its ``core_clk`` tree. Only the sample FIFO of each
+partition crosses between ``smp_clk`` and ``core_clk``.
+
+.. table:: ``smp_clk`` insertion delay to the partitions' registers
+
+   ==========  ==================  ==================  ==================
+   Corner      Earliest            Mean                Latest
+   ==========  ==================  ==================  ==================
+   Slow        1.496 to 1.506 ns   1.619 to 1.629 ns   1.756 to 1.766 ns
+   Typical     0.959 to 0.967 ns   1.038 to 1.046 ns   1.120 to 1.129 ns
+   Fast        0.654 to 0.660 ns   0.708 to 0.715 ns   0.763 to 0.770 ns
+   ==========  ==================  ==================  ==================
+
+The figures of sections 2.3 and 2.4 come from ``make measure`` on the top
+rebuilt with the inter-clock uncertainty, with the flow's own extraction at
+every corner and each partition timed by its Liberty view, as sign-off
+times the top. ``make measure`` fails when it cannot measure one of them.
 
 3. Resets
 =========
@@ -416,6 +493,20 @@ them are estimates, and they carry no shift-mode arcs. ``cfg_clk`` is a
 pin of its own in the models, so the chip's constraints must define it as
 ``core_clk`` divided by 2, as section 2.3 describes.
 
+Each channel's sample pins (``chC_smp_*``) carry, against ``smp_clk``, the
+sample window of section 2.4 for that channel and corner, and not the arcs
+of the abstract model. The hold tables hold 0.8 ns plus T early, and the
+setup tables the 10 ns period less 4.0 ns plus T late, at every slew, with
+T timed in the view's own session. The abstract model alone asked for less
+(in run R14 at the slow corner, a hold of 1.07 to 1.10 ns and a setup of
+-0.70 to -0.74 ns against a window of about [1.5, 4.8] ns), which sign-off
+never judged. The view reads sign-off's parasitics, so its T may differ
+from the figure of section 2.4, which rests on the flow's extraction. With
+the flow's extraction the view gave the same T to the picosecond. The
+``smp_clk`` pin's clock tree path is that of the model. In a view of the
+rebuilt top it is 1.56 to 1.69 ns at the slow corner at the smallest slew,
+between the mean and the latest register arrival of section 2.4.
+
 The partition's models are the ones that the top's sign-off read in run
 R14, and were written with the flow's nominal extraction at every corner.
 The top's own LEF and Liberty are new: they read sign-off's SPEF of each
@@ -448,10 +539,10 @@ The items below rest on a model or were not checked in run R14.
   partitions passed DRC and LVS in their own sign-off of run R14, and the
   SRAMs are the kit's. Metal density was not checked at either level, and
   the flow inserts no metal fill.
-- The tolerance of the block to a phase error between ``cfg_clk`` and
-  ``core_clk`` at the pins was not analysed.
-- The delay of the top's ``smp_clk`` trunk from the ``smp_clk`` pin to the
-  partition pins, from which the sample budgets count, was not measured.
+- The phase tolerance, the ``smp_clk`` trunk delay, the sample window and
+  the ``smp_clk`` insertion delay of sections 2.3 and 2.4 rest on the
+  flow's nominal extraction at every corner, not on sign-off's scaled
+  parasitics.
 - Scan is timed in shift mode only. No test patterns have been generated.
   A shift simulation through every chain (``make scan-shift-pca_channel``
   and ``scan-shift-pca_top``) passed 6 of 6 and 30 of 30 chains on the

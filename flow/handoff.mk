@@ -22,8 +22,9 @@ $(TOP)/pca_top.lef: $(TOP)/view_lef.stamp
 
 # Each corner is written in a session of its own, with the partition's view
 # and the kit's Liberty of that corner, and sign-off's SPEF of that corner.
+# The sample pins get the window of make measure against the block's pin.
 $(TOP_VIEW_STAMPS): $(TOP)/view_%.stamp: FORCE $(TOP)/handoff_signoff.txt
-	@$(STAMP) $@ $(PNR_VALUES) CORNER=$* \
+	@$(STAMP) $@ $(PNR_VALUES) CORNER=$* 'SAMPLE_WINDOW=$(MEASURE_SAMPLE_WINDOW)' \
 	  -- $(TOP)/final.def $(SDC_pca_top) $(ROOT)/flow/top_timing_view.tcl \
 	  $(HANDOFF_SIGNOFF)/pca_top/parasitics/$(CORNER_$*).spef \
 	  $(PARTITION)/pca_channel_$*.lib $(call CORNER_LIBS,$*) $(TOP_VIEW_LEFS) $(PNR_FILES)
@@ -33,4 +34,4 @@ $(TOP_VIEW_FILES): $(TOP)/pca_top_%.lib: $(TOP)/view_%.stamp
 	  VIEW_LIBS="$(call CORNER_LIBS,$*) $(PARTITION)/pca_channel_$*.lib" \
 	  VIEW_DEF=$(TOP)/final.def VIEW_SDC=$(SDC_pca_top) \
 	  VIEW_SPEF=$(HANDOFF_SIGNOFF)/pca_top/parasitics/$(CORNER_$*).spef \
-	  VIEW_NAME=pca_top_$* VIEW_LIB=$@)
+	  VIEW_SAMPLE_WINDOW="$(MEASURE_SAMPLE_WINDOW)" VIEW_NAME=pca_top_$* VIEW_LIB=$@)

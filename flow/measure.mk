@@ -45,6 +45,8 @@ MEASURE_LIBS_slow = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(CORNER_slow).lib 
                     $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_$(SRAM_CORNER_slow).lib
 MEASURE_LIBS_fast = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(CORNER_fast).lib \
                     $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_$(SRAM_CORNER_fast).lib
+MEASURE_LIBS_typ  = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(CORNER_typ).lib \
+                    $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_$(SRAM_CORNER_typ).lib
 MEASURE_VIEW_pca_channel =
 MEASURE_VIEW_pca_top     = $(PARTITION)/pca_channel_slow.lib
 
@@ -115,7 +117,9 @@ endef
 # Each level's parasitics are extracted from its final database. The flat
 # run then reads both netlists with every partition copy annotated, one
 # corner and mode per session. A level without a final database leaves its
-# SPEF missing, which fails every flat item.
+# SPEF missing, which fails every flat item. The typical corner is timed in
+# the functional mode only, for the smp_clk insertion delay of the
+# integration notes.
 MEASURE_COPIES = u_channel0 u_channel1 u_channel2 u_channel3
 MEASURE_MODE_CLOCKS_func  = core_clk cfg_clk smp_clk
 MEASURE_MODE_CLOCKS_shift = scan_clk
@@ -130,9 +134,11 @@ for level in $(LEVELS); do \
       || { tail -5 $(MEASURE)/flat/$$level.spef.log; status=1; }; \
   fi; \
 done; \
-for corner in slow fast; do \
+for corner in slow typ fast; do \
   for mode in func shift; do \
-    case $$corner in slow) libs="$(MEASURE_LIBS_slow)";; *) libs="$(MEASURE_LIBS_fast)";; esac; \
+    if [ $$mode.$$corner = shift.typ ]; then continue; fi; \
+    case $$corner in slow) libs="$(MEASURE_LIBS_slow)";; typ) libs="$(MEASURE_LIBS_typ)";; \
+      *) libs="$(MEASURE_LIBS_fast)";; esac; \
     case $$mode in func) clocks="$(MEASURE_MODE_CLOCKS_func)";; *) clocks="$(MEASURE_MODE_CLOCKS_shift)";; esac; \
     $(call pnr_script,$(ROOT)/flow/measure_flat.tcl,$(MEASURE_TARGETS) MEASURE_CORNER=$$corner \
       MEASURE_MODE=$$mode MEASURE_CLOCKS="$$clocks" MEASURE_LIBS="$$libs" \
@@ -144,6 +150,39 @@ for corner in slow fast; do \
       > $(MEASURE)/flat/$$mode.$$corner.log 2>&1 || status=1; \
     grep -E "^MEASURE |ERROR|Error" $(MEASURE)/flat/$$mode.$$corner.log; \
   done; \
+done; \
+
+endef
+
+# ----------------------------------------------------------------------------
+# Interface figures
+# ----------------------------------------------------------------------------
+
+# The top is timed with each partition's view of the corner and the SPEF
+# that the flat run extracted, so these sessions come after it. The sample
+# window and the spread of the partitions' clock pins are the
+# specification's figures, which the top's constraints also use.
+MEASURE_CHANNELS      = $(MEASURE_COPIES)
+MEASURE_SAMPLE_WINDOW = 0.8 4.0
+MEASURE_PHASE_SPREAD  = $(patsubst MEASURE_PIN_SPREAD_MAX=%,%,$(filter MEASURE_PIN_SPREAD_MAX=%,$(MEASURE_TARGETS)))
+
+define measure_interface
+mkdir -p $(MEASURE)/interface; \
+rm -f $(MEASURE)/interface/interface.rpt; \
+for corner in slow typ fast; do \
+  case $$corner in slow) libs="$(MEASURE_LIBS_slow)";; typ) libs="$(MEASURE_LIBS_typ)";; \
+    *) libs="$(MEASURE_LIBS_fast)";; esac; \
+  rm -f $(MEASURE)/interface/$$corner.rpt; \
+  $(call pnr_script,$(ROOT)/flow/measure_interface.tcl,MEASURE_CORNER=$$corner \
+    MEASURE_LIBS="$$libs $(PARTITION)/pca_channel_$$corner.lib" \
+    MEASURE_DB=$(MEASURE_DB_pca_top) MEASURE_SPEF=$(MEASURE)/flat/pca_top.spef \
+    MEASURE_SDC=$(SDC_pca_top) MEASURE_CHANNELS="$(MEASURE_CHANNELS)" \
+    MEASURE_SAMPLE_WINDOW="$(MEASURE_SAMPLE_WINDOW)" MEASURE_PHASE_SPREAD=$(MEASURE_PHASE_SPREAD) \
+    MEASURE_REPORT=$(MEASURE)/interface/$$corner.rpt) \
+    > $(MEASURE)/interface/$$corner.log 2>&1 || status=1; \
+  grep -E "^MEASURE |ERROR|Error" $(MEASURE)/interface/$$corner.log; \
+  cat $(MEASURE)/interface/$$corner.rpt >> $(MEASURE)/interface/interface.rpt 2>/dev/null \
+    || { echo "FAILED interface $$corner: no report" >> $(MEASURE)/interface/interface.rpt; status=1; }; \
 done; \
 
 endef
@@ -262,11 +301,13 @@ endef
 # Targets
 # ----------------------------------------------------------------------------
 
-# The top's measurements include the flat timing across the hierarchy.
-.PHONY: measure-flat skew-report area-breakdown $(addprefix measure-margins-,$(LEVELS)) \
+# The top's measurements include the flat timing across the hierarchy and
+# the interface figures.
+.PHONY: measure-flat measure-interface skew-report area-breakdown $(addprefix measure-margins-,$(LEVELS)) \
         $(addprefix area-breakdown-,$(LEVELS))
 $(addprefix measure-,$(LEVELS)): measure-%:
-	@status=0; $(call measure_level,$*) $(if $(filter pca_top,$*),$(measure_flat)) exit $$status
+	@status=0; $(call measure_level,$*) $(if $(filter pca_top,$*),$(measure_flat) $(measure_interface)) \
+	  exit $$status
 
 $(addprefix measure-margins-,$(LEVELS)): measure-margins-%:
 	@status=0; $(call measure_margins,$*) exit $$status
@@ -274,8 +315,12 @@ $(addprefix measure-margins-,$(LEVELS)): measure-margins-%:
 measure-flat:
 	@status=0; $(measure_flat) exit $$status
 
+measure-interface:
+	@status=0; $(measure_interface) exit $$status
+
 measure:
-	@status=0; $(foreach level,$(LEVELS),$(call measure_level,$(level))) $(measure_flat) exit $$status
+	@status=0; $(foreach level,$(LEVELS),$(call measure_level,$(level))) $(measure_flat) \
+	  $(measure_interface) exit $$status
 
 skew-report:
 	@status=0; $(skew_report) exit $$status

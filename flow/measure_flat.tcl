@@ -15,6 +15,7 @@ set skew_max      [::measure_env MEASURE_SKEW_MAX]
 
 # Insertion delay and flat skew are slow-corner targets of the functional mode
 set clock_items [expr {$mode eq "func" && $corner eq "slow"}]
+set sample_items [expr {$mode eq "func"}]
 
 set items {}
 foreach clock $clocks {
@@ -24,6 +25,11 @@ if {$clock_items} {
   lappend items "core_clk insertion delay, port to any register"
   foreach clock $clocks {
     lappend items "$clock skew, flat registers"
+  }
+}
+if {$sample_items} {
+  foreach copy $copies {
+    lappend items "smp_clk insertion, $copy registers, $corner"
   }
 }
 
@@ -122,6 +128,34 @@ if {$clock_items} {
     set skew [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
     ::measure_line [expr {$skew <= $skew_max}] "$clock skew, flat registers" [format "%.3f ns" $skew] \
       [format "%.3f ns (%d registers)" $skew_max [llength $pins]]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# smp_clk registers of each partition
+# ----------------------------------------------------------------------------
+
+# The insertion delay from the block's smp_clk pin, which the integration
+# notes give beside the trunk delay
+if {$sample_items} {
+  set sample_pins [::register_pins smp_clk]
+  foreach copy $copies {
+    set item "smp_clk insertion, $copy registers, $corner"
+    set pins {}
+    foreach pin $sample_pins {
+      if {[string match $copy/* [get_full_name $pin]]} {
+        lappend pins $pin
+      }
+    }
+    if {[llength $pins] == 0} {
+      ::measure_missing $item "no smp_clk register in $copy"
+      continue
+    }
+    set early [tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin arrival_min_rise}]]
+    set late  [tcl::mathfunc::max {*}[::arrivals $pins late]]
+    set mean  [expr {[tcl::mathop::+ {*}[::arrivals $pins middle]] / double([llength $pins])}]
+    ::measure_line 1 $item [format "%.3f %.3f %.3f ns" $early $mean $late] \
+      [format "earliest, mean, latest of %d, measured" [llength $pins]]
   }
 }
 
