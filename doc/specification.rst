@@ -675,7 +675,8 @@ The width is shared from west to east as follows.
                                                    partitions stay on the vertical tracks
    Partition column                    1791.84     four partitions
    Gap                                 15.12       ``core_clk`` trunk and the partitions'
-                                                   east pins
+                                                   east pins, with no logic placed within
+                                                   50 um of a channel mouth
    Logic column                        84.72       at least 80 um (DR-9)
    Bank halo                           10.08       no cells beside the banks, a pair of
                                                    supply stripes

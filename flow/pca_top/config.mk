@@ -35,6 +35,9 @@ export PARTITION_MASTER   = pca_channel
 # them drew antenna diodes whose wires then crossed the partitions.
 export PARTITION_CHANNEL  = 11.34
 export PARTITION_GAP      = 15.12
+# Global placement leaves the gap free of logic for this far on either side
+# of each channel mouth, where the channel's wires turn into the gap.
+export MOUTH_REACH        = 50
 # The sample band holds the smp_clk trunk's 12 um buffers beside the row
 # halo. It is a whole number of 0.48 um sites, which keeps the partitions'
 # pins on the top's vertical tracks.

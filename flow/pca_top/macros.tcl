@@ -67,6 +67,30 @@ if {[llength [$block getObstructions]] == 0} {
 }
 
 # ----------------------------------------------------------------------------
+# Channel mouths
+# ----------------------------------------------------------------------------
+
+# Global placement keeps the top's logic out of the gap beside each channel
+# mouth. Its cells there took the vertical tracks that the channel's wires
+# and the clock muxes need, so other nets went round through the channel
+# and overflowed its mouth (run R16). The blockage is soft, so the clock
+# cells, port buffers and diodes that later steps place there still go in.
+set reach [expr {round($::env(MOUTH_REACH) * $dbu)}]
+set gap   [expr {round($::env(PARTITION_GAP) * $dbu)}]
+set east  [expr {$west + [[[dict get $channels 0] getMaster] getWidth]}]
+set order [lsort -integer [dict keys $channels]]
+set soft  [lsearch -all -inline [lmap blockage [$block getBlockages] {$blockage isSoft}] 1]
+if {[llength $soft] == 0} {
+  foreach upper [lrange $order 0 end-1] lower [lrange $order 1 end] {
+    set top    [[dict get $channels $upper] getBBox]
+    set bottom [[dict get $channels $lower] getBBox]
+    set blockage [odb::dbBlockage_create $block $east [expr {[$bottom yMax] - $reach}] \
+      [expr {$east + $gap}] [expr {[$top yMin] + $reach}]]
+    $blockage setSoft
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Accumulator banks
 # ----------------------------------------------------------------------------
 

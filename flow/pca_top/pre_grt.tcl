@@ -46,6 +46,44 @@ proc ::place_diode {block master net x y index} {
   $net setDoNotTouch $kept
 }
 
+# The first free site east of a point in its row, so that the legalizer
+# leaves the diode in that row. The cells of the gap and the logic column
+# are collected once, and each new diode joins them.
+set partition_east 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(PARTITION_MASTER)} {
+    set partition_east [expr {max($partition_east, [[$inst getBBox] xMax])}]
+  }
+}
+set ::mouth_cells {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[$box xMin] >= $partition_east && [$box xMin] < $partition_east + 100000} {
+    lappend ::mouth_cells [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set ::site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+proc ::free_site {x y master} {
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set site $::site_width
+  set moved 1
+  while {$moved} {
+    set moved 0
+    foreach cell $::mouth_cells {
+      lassign $cell x0 y0 x1 y1
+      if {$x0 < $x + $width && $x1 > $x && $y0 < $y + $height && $y1 > $y} {
+        set x [expr {int(ceil(double($x1) / $site)) * $site}]
+        set moved 1
+      }
+    }
+  }
+  lappend ::mouth_cells [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
+  return [list $x $y]
+}
+
+set channel   [expr {round($::env(PARTITION_CHANNEL) * [$block getDbUnitsPerMicron])}]
+set pin_depth [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $::env(PARTITION_MASTER)} {
     continue
@@ -56,10 +94,26 @@ foreach inst [$block getInsts] {
       continue
     }
     if {[$iterm isInputSignal]} {
+      # A pin on a south or north edge faces a channel, so its diode takes
+      # the first free site level with the channel's middle. In the row
+      # nearest the pin, the wire crossed twice the gcells that the
+      # partition's edge cuts short, and overflowed the middle channel's
+      # mouth (run R16).
+      set box [$iterm getBBox]
+      set y [$box yCenter]
+      set outline [$inst getBBox]
+      if {[$box yMin] <= [$outline yMin] + $pin_depth} {
+        set y [expr {[$outline yMin] - $channel / 2}]
+      } elseif {[$box yMax] >= [$outline yMax] - $pin_depth} {
+        set y [expr {[$outline yMax] + $channel / 2}]
+      }
+      set at [::nearest_row_point [$box xCenter] $y]
+      if {$y != [$box yCenter]} {
+        set at [::free_site {*}$at $diode]
+      }
+
       # Along the west edge of the column the nearest row lies in a channel
       # far from the pin, so the diode goes beside the net's driver there.
-      set box [$iterm getBBox]
-      set at [::nearest_row_point [$box xCenter] [$box yCenter]]
       set reach [expr {abs([lindex $at 0] - [$box xCenter]) + abs([lindex $at 1] - [$box yCenter])}]
       set driver [$net getFirstOutput]
       if {$reach > $::env(PARTITION_DIODE_REACH) * [$block getDbUnitsPerMicron] && $driver ne "NULL"} {
