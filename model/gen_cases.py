@@ -340,6 +340,43 @@ def edges():
     make_case("edges", windows, clears=clears, expected=(16, 16, 16, 16))
 
 
+def out_of_step():
+    # Each step enables one channel at a window of the first step's channel,
+    # with its own ACCUM value. The period of 130 CPIs begins while every
+    # other channel is in mid-period, and never completes within the case.
+    steps = (
+        (2, 0, 192, accum(3, 10, 6)),
+        (0, 20, 128, accum(2, 10, 6)),
+        (1, 40, 128, accum(2, 8, 4)),
+        (3, 60, 128, accum(130, 10, 6)),
+    )
+    windows = workload_channels(900, 192)
+    results = {channel: [] for channel in range(4)}
+    for channel, start, count, register in steps:
+        pulses = model.channel_pulses(windows[channel][:count], 3)
+        results[channel] = model.channel_results(channel, pulses, (register,))
+    assert [len(results[channel]) for channel in range(4)] == [16, 16, 16, 0]
+    check_dynamic_range("out_of_step", results)
+    enable = sum(1 << channel for channel, _, _, _ in steps)
+    write_case("out_of_step", windows, results, 3, steps[0][3], enable)
+    order = [value for step in steps for value in step]
+    write_lines(os.path.join(ROOT, "out_of_step", "order.hex"), [f"{value:08x}" for value in order])
+
+
+def pulse_count():
+    # Channel 0 goes on from its 256 pulses of case settings to 512, so the
+    # expected results are those of its periods 2 and 3.
+    earlier = workload_channels(600, 256)
+    windows = workload_channels(600, 512)
+    assert all(windows[channel][:256] == earlier[channel] for channel in range(4))
+    periods = (accum(2, 6, 2), accum(2, 10, 6))
+    pulses = model.channel_pulses(windows[0], 3)
+    results = {channel: [] for channel in range(4)}
+    results[0] = model.channel_results(0, pulses, periods)[32:]
+    assert len(results[0]) == 32
+    write_case("pulse_count", [channel[256:] for channel in windows], results, 3, periods[1], 0x1)
+
+
 def main():
     workload()
     first_pulse()
@@ -350,6 +387,8 @@ def main():
     settings()
     resets()
     short()
+    out_of_step()
+    pulse_count()
 
 
 if __name__ == "__main__":

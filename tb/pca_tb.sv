@@ -1531,6 +1531,148 @@ module pca_tb;
   endtask
 
   // ==========================================================================
+  // Phase: channels out of step
+  // ==========================================================================
+  // Each step of order.hex holds a channel, its first window counted in
+  // windows of the first step's channel, its window count and its ACCUM value.
+  // The value is written 12 windows before the step's first CPI is full, so
+  // every period start falls well between two writes.
+  localparam int STEPS_MAX  = 4;
+  localparam int ACCUM_LEAD = 12;
+
+  logic [31:0] order [4 * STEPS_MAX + 1];
+  int          steps;
+  logic [31:0] step_enable;
+
+  task automatic load_order(input string name);
+    string path;
+    path = {"tests/cases/", name, "/order.hex"};
+    for (int i = 0; i <= 4 * STEPS_MAX; i++) begin
+      order[i] = UNLOADED;
+    end
+    if (!file_exists(path)) begin
+      fail({"missing file ", path});
+      finish_run();
+    end
+    $readmemh(path, order);
+    steps = 0;
+    while (steps < STEPS_MAX && order[4 * steps + 3] !== UNLOADED) begin
+      steps++;
+    end
+    if (steps == 0 || order[4 * steps] !== UNLOADED || order[1] != 0) begin
+      fail($sformatf("%s holds no whole steps from window 0", path));
+      finish_run();
+    end
+    for (int k = 0; k < steps; k++) begin
+      if (order[4 * k] >= CHANNELS || order[4 * k + 2] > windows || !enabled(order[4 * k])) begin
+        fail($sformatf("%s step %0d names channel %0d with %0d windows", path, k, order[4 * k],
+                       order[4 * k + 2]));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic out_of_step_channel(input int k);
+    int first;
+    int c;
+    int start;
+    int count;
+    first = order[0];
+    c     = order[4 * k];
+    start = order[4 * k + 1];
+    count = order[4 * k + 2];
+    fork
+      begin
+        if (start > 0) wait (window_index[first] == start);
+        step_enable = step_enable | (32'd1 << c);
+        axi_write(ADDR_CTRL, step_enable);
+        feed_channel(c, 0, count, FEED_RATED, 1'b0);
+      end
+      begin
+        wait (window_index[first] == start + 64 - ACCUM_LEAD);
+        axi_write(ADDR_ACCUM, order[4 * k + 3]);
+        $display("[%0t] channel %0d: ACCUM set to %h", $time, c, order[4 * k + 3]);
+      end
+    join
+  endtask
+
+  task automatic run_out_of_step();
+    int pulses[CHANNELS];
+    int drops[CHANNELS];
+    int last;
+
+    reset_all();
+    for (int c = 0; c < CHANNELS; c++) begin
+      pulses[c] = 0;
+      drops[c]  = 0;
+    end
+    load_case("out_of_step");
+    load_order("out_of_step");
+    last = 0;
+    for (int k = 0; k < steps; k++) begin
+      if (order[4 * k + 1] + order[4 * k + 2] > last) last = order[4 * k + 1] + order[4 * k + 2];
+      pulses[order[4 * k]] += order[4 * k + 2];
+    end
+    deadline_ns = $realtime + run_limit(last);
+
+    write_check(ADDR_ALPHA, setup[0], setup[0] & MASK_ALPHA, "ALPHA");
+    step_enable = 32'd0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      window_index[c] = -1;
+      clear_before[c] = int'(NONE);
+    end
+    arm_results();
+    fork
+      if (steps > 0) out_of_step_channel(0);
+      if (steps > 1) out_of_step_channel(1);
+      if (steps > 2) out_of_step_channel(2);
+      if (steps > 3) out_of_step_channel(3);
+    join
+    $display("[%0t] case out_of_step sent, %0d results so far", $time, results_total);
+    wait_results(200000.0);
+    quiet(2000);
+    check_counters(pulses, drops);
+    check_status(32'd0);
+  endtask
+
+  // ==========================================================================
+  // Phase: pulse count past 511
+  // ==========================================================================
+  // The enabled channels go on from the windows of the case before without a
+  // core reset, and 4 windows past the case take the count beyond 512.
+  localparam int COUNT_EXTRA = 4;
+
+  task automatic run_pulse_count();
+    int pulses[CHANNELS];
+    int drops[CHANNELS];
+
+    for (int c = 0; c < CHANNELS; c++) begin
+      pulses[c] = enabled(c) ? windows : 0;
+      drops[c]  = 0;
+    end
+    load_case("pulse_count");
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (enabled(c)) pulses[c] += windows + COUNT_EXTRA;
+      clear_before[c] = int'(NONE);
+    end
+    deadline_ns = $realtime + run_limit(windows + COUNT_EXTRA);
+
+    configure();
+    arm_results();
+    fork
+      if (enabled(0)) feed_channel(0, 0, windows + COUNT_EXTRA, FEED_RATED, 1'b0);
+      if (enabled(1)) feed_channel(1, 0, windows + COUNT_EXTRA, FEED_RATED, 1'b0);
+      if (enabled(2)) feed_channel(2, 0, windows + COUNT_EXTRA, FEED_RATED, 1'b0);
+      if (enabled(3)) feed_channel(3, 0, windows + COUNT_EXTRA, FEED_RATED, 1'b0);
+    join
+    $display("[%0t] case pulse_count sent, %0d results so far", $time, results_total);
+    wait_results(200000.0);
+    quiet(2000);
+    check_counters(pulses, drops);
+    check_status(32'd0);
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
   string test;
@@ -1565,13 +1707,19 @@ module pca_tb;
       "overload":     run_overload();
       "first_pulse":  run_two("first_pulse", "clear_traffic");
       "burst":        run_two("burst", "burst", FEED_LONG);
-      "single":       begin deadline_ns = run_limit(128); reset_all(); run_case("single"); end
+      "single":       begin
+                        deadline_ns = run_limit(128);
+                        reset_all();
+                        run_case("single");
+                        run_out_of_step();
+                      end
       "edges":        begin deadline_ns = run_limit(64); reset_all(); run_case("edges"); end
       "axi":          run_axi();
       "settings":     begin
                         deadline_ns = run_limit(256);
                         reset_all();
                         run_case("settings", FEED_SHIFT);
+                        run_pulse_count();
                       end
       default:        fail({"unknown test ", test});
     endcase
