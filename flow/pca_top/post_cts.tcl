@@ -25,12 +25,15 @@ source $::env(PCA_ROOT)/flow/pca_top/clock_schedule.tcl
 source $::env(PCA_ROOT)/flow/clock_prune.tcl
 
 # ----------------------------------------------------------------------------
-# Setup and hold repair
+# Setup repair
 # ----------------------------------------------------------------------------
 
+# Hold is repaired only after global routing. Padded here on placement
+# parasitics, the top's short paths came out up to 0.36 ns over their hold
+# margin once routed (AXI write address inputs, both modes), and the hold
+# cells took 2.26% of the cell area against 1.73% without this step.
 estimate_parasitics -placement
 repair_timing_helper -setup
-repair_timing_helper -hold
 
 detailed_placement
 check_placement -verbose
