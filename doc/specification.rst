@@ -769,7 +769,10 @@ The partition's four SRAMs form a 2 x 2 block at the east end, the north
 pair at R0 and the south pair at MX, so that all their pins face a central
 corridor that opens onto the column pins on the east edge. The ``core_clk``
 pin is at the centre of the east edge and the sample pins and ``smp_clk`` on
-the west edge. Signals route on Metal1 to Metal5, and the grid uses Metal1
+the west edge. The scan ports and ``core_rst_n`` share the east edge's
+corridor with the column pins, because on the south edge their wires ran
+along the channel between two partitions and crowded its mouth at the top.
+Signals route on Metal1 to Metal5, and the grid uses Metal1
 rails, TopMetal1 stripes (the supply pins) and Metal5 stripes across each
 SRAM's supply pins.
 

@@ -75,6 +75,8 @@ set south [dict get $edge_pins south]
 set_io_pin_constraint -pin_names $west  -region left:*
 set_io_pin_constraint -pin_names $west  -group -order
 set_io_pin_constraint -pin_names $east  -region right:$corridor_low-$corridor_high
-set_io_pin_constraint -pin_names $south -region bottom:*
+if {[llength $south] > 0} {
+  set_io_pin_constraint -pin_names $south -region bottom:*
+}
 
 place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 0.84
