@@ -7,6 +7,7 @@ BUILD := $(ROOT)/build
 
 include $(ROOT)/tools/flow.mk
 include $(ROOT)/tools/equiv.mk
+include $(ROOT)/tools/eco.mk
 
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
@@ -157,6 +158,7 @@ include $(ROOT)/flow/backend_top.mk
 include $(ROOT)/flow/measure.mk
 include $(ROOT)/flow/dft.mk
 include $(ROOT)/flow/handoff.mk
+include $(ROOT)/flow/eco.mk
 
 # ----------------------------------------------------------------------------
 # Pictures
@@ -230,7 +232,8 @@ signoff: $(addprefix finish-,$(LEVELS))
 power-feeds: $(BUILD)/pca_top/final.def
 	$(call pnr_script,$(ROOT)/flow/power_feeds.tcl,FEEDS_LEFS="$(KIT_LEFS) $(PARTITION)/pca_channel.lef" \
 	  FEEDS_DEF=$(BUILD)/pca_top/final.def FEEDS_NETS="VDD VSS" FEEDS_PARTITION=pca_channel \
-	  FEEDS_TOP_CONFIG=$(ROOT)/signoff/pca_top.toml FEEDS_PARTITION_CONFIG=$(ROOT)/signoff/pca_channel.toml)
+	  FEEDS_TOP_CONFIG=$(ROOT)/signoff/pca_top.settings.toml \
+	  FEEDS_PARTITION_CONFIG=$(ROOT)/signoff/pca_channel.settings.toml)
 
 # ----------------------------------------------------------------------------
 # Hand-off

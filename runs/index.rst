@@ -45,5 +45,5 @@ Hold, overflow and DRC counts appear once routing is part of the flow.
                       release 1.1
    R15   ``6963d9b``  release bars          channel  0.000     0.000     0.091   0         0     0.600 cells
    R15   ``6963d9b``  release bars          top      0.000     0.000     0.066   2         0     0.536 cells
-   R16   working      GDS, channel mouth    top      0.000     0.000     n/a     0         0     0.537 cells
+   R16   ``ce9ba88``  GDS, channel mouth    top      0.000     0.000     n/a     0         0     0.537 cells
    ====  ===========  ====================  =======  ========  ========  ======  ========  ====  ===========
