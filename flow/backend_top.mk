@@ -23,12 +23,11 @@ TOP_PARTITION = $(PARTITION_VIEWS) $(PARTITION)/final_clocks.rpt
 TOP_CTS_INPUTS    = $(TOP)/placed.odb $(TOP)/placed.sdc $(SDC_pca_top) $(SDC_DIR)/pca_top.shift.sdc \
                     $(addprefix $(ROOT)/flow/pca_top/,pre_cts.tcl post_cts.tcl clock_trunk.tcl \
                       clock_schedule.tcl) \
-                    $(addprefix $(ROOT)/flow/,timing_modes.tcl pin_arrival.tcl clock_prune.tcl \
-                      spare_keep.tcl scan_map.tcl) \
+                    $(addprefix $(ROOT)/flow/,timing_modes.tcl pin_arrival.tcl clock_prune.tcl) \
                     $(TOP_PARTITION) $(TOP_CONFIG) $(KIT_VIEWS) $(PNR_FILES)
 TOP_ROUTE_INPUTS  = $(TOP)/cts.odb $(TOP)/cts.sdc $(SDC_DIR)/pca_top.shift.sdc \
                     $(addprefix $(ROOT)/flow/pca_top/,pre_grt.tcl post_grt.tcl fastroute.tcl) \
-                    $(addprefix $(ROOT)/flow/,pre_grt.tcl timing_modes.tcl) \
+                    $(addprefix $(ROOT)/flow/,pre_grt.tcl timing_modes.tcl spare_keep.tcl scan_map.tcl) \
                     $(TOP_PARTITION) $(TOP_CONFIG) $(KIT_VIEWS) $(PNR_FILES)
 TOP_FINISH_INPUTS = $(TOP)/route.odb $(TOP)/route.sdc \
                     $(addprefix $(ROOT)/flow/,check_grid.tcl check_gds.py report_clocks.tcl pin_arrival.tcl) \

@@ -25,24 +25,21 @@ source $::env(PCA_ROOT)/flow/pca_top/clock_schedule.tcl
 source $::env(PCA_ROOT)/flow/clock_prune.tcl
 
 # ----------------------------------------------------------------------------
-# Setup repair
+# Setup and hold repair
 # ----------------------------------------------------------------------------
 
-# Hold is repaired only after global routing. Padded here on placement
-# parasitics, the top's short paths came out up to 0.36 ns over their hold
-# margin once routed (AXI write address inputs, both modes), and the hold
-# cells took 2.26% of the cell area against 1.73% without this step.
+# Hold is repaired here without margin, and with the flow's margin only after
+# global routing. With the margin here too, padded on placement parasitics,
+# the top's short paths came out up to 0.36 ns over their hold margin once
+# routed (AXI write address inputs, both modes), and the hold cells took
+# 2.26% of the cell area. Without this step a scan path from a spare
+# flip-flop into the accumulator's gated clock missed hold by 8 ps routed.
 estimate_parasitics -placement
 repair_timing_helper -setup
+repair_timing -hold -hold_margin 0 -repair_tns 100 -match_cell_footprint -verbose
 
 detailed_placement
 check_placement -verbose
-
-# ----------------------------------------------------------------------------
-# Spare flip-flops
-# ----------------------------------------------------------------------------
-
-source $::env(PCA_ROOT)/flow/spare_keep.tcl
 
 estimate_parasitics -placement
 foreach scene [sta::scenes] {

@@ -49,3 +49,12 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 
 estimate_parasitics -global_routing
 write_guides $::env(RESULTS_DIR)/route.guide
+
+# ----------------------------------------------------------------------------
+# Spare flip-flops
+# ----------------------------------------------------------------------------
+
+# The top repairs hold only after global routing, so its spare flip-flops
+# are kept from then on. Kept after the tree, their scan outputs into the
+# next flop of the chain got no hold cells and missed by 6 ps in flat timing.
+source $::env(PCA_ROOT)/flow/spare_keep.tcl
