@@ -248,8 +248,16 @@ listed with the run that covers it.
        edge is clear, but release 1.1 (run R14) keeps two tracks over
        capacity where a partition channel meets the gap, with no router
        marker. A 15.12 um channel cleared them and took the top's
-       utilization below 60%, so the item stays open in
-       ``signoff/pending``.
+       utilization below 60%. Run R16 traced them to ``u_channel1``'s
+       scan-input wires, whose diodes stood north of the mouth so that
+       each wire crossed it twice, and to top logic in the gap that
+       pushed other nets round through the channel. A soft placement
+       blockage over the gap within 50 um of each mouth and diodes level
+       with the channel cleared that mouth. With the spares' taller
+       partitions the lower mouth then overflowed by 2 tracks, from the
+       partitions' south-edge scan and reset pins, whose wires ran along
+       every channel. Those pins now stand in the east edge's corridor,
+       and the top's global route ends with no overflow (run R17).
    * - RF-3
      - The top's DRC never finished: the extra rules were killed for want
        of memory beside other runs (runs R6 and R8).
@@ -323,8 +331,127 @@ listed with the run that covers it.
      - Regenerated from run R12's top layout: tables unchanged but for the
        header. Run R14's tables name ``build/pca_top/final.def``.
 
-Two surviving mutants of release 1.0 remain weaknesses of the testbench (a
-channel's 512th pulse, and periods of two channels out of step), and run
-R14 adds one (a bank read right after an accumulation). The testbench is
-locked, so their runs come with its next change. The testbench's README
-lists every survivor with its reason.
+   * - RF-11
+     - The delay of the top's ``smp_clk`` trunk from the block's pin to
+       each partition pin, from which the sample budgets count, was not
+       published, so a chip team could not balance the capture block's
+       clock.
+     - minor
+     - ``make measure`` times the trunk delay T, the insertion delay to
+       the ``smp_clk`` registers and the sample window against the
+       block's pin at the slow, typical and fast corners, and fails when
+       it cannot. The integration notes and the top's Liberty view carry
+       the window.
+     - Run R17, integration notes section 2.
+   * - RF-12
+     - The tolerance to a phase error between ``cfg_clk`` and
+       ``core_clk`` at the block's pins was neither analysed nor designed
+       in.
+     - minor
+     - The top's constraints add 0.15 ns of inter-clock uncertainty in
+       both directions. An inter-clock value replaces each clock's own,
+       so it is written as their sum (0.40 ns setup, 0.20 ns hold).
+       ``make measure`` gives the tolerated phase error in each direction
+       per corner. The hold cells that the top's repair after the tree
+       then placed on routing estimates took 2.26% of its cell area, so
+       the top repairs hold only after global routing.
+     - Run R17, integration notes section 2.
+   * - RF-13
+     - The survivors table of the testbench listed two mutants of release
+       1.0's interpolator, whose H2 term and tap shift release 1.1 no
+       longer has.
+     - minor
+     - The table lists only survivors of the current RTL's mutant runs,
+       each with its reason.
+     - Run R17, mutant runs at both levels.
+   * - RF-14
+     - Run record R13 listed the sample budgets from the partition pins as
+       reverted (table 2.2), while its section 3 kept them with another
+       reference pin.
+     - minor
+     - The record says that the form naming the module pin was reverted,
+       because flat timing cannot time a module pin, and that the kept
+       form reads the leaf cell that drives the pin.
+     - Run record R13, section 2.2.
+   * - RF-15
+     - The deliverable's ECO scripts were missing, and the block had no
+       spare cells for a metal-only change.
+     - serious
+     - Spare groups on a 200 um grid at both levels (specification 10.5),
+       and ``make eco-rehearsal`` with its own sign-off configurations
+       (specification 10.6).
+     - Runs R17 and R19.
+
+4. Review of the release 1.2 plan
+=================================
+
+The plan for release 1.2 was read against the requirements and release
+1.1 before any change, and five findings changed it. Each is listed with
+the run that covers it.
+
+.. list-table:: Findings on the release 1.2 plan
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - PR-1
+     - A run for each of the testbench's holes would break its limit of
+       twelve runs and 40 s at both levels, and the 512-pulse case alone
+       is about 164,000 core cycles.
+     - serious
+     - Channels out of step and the 512-pulse case are phases after what
+       runs ``single`` and ``settings`` do. The testbench README argues
+       from the schedule (specification sections 3.8 and 3.9) why two
+       write-queue pushes for different buffers never come in
+       consecutive cycles, and why a bank write without the sum's valid
+       flag never acts.
+     - Run R17: twelve runs at both levels, and the mutants on the stored
+       CPI count and on bit 9 of the pulse count caught.
+   * - PR-2
+     - Spare scan flip-flops without a clock stop the stitching or fail
+       the chain checks.
+     - serious
+     - Spare flip-flops are clocked from their domain's root net before
+       the tree is built, with D tied low and reset high, and stitched
+       into their domain's chains. A change reconnects only D, Q and
+       reset.
+     - Run R17: scan shift of every chain (6 and 30), structure and
+       crossings at both levels.
+   * - PR-3
+     - A frozen rule of only spares changing connections rejects every
+       functional ECO, and nothing would judge the top again.
+     - serious
+     - ``[frozen]`` holds the base layers, placement, clock tree, pins
+       and outline, and equivalence against the patched RTL's synthesis
+       judges the connections. The rehearsal is judged at the partition
+       and then at the top with the project's measurements. A spare
+       flip-flop on another leaf than its target's missed hold by up to
+       0.077 ns in a first rehearsal, so the ECO stage chains spare
+       buffers behind a new register until hold keeps 0.05 ns.
+     - Run R19.
+   * - PR-4
+     - Spare cells do not lift a wider channel over the 60% floor, and
+       counting them would be area added to reach a size.
+     - minor
+     - The overflow is removed at its cause without widening the channels
+       (RF-2), and both utilization floors are judged without the spares.
+     - Run R17: utilization with and without spares.
+   * - PR-5
+     - The sample window restated against the block's pin is later than a
+       pin-referenced reading of the requirements, and the records said
+       that the partition's own timing starts at its pin.
+     - minor
+     - The reference stays at each partition's pin, which is stricter for
+       hold than sign-off's mean arrival. The integration notes give T
+       per corner and the window against the block's pin, and the wording
+       says that the partition's constraints count from its registers'
+       mean arrival.
+     - Run R17, integration notes section 2.
+
+A full write-queue case (eight entries while a first pulse ends its CPI)
+remains a weakness of the testbench that no run drives, and the
+testbench's README lists it with the other survivors.

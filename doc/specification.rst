@@ -974,3 +974,38 @@ The partition's die is 1739.04 x 869.40 um and the top's 2327.04 x
 3534.30 um. The top's width follows the strip rule of section 9.5, so its
 own spares widen nothing, and its whole cost comes from the four taller
 and wider partitions.
+
+10.6 Metal-only changes
+-----------------------
+
+A fix after release is made on the released routed database, so that the
+released RTL and scripts still rebuild that database. The RTL change is a
+patch in ``eco/``, which ``flow/eco.mk`` applies without fuzz to a copy of
+the RTL under ``build/eco``. The copy is synthesized with the released
+synthesis script, and its registers are compared with the released
+synthesis to find the registers that the patch adds or changes and the
+logic that feeds them. That logic is rewritten into the spare kinds of
+section 10.5 and mapped onto the nearest free spares, whose pins and the
+moved pins of existing cells are reconnected. A new register takes a
+spare flip-flop, which is already on its domain's tree, so only its D, Q
+and ``RESET_B`` change. Spare buffers are chained behind it until its
+hold keeps 0.05 ns by placement estimate. The touched nets lose their
+wires and are routed again incrementally, and the layout is written as a
+flow variant of its own with its views per corner, each corner in a
+session of its own.
+
+Each level's ECO has a sign-off configuration of its own
+(``signoff/pca_channel_eco.toml`` and ``signoff/pca_top_eco.toml``) with
+the same limits. Its ``[frozen]`` table holds the base layers, placement,
+clock tree, pins and outline of the released layout, equivalence is judged
+against the patched synthesis, and its own goals allow no cell added,
+removed or moved. The top is judged again with the changed partition's
+views and GDS, together with the flat timing, offsets and partition clock
+pins of ``make measure``.
+
+The flow is rehearsed with ``eco/rehearsal.patch``, which is never
+released: it adds one register and two gates inside ``u_peak`` that hold
+off a second fraction-done pulse in the cycle after another. The targets
+are ``make eco-rehearsal``, ``eco-rehearsal-signoff``,
+``eco-rehearsal-top``, ``eco-rehearsal-measure`` and
+``eco-rehearsal-record``, and ``make signoff`` leaves them out.

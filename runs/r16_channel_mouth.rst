@@ -152,3 +152,25 @@ failed only on the die area that ``signoff/pending`` lists.
 The sign-off command was not run on this layout, so its hold, DRC, LVS,
 antenna and IR figures are those of run R14 until the next whole sign-off.
 The partition was not changed.
+
+7. With the spare cells
+=======================
+
+The spare cells of release 1.2 make each partition 3.78 um taller, which
+moves every channel against the gcell grid. On the first top with spares
+(commit ``ce9ba88``, 8 threads) the mouth between ``u_channel2`` and
+``u_channel3`` overflowed instead.
+
+.. code-block:: text
+
+   capacity:24 usage:26 congestion:2   (1756.8, 878.4) - (1764.0, 885.6)
+   srcs: ... net:scan_in[7] net:u_accum._0571_ ... net:net2598 ... net:net2603
+
+The partition's south edge held its scan ports, ``scan_en``,
+``scan_mode`` and ``core_rst_n``, with the six ``scan_out`` pins near the
+middle of the edge and ``scan_in[0]`` at its west end. Every one of their
+top wires therefore entered a channel at its mouth and ran along it. These
+pins now stand in the east edge's corridor with the column pins (commit
+``b10107b``), so no top wire enters a channel, and the top's global route
+ends with no overflow (``Total 0 / 0 / 0`` in the final congestion
+report). The whole sign-off of release 1.2 (run R17) confirms it.
