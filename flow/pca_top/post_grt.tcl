@@ -43,6 +43,42 @@ foreach inst [$block getInsts] {
 }
 puts "REPEATER $repeaters wires into output port buffers"
 
+# An output port that repair left on a cell far from its pin, with no port
+# buffer, gets its repeater too: the partition's scan_out pins on its east
+# edge reached the south ports of u_channel0 through 2.6 mm behind one
+# buffer, with a slew of 3.9 ns at the port.
+set direct 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT"} {
+    continue
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] getType] eq "BLOCK"} {
+    continue
+  }
+  set from [[$driver getInst] getBBox]
+  set to   [$bterm getBBox]
+  set length [expr {double(abs([$from xCenter] - [$to xCenter]) + abs([$from yCenter] - [$to yCenter])) / $dbu}]
+  if {$length < $::env(PORT_REPEATER_LENGTH)} {
+    continue
+  }
+  set middle [list [expr {([$from xCenter] + [$to xCenter]) / 2.0 / $dbu}] \
+                   [expr {([$from yCenter] + [$to yCenter]) / 2.0 / $dbu}]]
+  set kept [[$driver getInst] isDoNotTouch]
+  [$driver getInst] setDoNotTouch 0
+  insert_buffer -buffer_cell $::env(PORT_BUFFER_CELL) -net [$net getName] -location $middle \
+    -buffer_name port_repeater_$repeaters -net_name port_repeater_net_$repeaters
+  [$driver getInst] setDoNotTouch $kept
+  puts [format "REPEATER %s %.0f um to its port, at %.1f %.1f" [$net getName] $length {*}$middle]
+  incr repeaters
+  incr direct
+}
+puts "REPEATER $direct wires straight into output ports"
+
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repeaters.rpt
