@@ -105,12 +105,12 @@ plus the smaller of those two slacks.
    ==================================  =========  =========  =========
    Figure                              Slow       Typical    Fast
    ==================================  =========  =========  =========
-   ``cfg_clk`` to ``core_clk`` setup   4.296 ns   5.389 ns   6.016 ns
-   ``cfg_clk`` to ``core_clk`` hold    0.623 ns   0.309 ns   0.145 ns
-   ``core_clk`` to ``cfg_clk`` setup   1.400 ns   3.633 ns   4.901 ns
-   ``core_clk`` to ``cfg_clk`` hold    0.966 ns   0.503 ns   0.249 ns
-   Tolerance, ``cfg_clk`` late         1.116 ns   0.653 ns   0.399 ns
-   Tolerance, ``cfg_clk`` early        0.773 ns   0.459 ns   0.295 ns
+   ``cfg_clk`` to ``core_clk`` setup   3.841 ns   5.158 ns   5.863 ns
+   ``cfg_clk`` to ``core_clk`` hold    0.852 ns   0.430 ns   0.202 ns
+   ``core_clk`` to ``cfg_clk`` setup   1.441 ns   3.660 ns   4.899 ns
+   ``core_clk`` to ``cfg_clk`` hold    0.829 ns   0.433 ns   0.214 ns
+   Tolerance, ``cfg_clk`` late         0.979 ns   0.583 ns   0.364 ns
+   Tolerance, ``cfg_clk`` early        1.002 ns   0.580 ns   0.352 ns
    ==================================  =========  =========  =========
 
 The fast corner binds in both directions. The chip clock block must hold
@@ -140,13 +140,13 @@ late, as the timing of the top uses them.
    ==========  ===================  ===================
    Corner      T early              T late
    ==========  ===================  ===================
-   Slow        0.716 to 0.723 ns    0.813 to 0.821 ns
-   Typical     0.458 to 0.464 ns    0.522 to 0.529 ns
-   Fast        0.314 to 0.319 ns    0.359 to 0.365 ns
+   Slow        0.719 to 0.722 ns    0.817 to 0.821 ns
+   Typical     0.459 to 0.463 ns    0.523 to 0.527 ns
+   Fast        0.314 to 0.317 ns    0.359 to 0.363 ns
    ==========  ===================  ===================
 
 Channels 0 and 1 have the shorter trunk and channels 2 and 3 the longer,
-by at most 8 ps. Against the block's ``smp_clk`` pin the sample window is
+by at most 4 ps. Against the block's ``smp_clk`` pin the sample window is
 therefore [0.8 + T, 4.0 + T] ns: the hold side counts from the early edge
 and the setup side from the late one. The capture block must launch the
 samples so that they change at the block's pins no earlier than the start
@@ -159,12 +159,12 @@ balances the capture block's clock to it.
    ==========  ===========  ===========
    Corner      Start        End
    ==========  ===========  ===========
-   Slow        1.523 ns     4.813 ns
-   Typical     1.264 ns     4.522 ns
-   Fast        1.119 ns     4.359 ns
+   Slow        1.522 ns     4.817 ns
+   Typical     1.263 ns     4.523 ns
+   Fast        1.117 ns     4.359 ns
    ==========  ===========  ===========
 
-Inside each partition the ``smp_clk`` tree reaches 318 registers. Their
+Inside each partition the ``smp_clk`` tree reaches 320 registers, two spare flip-flops included. Their
 insertion delay from the block's ``smp_clk`` pin, trunk included, is listed
 below from flat timing of both levels. The partition's ``smp_clk`` tree is
 not delayed to match its ``core_clk`` tree. Only the sample FIFO of each
@@ -175,13 +175,13 @@ partition crosses between ``smp_clk`` and ``core_clk``.
    ==========  ==================  ==================  ==================
    Corner      Earliest            Mean                Latest
    ==========  ==================  ==================  ==================
-   Slow        1.496 to 1.506 ns   1.619 to 1.629 ns   1.756 to 1.766 ns
-   Typical     0.959 to 0.967 ns   1.038 to 1.046 ns   1.120 to 1.129 ns
-   Fast        0.654 to 0.660 ns   0.708 to 0.715 ns   0.763 to 0.770 ns
+   Slow        1.410 to 1.413 ns   1.525 to 1.529 ns   1.644 to 1.648 ns
+   Typical     0.904 to 0.907 ns   0.978 to 0.982 ns   1.051 to 1.055 ns
+   Fast        0.615 to 0.618 ns   0.667 to 0.670 ns   0.718 to 0.722 ns
    ==========  ==================  ==================  ==================
 
-The figures of sections 2.3 and 2.4 come from ``make measure`` on the top
-rebuilt with the inter-clock uncertainty, with the flow's own extraction at
+The figures of sections 2.3 and 2.4 come from ``make measure`` on the
+routed levels of release 1.2 (run R17, 8 threads), with the flow's own extraction at
 every corner and each partition timed by its Liberty view, as sign-off
 times the top. ``make measure`` fails when it cannot measure one of them.
 
@@ -414,22 +414,21 @@ The ``smp_clk`` chain of channel C counts, like its samples, from the
 The chains are stitched by location in the layout and have the lengths
 listed below.
 
-.. table:: Scan chains, run R14
+.. table:: Scan chains, run R17
 
    ===========  ===================  ============  =========  ====================
    Chains       Level                Clock         Length     Scan pins
    ===========  ===================  ============  =========  ====================
-   6c to 6c+4   channel c (0 to 3)   ``core_clk``  398, 399   ``scan_in[6c+4:6c]``
-   6c+5         channel c (0 to 3)   ``smp_clk``   318        ``scan_in[6c+5]``
-   24 to 28     top                  ``core_clk``  581, 582   ``scan_in[28:24]``
-   29           top                  ``cfg_clk``   131        ``scan_in[29]``
+   6c to 6c+4   channel c (0 to 3)   ``core_clk``  405, 406   ``scan_in[6c+4:6c]``
+   6c+5         channel c (0 to 3)   ``smp_clk``   320        ``scan_in[6c+5]``
+   24 to 28     top                  ``core_clk``  588        ``scan_in[28:24]``
+   29           top                  ``cfg_clk``   133        ``scan_in[29]``
    ===========  ===================  ============  =========  ====================
 
 ``scan_out`` has the same bit numbers as ``scan_in``. In each channel chains
-6c, 6c+2 hold 398 flip-flops and chains 6c+1, 6c+3 and 6c+4 hold 399. At
-the top chains 24 to 27 hold 581 and chain 28 holds 582. The chains hold
-12,281 flip-flops in all, and a full load takes 582 ``scan_clk`` cycles
-(23.3 us).
+6c, 6c+1 and 6c+3 hold 405 flip-flops and chains 6c+2 and 6c+4 hold 406.
+The chains hold 12,461 flip-flops in all, the 180 spare flip-flops
+included, and a full load takes 588 ``scan_clk`` cycles (23.5 us).
 The latch arrays of the partitions and of the FFT and the SRAMs are not in
 any chain.
 
