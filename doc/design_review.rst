@@ -207,9 +207,10 @@ plan and was settled in the specification.
 3. Implementation findings
 ==========================
 
-The whole sign-off runs (R5 to R9), the hand-off of run R10 and the
-release of run R12 showed ten more faults in the implementation. Each is
-listed with the run that covers it.
+The whole sign-off runs (R5 to R9), the hand-off of run R10, the
+releases of runs R12 and R14 and the work on release 1.2 (runs R16 to R20)
+showed sixteen more faults or gaps in the implementation. Each is listed
+with the run that covers it.
 
 .. list-table:: Implementation findings
    :header-rows: 1
@@ -257,7 +258,7 @@ listed with the run that covers it.
        partitions the lower mouth then overflowed by 2 tracks, from the
        partitions' south-edge scan and reset pins, whose wires ran along
        every channel. Those pins now stand in the east edge's corridor,
-       and the top's global route ends with no overflow (run R17).
+       and the top's global route ends with no overflow (run R18).
    * - RF-3
      - The top's DRC never finished: the extra rules were killed for want
        of memory beside other runs (runs R6 and R8).
@@ -342,7 +343,7 @@ listed with the run that covers it.
        block's pin at the slow, typical and fast corners, and fails when
        it cannot. The integration notes and the top's Liberty view carry
        the window.
-     - Run R17, integration notes section 2.
+     - Run R18, integration notes section 2.
    * - RF-12
      - The tolerance to a phase error between ``cfg_clk`` and
        ``core_clk`` at the block's pins was neither analysed nor designed
@@ -355,7 +356,7 @@ listed with the run that covers it.
        per corner. The hold cells that the top's repair after the tree
        then placed on routing estimates took 2.26% of its cell area, so
        the top repairs hold only after global routing.
-     - Run R17, integration notes section 2.
+     - Run R18, integration notes section 2.
    * - RF-13
      - The survivors table of the testbench listed two mutants of release
        1.0's interpolator, whose H2 term and tap shift release 1.1 no
@@ -363,7 +364,7 @@ listed with the run that covers it.
      - minor
      - The table lists only survivors of the current RTL's mutant runs,
        each with its reason.
-     - Run R17, mutant runs at both levels.
+     - Run R18, mutant runs at both levels.
    * - RF-14
      - Run record R13 listed the sample budgets from the partition pins as
        reverted (table 2.2), while its section 3 kept them with another
@@ -380,7 +381,18 @@ listed with the run that covers it.
      - Spare groups on a 200 um grid at both levels (specification 10.5),
        and ``make eco-rehearsal`` with its own sign-off configurations
        (specification 10.6).
-     - Runs R17 and R19.
+     - Runs R18 and R20.
+   * - RF-16
+     - With the partition's scan pins moved to its east edge (RF-2), the
+       top missed setup by 0.061 ns on ``u_channel0``'s ``scan_out[2]``
+       in run R17: repair left the 2.6 mm wire to the south port on one
+       buffer, with a slew of 3.9 ns at the port. The partition passed
+       its whole sign-off in that run.
+     - serious
+     - After global routing every output port whose driver stands over
+       1000 um away gets a repeater at the middle of the wire, as the
+       wires into port buffers already did (RF-6).
+     - Run R18: top slack at every corner.
 
 4. Review of the release 1.2 plan
 =================================
@@ -409,7 +421,7 @@ the run that covers it.
        write-queue pushes for different buffers never come in
        consecutive cycles, and why a bank write without the sum's valid
        flag never acts.
-     - Run R17: twelve runs at both levels, and the mutants on the stored
+     - Run R18: twelve runs at both levels, and the mutants on the stored
        CPI count and on bit 9 of the pulse count caught.
    * - PR-2
      - Spare scan flip-flops without a clock stop the stitching or fail
@@ -419,7 +431,7 @@ the run that covers it.
        the tree is built, with D tied low and reset high, and stitched
        into their domain's chains. A change reconnects only D, Q and
        reset.
-     - Run R17: scan shift of every chain (6 and 30), structure and
+     - Run R18: scan shift of every chain (6 and 30), structure and
        crossings at both levels.
    * - PR-3
      - A frozen rule of only spares changing connections rejects every
@@ -432,14 +444,14 @@ the run that covers it.
        flip-flop on another leaf than its target's missed hold by up to
        0.077 ns in a first rehearsal, so the ECO stage chains spare
        buffers behind a new register until hold keeps 0.05 ns.
-     - Run R19.
+     - Run R20.
    * - PR-4
      - Spare cells do not lift a wider channel over the 60% floor, and
        counting them would be area added to reach a size.
      - minor
      - The overflow is removed at its cause without widening the channels
        (RF-2), and both utilization floors are judged without the spares.
-     - Run R17: utilization with and without spares.
+     - Run R18: utilization with and without spares.
    * - PR-5
      - The sample window restated against the block's pin is later than a
        pin-referenced reading of the requirements, and the records said
@@ -450,7 +462,7 @@ the run that covers it.
        per corner and the window against the block's pin, and the wording
        says that the partition's constraints count from its registers'
        mean arrival.
-     - Run R17, integration notes section 2.
+     - Run R18, integration notes section 2.
 
 A full write-queue case (eight entries while a first pulse ends its CPI)
 remains a weakness of the testbench that no run drives, and the

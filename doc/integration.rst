@@ -105,12 +105,12 @@ plus the smaller of those two slacks.
    ==================================  =========  =========  =========
    Figure                              Slow       Typical    Fast
    ==================================  =========  =========  =========
-   ``cfg_clk`` to ``core_clk`` setup   3.841 ns   5.158 ns   5.863 ns
-   ``cfg_clk`` to ``core_clk`` hold    0.852 ns   0.430 ns   0.202 ns
-   ``core_clk`` to ``cfg_clk`` setup   1.441 ns   3.660 ns   4.899 ns
-   ``core_clk`` to ``cfg_clk`` hold    0.829 ns   0.433 ns   0.214 ns
-   Tolerance, ``cfg_clk`` late         0.979 ns   0.583 ns   0.364 ns
-   Tolerance, ``cfg_clk`` early        1.002 ns   0.580 ns   0.352 ns
+   ``cfg_clk`` to ``core_clk`` setup   3.867 ns   5.172 ns   5.873 ns
+   ``cfg_clk`` to ``core_clk`` hold    0.943 ns   0.484 ns   0.237 ns
+   ``core_clk`` to ``cfg_clk`` setup   1.607 ns   3.766 ns   4.928 ns
+   ``core_clk`` to ``cfg_clk`` hold    0.817 ns   0.425 ns   0.208 ns
+   Tolerance, ``cfg_clk`` late         0.967 ns   0.575 ns   0.358 ns
+   Tolerance, ``cfg_clk`` early        1.093 ns   0.634 ns   0.387 ns
    ==================================  =========  =========  =========
 
 The fast corner binds in both directions. The chip clock block must hold
@@ -181,7 +181,7 @@ partition crosses between ``smp_clk`` and ``core_clk``.
    ==========  ==================  ==================  ==================
 
 The figures of sections 2.3 and 2.4 come from ``make measure`` on the
-routed levels of release 1.2 (run R17, 8 threads), with the flow's own extraction at
+routed levels of release 1.2 (run R18, 8 threads), with the flow's own extraction at
 every corner and each partition timed by its Liberty view, as sign-off
 times the top. ``make measure`` fails when it cannot measure one of them.
 
@@ -414,7 +414,7 @@ The ``smp_clk`` chain of channel C counts, like its samples, from the
 The chains are stitched by location in the layout and have the lengths
 listed below.
 
-.. table:: Scan chains, run R17
+.. table:: Scan chains, run R18
 
    ===========  ===================  ============  =========  ====================
    Chains       Level                Clock         Length     Scan pins

@@ -197,7 +197,7 @@ eco-rehearsal-measure: eco-rehearsal
 
 # The record's figures and verdicts are rewritten below its marker line
 # from the last runs, and the text above it is kept.
-ECO_RECORD ?= $(ROOT)/runs/r19_eco_rehearsal.rst
+ECO_RECORD ?= $(ROOT)/runs/r20_eco_rehearsal.rst
 
 eco-rehearsal-record:
 	python3 $(ROOT)/flow/eco_record.py --eco-report $(ECO_PARTITION)/eco.rpt \

@@ -46,4 +46,12 @@ Hold, overflow and DRC counts appear once routing is part of the flow.
    R15   ``6963d9b``  release bars          channel  0.000     0.000     0.091   0         0     0.600 cells
    R15   ``6963d9b``  release bars          top      0.000     0.000     0.066   2         0     0.536 cells
    R16   ``ce9ba88``  GDS, channel mouth    top      0.000     0.000     n/a     0         0     0.537 cells
+   R17   ``a37f4de``  whole sign-off,       channel  0.000     0.000     n/a     0         0     0.599 cells
+                      stopped
+   R17   ``a37f4de``  whole sign-off,       top      -0.061    n/a       n/a     0         0     0.543 cells
+                      stopped
+   R18   ``ea27d0f``  whole sign-off,       channel  0.000     0.000     0.093   0         0     0.600 cells
+                      release 1.2 candidate
+   R18   ``ea27d0f``  whole sign-off,       top      0.000     0.000     0.044   0         0     0.543 cells
+                      release 1.2 candidate
    ====  ===========  ====================  =======  ========  ========  ======  ========  ====  ===========

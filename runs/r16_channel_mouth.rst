@@ -173,4 +173,4 @@ top wires therefore entered a channel at its mouth and ran along it. These
 pins now stand in the east edge's corridor with the column pins (commit
 ``b10107b``), so no top wire enters a channel, and the top's global route
 ends with no overflow (``Total 0 / 0 / 0`` in the final congestion
-report). The whole sign-off of release 1.2 (run R17) confirms it.
+report). The whole sign-off of release 1.2 (run R18) confirms it.

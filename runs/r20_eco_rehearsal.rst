@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. eco_rehearsal.rst : ECO scripts rehearsed on the routed partition
+.. r20_eco_rehearsal.rst : ECO scripts rehearsed on the routed partition
 .. ===========================================================================
 
 =====================================
