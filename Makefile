@@ -476,6 +476,24 @@ $(addprefix ci-routed-fast-,$(LEVELS)): ci-routed-fast-%: $(BUILD)/%/final.def
 $(addprefix ci-equiv-,$(LEVELS)): ci-equiv-%: $(BUILD)/%/final.def
 	$(call equivalence,$*,$(BUILD)/$*/final.odb)
 
+# The routed check's own test: on a copy of the routed partition whose
+# first non-spare buffer drives nothing, check_routed.tcl must fail and
+# name that buffer.
+PROBE = $(BUILD)/probe
+.PHONY: probe-routed-check
+probe-routed-check: $(PARTITION)/final.def
+	mkdir -p $(PROBE)
+	$(call pnr_script,$(ROOT)/flow/probe_idle_buffer.tcl,PROBE_DB=$(PARTITION)/final.odb \
+	  PROBE_OUT=$(PROBE)/idle_buffer.odb PROBE_NAME=$(PROBE)/idle_buffer.txt)
+	$(call pnr_script,$(ROOT)/flow/check_routed.tcl,CHECK_DB=$(PROBE)/idle_buffer.odb \
+	  CHECK_SDC=$(PARTITION)/final.sdc CHECK_CORNER=slow CHECK_LIBS="$(call CORNER_LIBS,slow)" \
+	  CHECK_DRC=$(call orfs_reports,pca_channel)/5_route_drc.rpt \
+	  CHECK_REPORT=$(PROBE)/idle_buffer.rpt) > $(PROBE)/idle_buffer.log 2>&1; \
+	  echo $$? > $(PROBE)/idle_buffer.status; cat $(PROBE)/idle_buffer.log
+	test "$$(cat $(PROBE)/idle_buffer.status)" != 0
+	grep -q "^FAIL   buffers driving a load .*such as $$(cat $(PROBE)/idle_buffer.txt)$$" $(PROBE)/idle_buffer.log
+	@echo "probe-routed-check: the routed check fails on $$(cat $(PROBE)/idle_buffer.txt)"
+
 .PHONY: clean
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))

@@ -41,10 +41,18 @@ result [expr {[llength $unrouted] == 0}] "signal nets routed" \
 # ----------------------------------------------------------------------------
 
 # A buffer or inverter whose output reaches no pin is left over from a tree
-# or repair step. The clock stage removes them, so any one left fails.
+# or repair step. The clock stage removes them, so any one left fails. The
+# spare cells of the spare plan (specification 10.5) are the one exception:
+# an unused spare drives nothing by design, so cells named spare_* are
+# counted apart and left out of the check.
 set idle {}
+set spares 0
 foreach inst [$block getInsts] {
   if {![regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[string match "spare_*" [$inst getName]]} {
+    incr spares
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -58,7 +66,7 @@ foreach inst [$block getInsts] {
   }
 }
 result [expr {[llength $idle] == 0}] "buffers driving a load" \
-  [expr {[llength $idle] ? "[llength $idle] without a load, such as [lindex $idle 0]" : "every buffer"}]
+  [expr {[llength $idle] ? "[llength $idle] without a load, such as [lindex $idle 0]" : "every buffer but $spares spares"}]
 
 # ----------------------------------------------------------------------------
 # Router markers
