@@ -393,6 +393,29 @@ with the run that covers it.
        1000 um away gets a repeater at the middle of the wire, as the
        wires into port buffers already did (RF-6).
      - Run R18: top slack at every corner.
+   * - RF-17
+     - The project's routed check, which fails on any buffer or inverter
+       that drives no pin (RF-8), failed at both levels on the 144 unused
+       spare buffers and inverters that the spare plan places, so CI
+       failed on the release 1.2 candidate.
+     - minor
+     - The check counts cells named ``spare_*`` apart and still fails on
+       any other idle buffer; ``make probe-routed-check`` disconnects a
+       non-spare buffer of the routed partition and requires the check
+       to fail and name it.
+     - Run R19: routed checks in CI; the probe.
+   * - RF-18
+     - The router leaves three Metal3 spacing markers at the top, one at
+       each of three partitions' ``scan_in[0]`` pins on the east edge
+       (RF-2): the top's wire into the pin stands 0.03 um from the
+       partition's own wire out of the same pin, which the partition's
+       abstract gives as an obstruction without its net.
+     - minor
+     - Not fixed. The markers stand in ``signoff/pending`` under the
+       routed check; sign-off DRC reads the merged GDS, where both shapes
+       are the pin's net, and passes. An abstract that gives each pin the
+       wire that touches it would remove them.
+     - Run R19: sign-off DRC of the top.
 
 4. Review of the release 1.2 plan
 =================================

@@ -953,7 +953,7 @@ The outline estimate of each level adds 1% of its placed standard cells
 for the spares, so that the function's own cells still meet the
 utilization targets. The targets are judged without the spares, and the
 spares add at most one point. The figures below are those of the routed
-levels with spares, beside release 1.1 (run R14).
+levels of release 1.2 (run R19), beside release 1.1 (run R14).
 
 .. table:: Cost of the spare cells
 
@@ -966,8 +966,8 @@ levels with spares, beside release 1.1 (run R14).
    Die, release 1.1                     1.4987 mm2       8.1622 mm2
    Die with spares                      1.5119 mm2       8.2245 mm2
    Die cost                             0.88%            0.76%
-   Utilization without spares           62.4%            60.4%
-   Utilization with spares              62.8%            60.7%
+   Utilization without spares           62.2%            60.3%
+   Utilization with spares              62.6%            60.6%
    ===================================  ===============  ===============
 
 The partition's die is 1739.04 x 869.40 um and the top's 2327.04 x
