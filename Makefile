@@ -73,7 +73,7 @@ STAMP = $(ROOT)/flow/stamp.sh
 # stamp. Any other flow script counts for both.
 FLOW_SCRIPTS     = $(sort $(wildcard $(ROOT)/flow/*.tcl $(ROOT)/flow/*.mk $(ROOT)/flow/$(1)/*))
 SIDE_SCRIPTS     = $(addprefix $(ROOT)/flow/,check_floorplan.tcl check_placed.tcl check_routed.tcl \
-                     timing_view.tcl draw_layout.tcl write_netlist.tcl power_feeds.tcl measure.mk dft.mk) \
+                     probe_idle_buffer.tcl timing_view.tcl draw_layout.tcl write_netlist.tcl power_feeds.tcl measure.mk dft.mk) \
                    $(wildcard $(ROOT)/flow/measure_*.tcl)
 FLOORPLAN_ONLY   = $(addprefix $(ROOT)/flow/,rows.tcl tracks.tcl scan_swap.tcl \
                      $(addprefix $(1)/,floorplan.tcl macros.tcl pdn.tcl pins.tcl))

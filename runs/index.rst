@@ -51,7 +51,13 @@ Hold, overflow and DRC counts appear once routing is part of the flow.
    R17   ``a37f4de``  whole sign-off,       top      -0.061    n/a       n/a     0         0     0.543 cells
                       stopped
    R18   ``ea27d0f``  whole sign-off,       channel  0.000     0.000     0.093   0         0     0.600 cells
-                      release 1.2 candidate
+                      1.2 candidate
    R18   ``ea27d0f``  whole sign-off,       top      0.000     0.000     0.044   0         0     0.543 cells
-                      release 1.2 candidate
+                      1.2 candidate
+   R19   ``42ef9e9``  whole sign-off,       channel  0.000     0.000     0.093   0         0     0.600 cells
+                      release bars,
+                      release 1.2
+   R19   ``42ef9e9``  whole sign-off,       top      0.000     0.000     0.044   0         0     0.543 cells
+                      release bars,
+                      release 1.2
    ====  ===========  ====================  =======  ========  ========  ======  ========  ====  ===========
