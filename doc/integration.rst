@@ -17,26 +17,28 @@ edge and the control fabric on its north edge. Clocks, resets and test
 controls enter on the south edge. The function of every port and register is
 given in the Rectorite-PCA interface document.
 
-Every figure in these notes describes release 1.1 and is from run R14, made
-by ``make signoff`` from a clean checkout of commit ``6963d9b``, unless
-another run is named. In run R14 both levels gave SIGNOFF PASS in the modes ``func`` and ``shift`` at the
+Every figure in these notes describes release 1.2 and is from run R19, made
+by ``make signoff`` from a clean clone of commit ``42ef9e9`` (flow of
+``ea27d0f``), unless another run is named. Run R19 repeats run R18 with the
+same flow on 8 threads and recorded the same sign-off figures. In run R19
+both levels gave SIGNOFF PASS in the modes ``func`` and ``shift`` at the
 slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C)
 corners.
 
 The outline is given below.
 
-.. table:: Outline, run R14
+.. table:: Outline, run R19
 
-   =============================  ==============================
+   =============================  ===============================
    Figure                         Value
-   =============================  ==============================
-   Die                            2319.36 x 3519.18 um, 8.162 mm2
-   Core                           2268.96 x 3496.50 um
+   =============================  ===============================
+   Die                            2327.04 x 3534.30 um, 8.224 mm2
+   Core                           2276.64 x 3511.62 um
    Margin, west                   10.08 um
    Margin, south and north        11.34 um
    Margin, east                   40.32 um
-   Partition die                  1731.36 x 865.62 um
-   =============================  ==============================
+   Partition die                  1739.04 x 869.40 um
+   =============================  ===============================
 
 2. Clocks
 =========
@@ -64,19 +66,19 @@ same insertion delay, measured from this block's clock pin, so that a budget
 means the same on both sides. The mean arrivals are listed below, with the
 largest difference between a port register of the block and that mean.
 
-.. table:: Mean register arrival from the clock pin, run R14
+.. table:: Mean register arrival from the clock pin, run R19
 
    ==========================  =========  =========  =========  ==================
    Clock                       Slow       Typical    Fast       Port registers
    ==========================  =========  =========  =========  ==================
-   ``core_clk``, ``func``      3.06 ns    1.92 ns    1.29 ns    within 0.061 ns
-   ``cfg_clk``, ``func``       3.07 ns    1.92 ns    1.28 ns    within 0.007 ns
-   ``scan_clk``, ``shift``     3.53 ns    2.21 ns    1.49 ns    within 0.099 ns
+   ``core_clk``, ``func``      3.12 ns    1.99 ns    1.34 ns    within 0.080 ns
+   ``cfg_clk``, ``func``       3.12 ns    1.96 ns    1.32 ns    within 0.005 ns
+   ``scan_clk``, ``shift``     3.38 ns    2.13 ns    1.43 ns    within 0.088 ns
    ==========================  =========  =========  =========  ==================
 
-``core_clk`` reaches every register of the block within 3.28 ns of its pin at
-the slow corner, with a skew of 0.26 ns outside the scheduled SRAM offsets
-(flat timing of run R14).
+``core_clk`` reaches every register of the block within 3.35 ns of its pin at
+the slow corner, with a skew of 0.31 ns outside the scheduled SRAM offsets
+(flat timing of run R19).
 
 2.3 Phase of ``cfg_clk``
 ------------------------
@@ -116,7 +118,7 @@ plus the smaller of those two slacks.
 The fast corner binds in both directions. The chip clock block must hold
 the ``cfg_clk`` pin within 0.15 ns of the ``core_clk`` pin, the spread
 that the constraints allow for. Beyond that the block still meets timing,
-without margin, up to 0.399 ns late and 0.295 ns early. The hold of the ``cfg_clk`` registers that take the
+without margin, up to 0.358 ns late and 0.387 ns early. The hold of the ``cfg_clk`` registers that take the
 status of the core (``core_clk`` to ``cfg_clk``) and of the ``core_clk``
 registers that take the configuration (``cfg_clk`` to ``core_clk``) sets
 the fast figures.
@@ -140,13 +142,13 @@ late, as the timing of the top uses them.
    ==========  ===================  ===================
    Corner      T early              T late
    ==========  ===================  ===================
-   Slow        0.719 to 0.722 ns    0.817 to 0.821 ns
-   Typical     0.459 to 0.463 ns    0.523 to 0.527 ns
-   Fast        0.314 to 0.317 ns    0.359 to 0.363 ns
+   Slow        0.720 to 0.722 ns    0.818 to 0.821 ns
+   Typical     0.460 to 0.463 ns    0.524 to 0.527 ns
+   Fast        0.314 to 0.317 ns    0.360 to 0.363 ns
    ==========  ===================  ===================
 
-Channels 0 and 1 have the shorter trunk and channels 2 and 3 the longer,
-by at most 4 ps. Against the block's ``smp_clk`` pin the sample window is
+Channels 0 and 1 have the longer trunk and channels 2 and 3 the shorter,
+by at most 3 ps. Against the block's ``smp_clk`` pin the sample window is
 therefore [0.8 + T, 4.0 + T] ns: the hold side counts from the early edge
 and the setup side from the late one. The capture block must launch the
 samples so that they change at the block's pins no earlier than the start
@@ -159,9 +161,9 @@ balances the capture block's clock to it.
    ==========  ===========  ===========
    Corner      Start        End
    ==========  ===========  ===========
-   Slow        1.522 ns     4.817 ns
-   Typical     1.263 ns     4.523 ns
-   Fast        1.117 ns     4.359 ns
+   Slow        1.522 ns     4.818 ns
+   Typical     1.263 ns     4.524 ns
+   Fast        1.117 ns     4.360 ns
    ==========  ===========  ===========
 
 Inside each partition the ``smp_clk`` tree reaches 320 registers, two spare flip-flops included. Their
@@ -175,13 +177,13 @@ partition crosses between ``smp_clk`` and ``core_clk``.
    ==========  ==================  ==================  ==================
    Corner      Earliest            Mean                Latest
    ==========  ==================  ==================  ==================
-   Slow        1.410 to 1.413 ns   1.525 to 1.529 ns   1.644 to 1.648 ns
-   Typical     0.904 to 0.907 ns   0.978 to 0.982 ns   1.051 to 1.055 ns
-   Fast        0.615 to 0.618 ns   0.667 to 0.670 ns   0.718 to 0.722 ns
+   Slow        1.411 to 1.413 ns   1.526 to 1.529 ns   1.645 to 1.648 ns
+   Typical     0.904 to 0.907 ns   0.978 to 0.981 ns   1.052 to 1.055 ns
+   Fast        0.615 to 0.618 ns   0.667 to 0.670 ns   0.719 to 0.722 ns
    ==========  ==================  ==================  ==================
 
 The figures of sections 2.3 and 2.4 come from ``make measure`` on the
-routed levels of release 1.2 (run R18, 8 threads), with the flow's own extraction at
+routed levels of release 1.2 (run R19, 8 threads), with the flow's own extraction at
 every corner and each partition timed by its Liberty view, as sign-off
 times the top. ``make measure`` fails when it cannot measure one of them.
 
@@ -235,21 +237,22 @@ block's TopMetal2 straps, which run across the whole width from the west
 edge to the east edge. The table below gives their positions, measured from
 the lower left corner of the block.
 
-.. table:: Supply pins, run R14
+.. table:: Supply pins, run R19
 
-   =====  =========  ======  ======  ==========  ==========================
+   =====  =========  ======  ======  ==========  ============================
    Net    Layer      Count   Width   Pitch       Centre of the first and last
-   =====  =========  ======  ======  ==========  ==========================
-   VSS    TopMetal2  46      4.0 um  75.6 um     y = 31.34 and 3433.34 um
+   =====  =========  ======  ======  ==========  ============================
+   VSS    TopMetal2  47      4.0 um  75.6 um     y = 31.34 and 3508.94 um
    VDD    TopMetal2  46      4.0 um  75.6 um     y = 69.14 and 3471.14 um
-   =====  =========  ======  ======  ==========  ==========================
+   =====  =========  ======  ======  ==========  ============================
 
-VSS and VDD straps alternate every 37.8 um. The chip's grid must join every
-strap at both of its ends on the west and east edges, which gives 92 feed
-points per net. That is the feed with which the block's static drop was
+VSS and VDD straps alternate every 37.8 um, with a VSS strap nearest the
+south and the north edge. The chip's grid must join every strap at both of
+its ends on the west and east edges, which gives 94 feed points for VSS and
+92 for VDD. That is the feed with which the block's static drop was
 judged, and a feed at fewer points has not been analysed. The pins also
 carry the ends of four TopMetal1 stripes per net on the north and south
-edges (VDD at x = 19.36, 1902.12, 2073.28 and 2244.44 um, VSS 5.2 um west
+edges (VDD at x = 19.36, 1909.16, 2080.96 and 2252.76 um, VSS 5.2 um west
 of each, 2.2 um wide). These are not feed points, and the chip does not
 need to connect them.
 
@@ -258,16 +261,18 @@ need to connect them.
 
 The grid that the chip's straps feed is built as listed below.
 
-.. table:: Supply grid, run R14
+.. table:: Supply grid, run R19
 
    ==========  ==========  ============================================================
    Level       Layer       Shapes
    ==========  ==========  ============================================================
    Top         TopMetal2   horizontal straps, 4.0 um at 75.6 um per net, the supply pins
    Top         TopMetal1   vertical VDD and VSS pairs of 2.2 um stripes 3.0 um apart,
-                           one pair in the sample band and three pairs 171.16 um
+                           one pair in the sample band and three pairs 171.80 um
                            apart over the accumulator SRAMs, the middle pair
-                           over their centre line
+                           over their centre line, and a shorter VDD stripe
+                           (x = 1815.48 um) and VSS stripe (x = 1822.04 um)
+                           in the logic column beside the SRAMs
    Top         Metal5      2.0 um stripes at 15.12 um over each SRAM's supply pins
    Top         Metal1      0.44 um rails along every row
    Partition   TopMetal1   the partition's supply pins, joined by the top's straps
@@ -283,20 +288,20 @@ testbench's workload, in which all four channels are fed at the rated pulse
 interval for 368.8 us. The currents per rail follow from it at 1.20 V and are listed
 below. They are estimates for other workloads.
 
-.. table:: Power and current from the workload, run R14
+.. table:: Power and current from the workload, run R19
 
    ====================================  ==========  ===================
    Part                                  Power       Current per rail
    ====================================  ==========  ===================
-   Block                                 61.64 mW    51.4 mA
-   Four partitions, 12.21 mW each        48.83 mW    40.7 mA
-   Top logic, clock trees and 8 SRAMs    12.80 mW    10.7 mA
+   Block                                 64.41 mW    53.7 mA
+   Four partitions, 12.70 mW each        50.78 mW    42.3 mA
+   Top logic, clock trees and 8 SRAMs    13.63 mW    11.4 mA
    ====================================  ==========  ===================
 
 VDD carries the current in and VSS carries it out. Spread over the 92 feed
-points of a net this is 0.56 mA per strap end on average. The largest
-current in one segment of the top's grid is 1.03 mA on VDD and 1.18 mA on
-VSS.
+points of VDD and the 94 of VSS this is 0.58 and 0.57 mA per strap end on
+average. The largest current in one segment of the top's grid is 1.15 mA
+on both VDD and VSS.
 
 4.4 IR drop
 -----------
@@ -307,20 +312,21 @@ grid, the limits that sign-off applied at each level. Both were judged with
 ideal supplies at the strap ends, so the drop of the chip's grid up to those
 ends is not in these figures. The figures are listed below.
 
-.. table:: Static IR drop, run R14
+.. table:: Static IR drop, run R19
 
    ======================================================  =========  =========
    Figure                                                  VDD        VSS
    ======================================================  =========  =========
-   Top's grid, worst cell                                  0.196%     0.248%
-   Partition's own grid, worst cell                        0.052%     0.077%
-   Top at a partition pin plus the partition's own, worst  0.118%     0.137%
-   Left to the chip's grid within 3%                       2.80%      2.75%
+   Top's grid, worst cell                                  0.216%     0.232%
+   Partition's own grid, worst cell                        0.065%     0.059%
+   Top at a partition pin plus the partition's own, worst  0.134%     0.121%
+   Left to the chip's grid within 3%                       2.78%      2.77%
    ======================================================  =========  =========
 
-The worst drop of both rails lies in the top at buffers of the ``core_clk``
-trunk. The share left to the chip is 3% less the block's worst
-figure for that rail, and rests on the workload above.
+The worst drop of both rails lies in the top. On VSS it is at a buffer of
+the ``core_clk`` trunk, and on VDD at a fanout buffer in the logic column
+beside the accumulator SRAMs. The share left to the chip is 3% less the
+block's worst figure for that rail, and rests on the workload above.
 
 5. Placement
 ============
@@ -339,30 +345,30 @@ strip.
 --------
 
 Every signal pin is a rectangle of 0.20 x 0.72 um that reaches 0.72 um into
-the block from its edge, on a pitch of at least 0.84 um. The one exception
-is ``smp_rst_n``, which lies between ``ch0_smp_data[28]`` and
-``ch0_smp_data[29]``, 0.42 um from each. The pins lie on the edges listed
-below.
+the block from its edge, on a pitch of at least 0.84 um. ``smp_rst_n`` lies
+among the sample pins of channel 0, between ``ch0_smp_data[9]`` and
+``ch0_smp_start``. The pins lie on the edges listed below, with the centre
+of the first and last pin of each group.
 
-.. table:: Pin sides, run R14
+.. table:: Pin sides, run R19
 
    ======  =======  ==================================  ==============================
    Edge    Layer    Pins                                Position
    ======  =======  ==================================  ==============================
-   West    Metal3   ``ch0_smp_*``                       y = 2759.40 to 2787.96 um
-   West    Metal3   ``ch1_smp_*``                       y = 1882.44 to 1911.00 um
-   West    Metal3   ``ch2_smp_*``                       y = 1005.48 to 1034.04 um
-   West    Metal3   ``ch3_smp_*``                       y = 128.52 to 157.08 um
-   West    Metal3   ``smp_clk``                         y = 1759.80 um
-   West    Metal3   ``smp_rst_n``                       y = 2776.62 um
-   East    Metal3   ``res_data``, ``res_valid``,        y = 1903.02 to 2149.14 um
+   West    Metal3   ``ch0_smp_*``                       y = 3336.90 to 3365.46 um
+   West    Metal3   ``ch1_smp_*``                       y = 2456.16 to 2484.72 um
+   West    Metal3   ``ch2_smp_*``                       y = 1575.42 to 1603.98 um
+   West    Metal3   ``ch3_smp_*``                       y = 694.68 to 723.24 um
+   West    Metal3   ``smp_clk``                         y = 1767.36 um
+   West    Metal3   ``smp_rst_n``                       y = 3363.78 um
+   East    Metal3   ``res_data``, ``res_valid``,        y = 1870.26 to 2057.58 um
                     ``res_ready``
-   North   Metal2   ``axi_*``, ``cfg_rst_n``            x = 1772.64 to 2316.96 um
-   South   Metal2   ``core_clk``                        x = 1764.48 um
-   South   Metal2   ``cfg_clk``                         x = 1769.28 um
-   South   Metal2   ``scan_clk``                        x = 1773.60 um
-   South   Metal2   ``core_rst_n``                      x = 1772.64 um
-   South   Metal2   ``scan_mode``, ``scan_en``,         x = 1774.56 to 2307.36 um
+   North   Metal2   ``axi_*``, ``cfg_rst_n``            x = 1780.32 to 2324.64 um
+   South   Metal2   ``core_clk``                        x = 1772.16 um
+   South   Metal2   ``cfg_clk``                         x = 1776.96 um
+   South   Metal2   ``scan_clk``                        x = 1826.40 um
+   South   Metal2   ``core_rst_n``                      x = 1827.36 um
+   South   Metal2   ``scan_mode``, ``scan_en``,         x = 1780.32 to 2315.04 um
                     ``scan_in``, ``scan_out``
    ======  =======  ==================================  ==============================
 
@@ -414,7 +420,7 @@ The ``smp_clk`` chain of channel C counts, like its samples, from the
 The chains are stitched by location in the layout and have the lengths
 listed below.
 
-.. table:: Scan chains, run R18
+.. table:: Scan chains, run R19
 
    ===========  ===================  ============  =========  ====================
    Chains       Level                Clock         Length     Scan pins
@@ -455,10 +461,11 @@ None of these pins reaches a port of the block.
 7. Views
 ========
 
-``make handoff HANDOFF_RUN=R14`` builds the views of release 1.1 below from
-the databases of run R14, one folder per level under ``build/handoff``,
-11 files for each level and 396 MB in all. Their headers name run R14 and
-commit ``cb5ccdc``, which adds only run records to ``6963d9b``. The target
+``make handoff HANDOFF_RUN=R19`` builds the views of release 1.2 below from
+the databases of run R19, one folder per level under ``build/handoff``,
+11 files and a manifest for each level and 398 MB in all. Their headers
+name run R19 and commit ``b0d4a61``, which adds only a CI check, run
+records and documents to ``42ef9e9``. The target
 first checks that each level's sign-off report says PASS and that every
 file that sign-off read still has its recorded sha256, so a view can come
 only from the signed-off layout. Every text file opens with a comment that names the
@@ -496,46 +503,48 @@ Each channel's sample pins (``chC_smp_*``) carry, against ``smp_clk``, the
 sample window of section 2.4 for that channel and corner, and not the arcs
 of the abstract model. The hold tables hold 0.8 ns plus T early, and the
 setup tables the 10 ns period less 4.0 ns plus T late, at every slew, with
-T timed in the view's own session. The abstract model alone asked for less
+T timed in the view's own session (0.747 to 0.752 ns early and 0.849 to
+0.854 ns late at the slow corner in run R19). The abstract model alone asked for less
 (in run R14 at the slow corner, a hold of 1.07 to 1.10 ns and a setup of
 -0.70 to -0.74 ns against a window of about [1.5, 4.8] ns), which sign-off
 never judged. The view reads sign-off's parasitics, so its T may differ
 from the figure of section 2.4, which rests on the flow's extraction. With
-the flow's extraction the view gave the same T to the picosecond. The
-``smp_clk`` pin's clock tree path is that of the model. In a view of the
-rebuilt top it is 1.56 to 1.69 ns at the slow corner at the smallest slew,
-between the mean and the latest register arrival of section 2.4.
+the flow's extraction the view gave the same T to the picosecond (run R14). The
+``smp_clk`` pin's clock tree path is that of the model. In the view of run
+R14 it was 1.56 to 1.69 ns at the slow corner at the smallest slew, between
+the mean and the latest register arrival, and it was not read again in run
+R19.
 
 The partition's models are the ones that the top's sign-off read in run
-R14, and were written with the flow's nominal extraction at every corner.
+R19, and were written with the flow's nominal extraction at every corner.
 The top's own LEF and Liberty are new: they read sign-off's SPEF of each
 corner, and no sign-off run judged them. ``make handoff`` reads every view
 back, compares each abstract's size with its die, and checks that
 clock-to-output falls from slow to typical to fast on three or four
-outputs of each level (``res_valid`` 4.44 to 6.32 ns slow, 1.84 to 2.69 ns
-fast at the top in run R14, an estimate). The models were not compared with flat
+outputs of each level (``res_valid`` 4.26 to 6.14 ns slow, 1.78 to 2.63 ns
+fast at the top in run R19, an estimate). The models were not compared with flat
 timing of the routed block.
 
 8. Estimates and items not checked
 ==================================
 
-The items below rest on a model or were not checked in run R14.
+The items below rest on a model or were not checked in run R19.
 
-- The static IR drop rests on ideal supplies at the 92 strap ends of each
-  net. Dynamic drop and electromigration were not judged.
+- The static IR drop rests on ideal supplies at the 92 strap ends of VDD
+  and the 94 of VSS. Dynamic drop and electromigration were not judged.
 - Power and the currents of section 4.3 are at the typical corner with the
   testbench's workload. The activity comes from a simulation without cell
   delays, so glitch power is left out. The SRAMs' access energy is added
   from the workload's access rates (0.1636 mW per top SRAM, 0.0975 mW per
   partition SRAM), because the power analysis counts only a fraction of it.
-  Every partition counts in the top with the 12.21 mW of its own run.
+  Every partition counts in the top with the 12.70 mW of its own run.
 - The slow and fast parasitics are the nominal extraction with its
   capacitance scaled by 1.12 and 0.88, because the kit's extraction rules
   are nominal only.
 - The top's own LEF and Liberty views are abstract models and were not
   judged by sign-off.
 - DRC at the top treats the partitions and the SRAMs as black boxes. The
-  partitions passed DRC and LVS in their own sign-off of run R14, and the
+  partitions passed DRC and LVS in their own sign-off of run R19, and the
   SRAMs are the kit's. Metal density was not checked at either level, and
   the flow inserts no metal fill.
 - The phase tolerance, the ``smp_clk`` trunk delay, the sample window and
@@ -545,4 +554,4 @@ The items below rest on a model or were not checked in run R14.
 - Scan is timed in shift mode only. No test patterns have been generated.
   A shift simulation through every chain (``make scan-shift-pca_channel``
   and ``scan-shift-pca_top``) passed 6 of 6 and 30 of 30 chains on the
-  final netlists of run R14, run apart from ``make signoff``.
+  final netlists of run R19, run apart from ``make signoff``.
