@@ -454,8 +454,8 @@ the run that covers it.
        the tree is built, with D tied low and reset high, and stitched
        into their domain's chains. A change reconnects only D, Q and
        reset.
-     - Run R18: scan shift of every chain (6 and 30), structure and
-       crossings at both levels.
+     - Run R19: scan shift of every chain (6 and 30). Runs R18 and R19:
+       structure and crossings at both levels.
    * - PR-3
      - A frozen rule of only spares changing connections rejects every
        functional ECO, and nothing would judge the top again.

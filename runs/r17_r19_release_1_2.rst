@@ -106,12 +106,77 @@ tolerance at the fast corner 0.358 ns late and 0.387 ns early). The top's
 global route ended with no overflow. The bench's twelve runs took 39.5 and
 39.7 s, just under their 40 s.
 
-3. Not run
-==========
+3. R19: rebuild, release bars and hand-off
+==========================================
 
-The release bars (R19), ``make handoff HANDOFF_RUN=R18``, ``make
-skew-report``, CI on a clean clone and the ECO rehearsal on R18's
-databases (R20) were not run, so release 1.2 is not released. Scan shift
-of every chain passed on the same commit's flow before the fix of section
-1 (6 of 6 and 30 of 30), and not on R18's netlists. The ECO record R20
-describes the rehearsal on a development partition with the flow's spares.
+The databases of R18 were not kept, so run R19 built them again with the
+same command from a clean clone of commit ``42ef9e9``, which adds only
+documents to R18's commit. It took 77 minutes and exited 0, and
+``runs/signoff.csv`` came out unchanged, so every recorded figure of R18
+repeats. The ECO's first sign-off shared the machine with the top's part
+of the run. The partition's mutants caught 90% (27 of 30) against 87% in
+R18, and every other figure of section 2 came out the same.
+
+.. code-block:: text
+
+   SIGNOFF PASS pca_channel: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS pca_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+   IR BUDGET PASS
+
+The release bars then ran on R19's databases, each level on 4 threads.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 2720 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS pca_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  mutants      2 of 2 items passed, 2267 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS pca_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+On the same databases ``make handoff HANDOFF_RUN=R19`` wrote 11 files
+and a manifest for each level (398 MB) and read every view back, ``make
+skew-report SKEW_RUN=R19`` wrote the offsets and hold cost of the clock
+structure document, and the shift simulation passed every chain (6 of 6
+and 30 of 30) with the four-state check after reset (28 of 28).
+
+4. CI and the routed check
+==========================
+
+The first CI run on the release 1.2 candidate failed its four routed
+checks. The project's check that every buffer drives a load counted the
+144 unused spare buffers and inverters of each level, and the top's
+router report holds three Metal3 spacing markers, one at the
+``scan_in[0]`` pin of ``u_channel0``, ``u_channel1`` and ``u_channel3``.
+
+.. code-block:: text
+
+   FAIL   buffers driving a load             144 without a load, such as spare_00_inv_0
+   FAIL   unlisted miss pca_top/routed/router_markers: router markers 3
+
+The check now counts cells named ``spare_*`` apart, and ``make
+probe-routed-check`` disconnects the first other buffer of the routed
+partition and requires the check to fail on it. On R19's partition it
+reported ``1 without a load, such as _0910_``. Each marker lies between
+the top's wire into the pin and the partition's own Metal3 wire out of the
+same pin, 0.03 um apart. The partition's abstract gives that wire as an
+obstruction without its net, so the router sees two nets. In the merged
+GDS both shapes are the pin's net, and sign-off DRC of the top passed in
+R18 and R19. The markers stand in ``signoff/pending`` (review finding
+RF-18).
+
+CI then passed on a clean clone of commit ``3ab4ae9`` in an empty
+``HOME`` with an empty build folder, in 26 min 21 s. That commit is
+release 1.2.
+
+.. code-block:: text
+
+   route                        pass       2:08
+   routed-slow-pca_channel      pass       0:02
+   routed-slow-pca_top          pass       0:03
+   routed-fast-pca_channel      pass       0:02
+   routed-fast-pca_top          pass       0:03
+   mutants-pca_top              pass      12:42
+   total                                  26:21
+
+   21 passed, 0 failed

@@ -12,7 +12,7 @@ behind AXI4-Lite.
 
 <img src="doc/images/pca_top_routed.png" alt="Routed top level" width="300">
 
-*The routed top of release 1.1 (run R14): the four channel partitions in
+*The routed top of release 1.2 (run R19): the four channel partitions in
 one column, the accumulator SRAMs at the east edge, the AXI and result
 ports on the north and east.*
 
@@ -24,7 +24,7 @@ the runs that made it and its verdicts.
 |---|---|---|---|---|---|---|
 | 1.0 | `31d0983` | `0eeb06b` | R10, R12 | SIGNOFF PASS, release bars, 30 checks | SIGNOFF PASS, release bars, 31 checks | 8.779 mm2 |
 | 1.1 | `4b6086d` | `6963d9b` | R14, R15 | SIGNOFF PASS, release bars, 30 checks | SIGNOFF PASS, release bars, 31 checks | 8.162 mm2 |
-| 1.2 candidate | not released | `ea27d0f` | R18 | SIGNOFF PASS, 29 checks; release bars not run | SIGNOFF PASS, 30 checks; release bars not run | 8.225 mm2 |
+| 1.2 | `3ab4ae9` | `ea27d0f` | R18, R19 | SIGNOFF PASS, release bars, 30 checks | SIGNOFF PASS, release bars, 31 checks | 8.225 mm2 |
 
 A release is rebuilt from its own flow commit: clone the repository,
 `git checkout` the commit in the "Flow of" column, link `build/` to an
@@ -43,17 +43,20 @@ sign-off configurations (specification 10.5 and 10.6). The integration
 notes give the `smp_clk` trunk delay, the sample window at the block's pin
 and the tolerated phase error between `cfg_clk` and `core_clk`, which the
 constraints now cover with 0.15 ns of inter-clock uncertainty. The top's
-global route ends with no overflow. One `make signoff NUM_CORES=8
-SIGNOFF_FLAGS=--record` from a clean clone of commit `9c26995` (flow of
-`ea27d0f`, run R18, nothing else on the machine) gave SIGNOFF PASS at both levels (29 and 30 checks, 87 min), the IR
-budget passed and every project measurement passed: top hold cells 1.97%,
-flat hold +0.011 ns (fast), utilization 62.2% and 60.3% without spares,
-mutants 87% and 87%. The release bars, `make handoff`, `make skew-report`,
-CI on a clean clone and the ECO rehearsal on R18's databases were not run,
-so release 1.2 is not yet released and release 1.1 stays the released
-block. The ECO scripts were rehearsed only on a development partition with
-the flow's spares (record R20). Release 1.1 is rebuilt from its flow
-commit `6963d9b` as the paragraph above says.
+global route ends with no overflow.
+
+One `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` from a clean clone
+of commit `9c26995` (flow of `ea27d0f`, run R18, nothing else on the
+machine) gave SIGNOFF PASS at both levels (29 and 30 checks, 87 min), the
+IR budget passed and every project measurement passed: top hold cells
+1.97%, flat hold +0.011 ns (fast), utilization 62.2% and 60.3% without
+spares. Run R19 rebuilt the same databases from commit `42ef9e9` with
+the same figures, and the release bars passed on them at both levels (30
+and 31 checks). `make handoff HANDOFF_RUN=R19`, `make skew-report` and
+the shift simulation of every chain ran on R19's databases. ECO_SUMMARY
+The figures of the integration notes, the clock structure document and
+specification 10.5 are R19's. Release 1.1 is rebuilt from its flow commit
+`6963d9b` as the paragraph above says.
 
 **Open.**
 - The die: 8.225 mm2 against the 7.0 mm2 of the requirements' size
@@ -65,6 +68,10 @@ commit `6963d9b` as the paragraph above says.
 - Testbench weaknesses: a full corner-turn write queue while a first pulse
   ends its CPI is driven by no run, and the other survivors are listed with
   their reasons in [tb/README.rst](tb/README.rst).
+- The router leaves three Metal3 spacing markers at the top, at the
+  partitions' `scan_in[0]` pins, where the partition's abstract shows the
+  pin's own wire as an obstruction. Sign-off DRC of the merged GDS passes,
+  and the row stands in `signoff/pending`.
 - Metal density was not checked, and the block carries no metal fill.
   Dynamic IR drop and electromigration were not analysed.
 
@@ -88,8 +95,9 @@ Make `build/` a link to a folder with room for the databases, then:
     make finish-pca_top # clock trees, routing and GDS of both levels
     make measure        # the project's own measurements
     make signoff        # every level to GDS, sign-off, then the measurements
-    make handoff HANDOFF_RUN=R14   # views for integration from a signed-off run
+    make handoff HANDOFF_RUN=R19   # views for integration from a signed-off run
     make skew-report    # scheduled SRAM clock offsets and their hold cost
+    make probe-routed-check   # the routed check must fail on an idle buffer
 
 The test command is `make ci`. It checks the lock, the reference model and
 the generated cases, runs the testbench on the RTL at both levels through
@@ -98,8 +106,9 @@ routing, runs `signoff run --early` on each placed layout, checks the
 floorplan, scan chains, macros and supplies, routed nets, router markers and
 slack at both corners, proves each routed netlist equal to its RTL, and runs
 the mutants. A miss passes CI only where `signoff/pending` lists it. From a
-clean clone of commit `4b6086d` (release 1.1) in an empty
-`HOME`, its steps took 18 min 51 s, with 21 passed and none failed.
+clean clone of commit `3ab4ae9` (release 1.2) in an empty `HOME`, with an
+empty build folder, its steps took 26 min 21 s, with 21 passed and none
+failed.
 
 Only a `SIGNOFF PASS` from `signoff run` at every level counts as signed
 off.
