@@ -53,7 +53,11 @@ IR budget passed and every project measurement passed: top hold cells
 spares. Run R19 rebuilt the same databases from commit `42ef9e9` with
 the same figures, and the release bars passed on them at both levels (30
 and 31 checks). `make handoff HANDOFF_RUN=R19`, `make skew-report` and
-the shift simulation of every chain ran on R19's databases. ECO_SUMMARY
+the shift simulation of every chain ran on R19's databases. The ECO
+rehearsal on R19's partition (run R20) routed the rehearsal patch on three
+spare cells, and the partition's ECO configuration passed every check but
+its record, which needs a recorded run; its repeat with the record and the
+top's ECO configuration are not yet in this commit.
 The figures of the integration notes, the clock structure document and
 specification 10.5 are R19's. Release 1.1 is rebuilt from its flow commit
 `6963d9b` as the paragraph above says.
