@@ -60,4 +60,6 @@ Hold, overflow and DRC counts appear once routing is part of the flow.
    R19   ``42ef9e9``  whole sign-off,       top      0.000     0.000     0.044   0         0     0.543 cells
                       release bars,
                       release 1.2
+   R20   ``42ef9e9``  ECO rehearsal         channel  0.000     0.000     0.093   n/a       0     0.600 cells
+   R20   ``42ef9e9``  ECO rehearsal         top      0.000     0.000     0.044   n/a       0     0.543 cells
    ====  ===========  ====================  =======  ========  ========  ======  ========  ====  ===========

@@ -180,3 +180,5 @@ release 1.2.
    total                                  26:21
 
    21 passed, 0 failed
+
+The ECO rehearsal on R19's databases is run R20, with its own record.

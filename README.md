@@ -55,9 +55,9 @@ the same figures, and the release bars passed on them at both levels (30
 and 31 checks). `make handoff HANDOFF_RUN=R19`, `make skew-report` and
 the shift simulation of every chain ran on R19's databases. The ECO
 rehearsal on R19's partition (run R20) routed the rehearsal patch on three
-spare cells, and the partition's ECO configuration passed every check but
-its record, which needs a recorded run; its repeat with the record and the
-top's ECO configuration are not yet in this commit.
+spare cells with no cell added, removed or moved, and the ECO
+configurations gave SIGNOFF PASS at the partition and at the top (30
+checks each), with every project measurement passing.
 The figures of the integration notes, the clock structure document and
 specification 10.5 are R19's. Release 1.1 is rebuilt from its flow commit
 `6963d9b` as the paragraph above says.
