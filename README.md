@@ -59,7 +59,7 @@ spare cells with no cell added, removed or moved, and the ECO
 configurations gave SIGNOFF PASS at the partition and at the top (30
 checks each), with every project measurement passing.
 The figures of the integration notes, the clock structure document and
-specification 10.5 are R19's. Release 1.1 is rebuilt from its flow commit
+specification 10.5 are R19's, except where another run is named. Release 1.1 is rebuilt from its flow commit
 `6963d9b` as the paragraph above says.
 
 **Open.**
