@@ -298,6 +298,65 @@ grep -E "^MEASURE |^BREAKDOWN unclassified|ERROR|Error" $(BREAKDOWN)/$(1).log; \
 endef
 
 # ----------------------------------------------------------------------------
+# Grid current density
+# ----------------------------------------------------------------------------
+
+# Each segment and via of the sign-off's static IR run is held to the kit's
+# limit for its layer and width. The shapes are read from the database that
+# sign-off wrote, whose format only OpenROAD reads. The kit gives its limits
+# at 105 C only, so Black's equation with the activation energy and current
+# exponent below moves them to the slow corner's temperature, which the
+# Liberty file gives. Both values are typical of aluminium lines and are not
+# the kit's.
+EM_SCRIPTS     = $(addprefix $(ROOT)/flow/,grid_em.tcl grid_em_narrow.tcl)
+SIDE_SCRIPTS  += $(EM_SCRIPTS)
+
+EM_SIGNOFF    ?= $(BUILD)/signoff
+EM_NETS        = VDD VSS
+EM_LIBERTY     = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(CORNER_slow).lib
+EM_ACTIVATION  = 0.9
+EM_EXPONENT    = 2
+
+# $(call measure_em,LEVEL,DB,OUT)
+define measure_em
+mkdir -p $(dir $(3)); \
+rm -f $(3).shapes $(3).rpt; \
+env EM_DB=$(2) EM_NETS="$(EM_NETS)" EM_SHAPES=$(3).shapes \
+  $(OPENROAD) -exit -no_init -no_splash -threads 1 $(ROOT)/flow/grid_em.tcl > $(3).log 2>&1 \
+  || { tail -5 $(3).log; status=1; }; \
+python3 $(ROOT)/flow/grid_em.py --level $(1) --shapes $(3).shapes --ir $(EM_SIGNOFF)/$(1)/ir \
+  --nets $(EM_NETS) --tech-lef $(TECH_LEF) --liberty $(EM_LIBERTY) \
+  --activation $(EM_ACTIVATION) --exponent $(EM_EXPONENT) --report $(3).rpt >> $(3).log 2>&1 \
+  || status=1; \
+grep -E "^MEASURE (FAIL|PASSED)|^(net|VDD|VSS) |^note:" $(3).log; \
+
+endef
+
+# The check's own test: with the top's most heavily loaded VDD strap on
+# TopMetal2 narrowed to 0.1 um in a copy of the database, and the sign-off's
+# currents unchanged, the check must fail on that net and layer alone.
+EM_PROBE_WIDTH = 0.1
+
+.PHONY: measure-em probe-grid-em
+measure-em:
+	@status=0; $(foreach level,$(LEVELS),\
+	  $(call measure_em,$(level),$(EM_SIGNOFF)/$(level)/layout/final.odb,$(MEASURE)/$(level)/grid_em)) \
+	  exit $$status
+
+probe-grid-em:
+	mkdir -p $(PROBE)
+	env EM_DB=$(EM_SIGNOFF)/pca_top/layout/final.odb EM_CURRENTS=$(EM_SIGNOFF)/pca_top/ir/VDD.current.csv \
+	  EM_NARROW_NET=VDD EM_NARROW_LAYER=TopMetal2 EM_NARROW_WIDTH=$(EM_PROBE_WIDTH) \
+	  EM_NARROW_OUT=$(PROBE)/narrow_strap.odb EM_NARROW_NOTE=$(PROBE)/narrow_strap.txt \
+	  $(OPENROAD) -exit -no_init -no_splash -threads 1 $(ROOT)/flow/grid_em_narrow.tcl
+	@status=0; $(call measure_em,pca_top,$(PROBE)/narrow_strap.odb,$(PROBE)/narrow_strap) \
+	  echo $$status > $(PROBE)/narrow_strap.status
+	test "$$(cat $(PROBE)/narrow_strap.status)" != 0
+	grep -q "^FAIL  VDD TopMetal2 current density" $(PROBE)/narrow_strap.rpt
+	test "$$(grep -c "^FAIL  " $(PROBE)/narrow_strap.rpt)" = 1
+	@echo "probe-grid-em: the grid check fails on the $$(cat $(PROBE)/narrow_strap.txt)"
+
+# ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
 
@@ -320,7 +379,9 @@ measure-interface:
 
 measure:
 	@status=0; $(foreach level,$(LEVELS),$(call measure_level,$(level))) $(measure_flat) \
-	  $(measure_interface) exit $$status
+	  $(measure_interface) $(foreach level,$(LEVELS),\
+	  $(call measure_em,$(level),$(EM_SIGNOFF)/$(level)/layout/final.odb,$(MEASURE)/$(level)/grid_em)) \
+	  exit $$status
 
 skew-report:
 	@status=0; $(skew_report) exit $$status
