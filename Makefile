@@ -406,14 +406,15 @@ ci-model:
 	cd $(ROOT) && python3 model/test_model.py
 
 # The generators write beside their own copy of the model, so the committed
-# files are compared and never rewritten.
+# files are compared and never rewritten. The patches among the cases are
+# probe inputs written by hand.
 ci-cases:
 	rm -rf $(CI)/generated
 	mkdir -p $(CI)/generated/model $(CI)/generated/rtl
 	cp $(ROOT)/model/*.py $(CI)/generated/model/
 	python3 $(CI)/generated/model/gen_cases.py
 	python3 $(CI)/generated/model/gen_twiddles.py $(CI)/generated/rtl/pca_fft_twiddle_rom.sv
-	diff -r $(CI)/generated/tests/cases $(ROOT)/tests/cases
+	diff -r -x '*.patch' $(CI)/generated/tests/cases $(ROOT)/tests/cases
 	diff $(CI)/generated/rtl/pca_fft_twiddle_rom.sv $(ROOT)/rtl/top/pca_fft_twiddle_rom.sv
 
 # Sign-off runs of a few checks end SIGNOFF PARTIAL at best.
@@ -493,6 +494,44 @@ probe-routed-check: $(PARTITION)/final.def
 	test "$$(cat $(PROBE)/idle_buffer.status)" != 0
 	grep -q "^FAIL   buffers driving a load .*such as $$(cat $(PROBE)/idle_buffer.txt)$$" $(PROBE)/idle_buffer.log
 	@echo "probe-routed-check: the routed check fails on $$(cat $(PROBE)/idle_buffer.txt)"
+
+# The corner-turn write queue never fills (Rectorite-PCA testbench, section
+# 3.3). Channel 0 runs case write_queue once for each release of res_ready in
+# WRITE_QUEUE_RELEASES, in core cycles after window 126 starts, and every
+# run must match the model with fewer than eight entries queued.
+WRITE_QUEUE_RELEASES ?= $(shell seq 296 6 404)
+WRITE_QUEUE_RTL      ?= $(RTL_pca_top)
+WRITE_QUEUE_DIR      ?= $(PROBE)/write_queue
+WRITE_QUEUE_SCRIPT    = $(ROOT)/tb/write_queue_probe.py
+
+.PHONY: probe-write-queue probe-write-queue-bad
+probe-write-queue:
+	rm -rf $(WRITE_QUEUE_DIR)
+	mkdir -p $(WRITE_QUEUE_DIR)/tests/cases
+	python3 $(WRITE_QUEUE_SCRIPT) case $(WRITE_QUEUE_DIR)/tests/cases
+	printf '+test=write_queue +release=%s +period_ns=7.692\n' $(WRITE_QUEUE_RELEASES) > $(WRITE_QUEUE_DIR)/lanes.txt
+	$(call simulate_lanes,pca_tb,$(WRITE_QUEUE_DIR),$(WRITE_QUEUE_RTL) $(ROOT)/tb/pca_tb.sv,FUNCTIONAL WRITE_QUEUE_PROBE,$(WRITE_QUEUE_DIR)/lanes.txt)
+	python3 $(WRITE_QUEUE_SCRIPT) verdict $(WRITE_QUEUE_DIR) $(WRITE_QUEUE_RELEASES)
+
+# The probe's own test: on a copy of the RTL patched by
+# tests/cases/write_queue_hold.patch, whose queue head waits for every
+# column read to end, the probe must fail with a full queue.
+WRITE_QUEUE_BAD       = $(PROBE)/write_queue_bad
+WRITE_QUEUE_BAD_PATCH = $(ROOT)/tests/cases/write_queue_hold.patch
+
+probe-write-queue-bad:
+	rm -rf $(WRITE_QUEUE_BAD)
+	mkdir -p $(WRITE_QUEUE_BAD)/rtl
+	cp -r $(ROOT)/rtl/. $(WRITE_QUEUE_BAD)/rtl/
+	patch -p1 -F0 --no-backup-if-mismatch -d $(WRITE_QUEUE_BAD) -i $(WRITE_QUEUE_BAD_PATCH)
+	$(MAKE) --no-print-directory probe-write-queue WRITE_QUEUE_DIR=$(WRITE_QUEUE_BAD)/probe \
+	  WRITE_QUEUE_RTL="$(subst $(ROOT)/rtl/,$(WRITE_QUEUE_BAD)/rtl/,$(RTL_pca_top))" \
+	  > $(WRITE_QUEUE_BAD)/probe.log 2>&1; echo $$? > $(WRITE_QUEUE_BAD)/probe.status; \
+	  cat $(WRITE_QUEUE_BAD)/probe.log
+	test "$$(cat $(WRITE_QUEUE_BAD)/probe.status)" != 0
+	grep -q "^release .* peak 8 .*FAIL" $(WRITE_QUEUE_BAD)/probe.log
+	grep -q "^write queue probe: FAIL at release" $(WRITE_QUEUE_BAD)/probe.log
+	@echo "probe-write-queue-bad: the probe fails when the queue head waits for every column read"
 
 .PHONY: clean
 clean:

@@ -1672,6 +1672,70 @@ module pca_tb;
     check_status(32'd0);
   endtask
 
+`ifdef WRITE_QUEUE_PROBE
+  // ==========================================================================
+  // Probe: corner-turn write queue occupancy
+  // ==========================================================================
+  // Built only with WRITE_QUEUE_PROBE, for the probe outside the twelve runs.
+  // It reads the queue's entry flags in channel 0, the one place where the
+  // bench reaches into the design.
+  localparam int QUEUE_ENTRIES = 8;
+
+  int queue_release = -1;
+  int queue_peak;
+  int queue_count;
+
+  always @(posedge core_clk) begin
+    queue_count = $countones(dut.u_channel0.u_corner_turn.u_queue.valid_q);
+    if (queue_release >= 0 && core_rst_n && queue_count > queue_peak) begin
+      queue_peak = queue_count;
+      if (queue_peak == QUEUE_ENTRIES) begin
+        fail($sformatf("write queue full with release %0d", queue_release));
+      end
+    end
+  end
+
+  // Printed also when the run ends early
+  final begin
+    if (queue_release >= 0) begin
+      $display("QUEUE release %0d peak %0d results %0d", queue_release, queue_peak,
+               results_total);
+    end
+  end
+
+  // Case write_queue holds channel 0 alone with a clear before window 127.
+  // res_ready is low until +release=N core cycles after window 126 starts,
+  // so the columns of the first CPI are read during the last pulses of the
+  // second.
+  task automatic run_write_queue();
+    if (!$value$plusargs("release=%d", queue_release) || queue_release < 0) begin
+      queue_release = -1;
+      fail("no +release given");
+      finish_run();
+    end
+    deadline_ns = run_limit(200);
+    reset_all();
+    load_case("write_queue");
+    configure();
+    arm_results();
+    ready_mode = READY_LOW;
+    clear_before[0] = setup[8];
+    fork
+      feed_channel(0, 0, windows, FEED_RATED, 1'b0);
+      begin
+        wait (window_index[0] == 126);
+        repeat (queue_release) @(posedge core_clk);
+        @(negedge core_clk);
+        ready_mode = READY_HIGH;
+      end
+    join
+    wait_results(400000.0);
+    quiet(2000);
+    check_case_counters();
+    check_status(32'd0);
+  endtask
+
+`endif
   // ==========================================================================
   // Main
   // ==========================================================================
@@ -1721,6 +1785,9 @@ module pca_tb;
                         run_case("settings", FEED_SHIFT);
                         run_pulse_count();
                       end
+`ifdef WRITE_QUEUE_PROBE
+      "write_queue":  run_write_queue();
+`endif
       default:        fail({"unknown test ", test});
     endcase
     finish_run();
