@@ -29,3 +29,23 @@ cd $(2) && timeout $(SIM_WALL_LIMIT) $(POPPY) sim --threads $(SIM_THREADS) --see
 cat $(2)/sim.log
 grep -Eq '$(5)' $(2)/sim.log || { echo "no passing closing line in $(2)/sim.log"; exit 1; }
 endef
+
+# Runs of one testbench from a single build, one for each line of plusargs
+# in LANES, SIM_JOBS at a time on one thread each. Each run's output goes to
+# DIR/lane_N.log (N from 1), and DIR/lanes.status is 0 only when every run
+# exited 0 within SIM_LANE_LIMIT seconds. The caller judges the logs.
+SIM_JOBS       ?= $(NUM_CORES)
+SIM_LANE_LIMIT ?= 600
+
+# $(call simulate_lanes,TOP,DIR,FILES,DEFINES,LANES)
+define simulate_lanes
+rm -rf $(2)/batch $(2)/lane_*.log
+cd $(2) && timeout $(SIM_WALL_LIMIT) $(POPPY) batch --plain --lanes $(5) --out $(2)/batch \
+  -j $(SIM_JOBS) --timeout $(SIM_LANE_LIMIT) --threads 1 --seed 1 $(SIM_OPTIONS_rtl) \
+  $(addprefix -D,$(4)) $(SIM_CELL_MODELS) $(SIM_SRAM_MODELS) $(3) --top $(1) \
+  > $(2)/batch.log 2>&1; echo $$? > $(2)/lanes.status
+count=$$(grep -c . $(5)); for row in $$(seq 0 $$((count - 1))); do \
+  cat $(2)/batch/rows/$$row/stdout $(2)/batch/rows/$$row/stderr > $(2)/lane_$$((row + 1)).log 2>/dev/null; \
+  grep -qx "$$row V EXIT status=0" $(2)/batch/records.txt 2>/dev/null || echo 1 > $(2)/lanes.status; \
+done; cat $(2)/batch.log
+endef
