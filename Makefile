@@ -155,6 +155,7 @@ $(BUILD)/%/placed.def: $(BUILD)/%/placed.stamp
 # project's own measurements of the targets that sign-off does not judge
 include $(ROOT)/flow/backend.mk
 include $(ROOT)/flow/backend_top.mk
+include $(ROOT)/flow/fill.mk
 include $(ROOT)/flow/measure.mk
 include $(ROOT)/flow/dft.mk
 include $(ROOT)/flow/handoff.mk

@@ -7,7 +7,7 @@
 # ----------------------------------------------------------------------------
 
 # The back-end scripts serve none of the earlier stages.
-BACKEND_SCRIPTS = $(addprefix $(ROOT)/flow/,backend.mk pre_cts.tcl post_cts.tcl spare_keep.tcl timing_modes.tcl \
+BACKEND_SCRIPTS = $(addprefix $(ROOT)/flow/,backend.mk pre_cts.tcl post_cts.tcl pre_drt.tcl spare_keep.tcl timing_modes.tcl \
                     clock_offset.tcl clock_prune.tcl pin_arrival.tcl pre_grt.tcl report_clocks.tcl \
                     check_grid.tcl check_gds.py)
 SIDE_SCRIPTS   += $(BACKEND_SCRIPTS)
@@ -22,11 +22,12 @@ CTS_INPUTS    = $(PARTITION)/placed.odb $(PARTITION)/placed.sdc $(SDC_pca_channe
                   clock_offset.tcl clock_prune.tcl pin_arrival.tcl) \
                 $(CHANNEL_CONFIG) $(KIT_VIEWS) $(PNR_FILES)
 ROUTE_INPUTS  = $(PARTITION)/cts.odb $(PARTITION)/cts.sdc \
-                $(addprefix $(ROOT)/flow/,pre_grt.tcl timing_modes.tcl fastroute.tcl) \
+                $(addprefix $(ROOT)/flow/,pre_grt.tcl pre_drt.tcl timing_modes.tcl fastroute.tcl) \
                 $(SDC_DIR)/pca_channel.shift.sdc \
                 $(CHANNEL_CONFIG) $(KIT_VIEWS) $(PNR_FILES)
-FINISH_INPUTS = $(PARTITION)/route.odb $(PARTITION)/route.sdc \
-                $(addprefix $(ROOT)/flow/,check_grid.tcl check_gds.py report_clocks.tcl pin_arrival.tcl) \
+FINISH_INPUTS = $(PARTITION)/fill.odb $(PARTITION)/route.sdc \
+                $(addprefix $(ROOT)/flow/,check_grid.tcl check_gds.py report_clocks.tcl pin_arrival.tcl \
+                  fill_extraction.tcl device_fill.py fill.mk) \
                 $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
                 $(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds \
                 $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
@@ -98,12 +99,12 @@ $(PARTITION)/route.def: $(PARTITION)/route.stamp
 # patches. The GDS is streamed in the results folder, because the KLayout
 # technology finds its LEFs relative to the DEF, and a GDS streamed elsewhere
 # loses its vias with only a warning.
-$(PARTITION)/final.stamp: FORCE $(PARTITION)/route.def
+$(PARTITION)/final.stamp: FORCE $(PARTITION)/fill.odb
 	@$(STAMP) $@ $(PNR_VALUES) $(GDS_VALUES) -- $(FINISH_INPUTS)
 
 $(PARTITION)/final.def: $(PARTITION)/final.stamp
 	rm -f $(CHANNEL_RESULTS)/6_* $(CHANNEL_LOGS)/6_*
-	cp $(PARTITION)/route.odb $(CHANNEL_RESULTS)/5_route.odb
+	cp $(PARTITION)/fill.odb $(CHANNEL_RESULTS)/5_route.odb
 	cp $(PARTITION)/route.sdc $(CHANNEL_RESULTS)/5_route.sdc
 	$(call orfs,pca_channel,$(SDC_pca_channel),do-finish)
 	$(call orfs,pca_channel,$(SDC_pca_channel),do-gds)
@@ -111,7 +112,7 @@ $(PARTITION)/final.def: $(PARTITION)/final.stamp
 	cp $(CHANNEL_RESULTS)/6_final.odb $(PARTITION)/final.odb
 	cp $(CHANNEL_RESULTS)/6_final.sdc $(PARTITION)/final.sdc
 	cp $(CHANNEL_RESULTS)/6_final.v   $(PARTITION)/final.v
-	cp $(CHANNEL_RESULTS)/6_final.gds $(PARTITION)/final.gds
+	$(call device_fill,$(CHANNEL_RESULTS)/6_final.gds,$(PARTITION)/final.gds,pca_channel)
 	$(call pnr_script,$(ROOT)/flow/check_grid.tcl,GRID_DB=$(PARTITION)/final.odb GRID_NETS="VDD VSS" \
 	  GRID_REPORT_DIR=$(PARTITION))
 	$(call report_clocks,final,1)
@@ -133,7 +134,7 @@ VIEW_FILES  = $(addprefix $(PARTITION)/pca_channel_,$(addsuffix .lib,slow typ fa
 
 $(VIEW_STAMPS): $(PARTITION)/view_%.stamp: FORCE $(PARTITION)/final.def
 	@$(STAMP) $@ $(PNR_VALUES) CORNER=$* \
-	  -- $(PARTITION)/final.odb $(SDC_pca_channel) $(ROOT)/flow/timing_view.tcl \
+	  -- $(PARTITION)/final.odb $(SDC_pca_channel) $(ROOT)/flow/timing_view.tcl $(ROOT)/flow/fill_extraction.tcl \
 	  $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules $(call CORNER_LIBS,$*) $(PNR_FILES)
 
 $(VIEW_FILES): $(PARTITION)/pca_channel_%.lib: $(PARTITION)/view_%.stamp

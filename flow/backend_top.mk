@@ -27,10 +27,11 @@ TOP_CTS_INPUTS    = $(TOP)/placed.odb $(TOP)/placed.sdc $(SDC_pca_top) $(SDC_DIR
                     $(TOP_PARTITION) $(TOP_CONFIG) $(KIT_VIEWS) $(PNR_FILES)
 TOP_ROUTE_INPUTS  = $(TOP)/cts.odb $(TOP)/cts.sdc $(SDC_DIR)/pca_top.shift.sdc \
                     $(addprefix $(ROOT)/flow/pca_top/,pre_grt.tcl post_grt.tcl fastroute.tcl) \
-                    $(addprefix $(ROOT)/flow/,pre_grt.tcl timing_modes.tcl spare_keep.tcl scan_map.tcl) \
+                    $(addprefix $(ROOT)/flow/,pre_grt.tcl pre_drt.tcl timing_modes.tcl spare_keep.tcl scan_map.tcl) \
                     $(TOP_PARTITION) $(TOP_CONFIG) $(KIT_VIEWS) $(PNR_FILES)
-TOP_FINISH_INPUTS = $(TOP)/route.odb $(TOP)/route.sdc \
-                    $(addprefix $(ROOT)/flow/,check_grid.tcl check_gds.py report_clocks.tcl pin_arrival.tcl) \
+TOP_FINISH_INPUTS = $(TOP)/fill.odb $(TOP)/route.sdc \
+                    $(addprefix $(ROOT)/flow/,check_grid.tcl check_gds.py report_clocks.tcl pin_arrival.tcl \
+                      fill_extraction.tcl device_fill.py fill.mk) \
                     $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
                     $(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds $(PARTITION)/final.gds \
                     $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
@@ -98,12 +99,12 @@ $(TOP)/route.def: $(TOP)/route.stamp
 # As in the partition, the final DEF is the one written before extraction,
 # and the GDS is streamed in the results folder. The partition's own cell is
 # left out of the via count, since its cuts would hide a loss at the top.
-$(TOP)/final.stamp: FORCE $(TOP)/route.def
+$(TOP)/final.stamp: FORCE $(TOP)/fill.odb
 	@$(STAMP) $@ $(PNR_VALUES) $(GDS_VALUES) -- $(TOP_FINISH_INPUTS)
 
 $(TOP)/final.def: $(TOP)/final.stamp
 	rm -f $(TOP_RESULTS)/6_* $(TOP_LOGS)/6_*
-	cp $(TOP)/route.odb $(TOP_RESULTS)/5_route.odb
+	cp $(TOP)/fill.odb $(TOP_RESULTS)/5_route.odb
 	cp $(TOP)/route.sdc $(TOP_RESULTS)/5_route.sdc
 	$(call orfs,pca_top,$(SDC_pca_top),do-finish)
 	$(call orfs,pca_top,$(SDC_pca_top),do-gds)
@@ -111,7 +112,7 @@ $(TOP)/final.def: $(TOP)/final.stamp
 	cp $(TOP_RESULTS)/6_final.odb $(TOP)/final.odb
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP)/final.sdc
 	cp $(TOP_RESULTS)/6_final.v   $(TOP)/final.v
-	cp $(TOP_RESULTS)/6_final.gds $(TOP)/final.gds
+	$(call device_fill,$(TOP_RESULTS)/6_final.gds,$(TOP)/final.gds,pca_top)
 	$(call pnr_script,$(ROOT)/flow/check_grid.tcl,GRID_DB=$(TOP)/final.odb GRID_NETS="VDD VSS" \
 	  GRID_REPORT_DIR=$(TOP))
 	$(call report_top_clocks,final,1)

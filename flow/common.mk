@@ -90,6 +90,16 @@ export REPAIR_BUFFER_CELLS   = sg13g2_buf_*
 export REPAIR_CHAIN_LENGTH   = 8
 
 # ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# The rows' gaps take decap cells ahead of detailed routing, for Activ
+# density (pre_drt.tcl). The placer must close every gap, so plain fill
+# takes those of one to three sites.
+export PRE_DETAIL_ROUTE_TCL = $(PCA_ROOT)/flow/pre_drt.tcl
+export DECAP_CELLS          = sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 

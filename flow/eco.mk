@@ -17,6 +17,9 @@ ECO_SPARES ?= spare_*
 ECO_HOLD_MARGIN ?= 0.05
 ECO_HOLD_STEPS  ?= 6
 
+# Fill is cleared this far around the pins of each rerouted net.
+ECO_FILL_MARGIN ?= 10
+
 ECO_PARTITION   = $(ECO)/pca_channel
 ECO_TOP_VARIANT = $(ECO)/pca_top
 ECO_RESULTS     = $(ECO_PARTITION)/orfs/results/ihp-sg13g2/pca_channel/$(ECO_NAME)
@@ -82,8 +85,9 @@ $(ECO_PARTITION)/change.tcl: $(ECO_PARTITION)/change.stamp
 $(ECO_PARTITION)/final.stamp: FORCE $(ECO_PARTITION)/change.tcl $(ECO_BASE)/final.def
 	@$(STAMP) $@ $(PNR_VALUES) $(GDS_VALUES) ECO_SPARES='$(ECO_SPARES)' \
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_STEPS=$(ECO_HOLD_STEPS) \
+	  ECO_FILL_MARGIN=$(ECO_FILL_MARGIN) 'settings=$(FILL_SETTINGS)' \
 	  -- $(ECO_BASE)/final.odb $(ECO_BASE)/final.sdc $(ECO_PARTITION)/change.tcl \
-	  $(addprefix $(ROOT)/flow/,eco_route.tcl fastroute.tcl common.mk check_gds.py) \
+	  $(addprefix $(ROOT)/flow/,eco_route.tcl fastroute.tcl common.mk check_gds.py) $(FILL_SCRIPTS) $(FILL_RULES_FILE) \
 	  $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl $(call CORNER_LIBS,slow) $(call CORNER_LIBS,fast) \
 	  $(ROOT)/tools/eco.mk $(CHANNEL_CONFIG) $(KIT_VIEWS) $(PNR_FILES)
 
@@ -96,16 +100,24 @@ $(ECO_PARTITION)/final.def: $(ECO_PARTITION)/final.stamp
 	  ECO_LIBS_FAST="$(call CORNER_LIBS,fast)" ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  ECO_HOLD_STEPS=$(ECO_HOLD_STEPS) \
 	  ECO_DRC=$(ECO_PARTITION)/eco_drc.rpt ECO_REPORT=$(ECO_PARTITION)/eco.rpt \
-	  ECO_OUT_DB=$(ECO_RESULTS)/6_1_fill.odb) > $(ECO_PARTITION)/eco.log 2>&1 \
+	  ECO_FILL_MARGIN=$(ECO_FILL_MARGIN) ECO_FILL_REGIONS=$(ECO_PARTITION)/fill_regions.txt \
+	  ECO_OUT_DB=$(ECO_PARTITION)/routed.odb) > $(ECO_PARTITION)/eco.log 2>&1 \
 	  || { tail -20 $(ECO_PARTITION)/eco.log; exit 1; }
 	cat $(ECO_PARTITION)/eco.rpt
+	python3 $(ROOT)/flow/fill_rules.py $(FILL_RULES_FILE) $(ECO_PARTITION)/fill_rules.json $(FILL_LAYERS_pca_channel)
+	$(call pnr_script,$(ROOT)/flow/metal_fill.tcl,$(FILL_SETTINGS) FILL_LAYERS="$(FILL_LAYERS_pca_channel)" \
+	  FILL_RULES=$(ECO_PARTITION)/fill_rules.json FILL_AREAS=$(ECO_PARTITION)/fill_regions.txt \
+	  FILL_DB_IN=$(ECO_PARTITION)/routed.odb FILL_DB_OUT=$(ECO_RESULTS)/6_1_fill.odb \
+	  FILL_REPORT=$(ECO_PARTITION)/fill.rpt) > $(ECO_PARTITION)/fill.log 2>&1 \
+	  || { tail -20 $(ECO_PARTITION)/fill.log; exit 1; }
+	cat $(ECO_PARTITION)/fill.rpt
 	cp $(ECO_BASE)/final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	$(call orfs_variant,pca_channel,$(ECO),$(ECO_NAME),$(SDC_pca_channel),do-6_report do-gds)
 	$(call check_gds,$(ECO_RESULTS)/6_final.gds,$(ECO_RESULTS)/6_final.def,pca_channel)
 	cp $(ECO_RESULTS)/6_final.odb $(ECO_PARTITION)/final.odb
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_PARTITION)/final.sdc
 	cp $(ECO_RESULTS)/6_final.v   $(ECO_PARTITION)/final.v
-	cp $(ECO_RESULTS)/6_final.gds $(ECO_PARTITION)/final.gds
+	$(call device_fill,$(ECO_RESULTS)/6_final.gds,$(ECO_PARTITION)/final.gds,pca_channel)
 	cp $(ECO_RESULTS)/6_final.def $@
 
 $(ECO_PARTITION)/final.odb $(ECO_PARTITION)/final.v $(ECO_PARTITION)/final.gds: $(ECO_PARTITION)/final.def ;
@@ -123,7 +135,7 @@ ECO_VIEW_STAMPS = $(addprefix $(ECO_PARTITION)/view_,$(addsuffix .stamp,slow typ
 
 $(ECO_VIEW_STAMPS): $(ECO_PARTITION)/view_%.stamp: FORCE $(ECO_PARTITION)/final.def
 	@$(STAMP) $@ $(PNR_VALUES) CORNER=$* \
-	  -- $(ECO_PARTITION)/final.odb $(SDC_pca_channel) $(ROOT)/flow/timing_view.tcl \
+	  -- $(ECO_PARTITION)/final.odb $(SDC_pca_channel) $(ROOT)/flow/timing_view.tcl $(ROOT)/flow/fill_extraction.tcl \
 	  $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules $(call CORNER_LIBS,$*) $(PNR_FILES)
 
 $(ECO_PARTITION)/pca_channel_%.lib: $(ECO_PARTITION)/view_%.stamp
@@ -144,7 +156,7 @@ $(ECO_TOP_VARIANT)/final.stamp: FORCE $(ECO_TOP)/final.def $(ECO_PARTITION)/fina
 	@mkdir -p $(ECO_TOP_VARIANT)
 	@$(STAMP) $@ $(PNR_VALUES) $(GDS_VALUES) \
 	  -- $(ECO_TOP)/final.def $(ECO_PARTITION)/final.gds $(ECO_PARTITION)/pca_channel.lef \
-	  $(ROOT)/flow/pca_top/config.mk $(ROOT)/flow/common.mk $(ROOT)/flow/check_gds.py \
+	  $(ROOT)/flow/pca_top/config.mk $(ROOT)/flow/common.mk $(ROOT)/flow/check_gds.py $(FILL_SCRIPTS) \
 	  $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
 	  $(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds $(ROOT)/tools/eco.mk $(PNR_FILES)
 
@@ -155,7 +167,7 @@ $(ECO_TOP_VARIANT)/final.gds: $(ECO_TOP_VARIANT)/final.stamp
 	cp $(ECO_TOP)/final.def $(ECO_TOP_RESULTS)/6_final.def
 	$(call orfs_variant,pca_top,$(ECO),$(ECO_NAME),$(SDC_pca_top),do-gds)
 	$(call check_gds_blocks,$(ECO_TOP_RESULTS)/6_final.gds,$(ECO_TOP_RESULTS)/6_final.def,pca_top,pca_channel)
-	cp $(ECO_TOP_RESULTS)/6_final.gds $@
+	$(call device_fill,$(ECO_TOP_RESULTS)/6_final.gds,$@,pca_top)
 
 # ----------------------------------------------------------------------------
 # Sign-off

@@ -463,6 +463,47 @@ foreach name [lsort [dict keys $touched]] {
     dict set removed $name 1
   }
 }
+
+# Fill is taken out where the change reroutes, around each touched net's
+# pins, and the fill stage fills those regions again.
+set margin [expr {round($::env(ECO_FILL_MARGIN) * $dbu)}]
+set regions {}
+foreach net [dict values $touched] {
+  set boxes {}
+  foreach iterm [$net getITerms] {
+    lappend boxes [[$iterm getInst] getBBox]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend boxes [$bterm getBBox]
+  }
+  if {[llength $boxes] == 0} {
+    continue
+  }
+  set x0 [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+  set y0 [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+  set x1 [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+  set y1 [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+  lappend regions [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+}
+set cleared 0
+foreach fill [$block getFills] {
+  set rect [$fill getRect]
+  foreach region $regions {
+    lassign $region x0 y0 x1 y1
+    if {[$rect xMin] < $x1 && [$rect xMax] > $x0 && [$rect yMin] < $y1 && [$rect yMax] > $y0} {
+      odb::dbFill_destroy $fill
+      incr cleared
+      break
+    }
+  }
+}
+set stream [open $::env(ECO_FILL_REGIONS) w]
+foreach region $regions {
+  puts $stream [lmap value $region {format %.3f [expr {double($value) / $dbu}]}]
+}
+close $stream
+puts "eco: $cleared fill shapes cleared in [llength $regions] regions"
+
 global_route -end_incremental -allow_congestion
 detailed_route -output_drc $::env(ECO_DRC) -verbose 1
 check_antennas
@@ -481,6 +522,7 @@ foreach row $used {
     [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $use]
 }
 puts $report $hold_text
+puts $report "Fill shapes cleared for rerouting: $cleared in [llength $regions] regions"
 puts $report "Nets rerouted ([dict size $touched])"
 foreach name [lsort [dict keys $touched]] {
   set net [dict get $touched $name]

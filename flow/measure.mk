@@ -386,6 +386,22 @@ measure:
 skew-report:
 	@status=0; $(skew_report) exit $$status
 
+# ----------------------------------------------------------------------------
+# Fill's effect
+# ----------------------------------------------------------------------------
+
+# The same measurements with the fill taken out in each session before
+# extraction. The flat run comes first, because the setup margins then read
+# the parasitics that it extracted without fill.
+MEASURE_NOFILL = $(BUILD)/measure_nofill
+
+.PHONY: measure-nofill
+measure-nofill:
+	-FILL_EXTRACTION=remove $(MAKE) --no-print-directory measure-flat MEASURE=$(MEASURE_NOFILL)
+	FILL_EXTRACTION=remove $(MAKE) --no-print-directory measure MEASURE=$(MEASURE_NOFILL) \
+	  MEASURE_SPEF_pca_channel=$(MEASURE_NOFILL)/flat/pca_channel.spef \
+	  MEASURE_SPEF_pca_top=$(MEASURE_NOFILL)/flat/pca_top.spef
+
 area-breakdown:
 	@status=0; $(foreach level,$(LEVELS),$(call breakdown_level,$(level))) exit $$status
 

@@ -82,6 +82,7 @@ foreach clock $clocks {
 }
 
 source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(PCA_ROOT)/flow/fill_extraction.tcl
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
 
 # ----------------------------------------------------------------------------

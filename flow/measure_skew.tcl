@@ -56,6 +56,7 @@ set dbu   [$block getDbUnitsPerMicron]
 # measure does, so that its figures can be reproduced.
 if {$spef_file eq "extract"} {
   source $::env(PLATFORM_DIR)/setRC.tcl
+  source $::env(PCA_ROOT)/flow/fill_extraction.tcl
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
 } else {
   set channel [open $spef_file]

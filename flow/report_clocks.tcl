@@ -16,6 +16,7 @@ read_sdc $::env(REPORT_SDC)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {$::env(REPORT_ROUTED)} {
+  source $::env(PCA_ROOT)/flow/fill_extraction.tcl
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
 } else {
   estimate_parasitics -placement

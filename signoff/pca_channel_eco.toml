@@ -41,3 +41,11 @@ max    = 0
 [[goal]]
 figure = "cells_moved"
 max    = 0
+
+# -----------------------------------------------------------------------------
+# Decks
+# -----------------------------------------------------------------------------
+# The partition draws no TopMetal2, which the top owns and fills over every
+# partition copy, so the density rules are judged on the top's merged GDS.
+[decks]
+density = false

@@ -13,6 +13,10 @@ synth = "build/pca_top/synth.v"
 def   = "build/pca_top/final.def"
 gds   = "build/eco/pca_top/final.gds"
 
+# Density is judged on the merged GDS, where every layer's fill stands.
+[decks]
+density = true
+
 # -----------------------------------------------------------------------------
 # Hardened partition
 # -----------------------------------------------------------------------------
