@@ -534,6 +534,18 @@ probe-write-queue-bad:
 	grep -q "^write queue probe: FAIL at release" $(WRITE_QUEUE_BAD)/probe.log
 	@echo "probe-write-queue-bad: the probe fails when the queue head waits for every column read"
 
+# The abstract check's own test: the router's abstract as written, with each
+# pin's wire among the obstructions, must fail at scan_in[0].
+.PHONY: probe-abstract-check
+probe-abstract-check: $(PARTITION)/pca_channel.lef
+	mkdir -p $(PROBE)
+	python3 $(ROOT)/flow/check_abstract.py --lef $(PARTITION)/abstract_raw.lef --tech $(ROUTER_TECH_LEF) \
+	  --show 200 > $(PROBE)/abstract_raw.log 2>&1; echo $$? > $(PROBE)/abstract_raw.status; \
+	  cat $(PROBE)/abstract_raw.log
+	test "$$(cat $(PROBE)/abstract_raw.status)" = 1
+	grep -q '^FAIL   scan_in\[0\] .* Metal3 obstruction .* at 0.000 um' $(PROBE)/abstract_raw.log
+	@echo "probe-abstract-check: the abstract check fails on the router's own abstract"
+
 .PHONY: clean
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))

@@ -480,7 +480,9 @@ included.
    ==========================  =====================  =======================================
    ``LEVEL.gds``                                      routed layout, the partitions and the
                                                       kit's SRAMs merged into the top
-   ``LEVEL.lef``                                      abstract of the routed database
+   ``LEVEL.lef``                                      abstract of the routed database,
+                                                      each signal pin's port holding the
+                                                      pin's own wire on its layer
    ``LEVEL_CORNER.lib``        slow, typ, fast;       timing model of the routed block, one
                                mode ``func``          corner loaded per session
    ``LEVEL.v``                                        netlist exported by sign-off from the

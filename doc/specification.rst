@@ -795,8 +795,10 @@ gets an antenna diode for the top's wires.
 
 The partitions stand in one column behind the sample band, channel 0 at the
 north, with channels of 11.34 um between them. Top wires stay out of the
-partitions but for their pins, which reach 0.72 um in from the edge,
-because the partition's abstract gives its metal shape by shape. The
+partitions but for their pins, because the partition's abstract gives its
+metal shape by shape. Each signal pin's port holds the pin's own wire on the
+pin's layer, and the obstructions keep that layer's minimum spacing from
+it, so that the top's router sees the wire as the pin's net. The
 accumulator banks stand at the east edge of the southern half in four
 pairs, each an MX bank below a 64.26 um corridor and an R0 bank above it.
 The top bank is turned to MX, so that its pins face the accumulator's

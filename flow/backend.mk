@@ -9,7 +9,7 @@
 # The back-end scripts serve none of the earlier stages.
 BACKEND_SCRIPTS = $(addprefix $(ROOT)/flow/,backend.mk pre_cts.tcl post_cts.tcl pre_drt.tcl spare_keep.tcl timing_modes.tcl \
                     clock_offset.tcl clock_prune.tcl pin_arrival.tcl pre_grt.tcl report_clocks.tcl \
-                    check_grid.tcl check_gds.py)
+                    check_grid.tcl check_gds.py pin_wires.tcl)
 SIDE_SCRIPTS   += $(BACKEND_SCRIPTS)
 
 CHANNEL_RESULTS = $(call results,pca_channel)
@@ -32,6 +32,11 @@ FINISH_INPUTS = $(PARTITION)/fill.odb $(PARTITION)/route.sdc \
                 $(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds \
                 $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
                 $(CHANNEL_CONFIG) $(KIT_VIEWS) $(PNR_FILES)
+
+# The abstract is judged with the technology that the top's router reads.
+ROUTER_TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+PIN_PORT_FILES  = $(addprefix $(ROOT)/flow/,pin_wires.tcl abstract_pins.py check_abstract.py) $(ROUTER_TECH_LEF)
+ABSTRACT_INPUTS = $(PARTITION)/final.odb $(ROOT)/flow/write_views.tcl $(PIN_PORT_FILES) $(PNR_FILES)
 
 # $(call CORNER_LIBS,CORNER)
 CORNER_LIBS = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(CORNER_$(1)).lib \
@@ -124,10 +129,32 @@ $(PARTITION)/final.v $(PARTITION)/final.gds: $(PARTITION)/final.def ;
 # Partition views
 # ----------------------------------------------------------------------------
 
+# The router's abstract gives the wire that leaves each pin as an
+# obstruction with no net, at which the next level's router holds its own
+# wire into the pin to the spacing of another net. That wire is moved into
+# the pin's port, and the obstruction is cut back to the layer's spacing
+# from it.
+# $(call pin_ports,SOURCE,RAW,FOLDER,LEF)
+define pin_ports
+$(call pnr_script,$(ROOT)/flow/pin_wires.tcl,$(1) PIN_WIRES_OUT=$(3)/pin_wires.txt)
+python3 -B $(ROOT)/flow/abstract_pins.py --lef $(2) --pin-wires $(3)/pin_wires.txt \
+  --tech $(ROUTER_TECH_LEF) --out $(4)
+python3 $(ROOT)/flow/check_abstract.py --lef $(4) --tech $(ROUTER_TECH_LEF)
+endef
+
+# $(call write_abstract,FOLDER,LEF)
+define write_abstract
+$(call pnr_script,$(ROOT)/flow/write_views.tcl,VIEW_DB=$(1)/final.odb VIEW_LEF=$(1)/abstract_raw.lef)
+$(call pin_ports,PIN_WIRES_DB=$(1)/final.odb,$(1)/abstract_raw.lef,$(1),$(2))
+endef
+
 # The top reads the routed partition. Each corner's view is written in a
 # session of its own (timing_view.tcl).
-$(PARTITION)/pca_channel.lef: $(PARTITION)/final.def
-	$(call pnr_script,$(ROOT)/flow/write_views.tcl,VIEW_DB=$(PARTITION)/final.odb VIEW_LEF=$@)
+$(PARTITION)/abstract.stamp: FORCE $(PARTITION)/final.def
+	@$(STAMP) $@ $(PNR_VALUES) -- $(ABSTRACT_INPUTS)
+
+$(PARTITION)/pca_channel.lef: $(PARTITION)/abstract.stamp
+	$(call write_abstract,$(PARTITION),$@)
 
 VIEW_STAMPS = $(addprefix $(PARTITION)/view_,$(addsuffix .stamp,slow typ fast))
 VIEW_FILES  = $(addprefix $(PARTITION)/pca_channel_,$(addsuffix .lib,slow typ fast))

@@ -129,7 +129,7 @@ $(ECO_PARTITION)/final.odb $(ECO_PARTITION)/final.v $(ECO_PARTITION)/final.gds: 
 # As in the released flow, each corner's view is written in a session of
 # its own.
 $(ECO_PARTITION)/pca_channel.lef: $(ECO_PARTITION)/final.def
-	$(call pnr_script,$(ROOT)/flow/write_views.tcl,VIEW_DB=$(ECO_PARTITION)/final.odb VIEW_LEF=$@)
+	$(call write_abstract,$(ECO_PARTITION),$@)
 
 ECO_VIEW_STAMPS = $(addprefix $(ECO_PARTITION)/view_,$(addsuffix .stamp,slow typ fast))
 

@@ -14,11 +14,13 @@ TOP_VIEW_FILES  = $(addprefix $(TOP)/pca_top_,$(addsuffix .lib,slow typ fast))
 
 $(TOP)/view_lef.stamp: FORCE $(TOP)/handoff_signoff.txt
 	@$(STAMP) $@ $(PNR_VALUES) \
-	  -- $(TOP)/final.def $(ROOT)/flow/top_abstract.tcl $(TOP_VIEW_LEFS) $(PNR_FILES)
+	  -- $(TOP)/final.def $(ROOT)/flow/top_abstract.tcl $(TOP_VIEW_LEFS) $(PIN_PORT_FILES) $(PNR_FILES)
 
+# As in the partition's abstract, each pin's own wire joins its port.
 $(TOP)/pca_top.lef: $(TOP)/view_lef.stamp
 	$(call pnr_script,$(ROOT)/flow/top_abstract.tcl,ABSTRACT_LEFS="$(TOP_VIEW_LEFS)" \
-	  ABSTRACT_DEF=$(TOP)/final.def ABSTRACT_LEF=$@)
+	  ABSTRACT_DEF=$(TOP)/final.def ABSTRACT_LEF=$(TOP)/abstract_raw.lef)
+	$(call pin_ports,PIN_WIRES_LEFS="$(TOP_VIEW_LEFS)" PIN_WIRES_DEF=$(TOP)/final.def,$(TOP)/abstract_raw.lef,$(TOP),$@)
 
 # Each corner is written in a session of its own, with the partition's view
 # and the kit's Liberty of that corner, and sign-off's SPEF of that corner.

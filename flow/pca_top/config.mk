@@ -151,8 +151,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export SHIFT_SDC              = $(PCA_ROOT)/constraints/pca_top.shift.sdc
 export SETUP_SLACK_MARGIN     = 0
 # Routing left the top's hold 0.09 ns above the 0.1 ns margin in run R8, so
-# the margin is 0.08 ns, which keeps the hold buffers within 2% of the area.
-export HOLD_SLACK_MARGIN      = 0.08
+# the margin was 0.08 ns. With fill and the partition's wider pin ports the
+# repair after global routing took the hold buffers to 2.01% of the area,
+# and 0.07 ns keeps them within 2% (0.05 ns gave 2.02%, since the repair
+# does not follow the margin closely). Flat hold with fill counted must stay
+# at or above +0.011 ns (make measure).
+export HOLD_SLACK_MARGIN      = 0.07
 export SHIFT_OUTPUT_HOLD_PAD  = 0.30
 
 # ----------------------------------------------------------------------------

@@ -65,7 +65,19 @@ foreach inst [$block getInsts] {
     if {![string match smp_* $pin] || $pin in {smp_clk smp_rst_n}} {
       continue
     }
-    set box [$mterm getBBox]
+    # The port also holds the wire that leaves the pin inside the partition,
+    # so the height is that of the shape on the partition's west edge.
+    set box ""
+    foreach mpin [$mterm getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[$shape xMin] == 0} {
+          set box $shape
+        }
+      }
+    }
+    if {$box eq ""} {
+      error "partition pin $pin has no shape on the west edge"
+    }
     set y [expr {double($origin_y + ([$box yMin] + [$box yMax]) / 2) / $dbu}]
     place_pin -pin_name ch${index}_$pin -layer Metal3 -location [list 0 $y] -force_to_die_boundary
     lappend placed ch${index}_$pin

@@ -82,6 +82,28 @@ proc ::free_site {x y master} {
   return [list $x $y]
 }
 
+# The shape of a partition pin on the partition's edge. The port also holds
+# the wire that leaves the pin inside the partition, which would pull the
+# pin's centre away from the edge.
+proc ::edge_box {iterm} {
+  set inst    [$iterm getInst]
+  set master  [$inst getMaster]
+  set outline [$inst getBBox]
+  if {[$inst getOrient] ne "R0"} {
+    error "partition [$inst getName] is not placed R0"
+  }
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach shape [$mpin getGeometry] {
+      if {[$shape xMin] == 0 || [$shape yMin] == 0 || [$shape xMax] == [$master getWidth]
+          || [$shape yMax] == [$master getHeight]} {
+        return [odb::Rect [expr {[$outline xMin] + [$shape xMin]}] [expr {[$outline yMin] + [$shape yMin]}] \
+                  [expr {[$outline xMin] + [$shape xMax]}] [expr {[$outline yMin] + [$shape yMax]}]]
+      }
+    }
+  }
+  error "partition pin [[$iterm getMTerm] getName] has no shape on the edge"
+}
+
 set channel   [expr {round($::env(PARTITION_CHANNEL) * [$block getDbUnitsPerMicron])}]
 set pin_depth [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
 foreach inst [$block getInsts] {
@@ -99,7 +121,7 @@ foreach inst [$block getInsts] {
       # nearest the pin, the wire crossed twice the gcells that the
       # partition's edge cuts short, and overflowed the middle channel's
       # mouth (run R16).
-      set box [$iterm getBBox]
+      set box [::edge_box $iterm]
       set y [$box yCenter]
       set outline [$inst getBBox]
       if {[$box yMin] <= [$outline yMin] + $pin_depth} {
