@@ -411,11 +411,14 @@ with the run that covers it.
        partition's own wire out of the same pin, which the partition's
        abstract gives as an obstruction without its net.
      - minor
-     - Not fixed. The markers stand in ``signoff/pending`` under the
-       routed check; sign-off DRC reads the merged GDS, where both shapes
-       are the pin's net, and passes. An abstract that gives each pin the
-       wire that touches it would remove them.
-     - Run R19: sign-off DRC of the top.
+     - Release 1.2 kept the markers in ``signoff/pending``, since
+       sign-off DRC reads the merged GDS, where both shapes are the pin's
+       net. Release 1.3 moves the wire that leaves each pin into the
+       pin's port and cuts the obstruction back to the layer's spacing
+       from it (``flow/abstract_pins.py``). ``check_abstract.py`` holds
+       every pin of the abstract to that spacing and fails on the raw
+       abstract (``make probe-abstract-check``). The row is removed.
+     - Run R19: the markers. Run R22: no router marker at the top.
 
 4. Review of the release 1.2 plan
 =================================
@@ -488,5 +491,83 @@ the run that covers it.
      - Run R18, integration notes section 2.
 
 A full write-queue case (eight entries while a first pulse ends its CPI)
-remains a weakness of the testbench that no run drives, and the
-testbench's README lists it with the other survivors.
+was listed here as a weakness of the testbench that no run drives. Section
+5 (FR-4) shows that the RTL never reaches it.
+
+5. Review of the release 1.3 plan
+=================================
+
+The plan for release 1.3 (metal fill and density, grid electromigration,
+the abstract's pin wires and the last testbench case) was read against the
+requirements, release 1.2, the kit's fill scripts and density rules, and
+the sign-off command's notes. Five findings changed it.
+
+.. list-table:: Findings on the release 1.3 plan
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - FR-1
+     - The kit's filler scripts fill only inside a seal ring, which a
+       block has not, so every density rule fails, and they know neither
+       the block's keep-outs nor its cells.
+     - serious
+     - The router fills each level's database after routing with the
+       project's own rules (``flow/fill_rules.json``), and removes the
+       shapes that land in a keep-out region (SRAMs and their 10 um
+       halos, pins, the spare groups' Metal1 and Metal2, partitions at
+       the top). Activ fill goes into the GDS outside every cell's
+       outline. Decap cells fill the row gaps ahead of detailed routing,
+       since the rows' Activ density stayed under 35% otherwise.
+     - Runs R21 and R22: fill stage times, density at the top.
+   * - FR-2
+     - TopMetal2 over the partitions belongs to neither level, and the
+       straps cross each copy at a different offset, so its minimum
+       density fails at both.
+     - serious
+     - The top fills TopMetal2 over the whole die between its straps,
+       and the partitions fill Metal1 to TopMetal1. Density is judged on
+       the top's merged GDS. The partition's configuration leaves the
+       density rules out, with the reason written, and its own layers'
+       figures are recorded.
+     - Run R22: density at the top in sign-off; the partition's figures.
+   * - FR-3
+     - Fill in the GDS alone is invisible to extraction, views and the
+       project's measurements, and the worst setup slack reads 0 because
+       latches borrow.
+     - serious
+     - Fill stands in each database before extraction. The router's
+       extraction counts it (the partition's net capacitance +9.4% in
+       run R22), and sign-off's does not (equal SPEF with and without
+       fill). The
+       partition's views and ``make measure`` therefore count the fill,
+       and ``make measure-nofill`` gives the same figures without it.
+     - Run R22: flat hold, offsets, insertion and flip-flop setup
+       margins with and without fill.
+   * - FR-4
+     - The last testbench case does not fit in the twelve runs' 40 s.
+     - minor
+     - The case does not occur with the RTL's timing: one column read
+       meets at most six of the eight gate writes, so the queue peaks at
+       six entries and the write-queue mutant cannot change a result.
+       ``make probe-write-queue`` sweeps the column read across the last
+       pulses of a CPI held back by almost a whole CPI and requires the
+       queue to stay below eight and every result to match the model. It
+       fails on an RTL copy whose queue head leaves later. No extra bench
+       was added, because none could catch the mutant.
+     - The probe and its failing copy; testbench README, section 3.3.
+   * - FR-5
+     - Cutting the hold repair's margins to recover hold cells brings
+       back a known flat-hold miss.
+     - minor
+     - With fill and the wider pin ports the top's repair after global
+       routing reached 2.01%. Its margin went from 0.08 to 0.07 ns
+       (1.997%), and flat hold with fill counted is +0.014 ns, above
+       release 1.2's +0.011 ns. No hold cell was recovered, so about one
+       hold buffer of room is left, which the integration notes state.
+     - Run R22: hold share and flat hold. Open: the recovery.
+

@@ -17,17 +17,19 @@ edge and the control fabric on its north edge. Clocks, resets and test
 controls enter on the south edge. The function of every port and register is
 given in the Rectorite-PCA interface document.
 
-Every figure in these notes describes release 1.2 and is from run R19, made
-by ``make signoff`` from a clean clone of commit ``42ef9e9`` (flow of
-``ea27d0f``), unless another run is named. Run R19 repeats run R18 with the
-same flow on 8 threads and recorded the same sign-off figures. In run R19
-both levels gave SIGNOFF PASS in the modes ``func`` and ``shift`` at the
-slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C)
-corners.
+Every figure in these notes describes release 1.3 and is from run R22
+unless another run is named. Run R22 was ``make signoff`` on 8 threads from
+a clean clone of commit ``df7b604`` with an empty build folder, alone on the
+machine, and took 93 minutes. Both levels gave SIGNOFF PASS in the modes
+``func`` and ``shift`` at the slow (1.08 V, 125 C), typical (1.20 V, 25 C)
+and fast (1.32 V, -40 C) corners, the partition with 29 checks passed and
+the top with 30, metal density included at the top. The IR budget across
+the levels and every measurement of ``make measure`` passed in the same
+run.
 
 The outline is given below.
 
-.. table:: Outline, run R19
+.. table:: Outline, run R22
 
    =============================  ===============================
    Figure                         Value
@@ -66,19 +68,19 @@ same insertion delay, measured from this block's clock pin, so that a budget
 means the same on both sides. The mean arrivals are listed below, with the
 largest difference between a port register of the block and that mean.
 
-.. table:: Mean register arrival from the clock pin, run R19
+.. table:: Mean register arrival from the clock pin, run R22
 
    ==========================  =========  =========  =========  ==================
    Clock                       Slow       Typical    Fast       Port registers
    ==========================  =========  =========  =========  ==================
-   ``core_clk``, ``func``      3.12 ns    1.99 ns    1.34 ns    within 0.080 ns
-   ``cfg_clk``, ``func``       3.12 ns    1.96 ns    1.32 ns    within 0.005 ns
-   ``scan_clk``, ``shift``     3.38 ns    2.13 ns    1.43 ns    within 0.088 ns
+   ``core_clk``, ``func``      3.07 ns    1.93 ns    1.29 ns    within 0.130 ns
+   ``cfg_clk``, ``func``       3.08 ns    1.95 ns    1.33 ns    within 0.005 ns
+   ``scan_clk``, ``shift``     3.61 ns    2.27 ns    1.52 ns    within 0.132 ns
    ==========================  =========  =========  =========  ==================
 
-``core_clk`` reaches every register of the block within 3.35 ns of its pin at
-the slow corner, with a skew of 0.31 ns outside the scheduled SRAM offsets
-(flat timing of run R19).
+``core_clk`` reaches every register of the block within 3.33 ns of its pin at
+the slow corner, with a skew of 0.21 ns outside the scheduled SRAM offsets
+(flat timing of run R22).
 
 2.3 Phase of ``cfg_clk``
 ------------------------
@@ -102,26 +104,26 @@ setup of the paths from ``cfg_clk`` to ``core_clk`` and from the hold of
 the paths back, and an early edge the opposite, so each tolerance is 0.15 ns
 plus the smaller of those two slacks.
 
-.. table:: Worst slack between ``cfg_clk`` and ``core_clk``, and phase tolerance
+.. table:: Worst slack between ``cfg_clk`` and ``core_clk``, and phase tolerance, run R22
 
    ==================================  =========  =========  =========
    Figure                              Slow       Typical    Fast
    ==================================  =========  =========  =========
-   ``cfg_clk`` to ``core_clk`` setup   3.867 ns   5.172 ns   5.873 ns
-   ``cfg_clk`` to ``core_clk`` hold    0.943 ns   0.484 ns   0.237 ns
-   ``core_clk`` to ``cfg_clk`` setup   1.607 ns   3.766 ns   4.928 ns
-   ``core_clk`` to ``cfg_clk`` hold    0.817 ns   0.425 ns   0.208 ns
-   Tolerance, ``cfg_clk`` late         0.967 ns   0.575 ns   0.358 ns
-   Tolerance, ``cfg_clk`` early        1.093 ns   0.634 ns   0.387 ns
+   ``cfg_clk`` to ``core_clk`` setup   4.045 ns   5.257 ns   5.940 ns
+   ``cfg_clk`` to ``core_clk`` hold    0.831 ns   0.428 ns   0.226 ns
+   ``core_clk`` to ``cfg_clk`` setup   1.010 ns   3.380 ns   4.784 ns
+   ``core_clk`` to ``cfg_clk`` hold    0.927 ns   0.495 ns   0.246 ns
+   Tolerance, ``cfg_clk`` late         1.077 ns   0.645 ns   0.396 ns
+   Tolerance, ``cfg_clk`` early        0.981 ns   0.578 ns   0.376 ns
    ==================================  =========  =========  =========
 
 The fast corner binds in both directions. The chip clock block must hold
 the ``cfg_clk`` pin within 0.15 ns of the ``core_clk`` pin, the spread
 that the constraints allow for. Beyond that the block still meets timing,
-without margin, up to 0.358 ns late and 0.387 ns early. The hold of the ``cfg_clk`` registers that take the
-status of the core (``core_clk`` to ``cfg_clk``) and of the ``core_clk``
-registers that take the configuration (``cfg_clk`` to ``core_clk``) sets
-the fast figures.
+without margin, up to 0.396 ns late and 0.376 ns early. The hold of the
+``cfg_clk`` registers that take the status of the core (``core_clk`` to
+``cfg_clk``) and of the ``core_clk`` registers that take the configuration
+(``cfg_clk`` to ``core_clk``) sets the fast figures.
 
 2.4 ``smp_clk``
 ---------------
@@ -137,18 +139,18 @@ at the pin is the stricter one for hold. The delay T of the trunk from the
 block's ``smp_clk`` pin to the partition pins is listed below, early and
 late, as the timing of the top uses them.
 
-.. table:: ``smp_clk`` trunk delay T, block pin to partition pins
+.. table:: ``smp_clk`` trunk delay T, block pin to partition pins, run R22
 
    ==========  ===================  ===================
    Corner      T early              T late
    ==========  ===================  ===================
-   Slow        0.720 to 0.722 ns    0.818 to 0.821 ns
-   Typical     0.460 to 0.463 ns    0.524 to 0.527 ns
-   Fast        0.314 to 0.317 ns    0.360 to 0.363 ns
+   Slow        0.746 to 0.752 ns    0.847 to 0.854 ns
+   Typical     0.477 to 0.484 ns    0.543 to 0.551 ns
+   Fast        0.326 to 0.333 ns    0.372 to 0.380 ns
    ==========  ===================  ===================
 
 Channels 0 and 1 have the longer trunk and channels 2 and 3 the shorter,
-by at most 3 ps. Against the block's ``smp_clk`` pin the sample window is
+by at most 8 ps. Against the block's ``smp_clk`` pin the sample window is
 therefore [0.8 + T, 4.0 + T] ns: the hold side counts from the early edge
 and the setup side from the late one. The capture block must launch the
 samples so that they change at the block's pins no earlier than the start
@@ -156,36 +158,36 @@ and settle no later than the end of the window below, measured from the
 ``smp_clk`` edge at the block's pin, for every channel. The chip team
 balances the capture block's clock to it.
 
-.. table:: Sample window against the block's ``smp_clk`` pin, all channels
+.. table:: Sample window against the block's ``smp_clk`` pin, all channels, run R22
 
    ==========  ===========  ===========
    Corner      Start        End
    ==========  ===========  ===========
-   Slow        1.522 ns     4.818 ns
-   Typical     1.263 ns     4.524 ns
-   Fast        1.117 ns     4.360 ns
+   Slow        1.552 ns     4.847 ns
+   Typical     1.284 ns     4.543 ns
+   Fast        1.133 ns     4.372 ns
    ==========  ===========  ===========
 
-Inside each partition the ``smp_clk`` tree reaches 320 registers, two spare flip-flops included. Their
-insertion delay from the block's ``smp_clk`` pin, trunk included, is listed
+Inside each partition the ``smp_clk`` tree reaches 320 registers, two spare
+flip-flops included. Their insertion delay from the block's ``smp_clk`` pin, trunk included, is listed
 below from flat timing of both levels. The partition's ``smp_clk`` tree is
 not delayed to match its ``core_clk`` tree. Only the sample FIFO of each
 partition crosses between ``smp_clk`` and ``core_clk``.
 
-.. table:: ``smp_clk`` insertion delay to the partitions' registers
+.. table:: ``smp_clk`` insertion delay to the partitions' registers, run R22
 
    ==========  ==================  ==================  ==================
    Corner      Earliest            Mean                Latest
    ==========  ==================  ==================  ==================
-   Slow        1.411 to 1.413 ns   1.526 to 1.529 ns   1.645 to 1.648 ns
-   Typical     0.904 to 0.907 ns   0.978 to 0.981 ns   1.052 to 1.055 ns
-   Fast        0.615 to 0.618 ns   0.667 to 0.670 ns   0.719 to 0.722 ns
+   Slow        1.465 to 1.471 ns   1.581 to 1.588 ns   1.698 to 1.705 ns
+   Typical     0.940 to 0.947 ns   1.015 to 1.023 ns   1.091 to 1.100 ns
+   Fast        0.638 to 0.645 ns   0.690 to 0.698 ns   0.744 to 0.752 ns
    ==========  ==================  ==================  ==================
 
 The figures of sections 2.3 and 2.4 come from ``make measure`` on the
-routed levels of release 1.2 (run R19, 8 threads), with the flow's own extraction at
-every corner and each partition timed by its Liberty view, as sign-off
-times the top. ``make measure`` fails when it cannot measure one of them.
+routed levels of release 1.3 (run R22), with the flow's own extraction at
+every corner, which counts the metal fill (section 5.5), and each partition
+timed by its Liberty view, as sign-off times the top. ``make measure`` fails when it cannot measure one of them.
 
 3. Resets
 =========
@@ -237,7 +239,7 @@ block's TopMetal2 straps, which run across the whole width from the west
 edge to the east edge. The table below gives their positions, measured from
 the lower left corner of the block.
 
-.. table:: Supply pins, run R19
+.. table:: Supply pins, run R22
 
    =====  =========  ======  ======  ==========  ============================
    Net    Layer      Count   Width   Pitch       Centre of the first and last
@@ -261,7 +263,7 @@ need to connect them.
 
 The grid that the chip's straps feed is built as listed below.
 
-.. table:: Supply grid, run R19
+.. table:: Supply grid, run R22
 
    ==========  ==========  ============================================================
    Level       Layer       Shapes
@@ -288,20 +290,20 @@ testbench's workload, in which all four channels are fed at the rated pulse
 interval for 368.8 us. The currents per rail follow from it at 1.20 V and are listed
 below. They are estimates for other workloads.
 
-.. table:: Power and current from the workload, run R19
+.. table:: Power and current from the workload, run R22
 
    ====================================  ==========  ===================
    Part                                  Power       Current per rail
    ====================================  ==========  ===================
-   Block                                 64.41 mW    53.7 mA
-   Four partitions, 12.70 mW each        50.78 mW    42.3 mA
-   Top logic, clock trees and 8 SRAMs    13.63 mW    11.4 mA
+   Block                                 64.59 mW    53.8 mA
+   Four partitions, 12.73 mW each        50.90 mW    42.4 mA
+   Top logic, clock trees and 8 SRAMs    13.69 mW    11.4 mA
    ====================================  ==========  ===================
 
 VDD carries the current in and VSS carries it out. Spread over the 92 feed
-points of VDD and the 94 of VSS this is 0.58 and 0.57 mA per strap end on
-average. The largest current in one segment of the top's grid is 1.15 mA
-on both VDD and VSS.
+points of VDD and the 94 of VSS this is 0.59 and 0.57 mA per strap end on
+average. The largest current in one segment of the top's grid is 1.16 mA
+on VDD and 1.15 mA on VSS, in TopMetal2 straps beside the west edge.
 
 4.4 IR drop
 -----------
@@ -312,21 +314,82 @@ grid, the limits that sign-off applied at each level. Both were judged with
 ideal supplies at the strap ends, so the drop of the chip's grid up to those
 ends is not in these figures. The figures are listed below.
 
-.. table:: Static IR drop, run R19
+.. table:: Static IR drop, run R22
 
    ======================================================  =========  =========
    Figure                                                  VDD        VSS
    ======================================================  =========  =========
-   Top's grid, worst cell                                  0.216%     0.232%
-   Partition's own grid, worst cell                        0.065%     0.059%
-   Top at a partition pin plus the partition's own, worst  0.134%     0.121%
-   Left to the chip's grid within 3%                       2.78%      2.77%
+   Top's grid, worst cell                                  0.363%     0.241%
+   Partition's own grid, worst cell                        0.058%     0.058%
+   Top at a partition pin plus the partition's own, worst  0.127%     0.120%
+   Left to the chip's grid within 3%                       2.64%      2.76%
    ======================================================  =========  =========
 
-The worst drop of both rails lies in the top. On VSS it is at a buffer of
-the ``core_clk`` trunk, and on VDD at a fanout buffer in the logic column
-beside the accumulator SRAMs. The share left to the chip is 3% less the
-block's worst figure for that rail, and rests on the workload above.
+The worst drop of both rails lies in the top, at buffers of the
+``core_clk`` trunk beside the partition column (VDD at y = 2653.05 um and
+VSS at y = 888.69 um). The share left to the chip is 3% less the block's
+worst figure for that rail, and rests on the workload above.
+
+4.5 Current density of the grid
+-------------------------------
+
+Every segment and via of the supply grid is held to the kit's limit on
+current density for electromigration, at both levels. The currents come
+from sign-off's static IR run of section 4.4, and a script of the project
+compares each one with the DC limit for its layer and width. The limits are
+those of the SG13G2 Process Specification (Rev. 1.2, section 2.15) for
+average current at 105 C, and the script fails when the kit's technology
+LEF gives other values. The grid is judged at the slow corner's 125 C. The
+kit gives no limit at that temperature, so its limits are derated by
+Black's equation at equal lifetime, with an activation energy of 0.9 eV and
+a current exponent of 2, which halves them. These two values are typical
+textbook values and not the kit's, so the limits at 125 C are estimates.
+The limits and the worst ratio of current to limit on each layer are
+listed below, with the net that holds the worst segment. Metal2 and Metal3
+carry no supply wire.
+
+.. table:: Grid current density, worst ratio to the limit, run R22 (estimate)
+
+   ============  ============================  ===========================  ==========  ==========
+   Layer         Limit at 105 C                Limit at 125 C               Partition   Top
+   ============  ============================  ===========================  ==========  ==========
+   Metal1        0.36 mA to 0.36 um wide,      0.18 mA to 0.36 um wide,     0.245 VDD   0.472 VSS
+                 1 mA/um wider                 0.50 mA/um wider
+   Via1 to Via4  0.4 mA per cut                0.20 mA per cut              0.034 both  0.090 VSS
+   Metal4        0.6 mA to 0.30 um wide,       0.30 mA to 0.30 um wide,     0.001 both  0.008 VSS
+                 2 mA/um wider                 1.00 mA/um wider
+   Metal5        as Metal4                     as Metal4                    0.001 both  0.011 VDD
+   TopVia1       1.4 mA per cut                0.70 mA per cut              0.024 both  0.064 VSS
+   TopMetal1     15 mA/um                      7.50 mA/um                   0.006 VSS   0.048 VSS
+   TopVia2       10 mA per cut                 5.00 mA per cut              not used    0.045 VDD
+   TopMetal2     16 mA/um                      8.00 mA/um                   not used    0.036 both
+   ============  ============================  ===========================  ==========  ==========
+
+The worst segment of the top carries 0.085 mA on VSS in the 0.26 um Metal1
+stub of an ``sg13g2_sdfrbpq_1`` supply pin against 0.18 mA (0.472). In the
+partition the worst carries 0.044 mA on VDD in the 0.27 um Metal1 pin of an
+``sg13g2_decap_4`` (0.245). Every strap and via stays at or below 0.090 of
+its limit. The currents rest on the power of the typical corner with the
+testbench's workload (section 4.3), so the ratios are estimates for that
+workload. ``make measure`` runs the check and fails when a current file, a
+layer's limit or a row of the currents cannot be read.
+``make probe-grid-em`` narrows the top's most heavily loaded VDD strap on
+TopMetal2 to 0.1 um in a copy of the database and shows the check failing
+on that strap alone.
+
+4.6 Clock wires and alternating current
+---------------------------------------
+
+Clock nets switch every cycle, so their wires carry alternating current.
+The kit's documents that can be read here give no limit for alternating
+current (RMS or peak), so the clock wires are not held to one. One example
+is given for the chip team to judge. A net of the top's ``core_clk`` trunk
+in the routed top of release 1.2 (run R19) has 0.375 pF. Its average
+current, C x V x f at 1.32 V and 130 MHz, is 64.4 uA. Its RMS current,
+estimated from the shape of the current pulse at each clock edge, is
+0.66 mA. This is above the 0.6 mA DC limit of a minimum-width wire on
+Metal2 to Metal5 at 105 C, which is not a limit for alternating current.
+These figures are estimates and were not measured again in run R22.
 
 5. Placement
 ============
@@ -345,12 +408,12 @@ strip.
 --------
 
 Every signal pin is a rectangle of 0.20 x 0.72 um that reaches 0.72 um into
-the block from its edge, on a pitch of at least 0.84 um. ``smp_rst_n`` lies
-among the sample pins of channel 0, between ``ch0_smp_data[9]`` and
-``ch0_smp_start``. The pins lie on the edges listed below, with the centre
-of the first and last pin of each group.
+the block from its edge, on a pitch of at least 0.84 um. ``smp_rst_n``
+stands alone on the west edge, between the sample pins of channels 3
+and 2. The pins lie on the edges listed below, with the centre of the first
+and last pin of each group.
 
-.. table:: Pin sides, run R19
+.. table:: Pin sides, run R22
 
    ======  =======  ==================================  ==============================
    Edge    Layer    Pins                                Position
@@ -360,13 +423,13 @@ of the first and last pin of each group.
    West    Metal3   ``ch2_smp_*``                       y = 1575.42 to 1603.98 um
    West    Metal3   ``ch3_smp_*``                       y = 694.68 to 723.24 um
    West    Metal3   ``smp_clk``                         y = 1767.36 um
-   West    Metal3   ``smp_rst_n``                       y = 3363.78 um
-   East    Metal3   ``res_data``, ``res_valid``,        y = 1870.26 to 2057.58 um
+   West    Metal3   ``smp_rst_n``                       y = 1141.98 um
+   East    Metal3   ``res_data``, ``res_valid``,        y = 1869.42 to 2053.38 um
                     ``res_ready``
    North   Metal2   ``axi_*``, ``cfg_rst_n``            x = 1780.32 to 2324.64 um
    South   Metal2   ``core_clk``                        x = 1772.16 um
    South   Metal2   ``cfg_clk``                         x = 1776.96 um
-   South   Metal2   ``scan_clk``                        x = 1826.40 um
+   South   Metal2   ``scan_clk``                        x = 1818.72 um
    South   Metal2   ``core_rst_n``                      x = 1827.36 um
    South   Metal2   ``scan_mode``, ``scan_en``,         x = 1780.32 to 2315.04 um
                     ``scan_in``, ``scan_out``
@@ -376,10 +439,9 @@ Each sample pin stands at the height of the partition pin that it feeds, so
 the capture block's wires can run straight across the west edge. Every
 signal pin is buffered inside the block, with an ``sg13g2_buf_8`` on each
 clock pin and a buffer or hold delay cell sized by timing repair on the
-others, and every input carries an
-``sg13g2_antennanp`` diode beside the first cell that it drives, so the
-chip's wire into an input does not reach a gate of the block without a
-diode.
+others, and every input carries an ``sg13g2_antennanp`` diode beside the
+first cell that it drives, so the chip's wire into an input does not reach
+a gate of the block without a diode.
 
 5.3 Keep-outs and routing layers
 --------------------------------
@@ -387,10 +449,144 @@ diode.
 The block uses every metal layer of the kit over its whole area. Its signal
 wires run on Metal2 to Metal5 in the top and on Metal1 to Metal5 in the
 partitions, and its supply grid takes TopMetal1 and TopMetal2. No chip cell
-may be placed and no chip wire may be routed inside the outline. The rows
-of the block keep the margins of section 1 from its edges, so a
-neighbouring block can abut the outline. A chip wire that passes along an
+may be placed and no chip wire or fill may be drawn inside the outline
+(section 5.4). The rows of the block keep the margins of section 1 from its
+edges, so a neighbouring block can abut the outline. A chip wire that passes along an
 edge on Metal2 or Metal3 must keep the kit's spacing to the pins there.
+
+5.4 Metal fill and density
+--------------------------
+
+Both levels carry their own floating metal fill. It stands in each level's
+top cell, in the databases from which the views are made and in the
+shipped GDS. The partition fills Metal1 to TopMetal1 over its own area. The
+top fills its own area on every metal layer, and fills TopMetal2 over the
+whole die between its straps, the partitions included, because TopMetal2 is
+the top's alone. Fill on Metal1 to Metal5 is made of rectangles from 1 to
+5 um and keeps 0.5 um from other metal. Fill on TopMetal1 and TopMetal2 is
+made of 10 x 5 and 5 x 5 um rectangles and keeps 3 um. Fill stays 2 um
+inside the die's edge. It is kept out of the regions below:
+
+- every SRAM with a 10 um halo
+- 10 um around every signal pin at the edges
+- Metal1 and Metal2 of each spare group and 2 um around it, so that a
+  metal-only change can reach the spare cells
+- at the top, each partition and 2 um around it on the partition's own
+  layers, Metal1 to TopMetal1
+- for the Activ fill, every cell's outline and 1.1 um around it
+
+The Activ fill is made of 3.4 um squares on a 5 um pitch, and stands in the
+GDS alone. The block meets the kit's density rules with its own fill and
+needs nothing from the chip to meet them. The chip's own fill must stay out
+of the block's outline on every layer.
+
+Sign-off of the top ran the kit's density rules on the merged GDS, the
+partitions and SRAMs included, and every rule passed. The table below gives
+each layer's density over the whole die from that report, with the rule's
+minimum and maximum for the whole die. Beside it stand the lowest and
+highest coverage of the 40 windows of 800 x 800 um, stepped by 400 um over
+the die, from the project's own density script on the same GDS. For such
+windows the kit's rules require 25% to 65% on Activ and 25% to 75% on
+Metal1 to Metal5, and give no window rule for the other layers. No window
+failed.
+
+.. table:: Density of the top, run R22
+
+   ==========  ========  ========  ========  ==============  ==============
+   Layer       Density   Minimum   Maximum   Lowest window   Highest window
+   ==========  ========  ========  ========  ==============  ==============
+   Activ       37.81%    35%       55%       34.07%          40.65%
+   GatPoly     23.11%    15%       none      20.69%          25.17%
+   Metal1      40.31%    35%       60%       37.63%          42.37%
+   Metal2      36.51%    35%       60%       33.76%          38.02%
+   Metal3      38.05%    35%       60%       35.44%          40.60%
+   Metal4      43.66%    35%       60%       39.83%          46.46%
+   Metal5      41.08%    35%       60%       32.98%          51.25%
+   TopMetal1   32.85%    25%       70%       16.04%          43.31%
+   TopMetal2   38.19%    25%       70%       25.38%          41.27%
+   ==========  ========  ========  ========  ==============  ==============
+
+The partition's sign-off leaves the density rules out, because the
+partition alone has no TopMetal2 and cannot meet that layer's minimum. The
+kit's density rules were run once on the filled GDS of the partition from
+run R22, apart from sign-off. Every layer met its rule except TopMetal2,
+which the top fills over the partitions. The partition's figures are listed
+below, with the coverage of its 8 windows from the project's own script as
+above.
+
+.. table:: Density of the partition, run R22
+
+   ==========  ========  ========  ========  ==============  ==============
+   Layer       Density   Minimum   Maximum   Lowest window   Highest window
+   ==========  ========  ========  ========  ==============  ==============
+   Activ       38.98%    35%       55%       37.45%          41.56%
+   GatPoly     23.85%    15%       none      22.31%          25.35%
+   Metal1      40.17%    35%       60%       38.89%          41.93%
+   Metal2      36.09%    35%       60%       34.40%          35.58%
+   Metal3      37.68%    35%       60%       36.19%          36.99%
+   Metal4      43.80%    35%       60%       41.66%          45.12%
+   Metal5      40.60%    35%       60%       34.88%          45.26%
+   TopMetal1   34.52%    25%       70%       26.81%          44.12%
+   TopMetal2   0.00%     25%       70%       0.00%           0.00%
+   ==========  ========  ========  ========  ==============  ==============
+
+5.5 Fill and timing
+-------------------
+
+Fill adds capacitance beside every wire, the clock wires included. The
+router's extraction counts the fill of a database as floating metal (in run
+R22 the total net capacitance rose by 9.4% in the partition and by 6.0% at
+the top).
+Sign-off's own extraction leaves fill out, and its SPEF is the same with
+and without fill. The partition's Liberty views, the top's parasitics in
+the flow and ``make measure`` therefore count the fill, and sign-off's
+timing and its SPEF views do not. ``make measure-nofill`` repeats the
+measurements with the fill taken out of the extraction. The margins that
+fill can move are compared below. The worst setup slack reads 0 at both
+levels because latches borrow, so the flip-flop setup margins are given
+instead.
+
+.. table:: Margins with and without fill, run R22
+
+   =====================================  ==================  ==================  ===============
+   Margin                                 With fill           Without fill        Limit
+   =====================================  ==================  ==================  ===============
+   Flat hold, ``core_clk``, fast corner   +0.014 ns           -0.003 ns           at least 0
+   Flat hold, ``scan_clk``, fast corner   +0.014 ns           -0.003 ns           at least 0
+   ``core_clk`` insertion, partition      1.784 ns            1.723 ns            at most 5.1 ns
+   ``core_clk`` insertion, top            3.333 ns            3.275 ns            at most 5.1 ns
+   CT offsets                             0.647 to 0.728 ns   0.625 to 0.708 ns   0.55 to 0.85 ns
+   ACC offsets                            0.688 to 0.802 ns   0.597 to 0.707 ns   0.55 to 0.85 ns
+   Flip-flop setup, partition             0.093 ns            0.200 ns            at least 0
+   Flip-flop setup, top                   0.298 ns            0.333 ns            at least 0
+   =====================================  ==================  ==================  ===============
+
+Without fill the flat hold at the fast corner would miss by 3 ps, so the
+block's hold margin rests on the fill being present. A change at chip level
+that removes fill over the block is therefore not allowed. A metal-only
+change inside the block clears and refills the fill only where it
+reroutes.
+
+5.6 Hold cells and room for a late change
+-----------------------------------------
+
+Hold buffers may take at most 2% of each level's standard-cell area. Their
+share in run R22 and the area left within the limit are listed below.
+
+.. table:: Hold buffers, run R22
+
+   ===========  ======  ============  ==============  =======  ================
+   Level        Cells   Area          Standard cells  Share    Left within 2%
+   ===========  ======  ============  ==============  =======  ================
+   Partition    202     2,703.5 um2   605,940.7 um2   0.45%    about 9,400 um2
+   Top          936     11,011.6 um2  551,361.7 um2   1.997%   15.6 um2
+   ===========  ======  ============  ==============  =======  ================
+
+``make measure`` prints the top's share as 2.00%. The 15.6 um2 left at the
+top is about one hold buffer. Release 1.2 held 1.97% at the top (run R19).
+A late change at the top that needs hold cells therefore needs hold
+recovery first, at paths whose routed slack shows their hold cells to be
+surplus. The partition has room for such a change.
 
 6. Test
 =======
@@ -403,8 +599,7 @@ The block has full scan with 30 chains. For scan shift ``scan_mode`` and
 multiplexer, bypasses every reset synchronizer so that the reset pins drive
 the registers directly, and holds every SRAM disabled. ``scan_en`` selects
 the scan input of every scan flip-flop and opens the clock gates in front of
-them. The reset
-pins must therefore be held high during shift. In functional operation
+them. The reset pins must therefore be held high during shift. In functional operation
 ``scan_mode`` and ``scan_en`` are held low.
 
 In shift mode every port is timed on ``scan_clk`` with 8.0 ns for the
@@ -420,23 +615,23 @@ The ``smp_clk`` chain of channel C counts, like its samples, from the
 The chains are stitched by location in the layout and have the lengths
 listed below.
 
-.. table:: Scan chains, run R19
+.. table:: Scan chains, run R22
 
    ===========  ===================  ============  =========  ====================
    Chains       Level                Clock         Length     Scan pins
    ===========  ===================  ============  =========  ====================
    6c to 6c+4   channel c (0 to 3)   ``core_clk``  405, 406   ``scan_in[6c+4:6c]``
    6c+5         channel c (0 to 3)   ``smp_clk``   320        ``scan_in[6c+5]``
-   24 to 28     top                  ``core_clk``  588        ``scan_in[28:24]``
-   29           top                  ``cfg_clk``   133        ``scan_in[29]``
+   24 to 28     top                  ``core_clk``  588, 589   ``scan_in[28:24]``
+   29           top                  ``cfg_clk``   132        ``scan_in[29]``
    ===========  ===================  ============  =========  ====================
 
 ``scan_out`` has the same bit numbers as ``scan_in``. In each channel chains
 6c, 6c+1 and 6c+3 hold 405 flip-flops and chains 6c+2 and 6c+4 hold 406.
-The chains hold 12,461 flip-flops in all, the 180 spare flip-flops
-included, and a full load takes 588 ``scan_clk`` cycles (23.5 us).
-The latch arrays of the partitions and of the FFT and the SRAMs are not in
-any chain.
+In the top chains 24 to 27 hold 588 and chain 28 holds 589. The chains hold
+12,461 flip-flops in all, the 180 spare flip-flops included, and a full
+load takes 589 ``scan_clk`` cycles (23.6 us). The latch arrays of the
+partitions and of the FFT and the SRAMs are not in any chain.
 
 6.3 SRAM test pins
 ------------------
@@ -461,36 +656,35 @@ None of these pins reaches a port of the block.
 7. Views
 ========
 
-``make handoff HANDOFF_RUN=R19`` builds the views of release 1.2 below from
-the databases of run R19, one folder per level under ``build/handoff``,
-11 files and a manifest for each level and 398 MB in all. Their headers
-name run R19 and commit ``b0d4a61``, which adds only a CI check, run
-records and documents to ``42ef9e9``. The target
-first checks that each level's sign-off report says PASS and that every
-file that sign-off read still has its recorded sha256, so a view can come
-only from the signed-off layout. Every text file opens with a comment that names the
-run, the commit, the source database and the sign-off verdict, and
-``manifest.tsv`` gives the sha256 and source of every file, the GDS
-included.
+``make handoff HANDOFF_RUN=R22`` builds the views of release 1.3 below from
+the databases of run R22, one folder per level under ``build/handoff``,
+11 files and a manifest for each level and 463 MB in all. Their headers
+name run R22 and commit ``df7b604``. The target first checks that each
+level's sign-off report says PASS and that every file that sign-off read
+still has its recorded sha256, so a view can come only from the signed-off
+layout. Every text file opens with a comment that names the run, the
+commit, the source database and the sign-off verdict, and ``manifest.tsv``
+gives the sha256 and source of every file, the GDS included.
 
 .. table:: Hand-off views, each level
 
    ==========================  =====================  =======================================
    File                        Corners or modes       Made from
    ==========================  =====================  =======================================
-   ``LEVEL.gds``                                      routed layout, the partitions and the
-                                                      kit's SRAMs merged into the top
+   ``LEVEL.gds``                                      routed layout with its metal and Activ
+                                                      fill, the partitions and the kit's
+                                                      SRAMs merged into the top
    ``LEVEL.lef``                                      abstract of the routed database,
                                                       each signal pin's port holding the
-                                                      pin's own wire on its layer
+                                                      wire that leaves the pin
    ``LEVEL_CORNER.lib``        slow, typ, fast;       timing model of the routed block, one
                                mode ``func``          corner loaded per session
    ``LEVEL.v``                                        netlist exported by sign-off from the
                                                       signed-off DEF, antenna diodes included
-   ``LEVEL_CORNER.spef``       slow, typ, fast        sign-off's extraction
+   ``LEVEL_CORNER.spef``       slow, typ, fast        sign-off's extraction, without fill
    ``LEVEL.func.sdc``,         ``func``, ``shift``    the block's constraints, with each port
    ``LEVEL.shift.sdc``                                budget resolved to a register on the
-                                                      routed tree, so that no sign-off helper
+                                                      routed tree, so that no sign-off script
                                                       is needed to read them
    ==========================  =====================  =======================================
 
@@ -501,59 +695,84 @@ them are estimates, and they carry no shift-mode arcs. ``cfg_clk`` is a
 pin of its own in the models, so the chip's constraints must define it as
 ``core_clk`` divided by 2, as section 2.3 describes.
 
+In the partition's abstract each signal pin's port holds the wire that
+leaves the pin on its layer, and the obstruction is cut back to the layer's
+minimum spacing from that wire. A router at the level above therefore
+treats the wire as part of the pin and not as a foreign obstruction, and
+the top routed with no router marker in run R22. The top's own abstract is
+built the same way, and none of its 383 signal pins has an obstruction
+closer than the layer's spacing (run R22).
+
 Each channel's sample pins (``chC_smp_*``) carry, against ``smp_clk``, the
 sample window of section 2.4 for that channel and corner, and not the arcs
 of the abstract model. The hold tables hold 0.8 ns plus T early, and the
 setup tables the 10 ns period less 4.0 ns plus T late, at every slew, with
-T timed in the view's own session (0.747 to 0.752 ns early and 0.849 to
-0.854 ns late at the slow corner in run R19). The abstract model alone asked for less
-(in run R14 at the slow corner, a hold of 1.07 to 1.10 ns and a setup of
--0.70 to -0.74 ns against a window of about [1.5, 4.8] ns), which sign-off
-never judged. The view reads sign-off's parasitics, so its T may differ
-from the figure of section 2.4, which rests on the flow's extraction. With
-the flow's extraction the view gave the same T to the picosecond (run R14). The
-``smp_clk`` pin's clock tree path is that of the model. In the view of run
-R14 it was 1.56 to 1.69 ns at the slow corner at the smallest slew, between
-the mean and the latest register arrival, and it was not read again in run
-R19.
+T timed in the view's own session (0.763 to 0.770 ns early and 0.866 to
+0.874 ns late at the slow corner in run R22). The abstract model alone
+asked for less (in run R14 at the slow corner, a hold of 1.07 to 1.10 ns
+and a setup of -0.70 to -0.74 ns against a window of about [1.5, 4.8] ns),
+which sign-off never judged. The view reads sign-off's parasitics, which are scaled at
+the slow and fast corners and leave out fill, so its T may differ from the
+figure of section 2.4, which rests on the flow's extraction with fill. With
+the flow's extraction the view gave the same T to the picosecond (run
+R14). The ``smp_clk`` pin's clock tree path is that of the model. In the
+view of run R14 it was 1.56 to 1.69 ns at the slow corner at the smallest
+slew, between the mean and the latest register arrival. It was not read
+again in run R19 or run R22, so that figure is still the one of run R14.
 
 The partition's models are the ones that the top's sign-off read in run
-R19, and were written with the flow's nominal extraction at every corner.
-The top's own LEF and Liberty are new: they read sign-off's SPEF of each
-corner, and no sign-off run judged them. ``make handoff`` reads every view
+R22, and were written with the flow's nominal extraction at every corner,
+which counts the fill. The top's own LEF and Liberty are new. They read
+sign-off's SPEF of each corner, and no sign-off run judged them. ``make handoff`` reads every view
 back, compares each abstract's size with its die, and checks that
 clock-to-output falls from slow to typical to fast on three or four
-outputs of each level (``res_valid`` 4.26 to 6.14 ns slow, 1.78 to 2.63 ns
-fast at the top in run R19, an estimate). The models were not compared with flat
-timing of the routed block.
+outputs of each level (``res_valid`` 4.145 to 6.036 ns slow, 1.734 to
+2.592 ns fast at the top in run R22, an estimate). The models were not
+compared with flat timing of the routed block.
 
 8. Estimates and items not checked
 ==================================
 
-The items below rest on a model or were not checked in run R19.
+The items below rest on a model or were not checked in run R22.
 
 - The static IR drop rests on ideal supplies at the 92 strap ends of VDD
-  and the 94 of VSS. Dynamic drop and electromigration were not judged.
+  and the 94 of VSS. Dynamic IR drop was not analysed.
 - Power and the currents of section 4.3 are at the typical corner with the
   testbench's workload. The activity comes from a simulation without cell
   delays, so glitch power is left out. The SRAMs' access energy is added
   from the workload's access rates (0.1636 mW per top SRAM, 0.0975 mW per
   partition SRAM), because the power analysis counts only a fraction of it.
-  Every partition counts in the top with the 12.70 mW of its own run.
+  Every partition counts in the top with the 12.73 mW of its own run.
+- Electromigration of the supply grid is checked by the project's own
+  script, not by sign-off (section 4.5). Its limits at 125 C are derated
+  from the kit's 105 C figures with textbook values, and its currents rest
+  on the typical corner's workload power, so its ratios are estimates.
+- The kit's documents that can be read here give no limits for
+  alternating current, so the clock wires were not held to one. The example
+  of section 4.6 is an estimate from release 1.2 (run R19).
 - The slow and fast parasitics are the nominal extraction with its
   capacitance scaled by 1.12 and 0.88, because the kit's extraction rules
   are nominal only.
+- Sign-off's extraction leaves the metal fill out, so sign-off's timing and
+  the SPEF views do not count it. The partition's Liberty views, the flow's
+  parasitics and ``make measure`` count it (section 5.5).
 - The top's own LEF and Liberty views are abstract models and were not
-  judged by sign-off.
+  judged by sign-off. The ``smp_clk`` pin's clock path in the top's
+  Liberty view was last read in run R14 (section 7).
 - DRC at the top treats the partitions and the SRAMs as black boxes. The
-  partitions passed DRC and LVS in their own sign-off of run R19, and the
-  SRAMs are the kit's. Metal density was not checked at either level, and
-  the flow inserts no metal fill.
+  partitions passed DRC and LVS in their own sign-off of run R22, and the
+  SRAMs are the kit's. Metal density is checked by sign-off at the top on
+  the merged GDS. The partition's sign-off leaves density out, and its
+  density is recorded from one run of the kit's rules (section 5.4).
 - The phase tolerance, the ``smp_clk`` trunk delay, the sample window and
   the ``smp_clk`` insertion delay of sections 2.3 and 2.4 rest on the
-  flow's nominal extraction at every corner, not on sign-off's scaled
-  parasitics.
+  flow's nominal extraction at every corner, with fill, not on sign-off's
+  scaled parasitics.
 - Scan is timed in shift mode only. No test patterns have been generated.
   A shift simulation through every chain (``make scan-shift-pca_channel``
   and ``scan-shift-pca_top``) passed 6 of 6 and 30 of 30 chains on the
-  final netlists of run R19, run apart from ``make signoff``.
+  final netlists of run R22, run apart from ``make signoff``.
+- The pins other than the sample pins and the clock pins are placed by
+  the pin placer within their edge's range, and 203 of the 385 signal pins
+  stand elsewhere than in release 1.2 (run R19), on the same edges. The
+  positions of section 5.2 and the LEF view of this release hold.

@@ -831,8 +831,9 @@ R10) by delay
 cells. The accumulator's clock gate is fed early from the root, so that
 the eight SRAM clock pins arrive 0.7 ns before the top's mean register
 arrival (offset ACC); they are aimed 0.1 ns earlier at placement, because
-routing slows those paths. Hold is repaired with a margin of 0.08 ns, and
-the outputs' hold in shift mode with 0.3 ns more, because flat timing
+routing slows those paths. Hold is repaired without margin after the tree
+and with a margin of 0.07 ns after global routing, and the outputs' hold
+in shift mode with 0.3 ns more, because flat timing
 counts the shift budgets from the mean arrival over the partitions'
 registers too. After global routing, every wire of over 1000 um from a top
 cell into an output port buffer gets a repeater at its middle.
@@ -840,32 +841,35 @@ cell into an output port buffer gets a repeater at its middle.
 10.3 Margins as built
 ---------------------
 
-The signed-off run R14 (release 1.1) leaves the margins below at the slow
-corner in mode ``func``, unless another corner or mode is named. Setup
-slack reads 0.000 ns at both levels, because latches borrow up to their
-slack, so the flip-flop, SRAM and borrow figures come from ``make
-measure``. Release 1.0's figures (run R10) are given beside them.
+The signed-off run R22 (release 1.3) leaves the margins below at the slow
+corner in mode ``func``, unless another corner or mode is named, with the
+fill counted by the flow's extraction. Setup slack reads 0.000 ns at both
+levels, because latches borrow up to their slack, so the flip-flop, SRAM
+and borrow figures come from ``make measure``. Release 1.1's figures (run
+R14) are given beside them.
 
-.. table:: Margins, runs R14 and R10
+.. table:: Margins, runs R22 and R14
 
    ==========================================  ===============  ===============  ===============
-   Figure                                      ``pca_channel``  ``pca_top``      R10, both
+   Figure                                      ``pca_channel``  ``pca_top``      R14, both
    ==========================================  ===============  ===============  ===============
-   Setup, flip-flop and partition-pin ends     0.329 ns         0.253 ns         0.459, 0.121 ns
-   Setup, SRAM inputs                          4.200 ns         1.072 ns         4.529, 0.829 ns
-   Largest latch borrow, share of open phase   1.564 ns, 41%    1.159 ns, 30%    35%, 30%
-   Slack after borrowing                       0.996 ns         0.724 ns         1.584, 0.599 ns
-   Hold, worst mode and corner                 0.091 ns         0.066 ns         0.084, 0.067 ns
-   Hold, flat (shift, fast)                                     0.031 ns         0.071 ns
-   Hold buffers, share of cell area            0.45%            1.87%            0.42%, 1.82%
-   Static IR drop, worst rail                  0.077%           0.25%            0.083%, 0.29%
+   Setup, flip-flop and partition-pin ends     0.093 ns         0.298 ns         0.329, 0.253 ns
+   Setup, SRAM inputs                          4.191 ns         1.422 ns         4.200, 1.072 ns
+   Largest latch borrow, share of open phase   1.738 ns, 45%    1.150 ns, 30%    41%, 30%
+   Slack after borrowing                       0.761 ns         0.693 ns         0.996, 0.724 ns
+   Hold, worst mode and corner                 0.093 ns         0.036 ns         0.091, 0.066 ns
+   Hold, flat (fast)                                            0.014 ns         0.031 ns
+   Hold buffers, share of cell area            0.45%            2.00%            0.45%, 1.87%
+   Static IR drop, worst rail                  0.058%           0.363%           0.077%, 0.25%
    ==========================================  ===============  ===============  ===============
 
-The hold repair margins of 0.1 ns (partition) and 0.08 ns (top) thus leave
-0.066 to 0.091 ns at sign-off, and flat hold in shift mode keeps 0.031 ns.
-The 2% hold-buffer budget is 0.13 points from full at the top, where the
-sample and scan inputs and the shift-mode outputs carry most of the
-buffers (the Rectorite-PCA clock skew schedule, section 2.2).
+The hold repair margins of 0.1 ns (partition) and 0.07 ns (top) thus leave
+0.036 to 0.093 ns at sign-off, and flat hold keeps 0.014 ns in both modes.
+The top's hold buffers take 11,011.6 of the 11,027.2 um2 that the 2%
+budget allows, where the sample and scan inputs, the partition pins and
+the shift-mode outputs carry most of them (the Rectorite-PCA clock skew
+schedule, section 2.2). Without the fill in the extraction, flat hold
+would read -0.003 ns, so the margin rests on the fill of section 10.7.
 
 10.4 RTL freeze
 ---------------
@@ -955,7 +959,7 @@ The outline estimate of each level adds 1% of its placed standard cells
 for the spares, so that the function's own cells still meet the
 utilization targets. The targets are judged without the spares, and the
 spares add at most one point. The figures below are those of the routed
-levels of release 1.2 (run R19), beside release 1.1 (run R14).
+levels of release 1.3 (run R22), beside release 1.1 (run R14).
 
 .. table:: Cost of the spare cells
 
@@ -964,12 +968,12 @@ levels of release 1.2 (run R19), beside release 1.1 (run R14).
    ===================================  ===============  ===============
    Groups                               36               36
    Spare area                           6,139.9 um2      6,139.9 um2
-   Share of routed standard cells       1.01%            1.13%
+   Share of routed standard cells       1.01%            1.11%
    Die, release 1.1                     1.4987 mm2       8.1622 mm2
    Die with spares                      1.5119 mm2       8.2245 mm2
    Die cost                             0.88%            0.76%
-   Utilization without spares           62.2%            60.3%
-   Utilization with spares              62.6%            60.6%
+   Utilization without spares           62.2%            60.8%
+   Utilization with spares              62.6%            61.1%
    ===================================  ===============  ===============
 
 The partition's die is 1739.04 x 869.40 um and the top's 2327.04 x
@@ -1011,3 +1015,66 @@ off a second fraction-done pulse in the cycle after another. The targets
 are ``make eco-rehearsal``, ``eco-rehearsal-signoff``,
 ``eco-rehearsal-top``, ``eco-rehearsal-measure`` and
 ``eco-rehearsal-record``, and ``make signoff`` leaves them out.
+
+A change clears the metal fill within 10 um of every pin and wire of the
+nets that it reroutes, and fills only those regions again after routing
+(section 10.7), so the rest of the released fill stays as it was.
+
+10.7 Metal fill and density
+---------------------------
+
+Each level is filled after detailed routing, in its database before
+extraction and views, so that the flow's parasitics, the partition's
+timing views and ``make measure`` count the fill. Fill is floating and
+stands in the level's top cell. The partition fills Metal1 to TopMetal1.
+The top fills its own area on Metal1 to TopMetal1 and TopMetal2 over the
+whole die between its straps, the partitions included, because the straps
+cross each partition copy at a different offset. The shapes below are the
+project's own rules, tried from the largest down in each gap.
+
+.. table:: Metal fill rules
+
+   ======================  ============================  ===========
+   Layers                  Shapes (um)                   Spacing
+   ======================  ============================  ===========
+   Metal1 to Metal5        5.0 x 2.0, 2.5 x 1.5,         0.5 um
+                           1.5 x 1.5, 1.0 x 1.0
+   TopMetal1, TopMetal2    10.0 x 5.0, 5.0 x 5.0         3.0 um
+   ======================  ============================  ===========
+
+Fill is kept out of the regions below, and the fill stage fails if a
+shape is left in one.
+
+.. table:: Fill keep-outs
+
+   ====================================  ========================================
+   Region                                Layers
+   ====================================  ========================================
+   SRAMs and a 10 um halo                every layer
+   Signal pins, 10 um around each        every layer
+   Spare groups, 2 um around each        Metal1, Metal2
+   Partitions at the top, 2 um around    Metal1 to TopMetal1
+   Die edge, 2 um                        every layer
+   ====================================  ========================================
+
+The spare groups keep their Metal1 and Metal2 free so that a metal-only
+change can reach their pins. Decap cells close the gaps of every row
+before detailed routing, because the filler cells carry no Activ. Activ
+squares of 3.4 um on a 5 um pitch are added to the GDS outside every
+cell's outline with 1.1 um of margin. Density is judged by sign-off with
+the kit's rules on the top's merged GDS. The partition's sign-off leaves
+those rules out, because the partition alone has no TopMetal2, and the
+rules were run once on the filled partition (run R22).
+
+10.8 Grid current density
+-------------------------
+
+Every segment and via of the supply grid is held to the kit's DC current
+density limits (SG13G2 Process Specification, section 2.15) for its layer
+and width, with the currents of sign-off's static IR run at the slow
+corner. The kit gives its limits at 105 C. They are moved to 125 C by
+Black's equation with an activation energy of 0.9 eV and a current
+exponent of 2, values typical of aluminium lines and not the kit's, so the
+limits at 125 C are estimates. ``make measure`` runs the check at both
+levels. Clock nets are held to no alternating-current limit, because the
+kit's documents give none.

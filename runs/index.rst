@@ -62,4 +62,14 @@ Hold, overflow and DRC counts appear once routing is part of the flow.
                       release 1.2
    R20   ``42ef9e9``  ECO rehearsal         channel  0.000     0.000     0.093   n/a       0     0.600 cells
    R20   ``42ef9e9``  ECO rehearsal         top      0.000     0.000     0.044   n/a       0     0.543 cells
+   R21   working      fill and abstract     channel  0.000     0.000     n/a     0         0     0.606 cells
+                      trials
+   R21   working      fill and abstract     top      0.000     0.000     n/a     0         n/a   0.551 cells
+                      trials
+   R22   ``df7b604``  whole sign-off,       channel  0.000     0.000     0.093   0         0     0.606 cells
+                      release bars,
+                      release 1.3
+   R22   ``df7b604``  whole sign-off,       top      0.000     0.000     0.036   0         0     0.551 cells
+                      release bars,
+                      release 1.3
    ====  ===========  ====================  =======  ========  ========  ======  ========  ====  ===========
