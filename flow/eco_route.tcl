@@ -504,9 +504,54 @@ foreach region $regions {
 close $stream
 puts "eco: $cleared fill shapes cleared in [llength $regions] regions"
 
+# With fill in the database the detailed router reroutes nets far from the
+# change, up to the fill's own spacing, which the kit's fill rules forbid.
+# The remaining fill is therefore set aside while routing and put back as
+# it was.
+proc wire_key {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return ""
+  }
+  set box [$wire getBBox]
+  return [list [$wire getLength] [$wire length] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+set keys {}
+foreach net [$block getNets] {
+  dict set keys [$net getName] [wire_key $net]
+}
+set kept {}
+foreach fill [$block getFills] {
+  set rect [$fill getRect]
+  lappend kept [list [$fill getTechLayer] [$fill needsOPC] [$fill maskNumber] \
+    [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+  odb::dbFill_destroy $fill
+}
+
 global_route -end_incremental -allow_congestion
 detailed_route -output_drc $::env(ECO_DRC) -verbose 1
 check_antennas
+
+foreach row $kept {
+  lassign $row layer opc mask x0 y0 x1 y1
+  odb::dbFill_create $block $opc $mask $layer $x0 $y0 $x1 $y1
+}
+puts "eco: [llength $kept] fill shapes put back"
+
+# Only the touched nets may have new wires.
+set moved {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[dict exists $touched $name] || ([dict exists $keys $name] && [dict get $keys $name] eq [wire_key $net])} {
+    continue
+  }
+  lappend moved $name
+}
+if {[llength $moved] > 0} {
+  puts "eco: [llength $moved] nets rerouted that the change does not touch, such as [lrange $moved 0 4]"
+  exit 1
+}
 
 # ----------------------------------------------------------------------------
 # Record
