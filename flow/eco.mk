@@ -197,11 +197,13 @@ eco-rehearsal-top: eco-rehearsal
 	  $(ECO_SIGNOFF_FLAGS) --out $(ECO_TOP_OUT)
 
 # The project's measurements read the changed partition and the top's
-# released layout with its flow parasitics.
+# released layout with its flow parasitics. The grid's currents are those
+# of the two ECO sign-off runs, which must come first.
 eco-rehearsal-measure: eco-rehearsal
 	$(MAKE) --no-print-directory -f $(ROOT)/Makefile BUILD=$(ECO) \
 	  MEASURE_SPEF_pca_channel=$(ECO_RESULTS)/6_final.spef \
-	  MEASURE_SPEF_pca_top=$(ECO_TOP)/orfs/results/ihp-sg13g2/pca_top/base/6_final.spef measure
+	  MEASURE_SPEF_pca_top=$(ECO_TOP)/orfs/results/ihp-sg13g2/pca_top/base/6_final.spef \
+	  EM_RUN_pca_channel=$(ECO_SIGNOFF_OUT) EM_RUN_pca_top=$(ECO_TOP_OUT) measure
 
 # ----------------------------------------------------------------------------
 # Run record

@@ -312,6 +312,8 @@ EM_SCRIPTS     = $(addprefix $(ROOT)/flow/,grid_em.tcl grid_em_narrow.tcl)
 SIDE_SCRIPTS  += $(EM_SCRIPTS)
 
 EM_SIGNOFF    ?= $(BUILD)/signoff
+EM_RUN_pca_channel ?= $(EM_SIGNOFF)/pca_channel
+EM_RUN_pca_top     ?= $(EM_SIGNOFF)/pca_top
 EM_NETS        = VDD VSS
 EM_LIBERTY     = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(CORNER_slow).lib
 EM_ACTIVATION  = 0.9
@@ -324,7 +326,7 @@ rm -f $(3).shapes $(3).rpt; \
 env EM_DB=$(2) EM_NETS="$(EM_NETS)" EM_SHAPES=$(3).shapes \
   $(OPENROAD) -exit -no_init -no_splash -threads 1 $(ROOT)/flow/grid_em.tcl > $(3).log 2>&1 \
   || { tail -5 $(3).log; status=1; }; \
-python3 $(ROOT)/flow/grid_em.py --level $(1) --shapes $(3).shapes --ir $(EM_SIGNOFF)/$(1)/ir \
+python3 $(ROOT)/flow/grid_em.py --level $(1) --shapes $(3).shapes --ir $(EM_RUN_$(1))/ir \
   --nets $(EM_NETS) --tech-lef $(TECH_LEF) --liberty $(EM_LIBERTY) \
   --activation $(EM_ACTIVATION) --exponent $(EM_EXPONENT) --report $(3).rpt >> $(3).log 2>&1 \
   || status=1; \
@@ -340,12 +342,12 @@ EM_PROBE_WIDTH = 0.1
 .PHONY: measure-em probe-grid-em
 measure-em:
 	@status=0; $(foreach level,$(LEVELS),\
-	  $(call measure_em,$(level),$(EM_SIGNOFF)/$(level)/layout/final.odb,$(MEASURE)/$(level)/grid_em)) \
+	  $(call measure_em,$(level),$(EM_RUN_$(level))/layout/final.odb,$(MEASURE)/$(level)/grid_em)) \
 	  exit $$status
 
 probe-grid-em:
 	mkdir -p $(PROBE)
-	env EM_DB=$(EM_SIGNOFF)/pca_top/layout/final.odb EM_CURRENTS=$(EM_SIGNOFF)/pca_top/ir/VDD.current.csv \
+	env EM_DB=$(EM_RUN_pca_top)/layout/final.odb EM_CURRENTS=$(EM_RUN_pca_top)/ir/VDD.current.csv \
 	  EM_NARROW_NET=VDD EM_NARROW_LAYER=TopMetal2 EM_NARROW_WIDTH=$(EM_PROBE_WIDTH) \
 	  EM_NARROW_OUT=$(PROBE)/narrow_strap.odb EM_NARROW_NOTE=$(PROBE)/narrow_strap.txt \
 	  $(OPENROAD) -exit -no_init -no_splash -threads 1 $(ROOT)/flow/grid_em_narrow.tcl
@@ -380,7 +382,7 @@ measure-interface:
 measure:
 	@status=0; $(foreach level,$(LEVELS),$(call measure_level,$(level))) $(measure_flat) \
 	  $(measure_interface) $(foreach level,$(LEVELS),\
-	  $(call measure_em,$(level),$(EM_SIGNOFF)/$(level)/layout/final.odb,$(MEASURE)/$(level)/grid_em)) \
+	  $(call measure_em,$(level),$(EM_RUN_$(level))/layout/final.odb,$(MEASURE)/$(level)/grid_em)) \
 	  exit $$status
 
 skew-report:
