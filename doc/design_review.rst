@@ -547,7 +547,9 @@ the sign-off command's notes. Five findings changed it.
        partition's views and ``make measure`` therefore count the fill,
        and ``make measure-nofill`` gives the same figures without it.
      - Run R22: flat hold, offsets, insertion and flip-flop setup
-       margins with and without fill.
+       margins with and without fill. Run R23: the ECO clears and
+       refills only around the rerouted nets, and sets the other fill
+       aside while the router works.
    * - FR-4
      - The last testbench case does not fit in the twelve runs' 40 s.
      - minor

@@ -1016,9 +1016,12 @@ are ``make eco-rehearsal``, ``eco-rehearsal-signoff``,
 ``eco-rehearsal-top``, ``eco-rehearsal-measure`` and
 ``eco-rehearsal-record``, and ``make signoff`` leaves them out.
 
-A change clears the metal fill within 10 um of every pin and wire of the
-nets that it reroutes, and fills only those regions again after routing
-(section 10.7), so the rest of the released fill stays as it was.
+A change clears the metal fill within 10 um of the cells and pins of every
+net that it reroutes, and fills only those regions again after routing
+(section 10.7). The rest of the fill is set aside while the router works
+and put back as it was, because with fill in the database the router
+moves other nets' wires up to the fill's spacing. The stage fails if a net
+that the change does not touch gets new wires.
 
 10.7 Metal fill and density
 ---------------------------

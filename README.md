@@ -12,7 +12,7 @@ behind AXI4-Lite.
 
 <img src="doc/images/pca_top_routed.png" alt="Routed top level" width="300">
 
-*The routed top of release 1.2 (run R19): the four channel partitions in
+*The routed top of release 1.3 (run R22): the four channel partitions in
 one column, the accumulator SRAMs at the east edge, the AXI and result
 ports on the north and east.*
 
@@ -32,35 +32,39 @@ empty folder and run `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release`.
 The thread count is part of the recipe, because the layout repeats exactly
 only at a fixed count.
 
-**Release 1.2.** Release 1.2 keeps release 1.1's function and every cycle
-that a port shows, and adds what a chip team needs to take the block on.
-The testbench drives channels whose CPI periods begin at different times
-and a channel's 512th and later pulses (phases of runs `single` and
-`settings`). Each level carries 36 groups of spare gates on a 200 um grid
-(1% of its cells, die +0.76% to 8.225 mm2), and `make eco-rehearsal` maps
-a patch from `eco/` onto them on the released database, with its own
-sign-off configurations (specification 10.5 and 10.6). The integration
-notes give the `smp_clk` trunk delay, the sample window at the block's pin
-and the tolerated phase error between `cfg_clk` and `core_clk`, which the
-constraints now cover with 0.15 ns of inter-clock uncertainty. The top's
-global route ends with no overflow.
+**Release 1.3.** Release 1.3 keeps release 1.2's function, every cycle
+that a port shows, the floorplan, the spare cells and the ECO scripts, and
+adds what a mask shop and a chip team check next. Each level is filled
+after routing, in its database and in its GDS, with the project's own
+rules and keep-outs (SRAMs, pins, spare groups' Metal1 and Metal2, cell
+outlines for Activ), and the top fills TopMetal2 over the whole die.
+Density is judged by sign-off on the top's merged GDS. The partition's
+abstract gives each pin's port the wire that leaves it, so the top routes
+with no router marker. `make measure` holds every grid segment and via to
+the kit's current-density limits. The write-queue case that no run drove
+cannot occur with the RTL's timing, and `make probe-write-queue` shows
+that the queue peaks at six of its eight entries.
 
 One `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` from a clean clone
-of commit `9c26995` (flow of `ea27d0f`, run R18, nothing else on the
-machine) gave SIGNOFF PASS at both levels (29 and 30 checks, 87 min), the
-IR budget passed and every project measurement passed: top hold cells
-1.97%, flat hold +0.011 ns (fast), utilization 62.2% and 60.3% without
-spares. Run R19 rebuilt the same databases from commit `42ef9e9` with
-the same figures, and the release bars passed on them at both levels (30
-and 31 checks). `make handoff HANDOFF_RUN=R19`, `make skew-report` and
-the shift simulation of every chain ran on R19's databases. The ECO
-rehearsal on R19's partition (run R20) routed the rehearsal patch on three
-spare cells with no cell added, removed or moved, and the ECO
-configurations gave SIGNOFF PASS at the partition and at the top (30
-checks each), with every project measurement passing.
-The figures of the integration notes, the clock structure document and
-specification 10.5 are R19's, except where another run is named. Release 1.1 is rebuilt from its flow commit
-`6963d9b` as the paragraph above says.
+of commit `df7b604` (run R22, nothing else on the machine) gave SIGNOFF
+PASS at both levels (29 and 30 checks, density in at the top, 93 min), the
+IR budget passed and every project measurement passed with fill counted:
+flat hold +0.014 ns (fast), top hold cells 1.997% (2.00%), partition
+insertion 1.784 ns, CT offsets 0.647 to 0.728 ns, ACC offsets 0.688 to
+0.802 ns, worst grid current 0.47 of its limit (a Metal1 cell pin, own
+script, estimate at 125 C). The release bars passed on R22's databases at
+both levels (30 and 31 checks). `make handoff HANDOFF_RUN=R22` shipped
+the filled GDS and the views, and `make skew-report SKEW_RUN=R22` wrote
+the figures of the clock structure document. The ECO rehearsal on the
+filled partition (run R23) showed that the router, working on a filled
+database, moved other nets' wires into the fill's spacing. The ECO stage
+now sets the fill aside while routing, clears and refills it only around
+the rerouted nets, and fails if any other net changes. The figures of the integration notes, the
+clock structure document and the specification are R22's, except where
+another run is named.
+
+Release 1.2 is rebuilt from its flow commit `ea27d0f` and release 1.1 from
+`6963d9b`, as the paragraph above says.
 
 **Open.**
 - The die: 8.225 mm2 against the 7.0 mm2 of the requirements' size
@@ -69,15 +73,28 @@ specification 10.5 are R19's, except where another run is named. Release 1.1 is 
   0.32 mm2 at the top, and the strip rule sets the top's width, so the
   outline is not expected at fixed function (`signoff/pending`,
   specification 9.4).
-- Testbench weaknesses: a full corner-turn write queue while a first pulse
-  ends its CPI is driven by no run, and the other survivors are listed with
-  their reasons in [tb/README.rst](tb/README.rst).
-- The router leaves three Metal3 spacing markers at the top, at the
-  partitions' `scan_in[0]` pins, where the partition's abstract shows the
-  pin's own wire as an obstruction. Sign-off DRC of the merged GDS passes,
-  and the row stands in `signoff/pending`.
-- Metal density was not checked, and the block carries no metal fill.
-  Dynamic IR drop and electromigration were not analysed.
+- Hold cells at the top: 1.997% against the 2% limit, so about one hold
+  buffer of room is left for a late change (release 1.2: 1.97%). No hold
+  cell was recovered in this release.
+- Flat hold at the fast corner (+0.014 ns) rests on the fill. Without fill
+  in the extraction it reads -0.003 ns (`make measure-nofill`).
+- Sign-off's own extraction leaves fill out, so its timing and SPEF do not
+  count it. The flow's extraction does, and the partition's views and
+  `make measure` rest on it.
+- Dynamic IR drop is not analysed. The grid's current limits at 125 C are
+  derated from the kit's 105 C figures with typical, not the kit's,
+  values, and the kit gives no limits for alternating current, so clock
+  wires are held to none.
+- The worst static drop of the top moved to the `core_clk` trunk buffers
+  between the partitions (0.363% on VDD, release 1.2: 0.216%), inside the
+  top's 1.5% share. Its cause was not traced.
+- Pin positions are not frozen between releases. The pin placer sets all
+  but the sample and clock pins within their edge's range, and 203 of the
+  385 signal pins stand elsewhere than in release 1.2, on the same edges
+  (integration notes, section 5.2).
+- Testbench survivors are listed with their reasons in
+  [tb/README.rst](tb/README.rst). The write-queue mutant survives because
+  the queue never fills.
 
 Figures marked "own script" come from the project's measurement scripts
 (`make measure`, `flow/ir_budget.py`), since the sign-off command does not
@@ -99,9 +116,13 @@ Make `build/` a link to a folder with room for the databases, then:
     make finish-pca_top # clock trees, routing and GDS of both levels
     make measure        # the project's own measurements
     make signoff        # every level to GDS, sign-off, then the measurements
-    make handoff HANDOFF_RUN=R19   # views for integration from a signed-off run
+    make handoff HANDOFF_RUN=R22   # views for integration from a signed-off run
     make skew-report    # scheduled SRAM clock offsets and their hold cost
+    make measure-nofill # the same measurements with fill left out of extraction
     make probe-routed-check   # the routed check must fail on an idle buffer
+    make probe-grid-em        # the grid current check must fail on a narrowed strap
+    make probe-abstract-check # the abstract check must fail on the raw abstract
+    make probe-write-queue    # the corner-turn write queue never fills
 
 The test command is `make ci`. It checks the lock, the reference model and
 the generated cases, runs the testbench on the RTL at both levels through
@@ -110,9 +131,9 @@ routing, runs `signoff run --early` on each placed layout, checks the
 floorplan, scan chains, macros and supplies, routed nets, router markers and
 slack at both corners, proves each routed netlist equal to its RTL, and runs
 the mutants. A miss passes CI only where `signoff/pending` lists it. From a
-clean clone of commit `3ab4ae9` (release 1.2) in an empty `HOME`, with an
-empty build folder, its steps took 26 min 21 s, with 21 passed and none
-failed.
+clean clone of commit `99934f2` (the flow of release 1.3 with its ECO
+stage) in an empty `HOME`, with an empty build folder, its steps took
+27 min 58 s beside an ECO sign-off run, with 21 passed and none failed.
 
 Only a `SIGNOFF PASS` from `signoff run` at every level counts as signed
 off.
