@@ -72,4 +72,8 @@ Hold, overflow and DRC counts appear once routing is part of the flow.
    R22   ``df7b604``  whole sign-off,       top      0.000     0.000     0.036   0         0     0.551 cells
                       release bars,
                       release 1.3
+   R23   ``20d9bf7``  ECO rehearsal,        channel  0.000     0.000     0.093   n/a       0     0.606 cells
+                      filled
+   R23   ``20d9bf7``  ECO rehearsal,        top      0.000     0.000     0.036   n/a       0     0.551 cells
+                      filled
    ====  ===========  ====================  =======  ========  ========  ======  ========  ====  ===========

@@ -290,6 +290,20 @@ cost of the clock structure document, and the shift simulation passed
 every chain (6 of 6 and 30 of 30) with the four-state check after reset
 (28 of 28).
 
+CI then passed on a clean clone of commit ``03228b9`` in an empty
+``HOME`` with an empty build folder, in 26 min 30 s beside the ECO
+rehearsal's sign-off of the top. That commit is release 1.3.
+
+.. code-block:: text
+
+   route                        pass       2:38
+   routed-slow-pca_top          pass       0:05
+   routed-fast-pca_top          pass       0:05
+   mutants-pca_top              pass      12:12
+   total                                  26:30
+
+   21 passed, 0 failed
+
 8. Not run
 ==========
 

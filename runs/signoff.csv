@@ -24,7 +24,7 @@ pca_channel_eco,exceptions,10
 pca_channel_eco,hold_slack_ns,0.093461
 pca_channel_eco,max_delays_ns,10.692
 pca_channel_eco,period_ns,7.692
-pca_channel_eco,power_mw,12.6962
+pca_channel_eco,power_mw,12.7256
 pca_channel_eco,setup_slack_ns,0
 pca_channel_eco,synth_cells,34552
 pca_channel_eco,timed_endpoints,24627
@@ -46,16 +46,16 @@ pca_top,timed_endpoints,22924
 pca_top,wire_length_um,2.30936e+06
 pca_top_eco,bench_pulse_interval_cycles,320
 pca_top_eco,bench_result_latency_cycles,88
-pca_top_eco,cell_area_um2,543122
+pca_top_eco,cell_area_um2,551362
 pca_top_eco,core_area_um2,7.99469e+06
 pca_top_eco,die_area_um2,8.22446e+06
 pca_top_eco,excepted_endpoints,80
 pca_top_eco,exceptions,6
-pca_top_eco,hold_slack_ns,0.044383
+pca_top_eco,hold_slack_ns,0.03603
 pca_top_eco,max_delays_ns,6
 pca_top_eco,period_ns,7.692
-pca_top_eco,power_mw,64.4123
+pca_top_eco,power_mw,64.5902
 pca_top_eco,setup_slack_ns,0
 pca_top_eco,synth_cells,28340
 pca_top_eco,timed_endpoints,22924
-pca_top_eco,wire_length_um,2.27872e+06
+pca_top_eco,wire_length_um,2.30936e+06

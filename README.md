@@ -25,6 +25,7 @@ the runs that made it and its verdicts.
 | 1.0 | `31d0983` | `0eeb06b` | R10, R12 | SIGNOFF PASS, release bars, 30 checks | SIGNOFF PASS, release bars, 31 checks | 8.779 mm2 |
 | 1.1 | `4b6086d` | `6963d9b` | R14, R15 | SIGNOFF PASS, release bars, 30 checks | SIGNOFF PASS, release bars, 31 checks | 8.162 mm2 |
 | 1.2 | `3ab4ae9` | `ea27d0f` | R18, R19 | SIGNOFF PASS, release bars, 30 checks | SIGNOFF PASS, release bars, 31 checks | 8.225 mm2 |
+| 1.3 | `03228b9` | `df7b604` | R22 | SIGNOFF PASS, release bars, 30 checks | SIGNOFF PASS, release bars, 31 checks | 8.225 mm2 |
 
 A release is rebuilt from its own flow commit: clone the repository,
 `git checkout` the commit in the "Flow of" column, link `build/` to an
@@ -32,7 +33,7 @@ empty folder and run `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release`.
 The thread count is part of the recipe, because the layout repeats exactly
 only at a fixed count.
 
-**Release 1.3.** Release 1.3 keeps release 1.2's function, every cycle
+**Release 1.3.** Release 1.3 (commit `03228b9`, flow of `df7b604`) keeps release 1.2's function, every cycle
 that a port shows, the floorplan, the spare cells and the ECO scripts, and
 adds what a mask shop and a chip team check next. Each level is filled
 after routing, in its database and in its GDS, with the project's own
@@ -59,7 +60,10 @@ the figures of the clock structure document. The ECO rehearsal on the
 filled partition (run R23) showed that the router, working on a filled
 database, moved other nets' wires into the fill's spacing. The ECO stage
 now sets the fill aside while routing, clears and refills it only around
-the rerouted nets, and fails if any other net changes. The figures of the integration notes, the
+the rerouted nets, and fails if any other net changes. Run again with that
+stage, the ECO configurations gave SIGNOFF PASS at the partition and at
+the top (30 checks each), with no cell added, removed or moved and every
+project measurement passing. The figures of the integration notes, the
 clock structure document and the specification are R22's, except where
 another run is named.
 
@@ -131,9 +135,9 @@ routing, runs `signoff run --early` on each placed layout, checks the
 floorplan, scan chains, macros and supplies, routed nets, router markers and
 slack at both corners, proves each routed netlist equal to its RTL, and runs
 the mutants. A miss passes CI only where `signoff/pending` lists it. From a
-clean clone of commit `99934f2` (the flow of release 1.3 with its ECO
-stage) in an empty `HOME`, with an empty build folder, its steps took
-27 min 58 s beside an ECO sign-off run, with 21 passed and none failed.
+clean clone of commit `03228b9` (release 1.3) in an empty `HOME`, with an
+empty build folder, its steps took 26 min 30 s beside an ECO sign-off run,
+with 21 passed and none failed.
 
 Only a `SIGNOFF PASS` from `signoff run` at every level counts as signed
 off.
