@@ -70,15 +70,17 @@ KIT_VIEWS = $(TECH_LEF) $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
 STAMP = $(ROOT)/flow/stamp.sh
 
 # Scripts that one stage alone reads are kept out of the other stage's
-# stamp. Any other flow script counts for both.
-FLOW_SCRIPTS     = $(sort $(wildcard $(ROOT)/flow/*.tcl $(ROOT)/flow/*.mk $(ROOT)/flow/$(1)/*))
+# stamp. Any other flow script counts for both. The pin plan (flow/pins.mk)
+# counts for both, since the placement checks the pins against it.
+FLOW_SCRIPTS     = $(sort $(wildcard $(ROOT)/flow/*.tcl $(ROOT)/flow/*.mk $(ROOT)/flow/$(1)/*) \
+                     $(PIN_PLAN_$(1)))
 SIDE_SCRIPTS     = $(addprefix $(ROOT)/flow/,check_floorplan.tcl check_placed.tcl check_routed.tcl \
                      probe_idle_buffer.tcl timing_view.tcl draw_layout.tcl write_netlist.tcl power_feeds.tcl measure.mk dft.mk) \
                    $(wildcard $(ROOT)/flow/measure_*.tcl)
 FLOORPLAN_ONLY   = $(addprefix $(ROOT)/flow/,rows.tcl tracks.tcl scan_swap.tcl \
                      $(addprefix $(1)/,floorplan.tcl macros.tcl pdn.tcl pins.tcl))
 PLACE_ONLY       = $(addprefix $(ROOT)/flow/,post_global_place.tcl spare_cells.tcl spare_plan.tcl \
-                     scan_stitch.tcl repair_timing.tcl report_place.tcl)
+                     scan_stitch.tcl repair_timing.tcl report_place.tcl pins_kept.tcl)
 FLOORPLAN_INPUTS = $(filter-out $(SIDE_SCRIPTS) $(PLACE_ONLY),$(call FLOW_SCRIPTS,$(1)))
 PLACE_INPUTS     = $(filter-out $(SIDE_SCRIPTS) $(call FLOORPLAN_ONLY,$(1)),$(call FLOW_SCRIPTS,$(1)))
 
@@ -160,6 +162,7 @@ include $(ROOT)/flow/measure.mk
 include $(ROOT)/flow/dft.mk
 include $(ROOT)/flow/handoff.mk
 include $(ROOT)/flow/eco.mk
+include $(ROOT)/flow/pins.mk
 
 # ----------------------------------------------------------------------------
 # Pictures
@@ -392,7 +395,7 @@ CI_STEPS = lock model cases \
            $(foreach level,$(LEVELS),bench-$(level)) \
            place \
            $(foreach check,early floorplan placed,$(foreach level,$(LEVELS),$(check)-$(level):place)) \
-           route:place \
+           route:place pins:route \
            $(foreach check,routed-slow routed-fast equiv,$(foreach level,$(LEVELS),$(check)-$(level):route)) \
            $(foreach level,$(LEVELS),mutants-$(level):bench-$(level))
 

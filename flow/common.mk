@@ -75,6 +75,10 @@ export GPL_TIMING_DRIVEN      = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY_LB_ADDON = 0.20
 
+# The stock placement runs the pin placer again after global placement, so
+# the pins of the plan are checked once it is done.
+export POST_IO_PLACEMENT_TCL  = $(PCA_ROOT)/flow/pins_kept.tcl
+
 # Sign-off times the slow corner with 12% more capacitance than the
 # extraction rules give, so load repair keeps that much in hand and more.
 export CAP_MARGIN = 20

@@ -24,6 +24,7 @@ export OUTLINE_ASPECT     = 2.0
 export DIE_MARGIN         = 5.04
 export PRE_FLOORPLAN_TCL  = $(PCA_ROOT)/flow/pca_channel/floorplan.tcl
 export IO_CONSTRAINTS     = $(PCA_ROOT)/flow/pca_channel/pins.tcl
+export PIN_PLAN           = $(PCA_ROOT)/flow/pca_channel/pins.csv
 export PINS_WEST          = smp_*
 export PINS_EAST          = core_clk col_* cpi_* ctl_* sts_* scan_* core_rst_n
 export PINS_SOUTH         =

@@ -45,6 +45,7 @@ export SAMPLE_BAND        = 15.36
 export LOGIC_COLUMN_MIN   = 80
 export PRE_FLOORPLAN_TCL  = $(PCA_ROOT)/flow/pca_top/floorplan.tcl
 export IO_CONSTRAINTS     = $(PCA_ROOT)/flow/pca_top/pins.tcl
+export PIN_PLAN           = $(PCA_ROOT)/flow/pca_top/pins.csv
 export PINS_WEST          = ch*_smp_* smp_clk smp_rst_n
 export PINS_EAST          = res_*
 export PINS_SOUTH         = core_clk cfg_clk scan_clk core_rst_n scan_*
