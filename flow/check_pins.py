@@ -363,6 +363,10 @@ def compare_lef(plan, outline, pins, order):
     for name in sorted(set(plan) & set(pins)):
         layer, box = plan[name]
         shapes = pins[name]
+        outside = [shape for _, shape in shapes if not inside(shape, outline)]
+        if outside:
+            moved[name] = f"port shape {box_text(outside[0])} leaves the outline"
+            continue
         edge = [index for index, (shape_layer, shape) in enumerate(shapes)
                 if shape_layer == layer and meets_outline(shape, outline)]
         if len(edge) != 1:
@@ -370,10 +374,6 @@ def compare_lef(plan, outline, pins, order):
             continue
         if shapes[edge[0]][1] != box:
             moved[name] = f"at {box_text(shapes[edge[0]][1])}, plan {box_text(box)}"
-            continue
-        outside = [shape for _, shape in shapes if not inside(shape, outline)]
-        if outside:
-            moved[name] = f"port shape {box_text(outside[0])} leaves the outline"
             continue
         loose = set(range(len(shapes))) - connected(shapes, edge[0], order)
         if loose:
