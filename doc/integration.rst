@@ -443,6 +443,53 @@ others, and every input carries an ``sg13g2_antennanp`` diode beside the
 first cell that it drives, so the chip's wire into an input does not reach
 a gate of the block without a diode.
 
+5.2.1 Pin plan
+~~~~~~~~~~~~~~
+
+The pins of both levels come from the pin plan, one file a level
+(``flow/pca_top/pins.csv`` and ``flow/pca_channel/pins.csv``), which holds
+each signal pin's layer and rectangle in um. The floorplan places every
+signal pin from it and fixes it, and stops when the netlist and the plan
+name different pins. The placement stops if the pin placement step after
+global placement has moved any of them. The plan was generated from the
+routed layouts of run R22 (flow commit ``df7b604``), so the pins of
+release 1.4 equal those of release 1.3.
+
+A pin moves only for a reason given in a report or a review. The reason is
+written in this section, with the pins that moved, in the same change as
+the plan. ``make check-pins`` compares the routed layouts of both levels
+and the partition's abstract with the plan, and ``make handoff`` compares
+every hand-off abstract. A pin differs if it is missing or extra, or if its
+layer or rectangle changed. In an abstract, the wire that a pin's port
+carries must also reach the pin's rectangle and stay inside the outline.
+The table below gives the check on run R22.
+
+.. table:: Pin check on run R22
+
+   ===========  ==================================  =====  ======
+   Level        Layout                              Pins   Result
+   ===========  ==================================  =====  ======
+   pca_channel  routed DEF                          141    PASS
+   pca_channel  abstract read by the top            141    PASS
+   pca_channel  hand-off abstract                   141    PASS
+   pca_top      routed DEF                          383    PASS
+   pca_top      hand-off abstract                   383    PASS
+   ===========  ==================================  =====  ======
+
+The check's summary lines on run R22 were::
+
+   plan   flow/pca_channel/pins.csv: 141 signal pins
+   PASS   DEF build/pca_channel/final.def: 141 pins as planned
+   PASS   LEF build/pca_channel/pca_channel.lef (pca_channel): 141 pins as planned
+   PASS   LEF build/handoff/pca_channel/pca_channel.lef (pca_channel): 141 pins as planned
+   pins moved: none
+   plan   flow/pca_top/pins.csv: 383 signal pins
+   PASS   DEF build/pca_top/final.def: 383 pins as planned
+   PASS   LEF build/handoff/pca_top/pca_top.lef (pca_top): 383 pins as planned
+   pins moved: none
+
+No pin has moved since release 1.3.
+
 5.3 Keep-outs and routing layers
 --------------------------------
 
