@@ -54,6 +54,21 @@ SRAM_CORNER_slow = slow_1p08V_125C
 SRAM_CORNER_fast = fast_1p32V_m55C
 SRAM_CORNER_typ  = typ_1p20V_25C
 
+# Parasitics by corner
+# Sign-off extracts every corner with the flow platform's rules and scales
+# the capacitance alone, by the factor below. The kit's min, nom and max
+# rule sets give 2.1 to 2.5 times sign-off's capacitance, so none of them
+# stands for a corner here.
+RC_RULES_slow = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+RC_RULES_fast = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+RC_RULES_typ  = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+RC_CAP_slow   = 1.12
+RC_CAP_fast   = 0.88
+RC_CAP_typ    = 1.00
+
+# $(call corner_rc,CORNER)
+corner_rc = RC_RULES=$(RC_RULES_$(1)) RC_CAP=$(RC_CAP_$(1))
+
 KIT_VIEWS = $(TECH_LEF) $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
             $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef \
             $(foreach corner,slow fast typ,\

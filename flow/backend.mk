@@ -160,11 +160,11 @@ VIEW_STAMPS = $(addprefix $(PARTITION)/view_,$(addsuffix .stamp,slow typ fast))
 VIEW_FILES  = $(addprefix $(PARTITION)/pca_channel_,$(addsuffix .lib,slow typ fast))
 
 $(VIEW_STAMPS): $(PARTITION)/view_%.stamp: FORCE $(PARTITION)/final.def
-	@$(STAMP) $@ $(PNR_VALUES) CORNER=$* \
+	@$(STAMP) $@ $(PNR_VALUES) CORNER=$* $(call corner_rc,$*) \
 	  -- $(PARTITION)/final.odb $(SDC_pca_channel) $(ROOT)/flow/timing_view.tcl $(ROOT)/flow/fill_extraction.tcl \
-	  $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules $(call CORNER_LIBS,$*) $(PNR_FILES)
+	  $(ROOT)/flow/corner_rc.tcl $(RC_RULES_$*) $(call CORNER_LIBS,$*) $(PNR_FILES)
 
 $(VIEW_FILES): $(PARTITION)/pca_channel_%.lib: $(PARTITION)/view_%.stamp
 	$(call pnr_script,$(ROOT)/flow/timing_view.tcl,VIEW_DB=$(PARTITION)/final.odb \
 	  VIEW_SDC=$(SDC_pca_channel) VIEW_NAME=pca_channel_$* VIEW_LIB=$@ \
-	  VIEW_LIBS="$(call CORNER_LIBS,$*)")
+	  VIEW_LIBS="$(call CORNER_LIBS,$*)" $(call corner_rc,$*))

@@ -134,14 +134,14 @@ $(ECO_PARTITION)/pca_channel.lef: $(ECO_PARTITION)/final.def
 ECO_VIEW_STAMPS = $(addprefix $(ECO_PARTITION)/view_,$(addsuffix .stamp,slow typ fast))
 
 $(ECO_VIEW_STAMPS): $(ECO_PARTITION)/view_%.stamp: FORCE $(ECO_PARTITION)/final.def
-	@$(STAMP) $@ $(PNR_VALUES) CORNER=$* \
+	@$(STAMP) $@ $(PNR_VALUES) CORNER=$* $(call corner_rc,$*) \
 	  -- $(ECO_PARTITION)/final.odb $(SDC_pca_channel) $(ROOT)/flow/timing_view.tcl $(ROOT)/flow/fill_extraction.tcl \
-	  $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules $(call CORNER_LIBS,$*) $(PNR_FILES)
+	  $(ROOT)/flow/corner_rc.tcl $(RC_RULES_$*) $(call CORNER_LIBS,$*) $(PNR_FILES)
 
 $(ECO_PARTITION)/pca_channel_%.lib: $(ECO_PARTITION)/view_%.stamp
 	$(call pnr_script,$(ROOT)/flow/timing_view.tcl,VIEW_DB=$(ECO_PARTITION)/final.odb \
 	  VIEW_SDC=$(SDC_pca_channel) VIEW_NAME=pca_channel_$* VIEW_LIB=$@ \
-	  VIEW_LIBS="$(call CORNER_LIBS,$*)")
+	  VIEW_LIBS="$(call CORNER_LIBS,$*)" $(call corner_rc,$*))
 
 # ----------------------------------------------------------------------------
 # Top with the changed partition
@@ -197,12 +197,10 @@ eco-rehearsal-top: eco-rehearsal
 	  $(ECO_SIGNOFF_FLAGS) --out $(ECO_TOP_OUT)
 
 # The project's measurements read the changed partition and the top's
-# released layout with its flow parasitics. The grid's currents are those
-# of the two ECO sign-off runs, which must come first.
+# released layout, each extracted at every corner. The grid's currents are
+# those of the two ECO sign-off runs, which must come first.
 eco-rehearsal-measure: eco-rehearsal
 	$(MAKE) --no-print-directory -f $(ROOT)/Makefile BUILD=$(ECO) \
-	  MEASURE_SPEF_pca_channel=$(ECO_RESULTS)/6_final.spef \
-	  MEASURE_SPEF_pca_top=$(ECO_TOP)/orfs/results/ihp-sg13g2/pca_top/base/6_final.spef \
 	  EM_RUN_pca_channel=$(ECO_SIGNOFF_OUT) EM_RUN_pca_top=$(ECO_TOP_OUT) measure
 
 # ----------------------------------------------------------------------------

@@ -12,7 +12,10 @@ MEASURE = $(BUILD)/measure
 
 MEASURE_TARGETS = MEASURE_INSERTION_MAX=5.1 MEASURE_SKEW_MAX=0.6 MEASURE_PIN_SPREAD_MAX=0.15 \
                   MEASURE_OFFSET_TOLERANCE=0.15 MEASURE_OFFSET_MAX=1.2 MEASURE_HOLD_AREA_MAX=2.0 \
-                  MEASURE_CHANNEL_MAX=40
+                  MEASURE_CHANNEL_MAX=40 MEASURE_FLAT_HOLD_MIN=0.011
+
+# Flat hold at the fast corner is held to release 1.2's floor of +0.011 ns,
+# with fill and without it, so that no release gives up hold room unseen.
 
 MEASURE_UTILIZATION_pca_channel = 62
 MEASURE_UTILIZATION_pca_top     = 60
@@ -82,10 +85,11 @@ endef
 # ----------------------------------------------------------------------------
 
 # Borrowing latches read zero setup slack, which hides every other margin.
-# Each mode is timed at the slow corner with the flow's own parasitics, and
-# the two reports are joined into margins.rpt.
-MEASURE_SPEF_pca_channel ?= $(call results,pca_channel)/6_final.spef
-MEASURE_SPEF_pca_top     ?= $(call results,pca_top)/6_final.spef
+# Each mode is timed at the slow corner with the slow corner's parasitics,
+# which the extraction below writes, and the two reports are joined into
+# margins.rpt.
+MEASURE_SPEF_pca_channel ?= $(MEASURE)/flat/pca_channel.slow.spef
+MEASURE_SPEF_pca_top     ?= $(MEASURE)/flat/pca_top.slow.spef
 
 MEASURE_SRAM        = RM_IHPSG13_1P_512x32_c2_bm_bist
 MEASURE_SRAM_ENABLE = A_MEN
@@ -114,27 +118,38 @@ endef
 # Flat timing
 # ----------------------------------------------------------------------------
 
-# Each level's parasitics are extracted from its final database. The flat
-# run then reads both netlists with every partition copy annotated, one
-# corner and mode per session. A level without a final database leaves its
-# SPEF missing, which fails every flat item. The typical corner is timed in
-# the functional mode only, for the smp_clk insertion delay of the
-# integration notes.
+# Each level's parasitics are extracted from its final database once for
+# every corner, with that corner's rules and capacitance, into
+# LEVEL.CORNER.spef. A level without a final database leaves its SPEFs
+# missing, which fails every item that reads them.
+MEASURE_CORNERS = slow typ fast
+SIDE_SCRIPTS   += $(ROOT)/flow/corner_rc.tcl
+
+# $(call measure_extract,LEVELS)
+define measure_extract
+mkdir -p $(MEASURE)/flat; \
+$(foreach level,$(1),$(foreach corner,$(MEASURE_CORNERS),\
+  rm -f $(MEASURE)/flat/$(level).$(corner).spef; \
+  if [ -f $(BUILD)/$(level)/final.odb ]; then \
+    $(call pnr_script,$(ROOT)/flow/measure_spef.tcl,MEASURE_DB=$(BUILD)/$(level)/final.odb \
+      MEASURE_SPEF=$(MEASURE)/flat/$(level).$(corner).spef $(call corner_rc,$(corner))) \
+      > $(MEASURE)/flat/$(level).$(corner).spef.log 2>&1 \
+      || { tail -5 $(MEASURE)/flat/$(level).$(corner).spef.log; status=1; }; \
+  fi; \
+))
+endef
+
+# The flat run reads both netlists with every partition copy annotated, one
+# corner and mode per session. The typical corner is timed in the
+# functional mode only, for the smp_clk insertion delay of the integration
+# notes.
 MEASURE_COPIES = u_channel0 u_channel1 u_channel2 u_channel3
 MEASURE_MODE_CLOCKS_func  = core_clk cfg_clk smp_clk
 MEASURE_MODE_CLOCKS_shift = scan_clk
 
 define measure_flat
 mkdir -p $(MEASURE)/flat; \
-for level in $(LEVELS); do \
-  rm -f $(MEASURE)/flat/$$level.spef; \
-  if [ -f $(BUILD)/$$level/final.odb ]; then \
-    $(call pnr_script,$(ROOT)/flow/measure_spef.tcl,MEASURE_DB=$(BUILD)/$$level/final.odb \
-      MEASURE_SPEF=$(MEASURE)/flat/$$level.spef) > $(MEASURE)/flat/$$level.spef.log 2>&1 \
-      || { tail -5 $(MEASURE)/flat/$$level.spef.log; status=1; }; \
-  fi; \
-done; \
-for corner in slow typ fast; do \
+for corner in $(MEASURE_CORNERS); do \
   for mode in func shift; do \
     if [ $$mode.$$corner = shift.typ ]; then continue; fi; \
     case $$corner in slow) libs="$(MEASURE_LIBS_slow)";; typ) libs="$(MEASURE_LIBS_typ)";; \
@@ -143,12 +158,12 @@ for corner in slow typ fast; do \
     $(call pnr_script,$(ROOT)/flow/measure_flat.tcl,$(MEASURE_TARGETS) MEASURE_CORNER=$$corner \
       MEASURE_MODE=$$mode MEASURE_CLOCKS="$$clocks" MEASURE_LIBS="$$libs" \
       MEASURE_SDC=$(SDC_DIR)/pca_top.$$mode.sdc \
-      MEASURE_TOP_NETLIST=$(BUILD)/pca_top/final.v MEASURE_TOP_SPEF=$(MEASURE)/flat/pca_top.spef \
+      MEASURE_TOP_NETLIST=$(BUILD)/pca_top/final.v MEASURE_TOP_SPEF=$(MEASURE)/flat/pca_top.$$corner.spef \
       MEASURE_PARTITION_NETLIST=$(BUILD)/pca_channel/final.v \
-      MEASURE_PARTITION_SPEF=$(MEASURE)/flat/pca_channel.spef \
+      MEASURE_PARTITION_SPEF=$(MEASURE)/flat/pca_channel.$$corner.spef \
       MEASURE_COPIES="$(MEASURE_COPIES)" MEASURE_REPORT=$(MEASURE)/flat/$$mode.$$corner.rpt) \
       > $(MEASURE)/flat/$$mode.$$corner.log 2>&1 || status=1; \
-    grep -E "^MEASURE |ERROR|Error" $(MEASURE)/flat/$$mode.$$corner.log; \
+    grep -E "^MEASURE |^FLAT |ERROR|Error" $(MEASURE)/flat/$$mode.$$corner.log; \
   done; \
 done; \
 
@@ -158,8 +173,8 @@ endef
 # Interface figures
 # ----------------------------------------------------------------------------
 
-# The top is timed with each partition's view of the corner and the SPEF
-# that the flat run extracted, so these sessions come after it. The sample
+# The top is timed with each partition's view of the corner and the top's
+# SPEF of that corner, so these sessions come after the extraction. The sample
 # window and the spread of the partitions' clock pins are the
 # specification's figures, which the top's constraints also use.
 MEASURE_CHANNELS      = $(MEASURE_COPIES)
@@ -169,13 +184,13 @@ MEASURE_PHASE_SPREAD  = $(patsubst MEASURE_PIN_SPREAD_MAX=%,%,$(filter MEASURE_P
 define measure_interface
 mkdir -p $(MEASURE)/interface; \
 rm -f $(MEASURE)/interface/interface.rpt; \
-for corner in slow typ fast; do \
+for corner in $(MEASURE_CORNERS); do \
   case $$corner in slow) libs="$(MEASURE_LIBS_slow)";; typ) libs="$(MEASURE_LIBS_typ)";; \
     *) libs="$(MEASURE_LIBS_fast)";; esac; \
   rm -f $(MEASURE)/interface/$$corner.rpt; \
   $(call pnr_script,$(ROOT)/flow/measure_interface.tcl,MEASURE_CORNER=$$corner \
     MEASURE_LIBS="$$libs $(PARTITION)/pca_channel_$$corner.lib" \
-    MEASURE_DB=$(MEASURE_DB_pca_top) MEASURE_SPEF=$(MEASURE)/flat/pca_top.spef \
+    MEASURE_DB=$(MEASURE_DB_pca_top) MEASURE_SPEF=$(MEASURE)/flat/pca_top.$$corner.spef \
     MEASURE_SDC=$(SDC_pca_top) MEASURE_CHANNELS="$(MEASURE_CHANNELS)" \
     MEASURE_SAMPLE_WINDOW="$(MEASURE_SAMPLE_WINDOW)" MEASURE_PHASE_SPREAD=$(MEASURE_PHASE_SPREAD) \
     MEASURE_REPORT=$(MEASURE)/interface/$$corner.rpt) \
@@ -362,26 +377,27 @@ probe-grid-em:
 # Targets
 # ----------------------------------------------------------------------------
 
-# The top's measurements include the flat timing across the hierarchy and
-# the interface figures.
+# Every target extracts the parasitics that it reads first. The top's
+# measurements include the flat timing across the hierarchy and the
+# interface figures.
 .PHONY: measure-flat measure-interface skew-report area-breakdown $(addprefix measure-margins-,$(LEVELS)) \
         $(addprefix area-breakdown-,$(LEVELS))
 $(addprefix measure-,$(LEVELS)): measure-%:
-	@status=0; $(call measure_level,$*) $(if $(filter pca_top,$*),$(measure_flat) $(measure_interface)) \
-	  exit $$status
+	@status=0; $(call measure_extract,$(if $(filter pca_top,$*),$(LEVELS),$*)) $(call measure_level,$*) \
+	  $(if $(filter pca_top,$*),$(measure_flat) $(measure_interface)) exit $$status
 
 $(addprefix measure-margins-,$(LEVELS)): measure-margins-%:
-	@status=0; $(call measure_margins,$*) exit $$status
+	@status=0; $(call measure_extract,$*) $(call measure_margins,$*) exit $$status
 
 measure-flat:
-	@status=0; $(measure_flat) exit $$status
+	@status=0; $(call measure_extract,$(LEVELS)) $(measure_flat) exit $$status
 
 measure-interface:
-	@status=0; $(measure_interface) exit $$status
+	@status=0; $(call measure_extract,pca_top) $(measure_interface) exit $$status
 
 measure:
-	@status=0; $(foreach level,$(LEVELS),$(call measure_level,$(level))) $(measure_flat) \
-	  $(measure_interface) $(foreach level,$(LEVELS),\
+	@status=0; $(call measure_extract,$(LEVELS)) $(foreach level,$(LEVELS),$(call measure_level,$(level))) \
+	  $(measure_flat) $(measure_interface) $(foreach level,$(LEVELS),\
 	  $(call measure_em,$(level),$(EM_RUN_$(level))/layout/final.odb,$(MEASURE)/$(level)/grid_em)) \
 	  exit $$status
 
@@ -393,16 +409,13 @@ skew-report:
 # ----------------------------------------------------------------------------
 
 # The same measurements with the fill taken out in each session before
-# extraction. The flat run comes first, because the setup margins then read
-# the parasitics that it extracted without fill.
+# extraction. The setup margins and the interface figures read the SPEFs
+# extracted there without fill.
 MEASURE_NOFILL = $(BUILD)/measure_nofill
 
 .PHONY: measure-nofill
 measure-nofill:
-	-FILL_EXTRACTION=remove $(MAKE) --no-print-directory measure-flat MEASURE=$(MEASURE_NOFILL)
-	FILL_EXTRACTION=remove $(MAKE) --no-print-directory measure MEASURE=$(MEASURE_NOFILL) \
-	  MEASURE_SPEF_pca_channel=$(MEASURE_NOFILL)/flat/pca_channel.spef \
-	  MEASURE_SPEF_pca_top=$(MEASURE_NOFILL)/flat/pca_top.spef
+	FILL_EXTRACTION=remove $(MAKE) --no-print-directory measure MEASURE=$(MEASURE_NOFILL)
 
 area-breakdown:
 	@status=0; $(foreach level,$(LEVELS),$(call breakdown_level,$(level))) exit $$status

@@ -12,6 +12,7 @@ set top    [expr {[info exists ::env(MEASURE_TOP)] ? $::env(MEASURE_TOP) : "pca_
 
 set insertion_max [::measure_env MEASURE_INSERTION_MAX]
 set skew_max      [::measure_env MEASURE_SKEW_MAX]
+set hold_min      [expr {$corner eq "fast" ? [::measure_env MEASURE_FLAT_HOLD_MIN] : 0.0}]
 
 # Insertion delay and flat skew are slow-corner targets of the functional mode
 set clock_items [expr {$mode eq "func" && $corner eq "slow"}]
@@ -74,7 +75,7 @@ set_propagated_clock [all_clocks]
 # ----------------------------------------------------------------------------
 
 foreach clock $clocks {
-  foreach {side check} {max setup min hold} {
+  foreach {side check least} [list max setup 0.0 min hold $hold_min] {
     set ends [find_timing_paths -path_delay $side -to [get_clocks $clock] -group_path_count 1 -sort_by_slack]
     set item "$clock $check slack, flat $mode $corner"
     if {[llength $ends] == 0} {
@@ -82,7 +83,18 @@ foreach clock $clocks {
       continue
     }
     set slack [tcl::mathfunc::min {*}[lmap end $ends {get_property $end slack}]]
-    ::measure_line [expr {$slack >= 0.0}] $item [format "%.3f ns" $slack] "at least 0.000 ns"
+    ::measure_line [expr {$slack >= $least}] $item [format "%.3f ns" $slack] [format "at least %.3f ns" $least]
+  }
+}
+
+# Worst paths of the corner, for the record
+foreach {side check} {max setup min hold} {
+  set worst [lindex [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack] 0]
+  if {$worst ne ""} {
+    puts [format "FLAT worst %s %s %s: %.3f ns from %s (%s) to %s (%s)" $check $mode $corner \
+      [get_property $worst slack] [get_full_name [get_property $worst startpoint]] \
+      [get_property [get_property $worst startpoint_clock] full_name] \
+      [get_full_name [get_property $worst endpoint]] [get_property [get_property $worst endpoint_clock] full_name]]
   }
 }
 

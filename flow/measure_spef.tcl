@@ -1,9 +1,8 @@
 # ============================================================================
-# measure_spef.tcl : parasitics of a final database for flat timing
+# measure_spef.tcl : parasitics of a final database at one corner
 # ============================================================================
 
+source $::env(PCA_ROOT)/flow/corner_rc.tcl
+
 read_db $::env(MEASURE_DB)
-source $::env(PLATFORM_DIR)/setRC.tcl
-source $::env(PCA_ROOT)/flow/fill_extraction.tcl
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(MEASURE_SPEF)
+::corner_spef $::env(MEASURE_SPEF)

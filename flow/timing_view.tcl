@@ -24,8 +24,10 @@ close $constraints
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_LIB).sdc
 set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
-source $::env(PCA_ROOT)/flow/fill_extraction.tcl
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+
+# Parasitics of this corner
+source $::env(PCA_ROOT)/flow/corner_rc.tcl
+::corner_spef $::env(VIEW_LIB).spef
+read_spef $::env(VIEW_LIB).spef
 
 write_timing_model -library_name $::env(VIEW_NAME) $::env(VIEW_LIB)

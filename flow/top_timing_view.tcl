@@ -32,11 +32,11 @@ set_propagated_clock [all_clocks]
 
 # Parasitics
 # The view reads the SPEF that sign-off timed this corner with, rather than
-# extracting again. Sign-off scales its capacitance by corner, while the
-# flow's own extraction gives the same nominal RC at every corner, so an
-# extracted view would not match the timing that was signed off. The SPEF
-# comes after the SDC, because the SDC's output loads are timed wrongly
-# until the SPEF is read again.
+# extracting again. The flow's extraction scales its capacitance by corner
+# as sign-off does, but it leaves the vias' resistance out and gives about a
+# ninth of sign-off's wire resistance, so an extracted view would not match
+# the timing that was signed off. The SPEF comes after the SDC, because the
+# SDC's output loads are timed wrongly until the SPEF is read again.
 read_spef $::env(VIEW_SPEF)
 
 write_timing_model -library_name $::env(VIEW_NAME) $::env(VIEW_LIB)
