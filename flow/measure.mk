@@ -404,6 +404,54 @@ measure:
 skew-report:
 	@status=0; $(skew_report) exit $$status
 
+# The flat hold gate's own test: in a copy of the top's netlist, one hold
+# delay cell is bypassed, its loads moved to its input net, and the flat
+# functional session at the fast corner must then fail on a hold item, with
+# the worst hold path ending at one of those loads. Of the 40 cells with
+# the least fast-corner hold slack, the one whose bypass leaves the least
+# is taken.
+FLAT_HOLD_PROBE      = $(PROBE)/flat_hold
+FLAT_HOLD_CANDIDATES = 40
+FLAT_HOLD_MIN        = $(patsubst MEASURE_FLAT_HOLD_MIN=%,%,$(filter MEASURE_FLAT_HOLD_MIN=%,$(MEASURE_TARGETS)))
+SIDE_SCRIPTS    += $(ROOT)/flow/probe_hold_cell.tcl
+
+.PHONY: probe-flat-hold-gate
+probe-flat-hold-gate:
+	rm -rf $(FLAT_HOLD_PROBE)
+	mkdir -p $(FLAT_HOLD_PROBE)
+	for level in $(LEVELS); do \
+	  $(call pnr_script,$(ROOT)/flow/measure_spef.tcl,MEASURE_DB=$(BUILD)/$$level/final.odb \
+	    MEASURE_SPEF=$(FLAT_HOLD_PROBE)/$$level.fast.spef $(call corner_rc,fast)) \
+	    > $(FLAT_HOLD_PROBE)/$$level.fast.spef.log 2>&1 || { tail -5 $(FLAT_HOLD_PROBE)/$$level.fast.spef.log; exit 1; }; \
+	done
+	$(call pnr_script,$(ROOT)/flow/probe_hold_cell.tcl,PROBE_LIBS="$(MEASURE_LIBS_fast)" \
+	  PROBE_TOP_NETLIST=$(BUILD)/pca_top/final.v PROBE_PARTITION_NETLIST=$(BUILD)/pca_channel/final.v \
+	  PROBE_TOP_SPEF=$(FLAT_HOLD_PROBE)/pca_top.fast.spef PROBE_PARTITION_SPEF=$(FLAT_HOLD_PROBE)/pca_channel.fast.spef \
+	  PROBE_COPIES="$(MEASURE_COPIES)" PROBE_SDC=$(SDC_DIR)/pca_top.func.sdc \
+	  PROBE_HOLD_NAMES='$(MEASURE_HOLD_NAMES)' \
+	  PROBE_CANDIDATES=$(FLAT_HOLD_CANDIDATES) PROBE_HOLD_MIN=$(FLAT_HOLD_MIN) \
+	  PROBE_OUT=$(FLAT_HOLD_PROBE)/pca_top.v PROBE_NAME=$(FLAT_HOLD_PROBE)/cell.txt \
+	  PROBE_LOADS=$(FLAT_HOLD_PROBE)/loads.txt) \
+	  > $(FLAT_HOLD_PROBE)/cell.log 2>&1 || { tail -5 $(FLAT_HOLD_PROBE)/cell.log; exit 1; }
+	grep "^probe_hold_cell: " $(FLAT_HOLD_PROBE)/cell.log
+	$(call pnr_script,$(ROOT)/flow/measure_flat.tcl,$(MEASURE_TARGETS) MEASURE_CORNER=fast \
+	  MEASURE_MODE=func MEASURE_CLOCKS="$(MEASURE_MODE_CLOCKS_func)" MEASURE_LIBS="$(MEASURE_LIBS_fast)" \
+	  MEASURE_SDC=$(SDC_DIR)/pca_top.func.sdc \
+	  MEASURE_TOP_NETLIST=$(FLAT_HOLD_PROBE)/pca_top.v MEASURE_TOP_SPEF=$(FLAT_HOLD_PROBE)/pca_top.fast.spef \
+	  MEASURE_PARTITION_NETLIST=$(BUILD)/pca_channel/final.v \
+	  MEASURE_PARTITION_SPEF=$(FLAT_HOLD_PROBE)/pca_channel.fast.spef \
+	  MEASURE_COPIES="$(MEASURE_COPIES)" MEASURE_REPORT=$(FLAT_HOLD_PROBE)/func.fast.rpt) \
+	  > $(FLAT_HOLD_PROBE)/func.fast.log 2>&1; echo $$? > $(FLAT_HOLD_PROBE)/func.fast.status; \
+	  grep -E "^MEASURE |^FLAT " $(FLAT_HOLD_PROBE)/func.fast.log
+	test "$$(cat $(FLAT_HOLD_PROBE)/func.fast.status)" != 0
+	grep "^FLAT worst hold func fast: -\?[0-9.]* ns .* to [^ ]* (" $(FLAT_HOLD_PROBE)/func.fast.log \
+	  | grep -q -F -f $(FLAT_HOLD_PROBE)/loads.txt
+	grep -q "^FAIL  [a-z_]* hold slack, flat func fast  *-\?[0-9.]* ns   limit at least $(FLAT_HOLD_MIN) ns$$" \
+	  $(FLAT_HOLD_PROBE)/func.fast.rpt
+	@read cell master slack < $(FLAT_HOLD_PROBE)/cell.txt && \
+	  echo "probe-flat-hold-gate: the flat hold gate fails with $$cell ($$master) bypassed," \
+	  "$$(grep -o 'hold func fast: [-0-9.]* ns' $(FLAT_HOLD_PROBE)/func.fast.log)"
+
 # ----------------------------------------------------------------------------
 # Fill's effect
 # ----------------------------------------------------------------------------
