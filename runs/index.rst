@@ -76,4 +76,6 @@ Hold, overflow and DRC counts appear once routing is part of the flow.
                       filled
    R23   ``20d9bf7``  ECO rehearsal,        top      0.000     0.000     0.036   n/a       0     0.551 cells
                       filled
+   R24   ``d4d2554``  R22 re-measured at    flat     -0.095    n/a       -0.002  n/a       n/a   n/a
+                      each corner's RC
    ====  ===========  ====================  =======  ========  ========  ======  ========  ====  ===========
