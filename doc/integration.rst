@@ -541,12 +541,24 @@ Sign-off's own extraction leaves fill out, and its SPEF is the same with
 and without fill. The partition's Liberty views, the top's parasitics in
 the flow and ``make measure`` therefore count the fill, and sign-off's
 timing and its SPEF views do not. ``make measure-nofill`` repeats the
-measurements with the fill taken out of the extraction. The margins that
-fill can move are compared below. The worst setup slack reads 0 at both
-levels because latches borrow, so the flip-flop setup margins are given
-instead.
+measurements with the fill taken out of the extraction.
 
-.. table:: Margins with and without fill, run R22
+Each corner is extracted as sign-off's corners are: the platform's rules,
+with the capacitance scaled by 0.88 at the fast corner and 1.12 at the
+slow one and the resistance unchanged. The flat timing reads one SPEF per
+level and corner, the setup margins read the slow corner's, the interface
+figures read the top's SPEF of each corner, and each of the partition's
+Liberty views is extracted at its own corner. The kit's min, nom and max
+rule sets give 2.1 to 2.9 times sign-off's capacitance and are not used
+(run R24). Flat hold at the fast corner must be at least +0.011 ns in both
+modes, with fill and without it.
+
+Run R22 was measured with the nominal extraction at every corner. The
+margins that fill can move are compared below. The worst setup slack reads
+0 at both levels because latches borrow, so the flip-flop setup margins
+are given instead.
+
+.. table:: Margins with and without fill, nominal extraction, run R22
 
    =====================================  ==================  ==================  ===============
    Margin                                 With fill           Without fill        Limit
@@ -566,6 +578,28 @@ block's hold margin rests on the fill being present. A change at chip level
 that removes fill over the block is therefore not allowed. A metal-only
 change inside the block clears and refills the fill only where it
 reroutes.
+
+The same databases at each corner's RC are compared below with the
+nominal figures.
+
+.. table:: Release 1.3 at nominal and at each corner's RC, runs R22 and R24
+
+   =====================================  ===========  ===========  ===========  ===========
+   Margin                                 Nominal,     Corner RC,   Nominal,     Corner RC,
+                                          fill         fill         no fill      no fill
+   =====================================  ===========  ===========  ===========  ===========
+   Flat hold, ``core_clk``, fast corner   +0.014 ns    -0.002 ns    -0.003 ns    -0.017 ns
+   Flat hold, ``scan_clk``, fast corner   +0.014 ns    -0.002 ns    -0.003 ns    -0.017 ns
+   Flat setup, ``core_clk``, slow corner  0.000 ns     -0.095 ns    0.000 ns     0.000 ns
+   Flip-flop setup, partition             0.093 ns     -0.095 ns    0.200 ns     0.054 ns
+   Flip-flop setup, top                   0.298 ns     0.168 ns     0.333 ns     0.238 ns
+   =====================================  ===========  ===========  ===========  ===========
+
+At each corner's RC release 1.3 misses the +0.011 ns hold floor with and
+without fill, on a path inside the top into the scan data pin of
+``u_accum.select[6]``. With fill it also misses setup at the slow corner in
+the partition's correlator (``u_correlator.g_lane[1].u_lane.acc_re_q[21]``),
+which sign-off, without fill, passes.
 
 5.6 Hold cells and room for a late change
 -----------------------------------------
@@ -722,7 +756,10 @@ again in run R19 or run R22, so that figure is still the one of run R14.
 
 The partition's models are the ones that the top's sign-off read in run
 R22, and were written with the flow's nominal extraction at every corner,
-which counts the fill. The top's own LEF and Liberty are new. They read
+which counts the fill. The flow now writes each view with its own corner's
+RC (section 5.5), which makes the fast view's clock-to-output 29 to 36 ps
+earlier and the slow view's 70 to 89 ps later on the outputs of run R24.
+The top's own LEF and Liberty are new. They read
 sign-off's SPEF of each corner, and no sign-off run judged them. ``make handoff`` reads every view
 back, compares each abstract's size with its die, and checks that
 clock-to-output falls from slow to typical to fast on three or four
@@ -751,8 +788,11 @@ The items below rest on a model or were not checked in run R22.
   alternating current, so the clock wires were not held to one. The example
   of section 4.6 is an estimate from release 1.2 (run R19).
 - The slow and fast parasitics are the nominal extraction with its
-  capacitance scaled by 1.12 and 0.88, because the kit's extraction rules
-  are nominal only.
+  capacitance scaled by 1.12 and 0.88. The kit's min, nom and max rule sets
+  give 2.1 to 2.9 times sign-off's capacitance and are not used (run R24).
+- The flow's extraction gives about a ninth of sign-off's wire resistance,
+  because it leaves out the vias' resistance (run R24). The partition's
+  Liberty views and ``make measure`` rest on it.
 - Sign-off's extraction leaves the metal fill out, so sign-off's timing and
   the SPEF views do not count it. The partition's Liberty views, the flow's
   parasitics and ``make measure`` count it (section 5.5).
@@ -766,8 +806,8 @@ The items below rest on a model or were not checked in run R22.
   density is recorded from one run of the kit's rules (section 5.4).
 - The phase tolerance, the ``smp_clk`` trunk delay, the sample window and
   the ``smp_clk`` insertion delay of sections 2.3 and 2.4 rest on the
-  flow's nominal extraction at every corner, with fill, not on sign-off's
-  scaled parasitics.
+  flow's nominal extraction at every corner, with fill, as run R22 measured
+  them. ``make measure`` now reads each corner's RC for them, with fill.
 - Scan is timed in shift mode only. No test patterns have been generated.
   A shift simulation through every chain (``make scan-shift-pca_channel``
   and ``scan-shift-pca_top``) passed 6 of 6 and 30 of 30 chains on the

@@ -870,6 +870,11 @@ budget allows, where the sample and scan inputs, the partition pins and
 the shift-mode outputs carry most of them (the Rectorite-PCA clock skew
 schedule, section 2.2). Without the fill in the extraction, flat hold
 would read -0.003 ns, so the margin rests on the fill of section 10.7.
+These figures rest on the nominal extraction at every corner. At each
+corner's RC, as the flow now extracts, the same databases read -0.002 ns of
+flat hold at the fast corner with fill and -0.017 ns without, against a
+floor of +0.011 ns, and the partition's flip-flop setup reads -0.095 ns
+with fill (run R24).
 
 10.4 RTL freeze
 ---------------
