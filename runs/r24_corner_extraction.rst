@@ -73,10 +73,10 @@ an empty build of commit ``d4d2554`` and measured with 4 threads:
    make measure NUM_CORES=4 EM_SIGNOFF=<R22 build>/signoff          2 min 20 s
    make measure-nofill NUM_CORES=4 EM_SIGNOFF=<R22 build>/signoff   2 min 13 s
 
-Each extraction took 2.5 to 3.5 s and each flat session about 7 s. The
-partition's views were written again first, 8.5 to 9.0 s a corner. The
-figures below compare the corrected extraction with the nominal one of
-run R22.
+Each extraction session took about 5 s and each flat session 5 to 6 s.
+The partition's views were written again first, 8.5 to 9.0 s a corner.
+The figures below compare the corrected extraction with the nominal one
+of run R22.
 
 .. table:: Release 1.3 at nominal and at each corner's RC
 
