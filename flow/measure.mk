@@ -10,12 +10,11 @@ MEASURE = $(BUILD)/measure
 # Targets and inputs
 # ----------------------------------------------------------------------------
 
+# Flat hold at the fast corner (MEASURE_FLAT_HOLD_MIN) is held to release
+# 1.2's floor, with fill and without it.
 MEASURE_TARGETS = MEASURE_INSERTION_MAX=5.1 MEASURE_SKEW_MAX=0.6 MEASURE_PIN_SPREAD_MAX=0.15 \
                   MEASURE_OFFSET_TOLERANCE=0.15 MEASURE_OFFSET_MAX=1.2 MEASURE_HOLD_AREA_MAX=2.0 \
                   MEASURE_CHANNEL_MAX=40 MEASURE_FLAT_HOLD_MIN=0.011
-
-# Flat hold at the fast corner is held to release 1.2's floor of +0.011 ns,
-# with fill and without it, so that no release gives up hold room unseen.
 
 MEASURE_UTILIZATION_pca_channel = 62
 MEASURE_UTILIZATION_pca_top     = 60
@@ -174,8 +173,8 @@ endef
 # ----------------------------------------------------------------------------
 
 # The top is timed with each partition's view of the corner and the top's
-# SPEF of that corner, so these sessions come after the extraction. The sample
-# window and the spread of the partitions' clock pins are the
+# SPEF of that corner, so these sessions come after the extraction. The
+# sample window and the spread of the partitions' clock pins are the
 # specification's figures, which the top's constraints also use.
 MEASURE_CHANNELS      = $(MEASURE_COPIES)
 MEASURE_SAMPLE_WINDOW = 0.8 4.0
