@@ -160,6 +160,7 @@ include $(ROOT)/flow/measure.mk
 include $(ROOT)/flow/dft.mk
 include $(ROOT)/flow/handoff.mk
 include $(ROOT)/flow/eco.mk
+include $(ROOT)/flow/hold.mk
 
 # ----------------------------------------------------------------------------
 # Pictures
