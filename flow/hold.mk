@@ -53,11 +53,16 @@ HOLD_SPEFS_measure_nofill = $(HOLD_BUILD)/measure_nofill/flat/pca_top.spef \
 # every view, the release's flat hold at the fast corner.
 HOLD_FLOOR = 0.011
 
+# Taking a cell out also changes the slew into the next stage, which the
+# surplus estimate does not see. It moved one chain's path by 8 ps in run
+# R22, so each path keeps this much over the floor.
+HOLD_GUARD = 0.010
+
 # ----------------------------------------------------------------------------
 # Sessions and summary
 # ----------------------------------------------------------------------------
 
-# $(call hold_session,VIEW,MODE)
+# $(call hold_session,VIEW,MODE,FOLDER,SETTINGS)
 define hold_session
 $(call pnr_script,$(ROOT)/flow/hold_classes.tcl,HOLD_VIEW=$(HOLD_KIND_$(1)) HOLD_MODE=$(2) \
   HOLD_NAMES='$(MEASURE_HOLD_NAMES)' HOLD_CELLS="$(MEASURE_HOLD_CELLS)" \
@@ -68,16 +73,45 @@ $(call pnr_script,$(ROOT)/flow/hold_classes.tcl,HOLD_VIEW=$(HOLD_KIND_$(1)) HOLD
   HOLD_FAST_SPEF=$(call HOLD_SPEF,pca_top,fast) HOLD_SLOW_SPEF=$(call HOLD_SPEF,pca_top,slow) \
   HOLD_TOP_NETLIST=$(HOLD_BUILD)/pca_top/final.v HOLD_PARTITION_NETLIST=$(HOLD_BUILD)/pca_channel/final.v \
   HOLD_TOP_SPEF=$(word 1,$(HOLD_SPEFS_$(1))) HOLD_PARTITION_SPEF=$(word 2,$(HOLD_SPEFS_$(1))) \
-  HOLD_COPIES="$(MEASURE_COPIES)" HOLD_TABLE=$(HOLD)/$(1).$(2).csv) \
-  > $(HOLD)/$(1).$(2).log 2>&1 || { tail -5 $(HOLD)/$(1).$(2).log; status=1; }; \
-grep -E "^HOLD " $(HOLD)/$(1).$(2).log; \
+  HOLD_COPIES="$(MEASURE_COPIES)" HOLD_TABLE=$(3)/$(1).$(2).csv $(4)) \
+  > $(3)/$(1).$(2).log 2>&1 || { tail -5 $(3)/$(1).$(2).log; status=1; }; \
+grep -E "^HOLD " $(3)/$(1).$(2).log; \
 
 endef
 
+# $(call hold_sessions,FOLDER,SETTINGS)
+hold_sessions = $(foreach view,$(HOLD_VIEWS),$(foreach mode,$(HOLD_MODES),$(call hold_session,$(view),$(mode),$(1),$(2))))
+
 hold-classes:
 	@mkdir -p $(HOLD); status=0; \
-	rm -f $(HOLD)/*.csv $(HOLD)/*.paths $(HOLD)/*.area $(HOLD)/*.rpt; \
-	$(foreach view,$(HOLD_VIEWS),$(foreach mode,$(HOLD_MODES),$(call hold_session,$(view),$(mode)))) \
-	tclsh $(ROOT)/flow/hold_summary.tcl --run $(HOLD_RUN) --floor $(HOLD_FLOOR) --dir $(HOLD) \
+	rm -f $(HOLD)/*.csv $(HOLD)/*.paths $(HOLD)/*.area $(HOLD)/*.rpt $(HOLD)/*.surplus; \
+	$(call hold_sessions,$(HOLD)) \
+	tclsh $(ROOT)/flow/hold_summary.tcl --run $(HOLD_RUN) --floor $(HOLD_FLOOR) --guard $(HOLD_GUARD) --dir $(HOLD) \
 	  --views "$(HOLD_VIEWS)" --modes "$(HOLD_MODES)" || status=1; \
 	exit $$status
+
+# The surplus is checked in every view and mode with its cells taken out
+# together, and every clock's worst hold must keep the floor.
+HOLD_SURPLUS      ?= $(HOLD)/hold_classes.surplus
+HOLD_SURPLUS_DIR  ?= $(HOLD)/surplus
+
+.PHONY: hold-surplus probe-hold-surplus
+hold-surplus:
+	@test -s $(HOLD_SURPLUS) || { echo "no surplus list $(HOLD_SURPLUS): run make hold-classes"; exit 1; }
+	@rm -rf $(HOLD_SURPLUS_DIR); mkdir -p $(HOLD_SURPLUS_DIR); status=0; \
+	$(call hold_sessions,$(HOLD_SURPLUS_DIR),HOLD_DROP=$(HOLD_SURPLUS) HOLD_FLOOR=$(HOLD_FLOOR)) \
+	if [ $$status = 0 ]; then echo "hold-surplus: $$(wc -l < $(HOLD_SURPLUS)) cells out, every view keeps $(HOLD_FLOOR) ns"; \
+	else echo "hold-surplus: FAIL"; fi; exit $$status
+
+# The check's own test: with every hold cell of the top taken out, the
+# surplus check must fail.
+probe-hold-surplus:
+	@test -s $(HOLD)/top.func.csv || { echo "no $(HOLD)/top.func.csv: run make hold-classes"; exit 1; }
+	mkdir -p $(PROBE)
+	awk -F, 'NR > 1 {print $$1}' $(HOLD)/top.func.csv > $(PROBE)/hold_every_cell.txt
+	$(MAKE) --no-print-directory hold-surplus HOLD_SURPLUS=$(PROBE)/hold_every_cell.txt \
+	  HOLD_SURPLUS_DIR=$(PROBE)/hold_surplus > $(PROBE)/hold_surplus.log 2>&1; \
+	  echo $$? > $(PROBE)/hold_surplus.status; cat $(PROBE)/hold_surplus.log
+	test "$$(cat $(PROBE)/hold_surplus.status)" != 0
+	grep -q "^HOLD FAIL " $(PROBE)/hold_surplus.log
+	@echo "probe-hold-surplus: the surplus check fails with every hold cell taken out"

@@ -72,6 +72,31 @@ set_propagated_clock [all_clocks]
 set corner_options [expr {$view eq "top" ? [list -corner fast] : {}}]
 
 # ----------------------------------------------------------------------------
+# Cells taken out
+# ----------------------------------------------------------------------------
+
+# A listed cell keeps its pins and wires but adds no delay, which times its
+# paths as if it were gone while the parasitics still fit the netlist. Its
+# input pin still loads the driver, so the data path reads slightly slow.
+set dropped {}
+if {[info exists ::env(HOLD_DROP)] && $::env(HOLD_DROP) ne ""} {
+  set stream [open $::env(HOLD_DROP)]
+  set dropped [split [string trim [read $stream]]]
+  close $stream
+  if {[llength $dropped] == 0} {
+    error "$::env(HOLD_DROP) lists no cell"
+  }
+  foreach name $dropped {
+    set cell [get_cells $name]
+    if {[llength $cell] != 1} {
+      error "$name in $::env(HOLD_DROP) is not a cell of the top"
+    }
+    set_assigned_delay -cell {*}$corner_options -from [get_pins -of_objects $cell -filter "direction == input"] \
+      -to [get_pins -of_objects $cell -filter "direction == output"] 0.0
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Hold cells of the top
 # ----------------------------------------------------------------------------
 
@@ -153,6 +178,7 @@ proc ::clock_name {clock} {
 set stream [open $table w]
 puts $stream [join {cell master area driver hold_slack start start_kind start_clock end end_kind end_clock path_holds setup_slack} ,]
 set unconstrained 0
+set slacks [dict create]
 foreach name $holds {
   set cell [get_cells $name]
   set output [get_pins -of_objects $cell -filter "direction == output"]
@@ -171,9 +197,11 @@ foreach name $holds {
   if {[llength $ends] == 0} {
     puts $stream [join [list $name [get_property $cell ref_name] $area $driver - - - - - - - - -] ,]
     incr unconstrained
+    dict set slacks $name -
     continue
   }
   set end [lindex [lsort -real -index 1 [lmap path $ends {list $path [get_property $path slack]}]] 0 0]
+  dict set slacks $name [get_property $end slack]
   set start_pin [get_property $end startpoint]
   set end_pin   [get_property $end endpoint]
 
@@ -223,4 +251,49 @@ foreach clock [all_clocks] {
     -fields {fanout cap slew} >> $paths_file
 }
 
-puts "HOLD $view $mode: [llength $holds] hold cells, $unconstrained without a constrained path"
+# ----------------------------------------------------------------------------
+# Worst hold slack by capture clock
+# ----------------------------------------------------------------------------
+
+set label [file rootname [file tail $table]]
+foreach clock [all_clocks] {
+  set ends [find_timing_paths -path_delay min {*}$corner_options -to $clock -group_path_count 1 -sort_by_slack]
+  if {[llength $ends] == 0} {
+    error "no hold path to [get_full_name $clock]"
+  }
+  set slack [tcl::mathfunc::min {*}[lmap end $ends {get_property $end slack}]]
+  puts [format "HOLD WORST %-8s %-16s %7.3f ns" [get_full_name $clock] $label $slack]
+}
+
+puts "HOLD $label: [llength $holds] hold cells, $unconstrained without a constrained path"
+
+# ----------------------------------------------------------------------------
+# Paths through the cells taken out
+# ----------------------------------------------------------------------------
+
+# With HOLD_FLOOR set, the worst path through every cell taken out must
+# keep the floor. Paths through no hold cell are left to the clock lines
+# above, since taking cells out does not change them.
+if {[info exists ::env(HOLD_FLOOR)] && $::env(HOLD_FLOOR) ne ""} {
+  set failed {}
+  set least ""
+  foreach name $dropped {
+    set slack [dict get $slacks $name]
+    if {$slack eq "-"} {
+      continue
+    }
+    if {$least eq "" || $slack < $least} {
+      set least $slack
+    }
+    if {$slack < $::env(HOLD_FLOOR)} {
+      lappend failed $name
+    }
+  }
+  set verdict [expr {[llength $failed] ? "FAIL" : "PASS"}]
+  puts [format "HOLD %s %-16s %d cells taken out, worst path through them %s ns, %d under %s ns%s" \
+    $verdict $label [llength $dropped] [expr {$least eq "" ? "-" : [format %.3f $least]}] \
+    [llength $failed] $::env(HOLD_FLOOR) [expr {[llength $failed] ? ", such as [lindex $failed 0]" : ""}]]
+  if {[llength $failed]} {
+    exit 1
+  }
+}

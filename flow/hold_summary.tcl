@@ -2,10 +2,11 @@
 # hold_summary.tcl : hold chains, classes and surplus of the top
 # ============================================================================
 
-array set option {--run unnamed --floor 0.011 --views {top flat} --modes {func shift} --name hold_classes}
+array set option {--run unnamed --floor 0.011 --guard 0.0 --views {top flat} --modes {func shift} --name hold_classes}
 array set option $argv
 set folder $option(--dir)
 set floor  $option(--floor)
+set guard  $option(--guard)
 set modes  $option(--modes)
 set views  $option(--views)
 if {[lindex $views 0] ne "top"} {
@@ -303,8 +304,8 @@ dict for {root members} $chains {
 # mode. Cells are taken out in order of area per unit of delay, each only
 # while it and every cell that shares a traced path with it, or sits above
 # or below it in its chain, keeps room for its delay. The delay of a cell
-# is its own plus the wire after it, so the estimate holds until the
-# driver's new load is timed.
+# is its own plus the wire after it. Each path keeps a guard over the floor,
+# because that delay leaves out the slew that the cell hands on.
 set room  [dict create]
 set own   [dict create]
 set peers [dict create]
@@ -320,7 +321,7 @@ dict for {cell row} $cells {
       }
     }
   }
-  dict set room $cell [expr {$least eq "" ? 1e9 : $least - $floor}]
+  dict set room $cell [expr {$least eq "" ? 1e9 : $least - $floor - $guard}]
   set delay [expr {$least eq "" ? 0.0 : [::own_delay $path $cell]}]
   dict set own $cell [expr {$delay eq "" ? 0.0 : $delay}]
   dict set peers $cell [list $cell {*}[::ancestors $cell]]
@@ -359,6 +360,10 @@ foreach item $order {
   }
   lappend dropped $cell
 }
+
+set stream [open [file join $folder $option(--name).surplus] w]
+puts $stream [join [lsort -dictionary $dropped] \n]
+close $stream
 
 set rows [lmap row $rows {
   set drop_cells 0
@@ -449,8 +454,8 @@ proc ::table {stream groups headings widths} {
 
 set report [file join $folder $option(--name).rpt]
 set stream [open $report w]
-puts $stream [format "Hold cells of pca_top by repaired path, run %s, floor %.3f ns in views %s" \
-  $option(--run) $floor [join $views ", "]]
+puts $stream [format "Hold cells of pca_top by repaired path, run %s, floor %.3f ns, guard %.3f ns, views %s" \
+  $option(--run) $floor $guard [join $views ", "]]
 puts $stream ""
 set totals [::table $stream [::tally $rows {family}] {Family} {40}]
 puts $stream ""
