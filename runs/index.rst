@@ -76,4 +76,6 @@ Hold, overflow and DRC counts appear once routing is part of the flow.
                       filled
    R23   ``20d9bf7``  ECO rehearsal,        top      0.000     0.000     0.036   n/a       0     0.551 cells
                       filled
+   R24   ``70650ee``  hold classes of R22,  top      0.000     0.000     0.036   n/a       n/a   0.551 cells
+                      no change
    ====  ===========  ====================  =======  ========  ========  ======  ========  ====  ===========
