@@ -4,6 +4,9 @@
 
 array set option {--run unnamed --floor 0.011 --guard 0.0 --views {top flat} --modes {func shift} --name hold_classes}
 array set option $argv
+if {![info exists option(--dir)]} {
+  error "usage: hold_summary.tcl --dir FOLDER \[--run NAME --floor NS --guard NS --views LIST --modes LIST --name BASE\]"
+}
 set folder $option(--dir)
 set floor  $option(--floor)
 set guard  $option(--guard)

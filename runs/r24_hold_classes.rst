@@ -250,10 +250,14 @@ c. Crossings and inputs. The ``cfg_clk`` to ``core_clk`` paths keep the
 - No cell was removed from a database. The check gives each surplus cell
   no delay and keeps its pins and wires, so the driver still sees the
   cell's input, and no extraction of a changed layout was timed.
-- The flow's own estimates that placed each chain were not traced. The
-  repair after the tree started at ``axi_rdata[27]`` at -0.271 ns (the
-  shift pad) and placed 424 cells, and the repair after global routing
-  placed 510 at its 0.07 ns margin.
+- The timing that made the flow place each chain was not traced. The
+  repair after the tree started at ``axi_rdata[27]`` at -0.271 ns, which
+  the shift pad explains, and placed 424 cells. The repair after global
+  routing placed 510 at its 0.07 ns margin. Placement estimates on the
+  final layout give the chains about the slack of the routed extraction
+  (``res_data[1]`` +0.409 ns, ``scan_in[23]`` +0.103 ns), so the
+  extraction alone does not explain the surplus of the sample inputs and
+  the partition outputs.
 - ``make measure`` reads the kit's cell libraries and sign-off the flow
   platform's copy. On the same min-RC parasitics the kit's libraries give
   0.029 ns less on sign-off's worst path and put flat hold at +0.007 ns
