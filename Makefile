@@ -178,6 +178,7 @@ include $(ROOT)/flow/dft.mk
 include $(ROOT)/flow/handoff.mk
 include $(ROOT)/flow/eco.mk
 include $(ROOT)/flow/pins.mk
+include $(ROOT)/flow/hold.mk
 
 # ----------------------------------------------------------------------------
 # Pictures

@@ -78,4 +78,6 @@ Hold, overflow and DRC counts appear once routing is part of the flow.
                       filled
    R24   ``d4d2554``  R22 re-measured at    flat     -0.095    n/a       -0.002  n/a       n/a   n/a
                       each corner's RC
+   R25   ``70650ee``  hold classes of R22,  top      0.000     0.000     0.036   n/a       n/a   0.551 cells
+                      no change
    ====  ===========  ====================  =======  ========  ========  ======  ========  ====  ===========
