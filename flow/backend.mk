@@ -123,7 +123,7 @@ $(PARTITION)/final.def: $(PARTITION)/final.stamp
 	$(call report_clocks,final,1)
 	cp $(CHANNEL_RESULTS)/6_final.def $@
 
-$(PARTITION)/final.v $(PARTITION)/final.gds: $(PARTITION)/final.def ;
+$(PARTITION)/final.v $(PARTITION)/final.gds $(PARTITION)/final_clocks.rpt: $(PARTITION)/final.def ;
 
 # ----------------------------------------------------------------------------
 # Partition views
