@@ -33,7 +33,7 @@ SIDE_SCRIPTS += $(ECO_SCRIPTS)
 ECO_LAYERS = $(foreach bound,MIN MAX,$(bound)_ROUTING_LAYER=$(shell \
                sed -n 's/^export $(bound)_ROUTING_LAYER *= *//p' $(ROOT)/flow/common.mk))
 
-.PHONY: eco-rehearsal eco-rehearsal-signoff eco-rehearsal-top eco-rehearsal-measure eco-rehearsal-record
+.PHONY: eco-rehearsal eco-rehearsal-signoff eco-rehearsal-top eco-rehearsal-measure eco-rehearsal-pins eco-rehearsal-record
 eco-rehearsal: $(ECO_PARTITION)/final.def $(addprefix $(ECO_PARTITION)/,pca_channel.lef \
                  pca_channel_slow.lib pca_channel_typ.lib pca_channel_fast.lib) \
                $(ECO_TOP_VARIANT)/final.gds
@@ -202,6 +202,14 @@ eco-rehearsal-top: eco-rehearsal
 eco-rehearsal-measure: eco-rehearsal
 	$(MAKE) --no-print-directory -f $(ROOT)/Makefile BUILD=$(ECO) \
 	  EM_RUN_pca_channel=$(ECO_SIGNOFF_OUT) EM_RUN_pca_top=$(ECO_TOP_OUT) measure
+
+# The changed partition must keep the pin plan in its routed DEF and its
+# abstract, and the top that reads it keeps its own.
+eco-rehearsal-pins: eco-rehearsal
+	mkdir -p $(ECO)/pins
+	$(call pin_check,$(ECO)/pins/pca_channel,--plan $(PIN_PLAN_pca_channel) \
+	  --def $(ECO_PARTITION)/final.def --lef $(ECO_PARTITION)/pca_channel.lef)
+	$(call pin_check,$(ECO)/pins/pca_top,--plan $(PIN_PLAN_pca_top) --def $(ECO_TOP_VARIANT)/final.def)
 
 # ----------------------------------------------------------------------------
 # Run record
