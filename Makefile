@@ -73,7 +73,8 @@ STAMP = $(ROOT)/flow/stamp.sh
 # stamp. Any other flow script counts for both.
 FLOW_SCRIPTS     = $(sort $(wildcard $(ROOT)/flow/*.tcl $(ROOT)/flow/*.mk $(ROOT)/flow/$(1)/*))
 SIDE_SCRIPTS     = $(addprefix $(ROOT)/flow/,check_floorplan.tcl check_placed.tcl check_routed.tcl \
-                     probe_idle_buffer.tcl timing_view.tcl draw_layout.tcl write_netlist.tcl power_feeds.tcl measure.mk dft.mk) \
+                     probe_idle_buffer.tcl timing_view.tcl draw_layout.tcl write_netlist.tcl power_feeds.tcl measure.mk dft.mk \
+                     grid_drop.tcl check_mouth_vias.tcl probe_mouth_via.tcl drop.mk) \
                    $(wildcard $(ROOT)/flow/measure_*.tcl)
 FLOORPLAN_ONLY   = $(addprefix $(ROOT)/flow/,rows.tcl tracks.tcl scan_swap.tcl \
                      $(addprefix $(1)/,floorplan.tcl macros.tcl pdn.tcl pins.tcl))
@@ -157,6 +158,7 @@ include $(ROOT)/flow/backend.mk
 include $(ROOT)/flow/backend_top.mk
 include $(ROOT)/flow/fill.mk
 include $(ROOT)/flow/measure.mk
+include $(ROOT)/flow/drop.mk
 include $(ROOT)/flow/dft.mk
 include $(ROOT)/flow/handoff.mk
 include $(ROOT)/flow/eco.mk
