@@ -77,7 +77,7 @@ SIDE_SCRIPTS     = $(addprefix $(ROOT)/flow/,check_floorplan.tcl check_placed.tc
                      grid_drop.tcl check_mouth_vias.tcl probe_mouth_via.tcl drop.mk) \
                    $(wildcard $(ROOT)/flow/measure_*.tcl)
 FLOORPLAN_ONLY   = $(addprefix $(ROOT)/flow/,rows.tcl tracks.tcl scan_swap.tcl \
-                     $(addprefix $(1)/,floorplan.tcl macros.tcl pdn.tcl pins.tcl))
+                     $(addprefix $(1)/,floorplan.tcl macros.tcl pdn.tcl mouth_feeds.tcl pins.tcl))
 PLACE_ONLY       = $(addprefix $(ROOT)/flow/,post_global_place.tcl spare_cells.tcl spare_plan.tcl \
                      scan_stitch.tcl repair_timing.tcl report_place.tcl)
 FLOORPLAN_INPUTS = $(filter-out $(SIDE_SCRIPTS) $(PLACE_ONLY),$(call FLOW_SCRIPTS,$(1)))

@@ -75,6 +75,13 @@ export ROW_HALO_Y          = 5
 
 export PDN_TCL = $(PCA_ROOT)/flow/pca_top/pdn.tcl
 
+# The rows at a channel mouth whose nearest TopMetal1 pair is beyond the
+# mouth reach get short stubs from TopMetal2, with via stacks only on the
+# rails within two rows of the channel. The stacks keep out of the gap, so
+# they cost none of the tracks where the channel's wires turn.
+export POST_PDN_TCL    = $(PCA_ROOT)/flow/pca_top/mouth_feeds.tcl
+export MOUTH_FEED_BAND = 7.56
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
