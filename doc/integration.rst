@@ -330,6 +330,55 @@ The worst drop of both rails lies in the top, at buffers of the
 VSS at y = 888.69 um). The share left to the chip is 3% less the block's
 worst figure for that rail, and rests on the workload above.
 
+The two worst cells are the trunk's branch buffers at the channel mouths:
+``core_clk_trunk_center_1`` between ``u_channel0`` and ``u_channel1``, and
+``core_clk_trunk_center_0`` between ``u_channel2`` and ``u_channel3``. Each
+is an ``sg13g2_buf_16`` that draws 61 to 64 uW (51 to 53 uA) and stands in
+the 15.12 um gap east of the partitions. No supply via may stand there, so
+each buffer is fed along its Metal1 rail from the first via stack of the
+net to the east. At the north mouth that stack is on the TopMetal1 pair at
+x = 1909.16 um, 136 um from the buffer. At the south mouth it is on the
+stripes at x = 1815.48 um (VDD) and 1822.04 um (VSS), 43 to 49 um from the
+buffer. The map below shows the drop of each rail around both buffers, from
+the layout and the sign-off cell powers of run R22 (``make drop-map``, which
+gives sign-off's figures of R22 again).
+
+.. figure:: images/pca_top_drop_R22.png
+   :width: 100%
+
+   Static drop on Metal1 around the two branch buffers, run R22. Each map
+   has its own scale. The vertical bars are TopMetal1 stripes and the
+   horizontal bars TopMetal2 straps.
+
+Release 1.2 (run R19) had the same grid and the same buffers at nearly the
+same power, and gave 0.216% on VDD and 0.232% on VSS. Two changes of
+release 1.3 raised the figures:
+
+- Decap cells fill the row gaps from release 1.3 on, for Activ density.
+  Their Metal1 supply pins overlap the rails, and the analysis then carries
+  the rail current through the pin shapes rather than along the rail. With
+  the same buffer, rail, feed and current, ``core_clk_trunk_center_0``
+  reads 1.94 mV on VDD in R19 and 3.86 mV in R22, and 1.97 mV when R22's
+  decap cells are replaced by fill cells of the same width. Physically the
+  pins add metal beside the rail and cannot raise a static drop, so this
+  part of the figure comes from the analysis and not from the layout.
+- The partition's clock pin moved in release 1.3, and the north merge point
+  moved with it. ``core_clk_trunk_center_1`` now stands one row higher
+  (row at y = 2649.78 um instead of 2646.00 um), on the VDD rail at
+  y = 2653.56 um, and reads 4.36 mV there against 2.77 mV in its row of R19.
+  At the south mouth ``core_clk_rise_2`` now shares the VSS rail at
+  y = 888.30 um with ``core_clk_trunk_center_0``, 101 uW on one rail.
+
+The gap near the mouths is kept free of supply vias. A via stack there
+takes the Metal2 to Metal5 tracks where the channel's wires turn into the
+gap, and those tracks overflowed in runs R9, R10 and R16. Two rules
+therefore bind every change of the top's grid:
+
+- No supply via stands in the gap within 50 um of a channel mouth, from 50
+  um below the channel to 50 um above it (``make check-mouth-vias`` on the
+  globally routed top).
+- Global routing of the top ends with zero overflow.
+
 4.5 Current density of the grid
 -------------------------------
 
