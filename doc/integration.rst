@@ -365,7 +365,8 @@ release 1.3 raised the figures:
 - The partition's clock pin moved in release 1.3, and the north merge point
   moved with it. ``core_clk_trunk_center_1`` now stands one row higher
   (row at y = 2649.78 um instead of 2646.00 um), on the VDD rail at
-  y = 2653.56 um, and reads 4.36 mV there against 2.77 mV in its row of R19.
+  y = 2653.56 um, and reads 4.36 mV there. Moved back to its row of R19
+  in R22's layout, it reads 2.77 mV.
   At the south mouth ``core_clk_rise_2`` now shares the VSS rail at
   y = 888.30 um with ``core_clk_trunk_center_0``, 101 uW on one rail.
 
@@ -378,6 +379,45 @@ therefore bind every change of the top's grid:
   um below the channel to 50 um above it (``make check-mouth-vias`` on the
   globally routed top).
 - Global routing of the top ends with zero overflow.
+
+Within these rules the north mouth is now fed from TopMetal2. Where the
+rails within two rows of a channel have no via stack of their net within
+the mouth reach plus one pair width, a 2.2 um TopMetal1 stub runs from the
+nearest TopMetal2 strap of the net past those rails, and each of them gets
+a via stack. The stubs stand 50 um east of the partition edge, VDD at
+x = 1815.58 um and VSS at x = 1820.78 um, so they are outside the gap. The
+south and middle mouths are already fed at that distance by the stripes
+beside the SRAMs (their vias' west edges are 49.90 um from the partition
+edge, also outside the gap), and get no stub. The stubs add 42 vias to the
+top's 24535 supply vias. The map below shows R22's cells and currents on
+the new grid, and the table compares both grids on that basis
+(``make drop-map`` and ``make drop-grid``).
+
+.. figure:: images/pca_top_drop_R22_mouth_feeds.png
+   :width: 100%
+
+   Static drop on Metal1 around the two branch buffers, with the cells and
+   cell powers of run R22 on the grid with mouth feeds. Each map has its
+   own scale.
+
+.. table:: Static IR drop of the top's grid with R22's cells and currents
+
+   ======================================  ============  ============  ==============  ==============
+   Figure                                  VDD, R22      VSS, R22      VDD, new grid   VSS, new grid
+   ======================================  ============  ============  ==============  ==============
+   Worst cell                              0.363%        0.241%        0.322%          0.241%
+   ``core_clk_trunk_center_1`` (north)     4.361 mV      2.884 mV      1.595 mV        1.652 mV
+   ``core_clk_trunk_center_0`` (south)     3.861 mV      2.893 mV      3.861 mV        2.893 mV
+   ``core_clk_trunk_center`` (middle)      2.218 mV      2.250 mV      2.218 mV        2.249 mV
+   ======================================  ============  ============  ==============  ==============
+
+The north buffer falls to 0.133% of the supply. The worst cell of both rails
+is then the south buffer, whose feed already stands at the mouth reach, so
+the grid cannot bring it closer within the rules. With the new grid the
+top routed to zero overflow and no router violation, and no supply via lies
+in the gap within the mouth reach. These figures are not yet from a
+sign-off run of the new grid, and the share left to the chip above rests on
+R22's figures until then.
 
 4.5 Current density of the grid
 -------------------------------

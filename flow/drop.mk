@@ -37,18 +37,22 @@ endef
 
 # Each row of the picture is one branch buffer, north first, with VDD on the
 # left and VSS on the right.
-drop_panel = \( $(DROP_DIR)/$(1)_$(2).png -background white -font DejaVu-Sans -pointsize 14 \
-             label:'$(2) at $(1), run $(DROP_RUN)' -gravity center -append \
-             -bordercolor white -border 4 \)
-drop_row   = \( $(call drop_panel,$(1),VDD) $(call drop_panel,$(1),VSS) +append \)
+drop_panel = \( $(1)/$(2)_$(3).png -background white -font DejaVu-Sans -pointsize 14 \
+             label:'$(3) at $(2), $(4)' -gravity center -append -bordercolor white -border 4 \)
+drop_row   = \( $(call drop_panel,$(1),$(2),VDD,$(3)) $(call drop_panel,$(1),$(2),VSS,$(3)) +append \)
+
+# $(call drop_picture,FOLDER,LABEL,PICTURE)
+define drop_picture
+mkdir -p $(dir $(3))
+$(MAGICK) $(foreach cell,$(DROP_VIEW_CELLS),$(call drop_row,$(1),$(cell),$(2))) -append -colors 128 $(3)
+ls -l $(3)
+endef
 
 .PHONY: drop-map
 drop-map:
 	test -f $(DROP_DEF)
 	$(call grid_drop,$(DROP_DEF),$(DROP_DIR))
-	mkdir -p $(dir $(DROP_PNG))
-	$(MAGICK) $(foreach cell,$(DROP_VIEW_CELLS),$(call drop_row,$(cell))) -append -colors 128 $(DROP_PNG)
-	ls -l $(DROP_PNG)
+	$(call drop_picture,$(DROP_DIR),run $(DROP_RUN),$(DROP_PNG))
 
 # ----------------------------------------------------------------------------
 # Another grid on the same cells
@@ -60,6 +64,7 @@ drop-map:
 # the floorplan puts them in both.
 DROP_GRID_DEF ?= $(TOP)/floorplan.def
 DROP_GRID_DIR ?= $(TOP)/drop/$(DROP_RUN)_grid
+DROP_GRID_PNG ?= $(ROOT)/doc/images/pca_top_drop_$(DROP_RUN)_mouth_feeds.png
 
 .PHONY: drop-grid
 drop-grid:
@@ -71,6 +76,7 @@ drop-grid:
 	     /^SPECIALNETS/ { printf "%s", grid; skip = 1 } !skip { print } /^END SPECIALNETS/ { skip = 0 }' \
 	  $(DROP_GRID_DEF) $(DROP_DEF) > $(DROP_GRID_DIR)/layout.def
 	$(call grid_drop,$(DROP_GRID_DIR)/layout.def,$(DROP_GRID_DIR))
+	$(call drop_picture,$(DROP_GRID_DIR),run $(DROP_RUN) with mouth feeds,$(DROP_GRID_PNG))
 
 # ----------------------------------------------------------------------------
 # Mouth vias
