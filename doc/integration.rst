@@ -362,13 +362,13 @@ release 1.3 raised the figures:
   decap cells are replaced by fill cells of the same width. Physically the
   pins add metal beside the rail and cannot raise a static drop, so this
   part of the figure comes from the analysis and not from the layout.
-- The partition's clock pin moved in release 1.3, and the north merge point
-  moved with it. ``core_clk_trunk_center_1`` now stands one row higher
-  (row at y = 2649.78 um instead of 2646.00 um), on the VDD rail at
-  y = 2653.56 um, and reads 4.36 mV there. Moved back to its row of R19
-  in R22's layout, it reads 2.77 mV.
-  At the south mouth ``core_clk_rise_2`` now shares the VSS rail at
-  y = 888.30 um with ``core_clk_trunk_center_0``, 101 uW on one rail.
+- The north merge point (y = 2647.89 um in both runs) lies exactly halfway
+  between two rows. Placement put ``core_clk_trunk_center_1`` in the row at
+  y = 2646.00 um in R19 and in the row at y = 2649.78 um in R22, on the VDD
+  rail at y = 2653.56 um, where it reads 4.36 mV. Moved back to its row of
+  R19 in R22's layout, it reads 2.77 mV. At the south mouth the port rise's
+  repeater ``core_clk_rise_2`` now shares the VSS rail at y = 888.30 um with
+  ``core_clk_trunk_center_0``, 101 uW on one rail.
 
 The gap near the mouths is kept free of supply vias. A via stack there
 takes the Metal2 to Metal5 tracks where the channel's wires turn into the
