@@ -356,12 +356,14 @@ release 1.3 raised the figures:
 
 - Decap cells fill the row gaps from release 1.3 on, for Activ density.
   Their Metal1 supply pins overlap the rails, and the analysis then carries
-  the rail current through the pin shapes rather than along the rail. With
-  the same buffer, rail, feed and current, ``core_clk_trunk_center_0``
+  part of the rail current through the pin shapes rather than along the
+  rail, which changes the analysed rail resistance in either direction.
+  With the same buffer, rail, feed and current, ``core_clk_trunk_center_0``
   reads 1.94 mV on VDD in R19 and 3.86 mV in R22, and 1.97 mV when R22's
-  decap cells are replaced by fill cells of the same width. Physically the
-  pins add metal beside the rail and cannot raise a static drop, so this
-  part of the figure comes from the analysis and not from the layout.
+  decap cells are replaced by fill cells of the same width. The middle
+  buffer ``core_clk_trunk_center`` moves the other way, from 2.22 mV to
+  2.73 mV. Physically the pins only add metal beside the rail, so this part
+  of the figure comes from the analysis and not from the layout.
 - The north merge point (y = 2647.89 um in both runs) lies exactly halfway
   between two rows. Placement put ``core_clk_trunk_center_1`` in the row at
   y = 2646.00 um in R19 and in the row at y = 2649.78 um in R22, on the VDD
@@ -413,7 +415,9 @@ the new grid, and the table compares both grids on that basis
 
 The north buffer falls to 0.133% of the supply. The worst cell of both rails
 is then the south buffer, whose feed already stands at the mouth reach, so
-the grid cannot bring it closer within the rules. With the new grid the
+the grid cannot bring it closer within the rules. With R22's decap cells
+also replaced by fill cells, the new grid gives 0.228% on VDD and 0.224% on
+VSS, both at the middle buffer. With the new grid the
 top routed to zero overflow and no router violation, and no supply via lies
 in the gap within the mouth reach. These figures are not yet from a
 sign-off run of the new grid, and the share left to the chip above rests on
