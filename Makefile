@@ -90,10 +90,11 @@ STAMP = $(ROOT)/flow/stamp.sh
 FLOW_SCRIPTS     = $(sort $(wildcard $(ROOT)/flow/*.tcl $(ROOT)/flow/*.mk $(ROOT)/flow/$(1)/*) \
                      $(PIN_PLAN_$(1)))
 SIDE_SCRIPTS     = $(addprefix $(ROOT)/flow/,check_floorplan.tcl check_placed.tcl check_routed.tcl \
-                     probe_idle_buffer.tcl timing_view.tcl draw_layout.tcl write_netlist.tcl power_feeds.tcl measure.mk dft.mk) \
+                     probe_idle_buffer.tcl timing_view.tcl draw_layout.tcl write_netlist.tcl power_feeds.tcl measure.mk dft.mk \
+                     grid_drop.tcl check_mouth_vias.tcl probe_mouth_via.tcl drop.mk) \
                    $(wildcard $(ROOT)/flow/measure_*.tcl)
 FLOORPLAN_ONLY   = $(addprefix $(ROOT)/flow/,rows.tcl tracks.tcl scan_swap.tcl \
-                     $(addprefix $(1)/,floorplan.tcl macros.tcl pdn.tcl pins.tcl))
+                     $(addprefix $(1)/,floorplan.tcl macros.tcl pdn.tcl mouth_feeds.tcl pins.tcl))
 PLACE_ONLY       = $(addprefix $(ROOT)/flow/,post_global_place.tcl spare_cells.tcl spare_plan.tcl \
                      scan_stitch.tcl repair_timing.tcl report_place.tcl pins_kept.tcl)
 FLOORPLAN_INPUTS = $(filter-out $(SIDE_SCRIPTS) $(PLACE_ONLY),$(call FLOW_SCRIPTS,$(1)))
@@ -174,6 +175,7 @@ include $(ROOT)/flow/backend.mk
 include $(ROOT)/flow/backend_top.mk
 include $(ROOT)/flow/fill.mk
 include $(ROOT)/flow/measure.mk
+include $(ROOT)/flow/drop.mk
 include $(ROOT)/flow/dft.mk
 include $(ROOT)/flow/handoff.mk
 include $(ROOT)/flow/eco.mk

@@ -330,6 +330,99 @@ The worst drop of both rails lies in the top, at buffers of the
 VSS at y = 888.69 um). The share left to the chip is 3% less the block's
 worst figure for that rail, and rests on the workload above.
 
+The two worst cells are the trunk's branch buffers at the channel mouths:
+``core_clk_trunk_center_1`` between ``u_channel0`` and ``u_channel1``, and
+``core_clk_trunk_center_0`` between ``u_channel2`` and ``u_channel3``. Each
+is an ``sg13g2_buf_16`` that draws 61 to 64 uW (51 to 53 uA) and stands in
+the 15.12 um gap east of the partitions. No supply via may stand there, so
+each buffer is fed along its Metal1 rail from the first via stack of the
+net to the east. At the north mouth that stack is on the TopMetal1 pair at
+x = 1909.16 um, 136 um from the buffer. At the south mouth it is on the
+stripes at x = 1815.48 um (VDD) and 1822.04 um (VSS), 43 to 49 um from the
+buffer. The map below shows the drop of each rail around both buffers, from
+the layout and the sign-off cell powers of run R22 (``make drop-map``, which
+gives sign-off's figures of R22 again).
+
+.. figure:: images/pca_top_drop_R22.png
+   :width: 100%
+
+   Static drop on Metal1 around the two branch buffers, run R22. Each map
+   has its own scale. The vertical bars are TopMetal1 stripes and the
+   horizontal bars TopMetal2 straps.
+
+Release 1.2 (run R19) had the same grid and the same buffers at nearly the
+same power, and gave 0.216% on VDD and 0.232% on VSS. Two changes of
+release 1.3 raised the figures:
+
+- Decap cells fill the row gaps from release 1.3 on, for Activ density.
+  Their Metal1 supply pins overlap the rails, and the analysis then carries
+  part of the rail current through the pin shapes rather than along the
+  rail, which changes the analysed rail resistance in either direction.
+  With the same buffer, rail, feed and current, ``core_clk_trunk_center_0``
+  reads 1.94 mV on VDD in R19 and 3.86 mV in R22, and 1.97 mV when R22's
+  decap cells are replaced by fill cells of the same width. The middle
+  buffer ``core_clk_trunk_center`` moves the other way, from 2.22 mV to
+  2.73 mV. Physically the pins only add metal beside the rail, so this part
+  of the figure comes from the analysis and not from the layout.
+- The north merge point (y = 2647.89 um in both runs) lies exactly halfway
+  between two rows. Placement put ``core_clk_trunk_center_1`` in the row at
+  y = 2646.00 um in R19 and in the row at y = 2649.78 um in R22, on the VDD
+  rail at y = 2653.56 um, where it reads 4.36 mV. Moved back to its row of
+  R19 in R22's layout, it reads 2.77 mV. At the south mouth the port rise's
+  repeater ``core_clk_rise_2`` now shares the VSS rail at y = 888.30 um with
+  ``core_clk_trunk_center_0``, 101 uW on one rail.
+
+The gap near the mouths is kept free of supply vias. A via stack there
+takes the Metal2 to Metal5 tracks where the channel's wires turn into the
+gap, and those tracks overflowed in runs R9, R10 and R16. Two rules
+therefore bind every change of the top's grid:
+
+- No supply via stands in the gap within 50 um of a channel mouth, from 50
+  um below the channel to 50 um above it (``make check-mouth-vias`` on the
+  globally routed top).
+- Global routing of the top ends with zero overflow.
+
+Within these rules the north mouth is now fed from TopMetal2. Where the
+rails within two rows of a channel have no via stack of their net within
+the mouth reach plus one pair width, a 2.2 um TopMetal1 stub runs from the
+nearest TopMetal2 strap of the net past those rails, and each of them gets
+a via stack. The stubs stand 50 um east of the partition edge, VDD at
+x = 1815.58 um and VSS at x = 1820.78 um, so they are outside the gap. The
+south and middle mouths are already fed at that distance by the stripes
+beside the SRAMs (their vias' west edges are 49.90 um from the partition
+edge, also outside the gap), and get no stub. The stubs add 42 vias to the
+top's 24535 supply vias. The map below shows R22's cells and currents on
+the new grid, and the table compares both grids on that basis
+(``make drop-map`` and ``make drop-grid``).
+
+.. figure:: images/pca_top_drop_R22_mouth_feeds.png
+   :width: 100%
+
+   Static drop on Metal1 around the two branch buffers, with the cells and
+   cell powers of run R22 on the grid with mouth feeds. Each map has its
+   own scale.
+
+.. table:: Static IR drop of the top's grid with R22's cells and currents
+
+   ======================================  ============  ============  ==============  ==============
+   Figure                                  VDD, R22      VSS, R22      VDD, new grid   VSS, new grid
+   ======================================  ============  ============  ==============  ==============
+   Worst cell                              0.363%        0.241%        0.322%          0.241%
+   ``core_clk_trunk_center_1`` (north)     4.361 mV      2.884 mV      1.595 mV        1.652 mV
+   ``core_clk_trunk_center_0`` (south)     3.861 mV      2.893 mV      3.861 mV        2.893 mV
+   ``core_clk_trunk_center`` (middle)      2.218 mV      2.250 mV      2.218 mV        2.249 mV
+   ======================================  ============  ============  ==============  ==============
+
+The north buffer falls to 0.133% of the supply. The worst cell of both rails
+is then the south buffer, whose feed already stands at the mouth reach, so
+the grid cannot bring it closer within the rules. With R22's decap cells
+also replaced by fill cells, the new grid gives 0.228% on VDD and 0.224% on
+VSS, both at the middle buffer. With the new grid the
+top routed to zero overflow and no router violation, and no supply via lies
+in the gap within the mouth reach. These figures are not yet from a
+sign-off run of the new grid, and the share left to the chip above rests on
+R22's figures until then.
+
 4.5 Current density of the grid
 -------------------------------
 
