@@ -19,3 +19,20 @@ foreach corner $::env(CORNERS) {
 read_sdc -mode shift $::env(SHIFT_SDC)
 set_propagated_clock [all_clocks]
 set_mode func
+
+# ----------------------------------------------------------------------------
+# Output hold pad
+# ----------------------------------------------------------------------------
+
+# Flat timing counts the output budgets from the mean arrival over every
+# register of the block, and the top alone from its own registers and the
+# partitions' views. On the top's own scan outputs the two differed by
+# 0.039 ns at the fast corner (run R26), so the flow pads their hold.
+if {[info exists ::env(OUTPUT_HOLD_PAD_PORTS)] && $::env(OUTPUT_HOLD_PAD_PORTS) ne ""} {
+  set pad_ports [get_ports $::env(OUTPUT_HOLD_PAD_PORTS)]
+  foreach {mode clock} {func core_clk shift scan_clk} {
+    set_mode $mode
+    set_output_delay {*}[at_mean_arrival $clock] -min -$::env(OUTPUT_HOLD_PAD) $pad_ports
+  }
+  set_mode func
+}

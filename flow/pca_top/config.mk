@@ -159,13 +159,14 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export SHIFT_SDC              = $(PCA_ROOT)/constraints/pca_top.shift.sdc
 export SETUP_SLACK_MARGIN     = 0
 # Routing left the top's hold 0.09 ns above the 0.1 ns margin in run R8, so
-# the margin was 0.08 ns. With fill and the partition's wider pin ports the
-# repair after global routing took the hold buffers to 2.01% of the area,
-# and 0.07 ns keeps them within 2% (0.05 ns gave 2.02%, since the repair
-# does not follow the margin closely). Flat hold with fill counted must stay
-# at or above +0.011 ns (make measure).
+# the margin was 0.08 ns, and 0.07 ns since release 1.3. The shift outputs
+# are no longer padded by 0.30 ns: at each corner's own RC their 58 hold
+# cells kept 0.39 ns or more (run R25), and without the pad the hold cells
+# fell from 1.997% to 1.49% (run R26). The top's own scan outputs keep a
+# pad of 0.05 ns in both modes (flow/timing_modes.tcl).
 export HOLD_SLACK_MARGIN      = 0.07
-export SHIFT_OUTPUT_HOLD_PAD  = 0.30
+export OUTPUT_HOLD_PAD        = 0.05
+export OUTPUT_HOLD_PAD_PORTS  = scan_out[24] scan_out[25] scan_out[26] scan_out[27] scan_out[28]
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -8,14 +8,6 @@
 
 source $::env(PCA_ROOT)/flow/timing_modes.tcl
 
-# Flat timing counts the shift budgets from the mean scan_clk arrival over
-# every register of the block, the partitions' included, which at the fast
-# corner lies about 0.26 ns after the top's own registers (run R9). The flow
-# sees the top's registers alone, so it pads the outputs' hold in shift.
-set_mode shift
-set_output_delay {*}[at_mean_arrival scan_clk] -min -$::env(SHIFT_OUTPUT_HOLD_PAD) [all_outputs]
-set_mode func
-
 # ----------------------------------------------------------------------------
 # Trunks and schedule
 # ----------------------------------------------------------------------------
