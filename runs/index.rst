@@ -80,4 +80,6 @@ Hold, overflow and DRC counts appear once routing is part of the flow.
                       each corner's RC
    R25   ``70650ee``  hold classes of R22,  top      0.000     0.000     0.036   n/a       n/a   0.551 cells
                       no change
+   R26   working      hold room trials,     flat     -0.095    n/a       0.065   0         n/a   0.543 cells
+                      release 1.4 setting
    ====  ===========  ====================  =======  ========  ========  ======  ========  ====  ===========
