@@ -573,3 +573,62 @@ the sign-off command's notes. Five findings changed it.
        hold buffer of room is left, which the integration notes state.
      - Run R22: hold share and flat hold. Open: the recovery.
 
+
+6. Review of the release 1.4 plan
+=================================
+
+The plan for release 1.4 (frozen pins, hold room that does not rest on
+fill, and the top's supply hot spot) was read against the requirements
+and release 1.3 (run R22). Three findings changed it, and two statements
+of the plan were corrected: only the sample pins stand opposite partition
+pins, and sign-off's worst top hold path and the flat worst hold path are
+different paths under different extractions.
+
+.. list-table:: Findings on the release 1.4 plan
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - HF-1
+     - A pin check against the LEF fails on the first build, because the
+       abstract's port also holds the routed wire that leaves the pin, and
+       a check on the top's hand-off LEF cannot run in CI.
+     - serious
+     - The pin plan (``flow/LEVEL/pins.csv``, generated from run R22 by
+       ``flow/pin_plan.py``) holds only each pin's shape at the outline,
+       and the flow places every pin from it. ``flow/check_pins.py``
+       compares the routed DEFs' pin boxes with it, and in an abstract
+       only the port rectangle that meets the outline on the pin's layer,
+       the other port shapes having to touch it and stay inside the
+       outline. CI checks both DEFs and the partition's abstract, and
+       ``make handoff`` the hand-off LEFs.
+     - CI step ``pins``, ``make probe-pins-check`` (one pin moved one
+       track), run R27 and the ECO rehearsal R28.
+   * - HF-2
+     - Flat timing and the partition's views read nominal parasitics at
+       every corner, and nothing gates the +0.011 ns hold floor.
+     - serious
+     - Each corner is extracted as sign-off's is (the platform's rules,
+       capacitance times 0.88 fast, 1.00 typical, 1.12 slow), with and
+       without fill, for flat timing, the setup margins, the interface
+       figures and the partition's views. Flat hold at the fast corner is
+       gated at +0.011 ns in both modes in ``make measure`` and ``make
+       measure-nofill``. Release 1.3 re-measured so misses the gate
+       (-0.002 ns with fill, -0.017 ns without, run R24).
+     - ``make probe-flat-hold-gate``; run R27's measurements with and
+       without fill. Open: setup at the slow corner's RC with fill.
+   * - HF-3
+     - The top's worst drop lies in the channel gaps, where the grid may
+       not go without taking the tracks that overflowed at the mouths.
+     - minor
+     - TopMetal1 stubs from the nearest TopMetal2 straps feed the mouth
+       rows from 50 um east of the partition edge
+       (``flow/pca_top/mouth_feeds.tcl``). ``make check-mouth-vias``
+       holds every supply via out of the gap within 50 um of a mouth, and
+       global routing keeps zero overflow. The drop map names the cause
+       (integration notes, section 4.4).
+     - ``make probe-mouth-vias``; run R27's IR figure and global route.
