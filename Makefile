@@ -235,7 +235,7 @@ SIGNOFF_JOBS_pca_top     = 4
 SIGNOFF_FLAGS           ?=
 
 .PHONY: signoff handoff
-signoff: $(addprefix finish-,$(LEVELS))
+signoff: $(addprefix finish-,$(LEVELS)) $(SIGNOFF_VIEW_FILES)
 	status=0; \
 	for level in $(LEVELS); do \
 	  jobs=$(SIGNOFF_JOBS_pca_channel); \

@@ -168,3 +168,23 @@ $(VIEW_FILES): $(PARTITION)/pca_channel_%.lib: $(PARTITION)/view_%.stamp
 	$(call pnr_script,$(ROOT)/flow/timing_view.tcl,VIEW_DB=$(PARTITION)/final.odb \
 	  VIEW_SDC=$(SDC_pca_channel) VIEW_NAME=pca_channel_$* VIEW_LIB=$@ \
 	  VIEW_LIBS="$(call CORNER_LIBS,$*)" $(call corner_rc,$*))
+
+# Sign-off extracts both levels without the fill, so the top's sign-off
+# reads views of the partition extracted the same way. Read with the fill,
+# the slow view gave the top a minimum period 0.078 ns short at the
+# partition's clock pin, a path that the partition's own sign-off passes
+# (run R27). The flow and make measure keep the views above, with the fill.
+SIGNOFF_VIEWS       = $(PARTITION)/signoff_views
+SIGNOFF_VIEW_STAMPS = $(addprefix $(SIGNOFF_VIEWS)/view_,$(addsuffix .stamp,slow typ fast))
+SIGNOFF_VIEW_FILES  = $(addprefix $(SIGNOFF_VIEWS)/pca_channel_,$(addsuffix .lib,slow typ fast))
+
+$(SIGNOFF_VIEW_STAMPS): $(SIGNOFF_VIEWS)/view_%.stamp: FORCE $(PARTITION)/final.def
+	@mkdir -p $(SIGNOFF_VIEWS)
+	@$(STAMP) $@ $(PNR_VALUES) CORNER=$* FILL_EXTRACTION=remove $(call corner_rc,$*) \
+	  -- $(PARTITION)/final.odb $(SDC_pca_channel) $(ROOT)/flow/timing_view.tcl $(ROOT)/flow/fill_extraction.tcl \
+	  $(ROOT)/flow/corner_rc.tcl $(RC_RULES_$*) $(call CORNER_LIBS,$*) $(PNR_FILES)
+
+$(SIGNOFF_VIEW_FILES): $(SIGNOFF_VIEWS)/pca_channel_%.lib: $(SIGNOFF_VIEWS)/view_%.stamp
+	$(call pnr_script,$(ROOT)/flow/timing_view.tcl,FILL_EXTRACTION=remove VIEW_DB=$(PARTITION)/final.odb \
+	  VIEW_SDC=$(SDC_pca_channel) VIEW_NAME=pca_channel_$* VIEW_LIB=$@ \
+	  VIEW_LIBS="$(call CORNER_LIBS,$*)" $(call corner_rc,$*))

@@ -143,6 +143,22 @@ $(ECO_PARTITION)/pca_channel_%.lib: $(ECO_PARTITION)/view_%.stamp
 	  VIEW_SDC=$(SDC_pca_channel) VIEW_NAME=pca_channel_$* VIEW_LIB=$@ \
 	  VIEW_LIBS="$(call CORNER_LIBS,$*)" $(call corner_rc,$*))
 
+# The top's ECO sign-off reads views without the fill, as the released
+# top's does.
+ECO_SIGNOFF_VIEWS = $(ECO_PARTITION)/signoff_views
+ECO_SIGNOFF_VIEW_FILES = $(addprefix $(ECO_SIGNOFF_VIEWS)/pca_channel_,$(addsuffix .lib,slow typ fast))
+
+$(ECO_SIGNOFF_VIEWS)/view_%.stamp: FORCE $(ECO_PARTITION)/final.def
+	@mkdir -p $(ECO_SIGNOFF_VIEWS)
+	@$(STAMP) $@ $(PNR_VALUES) CORNER=$* FILL_EXTRACTION=remove $(call corner_rc,$*) \
+	  -- $(ECO_PARTITION)/final.odb $(SDC_pca_channel) $(ROOT)/flow/timing_view.tcl $(ROOT)/flow/fill_extraction.tcl \
+	  $(ROOT)/flow/corner_rc.tcl $(RC_RULES_$*) $(call CORNER_LIBS,$*) $(PNR_FILES)
+
+$(ECO_SIGNOFF_VIEWS)/pca_channel_%.lib: $(ECO_SIGNOFF_VIEWS)/view_%.stamp
+	$(call pnr_script,$(ROOT)/flow/timing_view.tcl,FILL_EXTRACTION=remove VIEW_DB=$(ECO_PARTITION)/final.odb \
+	  VIEW_SDC=$(SDC_pca_channel) VIEW_NAME=pca_channel_$* VIEW_LIB=$@ \
+	  VIEW_LIBS="$(call CORNER_LIBS,$*)" $(call corner_rc,$*))
+
 # ----------------------------------------------------------------------------
 # Top with the changed partition
 # ----------------------------------------------------------------------------
@@ -192,7 +208,7 @@ ECO_TOP_JOBS = $(if $(filter 1 2 3,$(NUM_CORES)),$(NUM_CORES),$(SIGNOFF_JOBS_pca
 # its own (ECO_TOP_OUT=build/signoff/pca_top_eco_drc, with --only drc).
 ECO_TOP_OUT ?= $(BUILD)/signoff/pca_top_eco
 
-eco-rehearsal-top: eco-rehearsal
+eco-rehearsal-top: eco-rehearsal $(ECO_SIGNOFF_VIEW_FILES)
 	cd $(ROOT) && signoff run signoff/pca_top_eco.toml -j $(ECO_TOP_JOBS) \
 	  $(ECO_SIGNOFF_FLAGS) --out $(ECO_TOP_OUT)
 

@@ -23,7 +23,8 @@ name = "pca_channel"
 lef  = "build/pca_channel/pca_channel.lef"
 gds  = "build/pca_channel/final.gds"
 
+# The views are extracted without fill, as sign-off extracts both levels.
 [macro.lib]
-slow    = "build/pca_channel/pca_channel_slow.lib"
-typical = "build/pca_channel/pca_channel_typ.lib"
-fast    = "build/pca_channel/pca_channel_fast.lib"
+slow    = "build/pca_channel/signoff_views/pca_channel_slow.lib"
+typical = "build/pca_channel/signoff_views/pca_channel_typ.lib"
+fast    = "build/pca_channel/signoff_views/pca_channel_fast.lib"

@@ -26,7 +26,8 @@ lef    = "build/eco/pca_channel/pca_channel.lef"
 gds    = "build/eco/pca_channel/final.gds"
 report = "build/signoff/pca_channel_eco/report.json"
 
+# The views are extracted without fill, as sign-off extracts both levels.
 [macro.lib]
-slow    = "build/eco/pca_channel/pca_channel_slow.lib"
-typical = "build/eco/pca_channel/pca_channel_typ.lib"
-fast    = "build/eco/pca_channel/pca_channel_fast.lib"
+slow    = "build/eco/pca_channel/signoff_views/pca_channel_slow.lib"
+typical = "build/eco/pca_channel/signoff_views/pca_channel_typ.lib"
+fast    = "build/eco/pca_channel/signoff_views/pca_channel_fast.lib"
