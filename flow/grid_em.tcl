@@ -46,6 +46,17 @@ foreach name $::env(EM_NETS) {
         }
       }
       lassign [$box getViaXY] x y
+
+      # A via's own metal joins stacked cuts where no wire does, as under
+      # the TopMetal1 feeds at the channel mouths.
+      foreach shape [$via getBoxes] {
+        set layer [$shape getTechLayer]
+        if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
+          puts $out [format "wire %s %s %s %s %s %s VIA" $name [$layer getName] \
+            [um [expr {$x + [$shape xMin]}]] [um [expr {$y + [$shape yMin]}]] \
+            [um [expr {$x + [$shape xMax]}]] [um [expr {$y + [$shape yMax]}]]]
+        }
+      }
       puts $out "via $name $cut_layer [[$via getBottomLayer] getName] [[$via getTopLayer] getName] [um $x] [um $y] [box_um $box] $cuts [$via getName]"
     }
   }
