@@ -45,9 +45,9 @@ HOLD_LIBS_measure_nofill = $(MEASURE_LIBS_fast)
 HOLD_SPEFS_top            = $(call HOLD_SPEF,pca_top,fast) -
 HOLD_SPEFS_flat           = $(call HOLD_SPEF,pca_top,fast) $(call HOLD_SPEF,pca_channel,fast)
 HOLD_SPEFS_flat_kit       = $(HOLD_SPEFS_flat)
-HOLD_SPEFS_measure        = $(HOLD_BUILD)/measure/flat/pca_top.spef $(HOLD_BUILD)/measure/flat/pca_channel.spef
-HOLD_SPEFS_measure_nofill = $(HOLD_BUILD)/measure_nofill/flat/pca_top.spef \
-                            $(HOLD_BUILD)/measure_nofill/flat/pca_channel.spef
+HOLD_SPEFS_measure        = $(HOLD_BUILD)/measure/flat/pca_top.fast.spef $(HOLD_BUILD)/measure/flat/pca_channel.fast.spef
+HOLD_SPEFS_measure_nofill = $(HOLD_BUILD)/measure_nofill/flat/pca_top.fast.spef \
+                            $(HOLD_BUILD)/measure_nofill/flat/pca_channel.fast.spef
 
 # A chain may be cut back only while its worst path keeps this floor in
 # every view, the release's flat hold at the fast corner.
