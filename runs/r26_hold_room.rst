@@ -67,8 +67,8 @@ cannot see, because its extraction leaves fill out. In the partition the
 correlator path ``refc_q[9]`` to ``acc_re_q[21]`` reads -0.095 ns with
 fill and +0.054 ns without, and at the top ``u_fft.u_twiddle2`` reads
 -0.042 ns with fill and +0.132 ns without. The router's extraction counts
-the floating fill as metal tied to ground, which is the worst case for
-a wire's capacitance. Three settings were tried:
+the fill as floating metal beside every wire, and on these paths it costs
+0.15 to 0.2 ns at the slow corner's RC. Three settings were tried:
 
 .. table:: Setup attempts, slow corner's RC with fill
 
@@ -100,5 +100,9 @@ misses stand in ``signoff/pending`` with their figures.
 - Sign-off was not run on any development run.
 - The abstract's pin wires and the top's global route at ``col_data[16]``
   were not traced further than the congestion report.
-- Fill modelled as floating metal was not tried, since the router's
-  extraction has no such mode.
+- A last trial limited each pin's port in the partition's abstract to the
+  wire within 2 um of the outline. The top then routed globally with the
+  partition's setup margin of 0.12 ns, but the partition still missed by
+  0.105 ns with fill (``u_reference``) and the top by 0.237 ns, so the
+  change was not kept.
+- Fill kept away from the wires of critical nets was not tried.
