@@ -13,8 +13,9 @@ Rectorite-PCA clock skew schedule
 block, in the top and in the four partitions, sees one arrival within the
 skew limit. Two groups of SRAM clock pins are clocked early on purpose. All
 figures are at the slow corner (1.08 V, 125 C) unless a corner is named,
-and they come from the signed-off run R22 (commit ``df7b604``) unless
-another run is named.
+and they come from run R29 (commit ``0e3a4ae``), the layout of release 1.4,
+unless another run is named. They were measured on the build of run R27,
+whose final DEFs are the same as run R29's byte for byte at both levels.
 
 The limits below are the specification's.
 
@@ -64,24 +65,25 @@ the flow and timed by sign-off in both modes.
 -------------------
 
 The values below are read from the routed and filled databases of run
-R22 with sign-off's own parasitics of each corner and the cell libraries
+R29 with sign-off's own parasitics of each corner and the cell libraries
 that sign-off reads, one corner at a time, with propagated clocks. ``make
-skew-report SKEW_RUN=R22`` wrote them to ``build/measure/skew/skew.rpt``.
+skew-report SKEW_RUN=R29`` wrote them to ``build/measure/skew/skew.rpt``.
 The slow error is against the plan of 0.7 ns. The column *measure* is the
-figure that ``make measure`` printed for run R22, which times the same
+figure that ``make measure`` printed for run R29, which times the same
 database with the flow's own extraction. The report reproduces it to the
 picosecond before it reads sign-off's parasitics. Sign-off's slow SPEF
 scales every capacitance by 1.12 and leaves the metal fill out, while the
 flow's extraction counts the fill. The reference moves by 0.007 ns in the
-partition and by 0.026 ns in the top. The CT offsets move by +0.002 to
-+0.023 ns and the ACC offsets by -0.048 to -0.018 ns. Run R22 did not
-print the effect of the two copies of the cell libraries, which was 1 ps
-at most in run R10.
+partition and by 0.038 ns in the top. The CT offsets move by +0.002 to
++0.023 ns and the ACC offsets by -0.079 to -0.006 ns. The report of run
+R29 does not print the effect of the two copies of the cell libraries,
+which was 1 ps at most in run R10.
 
-The four CT pins of the partition are listed below. The reference is
-1.588 ns at the slow corner and 0.666 ns at the fast one.
+The four CT pins of the partition are listed below. The partition is the
+same as in release 1.3, and so are its figures. The reference is 1.588 ns
+at the slow corner and 0.666 ns at the fast one.
 
-.. table:: CT offsets, each partition, run R22
+.. table:: CT offsets, each partition, run R29
 
    ======  ==========  ==========  ==========  ==========
    Bank    Slow        Error       Measure     Fast
@@ -92,37 +94,40 @@ The four CT pins of the partition are listed below. The reference is
    3       0.676 ns    -0.024 ns   0.659 ns    0.304 ns
    ======  ==========  ==========  ==========  ==========
 
-The eight ACC pins of the top are listed below. The reference is 3.065 ns
-at the slow corner and 1.287 ns at the fast one.
+The eight ACC pins of the top are listed below. The reference is 3.087 ns
+at the slow corner and 1.308 ns at the fast one.
 
-.. table:: ACC offsets, top, run R22
+.. table:: ACC offsets, top, run R29
 
    ======  ==========  ==========  ==========  ==========
    Bank    Slow        Error       Measure     Fast
    ======  ==========  ==========  ==========  ==========
-   0       0.764 ns    +0.064 ns   0.802 ns    0.295 ns
-   1       0.755 ns    +0.055 ns   0.798 ns    0.292 ns
-   2       0.763 ns    +0.063 ns   0.792 ns    0.292 ns
-   3       0.747 ns    +0.047 ns   0.780 ns    0.287 ns
-   4       0.747 ns    +0.047 ns   0.765 ns    0.282 ns
-   5       0.742 ns    +0.042 ns   0.761 ns    0.281 ns
-   6       0.741 ns    +0.041 ns   0.776 ns    0.285 ns
-   7       0.640 ns    -0.060 ns   0.688 ns    0.229 ns
+   0       0.784 ns    +0.084 ns   0.810 ns    0.318 ns
+   1       0.763 ns    +0.063 ns   0.803 ns    0.308 ns
+   2       0.764 ns    +0.064 ns   0.788 ns    0.308 ns
+   3       0.764 ns    +0.064 ns   0.789 ns    0.310 ns
+   4       0.758 ns    +0.058 ns   0.764 ns    0.303 ns
+   5       0.764 ns    +0.064 ns   0.772 ns    0.305 ns
+   6       0.728 ns    +0.028 ns   0.754 ns    0.295 ns
+   7       0.526 ns    -0.174 ns   0.605 ns    0.176 ns
    ======  ==========  ==========  ==========  ==========
 
-Every pin meets its plan within 0.15 ns at the slow corner by both
-extractions, and none comes near the 1.2 ns limit. ACC bank 0 has the
-least margin, 0.064 ns above the plan with sign-off's parasitics and
-0.102 ns above it by the flow's extraction. The plan holds at the slow
-corner only. At the fast corner the same cells give 0.289 to 0.331 ns
-(CT) and 0.229 to 0.295 ns (ACC), because the registers' own tree is
-faster there too.
+Every CT pin and ACC banks 0 to 6 meet their plan within 0.15 ns at the
+slow corner by both extractions, and no pin comes near the 1.2 ns limit.
+ACC bank 7 lies 0.095 ns below the plan by the flow's extraction, which
+``make measure`` checks and passes, but 0.174 ns below it with sign-off's
+parasitics, outside the 0.15 ns that the specification allows. In run R22
+the same pin lay 0.060 ns below the plan with sign-off's parasitics
+(0.640 ns). Routing took more from it in run R29 (section 3.4). The plan
+holds at the slow corner only. At the fast corner the same cells give
+0.289 to 0.331 ns (CT) and 0.176 to 0.318 ns (ACC), because the registers'
+own tree is faster there too.
 
 2.2 Hold cost at the fast corner
 --------------------------------
 
 Hold repair names its buffers ``hold1``, ``hold2`` and so on. Each hold
-buffer of run R22 is traced back to the clock pins and input ports that
+buffer of run R29 is traced back to the clock pins and input ports that
 launch through it and forward to the pins that capture. A buffer belongs
 to an offset when one of that offset's SRAMs launches or captures there.
 The share is the buffer area over the level's standard-cell area, fill
@@ -132,7 +137,7 @@ that area.
 The partition's 202 hold buffers (605,940.7 um2 of standard cells) fall
 into the groups below.
 
-.. table:: Hold buffers of the partition, run R22
+.. table:: Hold buffers of the partition, run R29
 
    =========================================  =====  ==========  ======  =========
    Paths                                      Cells  Area        Share   Of budget
@@ -145,48 +150,52 @@ into the groups below.
    Total                                      202    2703.5 um2  0.446%  22.3%
    =========================================  =====  ==========  ======  =========
 
-The top's 936 hold buffers (551,361.7 um2 of standard cells) fall into
+The top's 813 hold buffers (542,616.3 um2 of standard cells) fall into
 the groups below. Every one of them on a path to a partition pin starts
 at an input port. The paths that the partitions launch into the top's
 registers carry a group of their own.
 
-.. table:: Hold buffers of the top, run R22
+.. table:: Hold buffers of the top, run R29
 
    =========================================  =====  ===========  ======  =========
    Paths                                      Cells  Area         Share   Of budget
    =========================================  =====  ===========  ======  =========
-   Captured at an ACC SRAM                    1      14.5 um2     0.003%  0.1%
+   Captured at an ACC SRAM                    9      107.0 um2    0.020%  1.0%
    Launched from an ACC SRAM                  0      0            0       0
-   Launched from an input port                290    3138.9 um2   0.569%  28.5%
-   Captured at an output port                 132    2090.2 um2   0.379%  19.0%
-   Launched from a partition                  116    1545.9 um2   0.280%  14.0%
-   Between registers                          397    4222.1 um2   0.766%  38.3%
-   Total                                      936    11011.6 um2  1.997%  99.9%
+   Launched from an input port                298    2785.1 um2   0.513%  25.7%
+   Captured at an output port                 153    1507.8 um2   0.278%  13.9%
+   Launched from a partition                  82     851.0 um2    0.157%  7.8%
+   Between registers                          271    2848.6 um2   0.525%  26.2%
+   Total                                      813    8099.5 um2   1.493%  74.6%
    =========================================  =====  ===========  ======  =========
 
-The totals are those of ``make measure`` for run R22 (0.45% and 2.00%).
-The top's share is 1.997% before rounding, within the 2% budget. The
-offsets' paths carry 10 buffers in the partition and one in the top, all
-on the data inputs (``A_DIN``) of the SRAMs and none on ``A_ADDR``. The
-top's buffer feeds bit 2 of banks 4 to 7. These buffers meet the SRAM's
-own hold requirement, about 0.305 ns at the fast corner in the kit's
-Liberty, together with the flow's hold margin. The early SRAM clock works
-in their favour, so they are not a cost of the offset. The read side,
-where an early clock does cost hold, carries none, because the SRAM's
-clock-to-output time at the fast corner (about 2.2 ns) far exceeds the
-0.23 to 0.33 ns of offset left there.
+The totals are those of ``make measure`` for run R29 (0.45% and 1.49%),
+within the 2% budget at both levels. In run R22 the top held 936 buffers
+and 1.997%. The offsets' paths carry 10 buffers in the partition, all on
+the data inputs (``A_DIN``) of the SRAMs and none on ``A_ADDR``. The top's
+paths carry 9. Two of them feed ``A_DIN`` (bit 18 of banks 4 and 5, and
+bit 22 of banks 4 to 7), and seven feed bits 4 to 8 of ``A_ADDR`` of bank
+7, whose clock is the least early of the eight. These buffers meet the
+SRAM's own hold requirement, about 0.305 ns at the fast corner in the
+kit's Liberty, together with the flow's hold margin. The early SRAM clock
+works in their favour, so they are not a cost of the offset. The read
+side, where an early clock does cost hold, carries none, because the
+SRAM's clock-to-output time at the fast corner (about 2.2 ns) far exceeds
+the 0.18 to 0.33 ns of offset left there.
 
 Each SRAM's share and its worst hold slacks at the fast corner are listed
 below. A buffer that feeds several SRAMs is counted at each of them, so
-the ACC column adds up to 4. The slacks include the 50 ps hold
+the ACC column adds up to 13. The slacks include the 50 ps hold
 uncertainty. The least input slack of the partition (CT bank 1,
-0.093 ns) is also its worst hold slack in sign-off's report of run R22.
-The least input slack of the top (ACC bank 3, 0.209 ns) is not. The top's
-worst hold slack in that report is 0.036 ns at the fast corner, on the
-scan data input of ``u_accum.g_bank[5].u_bank.read_value[16]`` from
-``u_power.out_power[4]``, a path that no SRAM launches or captures.
+0.093 ns) is also its worst hold slack in sign-off's report of run R29.
+The least input slack of the top (ACC bank 2, 0.117 ns) is not. The top's
+worst hold slack in sign-off's timing is 0.076 ns at the fast corner in
+both modes, on the scan data input of ``u_report.sideband_bin[2]`` from
+``col_data_in[2][3]``, a path between top registers that no SRAM launches
+or captures. That figure is from the top's sign-off timing of the same
+layout in run R27, which timed the partitions by their views with fill.
 
-.. table:: Hold cost by SRAM at the fast corner, run R22
+.. table:: Hold cost by SRAM at the fast corner, run R29
 
    ======  ====  =======  ===============  ==============
    Offset  Bank  Buffers  Slack from SRAM  Slack into SRAM
@@ -195,21 +204,21 @@ scan data input of ``u_accum.g_bank[5].u_bank.read_value[16]`` from
    CT      1     5        1.904 ns         0.093 ns
    CT      2     2        1.945 ns         0.194 ns
    CT      3     0        1.883 ns         0.135 ns
-   ACC     0     0        1.841 ns         0.403 ns
-   ACC     1     0        1.841 ns         0.361 ns
-   ACC     2     0        1.839 ns         0.215 ns
-   ACC     3     0        1.878 ns         0.209 ns
-   ACC     4     1        1.848 ns         0.307 ns
-   ACC     5     1        1.895 ns         0.306 ns
-   ACC     6     1        1.903 ns         0.414 ns
-   ACC     7     1        1.870 ns         0.295 ns
+   ACC     0     0        1.851 ns         0.361 ns
+   ACC     1     0        1.865 ns         0.350 ns
+   ACC     2     0        1.860 ns         0.117 ns
+   ACC     3     0        1.871 ns         0.137 ns
+   ACC     4     2        1.855 ns         0.156 ns
+   ACC     5     2        1.891 ns         0.233 ns
+   ACC     6     1        1.959 ns         0.358 ns
+   ACC     7     8        1.972 ns         0.236 ns
    ======  ====  =======  ===============  ==============
 
-The ports take nearly half of the top's budget. The sample inputs that
-cross the top into the partitions carry 137 of the 290 buffers on input
-paths, because their minimum input delay is 0.8 ns. The result stream and
-the read data of the register interface carry 118 of the 132 on output
-paths.
+The ports' paths carry 4,292.9 um2, over half of the top's hold buffer
+area. The sample inputs that cross the top into the partitions carry 234
+of the 298 buffers on input paths, because their minimum input delay is
+0.8 ns. The result stream and the read data of the register interface
+carry 145 of the 153 on output paths.
 
 3. Method
 =========
@@ -236,16 +245,16 @@ point lies at the fraction x of L from subtree 1, where
    x = ((t2 - t1) + a L (C2 + b L / 2)) / (a L (b L + C1 + C2))
 
 Pins are joined first in neighbouring pairs, with t = 0 and C the pin
-capacitance of the partition's slow Liberty view (50.0 fF for
-``core_clk`` in run R22). The pairs are then joined with the branch
-buffer's input capacitance as load (17.3 fF for ``sg13g2_buf_16`` in run
-R22, the top of its rise range in the kit's slow Liberty). The wire
-values are the clock wire RC of the platform, 2.486 ohm and 0.145 fF per
-um. The merges of run R22, from the top's clock tree log, give the points
+capacitance of the partition's slow Liberty view (55.3 fF for
+``core_clk`` in run R29, 50.0 fF in run R22). The pairs are then joined
+with the branch buffer's input capacitance as load (17.3 fF for
+``sg13g2_buf_16``, the top of its rise range in the kit's slow Liberty).
+The wire values are the clock wire RC of the platform, 2.486 ohm and
+0.145 fF per um. The merges of run R29, from the top's clock tree log, give the points
 below. The log does not print the loads, but the delay that it prints
 below each merge agrees with them.
 
-.. table:: core_clk merge points, run R22 (x = 1,772.04 um)
+.. table:: core_clk merge points, run R29 (x = 1,772.04 um)
 
    =================================  ==========  ========  ===========
    Merge                              Wire        Fraction  Point (y)
@@ -257,14 +266,14 @@ below each merge agrees with them.
 
 The four pins carry the same load, so every merge falls at the middle of
 its wire, and the formula places any difference in load or in a
-partition's pin position without a change of script. In run R22 the four
-pins arrived within 0.001 ns of one another at placement.
+partition's pin position without a change of script. In run R29 the four
+pins arrived within 0.001 ns of one another at placement, at 1.487 ns.
 
 ``smp_clk`` enters on the west edge at the height of the middle channel.
 Its port buffer and mux stand in the 15.36 um sample band west of the
 partitions (x = 10.08 um), and its root buffer beside the mux. The same
 merging places its tree on a column in the middle of the sample band
-(x = 17.76 um). In run R22 the pin load was 63.8 fF in the slow view.
+(x = 17.76 um). In run R29 the pin load was 69.5 fF in the slow view.
 The pair wires were 896.8 um, with points at 886.41 um and 2,647.89 um
 and the centre at 1,767.15 um.
 
@@ -286,10 +295,11 @@ replaces the guess with what it measures. A miss beyond 0.05 ns is undone
 and the next pair is tried. Where no pair comes within 0.05 ns, the best
 try is kept if it lies within 0.10 ns.
 
-In run R22 the mean register arrival at placement was 1.546 ns, so the
-target was 0.846 ns, and 102 taps were candidates. All four pins hang on
-one tap net (``clknet_1_0_0_core_clk``), banks 0 and 2 through
-``sg13g2_buf_2`` heads and banks 1 and 3 through ``sg13g2_buf_4`` heads.
+In run R29, as in run R22, the mean register arrival at placement was
+1.546 ns, so the target was 0.846 ns, and 102 taps were candidates. All
+four pins hang on one tap net (``clknet_1_0_0_core_clk``), banks 0 and 2
+through ``sg13g2_buf_2`` heads and banks 1 and 3 through ``sg13g2_buf_4``
+heads.
 Banks 0 and 2 came within 0.016 ns at the first try, and bank 3 came
 within 0.041 ns at the second. For bank 1 no pair came closer than
 0.053 ns late, and that try was kept. The placement estimate gave offsets
@@ -304,19 +314,19 @@ by 2 outside the block and edge-aligned) are one group. Their trees are
 built by the tree builder from the two root buffers, with the partition
 pins and the ACC pins taken off the clock nets. The mean register arrival
 behind the partition pin is read from the partition's clock report
-(1.581 ns in run R22). The goal of the top's mean is the mean arrival at
+(1.581 ns in run R29). The goal of the top's mean is the mean arrival at
 the partition pins plus that figure. A chain of delay cells at the root
 of the top's tree, and another at the root of the ``cfg_clk`` tree,
 brings each mean to the goal within 0.05 ns. Where the top's tree is the
 later one, the chain goes in front of the partition trunk instead.
 
-In run R22 the goal was 3.061 ns. The top's ``core_clk`` tree came
-0.021 ns after it, within 0.05 ns, so neither the top's tree nor the
-partition trunk got a chain. The ``cfg_clk`` tree was 0.881 ns early and
-got two cells (``sg13g2_dlygate4sd3_1`` and ``sg13g2_dlygate4sd2_1``),
-which left it 0.039 ns late. After the ACC taps the top's registers
-arrived 0.027 ns after the partitions', within 0.05 ns, so no final chain
-went in front of the trunk.
+In run R29 the goal was 3.068 ns. The top's ``core_clk`` tree came
+0.249 ns before it and got two ``sg13g2_buf_4`` cells, which left it
+0.014 ns late, so the partition trunk got no chain. The ``cfg_clk`` tree
+was 0.831 ns early and got two cells (``sg13g2_dlygate4sd3_1`` and
+``sg13g2_dlygate4sd1_1``), which left it 0.021 ns early. After the ACC
+taps the top's registers arrived 0.019 ns after the partitions', within
+0.05 ns, so no final chain went in front of the trunk.
 
 3.4 ACC offset
 --------------
@@ -324,28 +334,31 @@ went in front of the trunk.
 The ACC pins are gated by the accumulator's clock gate and stay behind it.
 The gate is fed from the root buffer over its own repeaters, and a delay
 chain at its output brings the registers behind it back to their arrival.
-In run R22 the tree builder had left the gate output at 2.074 ns, with
-354 registers behind it, and the gate's clock input came at 1.125 ns once
+In run R29 the tree builder had left the gate output at 2.165 ns, with
+354 registers behind it, and the gate's clock input came at 1.127 ns once
 fed from the root. Two cells (``sg13g2_dlygate4sd3_1`` and
-``sg13g2_buf_2``) restored the registers to within 0.021 ns.
+``sg13g2_dlygate4sd1_1``) restored the registers to within 0.010 ns.
 
 A strong tap buffer on the gate output feeds one head buffer for each
 SRAM, which drives the long wire to a delay cell beside the SRAM pin. The
 delay cell is chosen by trial, and small trim cells are added in front of
-it where no choice meets the target within 0.05 ns. In run R22 banks 0,
+it where no choice meets the target within 0.05 ns. In run R29 banks 0,
 1, 4 and 5 needed one trim cell each, and banks 2, 3, 6 and 7 none. No
 pin had moved beyond 0.05 ns once all were in place, so none was placed
 again.
 
 The SRAM pins are aimed 0.10 ns earlier than the plan, because routing
 makes these paths slower against the registers than the placement
-estimate does. In run R22 the placement estimate gave offsets of 0.758 to
-0.824 ns. By the flow's extraction routing took up to 0.070 ns from them
-and added 0.017 ns to bank 0, 0.034 ns on average, less than the 0.10 ns
-allowed. With sign-off's parasitics the routed offsets of banks 0 to 6
-therefore lie above the plan, by 0.064 ns at most (bank 0). Bank 7 was
-the nearest to the plan at placement (0.758 ns), lost the most to routing
-and lies 0.060 ns below the plan.
+estimate does. In run R29 the placement estimate gave offsets of 0.755 to
+0.827 ns. By the flow's extraction routing added 0.017 ns to bank 0 and
+took 0.007 to 0.069 ns from banks 1 to 6, 0.048 ns on average over all
+eight. With sign-off's parasitics the routed offsets of banks 0 to 6
+therefore lie above the plan, by 0.084 ns at most (bank 0). Bank 7 was
+the nearest to the plan at placement (0.755 ns) and lost 0.150 ns to
+routing, more than the 0.10 ns allowed (0.070 ns in run R22). It lies
+0.095 ns below the plan by the flow's extraction and 0.174 ns below it
+with sign-off's parasitics (section 2.1). The cause of the larger loss was
+not traced.
 
 3.5 Scan shift
 --------------
@@ -359,7 +372,7 @@ to the mean of ``core_clk`` (in run R10 one ``sg13g2_dlygate4sd1_1`` left
 and the few shift paths between the two trees are padded in the partition,
 because the delay had to be made up again on every sample input at the
 top (run R13). The partition's two clock pins still arrive together. In
-run R22 the ``core_clk`` side came 0.389 ns early at placement, and a chain
+run R29 the ``core_clk`` side came 0.387 ns early at placement, and a chain
 on the scan inputs of the ``core_clk`` and ``cfg_clk`` muxes delays it,
 which leaves the functional clocks alone. Where the ``smp_clk`` side is
 the earlier one, its chain sits at the root of its tree.
@@ -367,34 +380,35 @@ the earlier one, its chain sits at the root of its tree.
 4. Achieved balance
 ===================
 
-The figures below are ``make measure``'s for run R22, with the flow's own
-extraction, which counts the metal fill. Flat figures are measured with
-every partition copy read as its routed netlist and parasitics. Register
-counts include latches, while the reference of section 2 counts
-flip-flops only.
+The figures below are ``make measure``'s for run R29, with the flow's own
+extraction at each corner's RC, which counts the metal fill. Flat figures
+are measured with every partition copy read as its routed netlist and
+parasitics. Register counts include latches, while the reference of
+section 2 counts flip-flops only.
 
-.. table:: Clock figures, run R22
+.. table:: Clock figures, run R29
 
    ================================================  ===============  ========
    Figure                                            Value            Limit
    ================================================  ===============  ========
-   Partition ``core_clk`` pin spread                 0.011 ns         0.15 ns
-   ``core_clk`` insertion, port to any register      3.325 ns         5.1 ns
+   Partition ``core_clk`` pin spread                 0.005 ns         0.15 ns
+   ``core_clk`` insertion, port to any register      3.412 ns         5.1 ns
    ``core_clk`` insertion, partition tree            1.784 ns         5.1 ns
-   ``core_clk`` skew, all registers, flat            0.208 ns         0.6 ns
-   ``core_clk`` skew, top registers                  0.186 ns         0.6 ns
+   ``core_clk`` skew, all registers, flat            0.182 ns         0.6 ns
+   ``core_clk`` skew, top registers                  0.169 ns         0.6 ns
    ``core_clk`` skew, partition registers            0.146 ns         0.6 ns
-   ``cfg_clk`` skew, top registers                   0.016 ns         0.6 ns
+   ``cfg_clk`` skew, top registers                   0.028 ns         0.6 ns
    ``smp_clk`` skew, flat                            0.034 ns         0.6 ns
-   Top flip-flop mean, ``core_clk`` and ``cfg_clk``  3.039, 3.039 ns
+   Top flip-flop mean, ``core_clk`` and ``cfg_clk``  3.049, 2.984 ns
    ================================================  ===============  ========
 
 The top's flip-flop means are from the top's final clock report of the
-same build. The routed ``cfg_clk`` registers arrive with the ``core_clk``
-registers to the picosecond, against 0.001 ns ahead in the top's clock
-report after the tree, which uses placement parasitics.
+same build. The routed ``cfg_clk`` registers arrive 0.065 ns ahead of the
+``core_clk`` registers, against 0.057 ns ahead in the top's clock report
+after the tree, which uses placement parasitics. In run R22 they arrived
+together to the picosecond.
 
 In shift mode the estimate at placement put the partitions' ``core_clk``
-and ``smp_clk`` pins at 2.037 ns and 1.992 ns. The routed shift arrivals
+and ``smp_clk`` pins at 2.044 ns and 1.997 ns. The routed shift arrivals
 were not measured apart from the flat shift timing, whose worst hold slack
-is 0.150 ns at the slow corner and 0.014 ns at the fast one.
+is 0.092 ns at the slow corner and 0.065 ns at the fast one.
