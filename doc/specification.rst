@@ -841,40 +841,56 @@ cell into an output port buffer gets a repeater at its middle.
 10.3 Margins as built
 ---------------------
 
-The signed-off run R22 (release 1.3) leaves the margins below at the slow
-corner in mode ``func``, unless another corner or mode is named, with the
-fill counted by the flow's extraction. Setup slack reads 0.000 ns at both
-levels, because latches borrow up to their slack, so the flip-flop, SRAM
-and borrow figures come from ``make measure``. Release 1.1's figures (run
-R14) are given beside them.
+Run R29 (release 1.4) leaves the margins below at the slow corner in mode
+``func``, unless another corner or mode is named. The figures of ``make
+measure`` are at each corner's RC with the fill counted. Setup slack reads
+0.000 ns at both levels, because latches borrow up to their slack, so the
+flip-flop, SRAM and borrow figures come from ``make measure``. The hold
+figures at sign-off are the partition's sign-off report and the top's
+sign-off timing. Release 1.3's figures (run R22) are given beside them,
+measured then with the nominal extraction at every corner.
 
-.. table:: Margins, runs R22 and R14
+.. table:: Margins, runs R29 and R22
 
    ==========================================  ===============  ===============  ===============
-   Figure                                      ``pca_channel``  ``pca_top``      R14, both
+   Figure                                      ``pca_channel``  ``pca_top``      R22, both
    ==========================================  ===============  ===============  ===============
-   Setup, flip-flop and partition-pin ends     0.093 ns         0.298 ns         0.329, 0.253 ns
-   Setup, SRAM inputs                          4.191 ns         1.422 ns         4.200, 1.072 ns
-   Largest latch borrow, share of open phase   1.738 ns, 45%    1.150 ns, 30%    41%, 30%
-   Slack after borrowing                       0.761 ns         0.693 ns         0.996, 0.724 ns
-   Hold, worst mode and corner                 0.093 ns         0.036 ns         0.091, 0.066 ns
-   Hold, flat (fast)                                            0.014 ns         0.031 ns
-   Hold buffers, share of cell area            0.45%            2.00%            0.45%, 1.87%
-   Static IR drop, worst rail                  0.058%           0.363%           0.077%, 0.25%
+   Setup, flip-flop and partition-pin ends     -0.095 ns        -0.042 ns        0.093, 0.298 ns
+   Setup, SRAM inputs                          4.066 ns         0.934 ns         4.191, 1.422 ns
+   Largest latch borrow, share of open phase   1.780 ns, 46%    1.264 ns, 33%    45%, 30%
+   Slack after borrowing                       0.569 ns         0.445 ns         0.761, 0.693 ns
+   Hold at sign-off, worst mode and corner     0.093 ns         0.076 ns         0.093, 0.036 ns
+   Hold, flat (fast)                                            0.065 ns         0.014 ns
+   Hold buffers, share of cell area            0.45%            1.49%            0.45%, 2.00%
+   Static IR drop, worst rail                  0.058%           0.271%           0.058%, 0.363%
    ==========================================  ===============  ===============  ===============
 
-The hold repair margins of 0.1 ns (partition) and 0.07 ns (top) thus leave
-0.036 to 0.093 ns at sign-off, and flat hold keeps 0.014 ns in both modes.
-The top's hold buffers take 11,011.6 of the 11,027.2 um2 that the 2%
-budget allows, where the sample and scan inputs, the partition pins and
-the shift-mode outputs carry most of them (the Rectorite-PCA clock skew
-schedule, section 2.2). Without the fill in the extraction, flat hold
-would read -0.003 ns, so the margin rests on the fill of section 10.7.
-These figures rest on the nominal extraction at every corner. At each
-corner's RC, as the flow now extracts, the same databases read -0.002 ns of
-flat hold at the fast corner with fill and -0.017 ns without, against a
-floor of +0.011 ns, and the partition's flip-flop setup reads -0.095 ns
-with fill (run R24).
+Setup with the fill counted misses at the slow corner at both levels. In
+the partition the flip-flop ``u_correlator.g_lane[1].u_lane.acc_re_q[21]``
+reads -0.095 ns, and at the top ``u_fft.u_twiddle2.rounded_im[15]`` reads
+-0.042 ns. Without the fill they read +0.054 ns and +0.132 ns. Under the
+same extraction release 1.3 read -0.095 ns and +0.168 ns (run R24), so the
+partition's miss is as before and the top's is new. Sign-off extracts
+without fill and does not see either miss, and both stand in the
+pending list. The top's partition-pin ends keep 0.623 ns. Read with the
+fill, the partition's slow view gave its ``core_clk`` pin a minimum period
+of 7.770 ns against the period of 7.692 ns (run R27), so the top's
+sign-off reads partition views extracted as sign-off extracts, without
+fill (7.618 ns). The flow and ``make measure`` keep the views with the
+fill (section 10.7).
+
+The hold repair margins of 0.1 ns (partition) and 0.07 ns (top) leave
+0.076 to 0.093 ns at sign-off. The top's figure is from the sign-off
+timing of the same layout in run R27, on a path between top registers. At
+each corner's RC flat hold at the fast corner keeps +0.065 ns in both
+modes with fill, and +0.065 ns (``func``) and +0.057 ns (``shift``)
+without it, against a floor of +0.011 ns. Release 1.3 read -0.002 ns with
+fill and -0.017 ns without under the same extraction (run R24), so the
+hold margin no longer rests on the fill. The top's hold buffers take
+8,099.5 of the 10,852.3 um2 that the 2% budget allows, within the release
+target of 1.8%. The static drop of the top's worst rail is VDD's 0.271%
+(VSS 0.266%), down from 0.363% in release 1.3, after the supply feeds at
+the channel mouths.
 
 10.4 RTL freeze
 ---------------
