@@ -27,6 +27,14 @@ the top with 30, metal density included at the top. The IR budget across
 the levels and every measurement of ``make measure`` passed in the same
 run.
 
+Release 1.4 keeps release 1.3's partition and signal pins. It changes the
+top's hold cells and feeds the supply rails at the channel mouths. Its
+layout is run R29, a clean ``make signoff`` of commit ``0e3a4ae``. The
+hold, IR drop, flat timing and clock figures below are run R29's where a
+table or sentence names that run. They were measured on the build of run
+R27, whose final DEFs are the same as run R29's byte for byte at both
+levels.
+
 The outline is given below.
 
 .. table:: Outline, run R22
@@ -78,9 +86,9 @@ largest difference between a port register of the block and that mean.
    ``scan_clk``, ``shift``     3.61 ns    2.27 ns    1.52 ns    within 0.132 ns
    ==========================  =========  =========  =========  ==================
 
-``core_clk`` reaches every register of the block within 3.33 ns of its pin at
-the slow corner, with a skew of 0.21 ns outside the scheduled SRAM offsets
-(flat timing of run R22).
+``core_clk`` reaches every register of the block within 3.41 ns of its pin
+at the slow corner, with a skew of 0.18 ns outside the scheduled SRAM
+offsets (flat timing of run R29, 3.33 ns and 0.21 ns in run R22).
 
 2.3 Phase of ``cfg_clk``
 ------------------------
@@ -104,23 +112,24 @@ setup of the paths from ``cfg_clk`` to ``core_clk`` and from the hold of
 the paths back, and an early edge the opposite, so each tolerance is 0.15 ns
 plus the smaller of those two slacks.
 
-.. table:: Worst slack between ``cfg_clk`` and ``core_clk``, and phase tolerance, run R22
+.. table:: Worst slack between ``cfg_clk`` and ``core_clk``, and phase tolerance, run R29
 
    ==================================  =========  =========  =========
    Figure                              Slow       Typical    Fast
    ==================================  =========  =========  =========
-   ``cfg_clk`` to ``core_clk`` setup   4.045 ns   5.257 ns   5.940 ns
-   ``cfg_clk`` to ``core_clk`` hold    0.831 ns   0.428 ns   0.226 ns
-   ``core_clk`` to ``cfg_clk`` setup   1.010 ns   3.380 ns   4.784 ns
-   ``core_clk`` to ``cfg_clk`` hold    0.927 ns   0.495 ns   0.246 ns
-   Tolerance, ``cfg_clk`` late         1.077 ns   0.645 ns   0.396 ns
-   Tolerance, ``cfg_clk`` early        0.981 ns   0.578 ns   0.376 ns
+   ``cfg_clk`` to ``core_clk`` setup   2.655 ns   4.600 ns   5.619 ns
+   ``cfg_clk`` to ``core_clk`` hold    0.681 ns   0.325 ns   0.140 ns
+   ``core_clk`` to ``cfg_clk`` setup   0.465 ns   3.345 ns   4.885 ns
+   ``core_clk`` to ``cfg_clk`` hold    1.102 ns   0.589 ns   0.305 ns
+   Tolerance, ``cfg_clk`` late         1.252 ns   0.739 ns   0.455 ns
+   Tolerance, ``cfg_clk`` early        0.615 ns   0.475 ns   0.290 ns
    ==================================  =========  =========  =========
 
 The fast corner binds in both directions. The chip clock block must hold
 the ``cfg_clk`` pin within 0.15 ns of the ``core_clk`` pin, the spread
 that the constraints allow for. Beyond that the block still meets timing,
-without margin, up to 0.396 ns late and 0.376 ns early. The hold of the
+without margin, up to 0.455 ns late and 0.290 ns early (0.396 ns and
+0.376 ns in run R22). The hold of the
 ``cfg_clk`` registers that take the status of the core (``core_clk`` to
 ``cfg_clk``) and of the ``core_clk`` registers that take the configuration
 (``cfg_clk`` to ``core_clk``) sets the fast figures.
@@ -139,18 +148,18 @@ at the pin is the stricter one for hold. The delay T of the trunk from the
 block's ``smp_clk`` pin to the partition pins is listed below, early and
 late, as the timing of the top uses them.
 
-.. table:: ``smp_clk`` trunk delay T, block pin to partition pins, run R22
+.. table:: ``smp_clk`` trunk delay T, block pin to partition pins, run R29
 
    ==========  ===================  ===================
    Corner      T early              T late
    ==========  ===================  ===================
-   Slow        0.746 to 0.752 ns    0.847 to 0.854 ns
-   Typical     0.477 to 0.484 ns    0.543 to 0.551 ns
-   Fast        0.326 to 0.333 ns    0.372 to 0.380 ns
+   Slow        0.764 to 0.772 ns    0.867 to 0.876 ns
+   Typical     0.476 to 0.483 ns    0.542 to 0.550 ns
+   Fast        0.316 to 0.321 ns    0.361 to 0.367 ns
    ==========  ===================  ===================
 
 Channels 0 and 1 have the longer trunk and channels 2 and 3 the shorter,
-by at most 8 ps. Against the block's ``smp_clk`` pin the sample window is
+by at most 9 ps. Against the block's ``smp_clk`` pin the sample window is
 therefore [0.8 + T, 4.0 + T] ns: the hold side counts from the early edge
 and the setup side from the late one. The capture block must launch the
 samples so that they change at the block's pins no earlier than the start
@@ -158,14 +167,14 @@ and settle no later than the end of the window below, measured from the
 ``smp_clk`` edge at the block's pin, for every channel. The chip team
 balances the capture block's clock to it.
 
-.. table:: Sample window against the block's ``smp_clk`` pin, all channels, run R22
+.. table:: Sample window against the block's ``smp_clk`` pin, all channels, run R29
 
    ==========  ===========  ===========
    Corner      Start        End
    ==========  ===========  ===========
-   Slow        1.552 ns     4.847 ns
-   Typical     1.284 ns     4.543 ns
-   Fast        1.133 ns     4.372 ns
+   Slow        1.572 ns     4.867 ns
+   Typical     1.283 ns     4.542 ns
+   Fast        1.121 ns     4.361 ns
    ==========  ===========  ===========
 
 Inside each partition the ``smp_clk`` tree reaches 320 registers, two spare
@@ -174,20 +183,20 @@ below from flat timing of both levels. The partition's ``smp_clk`` tree is
 not delayed to match its ``core_clk`` tree. Only the sample FIFO of each
 partition crosses between ``smp_clk`` and ``core_clk``.
 
-.. table:: ``smp_clk`` insertion delay to the partitions' registers, run R22
+.. table:: ``smp_clk`` insertion delay to the partitions' registers, run R29
 
    ==========  ==================  ==================  ==================
    Corner      Earliest            Mean                Latest
    ==========  ==================  ==================  ==================
-   Slow        1.465 to 1.471 ns   1.581 to 1.588 ns   1.698 to 1.705 ns
-   Typical     0.940 to 0.947 ns   1.015 to 1.023 ns   1.091 to 1.100 ns
-   Fast        0.638 to 0.645 ns   0.690 to 0.698 ns   0.744 to 0.752 ns
+   Slow        1.499 to 1.509 ns   1.618 to 1.628 ns   1.734 to 1.744 ns
+   Typical     0.938 to 0.946 ns   1.014 to 1.022 ns   1.090 to 1.099 ns
+   Fast        0.621 to 0.627 ns   0.672 to 0.679 ns   0.725 to 0.732 ns
    ==========  ==================  ==================  ==================
 
 The figures of sections 2.3 and 2.4 come from ``make measure`` on the
-routed levels of release 1.3 (run R22), with the flow's own extraction at
-every corner, which counts the metal fill (section 5.5), and each partition
-timed by its Liberty view, as sign-off times the top. ``make measure`` fails when it cannot measure one of them.
+routed levels of release 1.4 (run R29), with the flow's own extraction at
+each corner's RC, which counts the metal fill (section 5.5), and each
+partition timed by its Liberty view with the fill. ``make measure`` fails when it cannot measure one of them.
 
 3. Resets
 =========
@@ -312,26 +321,32 @@ The specification allows a static drop of 3% of the supply per rail and
 shares it out as 1.5% for the top's grid and 1.5% for the partition's own
 grid, the limits that sign-off applied at each level. Both were judged with
 ideal supplies at the strap ends, so the drop of the chip's grid up to those
-ends is not in these figures. The figures are listed below.
+ends is not in these figures. The figures of release 1.4 are listed
+below, from the sign-off drop analysis of both levels on the layout of run
+R29, beside those of release 1.3.
 
-.. table:: Static IR drop, run R22
+.. table:: Static IR drop, runs R29 and R22
 
-   ======================================================  =========  =========
-   Figure                                                  VDD        VSS
-   ======================================================  =========  =========
-   Top's grid, worst cell                                  0.363%     0.241%
-   Partition's own grid, worst cell                        0.058%     0.058%
-   Top at a partition pin plus the partition's own, worst  0.127%     0.120%
-   Left to the chip's grid within 3%                       2.64%      2.76%
-   ======================================================  =========  =========
+   ======================================================  =========  =========  =========  =========
+   Figure                                                  VDD, R29   VSS, R29   VDD, R22   VSS, R22
+   ======================================================  =========  =========  =========  =========
+   Top's grid, worst cell                                  0.271%     0.266%     0.363%     0.241%
+   Partition's own grid, worst cell                        0.058%     0.058%     0.058%     0.058%
+   Top at a partition pin plus the partition's own, worst  0.127%     0.120%     0.127%     0.120%
+   Left to the chip's grid within 3%                       2.73%      2.73%      2.64%      2.76%
+   ======================================================  =========  =========  =========  =========
 
-The worst drop of both rails lies in the top, at buffers of the
-``core_clk`` trunk beside the partition column (VDD at y = 2653.05 um and
-VSS at y = 888.69 um). The share left to the chip is 3% less the block's
-worst figure for that rail, and rests on the workload above.
+In run R29 the worst drop of both rails lies in the top, at the middle
+branch buffer of the ``core_clk`` trunk, ``core_clk_trunk_center``, in the
+gap at the middle channel's mouth, 3.25 mV on VDD and 3.19 mV on VSS. The share left to the chip is 3% less the block's worst figure for
+that rail, and rests on the workload above. The rest of this section
+describes how release 1.3's figures arose and what the supply feeds at the
+mouths changed.
 
-The two worst cells are the trunk's branch buffers at the channel mouths:
-``core_clk_trunk_center_1`` between ``u_channel0`` and ``u_channel1``, and
+In run R22 the worst drop of both rails lay at buffers of the ``core_clk``
+trunk beside the partition column (VDD at y = 2653.05 um and VSS at
+y = 888.69 um). The two worst cells were the trunk's branch buffers at the
+channel mouths, ``core_clk_trunk_center_1`` between ``u_channel0`` and ``u_channel1``, and
 ``core_clk_trunk_center_0`` between ``u_channel2`` and ``u_channel3``. Each
 is an ``sg13g2_buf_16`` that draws 61 to 64 uW (51 to 53 uA) and stands in
 the 15.12 um gap east of the partitions. No supply via may stand there, so
@@ -419,9 +434,10 @@ the grid cannot bring it closer within the rules. With R22's decap cells
 also replaced by fill cells, the new grid gives 0.228% on VDD and 0.224% on
 VSS, both at the middle buffer. With the new grid the
 top routed to zero overflow and no router violation, and no supply via lies
-in the gap within the mouth reach. These figures are not yet from a
-sign-off run of the new grid, and the share left to the chip above rests on
-R22's figures until then.
+in the gap within the mouth reach. Run R29 has the new grid with its own
+cells and currents. Its worst VDD drop is 0.271%, below the 0.322% of the
+table above, and its VSS drop is 0.266%, above release 1.3's 0.241%. Both
+now lie at the middle buffer.
 
 4.5 Current density of the grid
 -------------------------------
@@ -713,9 +729,9 @@ are given instead.
    Flip-flop setup, top                   0.298 ns            0.333 ns            at least 0
    =====================================  ==================  ==================  ===============
 
-Without fill the flat hold at the fast corner would miss by 3 ps, so the
-block's hold margin rests on the fill being present. A change at chip level
-that removes fill over the block is therefore not allowed. A metal-only
+Without fill the flat hold of release 1.3 at the fast corner would miss
+by 3 ps, so its hold margin rested on the fill being present. A change at
+chip level that removes fill over the block is not allowed. A metal-only
 change inside the block clears and refills the fill only where it
 reroutes.
 
@@ -741,26 +757,79 @@ without fill, on a path inside the top into the scan data pin of
 the partition's correlator (``u_correlator.g_lane[1].u_lane.acc_re_q[21]``),
 which sign-off, without fill, passes.
 
+Release 1.4 is compared below with release 1.3, both at each corner's RC
+(runs R24 and R29). The hold share is the top's, and the IR drop is the
+top's worst cell from sign-off's drop analysis.
+
+.. table:: Release 1.3 and release 1.4 at each corner's RC, runs R24 and R29
+
+   =====================================  ==============  ===========  ==============  ===========
+   Margin                                 1.3, fill       1.3, none    1.4, fill       1.4, none
+   =====================================  ==============  ===========  ==============  ===========
+   Flat hold, ``core_clk``, fast corner   -0.002 ns       -0.017 ns    +0.065 ns       +0.065 ns
+   Flat hold, ``scan_clk``, fast corner   -0.002 ns       -0.017 ns    +0.065 ns       +0.057 ns
+   Flip-flop setup, partition             -0.095 ns       0.054 ns     -0.095 ns       0.054 ns
+   Flip-flop setup, top                   0.168 ns        0.238 ns     -0.042 ns       0.132 ns
+   Hold buffers, top                      2.00%                        1.49%
+   IR drop, top, VDD and VSS              0.363%, 0.241%               0.271%, 0.266%
+   =====================================  ==============  ===========  ==============  ===========
+
+Release 1.4 meets the +0.011 ns hold floor in both modes with and without
+fill, so its hold margin no longer rests on the fill. The worst path
+depends on the fill. In mode ``func`` with fill it runs from the spare
+flip-flop ``spare_29_sdfrbpq_0`` to a scan data pin in ``u_fft.u_stage2``,
+and without fill into the corner-turn SRAM data input of ``u_channel2``.
+In mode ``shift`` it lies in the capture FIFO of ``u_channel3`` with fill,
+and starts at the input ``axi_araddr[11]`` without.
+
+Setup at the slow corner with fill misses at both levels, by 0.095 ns at
+the same correlator flip-flop of the partition and by 0.042 ns at the top
+(``u_fft.u_twiddle2.rounded_im[15]``). Without fill both pass. Sign-off
+extracts without fill and does not see either miss, and both stand in the
+pending list.
+
+Sign-off of the top reads partition views extracted as sign-off extracts
+both levels, at each corner's RC without fill, while the flow and ``make
+measure`` keep the views with fill. Read with fill, the partition's slow
+view gave its ``core_clk`` pin a minimum period of 7.770 ns against the
+7.692 ns period, from the correlator path above, and the top's sign-off
+failed on it in run R27 (-0.078 ns). Without fill the minimum
+period is 7.618 ns, and the partition's own sign-off passes the same path.
+
 5.6 Hold cells and room for a late change
 -----------------------------------------
 
-Hold buffers may take at most 2% of each level's standard-cell area. Their
-share in run R22 and the area left within the limit are listed below.
+Hold buffers may take at most 2% of each level's standard-cell area, and
+release 1.4 aims at 1.8%. The share in run R29 and the room left are
+listed below, in um2 and in hold buffers of 14.5 um2, the size of
+``sg13g2_dlygate4sd2_1``.
 
-.. table:: Hold buffers, run R22
+.. table:: Hold buffers and room, run R29
 
-   ===========  ======  ============  ==============  =======  ================
-   Level        Cells   Area          Standard cells  Share    Left within 2%
-   ===========  ======  ============  ==============  =======  ================
-   Partition    202     2,703.5 um2   605,940.7 um2   0.45%    about 9,400 um2
-   Top          936     11,011.6 um2  551,361.7 um2   1.997%   15.6 um2
-   ===========  ======  ============  ==============  =======  ================
+   ===========  =====  ===========  =============  ======  ======================  ======================
+   Level        Cells  Area         Standard       Share   Left within 2%          Left within 1.8%
+                                    cells
+   ===========  =====  ===========  =============  ======  ======================  ======================
+   Partition    202    2,703.5 um2  605,940.7 um2  0.45%   9,415.3 um2, 648 cells  8,203.4 um2, 565 cells
+   Top          813    8,099.5 um2  542,616.3 um2  1.49%   2,752.8 um2, 189 cells  1,667.6 um2, 114 cells
+   ===========  =====  ===========  =============  ======  ======================  ======================
 
-``make measure`` prints the top's share as 2.00%. The 15.6 um2 left at the
-top is about one hold buffer. Release 1.2 held 1.97% at the top (run R19).
-A late change at the top that needs hold cells therefore needs hold
-recovery first, at paths whose routed slack shows their hold cells to be
-surplus. The partition has room for such a change.
+The partition is the same as in release 1.3. At the top, release 1.3 held
+936 cells, 11,011.6 of 551,361.7 um2 (1.997%, run R22), which left 15.6 um2,
+about one hold buffer. Release 1.4 leaves room for 114 buffers within its
+1.8% target and 189 within the limit.
+
+The top's routed slack shows more room still. By the hold classes of run
+R29, 623 of the top's 813 hold cells, 5,350.7 um2 or 0.986% of its
+standard-cell area, are surplus, because their paths keep their hold
+without them. Most of them (468 cells) stand on the sample inputs to the
+partitions, on the partition outputs to top registers and on scan data
+between top registers, every cell of the first two groups included. They
+were not removed,
+because the release meets its 1.8% target with them. A late change at the
+top that needs more hold cells than the room above can take them back
+first, at those paths.
+
 
 6. Test
 =======
@@ -934,8 +1003,15 @@ The items below rest on a model or were not checked in run R22.
   because it leaves out the vias' resistance (run R24). The partition's
   Liberty views and ``make measure`` rest on it.
 - Sign-off's extraction leaves the metal fill out, so sign-off's timing and
-  the SPEF views do not count it. The partition's Liberty views, the flow's
-  parasitics and ``make measure`` count it (section 5.5).
+  the SPEF views do not count it. The partition's Liberty views in the
+  flow, the flow's parasitics and ``make measure`` count it, and the top's
+  sign-off reads partition views without it (section 5.5). With the fill,
+  setup at the slow corner misses by 0.095 ns in the partition and by
+  0.042 ns at the top in run R29.
+- ``make measure`` checks the scheduled SRAM clock offsets with the flow's
+  extraction. With sign-off's parasitics one accumulator SRAM clock lies
+  0.174 ns below its plan in run R29, beyond the 0.15 ns of the
+  specification (the Rectorite-PCA clock skew schedule, section 2.1).
 - The top's own LEF and Liberty views are abstract models and were not
   judged by sign-off. The ``smp_clk`` pin's clock path in the top's
   Liberty view was last read in run R14 (section 7).
@@ -946,8 +1022,8 @@ The items below rest on a model or were not checked in run R22.
   density is recorded from one run of the kit's rules (section 5.4).
 - The phase tolerance, the ``smp_clk`` trunk delay, the sample window and
   the ``smp_clk`` insertion delay of sections 2.3 and 2.4 rest on the
-  flow's nominal extraction at every corner, with fill, as run R22 measured
-  them. ``make measure`` now reads each corner's RC for them, with fill.
+  flow's extraction at each corner's RC, with fill, as run R29 measured
+  them. Sign-off's parasitics were not used for them.
 - Scan is timed in shift mode only. No test patterns have been generated.
   A shift simulation through every chain (``make scan-shift-pca_channel``
   and ``scan-shift-pca_top``) passed 6 of 6 and 30 of 30 chains on the
