@@ -250,9 +250,10 @@ capacitance of the partition's slow Liberty view (55.3 fF for
 with the branch buffer's input capacitance as load (17.3 fF for
 ``sg13g2_buf_16``, the top of its rise range in the kit's slow Liberty).
 The wire values are the clock wire RC of the platform, 2.486 ohm and
-0.145 fF per um. The merges of run R29, from the top's clock tree log, give the points
-below. The log does not print the loads, but the delay that it prints
-below each merge agrees with them.
+0.145 fF per um. The merges of run R29, from the top's clock tree log,
+give the points below. The log does not print the loads, but the delay
+that it prints below each merge agrees with them (0.098 ns below each
+pair and 0.275 ns below the centre).
 
 .. table:: core_clk merge points, run R29 (x = 1,772.04 um)
 
