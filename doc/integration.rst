@@ -439,6 +439,12 @@ cells and currents. Its worst VDD drop is 0.271%, below the 0.322% of the
 table above, and its VSS drop is 0.266%, above release 1.3's 0.241%. Both
 now lie at the middle buffer.
 
+.. figure:: images/pca_top_drop_R29.png
+   :width: 100%
+
+   Static drop on Metal1 around the north and south branch buffers, run
+   R29 (``make drop-map DROP_RUN=R29``). Each map has its own scale.
+
 4.5 Current density of the grid
 -------------------------------
 
