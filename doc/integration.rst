@@ -736,8 +736,10 @@ are given instead.
    =====================================  ==================  ==================  ===============
 
 Without fill the flat hold of release 1.3 at the fast corner would miss
-by 3 ps, so its hold margin rested on the fill being present. A change at
-chip level that removes fill over the block is not allowed. A metal-only
+by 3 ps, so its hold margin rested on the fill being present. Release 1.4
+keeps +0.057 ns or more without fill, so its hold no longer does. A change
+at chip level that removes fill over the block is still not allowed,
+because every metal layer then falls under its density minimum. A metal-only
 change inside the block clears and refills the fill only where it
 reroutes.
 

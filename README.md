@@ -33,42 +33,41 @@ empty folder and run `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release`.
 The thread count is part of the recipe, because the layout repeats exactly
 only at a fixed count.
 
-**Release 1.3.** Release 1.3 (commit `03228b9`, flow of `df7b604`) keeps release 1.2's function, every cycle
-that a port shows, the floorplan, the spare cells and the ECO scripts, and
-adds what a mask shop and a chip team check next. Each level is filled
-after routing, in its database and in its GDS, with the project's own
-rules and keep-outs (SRAMs, pins, spare groups' Metal1 and Metal2, cell
-outlines for Activ), and the top fills TopMetal2 over the whole die.
-Density is judged by sign-off on the top's merged GDS. The partition's
-abstract gives each pin's port the wire that leaves it, so the top routes
-with no router marker. `make measure` holds every grid segment and via to
-the kit's current-density limits. The write-queue case that no run drove
-cannot occur with the RTL's timing, and `make probe-write-queue` shows
-that the queue peaks at six of its eight entries.
+**Release 1.4.** Release 1.4 (commit @RELEASE@, flow of `0e3a4ae`) keeps
+release 1.3's function, every cycle that a port shows, the floorplan, the
+fill and density, the spare cells and the ECO scripts, and freezes what a
+chip team integrating the block relies on. Every signal pin of both levels
+is placed from a committed pin plan (`flow/LEVEL/pins.csv`, made from
+release 1.3's run R22), and `make check-pins` holds the routed DEFs, the
+partition's abstract and the hand-off LEFs to it. Release 1.4's pins equal
+release 1.3's. Flat timing, the setup margins, the interface figures and
+the partition's views are extracted at each corner's own RC as sign-off's
+corners are (capacitance times 0.88 fast and 1.12 slow), with and without
+fill, and flat hold at the fast corner is gated at +0.011 ns in both
+modes. The top's hold repair no longer pads the shift outputs by 0.30 ns,
+which took its hold cells from 1.997% to 1.49%, and flat hold at the fast
+corner keeps +0.065 ns with fill and +0.057 ns without, where release 1.3
+read -0.002 ns and -0.017 ns at the same RC (run R24). TopMetal1 feeds
+from the nearest TopMetal2 straps, outside the channel mouths, took the
+top's worst static drop from 0.363% to 0.271% (VDD).
 
-One `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` from a clean clone
-of commit `df7b604` (run R22, nothing else on the machine) gave SIGNOFF
-PASS at both levels (29 and 30 checks, density in at the top, 93 min), the
-IR budget passed and every project measurement passed with fill counted:
-flat hold +0.014 ns (fast), top hold cells 1.997% (2.00%), partition
-insertion 1.784 ns, CT offsets 0.647 to 0.728 ns, ACC offsets 0.688 to
-0.802 ns, worst grid current 0.47 of its limit (a Metal1 cell pin, own
-script, estimate at 125 C). The release bars passed on R22's databases at
-both levels (30 and 31 checks). `make handoff HANDOFF_RUN=R22` shipped
-the filled GDS and the views, and `make skew-report SKEW_RUN=R22` wrote
-the figures of the clock structure document. The ECO rehearsal on the
-filled partition (run R23) showed that the router, working on a filled
-database, moved other nets' wires into the fill's spacing. The ECO stage
-now sets the fill aside while routing, clears and refills it only around
-the rerouted nets, and fails if any other net changes. Run again with that
-stage, the ECO configurations gave SIGNOFF PASS at the partition and at
-the top (30 checks each), with no cell added, removed or moved and every
-project measurement passing. The figures of the integration notes, the
-clock structure document and the specification are R22's, except where
-another run is named.
+@R29_SUMMARY@
 
-Release 1.2 is rebuilt from its flow commit `ea27d0f` and release 1.1 from
-`6963d9b`, as the paragraph above says.
+The table below compares release 1.3 under the corrected extraction with
+release 1.4.
+
+| Figure | Release 1.3 (R22, R24) | Release 1.4 (R29) |
+|---|---|---|
+| Flat hold, fast corner, with fill | -0.002 ns | +0.065 ns |
+| Flat hold, fast corner, without fill | -0.017 ns | +0.057 ns |
+| Top hold cells, share | 1.997% | 1.49% |
+| Top static drop, VDD / VSS | 0.363% / 0.241% | 0.271% / 0.266% |
+| Pins moved | 203 of 383 since 1.2 | none since 1.3 |
+
+Release 1.3 is rebuilt from its flow commit `df7b604`: clone the
+repository, `git checkout df7b604`, link `build/` to an empty folder and
+run `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`. Release 1.2 is
+rebuilt from `ea27d0f` and release 1.1 from `6963d9b` in the same way.
 
 **Open.**
 - The die: 8.225 mm2 against the 7.0 mm2 of the requirements' size
@@ -77,25 +76,27 @@ Release 1.2 is rebuilt from its flow commit `ea27d0f` and release 1.1 from
   0.32 mm2 at the top, and the strip rule sets the top's width, so the
   outline is not expected at fixed function (`signoff/pending`,
   specification 9.4).
-- Hold cells at the top: 1.997% against the 2% limit, so about one hold
-  buffer of room is left for a late change (release 1.2: 1.97%). No hold
-  cell was recovered in this release.
-- Flat hold at the fast corner (+0.014 ns) rests on the fill. Without fill
-  in the extraction it reads -0.003 ns (`make measure-nofill`).
-- Sign-off's own extraction leaves fill out, so its timing and SPEF do not
-  count it. The flow's extraction does, and the partition's views and
-  `make measure` rest on it.
+- Setup at the slow corner's RC with fill counted: the partition's
+  correlator path reads -0.095 ns and the top's FFT twiddle path
+  -0.042 ns (+0.054 and +0.132 ns without fill, as sign-off extracts).
+  Sign-off cannot see the fill, so both stand in `signoff/pending` (own
+  script, run R29). Setup margins in the repair moved the miss or broke
+  the top's global route at a partition pin (run R26).
+- Sign-off's extraction leaves fill out, so the top's sign-off reads the
+  partition's views extracted without fill, while the flow and
+  `make measure` count it.
+- The top's hold repair still places cells that routed slack shows to be
+  surplus: 623 cells, 5,350.7 um2 (0.99%), most on the sample inputs in
+  shift mode and the partition outputs (run R27, the layout of R29). They
+  were not removed, and the cause of the repair on the sample inputs was
+  not traced.
 - Dynamic IR drop is not analysed. The grid's current limits at 125 C are
   derated from the kit's 105 C figures with typical, not the kit's,
   values, and the kit gives no limits for alternating current, so clock
   wires are held to none.
-- The worst static drop of the top moved to the `core_clk` trunk buffers
-  between the partitions (0.363% on VDD, release 1.2: 0.216%), inside the
-  top's 1.5% share. Its cause was not traced.
-- Pin positions are not frozen between releases. The pin placer sets all
-  but the sample and clock pins within their edge's range, and 203 of the
-  385 signal pins stand elsewhere than in release 1.2, on the same edges
-  (integration notes, section 5.2).
+- The top's worst static drop stands at the south channel mouth (0.271%
+  VDD, 0.266% VSS), where the rule of no supply via within 50 um of a
+  mouth leaves the feed 43 to 49 um away (integration notes, section 4.4).
 - Testbench survivors are listed with their reasons in
   [tb/README.rst](tb/README.rst). The write-queue mutant survives because
   the queue never fills.
@@ -120,13 +121,23 @@ Make `build/` a link to a folder with room for the databases, then:
     make finish-pca_top # clock trees, routing and GDS of both levels
     make measure        # the project's own measurements
     make signoff        # every level to GDS, sign-off, then the measurements
-    make handoff HANDOFF_RUN=R22   # views for integration from a signed-off run
+    make handoff HANDOFF_RUN=R29   # views for integration from a signed-off run, pin check included
     make skew-report    # scheduled SRAM clock offsets and their hold cost
     make measure-nofill # the same measurements with fill left out of extraction
     make probe-routed-check   # the routed check must fail on an idle buffer
     make probe-grid-em        # the grid current check must fail on a narrowed strap
     make probe-abstract-check # the abstract check must fail on the raw abstract
     make probe-write-queue    # the corner-turn write queue never fills
+    make check-pins           # routed DEFs and the partition's abstract against the pin plan
+    make probe-pins-check     # the pin check must fail on one pin moved one track
+    make probe-flat-hold-gate # the flat hold gate must fail with one hold cell bypassed
+    make hold-classes HOLD_RUN=R29  # the top's hold cells by repaired path, with their surplus
+    make hold-surplus         # the surplus taken out together must keep the floor
+    make probe-hold-surplus   # the surplus check must fail with every hold cell out
+    make drop-map DROP_RUN=R29      # the top's drop around the channel mouths
+    make check-mouth-vias     # no supply via in the gap near a channel mouth
+    make probe-mouth-vias     # the mouth check must fail on one via in the gap
+    make eco-rehearsal-pins   # the ECO result against the pin plan
 
 The test command is `make ci`. It checks the lock, the reference model and
 the generated cases, runs the testbench on the RTL at both levels through
