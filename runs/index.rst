@@ -82,4 +82,15 @@ Hold, overflow and DRC counts appear once routing is part of the flow.
                       no change
    R26   working      hold room trials,     flat     -0.095    n/a       0.065   0         n/a   0.543 cells
                       release 1.4 setting
+   R27   ``0590ca2``  whole sign-off,       channel  0.000     0.000     0.093   0         0     0.606 cells
+                      passed
+   R27   ``0590ca2``  whole sign-off,       top      -0.078    n/a       0.076   0         0     0.543 cells
+                      failed, stopped
+   R28   ``ab1903e``  ECO rehearsal         channel  0.000     0.000     0.093   n/a       0     0.606 cells
+   R29   ``0e3a4ae``  whole sign-off,       channel  0.000     0.000     0.093   0         0     0.606 cells
+                      release bars,
+                      release 1.4
+   R29   ``0e3a4ae``  whole sign-off,       top      0.000     0.000     0.076    0         0     0.543 cells
+                      release bars,
+                      release 1.4
    ====  ===========  ====================  =======  ========  ========  ======  ========  ====  ===========

@@ -38,7 +38,42 @@ Run R29 was ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` from a
 clean clone of commit ``0e3a4ae`` with an empty build folder. Its final
 DEFs are byte for byte those of run R27 at both levels.
 
-@R29_SIGNOFF@
+The sign-off part took 101 minutes (00:16 to 01:57) and the make exited
+2, because the grid current check of ``make measure`` stopped on the
+top's new via stacks (section 7). Unlike run R22 it did not run alone:
+from its second minute, run R28, the partition's release bar, the top's
+release bar (from 01:40) and short measurements on run R27's databases
+ran beside it at lower priority. Its results do not depend on the load,
+and its final DEFs equal run R27's, which ran alone.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1504 s
+   PASS  mutants      2 of 2 items passed, 1983 s
+   SIGNOFF PASS pca_channel: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   PASS  slack        48 of 48 items passed, 666 s
+   PASS  ir           2 of 2 items passed, 1673 s
+   PASS  drc          3 of 3 items passed, 2366 s
+   PASS  mutants      2 of 2 items passed, 3576 s
+   SIGNOFF PASS pca_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+   IR BUDGET PASS
+
+.. table:: Main figures of R29
+
+   ===================================  ===============  ===========  ===========
+   Figure                               ``pca_channel``  ``pca_top``  R22
+   ===================================  ===============  ===========  ===========
+   Worst setup slack, all corners       0.000 ns         0.000 ns     0.000 ns
+   Worst hold slack, all corners        0.093 ns         0.076 ns     0.093 / 0.036
+   Flat hold, fast corner, fill                          0.065 ns     -0.002 ns
+   Hold buffers, share                  0.45%            1.49%        0.45 / 2.00%
+   Static IR drop, worst rail           0.058%           0.271%       0.058 / 0.363%
+   Power, typical, workload             12.73 mW         64.39 mW     12.73 / 64.59
+   Standard-cell area                   605,940 um2      542,616 um2  605,940 / 551,362
+   ===================================  ===============  ===========  ===========
+
+The R22 column of flat hold is release 1.3 at each corner's RC (run R24).
+The partition is cell for cell release 1.3's.
 
 3. Pins
 =======
@@ -47,7 +82,19 @@ Both levels place every signal pin from the pin plan, which
 ``flow/pin_plan.py`` made from run R22's routed DEFs. ``make check-pins``
 compares the routed DEFs and the partition's abstract with it:
 
-@R29_PINS@
+.. code-block:: text
+
+   PASS   DEF build/pca_channel/final.def: 141 pins as planned
+   PASS   LEF build/pca_channel/pca_channel.lef (pca_channel): 141 pins as planned
+   pins moved: none
+   PASS   DEF build/pca_top/final.def: 383 pins as planned
+   pins moved: none
+   PASS   LEF build/handoff/pca_channel/pca_channel.lef (pca_channel): 141 pins as planned
+   PASS   LEF build/handoff/pca_top/pca_top.lef (pca_top): 383 pins as planned
+
+The last two lines are from ``make handoff HANDOFF_RUN=R29``.
+``make probe-pins-check`` fails as it must, on ``scan_in[0]`` moved one
+track north.
 
 No pin moved from release 1.3.
 
@@ -119,7 +166,32 @@ overflow.
 7. Measurements
 ===============
 
-@R29_MEASURE@
+``make measure`` in run R29 failed the top's grid current item on the
+check's own fault: the via stacks under the mouth feeds join their cuts
+on Metal5 with no wire, and the script knew a via only by its cuts.
+Commit ``ab1903e`` counts a via's own metal, and ``make measure-em`` on
+R29's databases then passed at both levels (worst ratio 0.417, a Metal1
+decap pin at the top, and 0.245 in the partition). Every other item
+passed, with fill counted and without it, apart from setup at the slow
+corner's RC with fill:
+
+.. code-block:: text
+
+   MEASURE FAIL  flip-flop setup slack, pca_channel func                 -0.095 ns   limit at least 0.000 ns, at u_correlator.g_lane[1].u_lane.acc_re_q[21]$_DFF_PN0_/D
+   MEASURE FAIL  flip-flop setup slack, pca_top func                     -0.042 ns   limit at least 0.000 ns, at u_fft.u_twiddle2.rounded_im[15]$_DFF_PN0_/D
+   MEASURE FAIL  core_clk setup slack, flat func slow                    -0.095 ns   limit at least 0.000 ns
+   MEASURE PASS  hold buffer area, pca_top                                  1.49 %   limit 2.0 % (813 cells, 8099.5 of 542616.3 um2)
+   MEASURE PASS  core_clk hold slack, flat func fast                      0.065 ns   limit at least 0.011 ns
+   MEASURE PASS  scan_clk hold slack, flat shift fast                     0.065 ns   limit at least 0.011 ns
+   MEASURE PASS  arrival spread, u_channel*/core_clk                      0.005 ns   limit 0.150 ns
+
+Without fill the same three items read +0.054, +0.132 and 0.000 ns. The
+misses stand in ``signoff/pending``. ``core_clk`` insertion was 3.337 ns
+at the top tree and 3.412 ns flat, skew 0.182 ns flat, and latency 88
+cycles. ``make probe-flat-hold-gate`` failed as it must, with
+``hold11161`` bypassed (-0.082 ns), and ``make hold-surplus`` kept every
+view at +0.011 ns with the 623 surplus cells out, while
+``make probe-hold-surplus`` failed with every hold cell out.
 
 8. Not checked
 ==============

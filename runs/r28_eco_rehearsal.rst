@@ -1,0 +1,46 @@
+.. ===========================================================================
+.. r28_eco_rehearsal.rst : ECO rehearsal on release 1.4's partition
+.. ===========================================================================
+
+=============================================
+R28: ECO rehearsal on release 1.4's partition
+=============================================
+
+1. Run
+======
+
+Run R28 rebuilt both levels from a clean clone of commit ``ab1903e`` on
+4 threads, at lowest priority beside run R29. Its final DEFs are byte for
+byte those of run R29, so the rehearsal stands on release 1.4's
+databases. ``make eco-rehearsal`` then applied the rehearsal patch with
+the ECO scripts of release 1.3, unchanged in form.
+
+2. Change
+=========
+
+The patch took the same three cells of spare group 21 as in runs R20 and
+R23 and rerouted 8 nets. The fill was set aside while the router worked,
+cleared in 8 regions around the rerouted nets (6,084 shapes) and put back
+elsewhere unchanged (293,597 shapes). The router reported no violation.
+
+.. code-block:: text
+
+   spare_21_sdfrbpq_0   sdfrbpq   671.28  542.43  register u_peak.done_hold_q$_DFF_PN0_
+   spare_21_inv_1       inv       683.52  546.21  gate0 of u_peak.done_q$_DFF_PN0_/D
+   spare_21_nor2_0      nor2      685.44  546.21  gate1 of u_peak.done_q$_DFF_PN0_/D
+   Worst hold of the change, placement estimate: 0.193 ns at u_peak.done_q$_DFF_PN0_/D
+
+``make eco-rehearsal-pins`` found both levels' pins as planned:
+
+.. code-block:: text
+
+   PASS   DEF build/eco/pca_channel/final.def: 141 pins as planned
+   PASS   LEF build/eco/pca_channel/pca_channel.lef (pca_channel): 141 pins as planned
+   pins moved: none
+   PASS   DEF build/eco/pca_top/final.def: 383 pins as planned
+   pins moved: none
+
+3. Sign-off
+===========
+
+@ECO_SIGNOFF@

@@ -33,7 +33,7 @@ empty folder and run `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release`.
 The thread count is part of the recipe, because the layout repeats exactly
 only at a fixed count.
 
-**Release 1.4.** Release 1.4 (commit @RELEASE@, flow of `0e3a4ae`) keeps
+**Release 1.4.** Release 1.4 (flow of `0e3a4ae`, named by its commit in the table above) keeps
 release 1.3's function, every cycle that a port shows, the floorplan, the
 fill and density, the spare cells and the ECO scripts, and freezes what a
 chip team integrating the block relies on. Every signal pin of both levels
@@ -51,7 +51,23 @@ read -0.002 ns and -0.017 ns at the same RC (run R24). TopMetal1 feeds
 from the nearest TopMetal2 straps, outside the channel mouths, took the
 top's worst static drop from 0.363% to 0.271% (VDD).
 
-@R29_SUMMARY@
+One `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` from a clean clone
+of commit `0e3a4ae` (run R29) gave SIGNOFF PASS at both levels (29 and
+30 checks, density in at the top) and the IR budget passed. Its final
+DEFs equal those of run R27 byte for byte. Every project measurement
+passed with fill counted and without it, except setup at the slow
+corner's RC with fill (open, below), once the grid current check had been
+mended for the new via stacks (commit `ab1903e`, run again on R29's
+databases): top hold cells 1.49%, flat hold +0.065 ns (fast, with fill),
+partition clock pins within 0.005 ns, `core_clk` insertion 3.412 ns flat,
+worst grid current 0.42 of its limit (own script, estimate at 125 C). The
+top's sign-off hold is +0.076 ns (release 1.3: +0.036 ns). The top's
+sign-off reads the partition's views extracted without fill, as sign-off
+extracts, because with fill the slow view's minimum period failed the
+top (run R27). The release bars, the hand-off and the ECO rehearsal
+(run R28, on databases equal to R29's) are recorded in
+[runs/r27_r29_release_1_4.rst](runs/r27_r29_release_1_4.rst) and
+[runs/r28_eco_rehearsal.rst](runs/r28_eco_rehearsal.rst).
 
 The table below compares release 1.3 under the corrected extraction with
 release 1.4.
