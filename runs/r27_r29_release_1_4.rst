@@ -193,7 +193,22 @@ cycles. ``make probe-flat-hold-gate`` failed as it must, with
 view at +0.011 ns with the 623 surplus cells out, while
 ``make probe-hold-surplus`` failed with every hold cell out.
 
-8. Not checked
+8. Release bars and hand-off
+============================
+
+The release bars ran on run R28's databases, which equal R29's byte for
+byte, each level on 4 threads at lower priority beside the other runs.
+
+@BARS@
+
+``make handoff HANDOFF_RUN=R29`` wrote each level's views, read them back
+and checked both hand-off LEFs against the pin plan (section 3). The
+shift simulation passed every chain (6 of 6 and 30 of 30) and the
+four-state check after reset 28 of 28. ``make skew-report`` ran on run
+R27's databases with ``SKEW_RUN=R29`` and gave the figures of the clock
+structure document.
+
+9. Not checked
 ==============
 
 - The surplus hold cells of section 4 were not removed, and the cause of

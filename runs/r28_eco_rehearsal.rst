@@ -43,4 +43,22 @@ elsewhere unchanged (293,597 shapes). The router reported no violation.
 3. Sign-off
 ===========
 
-@ECO_SIGNOFF@
+The partition's ECO configuration gave SIGNOFF PASS with its frozen
+check, DRC with the fill rules and hold unchanged at +0.093 ns:
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 1706 s
+   PASS  slack        42 of 42 items passed, 2244 s
+   PASS  drc          3 of 3 items passed, 3793 s
+   PASS  mutants      2 of 2 items passed, 5814 s
+   SIGNOFF PASS pca_channel_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+The top's ECO configuration was first started beside the partition's
+instead of after it, and its power, IR, DRC, LVS and level items stopped
+on the partition's missing sign-off report (``macro.report: there is no
+file build/signoff/pca_channel_eco/report.json``), while its other 25
+items passed, slack included (48 of 48, hold +0.076 ns). It was started
+again once the partition's run had ended.
+
+@ECO_TOP@
