@@ -607,7 +607,8 @@ different paths under different extractions.
        outline. CI checks both DEFs and the partition's abstract, and
        ``make handoff`` the hand-off LEFs.
      - CI step ``pins``, ``make probe-pins-check`` (one pin moved one
-       track), run R27 and the ECO rehearsal R28.
+       track), run R29 and its hand-off, and the ECO rehearsal R28: no
+       pin moved.
    * - HF-2
      - Flat timing and the partition's views read nominal parasitics at
        every corner, and nothing gates the +0.011 ns hold floor.
@@ -619,8 +620,12 @@ different paths under different extractions.
        gated at +0.011 ns in both modes in ``make measure`` and ``make
        measure-nofill``. Release 1.3 re-measured so misses the gate
        (-0.002 ns with fill, -0.017 ns without, run R24).
-     - ``make probe-flat-hold-gate``; run R27's measurements with and
-       without fill. Open: setup at the slow corner's RC with fill.
+     - ``make probe-flat-hold-gate``; run R29's measurements with and
+       without fill (+0.065 and +0.057 ns or more). The top's sign-off
+       reads views extracted without fill, as sign-off extracts, after
+       the slow view with fill failed its minimum period (run R27).
+       Open: setup at the slow corner's RC with fill (-0.095 and
+       -0.042 ns).
    * - HF-3
      - The top's worst drop lies in the channel gaps, where the grid may
        not go without taking the tracks that overflowed at the mouths.
@@ -631,4 +636,5 @@ different paths under different extractions.
        holds every supply via out of the gap within 50 um of a mouth, and
        global routing keeps zero overflow. The drop map names the cause
        (integration notes, section 4.4).
-     - ``make probe-mouth-vias``; run R27's IR figure and global route.
+     - ``make probe-mouth-vias``; run R29's IR figure (0.271% VDD,
+       0.266% VSS) and global route (no overflow).
