@@ -161,10 +161,12 @@ the generated cases, runs the testbench on the RTL at both levels through
 routing, runs `signoff run --early` on each placed layout, checks the
 floorplan, scan chains, macros and supplies, routed nets, router markers and
 slack at both corners, proves each routed netlist equal to its RTL, and runs
-the mutants. A miss passes CI only where `signoff/pending` lists it. From a
-clean clone of commit `03228b9` (release 1.3) in an empty `HOME`, with an
-empty build folder, its steps took 26 min 30 s beside an ECO sign-off run,
-with 21 passed and none failed.
+the mutants. A miss passes CI only where `signoff/pending` lists it, and
+the routed DEFs and the partition's abstract must hold the pin plan. From a
+clean clone of commit `22f44c2` (the flow of release 1.4 with its records)
+in an empty `HOME`, with an empty build folder, its steps took 27 min 3 s
+beside the release bars and the ECO rehearsal's sign-off, with 22 passed
+and none failed.
 
 Only a `SIGNOFF PASS` from `signoff run` at every level counts as signed
 off.
