@@ -196,10 +196,28 @@ view at +0.011 ns with the 623 surplus cells out, while
 8. Release bars and hand-off
 ============================
 
-The release bars ran on run R28's databases, which equal R29's byte for
-byte, each level on 4 threads at lower priority beside the other runs.
+The partition's release bar ran on run R28's databases, which equal
+R29's byte for byte, on 4 threads at lowest priority beside the other
+runs, and took 64 minutes:
 
-@BARS@
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 3839 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS pca_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The top's release bar was first started in R28's clone, where only the
+flow had run, and stopped at once on the missing sign-off views of the
+partition (``there is no file build/pca_channel/signoff_views/
+pca_channel_slow.lib``), which ``make signoff`` makes. It was started
+again in run R29's clone at 02:26.
+
+@BARS_TOP@
+
+CI passed on a clean clone of commit ``22f44c2`` in an empty ``HOME``
+with an empty build folder, 22 steps with none failed in 27 min 3 s,
+beside the release bars and the ECO rehearsal's top sign-off. The new
+step ``pins`` took 2 s.
 
 ``make handoff HANDOFF_RUN=R29`` wrote each level's views, read them back
 and checked both hand-off LEFs against the pin plan (section 3). The
