@@ -61,4 +61,27 @@ file build/signoff/pca_channel_eco/report.json``), while its other 25
 items passed, slack included (48 of 48, hold +0.076 ns). It was started
 again once the partition's run had ended.
 
-@ECO_TOP@
+The second run took 59 minutes and passed every item:
+
+.. code-block:: text
+
+   PASS  slack        48 of 48 items passed, 660 s
+   PASS  ir           2 of 2 items passed, 1931 s
+   PASS  drc          3 of 3 items passed, 2420 s
+   PASS  mutants      2 of 2 items passed, 3554 s
+   SIGNOFF PASS pca_top_eco: 31 passed; not applicable: frozen, rebuilt, faults
+
+4. Measurements
+===============
+
+``make eco-rehearsal-measure`` passed every item apart from the three
+setup items at the slow corner's RC with fill that release 1.4 lists in
+``signoff/pending`` (partition flip-flop -0.093 ns, top -0.042 ns, flat
+-0.093 ns). Flat hold at the fast corner kept +0.065 ns in both modes, and
+the grid current items passed at both levels.
+
+5. Not checked
+==============
+
+- The ECO's sign-off of the top was run once out of order, and that run
+  is not counted.
