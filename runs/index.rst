@@ -87,6 +87,7 @@ Hold, overflow and DRC counts appear once routing is part of the flow.
    R27   ``0590ca2``  whole sign-off,       top      -0.078    n/a       0.076   0         0     0.543 cells
                       failed, stopped
    R28   ``ab1903e``  ECO rehearsal         channel  0.000     0.000     0.093   n/a       0     0.606 cells
+   R28   ``ab1903e``  ECO rehearsal         top      0.000     0.000     0.076   n/a       0     0.543 cells
    R29   ``0e3a4ae``  whole sign-off,       channel  0.000     0.000     0.093   0         0     0.606 cells
                       release bars,
                       release 1.4
