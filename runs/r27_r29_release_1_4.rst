@@ -212,7 +212,13 @@ partition (``there is no file build/pca_channel/signoff_views/
 pca_channel_slow.lib``), which ``make signoff`` makes. It was started
 again in run R29's clone at 02:26.
 
-@BARS_TOP@
+It took 47m46.604s:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 2861 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS pca_top: 31 passed; not applicable: frozen, rebuilt, faults
 
 CI passed on a clean clone of commit ``22f44c2`` in an empty ``HOME``
 with an empty build folder, 22 steps with none failed in 27 min 3 s,
