@@ -212,7 +212,7 @@ partition (``there is no file build/pca_channel/signoff_views/
 pca_channel_slow.lib``), which ``make signoff`` makes. It was started
 again in run R29's clone at 02:26.
 
-It took 47m46.604s:
+It took 48 minutes:
 
 .. code-block:: text
 
