@@ -61,6 +61,9 @@ The block has four clock ports.
    ``scan_clk``  40.0 ns     tester clock, used in scan shift only
    ============  ==========  =====================================================
 
+``smp_clk`` may also run slower than 100 MHz, or stop at any time.
+``core_clk`` and ``cfg_clk`` may stop together while no window arrives.
+
 ``cfg_clk`` must run whenever ``core_clk`` runs, because the reset of the
 core domain reaches the AXI slave through ``cfg_clk`` registers.
 
@@ -116,8 +119,9 @@ The table below gives the effect of each reset asserted alone.
 
 A transfer in the first cycle after a reset ends is taken normally. A
 sample port accepts a window whose ``start`` comes 16 or more ``smp_clk``
-cycles after the later of ``smp_rst_n`` and ``core_rst_n`` has risen, and
-ignores an earlier one together with the rest of its window. An AXI request
+cycles after the later of ``smp_rst_n`` and ``core_rst_n`` has risen. It may
+accept or ignore an earlier one, always together with the rest of its
+window. An AXI request
 that is presented while the ready outputs are still low is accepted in the
 cycle they rise.
 
@@ -189,9 +193,9 @@ gate's result at the port are at most 90 ``core_clk`` cycles apart while
 
 Back-pressure never loses a result. While results cannot leave, the top
 stops reading CPIs, and a channel whose both CPI buffers are full discards
-whole CPIs (``STATUS`` bits 7:4) until a buffer is released. The periods
-of that channel then contain fewer CPIs than programmed: a discarded CPI is
-not counted towards a period.
+whole CPIs (``STATUS`` bits 7:4) until a buffer is released. A discarded
+CPI is not counted towards a period, so a period still holds the programmed
+number of CPIs and lasts longer.
 
 5. AXI4-Lite slave
 ==================
@@ -240,7 +244,8 @@ transaction in the same direction has been taken.
 
 A read and a write accepted in the same cycle both take effect, and the read
 returns the value from before the write. A write takes effect one cycle
-after both its address and its data have been accepted. A command that reaches the core
+after both its address and its data have been accepted. A read accepted in
+any later cycle returns the new value. A command that reaches the core
 domain (CLEAR, or a write of 1 to a STATUS bit) acts in exactly one
 ``core_clk`` cycle.
 
@@ -267,8 +272,8 @@ ignored.
                                   [11:8] write queue overflow, one bit per
                                   channel, sticky, reset 0
    0x018    RESULTS         RO    [15:0] results sent, wrapping, reset 0
-   0x020    CHn_PULSES      RO    [15:0] accepted pulses of channel n, wrapping,
-                                  at 0x020 + 16n
+   0x020    CHn_PULSES      RO    [15:0] windows of channel n that started a
+                                  slot, wrapping, at 0x020 + 16n
    0x024    CHn_DROPS       RO    [15:0] dropped windows of channel n, wrapping,
                                   at 0x024 + 16n
    0x028    CHn_INTERVAL    RO    [8:0] largest core cycles between two slot
@@ -303,10 +308,11 @@ slot. A read of a counter or of STATUS returns its value at one
 be included. That order is free, and the event is counted in the next
 read.
 
-``CHn_PULSES`` counts every accepted window, including the pulses of a CPI
-that is later discarded. A window that arrives while its channel is disabled
-is not counted as dropped, whether or not a buffer was free. STATUS lives in
-the core domain and is kept through ``cfg_rst_n``.
+``CHn_PULSES`` counts the windows that start a slot, including the pulses
+of a CPI that is later discarded. A window that arrives while its channel is disabled
+is not counted as dropped, whether or not a buffer was free. STATUS and RESULTS
+live in the core domain. ``core_rst_n`` clears them and ``cfg_rst_n`` keeps
+them.
 
 6. Scan
 =======
@@ -477,7 +483,8 @@ after a core reset. A column is read by a one-cycle ``col_req`` with
 ``col_req`` is high in cycle t, ``col_valid`` is high in cycles t+5 to t+68,
 and ``col_data`` carries pulses 0 to 63 of that gate of buffer ``cpi_buf`` in
 order. The next ``col_req`` may follow 64 cycles after the previous one,
-not sooner.
+not sooner. The reader requests the 16 columns of a CPI once each, in gate
+order.
 
 Once the last column's data has arrived, a one-cycle ``cpi_release`` frees
 the buffer. ``cpi_ready`` can stay high for a few cycles after a release, so
