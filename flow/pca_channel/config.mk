@@ -14,10 +14,17 @@ export SYNTH_NETLIST_FILES = $(PCA_BUILD)/synth.v
 # Floorplan
 # ----------------------------------------------------------------------------
 
+# The outline is release 1.4's (run R29) and no longer follows the
+# synthesized area, because the pin plan and the chip's floorplan rely on
+# it. The core is 226 rows of 3602 sites, inside the die margin of 5.04 um
+# east and west and two rows (7.56 um) south and north.
+export OUTLINE_DIE        = 0 0 1739.04 869.40
+export OUTLINE_CORE       = 5.04 7.56 1734.00 861.84
+
 # Tree, repair, hold and port buffers added 8.8% to the scan netlist's cell
-# area in the routed partition of release 1.0, so the core is sized for
-# 7.5% and routes at about 62.5% once rounded up to whole rows. The margin
-# holds only the pins' escape wires, since the grid has no ring.
+# area in the routed partition of release 1.0, so the outline that the
+# report gives for the target is sized for 7.5%. The margin holds only the
+# pins' escape wires, since the grid has no ring.
 export UTILIZATION_TARGET = 0.62
 export BUFFER_GROWTH      = 0.075
 export OUTLINE_ASPECT     = 2.0

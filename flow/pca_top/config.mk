@@ -19,8 +19,17 @@ export SYNTH_NETLIST_FILES = $(PCA_BUILD)/synth.v
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# The outline aims one point above the 60% floor, because the placed
-# estimate of run R8 came within one point of the routed figure.
+# The outline is release 1.4's (run R29) and no longer follows the
+# synthesized area, because the pin plan and the chip's floorplan rely on
+# it. The core is 929 rows of 4743 sites, inside margins of 10.08 um west,
+# 40.32 um east and three rows (11.34 um) south and north, and holds the
+# column of four partitions of 869.40 um with three channels of 11.34 um.
+export OUTLINE_DIE        = 0 0 2327.04 3534.30
+export OUTLINE_CORE       = 10.08 11.34 2286.72 3522.96
+
+# The outline for the target, which the floorplan reports, aims one point
+# above the 60% floor, because the placed estimate of run R8 came within
+# one point of the routed figure.
 export UTILIZATION_TARGET = 0.61
 export BUFFER_GROWTH      = 0.14
 # The west, north and south margins hold only port wires and the strap
