@@ -62,7 +62,7 @@ MEASURE_VIEW_pca_top     = $(PARTITION)/pca_channel_slow.lib
 define measure_level
 mkdir -p $(MEASURE)/$(1); \
 $(call pnr_script,$(ROOT)/flow/measure_clocks.tcl,$(MEASURE_TARGETS) MEASURE_LEVEL=$(1) \
-  MEASURE_DB=$(MEASURE_DB_$(1)) MEASURE_SDC=$(SDC_$(1)) \
+  MEASURE_DB=$(MEASURE_DB_$(1)) MEASURE_SPEF=$(MEASURE_SPEF_$(1)) MEASURE_SDC=$(SDC_$(1)) \
   MEASURE_LIBS="$(MEASURE_LIBS_slow) $(MEASURE_VIEW_$(1))" \
   MEASURE_CLOCKS="$(MEASURE_CLOCKS_$(1))" MEASURE_OFFSETS="$(MEASURE_OFFSETS_$(1))" \
   MEASURE_PIN_GROUPS="$(MEASURE_PIN_GROUPS_$(1))" MEASURE_CLOCK_FANOUT_MAX=$(MEASURE_CLOCK_FANOUT_MAX) \
@@ -86,7 +86,7 @@ endef
 # Borrowing latches read zero setup slack, which hides every other margin.
 # Each mode is timed at the slow corner with the slow corner's parasitics,
 # which the extraction below writes, and the two reports are joined into
-# margins.rpt.
+# margins.rpt. The clock figures above read the same SPEF.
 MEASURE_SPEF_pca_channel ?= $(MEASURE)/flat/pca_channel.slow.spef
 MEASURE_SPEF_pca_top     ?= $(MEASURE)/flat/pca_top.slow.spef
 
@@ -206,8 +206,8 @@ endef
 # ----------------------------------------------------------------------------
 
 # Each level is read three times, one corner per session: at the slow corner
-# with the flow's own extraction, which must give make measure's offsets,
-# and at the slow and fast corners with sign-off's parasitics. The fast
+# with make measure's SPEF of that corner, which must give its offsets, and
+# at the slow and fast corners with sign-off's parasitics. The fast
 # session also traces the hold buffers. SKEW_RUN names the run in the table.
 SKEW              = $(MEASURE)/skew
 SKEW_RUN         ?= unnamed
@@ -241,7 +241,7 @@ endef
 define skew_report
 mkdir -p $(SKEW); \
 $(foreach level,$(LEVELS),\
-  $(call skew_session,$(level),slow,measure,extract) \
+  $(call skew_session,$(level),slow,measure,$(MEASURE_SPEF_$(level))) \
   $(call skew_session,$(level),slow,slow,$(call SKEW_SPEF,$(level),slow)) \
   $(call skew_session,$(level),fast,fast,$(call SKEW_SPEF,$(level),fast))) \
 SKEW_DIR=$(SKEW) SKEW_MEASURE_DIR=$(MEASURE) SKEW_LEVELS="$(LEVELS)" SKEW_RUN=$(SKEW_RUN) \

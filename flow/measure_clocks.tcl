@@ -6,6 +6,7 @@ source $::env(PCA_ROOT)/flow/measure_result.tcl
 
 set level      [::measure_env MEASURE_LEVEL]
 set db_file    [::measure_env MEASURE_DB]
+set spef_file  [::measure_env MEASURE_SPEF]
 set clocks     [::measure_env MEASURE_CLOCKS]
 set offsets    [::measure_env MEASURE_OFFSETS]
 set pin_groups $::env(MEASURE_PIN_GROUPS)
@@ -37,6 +38,9 @@ proc ::fail_all {reason} {
 
 if {![file exists $db_file]} {
   ::fail_all "no routed database $db_file"
+}
+if {![file exists $spef_file]} {
+  ::fail_all "no parasitics $spef_file"
 }
 
 # ----------------------------------------------------------------------------
@@ -81,9 +85,26 @@ foreach clock $clocks {
   }
 }
 
-source $::env(PLATFORM_DIR)/setRC.tcl
-source $::env(PCA_ROOT)/flow/fill_extraction.tcl
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+# The slow corner's SPEF, as the setup margins read it. A driver without
+# parasitics would be timed from pin loads alone, unless its net has no load.
+if {![read_spef $spef_file]} {
+  ::fail_all "$spef_file does not read"
+}
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+if {![regexp {Found (\d+) unannotated drivers\.\n((?:[ \t]+\S+\n)*)Found (\d+) partially unannotated} \
+    $annotation -> count drivers unannotated]} {
+  ::fail_all "no driver counts in the annotation report of $spef_file"
+}
+foreach name $drivers {
+  set object [expr {[string first / $name] < 0 ? [get_ports $name] : [get_pins $name]}]
+  set net [get_nets -of_objects $object]
+  if {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
+    incr unannotated
+  }
+}
+if {$unannotated > 0} {
+  ::fail_all "$unannotated loaded drivers without full parasitics in $spef_file"
+}
 
 # ----------------------------------------------------------------------------
 # Arrivals

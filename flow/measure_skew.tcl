@@ -26,11 +26,7 @@ set offsets   [::skew_env SKEW_OFFSETS]
 set report    [::skew_env SKEW_REPORT]
 file delete -force $report
 
-set inputs [list $db_file $sdc_file {*}$libs]
-if {$spef_file ne "extract"} {
-  lappend inputs $spef_file
-}
-foreach file $inputs {
+foreach file [list $db_file $spef_file $sdc_file {*}$libs] {
   if {![file isfile $file]} {
     ::skew_fail "no file $file"
   }
@@ -52,21 +48,13 @@ read_db $db_file
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-# "extract" times the database with the flow's own extraction, as make
-# measure does, so that its figures can be reproduced.
-if {$spef_file eq "extract"} {
-  source $::env(PLATFORM_DIR)/setRC.tcl
-  source $::env(PCA_ROOT)/flow/fill_extraction.tcl
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
-} else {
-  set channel [open $spef_file]
-  set head [read $channel 4096]
-  close $channel
-  if {![regexp {\*DESIGN\s+"([^"]+)"} $head -> design] || $design ne [$block getName]} {
-    ::skew_fail "$spef_file does not describe [$block getName]"
-  }
-  read_spef $spef_file
+set channel [open $spef_file]
+set head [read $channel 4096]
+close $channel
+if {![regexp {\*DESIGN\s+"([^"]+)"} $head -> design] || $design ne [$block getName]} {
+  ::skew_fail "$spef_file does not describe [$block getName]"
 }
+read_spef $spef_file
 
 # Every driver must have parasitics, apart from ports and pins whose net
 # has no load. read_spef keeps estimates for nets that the file lacks, so a

@@ -153,7 +153,7 @@ foreach level $levels {
     }
   }
 
-  # The flow's own extraction must give what make measure printed
+  # make measure's SPEF must give what make measure printed
   set printed [::measure_offsets $measure_dir/$level/clocks.rpt]
   foreach pin $pins {
     if {![dict exists $printed $pin]} {
@@ -169,7 +169,7 @@ foreach level $levels {
   ::rule
   ::put "$level, database [dict get $slow database]"
   ::rule
-  ::put [format "Reference: %.3f ns slow, %.3f ns fast (%d flip-flops); %.3f ns slow with the flow's extraction" \
+  ::put [format "Reference: %.3f ns slow, %.3f ns fast (%d flip-flops); %.3f ns slow with make measure's SPEF" \
     [lindex [dict get $slow reference] 0] [lindex [dict get $fast reference] 0] \
     [lindex [dict get $slow reference] 1] [lindex [dict get $measure reference] 0]]
   ::put "Parasitics: [dict get $slow parasitics], [dict get $fast parasitics]"
