@@ -14,7 +14,7 @@ TOP_CONFIG  = $(ROOT)/flow/pca_top/config.mk $(ROOT)/flow/common.mk
 # The top's back-end scripts serve none of the earlier stages.
 TOP_BACKEND_SCRIPTS = $(ROOT)/flow/backend_top.mk \
                       $(addprefix $(ROOT)/flow/pca_top/,pre_cts.tcl post_cts.tcl clock_trunk.tcl \
-                        clock_schedule.tcl pre_grt.tcl post_grt.tcl)
+                        clock_schedule.tcl pre_grt.tcl post_grt.tcl post_drt.tcl)
 SIDE_SCRIPTS += $(TOP_BACKEND_SCRIPTS)
 
 # The partition enters through its views, its clock report and its layout.
@@ -26,8 +26,9 @@ TOP_CTS_INPUTS    = $(TOP)/placed.odb $(TOP)/placed.sdc $(SDC_pca_top) $(SDC_DIR
                     $(addprefix $(ROOT)/flow/,timing_modes.tcl pin_arrival.tcl clock_prune.tcl) \
                     $(TOP_PARTITION) $(TOP_CONFIG) $(KIT_VIEWS) $(PNR_FILES)
 TOP_ROUTE_INPUTS  = $(TOP)/cts.odb $(TOP)/cts.sdc $(SDC_DIR)/pca_top.shift.sdc \
-                    $(addprefix $(ROOT)/flow/pca_top/,pre_grt.tcl post_grt.tcl fastroute.tcl) \
-                    $(addprefix $(ROOT)/flow/,pre_grt.tcl pre_drt.tcl timing_modes.tcl spare_keep.tcl scan_map.tcl) \
+                    $(addprefix $(ROOT)/flow/pca_top/,pre_grt.tcl post_grt.tcl post_drt.tcl fastroute.tcl) \
+                    $(addprefix $(ROOT)/flow/,pre_grt.tcl pre_drt.tcl timing_modes.tcl spare_keep.tcl scan_map.tcl \
+                      pin_arrival.tcl corner_rc.tcl fill_extraction.tcl) $(RC_RULES_slow) \
                     $(TOP_PARTITION) $(TOP_CONFIG) $(KIT_VIEWS) $(PNR_FILES)
 TOP_FINISH_INPUTS = $(TOP)/fill.odb $(TOP)/route.sdc \
                     $(addprefix $(ROOT)/flow/,check_grid.tcl check_gds.py report_clocks.tcl pin_arrival.tcl \
@@ -79,7 +80,12 @@ $(TOP)/cts.def: $(TOP)/cts.stamp
 # ----------------------------------------------------------------------------
 
 $(TOP)/route.stamp: FORCE $(TOP)/cts.def
-	@$(STAMP) $@ $(PNR_VALUES) -- $(TOP_ROUTE_INPUTS)
+	@$(STAMP) $@ $(PNR_VALUES) $(call corner_rc,slow) -- $(TOP_ROUTE_INPUTS)
+
+# The ACC offsets are measured on the routed wires at the slow corner's RC
+# (flow/pca_top/post_drt.tcl).
+$(TOP)/route.def: export CLOCK_OFFSET_RC_RULES = $(RC_RULES_slow)
+$(TOP)/route.def: export CLOCK_OFFSET_RC_CAP   = $(RC_CAP_slow)
 
 $(TOP)/route.def: $(TOP)/route.stamp
 	rm -f $(TOP_RESULTS)/5_* $(TOP_LOGS)/5_*

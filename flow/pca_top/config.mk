@@ -192,6 +192,22 @@ export PORT_DIODE_CELL       = sg13g2_antennanp
 export PORT_DIODE_PIN        = A
 export PARTITION_DIODE_REACH = 40
 
+# Routing can take far more from one ACC offset than the routed bias
+# allows. In run R30 the router led bank 7's head wire of 900 um round the
+# east end of its SRAM in 1,505 um, and the offset fell from 0.755 ns at
+# the tree to 0.560 ns at the slow corner's RC. After detailed routing
+# every ACC offset is therefore measured on the routed wires at that RC
+# without fill, and the head, trim and delay cells of a pin outside the
+# window are resized in place and their wires routed again. The fill added
+# 0.060 to 0.073 ns to every offset in the same run, so the window stops
+# 0.07 ns above the plan. A head is kept from a size that leaves more than
+# 0.5 ns of slew on its wire, where the tree's slowest edge is 0.21 ns.
+export POST_DETAIL_ROUTE_TCL         = $(PCA_ROOT)/flow/pca_top/post_drt.tcl
+export CLOCK_OFFSET_ROUTED_MIN       = -0.10
+export CLOCK_OFFSET_ROUTED_MAX       = 0.07
+export CLOCK_OFFSET_ROUTED_ROUNDS    = 3
+export CLOCK_OFFSET_ROUTED_SLEW      = 0.50
+
 # ----------------------------------------------------------------------------
 # Finish
 # ----------------------------------------------------------------------------
