@@ -76,8 +76,10 @@ set sites [expr {$core_width / $site_width}]
 if {abs($rows - round($rows)) > 1e-6 || abs($sites - round($sites)) > 1e-6} {
   error "core of [format {%.2f x %.2f} $core_width $core_height] um is not whole rows and sites"
 }
-if {$core_x0 - $die_x0 < $margin_x || $die_x1 - $core_x1 < $margin_x
-    || $core_y0 - $die_y0 < $margin_y || $die_y1 - $core_y1 < $margin_y} {
+# Margins are compared to 1 nm, because the outline is given in decimal um.
+set slack 0.001
+if {$core_x0 - $die_x0 < $margin_x - $slack || $die_x1 - $core_x1 < $margin_x - $slack
+    || $core_y0 - $die_y0 < $margin_y - $slack || $die_y1 - $core_y1 < $margin_y - $slack} {
   error "core $::env(OUTLINE_CORE) leaves less than the die margin inside $::env(OUTLINE_DIE)"
 }
 

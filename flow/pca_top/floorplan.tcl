@@ -105,11 +105,13 @@ set sites [expr {$core_width / $site_width}]
 if {abs($rows - round($rows)) > 1e-6 || abs($sites - round($sites)) > 1e-6} {
   error "core of [format {%.2f x %.2f} $core_width $core_height] um is not whole rows and sites"
 }
-if {$core_x0 - $die_x0 < $margin_x || $die_x1 - $core_x1 < $margin_east
-    || $core_y0 - $die_y0 < $margin_y || $die_y1 - $core_y1 < $margin_y} {
+# Margins are compared to 1 nm, because the outline is given in decimal um.
+set slack 0.001
+if {$core_x0 - $die_x0 < $margin_x - $slack || $die_x1 - $core_x1 < $margin_east - $slack
+    || $core_y0 - $die_y0 < $margin_y - $slack || $die_y1 - $core_y1 < $margin_y - $slack} {
   error "core $::env(OUTLINE_CORE) leaves less than the die margins inside $::env(OUTLINE_DIE)"
 }
-if {$column_height > $core_height + 1e-6 || $least_width > $core_width + 1e-6} {
+if {$column_height > $core_height + $slack || $least_width > $core_width + $slack} {
   error [format "partition column of %.2f x %.2f um does not fit the core of %.2f x %.2f um" \
     $least_width $column_height $core_width $core_height]
 }
