@@ -68,16 +68,21 @@ The values below are read from the routed and filled databases of run
 R29 with sign-off's own parasitics of each corner and the cell libraries
 that sign-off reads, one corner at a time, with propagated clocks. ``make
 skew-report SKEW_RUN=R29`` wrote them to ``build/measure/skew/skew.rpt``.
-The slow error is against the plan of 0.7 ns. The column *measure* is the
-figure that ``make measure`` printed for run R29, which times the same
-database with the flow's own extraction. The report reproduces it to the
-picosecond before it reads sign-off's parasitics. Sign-off's slow SPEF
-scales every capacitance by 1.12 and leaves the metal fill out, while the
-flow's extraction counts the fill. The reference moves by 0.007 ns in the
-partition and by 0.038 ns in the top. The CT offsets move by +0.002 to
-+0.023 ns and the ACC offsets by -0.079 to -0.006 ns. The report of run
-R29 does not print the effect of the two copies of the cell libraries,
-which was 1 ps at most in run R10.
+The slow error is against the plan of 0.7 ns.
+
+``make measure`` judges every offset at the slow corner's RC, from the
+same SPEF as the setup margins (the flow's extraction with its capacitance
+times 1.12, fill counted), and ``make measure-nofill`` judges it from that
+SPEF without fill. Sign-off's slow SPEF scales the capacitance by 1.12 as
+well and leaves the fill out. The report reads ``make measure``'s SPEF
+first and must reproduce its offsets to the picosecond before it reads
+sign-off's parasitics. The column *measure* below is the figure that
+``make measure`` printed for run R29, which still timed the offsets with
+the nominal extraction and the fill. Against it, sign-off's parasitics
+move the reference by 0.007 ns in the partition and by 0.038 ns in the
+top, the CT offsets by +0.002 to +0.023 ns and the ACC offsets by -0.079
+to -0.006 ns. The report of run R29 does not print the effect of the two
+copies of the cell libraries, which was 1 ps at most in run R10.
 
 The four CT pins of the partition are listed below. The partition is the
 same as in release 1.3, and so are its figures. The reference is 1.588 ns
@@ -114,14 +119,14 @@ at the slow corner and 1.308 ns at the fast one.
 
 Every CT pin and ACC banks 0 to 6 meet their plan within 0.15 ns at the
 slow corner by both extractions, and no pin comes near the 1.2 ns limit.
-ACC bank 7 lies 0.095 ns below the plan by the flow's extraction, which
-``make measure`` checks and passes, but 0.174 ns below it with sign-off's
-parasitics, outside the 0.15 ns that the specification allows. In run R22
-the same pin lay 0.060 ns below the plan with sign-off's parasitics
-(0.640 ns). Routing took more from it in run R29 (section 3.4). The plan
-holds at the slow corner only. At the fast corner the same cells give
-0.289 to 0.331 ns (CT) and 0.176 to 0.318 ns (ACC), because the registers'
-own tree is faster there too.
+ACC bank 7 lies 0.095 ns below the plan by the nominal extraction, but
+0.174 ns below it with sign-off's parasitics, outside the 0.15 ns that the
+specification allows. In run R22 the same pin lay 0.060 ns below the plan
+with sign-off's parasitics (0.640 ns). Routing took more from it in run
+R29, and the flow now measures and corrects every ACC offset on the routed
+wires (section 3.4). The plan holds at the slow corner only. At the fast
+corner the same cells give 0.289 to 0.331 ns (CT) and 0.176 to 0.318 ns
+(ACC), because the registers' own tree is faster there too.
 
 2.2 Hold cost at the fast corner
 --------------------------------
@@ -351,15 +356,59 @@ again.
 The SRAM pins are aimed 0.10 ns earlier than the plan, because routing
 makes these paths slower against the registers than the placement
 estimate does. In run R29 the placement estimate gave offsets of 0.755 to
-0.827 ns. By the flow's extraction routing added 0.017 ns to bank 0 and
-took 0.007 to 0.069 ns from banks 1 to 6, 0.048 ns on average over all
-eight. With sign-off's parasitics the routed offsets of banks 0 to 6
-therefore lie above the plan, by 0.084 ns at most (bank 0). Bank 7 was
-the nearest to the plan at placement (0.755 ns) and lost 0.150 ns to
-routing, more than the 0.10 ns allowed (0.070 ns in run R22). It lies
-0.095 ns below the plan by the flow's extraction and 0.174 ns below it
-with sign-off's parasitics (section 2.1). The cause of the larger loss was
-not traced.
+0.827 ns. By the nominal extraction routing added 0.017 ns to bank 0 and
+took 0.007 to 0.069 ns from banks 1 to 6. Bank 7 was the nearest to the
+plan at placement (0.755 ns) and lost 0.150 ns to routing (0.070 ns in run
+R22). Its head wire runs 900 um from the tap to the delay cell beside the
+SRAM's north edge, and the global router led it east over the SRAM, up
+the east margin and back west, 1,505 um in all (run R30, which laid out
+the same RTL with the same tree). No placement estimate foresees such a
+detour.
+
+After detailed routing, the flow therefore extracts the top at the slow
+corner's RC without fill, as sign-off does, and measures every ACC offset
+against the mean flip-flop arrival as ``make measure`` counts it. A pin
+outside 0.60 to 0.77 ns has its head, trim and delay cells resized in
+place, to masters no wider than their own, so that no other cell moves.
+The choice nearest 0.685 ns on the routed parasitics is kept, where each
+resized cell counts as 0.02 ns further off and a head may leave at most
+0.5 ns of slew on its wire (the slowest edge of the top's tree is
+0.21 ns). The nets of the resized cells are routed again and the top is
+measured once more, for at most three rounds. The window stops 0.07 ns
+above the plan, because the fill, drawn afterwards, added 0.060 to
+0.073 ns to every ACC offset in run R30.
+
+In run R30 the first measurement found bank 0 at 0.771 ns and bank 7 at
+0.558 ns. Bank 0's trim cell became an ``sg13g2_dlygate4sd2_1``. Bank 7's
+delay cell became an ``sg13g2_dlygate4sd1_1`` and its head an
+``sg13g2_buf_4``, and the router then took a path of 1,072 um, which
+brought the pin to 0.834 ns. The second round made the delay cell an
+``sg13g2_dlygate4sd2_1``, and the third measurement found all eight pins
+inside the window. The step took 10 s. The table below gives the ACC
+offsets of run R30 at the slow corner before and after it, in ns.
+
+.. table:: ACC offsets before and after the routed step in ns, run R30
+
+   ======  =========  ========  ========  ========  ========  ========
+   Bank    Tree       Before the step     After the step
+   ------  ---------  ------------------  ----------------------------
+   \       Estimate   Fill      No fill   Fill      No fill   Sign-off
+   ======  =========  ========  ========  ========  ========  ========
+   0       0.793      0.831     0.769     0.747     0.685     0.702
+   1       0.810      0.824     0.752     0.827     0.754     0.765
+   2       0.812      0.816     0.745     0.818     0.747     0.766
+   3       0.827      0.817     0.744     0.819     0.746     0.766
+   4       0.821      0.800     0.734     0.802     0.737     0.760
+   5       0.824      0.809     0.740     0.811     0.743     0.766
+   6       0.823      0.779     0.713     0.781     0.716     0.731
+   7       0.755      0.620     0.560     0.825     0.759     0.741
+   ======  =========  ========  ========  ========  ========  ========
+
+*Fill* and *No fill* are ``make measure`` and ``make measure-nofill``,
+and *Sign-off* is the skew report with sign-off's parasitics. Every ACC
+pin now meets its plan within 0.15 ns by all three. Bank 7 keeps its 8
+hold buffers, which went in before the step, and its least input hold
+slack at the fast corner rose from 0.236 ns (run R29) to 0.373 ns.
 
 3.5 Scan shift
 --------------
@@ -382,10 +431,12 @@ the earlier one, its chain sits at the root of its tree.
 ===================
 
 The figures below are ``make measure``'s for run R29, with the flow's own
-extraction at each corner's RC, which counts the metal fill. Flat figures
-are measured with every partition copy read as its routed netlist and
-parasitics. Register counts include latches, while the reference of
-section 2 counts flip-flops only.
+extraction, which counts the metal fill. Flat figures are measured at each
+corner's RC with every partition copy read as its routed netlist and
+parasitics. The figures of one level were then taken at the nominal RC,
+and ``make measure`` now takes them at the slow corner's RC. Register
+counts include latches, while the reference of section 2 counts flip-flops
+only.
 
 .. table:: Clock figures, run R29
 

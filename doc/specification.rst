@@ -700,6 +700,16 @@ a partition no taller than about 771 um, whose core leaves 0.39 mm2 at 62%
 for standard cells with their scan twins and growth, against the 0.64 mm2
 that a partition places at ``LANES = 2``.
 
+The derivation above does not set the outline. Both levels take release
+1.4's die and core from their flow settings (``OUTLINE_DIE`` and
+``OUTLINE_CORE``), as the Rectorite-PCA integration notes give them in
+section 1, because every signal pin is placed from the pin plan on those
+edges and the chip team relies on the outline. The floorplan still makes
+the derivation and reports the outline that the utilization target alone
+would give, beside the utilization that the fixed outline gives. A
+partition that grows beyond its share of the fixed core therefore shows
+as a utilization above 62%, not as a larger die.
+
 9.4 Area by unit and kind
 -------------------------
 
@@ -831,8 +841,11 @@ R10) by delay
 cells. The accumulator's clock gate is fed early from the root, so that
 the eight SRAM clock pins arrive 0.7 ns before the top's mean register
 arrival (offset ACC); they are aimed 0.1 ns earlier at placement, because
-routing slows those paths. Hold is repaired without margin after the tree
-and with a margin of 0.07 ns after global routing, and the outputs' hold
+routing slows those paths. After detailed routing each ACC offset is
+measured on the routed wires at the slow corner's RC, and the delay cells
+of a pin outside its window are resized in place (the Rectorite-PCA clock
+skew schedule, section 3.4). Hold is repaired without margin after the
+tree and with a margin of 0.07 ns after global routing, and the outputs' hold
 in shift mode with 0.3 ns more, because flat timing
 counts the shift budgets from the mean arrival over the partitions'
 registers too. After global routing, every wire of over 1000 um from a top
