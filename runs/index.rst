@@ -94,4 +94,8 @@ Hold, overflow and DRC counts appear once routing is part of the flow.
    R29   ``0e3a4ae``  whole sign-off,       top      0.000     0.000     0.076    0         0     0.543 cells
                       release bars,
                       release 1.4
+   R30   ``ab40e81``  GDS, sign-off slack,  channel  0.000     0.000     0.093   n/a       0     0.606 cells
+                      frozen outline
+   R30   ``ab40e81``  GDS, sign-off slack,  top      0.000     0.000     0.076   n/a       0     0.543 cells
+                      routed ACC offsets
    ====  ===========  ====================  =======  ========  ========  ======  ========  ====  ===========
