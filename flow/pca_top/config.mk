@@ -19,8 +19,17 @@ export SYNTH_NETLIST_FILES = $(PCA_BUILD)/synth.v
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# The outline aims one point above the 60% floor, because the placed
-# estimate of run R8 came within one point of the routed figure.
+# The outline is release 1.4's (run R29) and no longer follows the
+# synthesized area, because the pin plan and the chip's floorplan rely on
+# it. The core is 929 rows of 4743 sites, inside margins of 10.08 um west,
+# 40.32 um east and three rows (11.34 um) south and north, and holds the
+# column of four partitions of 869.40 um with three channels of 11.34 um.
+export OUTLINE_DIE        = 0 0 2327.04 3534.30
+export OUTLINE_CORE       = 10.08 11.34 2286.72 3522.96
+
+# The outline for the target, which the floorplan reports, aims one point
+# above the 60% floor, because the placed estimate of run R8 came within
+# one point of the routed figure.
 export UTILIZATION_TARGET = 0.61
 export BUFFER_GROWTH      = 0.14
 # The west, north and south margins hold only port wires and the strap
@@ -182,6 +191,22 @@ export SRAM_OUTPUT_REACH     = 100
 export PORT_DIODE_CELL       = sg13g2_antennanp
 export PORT_DIODE_PIN        = A
 export PARTITION_DIODE_REACH = 40
+
+# Routing can take far more from one ACC offset than the routed bias
+# allows. In run R30 the router led bank 7's head wire of 900 um round the
+# east end of its SRAM in 1,505 um, and the offset fell from 0.755 ns at
+# the tree to 0.560 ns at the slow corner's RC. After detailed routing
+# every ACC offset is therefore measured on the routed wires at that RC
+# without fill, and the head, trim and delay cells of a pin outside the
+# window are resized in place and their wires routed again. The fill added
+# 0.060 to 0.073 ns to every offset in the same run, so the window stops
+# 0.07 ns above the plan. A head is kept from a size that leaves more than
+# 0.5 ns of slew on its wire, where the tree's slowest edge is 0.21 ns.
+export POST_DETAIL_ROUTE_TCL         = $(PCA_ROOT)/flow/pca_top/post_drt.tcl
+export CLOCK_OFFSET_ROUTED_MIN       = -0.10
+export CLOCK_OFFSET_ROUTED_MAX       = 0.07
+export CLOCK_OFFSET_ROUTED_ROUNDS    = 3
+export CLOCK_OFFSET_ROUTED_SLEW      = 0.50
 
 # ----------------------------------------------------------------------------
 # Finish
