@@ -167,14 +167,14 @@ def tie_windows(count):
     windows.append(window)
 
     # From window 3 (a first pulse after the clear) every 8-bit sample is 0,
-    # so each pulse is unrotated at lag 0 and gate 0 is 255 in every fourth
+    # so every lag power is 0 and each pulse is unrotated at lag 8, with a
+    # zero fraction. Gate 0, from samples 8 and 9, is 255 in every fourth
     # pulse. Bins 16, 32 and 48 of gate 0 then have equal power.
     for pulse in range(3, count):
         window = [(rng.randrange(256), rng.randrange(256)) for _ in range(model.WINDOW_SAMPLES)]
         level = 255 if pulse % 4 == 0 else 0
         window[0] = window[1] = (level, 0)
-        if pulse == 3:
-            window[8] = window[9] = (0, 0)
+        window[8] = window[9] = (level, 0)
         windows.append(window)
     return windows
 
@@ -261,21 +261,14 @@ def first_pulse():
     windows = [[pulse] * 128] + [realistic_pulses(201 + c, 128) for c in range(3)]
     results = make_case("first_pulse", windows, enable=0x1, clears={0: 64}, expected=(32, 0, 0, 0))
 
-    # The first pulse is neither interpolated nor rotated. Every later pulse
-    # passes the rotator, whose residual angle and gain move its samples by a
-    # few LSB, so only the later pulses are bit-identical to one another.
+    # A window equal to the one that loaded the reference is estimated at
+    # lag 8 with a zero fraction and zero phase, so it is realigned to the
+    # reference itself, which the update then leaves unchanged. Every pulse
+    # of each CPI, the first pulse included, gives the same gates.
     gates = model.channel_pulses(windows[0], 3, (64,))
-    for start in (0, 64):
-        assert gates[start] == gates[0]
-        for pulse_index in range(start + 1, start + 64):
-            assert gates[pulse_index] == gates[1], f"pulse {pulse_index} differs"
-    difference = max(
-        abs(a - b)
-        for first, later in zip(gates[0], gates[1])
-        for a, b in zip(model.word_to_pair(first), model.word_to_pair(later))
-    )
-    print(f"{'first_pulse':14s} gates of pulses 1 to 63 identical, pulse 0 within {difference} LSB")
-    assert difference <= 16
+    for pulse_index in range(128):
+        assert gates[pulse_index] == gates[0], f"pulse {pulse_index} differs"
+    print(f"{'first_pulse':14s} gates of pulses 0 to 63 identical in both CPIs")
     assert results[0][:16] == [word for word in results[0][16:]]
 
 
@@ -315,8 +308,10 @@ def edges():
     intended = {
         0: ("interpolator_saturated", "rotator_saturated", "fraction_positive", "fraction_negative"),
         1: ("power_saturated", "report_saturated"),
-        2: ("peak_lag_0", "peak_lag_16", "unrotated", "first_pulse"),
-        3: ("lag_tie", "fraction_full", "negated", "bin_tie", "unrotated"),
+        2: ("peak_lag_0", "peak_lag_16", "unrotated", "first_pulse", "all_powers_zero",
+            "denominator_not_positive"),
+        3: ("lag_tie", "fraction_full", "negated", "bin_tie", "unrotated", "unrotated_real",
+            "all_powers_zero", "denominator_not_positive"),
     }
 
     for channel in range(4):
@@ -334,9 +329,8 @@ def edges():
         if channel == 1:
             assert model.extremes["fft_component"] > 1 << 21, "FFT growth below 2**21"
 
-    # A lag power peak strictly exceeds the lower neighbour, because ties go
-    # to the lower lag, so the parabolic denominator is always positive.
-    print(f"{'edges':14s} denominator not positive: unreachable (D >= Pw[kp] - Pw[kp-1] > 0)")
+    # A window whose 8-bit samples in 8 to 39 are all 0 gives every lag
+    # power 0: the peak is lag 8 and the denominator 0, so the fraction is 0.
     make_case("edges", windows, clears=clears, expected=(16, 16, 16, 16))
 
 
@@ -377,6 +371,56 @@ def pulse_count():
     write_case("pulse_count", [channel[256:] for channel in windows], results, 3, periods[1], 0x1)
 
 
+def gaussian_pulse(centre, carrier=0.7):
+    """The pulse of issue 29: a Gaussian envelope of 20,000 with a carrier of
+    0.7 rad per sample, centred on sample 27.7 at its first delay."""
+    window = []
+    for n in range(model.WINDOW_SAMPLES):
+        envelope = 20000.0 * math.exp(-(n - centre) ** 2 / 160.0)
+        angle = carrier * (n - 11.7) + 1.0
+        window.append((clip(envelope * math.cos(angle)), clip(envelope * math.sin(angle))))
+    return window
+
+
+def hann_pulse(first=10, last=34, carrier=0.7):
+    """A pulse confined to samples first to last under a Hann envelope."""
+    window = []
+    for n in range(model.WINDOW_SAMPLES):
+        envelope = 0.0
+        if first <= n <= last:
+            envelope = 20000.0 * math.sin(math.pi * (n - first + 1) / (last - first + 2)) ** 2
+        angle = carrier * (n - 11.7) + 1.0
+        window.append((clip(envelope * math.cos(angle)), clip(envelope * math.sin(angle))))
+    return window
+
+
+def steady():
+    # Identical windows on every channel, 64 per case. Case steady_a runs at
+    # ALPHA 3 after a reset; case steady_b follows, after the bench has
+    # cleared every channel, with ALPHA 0 and other windows. The clear makes
+    # its first window a first pulse, so the model starts it afresh. Channel 0 has the pulse of issue
+    # 29, in steady_b at another delay; channel 1 a Hann pulse within
+    # samples 10 to 34; channel 2 a pulse with much of its energy outside
+    # samples 8 to 39; channel 3 random full-scale samples, then random
+    # samples of a few LSB.
+    rng = random.Random(2900)
+    noise = [(rng.randint(-32768, 32767), rng.randint(-32768, 32767)) for _ in range(model.WINDOW_SAMPLES)]
+    tiny = [(rng.randint(-600, 600), rng.randint(-600, 600)) for _ in range(model.WINDOW_SAMPLES)]
+    cases = (
+        ("steady_a", 3, [gaussian_pulse(27.7), hann_pulse(), gaussian_pulse(37.0), noise]),
+        ("steady_b", 0, [gaussian_pulse(20.3), hann_pulse(carrier=-1.3), gaussian_pulse(7.0, -2.2), tiny]),
+    )
+    for name, alpha, pulses in cases:
+        windows = [[pulse] * model.CPI_PULSES for pulse in pulses]
+        results = make_case(name, windows, alpha=alpha, accum_first=accum(1, 12, 6), expected=(16, 16, 16, 16))
+        for channel in range(4):
+            gates = model.channel_pulses(windows[channel], alpha)
+            assert all(pulse == gates[0] for pulse in gates), f"{name} channel {channel}: gates differ"
+            assert all(fields(word)[2] == 0 for word in results[channel]), f"{name} channel {channel}: sideband"
+            assert any(fields(word)[1] > 0 for word in results[channel]), f"{name} channel {channel}: no power"
+        print(f"{name:14s} every pulse's gates identical, every sideband 0")
+
+
 def main():
     workload()
     first_pulse()
@@ -389,6 +433,7 @@ def main():
     short()
     out_of_step()
     pulse_count()
+    steady()
 
 
 if __name__ == "__main__":

@@ -16,6 +16,7 @@ FFT_POINTS = 64
 CORDIC_STEPS = 12
 INVERSE_GAIN = 19898
 FIRST_PULSE_LAG = 8
+SPAN = range(FIRST_PULSE_LAG, FIRST_PULSE_LAG + REFERENCE_SAMPLES)
 
 # Every model branch that a case reaches is counted here, so that the case
 # generator can show which parts of the arithmetic a case exercises.
@@ -104,13 +105,15 @@ def correlate(window, refcopy):
         fits(c, 8, "reference copy")
         fits(d, 8, "reference copy")
 
+    # Only the reference's span, window samples 8 to 39, is correlated; the
+    # samples outside it count as 0.
+    x8 = [(hi8(real), hi8(imag)) if i in SPAN else (0, 0) for i, (real, imag) in enumerate(x)]
     result = []
     for lag in range(LAGS):
         real = 0
         imag = 0
         for j in range(REFERENCE_SAMPLES):
-            a = hi8(x[j + lag][0])
-            b = hi8(x[j + lag][1])
+            a, b = x8[j + lag]
             c, d = refcopy[j]
             real += a * c + b * d
             imag += b * c - a * d
@@ -121,19 +124,22 @@ def correlate(window, refcopy):
 def lag_power(correlation):
     powers = []
     for real, imag in correlation:
-        power = (real >> 6) ** 2 + (imag >> 6) ** 2
-        assert power <= 1 << 29, f"lag power {power} above 2**29"
+        power = real ** 2 + imag ** 2
+        assert power <= 1 << 40, f"lag power {power} above 2**40"
         powers.append(power)
     return powers
 
 
 def peak_and_fraction(powers):
+    # Lag 8 (zero delay) wins any tie; among the other lags the lower lag wins.
     peak_lag = 0
     for lag in range(1, LAGS):
-        if powers[lag] > powers[peak_lag]:
+        if powers[lag] > powers[peak_lag] or (lag == FIRST_PULSE_LAG and powers[lag] == powers[peak_lag]):
             peak_lag = lag
     if powers[peak_lag] > 0 and powers.count(powers[peak_lag]) > 1:
         branches["lag_tie"] += 1
+    if powers[peak_lag] == 0:
+        branches["all_powers_zero"] += 1
 
     if peak_lag in (0, LAGS - 1):
         branches[f"peak_lag_{peak_lag}"] += 1
@@ -144,6 +150,7 @@ def peak_and_fraction(powers):
     plus = powers[peak_lag + 1]
     numerator = plus - minus
     denominator = 2 * centre - minus - plus
+    assert denominator >= 0 and abs(numerator) <= denominator, (numerator, denominator)
     if denominator <= 0:
         branches["denominator_not_positive"] += 1
         return peak_lag, 0
@@ -171,8 +178,12 @@ def peak_and_fraction(powers):
 def cordic_vector(real, imag):
     fits(real, 22, "peak real")
     fits(imag, 22, "peak imag")
-    if real == 0 and imag == 0:
+    # Zero phase (the vector on the non-negative real axis, or zero) leaves
+    # the pulse unrotated.
+    if imag == 0 and real >= 0:
         branches["unrotated"] += 1
+        if real > 0:
+            branches["unrotated_real"] += 1
         return True, 0, [0] * CORDIC_STEPS
 
     negate = 0

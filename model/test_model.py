@@ -2,6 +2,7 @@
 # ============================================================================
 # test_model.py : known-answer checks of the reference model
 # ============================================================================
+import collections
 import math
 import os
 import random
@@ -88,8 +89,8 @@ est = model.estimate(pulse_window(1, delay=-2.0), copy)
 check("reference shifted by -2 samples peaks at lag 6", est["kp"] == 6, f"(kp {est['kp']})")
 
 est = model.estimate([(0, 0)] * 48, copy)
-check("zero window is unrotated at lag 0",
-      est["unrotated"] and est["kp"] == 0 and est["frac"] == 0 and est["mu"] == 0)
+check("zero window is unrotated at lag 8",
+      est["unrotated"] and est["kp"] == 8 and est["frac"] == 0 and est["mu"] == 0)
 
 check("coefficients at mu 0", model.interpolation_coefficients(0) == [0, 4096, 0, 0])
 check("coefficients at mu 128", model.interpolation_coefficients(128) == [-256, 2304, 2304, -256])
@@ -97,6 +98,14 @@ check("coefficients at mu 128", model.interpolation_coefficients(128) == [-256, 
 check("fraction rounds toward zero", model.peak_and_fraction([0] * 7 + [10, 30, 11] + [0] * 7) == (8, 3))
 check("fraction rounds toward zero below 0", model.peak_and_fraction([0] * 7 + [11, 30, 10] + [0] * 7) == (8, -3))
 check("tie goes to the lower lag", model.peak_and_fraction([0] * 7 + [5, 30, 30] + [0] * 7) == (8, 128))
+check("tie goes to the lower lag away from lag 8",
+      model.peak_and_fraction([0] * 3 + [5, 30, 30] + [0] * 11) == (4, 128))
+check("lag 8 wins a tie with a lower lag", model.peak_and_fraction([0] * 6 + [30, 30, 30, 5] + [0] * 7) == (8, -128))
+check("lag 8 wins when every power is 0", model.peak_and_fraction([0] * 17) == (8, 0))
+check("edge samples are not correlated",
+      model.correlate([(32767, -32768)] * 8 + [(0, 0)] * 32 + [(-32768, 32767)] * 8, [(127, -128)] * 32)
+      == [(0, 0)] * 17)
+check("zero phase is unrotated", model.cordic_vector(12345, 0)[0] and not model.cordic_vector(-12345, 0)[0])
 
 window = pulse_window(2)
 check("first pulse takes samples 8 to 39", model.first_pulse(window) == window[8:40])
@@ -109,12 +118,101 @@ check("gate is the rounded mean", gates[0] == 0x80007FFF and gates[1] == 0x0004F
 
 
 # ----------------------------------------------------------------------------
+# Fixed point: a window equal to the reference's source
+# ----------------------------------------------------------------------------
+
+def issue_pulse(centre=27.7, carrier=0.7, phase=1.0):
+    window = []
+    for n in range(48):
+        envelope = 20000 * math.exp(-(n - centre) ** 2 / 160)
+        angle = carrier * (n - 11.7) + phase
+        window.append((math.floor(envelope * math.cos(angle) + 0.5), math.floor(envelope * math.sin(angle) + 0.5)))
+    return window
+
+
+def hann_pulse(first=10, last=34, carrier=0.7, amplitude=20000):
+    window = []
+    for n in range(48):
+        if first <= n <= last:
+            envelope = amplitude * math.sin(math.pi * (n - first + 1) / (last - first + 2)) ** 2
+        else:
+            envelope = 0.0
+        window.append((math.floor(envelope * math.cos(carrier * n) + 0.5), math.floor(envelope * math.sin(carrier * n) + 0.5)))
+    return window
+
+
+def fixed_point_windows():
+    rng = random.Random(29)
+    full = (-32768, 32767)
+    kinds = []
+
+    def uniform(low, high):
+        return [(rng.randint(low, high), rng.randint(low, high)) for _ in range(48)]
+
+    for _ in range(60):
+        kinds.append(("random", uniform(-32768, 32767)))
+    for _ in range(40):
+        kinds.append(("tiny", uniform(-600, 600)))
+    for _ in range(20):
+        kinds.append(("below 8 bits", uniform(-256, 255)))
+    for _ in range(40):
+        window = uniform(-32768, 32767)
+        for n in range(8, 40):
+            window[n] = (rng.randint(-3000, 3000), rng.randint(-3000, 3000))
+        kinds.append(("edge energy", window))
+    for _ in range(20):
+        window = [(0, 0)] * 48
+        for n in list(range(0, 8)) + list(range(40, 48)):
+            window[n] = (rng.choice(full), rng.choice(full))
+        kinds.append(("edges only", window))
+    for k in range(0, 48, 3):
+        angle = rng.uniform(-math.pi, math.pi)
+        kinds.append(("CW", [(math.floor(32767 * math.cos(2 * math.pi * k * n / 48 + angle) + 0.5),
+                              math.floor(32767 * math.sin(2 * math.pi * k * n / 48 + angle) + 0.5)) for n in range(48)]))
+    kinds.append(("all zero", [(0, 0)] * 48))
+    for value in ((32767, 32767), (-32768, -32768), (32767, -32768), (-32768, 0)):
+        kinds.append(("full-scale constant", [value] * 48))
+    for _ in range(20):
+        kinds.append(("full-scale signs", [(rng.choice(full), rng.choice(full)) for _ in range(48)]))
+    for centre in (27.7, 20.3, 14.0, 24.0, 33.5, 40.0, 6.0):
+        for carrier in (0.7, -0.7, 0.0, 2.5):
+            kinds.append(("issue pulse", issue_pulse(centre, carrier)))
+    kinds.append(("Hann pulse", hann_pulse()))
+    kinds.append(("Hann pulse", hann_pulse(carrier=-1.3)))
+    for seed in range(10):
+        kinds.append(("chirp", pulse_window(100 + seed, delay=rng.uniform(-6, 6))))
+    return kinds
+
+
+fixed_point_failures = collections.Counter()
+fixed_point_count = 0
+for kind, window in fixed_point_windows():
+    for alpha in (0, 3, 7):
+        channel = model.Channel()
+        first = channel.pulse(window, alpha)
+        reference = list(channel.reference)
+        good = reference == window[8:40]
+        for _ in range(4):
+            record = channel.pulse(window, alpha)
+            est = record["estimate"]
+            good = (good and est["kp"] == 8 and est["frac"] == 0 and est["unrotated"]
+                    and record["aligned"] == reference and channel.reference == reference
+                    and record["gates"] == first["gates"])
+        fixed_point_count += 1
+        if not good:
+            fixed_point_failures[kind] += 1
+check("a window equal to the reference's source gives lag 8, fraction 0, no rotation and z = R",
+      not fixed_point_failures,
+      f"({fixed_point_count} windows and alphas; failed: {dict(fixed_point_failures)})")
+
+# ----------------------------------------------------------------------------
 # Channel sequence and report
 # ----------------------------------------------------------------------------
 
 windows = [pulse_window(3)] * 8
 pulses = model.channel_pulses(windows)
 check("identical pulses give identical gates after the first", all(pulse == pulses[1] for pulse in pulses[1:]))
+check("the first pulse's gates equal the later ones", pulses[0] == pulses[1])
 check("a clear makes a first pulse", model.channel_pulses(windows, clears=(4,))[4] == pulses[0])
 
 results = model.run({c: [pulse_window(10 + c)] * 130 for c in range(4)}, enable=0x5)

@@ -104,11 +104,6 @@ reason = "no writable register field lies at these write data bits, the highest 
 # Coverage
 # -----------------------------------------------------------------------------
 [[coverage.exclude]]
-module = "pca_peak"
-text   = ["if (denom_bad_q) begin"]
-reason = "the fraction rule for D <= 0 never acts, because ties go to the lower lag, which makes P0 > Pm and D > 0 at every peak lag from 1 to 15 (specification, section 3.5), and lags 0 and 16 never start the divider"
-
-[[coverage.exclude]]
 module = "pca_fft_twiddle_rom"
 text   = ["6'd17 :", "6'd19 :", "6'd23 :", "6'd25 :", "6'd29 :", "6'd31 :",
           "6'd32 :", "6'd34 :", "6'd35 :", "6'd37 :", "6'd38 :", "6'd40 :",

@@ -1672,6 +1672,80 @@ module pca_tb;
     check_status(32'd0);
   endtask
 
+  // ==========================================================================
+  // Phase: steady pulse trains
+  // ==========================================================================
+  // Follows run first_pulse, and runs alone as +test=steady.
+  // Identical windows after a reset or a clear must give identical gates in
+  // every pulse of a CPI, the first pulse included, so the peak sideband of
+  // every gate is 0. Case steady_a runs at ALPHA 3 after a reset; case
+  // steady_b follows without a reset, after a CLEAR of every channel, with
+  // ALPHA 0 and pulses at other delays. Besides comparing the results with the
+  // model's, the run checks on its own that each result's peak sideband
+  // power is 0 or at least 85 dB below its zero-Doppler power.
+  localparam real STEADY_MIN_DB = 85.0;
+
+  bit steady_on;
+  int steady_checked;
+
+  // res_ready is always high in this run, so every result seen at a falling
+  // edge with res_valid high is taken at the next rising edge.
+  always @(negedge core_clk) begin
+    if (steady_on && core_rst_n && res_valid === 1'b1 && res_ready === 1'b1) begin
+      steady_result(res_data);
+    end
+  end
+
+  function automatic void steady_result(input logic [63:0] word);
+    real zero_doppler;
+    real sideband;
+    zero_doppler = real'(word[51:26]);
+    sideband     = real'(word[25:0]);
+    steady_checked++;
+    if (sideband > 0.0
+        && (zero_doppler == 0.0 || 10.0 * $log10(zero_doppler / sideband) < STEADY_MIN_DB)) begin
+      fail($sformatf("%s channel %0d gate %0d: sideband %0.0f against zero-Doppler %0.0f", case_name,
+                     word[63:62], word[61:58], sideband, zero_doppler));
+    end
+  endfunction
+
+  task automatic run_steady();
+    int pulses[CHANNELS];
+    int drops[CHANNELS];
+
+    deadline_ns = $realtime + run_limit(2 * 64);
+    reset_all();
+    ready_mode     = READY_HIGH;
+    steady_on      = 1'b1;
+    steady_checked = 0;
+    run_case("steady_a");
+
+    // The second case goes on without a reset, so the pulse counts add up.
+    // Its first windows are first pulses through the CLEAR.
+    axi_write(ADDR_CLEAR, 32'h0000_000F);
+    load_case("steady_b");
+    configure();
+    arm_results();
+    watch_settings();
+    feed_case(FEED_RATED, 1'b0);
+    $display("[%0t] case steady_b sent, %0d results so far", $time, results_total);
+    wait_results(200000.0);
+    quiet(2000);
+    for (int c = 0; c < CHANNELS; c++) begin
+      pulses[c] = enabled(c) ? 2 * windows : 0;
+      drops[c]  = 0;
+    end
+    check_counters(pulses, drops);
+    check_status(32'd0);
+    steady_on = 1'b0;
+    if (steady_checked != 2 * CHANNELS * GATES) begin
+      fail($sformatf("steady: %0d results checked for their sidebands, expected %0d", steady_checked,
+                     2 * CHANNELS * GATES));
+    end
+    $display("[%0t] steady: %0d results, every peak sideband 0 or at least %0.0f dB below zero-Doppler",
+             $time, steady_checked, STEADY_MIN_DB);
+  endtask
+
 `ifdef WRITE_QUEUE_PROBE
   // ==========================================================================
   // Probe: corner-turn write queue occupancy
@@ -1769,7 +1843,7 @@ module pca_tb;
       "reset_smp":    run_reset_smp();
       "backpressure": run_backpressure();
       "overload":     run_overload();
-      "first_pulse":  run_two("first_pulse", "clear_traffic");
+      "first_pulse":  begin run_two("first_pulse", "clear_traffic"); run_steady(); end
       "burst":        run_two("burst", "burst", FEED_LONG);
       "single":       begin
                         deadline_ns = run_limit(128);
@@ -1785,6 +1859,7 @@ module pca_tb;
                         run_case("settings", FEED_SHIFT);
                         run_pulse_count();
                       end
+      "steady":       run_steady();
 `ifdef WRITE_QUEUE_PROBE
       "write_queue":  run_write_queue();
 `endif

@@ -77,7 +77,9 @@ module pca_cordic_vec (
   assign x_wide     = 24'($signed(x));
   assign y_wide     = 24'($signed(y));
   assign x_negative = x[21];
-  assign zero       = (x == 22'd0) && (y == 22'd0);
+  // A vector on the non-negative real axis, zero included, has zero phase
+  // and leaves the pulse unrotated.
+  assign zero       = (y == 22'd0) && !x_negative;
   assign vx_shift   = vx_q >>> step_q;
   assign vy_shift   = vy_q >>> step_q;
   assign up         = !vy_q[23];
@@ -103,7 +105,7 @@ module pca_cordic_vec (
         vx_q <= vx_q - vy_shift;
         vy_q <= vy_q + vx_shift;
       end
-      // A zero vector still steps, with its direction bits held at 0
+      // A vector of zero phase still steps, with its direction bits held at 0
       dirs_q <= {up && !unrotated_q, dirs_q[11:1]};
     end
   end

@@ -149,6 +149,7 @@ module pca_correlator #(
   logic [15:0] refc_q;
   logic        shadow_take;
   logic        shadow_take_q;
+  logic        span_q;
 
   assign tap[LANES-1] = sample_q;
 
@@ -158,13 +159,24 @@ module pca_correlator #(
 
   assign shadow_take = !prime_q && (beat_q >= 5'd2) && (beat_q <= 5'(LANES));
 
+  // Only the reference's span, window samples 8 to 39, is correlated: the
+  // span flag follows the read address as the window's read register does,
+  // and a sample read from outside the span enters the lanes as 0.
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      span_q <= 1'b0;
+    end else if (win_re) begin
+      span_q <= (win_addr >= 6'd8) && (win_addr <= 6'd39);
+    end
+  end
+
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       sample_q      <= '0;
       refc_q        <= '0;
       shadow_take_q <= 1'b0;
     end else begin
-      sample_q      <= {win_data[31:24], win_data[15:8]};
+      sample_q      <= span_q ? {win_data[31:24], win_data[15:8]} : 16'd0;
       refc_q        <= refc_data;
       shadow_take_q <= shadow_take;
     end

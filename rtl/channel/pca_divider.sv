@@ -6,8 +6,8 @@ module pca_divider (
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        start,
-  input  logic [29:0] numerator,
-  input  logic [30:0] denominator,
+  input  logic [40:0] numerator,
+  input  logic [41:0] denominator,
   output logic        done,
   output logic [7:0]  quotient
 );
@@ -59,16 +59,16 @@ module pca_divider (
   // The remainder is doubled after each trial, so every step is the same
   // compare against the denominator. The numerator must not exceed the
   // denominator, which keeps the quotient within 128.
-  logic [30:0] rem_q;
-  logic [30:0] den_q;
+  logic [41:0] rem_q;
+  logic [41:0] den_q;
   logic [7:0]  quot_q;
-  logic [31:0] trial;
+  logic [42:0] trial;
   logic        fits_den;
-  logic [29:0] rem_next;
+  logic [40:0] rem_next;
 
   assign trial    = {1'b0, rem_q} - {1'b0, den_q};
-  assign fits_den = !trial[31];
-  assign rem_next = fits_den ? trial[29:0] : rem_q[29:0];
+  assign fits_den = !trial[42];
+  assign rem_next = fits_den ? trial[40:0] : rem_q[40:0];
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin

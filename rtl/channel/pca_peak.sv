@@ -109,36 +109,38 @@ module pca_peak #(
   // Lag power
   // --------------------------------------------------------------------------
 
-  // A lane result lies within 32 * 2**15 in magnitude, so each square of
-  // the truncated result fits 29 bits and their sum 30. One squarer serves
-  // both parts. The real square of a lag is taken in the cycle before its
-  // first phase (the capture, or the compare of the lag before), and the
-  // imaginary square is added in the first phase.
-  logic signed [15:0] square_in;
-  logic [28:0]        square;
-  logic [29:0]        power_q;
-  logic [29:0]        power;
+  // A lane result is a sum of 32 products of 8-bit complex values, so its
+  // magnitude is at most 32 * 2**15 = 2**20, and each square and their sum
+  // are at most 2**40, within 41 bits. The full lane result is squared,
+  // without truncation. One squarer serves both parts. The real square of a
+  // lag is taken in the cycle before its first phase (the capture, or the
+  // compare of the lag before), and the imaginary square is added in the
+  // first phase.
+  logic signed [21:0] square_in;
+  logic [40:0]        square;
+  logic [40:0]        power_q;
+  logic [40:0]        power;
 
   always_comb begin
     if (pass_valid) begin
-      square_in = lane_re[0][21:6];
+      square_in = lane_re[0];
     end else if (!phase_q) begin
-      square_in = cap_im[0][21:6];
+      square_in = cap_im[0];
     end else begin
-      square_in = cap_re[1][21:6];
+      square_in = cap_re[1];
     end
   end
 
-  assign square = 29'(square_in * square_in);
+  assign square = 41'(square_in * square_in);
   assign power  = power_q;
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       power_q <= '0;
     end else if (pass_valid || phase_q) begin
-      power_q <= {1'b0, square};
+      power_q <= square;
     end else begin
-      power_q <= power_q + {1'b0, square};
+      power_q <= power_q + square;
     end
   end
 
@@ -146,27 +148,44 @@ module pca_peak #(
   // Peak search
   // --------------------------------------------------------------------------
 
-  // Lag 0 always opens the search. The power after a new peak is its
-  // right neighbour, and the power before it its left neighbour.
+  // Lag 0 always opens the search. Lag 8, zero delay, wins a tie with the
+  // peak so far, and any other lag only a strictly larger power, so the
+  // lower lag wins a tie among the others. The power after a new peak is
+  // its right neighbour, and the power before it its left neighbour.
+  // The fraction's numerator N = Pp - Pm (as sign and magnitude) and its
+  // denominator D = 2 P0 - Pm - Pp are formed and registered when the right
+  // neighbour arrives, so the divider starts from registers.
   logic        new_peak;
-  logic [29:0] prev_q;
-  logic [29:0] centre_q;
-  logic [29:0] minus_q;
-  logic [29:0] plus_q;
+  logic [40:0] prev_q;
+  logic [40:0] centre_q;
+  logic [40:0] minus_q;
   logic        want_plus_q;
+  logic [41:0]        plus_less;
+  logic [40:0]        minus_less;
+  logic signed [42:0] denom_next;
+  logic               numer_neg_q;
+  logic [40:0]        numer_mag_q;
+  logic signed [42:0] denom_q;
   logic [4:0]  peak_lag_q;
   logic [21:0] peak_re_q;
   logic [21:0] peak_im_q;
 
-  assign new_peak = (lag_q == 5'd0) || (power > centre_q);
+  assign new_peak = (lag_q == 5'd0) || (power > centre_q) || ((lag_q == 5'd8) && (power == centre_q));
+
+  // The sign of the numerator is the borrow of its own subtraction
+  assign plus_less  = {1'b0, power} - {1'b0, minus_q};
+  assign minus_less = minus_q - power;
+  assign denom_next = $signed({1'b0, centre_q, 1'b0}) - $signed({2'b00, minus_q}) - $signed({2'b00, power});
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       prev_q      <= '0;
       centre_q    <= '0;
       minus_q     <= '0;
-      plus_q      <= '0;
       want_plus_q <= 1'b0;
+      numer_neg_q <= 1'b0;
+      numer_mag_q <= '0;
+      denom_q     <= '0;
       peak_lag_q  <= '0;
       peak_re_q   <= '0;
       peak_im_q   <= '0;
@@ -180,7 +199,9 @@ module pca_peak #(
         peak_re_q   <= cap_re[0];
         peak_im_q   <= cap_im[0];
       end else if (want_plus_q) begin
-        plus_q      <= power;
+        numer_neg_q <= plus_less[41];
+        numer_mag_q <= plus_less[41] ? minus_less : plus_less[40:0];
+        denom_q     <= denom_next;
         want_plus_q <= 1'b0;
       end
     end
@@ -195,12 +216,8 @@ module pca_peak #(
   // --------------------------------------------------------------------------
 
   logic               edge_peak;
-  logic               numer_neg;
-  logic signed [31:0] denom;
-  logic [29:0]        numer_mag;
   logic               div_done;
   logic [7:0]         quotient;
-  logic               numer_neg_q;
   logic               denom_bad_q;
   logic               divide_q;
   logic [8:0]         frac_q;
@@ -208,30 +225,26 @@ module pca_peak #(
 
   // A peak at lag 0 or 16 skips the divider and ends with a zero fraction
   assign edge_peak = (peak_lag_q == 5'd0) || (peak_lag_q == 5'(LAST_LAG));
-  logic [30:0]        plus_less;
-  logic [29:0]        minus_less;
 
-  // The sign of the numerator is the borrow of its own subtraction
-  assign plus_less  = {1'b0, plus_q} - {1'b0, minus_q};
-  assign minus_less = minus_q - plus_q;
-  assign numer_neg  = plus_less[30];
-  assign denom      = $signed({1'b0, centre_q, 1'b0}) - $signed({2'b00, minus_q}) - $signed({2'b00, plus_q});
-  assign numer_mag  = numer_neg ? minus_less : plus_less[29:0];
+  // Numerator and denominator are held from the last compare until the
+  // next pulse's passes. The peak power is at least either neighbour's, so
+  // D is never negative and |N| never exceeds D. D is 0 only when both
+  // neighbours equal the peak (all three powers 0, for instance), and N is
+  // then 0 as well; the fraction is then 0.
 
   pca_divider u_divider (
     .clk         (clk),
     .rst_n       (rst_n),
     .scan_en     (scan_en),
     .start       (fraction_go_q && !edge_peak),
-    .numerator   (numer_mag),
-    .denominator (denom[30:0]),
+    .numerator   (numer_mag_q),
+    .denominator (denom_q[41:0]),
     .done        (div_done),
     .quotient    (quotient)
   );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      numer_neg_q <= 1'b0;
       denom_bad_q <= 1'b0;
       divide_q    <= 1'b0;
       frac_q      <= '0;
@@ -242,8 +255,7 @@ module pca_peak #(
     end else begin
       done_q <= 1'b0;
       if (fraction_go_q) begin
-        numer_neg_q <= numer_neg;
-        denom_bad_q <= (denom <= 0);
+        denom_bad_q <= (denom_q <= 0);
         divide_q    <= !edge_peak;
         if (edge_peak) begin
           frac_q <= '0;
@@ -273,6 +285,6 @@ module pca_peak #(
 
   capture_when_idle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pass_valid |-> !busy);
 
-  denominator_positive : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (fraction_go_q && !edge_peak) |-> (denom > 0));
+  denominator_not_negative : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (fraction_go_q && !edge_peak) |-> (denom_q >= 0));
 
 endmodule
