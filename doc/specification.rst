@@ -118,11 +118,12 @@ the reference used by pulse m (m >= 1) is ``R[max(m - 2, 0)]``, where
 ``R[0]`` is the first pulse's load and ``R[m]`` is the reference after
 pulse m's update.
 
-A first pulse is not rotated, while every later pulse passes the rotator,
-whose net rotation is never exactly zero (about 0.02 degrees for a pulse
-equal to the reference). Identical windows after a first pulse therefore
-give identical gates in pulses 1 to 63 of the CPI, and the first pulse's
-gates differ from them by a few LSB at full scale.
+A window equal to the one that loaded the reference is estimated at lag 8
+with a zero fraction and zero phase (sections 3.4 to 3.6), so its
+realignment gives ``z[n] = x[n + 8]``, the reference itself, and the update
+leaves the reference unchanged. Identical windows after a reset or a clear
+therefore give identical gates in every pulse of the CPI, the first pulse
+included, at every ``alpha`` and for any window content.
 
 A clear is requested per channel by a one-cycle ``ctl_clear`` pulse. It is
 held pending and applied at the next slot start, whose pulse is then a first
@@ -137,26 +138,33 @@ result for lag k (0 to 16) is
 ``C[k] = sum over j = 0..31 of x8[j + k] * conj(r8[j])``
 
 where ``x8`` and ``r8`` take ``hi8`` of each component (bits 31 to 24 and
-15 to 8 of the word). With ``x8 = a + jb`` and ``r8 = c + jd`` the product is
-``(a*c + b*d) + j(b*c - a*d)``. Each component of ``C[k]`` is a 22-bit signed
-integer.
+15 to 8 of the word). Only the reference's span is correlated: ``x8[i]`` is
+0 for window samples i below 8 or above 39. With ``x8 = a + jb`` and
+``r8 = c + jd`` the product is ``(a*c + b*d) + j(b*c - a*d)``. Each component
+of ``C[k]`` is a 22-bit signed integer of magnitude at most 2**20.
+
+For a window equal to the one that loaded the reference, ``x8[j + 8] =
+r8[j]``, so ``C[8 - d] = conj(C[8 + d])``, ``C[8]`` is real and not negative,
+and ``|C[8 + d]| < C[8]`` for every d other than 0 unless every ``r8`` is 0.
 
 3.5 Peak and fraction
 ---------------------
 
-Each lane result is truncated to ``Ct[k] = C[k] >> 6`` per component and its
-lag power is ``Pw[k] = Ct_re**2 + Ct_im**2`` (unsigned, at most 2**29). The
-peak lag ``kp`` is the lag of the largest ``Pw``, the lower lag winning a
-tie. With ``Pm = Pw[kp-1]``, ``P0 = Pw[kp]`` and ``Pp = Pw[kp+1]``:
+The lag power of the full lane result is ``Pw[k] = C_re**2 + C_im**2``
+(unsigned, at most 2**40). The peak lag ``kp`` is the lag of the largest
+``Pw``. Lag 8 wins any tie; among the other lags the lower lag wins a tie.
+With every power 0, kp is 8. With ``Pm = Pw[kp-1]``, ``P0 = Pw[kp]`` and
+``Pp = Pw[kp+1]``:
 
-- ``N = Pp - Pm`` and ``D = 2 * P0 - Pm - Pp``;
+- ``N = Pp - Pm`` and ``D = 2 * P0 - Pm - Pp``, at full width;
 - if ``kp`` is 0 or 16, or ``D <= 0``, the fraction is ``f = 0``;
 - otherwise ``f = sign(N) * floor(|N| * 128 / D)``, an integer in -128 to
   128, in units of 1/256 sample.
 
-Because ties go to the lower lag, ``P0 > Pm`` whenever kp is 1 to 15, so
-``D > 0`` there and the fraction lies in -127 to 128. The rule for
-``D <= 0`` never acts.
+``P0`` is at least ``Pm`` and ``Pp``, so D is never negative and ``|N|`` never
+exceeds D. D is 0 only when ``Pm = P0 = Pp``, for instance when every power is
+0, and N is then 0 as well. For a window equal to the one that loaded the
+reference, kp is 8 and ``Pm = Pp``, so f is 0.
 
 The delay position is ``pos = 256 * kp + f``. Its integer part is
 ``base = pos >> 8`` and its fraction ``mu = pos & 255``.
@@ -165,7 +173,8 @@ The delay position is ``pos = 256 * kp + f``. Its integer part is
 ---------
 
 The vectoring CORDIC works on ``(X, Y) = C[kp]``, in 25-bit signed
-arithmetic. If X and Y are both 0 the pulse is *unrotated*. Otherwise:
+arithmetic. If Y is 0 and X is not negative (zero phase, or X and Y both 0)
+the pulse is *unrotated*. Otherwise:
 
 1. If ``X < 0``, X and Y are negated and the flag ``neg`` is set.
 2. For i = 0 to 11: if ``Y >= 0`` then ``d[i] = 1``,
