@@ -372,8 +372,8 @@ def pulse_count():
 
 
 def gaussian_pulse(centre, carrier=0.7):
-    """The pulse of issue 29: a Gaussian envelope of 20,000 with a carrier of
-    0.7 rad per sample, centred on sample 27.7 at its first delay."""
+    """A Gaussian envelope of 20,000 with a carrier of 0.7 rad per sample,
+    centred on sample 27.7 at its first delay."""
     window = []
     for n in range(model.WINDOW_SAMPLES):
         envelope = 20000.0 * math.exp(-(n - centre) ** 2 / 160.0)
@@ -398,8 +398,8 @@ def steady():
     # Identical windows on every channel, 64 per case. Case steady_a runs at
     # ALPHA 3 after a reset; case steady_b follows, after the bench has
     # cleared every channel, with ALPHA 0 and other windows. The clear makes
-    # its first window a first pulse, so the model starts it afresh. Channel 0 has the pulse of issue
-    # 29, in steady_b at another delay; channel 1 a Hann pulse within
+    # its first window a first pulse, so the model starts it afresh. Channel 0 has the Gaussian
+    # pulse, in steady_b at another delay; channel 1 a Hann pulse within
     # samples 10 to 34; channel 2 a pulse with much of its energy outside
     # samples 8 to 39; channel 3 random full-scale samples, then random
     # samples of a few LSB.

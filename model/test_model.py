@@ -121,7 +121,7 @@ check("gate is the rounded mean", gates[0] == 0x80007FFF and gates[1] == 0x0004F
 # Fixed point: a window equal to the reference's source
 # ----------------------------------------------------------------------------
 
-def issue_pulse(centre=27.7, carrier=0.7, phase=1.0):
+def gaussian_pulse(centre=27.7, carrier=0.7, phase=1.0):
     window = []
     for n in range(48):
         envelope = 20000 * math.exp(-(n - centre) ** 2 / 160)
@@ -176,7 +176,7 @@ def fixed_point_windows():
         kinds.append(("full-scale signs", [(rng.choice(full), rng.choice(full)) for _ in range(48)]))
     for centre in (27.7, 20.3, 14.0, 24.0, 33.5, 40.0, 6.0):
         for carrier in (0.7, -0.7, 0.0, 2.5):
-            kinds.append(("issue pulse", issue_pulse(centre, carrier)))
+            kinds.append(("gaussian pulse", gaussian_pulse(centre, carrier)))
     kinds.append(("Hann pulse", hann_pulse()))
     kinds.append(("Hann pulse", hann_pulse(carrier=-1.3)))
     for seed in range(10):
