@@ -37,7 +37,6 @@ module pca_channel #(
   logic                  smp_reset_n;
   logic                  fifo_rd_rst_n;
   logic                  fifo_wr_rst_n;
-  logic                  block_rst_n;
 
   // Port registers
   logic                  enable_q;
@@ -122,29 +121,25 @@ module pca_channel #(
   // ==========================================================================
   // Resets
   // ==========================================================================
-  // Both reset pins low together is a block reset, as at power-up. It clears
-  // the core synchronizers at once, so the core is reset without a clock and
-  // no register keeps its power-up value for the twelve stages.
-  assign block_rst_n = core_rst_n || smp_rst_n;
-
+  // The core, capture and FIFO read side resets act on an edge of their own
+  // clock, so no register is cleared while a running domain samples it.
   pca_reset_sync #(
     .STAGES      (12),
     .SYNC_ASSERT (1'b1)
   ) u_core_reset (
     .clk       (core_clk),
     .rst_in_n  (core_rst_n),
-    .clear_n   (block_rst_n),
     .scan_mode (scan_mode),
     .rst_out_n (rst_n)
   );
 
+  // Capture registers
   pca_reset_sync #(
     .STAGES      (2),
-    .SYNC_ASSERT (1'b0)
+    .SYNC_ASSERT (1'b1)
   ) u_smp_reset (
     .clk       (smp_clk),
     .rst_in_n  (smp_rst_n),
-    .clear_n   (1'b1),
     .scan_mode (scan_mode),
     .rst_out_n (smp_reset_n)
   );
@@ -157,19 +152,19 @@ module pca_channel #(
   ) u_fifo_read_reset (
     .clk       (core_clk),
     .rst_in_n  (core_rst_n && smp_rst_n),
-    .clear_n   (block_rst_n),
     .scan_mode (scan_mode),
     .rst_out_n (fifo_rd_rst_n)
   );
 
-  // The write side is cleared only once the read side is in reset
+  // The write side is cleared only once the read side is in reset. Its
+  // assertion needs no smp_clk edge, because a core reset may come with
+  // smp_clk stopped, and only the read side samples the write side.
   pca_reset_sync #(
     .STAGES      (2),
     .SYNC_ASSERT (1'b0)
   ) u_fifo_write_reset (
     .clk       (smp_clk),
     .rst_in_n  (fifo_rd_rst_n),
-    .clear_n   (1'b1),
     .scan_mode (scan_mode),
     .rst_out_n (fifo_wr_rst_n)
   );

@@ -7,7 +7,6 @@ module pca_reset_sync #(
 ) (
   input  logic clk,
   input  logic rst_in_n,
-  input  logic clear_n,
   input  logic scan_mode,
   output logic rst_out_n
 );
@@ -15,23 +14,16 @@ module pca_reset_sync #(
   logic [STAGES-1:0] chain;
 
   // With SYNC_ASSERT the port acts on a clock edge, all registers of the
-  // domain together, a fixed number of cycles after it. clear_n still clears
-  // the chain at once, so the domain is reset without a clock at power-up.
+  // domain together, a fixed number of cycles after it. Without it the port
+  // clears the chain at once, also with the clock stopped, which suits only
+  // a domain that no running domain samples while it is cleared.
   if (SYNC_ASSERT) begin : g_sync_assert
-    always_ff @(posedge clk or negedge clear_n) begin
-      if (!clear_n) begin
-        chain <= '0;
-      end else begin
-        chain <= {chain[STAGES-2:0], rst_in_n};
-      end
+    always_ff @(posedge clk) begin
+      chain <= {chain[STAGES-2:0], rst_in_n};
     end
   end else begin : g_async_assert
-    logic chain_clear_n;
-
-    assign chain_clear_n = rst_in_n && clear_n;
-
-    always_ff @(posedge clk or negedge chain_clear_n) begin
-      if (!chain_clear_n) begin
+    always_ff @(posedge clk or negedge rst_in_n) begin
+      if (!rst_in_n) begin
         chain <= '0;
       end else begin
         chain <= {chain[STAGES-2:0], 1'b1};

@@ -4,7 +4,6 @@
 module pca_axi_regs (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        ready_rst_n,
   input  logic        scan_en,
   input  logic        core_active,
   input  logic        core_rst_n,
@@ -64,13 +63,12 @@ module pca_axi_regs (
   // ==========================================================================
   // The ready outputs stay low while the core is in reset. core_active falls
   // before the core reset asserts, and core_released rises only after the
-  // core reset has been released. A block reset asserts the core reset at
-  // once, so it also clears the ready registers at once, through ready_rst_n.
+  // core reset has been released.
   logic core_released;
   logic open;
 
-  always_ff @(posedge clk or negedge ready_rst_n) begin
-    if (!ready_rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       core_released <= 1'b0;
     end else begin
       core_released <= core_rst_n;
@@ -126,8 +124,8 @@ module pca_axi_regs (
     end
   end
 
-  always_ff @(posedge clk or negedge ready_rst_n) begin
-    if (!ready_rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       axi_awready <= 1'b0;
       axi_wready  <= 1'b0;
     end else begin
@@ -261,8 +259,8 @@ module pca_axi_regs (
     end
   end
 
-  always_ff @(posedge clk or negedge ready_rst_n) begin
-    if (!ready_rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       axi_arready <= 1'b0;
     end else begin
       axi_arready <= open && !read_full_next && !rvalid_next;

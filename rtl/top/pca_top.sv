@@ -57,8 +57,6 @@ module pca_top (
   logic smp_clock;
   logic core_reset_n;
   logic cfg_reset_n;
-  logic ready_reset_n;
-  logic block_rst_n;
   logic core_active;
 
   pca_clock_mux u_core_clock_mux (
@@ -82,10 +80,6 @@ module pca_top (
     .clk_out   (smp_clock)
   );
 
-  // Core and sample resets low together is a block reset, as at power-up.
-  // Here and in every partition it clears the core synchronizers at once.
-  assign block_rst_n = core_rst_n || smp_rst_n;
-
   // Core reset, 12 stages as in every partition, so the whole block enters
   // and leaves reset on the same core_clk edge. The AXI side sees the port
   // within 8 core edges, so its ready outputs fall first.
@@ -95,32 +89,19 @@ module pca_top (
   ) u_core_reset (
     .clk       (core_clock),
     .rst_in_n  (core_rst_n),
-    .clear_n   (block_rst_n),
     .scan_mode (scan_mode),
     .rst_out_n (core_reset_n)
   );
 
+  // Register file, AXI handshakes and ready outputs together
   pca_reset_sync #(
     .STAGES      (2),
-    .SYNC_ASSERT (1'b0)
+    .SYNC_ASSERT (1'b1)
   ) u_cfg_reset (
     .clk       (cfg_clock),
     .rst_in_n  (cfg_rst_n),
-    .clear_n   (1'b1),
     .scan_mode (scan_mode),
     .rst_out_n (cfg_reset_n)
-  );
-
-  // AXI ready outputs, also cleared at once by a block reset
-  pca_reset_sync #(
-    .STAGES      (2),
-    .SYNC_ASSERT (1'b0)
-  ) u_ready_reset (
-    .clk       (cfg_clock),
-    .rst_in_n  (cfg_rst_n),
-    .clear_n   (block_rst_n),
-    .scan_mode (scan_mode),
-    .rst_out_n (ready_reset_n)
   );
 
   // Core reset seen in cfg_clk, ahead of the core's own 12 stages
@@ -129,7 +110,7 @@ module pca_top (
     .STAGES (2)
   ) u_core_reset_cfg (
     .clk   (cfg_clock),
-    .rst_n (ready_reset_n),
+    .rst_n (cfg_reset_n),
     .d     (core_rst_n),
     .q     (core_active)
   );
@@ -472,7 +453,6 @@ module pca_top (
   pca_axi_regs u_axi_regs (
     .clk           (cfg_clock),
     .rst_n         (cfg_reset_n),
-    .ready_rst_n   (ready_reset_n),
     .scan_en       (scan_en),
     .core_active   (core_active),
     .core_rst_n    (core_reset_n),
