@@ -106,10 +106,9 @@ set_output_delay {*}$smp_outside  -min 0.0   [get_ports {scan_out[5]}]
 # -----------------------------------------------------------------------------
 # Asynchronous resets
 # -----------------------------------------------------------------------------
-# Both reset pins are asserted asynchronously and released through the
-# synchronizers of their domain, so they keep a delay bound from the pin and
-# no hold check. The bound also covers the assertion of smp_rst_n through its
-# synchronizer's clear pins into the capture registers.
+# Both reset pins are asynchronous and reach only the first stages of the
+# reset synchronizers, which assert and release each reset on an edge of its
+# own clock, so they keep a delay bound from the pin and no hold check.
 set reset_ports [get_ports {core_rst_n smp_rst_n}]
 set_max_delay 3.0 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports

@@ -129,7 +129,7 @@ foreach {clock_outside period chains} [list \
 # -----------------------------------------------------------------------------
 # Asynchronous resets
 # -----------------------------------------------------------------------------
-# Each reset port is asserted asynchronously and released through the
+# Each reset port is asynchronous and reaches only the first stages of the
 # synchronizers of its domain, here and inside each partition, so it keeps a
 # delay bound from the port and no hold check. The bound covers the wire to the
 # farthest partition pin and the partition's own bound of 3.0 ns.

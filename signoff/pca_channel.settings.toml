@@ -79,13 +79,13 @@ reason = "sample FIFO words, read only once the synchronized write pointer shows
 scheme = "reset"
 from   = ["u_fifo_read_reset.chain"]
 modes  = ["func"]
-reason = "the FIFO read side's reset asserts the write side's reset synchronizer, which releases it on smp_clk"
+reason = "the FIFO read side's reset clears the write side's reset synchronizer once the read side is in reset, and the synchronizer releases it on smp_clk"
 
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n", "smp_rst_n"]
 modes  = ["func"]
-reason = "reset pins from outside, asserted asynchronously and released through the reset synchronizers"
+reason = "reset pins from outside, taken by the reset synchronizers, which assert and release the core, capture and FIFO read side resets on edges of their own clocks"
 
 [[crossing]]
 scheme = "other"

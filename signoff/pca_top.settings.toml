@@ -55,13 +55,13 @@ scheme = "other"
 from   = ["core_rst_n", "smp_rst_n"]
 to     = ["u_channel*.core_rst_n", "u_channel*.smp_rst_n"]
 modes  = ["func"]
-reason = "the raw resets go on to every partition, whose own reset synchronizers release them and whose own sign-off checks them"
+reason = "the raw resets go on to every partition, whose own reset synchronizers assert and release them on clock edges and whose own sign-off checks them"
 
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n", "cfg_rst_n", "smp_rst_n"]
 modes  = ["func"]
-reason = "reset ports from outside, asserted asynchronously (core_rst_n alone synchronously) and released through the top's reset synchronizers"
+reason = "reset ports from outside, each taken by the top's reset synchronizers, which assert and release the core and configuration resets on edges of their own clocks"
 
 [[crossing]]
 scheme = "other"
