@@ -555,6 +555,39 @@ probe-write-queue-bad:
 	grep -q "^write queue probe: FAIL at release" $(WRITE_QUEUE_BAD)/probe.log
 	@echo "probe-write-queue-bad: the probe fails when the queue head waits for every column read"
 
+# Every reset clears its registers at a rising edge of the clock that
+# samples them (Rectorite-PCA testbench, section 3.5). Run reset_edges
+# lowers each reset port alone and together at 16 offsets across a cfg_clk
+# cycle, and fails on a clear that falls between edges.
+RESET_EDGES_RTL ?= $(RTL_pca_top)
+RESET_EDGES_DIR ?= $(PROBE)/reset_edges
+
+.PHONY: probe-reset-edges probe-reset-edges-bad
+probe-reset-edges:
+	rm -rf $(RESET_EDGES_DIR)
+	$(call simulate,pca_tb,$(RESET_EDGES_DIR),rtl,$(RESET_EDGES_RTL) $(ROOT)/tb/pca_tb.sv,^BENCH PASS$$,FUNCTIONAL RESET_EDGE_PROBE,test=reset_edges period_ns=7.692)
+
+# The probe's own test: on a copy of the RTL patched by
+# tests/cases/reset_async.patch, in which the configuration and sample
+# resets clear their registers as soon as the ports fall, the probe must
+# fail on both.
+RESET_EDGES_BAD       = $(PROBE)/reset_edges_bad
+RESET_EDGES_BAD_PATCH = $(ROOT)/tests/cases/reset_async.patch
+
+probe-reset-edges-bad:
+	rm -rf $(RESET_EDGES_BAD)
+	mkdir -p $(RESET_EDGES_BAD)/rtl
+	cp -r $(ROOT)/rtl/. $(RESET_EDGES_BAD)/rtl/
+	patch -p1 -F0 --no-backup-if-mismatch -d $(RESET_EDGES_BAD) -i $(RESET_EDGES_BAD_PATCH)
+	$(MAKE) --no-print-directory probe-reset-edges RESET_EDGES_DIR=$(RESET_EDGES_BAD)/probe \
+	  RESET_EDGES_RTL="$(subst $(ROOT)/rtl/,$(RESET_EDGES_BAD)/rtl/,$(RTL_pca_top))" \
+	  > $(RESET_EDGES_BAD)/probe.log 2>&1; echo $$? > $(RESET_EDGES_BAD)/probe.status; \
+	  cat $(RESET_EDGES_BAD)/probe.log
+	test "$$(cat $(RESET_EDGES_BAD)/probe.status)" != 0
+	grep -q "MISMATCH register file cleared .* after a rising edge of cfg_clk" $(RESET_EDGES_BAD)/probe.log
+	grep -q "MISMATCH channel 0 capture cleared .* after a rising edge of smp_clk" $(RESET_EDGES_BAD)/probe.log
+	@echo "probe-reset-edges-bad: the probe fails when a reset clears its registers between edges"
+
 # The abstract check's own test: the router's abstract as written, with each
 # pin's wire among the obstructions, must fail at scan_in[0].
 .PHONY: probe-abstract-check

@@ -76,8 +76,8 @@ module pca_tb;
   logic smp_clk   = 1'b0;
   logic scan_clk  = 1'b0;
 
-  // The resets start released and fall at 1.1 ns, so that the design's
-  // asynchronous clears see an edge before the first clock edge.
+  // The resets start released and fall at 1.1 ns, before the first clock
+  // edge.
   logic core_rst_n = 1'b1;
   logic cfg_rst_n  = 1'b1;
   logic smp_rst_n  = 1'b1;
@@ -348,6 +348,11 @@ module pca_tb;
   bit  port_live;
   real release_time;
 
+  // Every reset acts at a clock edge, up to 12 edges after its port falls,
+  // so from a random start neither the assertions nor the result checker
+  // judge the design before the first reset has acted.
+  bit reset_acted = 1'b0;
+
   always @(posedge core_clk or negedge core_rst_n or negedge smp_rst_n) begin
     if (!core_rst_n || !smp_rst_n) begin
       core_since_release <= 0;
@@ -483,7 +488,7 @@ module pca_tb;
       end
     end
 
-    if (res_valid === 1'b1 && res_ready) begin
+    if (res_valid === 1'b1 && res_ready && reset_acted) begin
       take_result(res_data);
     end
     held      = (res_valid === 1'b1) && !res_ready && core_rst_n;
@@ -534,14 +539,17 @@ module pca_tb;
   // Port checks during resets
   // ==========================================================================
   int cfg_edges_core_low;
+  int cfg_edges_cfg_low = 0;
 
+  // cfg_rst_n acts at the second rising edge of cfg_clk after it falls
   always @(negedge cfg_clk) begin
     cfg_edges_core_low = core_rst_n ? 0 : cfg_edges_core_low + 1;
+    cfg_edges_cfg_low  = cfg_rst_n ? 0 : cfg_edges_cfg_low + 1;
     if (cfg_edges_core_low > 4
         && (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0)) begin
       fail("AXI ready high during core reset");
     end
-    if (!cfg_rst_n
+    if (cfg_edges_cfg_low > 2
         && (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0
             || axi_bvalid !== 1'b0 || axi_rvalid !== 1'b0)) begin
       fail("AXI slave active during cfg reset");
@@ -983,11 +991,14 @@ module pca_tb;
   // Common sequences
   // ==========================================================================
   task automatic reset_all();
+    if (!reset_acted) $assertoff;
     #1.1;
     core_rst_n = 1'b0;
     cfg_rst_n  = 1'b0;
     smp_rst_n  = 1'b0;
     repeat (20) @(posedge core_clk);
+    reset_acted = 1'b1;
+    $asserton;
     #1.3;
     core_rst_n = 1'b1;
     cfg_rst_n  = 1'b1;
@@ -1001,6 +1012,16 @@ module pca_tb;
       clear_before[c] = int'(NONE);
     end
     results_total = 0;
+  endtask
+
+  // Resets fall lead_ns before a rising edge of cfg_clk, which is also one
+  // of core_clk. smp_clk keeps its own phase.
+  task automatic assert_resets(input real lead_ns, input bit core, input bit cfg, input bit smp);
+    @(posedge cfg_clk);
+    #(2.0 * period_ns - lead_ns);
+    if (core) core_rst_n = 1'b0;
+    if (cfg)  cfg_rst_n  = 1'b0;
+    if (smp)  smp_rst_n  = 1'b0;
   endtask
 
   task automatic quiet(input int cycles);
@@ -1672,6 +1693,322 @@ module pca_tb;
     check_status(32'd0);
   endtask
 
+  // ==========================================================================
+  // Phase: block reset between clock edges
+  // ==========================================================================
+  // core_rst_n and smp_rst_n fall together a fraction of a cycle before a
+  // rising edge of cfg_clk, while a result waits with res_ready low and the
+  // AXI master keeps issuing requests. Each port output may change only at a
+  // rising edge of its own clock, and no request may be taken from the 4th
+  // cfg_clk edge after the fall to the 6th after the release, which bracket
+  // the core reset.
+  localparam real BLOCK_LEADS [3]    = '{0.3, 1.6, 3.0};
+  localparam int  BLOCK_HOLD_CYCLES  = 24;
+  localparam int  BLOCK_FALL_EDGES   = 4;
+  localparam int  BLOCK_RISE_EDGES   = 6;
+  localparam int  BLOCK_MASTER_TAIL  = 20;
+  localparam int  BLOCK_RESPONSE_MAX = 4;
+
+  real cfg_rise_ns  = -1.0;
+  real core_rise_ns = -1.0;
+  bit  edge_watch = 1'b0;
+  real block_lead = 0.0;
+
+  always @(posedge cfg_clk) begin
+    cfg_rise_ns = $realtime;
+  end
+
+  always @(posedge core_clk) begin
+    core_rise_ns = $realtime;
+  end
+
+  // Output changes away from their clock edge
+  always @(axi_awready or axi_wready or axi_arready or axi_bvalid or axi_rvalid or axi_rdata) begin
+    if (edge_watch && $realtime - cfg_rise_ns > 0.001) begin
+      fail($sformatf("AXI output changed %0.3f ns after a cfg_clk edge (reset lead %0.1f ns)",
+                     $realtime - cfg_rise_ns, block_lead));
+    end
+  end
+
+  always @(res_valid or res_data) begin
+    if (edge_watch && $realtime - core_rise_ns > 0.001) begin
+      fail($sformatf("result port changed %0.3f ns after a core_clk edge (reset lead %0.1f ns)",
+                     $realtime - core_rise_ns, block_lead));
+    end
+  end
+
+  // Master that issues a write of ALPHA and a read of ID again as soon as the
+  // previous one is answered. It drives at the falling edge of cfg_clk and
+  // samples 0.1 ns before the rising edge, which is what the slave takes.
+  bit          block_master_on  = 1'b0;
+  bit          block_released   = 1'b0;
+  int          block_low_edges  = 0;
+  int          block_high_edges = 0;
+  logic [31:0] block_alpha      = 32'd3;
+
+  task automatic block_master();
+    bit          aw_taken;
+    bit          w_taken;
+    bit          ar_taken;
+    bit          aw_done;
+    bit          w_done;
+    int          write_age;
+    int          read_age;
+    int          writes;
+    int          reads;
+    logic [31:0] alpha_sent;
+
+    while (wr_busy || rd_busy) @(negedge cfg_clk);
+    wr_busy   = 1'b1;
+    rd_busy   = 1'b1;
+    write_age = -1;
+    read_age  = -1;
+
+    // First requests for the edge that follows the reset's fall
+    @(posedge cfg_clk);
+    @(negedge cfg_clk);
+
+    while (block_master_on || write_age >= 0 || read_age >= 0) begin
+      if (block_master_on && write_age < 0 && !axi_awvalid && !axi_wvalid) begin
+        alpha_sent  = 32'((writes + 5) % 8);
+        axi_awaddr  = ADDR_ALPHA;
+        axi_wdata   = alpha_sent;
+        axi_wstrb   = 4'hF;
+        axi_awvalid = 1'b1;
+        axi_wvalid  = 1'b1;
+        aw_done     = 1'b0;
+        w_done      = 1'b0;
+      end
+      if (block_master_on && read_age < 0 && !axi_arvalid) begin
+        axi_araddr  = ADDR_ID;
+        axi_arvalid = 1'b1;
+      end
+
+      // Just before the rising edge
+      #(period_ns - 0.1);
+      if (block_released) begin
+        block_high_edges++;
+      end else if (!core_rst_n) begin
+        block_low_edges++;
+      end
+      aw_taken = axi_awvalid && axi_awready === 1'b1;
+      w_taken  = axi_wvalid && axi_wready === 1'b1;
+      ar_taken = axi_arvalid && axi_arready === 1'b1;
+      if ((aw_taken || w_taken || ar_taken)
+          && ((!block_released && block_low_edges >= BLOCK_FALL_EDGES)
+              || (block_released && block_high_edges <= BLOCK_RISE_EDGES))) begin
+        fail($sformatf("AXI request taken while the core is in reset (reset lead %0.1f ns)",
+                       block_lead));
+      end
+
+      if (write_age >= 0) begin
+        if (axi_bvalid === 1'b1) begin
+          if (axi_bresp !== 2'b00) fail("block reset: write response not OKAY");
+          block_alpha = alpha_sent;
+          write_age   = -1;
+        end else if (++write_age > BLOCK_RESPONSE_MAX) begin
+          fail($sformatf("write taken with no response (reset lead %0.1f ns)", block_lead));
+          write_age = -1;
+        end
+      end
+      if (read_age >= 0) begin
+        if (axi_rvalid === 1'b1) begin
+          if (axi_rdata !== ID_VALUE) fail($sformatf("block reset: ID read %h", axi_rdata));
+          reads++;
+          read_age = -1;
+        end else if (++read_age > BLOCK_RESPONSE_MAX) begin
+          fail($sformatf("read taken with no data (reset lead %0.1f ns)", block_lead));
+          read_age = -1;
+        end
+      end
+
+      aw_done = aw_done || aw_taken;
+      w_done  = w_done || w_taken;
+      if ((aw_taken || w_taken) && aw_done && w_done) begin
+        write_age = 0;
+        writes++;
+      end
+      if (ar_taken) begin
+        read_age = 0;
+      end
+
+      @(negedge cfg_clk);
+      if (aw_taken) axi_awvalid = 1'b0;
+      if (w_taken) axi_wvalid = 1'b0;
+      if (ar_taken) axi_arvalid = 1'b0;
+    end
+    axi_awvalid = 1'b0;
+    axi_wvalid  = 1'b0;
+    axi_arvalid = 1'b0;
+    $display("[%0t] block reset master: %0d writes and %0d reads taken", $time, writes, reads);
+    wr_busy = 1'b0;
+    rd_busy = 1'b0;
+  endtask
+
+  task automatic run_block_reset();
+    logic [31:0] value;
+
+    deadline_ns = $realtime + 3.0 * run_limit(64);
+    fill_pattern();
+    setup[2] = 32'h0000_0001;
+    start_offset = '{0, 7, 14, 21};
+    write_check(ADDR_CTRL, 32'h0000_0001, 32'h0000_0001, "CTRL");
+
+    foreach (BLOCK_LEADS[i]) begin
+      block_lead = BLOCK_LEADS[i];
+
+      // One CPI of channel 0, whose first result then waits at the port
+      for (int c = 0; c < CHANNELS; c++) begin
+        exp_count[c]  = 0;
+        exp_head[c]   = 0;
+        extra_left[c] = 0;
+        extra_gate[c] = 0;
+      end
+      extra_left[0] = GATES;
+      ready_mode    = READY_LOW;
+      feed_channel(0, 0, 64, FEED_RATED, 1'b0);
+      wait (res_valid === 1'b1);
+      quiet(20);
+      if (axi_awready !== 1'b1 || axi_wready !== 1'b1 || axi_arready !== 1'b1) begin
+        fail("AXI slave not idle before the block reset");
+      end
+
+      block_alpha      = 32'd3;
+      block_master_on  = 1'b1;
+      block_released   = 1'b0;
+      block_low_edges  = 0;
+      block_high_edges = 0;
+      edge_watch       = 1'b1;
+      fork
+        block_master();
+        begin
+          assert_resets(block_lead, 1'b1, 1'b0, 1'b1);
+          $display("[%0t] core_rst_n and smp_rst_n fall %0.1f ns before a cfg_clk edge", $time,
+                   block_lead);
+          repeat (BLOCK_HOLD_CYCLES) @(posedge core_clk);
+          @(negedge cfg_clk);
+          core_rst_n     = 1'b1;
+          smp_rst_n      = 1'b1;
+          block_released = 1'b1;
+          extra_left[0]  = 0;
+          ready_mode     = READY_HIGH;
+          repeat (BLOCK_MASTER_TAIL) @(posedge cfg_clk);
+          block_master_on = 1'b0;
+        end
+      join
+      edge_watch = 1'b0;
+      if (block_high_edges <= BLOCK_RISE_EDGES) fail("master stopped before the core left reset");
+
+      // Core-domain registers are back at their reset values, settings kept
+      check_read(ADDR_STATUS, 32'd0, "STATUS after block reset");
+      check_read(ADDR_RESULTS, 32'd0, "RESULTS after block reset");
+      check_read(ADDR_PULSES, 32'd0, "CH0_PULSES after block reset");
+      check_read(ADDR_DROPS, 32'd0, "CH0_DROPS after block reset");
+      check_read(ADDR_INTERVAL, 32'd0, "CH0_INTERVAL after block reset");
+      check_read(ADDR_CTRL, 32'h0000_0001, "CTRL after block reset");
+      check_read(ADDR_ACCUM, 32'd1, "ACCUM after block reset");
+      check_read(ADDR_ALPHA, block_alpha, "ALPHA after block reset");
+      while (!port_live) @(negedge smp_clk);
+    end
+    quiet(200);
+    if (results_total != 0) fail($sformatf("%0d results sent in phase block_reset", results_total));
+  endtask
+
+`ifdef RESET_EDGE_PROBE
+  // ==========================================================================
+  // Probe: reset clears on clock edges
+  // ==========================================================================
+  // Built only with RESET_EDGE_PROBE. It reads the reset nets of the register
+  // groups that another running domain samples, and fails when one of them
+  // falls at a time that is not a rising edge of the sampling clock. Every
+  // reset and the block reset fall at 16 offsets across a cfg_clk cycle.
+  localparam int PROBE_OFFSETS = 16;
+  localparam int PROBE_HOLD    = 24;
+  localparam int PROBE_SETTLE  = 40;
+
+  real probe_core_rise = -1.0;
+  real probe_cfg_rise  = -1.0;
+  real probe_smp_rise  = -1.0;
+  int  probe_clears    = 0;
+
+  always @(posedge dut.core_clock) begin
+    probe_core_rise = $realtime;
+  end
+
+  always @(posedge dut.cfg_clock) begin
+    probe_cfg_rise = $realtime;
+  end
+
+  always @(posedge dut.smp_clock) begin
+    probe_smp_rise = $realtime;
+  end
+
+  // The first reset of a run meets no running domain
+  function automatic void probe_clear(input string what, input string clock, input real rise);
+    if (!reset_acted) begin
+      return;
+    end
+    probe_clears++;
+    if ($realtime - rise > 0.001) begin
+      fail($sformatf("%s cleared %0.3f ns after a rising edge of %s", what, $realtime - rise,
+                     clock));
+    end
+  endfunction
+
+  // Register file and ready registers, read by core_clk and by the master
+  always @(negedge dut.u_axi_regs.rst_n) begin
+    probe_clear("register file", "cfg_clk", probe_cfg_rise);
+  end
+  always @(negedge dut.axi_awready or negedge dut.axi_wready or negedge dut.axi_arready) begin
+    probe_clear("AXI ready output", "cfg_clk", probe_cfg_rise);
+  end
+
+  // Result output registers
+  always @(negedge dut.u_result_fifo.rst_n) begin
+    probe_clear("result output", "core_clk", probe_core_rise);
+  end
+
+  // Partition port registers, read by the top, and the sample path. The
+  // four partitions are alike, so channel 0 stands for them.
+  always @(negedge dut.u_channel0.rst_n) begin
+    probe_clear("channel 0 core", "core_clk", probe_core_rise);
+  end
+  always @(negedge dut.u_channel0.fifo_rd_rst_n) begin
+    probe_clear("channel 0 FIFO read side", "core_clk", probe_core_rise);
+  end
+  always @(negedge dut.u_channel0.u_capture.smp_rst_n) begin
+    probe_clear("channel 0 capture", "smp_clk", probe_smp_rise);
+  end
+
+  task automatic run_reset_edges();
+    real lead;
+
+    deadline_ns = 200000.0;
+    reset_all();
+    for (int k = 0; k < PROBE_OFFSETS; k++) begin
+      lead = 0.3 + k * 0.95;
+      for (int kind = 0; kind < 5; kind++) begin
+        case (kind)
+          0: assert_resets(lead, 1'b1, 1'b0, 1'b1);
+          1: assert_resets(lead, 1'b1, 1'b0, 1'b0);
+          2: assert_resets(lead, 1'b0, 1'b1, 1'b0);
+          3: assert_resets(lead, 1'b0, 1'b0, 1'b1);
+          default: assert_resets(lead, 1'b1, 1'b1, 1'b1);
+        endcase
+        repeat (PROBE_HOLD) @(posedge core_clk);
+        @(negedge cfg_clk);
+        core_rst_n = 1'b1;
+        cfg_rst_n  = 1'b1;
+        smp_rst_n  = 1'b1;
+        repeat (PROBE_SETTLE) @(posedge core_clk);
+      end
+    end
+    $display("RESET_EDGES resets %0d clears %0d errors %0d", PROBE_OFFSETS * 5, probe_clears,
+             errors);
+    if (probe_clears < PROBE_OFFSETS * 5) fail("fewer clears seen than resets asserted");
+  endtask
+
+`endif
 `ifdef WRITE_QUEUE_PROBE
   // ==========================================================================
   // Probe: corner-turn write queue occupancy
@@ -1778,7 +2115,7 @@ module pca_tb;
                         run_out_of_step();
                       end
       "edges":        begin deadline_ns = run_limit(64); reset_all(); run_case("edges"); end
-      "axi":          run_axi();
+      "axi":          begin run_axi(); run_block_reset(); end
       "settings":     begin
                         deadline_ns = run_limit(256);
                         reset_all();
@@ -1787,6 +2124,9 @@ module pca_tb;
                       end
 `ifdef WRITE_QUEUE_PROBE
       "write_queue":  run_write_queue();
+`endif
+`ifdef RESET_EDGE_PROBE
+      "reset_edges":  run_reset_edges();
 `endif
       default:        fail({"unknown test ", test});
     endcase
