@@ -127,9 +127,12 @@ one of them passed on the RTL and on the final netlists in run R10.
        captured it, and cleared the FIFO read side while the window
        assembler sampled it.
      - minor
-     - ``cfg_rst_n`` acts through a synchronizer, and the FIFO read side and
-       the current window are reset by the same synchronized reset.
-     - ``reset_cfg`` and ``reset_smp``.
+     - ``cfg_rst_n`` acts through a synchronizer and is asserted on a
+       ``cfg_clk`` edge, as are the core and sample resets on edges of
+       their own clocks. The FIFO read side and the current window are reset
+       by the same synchronized reset.
+     - ``reset_cfg``, ``reset_smp``, phase ``block_reset`` of ``axi`` and
+       ``make probe-reset-edges``.
    * - DR-13
      - An AXI output from a ``core_clk`` register misses the 7.7 ns output
        budget by 8 ps before clock-to-output.

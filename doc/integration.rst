@@ -216,26 +216,34 @@ block. The table below gives how each pin acts and is released.
    ``core_rst_n``  within 12 ``core_clk`` edges after the     12 ``core_clk`` edges after the
                    pin falls, on the same edge in the top     pin rises, on the same edge
                    and in every partition. The AXI ready      everywhere
-                   outputs fall before it acts.
-   ``cfg_rst_n``   at once                                    2 ``cfg_clk`` edges. The AXI
-                                                              ready outputs rise at the fifth
+                   outputs fall at a ``cfg_clk`` edge
+                   before it acts.
+   ``cfg_rst_n``   at the second ``cfg_clk`` edge after the   2 ``cfg_clk`` edges. The AXI
+                   pin falls                                  ready outputs rise at the fifth
                                                               or sixth ``cfg_clk`` edge.
-   ``smp_rst_n``   at once at the capture registers           2 ``smp_clk`` edges
+   ``smp_rst_n``   at the second ``smp_clk`` edge after the   2 ``smp_clk`` edges
+                   pin falls, at the capture registers
    ==============  =========================================  ==================================
+
+An edge that comes within a setup time of the pin's fall may miss it, and
+the reset then acts one edge later. No output changes between edges of its
+own clock during a reset.
 
 Asserted alone, the core reset stops all processing and holds ``res_valid`` and the AXI ready outputs
 low, and keeps the register contents on ``cfg_clk``. The configuration
 reset returns the registers to their reset values and disables every channel
 from its next window, while processing in the core domain goes on. The
-sample reset discards the window in progress and keeps complete windows,
-references and results. The interface document, section 2.2, gives the full
-effect of each and the first transfers accepted after release.
+sample reset keeps complete windows, references and results. It loses every
+sample from the edge at which the capture registers enter reset, and the
+window in progress at that edge, while each sample taken before it is
+written whole. The interface document, section 2.2, gives the full effect
+of each and the first transfers accepted after release.
 
 ``core_rst_n`` and ``smp_rst_n`` low together are a block reset, as at
-power-up. It resets the core at once, without a clock edge, and clears the
-AXI ready outputs at the same time. At power-up all three reset pins are
-held low together while every functional clock gives at least 16 cycles,
-and may then be released in any order.
+power-up. Each of them acts as it does alone, so the block enters reset
+only with its clocks running. At power-up all three reset pins are held low
+together while every functional clock gives at least 16 cycles, and may
+then be released in any order.
 
 4. Power
 ========

@@ -71,20 +71,22 @@ Each clock domain has its own active-low reset port (``core_rst_n``,
 ``cfg_rst_n``, ``smp_rst_n``). A reset may be asserted at any time, without
 regard to any clock, and must be held low for at least 16 cycles of its own
 clock, with ``core_clk`` and ``cfg_clk`` running. Release may also be
-asynchronous.
+asynchronous. Each port is synchronized inside the block and acts at a
+rising edge of its own clock, so no output changes between clock edges.
 
 The core reset acts within 12 ``core_clk`` edges after ``core_rst_n`` falls
 and ends 12 edges after it rises, at the same edge in every partition and in
-the top. Before it acts, the AXI ready outputs have fallen, so no AXI transfer
+the top. ``res_valid`` falls at the edge at which it acts. Before it acts,
+the AXI ready outputs have fallen at a ``cfg_clk`` edge, so no AXI transfer
 is accepted while the core is in reset. After release, the AXI ready outputs
 rise once the core reset has ended.
 
 ``core_rst_n`` and ``smp_rst_n`` low together is a block reset, as at
-power-up. It resets the core at once, without a clock edge, and clears the
-AXI ready outputs at the same time. The block reset ends as the core reset
-does, 12 ``core_clk`` edges after ``core_rst_n`` rises. Every register of the
-block has its reset value once every reset port has been low together and
-``core_clk``, ``cfg_clk`` and ``smp_clk`` have each given one rising edge.
+power-up. Each of them acts as it does alone, and the block reset ends as
+the core reset does, 12 ``core_clk`` edges after ``core_rst_n`` rises. Every
+register of the block has its reset value once every reset port has been
+held low for its 16 cycles, with ``core_clk``, ``cfg_clk`` and ``smp_clk``
+running.
 
 The table below gives the effect of each reset asserted alone.
 
@@ -93,9 +95,13 @@ The table below gives the effect of each reset asserted alone.
    ==============  ============================================================
    Reset           Effect
    ==============  ============================================================
-   ``smp_rst_n``   The sample ports ignore ``valid`` and ``start``. A window in
-                   progress is discarded, and samples not yet in a window
-                   buffer are lost. Complete windows, the reference, the
+   ``smp_rst_n``   The sample ports take the samples of the first ``smp_clk``
+                   edge after ``smp_rst_n`` falls and ignore ``valid`` and
+                   ``start`` from the second edge on (the third if the first
+                   edge comes within a setup time of the fall). Each sample
+                   taken is written whole, so a window whose 48th sample was
+                   taken is complete and kept. A window that is not complete
+                   by then is discarded. Complete windows, the reference, the
                    corner-turn memory and all results are kept. Capture
                    restarts at the first ``start`` after release.
    ``core_rst_n``  All processing stops and returns to idle. ``res_valid`` is
@@ -108,10 +114,14 @@ The table below gives the effect of each reset asserted alone.
    ``cfg_rst_n``   The registers return to their reset values, and every
                    channel is disabled from its next window on. Windows
                    already accepted are processed and reported. Status in the
-                   core domain is kept. The AXI ready and valid outputs fall
-                   at once, and a transaction in progress ends without a
-                   response. The ready outputs rise again at the fifth or
-                   sixth ``cfg_clk`` edge after ``cfg_rst_n`` rises.
+                   core domain is kept. The registers and the AXI ready and
+                   valid outputs are reset at the second ``cfg_clk`` edge
+                   after ``cfg_rst_n`` falls (the third if the first edge
+                   comes within a setup time of the fall). A transaction in
+                   progress then ends without a response, also one whose
+                   address or data is accepted at that edge. The ready
+                   outputs rise again at the fifth or sixth ``cfg_clk`` edge
+                   after ``cfg_rst_n`` rises.
    ==============  ============================================================
 
 A transfer in the first cycle after a reset ends is taken normally. A

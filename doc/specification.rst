@@ -438,7 +438,11 @@ command written over AXI is edge-detected in the core domain so that it acts
 in exactly one core cycle, and sticky status bits are set and held in the
 core domain. Every AXI output is driven by a ``cfg_clk`` register.
 
-Resets are active low and asynchronous at the ports.
+Resets are active low and asynchronous at the ports. Each port is sampled
+by the synchronizers of its domain, so that no register is cleared while a
+register of a running domain samples it. Every reset but that of the FIFO
+write side acts at a rising edge of the clock of the registers that it
+clears.
 
 .. table:: Reset synchronizers
 
@@ -452,21 +456,20 @@ Resets are active low and asynchronous at the ports.
                        ``cfg_clk`` through 2 stages, which lowers the AXI ready
                        outputs before the core enters reset.
    Block reset         ``core_rst_n`` and ``smp_rst_n`` low together, as at
-                       power-up. Clears the 12-stage chains of the core and
-                       FIFO read resets at once, at both levels, and the AXI
-                       ready registers through their own 2-stage ``cfg_clk``
-                       synchronizer. Released as each reset alone.
-   ``cfg_rst_n``       Asserted asynchronously and released through 2
-                       ``cfg_clk`` stages.
-   ``smp_rst_n``       Asserted asynchronously and released through 2
-                       ``smp_clk`` stages, for the capture register.
+                       power-up. Each acts through its own synchronizers as it
+                       does alone.
+   ``cfg_rst_n``       Asserted and released synchronously to ``cfg_clk``
+                       through 2 stages, for the register file, the AXI
+                       handshake registers and the ready outputs together.
+   ``smp_rst_n``       Asserted and released synchronously to ``smp_clk``
+                       through 2 stages, for the capture register.
    FIFO reset          Asserted while ``smp_rst_n`` or ``core_rst_n`` is low.
                        The read side and the current window are reset by it,
                        asserted and released synchronously in ``core_clk``
-                       through 12 stages. The write side is reset from the
-                       read side's reset and released through 2 ``smp_clk``
-                       stages, so the write pointer is cleared only once the
-                       read side is in reset.
+                       through 12 stages. The write side is cleared by the
+                       read side's reset, with no ``smp_clk`` edge, and
+                       released through 2 ``smp_clk`` stages. Only the read
+                       side samples the write side, and it is then in reset.
    ==================  ========================================================
 
 .. table:: Reset of one domain alone
@@ -474,8 +477,11 @@ Resets are active low and asynchronous at the ports.
    ==============  ============================================================
    Reset           Effect
    ==============  ============================================================
-   ``smp_rst_n``   The sample port ignores ``valid`` and ``start``. The FIFO is
-                   emptied on both sides and a window in progress is discarded.
+   ``smp_rst_n``   The sample port ignores ``valid`` and ``start`` once the
+                   capture register is in reset. Every sample taken before is
+                   written to the FIFO whole and reaches the window buffer
+                   before the read side is reset. The FIFO is then emptied on
+                   both sides and a window in progress is discarded.
                    Complete windows, the reference and the corner-turn are
                    kept. Capture restarts at the first ``start`` after release.
    ``core_rst_n``  All processing, corner-turn state, FFT, accumulator control
