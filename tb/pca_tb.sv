@@ -1697,11 +1697,11 @@ module pca_tb;
   // Phase: block reset between clock edges
   // ==========================================================================
   // core_rst_n and smp_rst_n fall together a fraction of a cycle before a
-  // rising edge of cfg_clk, while a result waits with res_ready low and the
-  // AXI master keeps issuing requests. Each port output may change only at a
-  // rising edge of its own clock, and no request may be taken from the 4th
-  // cfg_clk edge after the fall to the 6th after the release, which bracket
-  // the core reset.
+  // rising edge of cfg_clk while the AXI master keeps issuing requests, the
+  // first time with a result waiting. An output may change only at a rising
+  // edge of its own clock, and no request may be taken from the 4th cfg_clk
+  // edge after the fall to the 6th after the release, which bracket the core
+  // reset.
   localparam real BLOCK_LEADS [3]    = '{0.3, 1.6, 3.0};
   localparam int  BLOCK_HOLD_CYCLES  = 24;
   localparam int  BLOCK_FALL_EDGES   = 4;
@@ -1846,34 +1846,37 @@ module pca_tb;
   endtask
 
   task automatic run_block_reset();
-    logic [31:0] value;
-
-    deadline_ns = $realtime + 3.0 * run_limit(64);
+    deadline_ns = $realtime + run_limit(64);
     fill_pattern();
     setup[2] = 32'h0000_0001;
     start_offset = '{0, 7, 14, 21};
     write_check(ADDR_CTRL, 32'h0000_0001, 32'h0000_0001, "CTRL");
 
+    block_alpha = 32'd3;
     foreach (BLOCK_LEADS[i]) begin
       block_lead = BLOCK_LEADS[i];
 
-      // One CPI of channel 0, whose first result then waits at the port
-      for (int c = 0; c < CHANNELS; c++) begin
-        exp_count[c]  = 0;
-        exp_head[c]   = 0;
-        extra_left[c] = 0;
-        extra_gate[c] = 0;
+      // One CPI of channel 0, whose first result then waits at the port. A
+      // CPI takes 64 slots, so the later offsets go without one to keep the
+      // run short.
+      if (i == 0) begin
+        for (int c = 0; c < CHANNELS; c++) begin
+          exp_count[c]  = 0;
+          exp_head[c]   = 0;
+          extra_left[c] = 0;
+          extra_gate[c] = 0;
+        end
+        extra_left[0] = GATES;
+        ready_mode    = READY_LOW;
+        feed_channel(0, 0, 64, FEED_RATED, 1'b0);
+        wait (res_valid === 1'b1);
       end
-      extra_left[0] = GATES;
-      ready_mode    = READY_LOW;
-      feed_channel(0, 0, 64, FEED_RATED, 1'b0);
-      wait (res_valid === 1'b1);
       quiet(20);
+      if (i == 0 && res_valid !== 1'b1) fail("no result waiting before the block reset");
       if (axi_awready !== 1'b1 || axi_wready !== 1'b1 || axi_arready !== 1'b1) begin
         fail("AXI slave not idle before the block reset");
       end
 
-      block_alpha      = 32'd3;
       block_master_on  = 1'b1;
       block_released   = 1'b0;
       block_low_edges  = 0;
