@@ -145,6 +145,7 @@ Make `build/` a link to a folder with room for the databases, then:
     make probe-grid-em        # the grid current check must fail on a narrowed strap
     make probe-abstract-check # the abstract check must fail on the raw abstract
     make probe-write-queue    # the corner-turn write queue never fills
+    make probe-reset-edges    # no reset clears registers between edges of their sampling clock
     make check-pins           # routed DEFs and the partition's abstract against the pin plan
     make probe-pins-check     # the pin check must fail on one pin moved one track
     make probe-flat-hold-gate # the flat hold gate must fail with one hold cell bypassed
