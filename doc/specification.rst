@@ -923,12 +923,14 @@ the channel mouths.
 10.4 RTL freeze
 ---------------
 
-The RTL is frozen at commit ``f0ef263`` (the block reset of section 5), the
-last change that the first whole sign-off runs called for: gate simulation
-from random starts failed in runs R5 and R6 because the core reset was
-asserted only through its 12-stage synchronizer. With that change both
-levels pass gate simulation and the comparison of the final netlist with
-the RTL in run R8. From the freeze on, an RTL change needs a reason from a
+The RTL was frozen at commit ``f0ef263``, the last change that the first
+whole sign-off runs called for: gate simulation from random starts failed
+in runs R5 and R6 because the core reset was asserted only through its
+12-stage synchronizer, and a block reset that cleared the synchronizers at
+once was added. Release 1.5 removes that clear again, because it changed
+the ready outputs and ``res_valid`` between clock edges (section 5). Gate
+simulation from random starts then passes because the testbench holds its
+checks until the first reset has acted. From the freeze on, an RTL change needs a reason from a
 report, a review finding or a failing test, and its run record names which.
 Coverage runs in CI from the freeze on.
 
@@ -936,7 +938,11 @@ The area recovery of release 1.1 changed the RTL under that rule, with the
 die-area row of the pending list as its reason (run R13). Every changed
 module was compared cycle by cycle with its release 1.0 copy, the
 testbench and the model's cases were locked meanwhile, and release 1.1's
-RTL at commit ``7cb0927`` is frozen in turn.
+RTL at commit ``7cb0927`` is frozen in turn. Release 1.5 changed the RTL
+under the same rule, each change with a failing test of the testbench as
+its reason: the estimate of sections 3.4 to 3.6, the third window buffer of
+section 3.1, the resets of section 5 and an assertion of the corner-turn
+that rejected a release which the interface allows.
 
 10.5 Spare cells
 ----------------
