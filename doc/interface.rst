@@ -144,11 +144,11 @@ new one. ``start`` without ``valid`` and valid samples outside a window are
 ignored.
 
 A window is accepted if, at its first sample, its channel is enabled and one
-of the channel's two window buffers is free. Otherwise it is ignored, and if
-the channel was enabled it is counted as dropped (``CHn_DROPS`` and
+of the channel's three window buffers is free. Otherwise it is ignored, and
+if the channel was enabled it is counted as dropped (``CHn_DROPS`` and
 ``STATUS`` bit n). Accepted windows are processed in arrival order, one
-every 320 core cycles (2.46 us) at most, so windows that arrive no faster
-than that on average are all accepted.
+every 320 core cycles (2.46 us) at most, so windows whose starts are at
+least 320 core cycles apart are all accepted, whatever their gaps.
 
 4. Result stream
 ================

@@ -65,14 +65,27 @@ discards the window in progress and begins a new one. Samples without
 
 The port is registered on ``smp_clk`` and written into an 8-entry FIFO whose
 pointers cross to ``core_clk`` in Gray code. The window assembler reads the
-FIFO and writes samples into one of two window buffers of 48 words.
+FIFO and writes samples into one of three window buffers of 48 words.
 
 A window is assigned a buffer at its sample 0. If no buffer is free, or if
 the channel is disabled (``ctl_enable`` low) at that moment, the whole window
 is ignored. A window ignored for lack of a buffer is counted as dropped. A
-buffer is free when no complete window waits in it and neither the
-correlator nor the realignment still needs it. When both are free, buffer 0
-is taken. A window ignored because the channel is disabled is not counted.
+window ignored because the channel is disabled is not counted. A buffer is
+free when no complete window waits in it and neither the correlator nor the
+realignment still needs it. The buffer of a window in progress also counts
+as free, since a new start discards that window. The free buffer with the
+lowest number is taken.
+
+A buffer is held from its window's sample 0 until the realignment has read
+the window, about T + 64 core cycles after the window's slot start (section
+3.2). When window starts are at least T apart, each window is complete
+before the next one starts, so its slot starts no later than about the
+cycle in which the next window's sample 0 reaches the assembler. Its buffer
+is free again about T + 64 cycles after that, before the window after next
+begins, because T is at least 128 cycles at every ``LANES`` from 2 to 8.
+Three buffers therefore accept every such window, whatever its gaps in
+``smp_valid``. With two, the window after next would need the buffer about
+64 cycles before its release.
 
 3.2 Slot schedule
 -----------------
@@ -515,7 +528,7 @@ undefined.
    Use                              Count  Level       Kind
    ===============================  =====  ==========  ==============
    Corner-turn banks                4      partition   SRAM 512 x 32
-   Window buffers                   2      partition   latch 48 x 32
+   Window buffers                   3      partition   latch 48 x 32
    Reference                        1      partition   latch 32 x 32
    Correlator copy                  1      partition   latch 32 x 16
    Accumulator banks                8      top         SRAM 512 x 32

@@ -1496,10 +1496,10 @@ module pca_tb;
     setup[2] = 32'h0000_000F;
     start_offset = '{0, 1, 2, 3};
     fork
-      feed_channel(0, 0, 4, FEED_BURST, 1'b0);
-      feed_channel(1, 0, 4, FEED_BURST, 1'b0);
-      feed_channel(2, 0, 4, FEED_BURST, 1'b0);
-      feed_channel(3, 0, 4, FEED_BURST, 1'b0);
+      feed_channel(0, 0, 6, FEED_BURST, 1'b0);
+      feed_channel(1, 0, 6, FEED_BURST, 1'b0);
+      feed_channel(2, 0, 6, FEED_BURST, 1'b0);
+      feed_channel(3, 0, 6, FEED_BURST, 1'b0);
     join
     quiet(1000);
     write_check(ADDR_CTRL, 32'd0, 32'd0, "CTRL");
@@ -1507,8 +1507,8 @@ module pca_tb;
     for (int c = 0; c < CHANNELS; c++) begin
       axi_read(ADDR_DROPS + 12'(16 * c), value);
       axi_read(ADDR_PULSES + 12'(16 * c), counted);
-      if (value == 0 || counted + value != 4) begin
-        fail($sformatf("channel %0d: %0d pulses and %0d drops for 4 windows", c, counted,
+      if (value == 0 || counted + value != 6) begin
+        fail($sformatf("channel %0d: %0d pulses and %0d drops for 6 windows", c, counted,
                        value));
       end
     end

@@ -52,10 +52,10 @@ module pca_channel #(
   logic                  sample_start;
   logic [31:0]           sample_data;
   logic                  win_ready;
-  logic                  win_head;
+  logic [1:0]            win_head;
   logic                  take;
   logic                  release_valid;
-  logic                  release_buf;
+  logic [1:0]            release_buf;
   logic                  drop;
   logic [31:0]           corr_data;
   logic [31:0]           rlg_data;
@@ -63,7 +63,7 @@ module pca_channel #(
   // Estimator
   logic                  corr_start;
   logic                  corr_active;
-  logic                  corr_buf;
+  logic [1:0]            corr_buf;
   logic                  corr_re;
   logic [5:0]            corr_addr;
   logic [4:0]            refc_addr;
@@ -86,7 +86,7 @@ module pca_channel #(
   // Realignment
   logic                  rlg_start;
   logic                  rlg_first;
-  logic                  rlg_buf;
+  logic [1:0]            rlg_buf;
   logic [4:0]            rlg_base;
   logic [7:0]            rlg_mu;
   logic                  rlg_unrotated;

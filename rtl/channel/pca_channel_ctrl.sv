@@ -10,14 +10,14 @@ module pca_channel_ctrl #(
   input  logic [2:0]  ctl_alpha,
   input  logic        ctl_clear,
   input  logic        win_ready,
-  input  logic        win_head,
+  input  logic [1:0]  win_head,
   input  logic        drop,
   output logic        take,
   output logic        release_valid,
-  output logic        release_buf,
+  output logic [1:0]  release_buf,
   output logic        corr_start,
   output logic        corr_active,
-  output logic        corr_buf,
+  output logic [1:0]  corr_buf,
   input  logic        passes_done,
   input  logic        peak_done,
   input  logic [4:0]  peak_lag,
@@ -28,7 +28,7 @@ module pca_channel_ctrl #(
   input  logic [11:0] cordic_dirs,
   output logic        rlg_start,
   output logic        rlg_first,
-  output logic        rlg_buf,
+  output logic [1:0]  rlg_buf,
   output logic [4:0]  rlg_base,
   output logic [7:0]  rlg_mu,
   output logic        rlg_unrotated,
@@ -55,10 +55,10 @@ module pca_channel_ctrl #(
   logic        empty_q;
   logic        clear_pending_q;
   logic        slot_first_q;
-  logic        slot_buf_q;
+  logic [1:0]  slot_buf_q;
   logic [2:0]  slot_alpha_q;
   logic        estimate_q;
-  logic        estimate_buf_q;
+  logic [1:0]  estimate_buf_q;
   logic [2:0]  estimate_alpha_q;
   logic [12:0] position;
   logic        launch_pending_q;
@@ -66,7 +66,7 @@ module pca_channel_ctrl #(
   logic        load;
   logic        rlg_active_q;
   logic        rlg_busy_q;
-  logic        launch_buf;
+  logic [1:0]  launch_buf;
   logic        load_q;
   logic        corr_active_q;
   logic        status_gclk;
@@ -87,7 +87,7 @@ module pca_channel_ctrl #(
       empty_q         <= 1'b1;
       clear_pending_q <= 1'b0;
       slot_first_q    <= 1'b0;
-      slot_buf_q      <= 1'b0;
+      slot_buf_q      <= '0;
       slot_alpha_q    <= '0;
     end else if (slot_start) begin
       since_q         <= 9'd1;
@@ -121,7 +121,7 @@ module pca_channel_ctrl #(
       corr_active_q    <= 1'b0;
       copy_start       <= 1'b0;
       estimate_q       <= 1'b0;
-      estimate_buf_q   <= 1'b0;
+      estimate_buf_q   <= '0;
       estimate_alpha_q <= '0;
       launch_pending_q <= 1'b0;
       rlg_base         <= '0;
@@ -179,7 +179,7 @@ module pca_channel_ctrl #(
       rlg_active_q  <= 1'b0;
       rlg_busy_q    <= 1'b0;
       release_valid <= 1'b0;
-      release_buf   <= 1'b0;
+      release_buf   <= '0;
     end else begin
       release_valid <= rlg_read_done;
       if (rlg_start) begin

@@ -1,5 +1,5 @@
 // ============================================================================
-// pca_window.sv : window assembler and two window buffers
+// pca_window.sv : window assembler and three window buffers
 // ============================================================================
 module pca_window (
   input  logic        clk,
@@ -11,72 +11,84 @@ module pca_window (
   input  logic        sample_start,
   input  logic [31:0] sample_data,
   output logic        win_ready,
-  output logic        win_head,
+  output logic [1:0]  win_head,
   input  logic        take,
   input  logic        release_valid,
-  input  logic        release_buf,
+  input  logic [1:0]  release_buf,
   output logic        drop,
   input  logic        corr_active,
-  input  logic        corr_buf,
+  input  logic [1:0]  corr_buf,
   input  logic        corr_re,
   input  logic [5:0]  corr_addr,
   output logic [31:0] corr_data,
-  input  logic        rlg_buf,
+  input  logic [1:0]  rlg_buf,
   input  logic        rlg_re,
   input  logic [5:0]  rlg_addr,
   output logic [31:0] rlg_data
 );
 
+  localparam int BUFFERS = 3;
+
   localparam logic [1:0] FREE = 2'd0;
   localparam logic [1:0] WAIT = 2'd2;
   localparam logic [1:0] BUSY = 2'd3;
 
-  logic [1:0]  state_q [2];
-  logic        older_q;
-  logic        fill_active_q;
-  logic        fill_buf_q;
-  logic [5:0]  fill_count_q;
-  logic        fill_gclk;
-  logic [1:0]  waiting;
-  logic [1:0]  free;
-  logic        assign_ok;
-  logic        assign_buf;
-  logic        complete;
-  logic        write;
-  logic        write_buf;
-  logic [5:0]  write_addr;
-  logic [31:0] write_data_q;
-  logic [5:0]  read_addr [2];
-  logic [31:0] read_data [2];
+  logic [1:0]         state_q [BUFFERS];
+  logic [BUFFERS-1:0] newer_q [BUFFERS];
+  logic               fill_active_q;
+  logic [1:0]         fill_buf_q;
+  logic [5:0]         fill_count_q;
+  logic               fill_gclk;
+  logic [BUFFERS-1:0] waiting;
+  logic [BUFFERS-1:0] free;
+  logic [BUFFERS-1:0] oldest;
+  logic               assign_ok;
+  logic [1:0]         assign_buf;
+  logic               complete;
+  logic               write;
+  logic [1:0]         write_buf;
+  logic [5:0]         write_addr;
+  logic [31:0]        write_data_q;
+  logic [5:0]         read_addr [BUFFERS];
+  logic [31:0]        read_data [BUFFERS];
 
   // ==========================================================================
   // Buffer states
   // ==========================================================================
 
   // A buffer being filled stays FREE here, so a restart can reuse it
-  for (genvar b = 0; b < 2; b++) begin : g_flags
+  for (genvar b = 0; b < BUFFERS; b++) begin : g_flags
     assign waiting[b] = state_q[b] == WAIT;
     assign free[b]    = state_q[b] == FREE;
+    assign oldest[b]  = waiting[b] && !(|(newer_q[b] & waiting));
   end
 
+  // Oldest waiting window
   assign win_ready = |waiting;
-  assign win_head  = (waiting[0] && waiting[1]) ? older_q : waiting[1];
+  assign win_head  = oldest[0] ? 2'd0 : oldest[1] ? 2'd1 : 2'd2;
 
+  // Lowest free buffer
   assign assign_ok  = ctl_enable && (|free);
-  assign assign_buf = !free[0];
+  assign assign_buf = free[0] ? 2'd0 : free[1] ? 2'd1 : 2'd2;
   assign complete   = sample_valid && !sample_start && fill_active_q && fill_count_q == 6'd47;
 
+  // newer_q[b][j] is set when buffer b completed its window after buffer j.
+  // Only the bits between waiting buffers are read.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state_q[0] <= FREE;
-      state_q[1] <= FREE;
-      older_q    <= 1'b0;
-      drop       <= 1'b0;
+      for (int b = 0; b < BUFFERS; b++) begin
+        state_q[b] <= FREE;
+        newer_q[b] <= '0;
+      end
+      drop <= 1'b0;
     end else begin
       drop <= sample_valid && sample_start && ctl_enable && !(|free);
       if (complete) begin
         state_q[fill_buf_q] <= WAIT;
-        older_q             <= (waiting[!fill_buf_q] && !(take && win_head == !fill_buf_q)) ? !fill_buf_q : fill_buf_q;
+        for (int b = 0; b < BUFFERS; b++) begin
+          newer_q[b][fill_buf_q] <= 1'b0;
+        end
+        newer_q[fill_buf_q] <= ~(BUFFERS'(1) << fill_buf_q);
       end
       if (take) begin
         state_q[win_head] <= BUSY;
@@ -104,7 +116,7 @@ module pca_window (
   always_ff @(posedge fill_gclk or negedge fifo_rst_n) begin
     if (!fifo_rst_n) begin
       fill_active_q <= 1'b0;
-      fill_buf_q    <= 1'b0;
+      fill_buf_q    <= '0;
       fill_count_q  <= '0;
     end else if (sample_start) begin
       fill_active_q <= assign_ok;
@@ -120,7 +132,7 @@ module pca_window (
   assign write_buf  = sample_start ? assign_buf : fill_buf_q;
   assign write_addr = sample_start ? 6'd0 : fill_count_q;
 
-  // One write data register serves both buffers, because a buffer's words
+  // One write data register serves every buffer, because a buffer's words
   // open only in the high phase after its own write cycle
   always_ff @(posedge fill_gclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -134,8 +146,8 @@ module pca_window (
   // Buffers and read ports
   // ==========================================================================
 
-  for (genvar b = 0; b < 2; b++) begin : g_buffer
-    assign read_addr[b] = (corr_active && corr_buf == b[0]) ? corr_addr : rlg_addr;
+  for (genvar b = 0; b < BUFFERS; b++) begin : g_buffer
+    assign read_addr[b] = (corr_active && corr_buf == 2'(b)) ? corr_addr : rlg_addr;
 
     pca_latch_rf #(
       .WORDS     (48),
@@ -144,7 +156,7 @@ module pca_window (
     ) u_buffer (
       .clk   (clk),
       .rst_n (rst_n),
-      .we    (write && write_buf == b[0]),
+      .we    (write && write_buf == 2'(b)),
       .waddr (write_addr),
       .wdata (write_data_q),
       .raddr (read_addr[b]),
@@ -158,10 +170,10 @@ module pca_window (
       rlg_data  <= '0;
     end else begin
       if (corr_re) begin
-        corr_data <= read_data[corr_buf];
+        corr_data <= corr_buf[1] ? read_data[2] : corr_buf[0] ? read_data[1] : read_data[0];
       end
       if (rlg_re) begin
-        rlg_data <= read_data[rlg_buf];
+        rlg_data <= rlg_buf[1] ? read_data[2] : rlg_buf[0] ? read_data[1] : read_data[0];
       end
     end
   end
