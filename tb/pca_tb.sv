@@ -1672,6 +1672,84 @@ module pca_tb;
     check_status(32'd0);
   endtask
 
+  // ==========================================================================
+  // Phase: windows with gaps at the rated interval
+  // ==========================================================================
+  // After a block reset, channel 2 alone takes case single with a start
+  // every gap_interval smp_clk cycles, the shortest whole number not below
+  // one slot. Each window's 48 valid samples are spread evenly over its
+  // first S cycles, and S rises by step until a window ends in the cycle
+  // before the next start.
+  localparam int GAP_CHANNEL = 2;
+  localparam int GAP_STEPS   = 16;
+  localparam int GAP_WINDOWS = 8;
+  localparam int GAP_SPANS [GAP_STEPS] = '{48, 120, 180, 200, 210, 214, 217, 218,
+                                           220, 222, 226, 230, 236, 240, 244, 247};
+
+  int gap_interval;
+
+  // Entered at a falling edge of smp_clk, left at the falling edge of the
+  // next start
+  task automatic send_spread_window(input int c, input int index, input int span);
+    int n = 0;
+    window_index[c] = index;
+    for (int k = 0; k < gap_interval; k++) begin
+      if (n < WINDOW && k == n * (span - 1) / (WINDOW - 1)) begin
+        smp_valid[c] = 1'b1;
+        smp_start[c] = (n == 0);
+        smp_data[c]  = win_mem[c][index * WINDOW + n];
+        n++;
+      end else begin
+        smp_valid[c] = 1'b0;
+        smp_start[c] = 1'b0;
+      end
+      sample_index[c] = n;
+      @(negedge smp_clk);
+    end
+  endtask
+
+  task automatic run_gaps();
+    logic [31:0] value;
+
+    gap_interval = int'($ceil(SLOT_CYCLES * period_ns / 10.0));
+    deadline_ns  = $realtime + run_limit(GAP_STEPS * GAP_WINDOWS);
+    reset_all();
+    load_case("single");
+    if (windows != GAP_STEPS * GAP_WINDOWS || setup[2] != 32'(1 << GAP_CHANNEL)) begin
+      fail($sformatf("case single has %0d windows and CTRL %h", windows, setup[2]));
+      finish_run();
+    end
+    configure();
+    arm_results();
+    $display("[%0t] a start every %0d smp_clk cycles (%0.1f core cycles)", $time, gap_interval,
+             gap_interval * 10.0 / period_ns);
+
+    fork
+      begin
+        @(negedge smp_clk);
+        for (int i = 0; i < windows; i++) begin
+          send_spread_window(GAP_CHANNEL, i, GAP_SPANS[i / GAP_WINDOWS]);
+        end
+        window_index[GAP_CHANNEL] = windows;
+      end
+
+      // Drops so far, read after each step
+      for (int step = 0; step < GAP_STEPS; step++) begin
+        wait (window_index[GAP_CHANNEL] == (step + 1) * GAP_WINDOWS);
+        axi_read(ADDR_DROPS + 12'(16 * GAP_CHANNEL), value);
+        $display("[%0t] span %0d: CH%0d_DROPS %0d", $time, GAP_SPANS[step], GAP_CHANNEL, value);
+        if (value != 0) begin
+          fail($sformatf("windows dropped up to span %0d", GAP_SPANS[step]));
+        end
+      end
+    join
+
+    wait_results(200000.0);
+    quiet(2000);
+    check_case_counters();
+    check_status(32'd0);
+  endtask
+
 `ifdef WRITE_QUEUE_PROBE
   // ==========================================================================
   // Probe: corner-turn write queue occupancy
@@ -1768,7 +1846,7 @@ module pca_tb;
       "reset_cfg":    run_reset_cfg();
       "reset_smp":    run_reset_smp();
       "backpressure": run_backpressure();
-      "overload":     run_overload();
+      "overload":     begin run_overload(); run_gaps(); end
       "first_pulse":  run_two("first_pulse", "clear_traffic");
       "burst":        run_two("burst", "burst", FEED_LONG);
       "single":       begin
