@@ -248,9 +248,10 @@ The writer takes the buffer after the last one written. At the first pulse
 of a CPI, if that buffer has not been released, the whole CPI (64 pulses)
 is discarded, ``sts_overrun`` pulses, and the writer tries again at the next
 CPI boundary. A release in the same cycle as a CPI's first gate counts from
-the next cycle, so that CPI is discarded. A release while ``cpi_ready`` is
-low is ignored. A buffer becomes full when its 64th pulse's gates are all in
-the macros.
+the next cycle, so that CPI is discarded. A release in a cycle in which the
+partition's port shows ``cpi_ready`` low is ignored, even if a buffer
+becomes full before the release reaches the corner-turn. A buffer becomes
+full when its 64th pulse's gates are all in the macros.
 
 ``cpi_ready`` is high while a full buffer waits, and ``cpi_buf`` names the
 oldest one. The top reads the 16 columns and then pulses ``cpi_release``

@@ -242,11 +242,12 @@ module pca_corner_turn (
   logic       closing_pending;
   logic       closing_done;
   logic       release_ok;
+  logic [1:0] ready_shown_q;
   logic       overrun;
 
   assign closing_pending = queue_pending[closing_buf_q] || (|stage_sel_q && (stage_addr_q[8] == closing_buf_q));
   assign closing_done    = closing_q && !closing_pending;
-  assign release_ok      = cpi_release && buf_full_q[ready_buf_q];
+  assign release_ok      = cpi_release && ready_shown_q[1] && buf_full_q[ready_buf_q];
   assign overrun         = cpi_first && !buf_free_q[write_buf_q];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -278,6 +279,18 @@ module pca_corner_turn (
   assign cpi_ready = buf_full_q[ready_buf_q];
   assign cpi_buf   = ready_buf_q;
 
+  // A release is judged against cpi_ready as the port showed it when the
+  // release was driven, two cycles back through the partition's output and
+  // input registers. A release must be ignored while the port shows a
+  // buffer that has just filled as not yet ready.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready_shown_q <= '0;
+    end else begin
+      ready_shown_q <= {ready_shown_q[0], cpi_ready};
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Status events
   // --------------------------------------------------------------------------
@@ -305,8 +318,9 @@ module pca_corner_turn (
   a_request_spacing : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     col_req |-> (read_sel_q == 4'b0000) || read_last);
 
-  a_release_full : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    cpi_release |-> buf_full_q[ready_buf_q] && (read_sel_q == 4'b0000));
+  // A release while no buffer is full is ignored and allowed
+  a_release_after_read : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    cpi_release |-> read_sel_q == 4'b0000);
 
   a_closing_once : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (cpi_end && keep) |-> !closing_q);
