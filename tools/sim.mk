@@ -17,6 +17,11 @@ SIM_SRAM_MODELS = $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_b
 SIM_OPTIONS_netlist = -nospecify
 SIM_OPTIONS_rtl     =
 
+# The partition testbench also turns the specify blocks off. Its RTL
+# changes the SRAM pins in the time step of the clock edge, which fails
+# every hold check of the SRAM model.
+SIM_OPTIONS_bench   = -nospecify
+
 # A run passes only when the simulator exits 0 within the wall limit and
 # the log holds the testbench's passing closing line.
 # $(call simulate,TOP,DIR,KIND,FILES,PASS_PATTERN,DEFINES,PLUSARGS)
