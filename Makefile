@@ -399,6 +399,24 @@ handoff-check:
 	$(call handoff_check,pca_top)
 
 # ----------------------------------------------------------------------------
+# Partition testbench
+# ----------------------------------------------------------------------------
+
+# pca_channel at LANES = 8 through its own ports, one simulation for each
+# run (Rectorite-PCA testbench, section 8)
+PARTITION_BENCH      ?= $(BUILD)/partition_bench
+PARTITION_BENCH_RTL  ?= $(RTL_pca_channel)
+PARTITION_BENCH_RUNS  = gaps release
+
+.PHONY: bench-partition
+bench-partition: $(addprefix bench-partition-,$(PARTITION_BENCH_RUNS))
+
+bench-partition-%:
+	rm -rf $(PARTITION_BENCH)/$*
+	$(call simulate,pca_channel_tb,$(PARTITION_BENCH)/$*,bench,$(PARTITION_BENCH_RTL) \
+	  $(ROOT)/tb/partition/pca_channel_tb.sv,^PARTITION BENCH PASS $*$$,,test=$*)
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
@@ -410,7 +428,7 @@ CI_BUDGET ?= 9600
 # has passed in the same run, and fails otherwise. Mutants come last
 # because they repeat every bench run many times.
 CI_STEPS = lock model cases \
-           $(foreach level,$(LEVELS),bench-$(level)) \
+           $(foreach level,$(LEVELS),bench-$(level)) partition \
            place \
            $(foreach check,early floorplan placed,$(foreach level,$(LEVELS),$(check)-$(level):place)) \
            route:place pins:route \
@@ -453,6 +471,8 @@ $(addprefix ci-bench-,$(LEVELS)): ci-bench-%:
 
 $(addprefix ci-mutants-,$(LEVELS)): ci-mutants-%:
 	$(call signoff_partial,$*,--only mutants,mutants-$*,mutants)
+
+ci-partition: bench-partition ;
 
 ci-place: place ;
 

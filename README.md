@@ -145,6 +145,7 @@ Make `build/` a link to a folder with room for the databases, then:
     make probe-grid-em        # the grid current check must fail on a narrowed strap
     make probe-abstract-check # the abstract check must fail on the raw abstract
     make probe-write-queue    # the corner-turn write queue never fills
+    make bench-partition      # pca_channel at LANES = 8 through its own ports
     make check-pins           # routed DEFs and the partition's abstract against the pin plan
     make probe-pins-check     # the pin check must fail on one pin moved one track
     make probe-flat-hold-gate # the flat hold gate must fail with one hold cell bypassed
@@ -158,7 +159,8 @@ Make `build/` a link to a folder with room for the databases, then:
 
 The test command is `make ci`. It checks the lock, the reference model and
 the generated cases, runs the testbench on the RTL at both levels through
-`signoff run --only lock,design,bench,coverage`, builds both levels through detailed
+`signoff run --only lock,design,bench,coverage` and the partition testbench,
+builds both levels through detailed
 routing, runs `signoff run --early` on each placed layout, checks the
 floorplan, scan chains, macros and supplies, routed nets, router markers and
 slack at both corners, proves each routed netlist equal to its RTL, and runs
