@@ -1679,21 +1679,30 @@ module pca_tb;
   // every gap_interval smp_clk cycles, the shortest whole number not below
   // one slot. Each window's 48 valid samples are spread evenly over its
   // first S cycles, and S rises by step until a window ends in the cycle
-  // before the next start.
+  // before the next start. The last step sends contiguous windows, three
+  // of them within one slot.
   localparam int GAP_CHANNEL = 2;
   localparam int GAP_STEPS   = 16;
   localparam int GAP_WINDOWS = 8;
-  localparam int GAP_SPANS [GAP_STEPS] = '{48, 120, 180, 200, 210, 214, 217, 218,
-                                           220, 222, 226, 230, 236, 240, 244, 247};
+  localparam int GAP_SPANS [GAP_STEPS] = '{48, 120, 180, 200, 210, 217, 218, 220,
+                                           222, 226, 230, 236, 240, 244, 247, 48};
+
+  // Start intervals from window 119 on. Windows 120 to 122 start 50 cycles
+  // apart, and window 123 takes the buffer that window 120 frees while
+  // window 122 still waits in a higher one, so the slots must follow
+  // arrival and not the buffer number.
+  localparam int GAP_LAST_FIRST = 119;
+  localparam int GAP_LAST_STEP [GAP_WINDOWS] = '{1000, 50, 50, 320, 780, 247, 247, 247};
 
   int gap_interval;
 
   // Entered at a falling edge of smp_clk, left at the falling edge of the
   // next start
-  task automatic send_spread_window(input int c, input int index, input int span);
+  task automatic send_spread_window(input int c, input int index, input int span,
+                                    input int interval);
     int n = 0;
     window_index[c] = index;
-    for (int k = 0; k < gap_interval; k++) begin
+    for (int k = 0; k < interval; k++) begin
       if (n < WINDOW && k == n * (span - 1) / (WINDOW - 1)) begin
         smp_valid[c] = 1'b1;
         smp_start[c] = (n == 0);
@@ -1728,7 +1737,9 @@ module pca_tb;
       begin
         @(negedge smp_clk);
         for (int i = 0; i < windows; i++) begin
-          send_spread_window(GAP_CHANNEL, i, GAP_SPANS[i / GAP_WINDOWS]);
+          send_spread_window(GAP_CHANNEL, i, GAP_SPANS[i / GAP_WINDOWS],
+                             (i >= GAP_LAST_FIRST && i < GAP_LAST_FIRST + GAP_WINDOWS)
+                             ? GAP_LAST_STEP[i - GAP_LAST_FIRST] : gap_interval);
         end
         window_index[GAP_CHANNEL] = windows;
       end
