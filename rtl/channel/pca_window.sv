@@ -34,14 +34,17 @@ module pca_window (
   localparam logic [1:0] BUSY = 2'd3;
 
   logic [1:0]         state_q [BUFFERS];
-  logic [BUFFERS-1:0] newer_q [BUFFERS];
+  logic               ahead_01_q;
+  logic               ahead_02_q;
+  logic               ahead_12_q;
   logic               fill_active_q;
   logic [1:0]         fill_buf_q;
   logic [5:0]         fill_count_q;
   logic               fill_gclk;
   logic [BUFFERS-1:0] waiting;
   logic [BUFFERS-1:0] free;
-  logic [BUFFERS-1:0] oldest;
+  logic               oldest_0;
+  logic               oldest_1;
   logic               assign_ok;
   logic [1:0]         assign_buf;
   logic               complete;
@@ -60,35 +63,47 @@ module pca_window (
   for (genvar b = 0; b < BUFFERS; b++) begin : g_flags
     assign waiting[b] = state_q[b] == WAIT;
     assign free[b]    = state_q[b] == FREE;
-    assign oldest[b]  = waiting[b] && !(|(newer_q[b] & waiting));
   end
 
-  // Oldest waiting window
+  // Oldest waiting window. ahead_ij_q is set when buffer i completed its
+  // window before buffer j, and only the bits between waiting buffers count.
+  assign oldest_0  = waiting[0] && !(waiting[1] && !ahead_01_q) && !(waiting[2] && !ahead_02_q);
+  assign oldest_1  = waiting[1] && !(waiting[0] && ahead_01_q) && !(waiting[2] && !ahead_12_q);
   assign win_ready = |waiting;
-  assign win_head  = oldest[0] ? 2'd0 : oldest[1] ? 2'd1 : 2'd2;
+  assign win_head  = oldest_0 ? 2'd0 : oldest_1 ? 2'd1 : 2'd2;
 
   // Lowest free buffer
   assign assign_ok  = ctl_enable && (|free);
   assign assign_buf = free[0] ? 2'd0 : free[1] ? 2'd1 : 2'd2;
   assign complete   = sample_valid && !sample_start && fill_active_q && fill_count_q == 6'd47;
 
-  // newer_q[b][j] is set when buffer b completed its window after buffer j.
-  // Only the bits between waiting buffers are read.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int b = 0; b < BUFFERS; b++) begin
         state_q[b] <= FREE;
-        newer_q[b] <= '0;
       end
-      drop <= 1'b0;
+      ahead_01_q <= 1'b0;
+      ahead_02_q <= 1'b0;
+      ahead_12_q <= 1'b0;
+      drop       <= 1'b0;
     end else begin
       drop <= sample_valid && sample_start && ctl_enable && !(|free);
       if (complete) begin
         state_q[fill_buf_q] <= WAIT;
-        for (int b = 0; b < BUFFERS; b++) begin
-          newer_q[b][fill_buf_q] <= 1'b0;
-        end
-        newer_q[fill_buf_q] <= ~(BUFFERS'(1) << fill_buf_q);
+        case (fill_buf_q)
+          2'd0: begin
+            ahead_01_q <= 1'b0;
+            ahead_02_q <= 1'b0;
+          end
+          2'd1: begin
+            ahead_01_q <= 1'b1;
+            ahead_12_q <= 1'b0;
+          end
+          default: begin
+            ahead_02_q <= 1'b1;
+            ahead_12_q <= 1'b1;
+          end
+        endcase
       end
       if (take) begin
         state_q[win_head] <= BUSY;
