@@ -61,23 +61,49 @@ def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
 
+def clip(box, window):
+    x1, y1 = max(box[0], window[0]), max(box[1], window[1])
+    x2, y2 = min(box[2], window[2]), min(box[3], window[3])
+    return (x1, y1, x2, y2) if x1 < x2 and y1 < y2 else None
+
+
+def near_pin(pins, wires, reach):
+    """The part of each pin wire within reach of its own pin"""
+    joined = {}
+    for (name, layer), boxes in wires.items():
+        windows = [(x1 - reach, y1 - reach, x2 + reach, y2 + reach)
+                   for (pin, _), pin_boxes in pins.items() if pin == name
+                   for x1, y1, x2, y2 in pin_boxes]
+        for box in boxes:
+            parts = [part for part in (clip(box, window) for window in windows) if part]
+            if parts:
+                joined.setdefault((name, layer), []).extend(parts)
+    return joined
+
+
 def main():
     parser = argparse.ArgumentParser(description="pin wires of a block abstract as port shapes")
     parser.add_argument("--lef", required=True, help="abstract as the router wrote it")
     parser.add_argument("--pin-wires", required=True, help="pin_wires.tcl output")
     parser.add_argument("--tech", required=True, help="technology LEF")
+    parser.add_argument("--reach", required=True, type=Decimal,
+                        help="microns of pin wire from the pin that join the port")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     try:
         spacing = read_spacing(args.tech)
         units, pins, wires, metal = read_pin_wires(args.pin_wires)
+        wires = near_pin(pins, wires, int(args.reach * units))
         with open(args.lef) as handle:
             lines = handle.read().splitlines()
 
         # Port shapes
-        # Each pin wire joins the pin's port on its layer, after the shapes
-        # that the router wrote there.
+        # The pin wire within reach of its pin joins the pin's port on its
+        # layer, after the shapes that the router wrote there. The rest of the
+        # wire stays an obstruction, because the next level's router may take
+        # the far end of a long port as its way in and route across the
+        # block's blocked area to it.
         written = set()
         result = []
         pin = layer = None
@@ -106,9 +132,10 @@ def main():
 
         # Obstructions
         # The router writes each layer's obstruction as the closed outline of
-        # its shapes, so it reaches the pin's own wire. Whatever stands closer to a pin wire
-        # than the layer's spacing is cut away, and the metal of other nets
-        # and cells in that band is given back, so nothing real is uncovered.
+        # its shapes, so it reaches the pin's own wire. Whatever stands closer
+        # to a port shape than the layer's spacing is cut away, and the metal
+        # of other nets and cells in that band is given back. Only the pin's
+        # own wire stays uncovered there, where no other net can come.
         cuts = {}
         for (name, layer), boxes in list(pins.items()) + list(wires.items()):
             gap = round(spacing[layer] * units)

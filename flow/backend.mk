@@ -134,11 +134,17 @@ $(PARTITION)/final.v $(PARTITION)/final.gds $(PARTITION)/final_clocks.rpt: $(PAR
 # wire into the pin to the spacing of another net. That wire is moved into
 # the pin's port, and the obstruction is cut back to the layer's spacing
 # from it.
+# Only the first 2 um of a pin wire join the port. In run R31 a partition
+# pin wire that jogged to two more tracks near the edge gave the top's
+# router a way in 25 um inside the partition, and four scan_out[5] nets
+# overflowed the blocked gcells on their way there.
+PIN_PORT_REACH = 2.0
+
 # $(call pin_ports,SOURCE,RAW,FOLDER,LEF)
 define pin_ports
 $(call pnr_script,$(ROOT)/flow/pin_wires.tcl,$(1) PIN_WIRES_OUT=$(3)/pin_wires.txt)
 python3 -B $(ROOT)/flow/abstract_pins.py --lef $(2) --pin-wires $(3)/pin_wires.txt \
-  --tech $(ROUTER_TECH_LEF) --out $(4)
+  --tech $(ROUTER_TECH_LEF) --reach $(PIN_PORT_REACH) --out $(4)
 python3 $(ROOT)/flow/check_abstract.py --lef $(4) --tech $(ROUTER_TECH_LEF)
 endef
 
@@ -151,7 +157,7 @@ endef
 # The top reads the routed partition. Each corner's view is written in a
 # session of its own (timing_view.tcl).
 $(PARTITION)/abstract.stamp: FORCE $(PARTITION)/final.def
-	@$(STAMP) $@ $(PNR_VALUES) -- $(ABSTRACT_INPUTS)
+	@$(STAMP) $@ $(PNR_VALUES) PIN_PORT_REACH=$(PIN_PORT_REACH) -- $(ABSTRACT_INPUTS)
 
 $(PARTITION)/pca_channel.lef: $(PARTITION)/abstract.stamp
 	$(call write_abstract,$(PARTITION),$@)
