@@ -117,14 +117,13 @@ The table below gives the effect of each reset asserted alone.
    ``cfg_rst_n``   The registers return to their reset values, and every
                    channel is disabled from its next window on. Windows
                    already accepted are processed and reported. Status in the
-                   core domain is kept. The registers and the AXI ready and
-                   valid outputs are reset at the second ``cfg_clk`` edge
-                   after ``cfg_rst_n`` falls (the third if the first edge
-                   comes within a setup time of the fall). A transaction in
-                   progress then ends without a response, also one whose
-                   address or data is accepted at that edge. The ready
-                   outputs rise again at the fifth or sixth ``cfg_clk`` edge
-                   after ``cfg_rst_n`` rises.
+                   core domain is kept. The AXI ready and valid outputs fall
+                   at once, as the AXI reset allows. The registers are reset
+                   at the second ``cfg_clk`` edge after ``cfg_rst_n`` falls
+                   (the third if the first edge comes within a setup time of
+                   the fall). A transaction in progress ends without a
+                   response. The ready outputs rise again at the fifth or
+                   sixth ``cfg_clk`` edge after ``cfg_rst_n`` rises.
    ==============  ============================================================
 
 A transfer in the first cycle after a reset ends is taken normally. A

@@ -463,9 +463,14 @@ core domain. Every AXI output is driven by a ``cfg_clk`` register.
 
 Resets are active low and asynchronous at the ports. Each port is sampled
 by the synchronizers of its domain, so that no register is cleared while a
-register of a running domain samples it. Every reset but that of the FIFO
-write side acts at a rising edge of the clock of the registers that it
-clears.
+register of a running domain samples it. Every reset acts at a rising edge
+of the clock of the registers that it clears, except two: ``cfg_rst_n``
+clears the AXI ready and valid outputs at once, since the AXI master is in
+reset with them and the valid outputs must be low during its reset, and the
+FIFO write side is cleared by the read side's reset. Because the
+synchronizers act only on clock edges, a reset must be held low for at
+least 16 cycles of its own clock, with ``core_clk`` and ``cfg_clk``
+running, and nothing is reset at power-up before the clocks run.
 
 .. table:: Reset synchronizers
 
@@ -477,13 +482,17 @@ clears.
                        core register of the block enters and leaves reset in
                        the same cycle. In the top it is also synchronized into
                        ``cfg_clk`` through 2 stages, which lowers the AXI ready
-                       outputs before the core enters reset.
+                       outputs before the core enters reset. The AXI slave
+                       raises them again only once it has seen the released
+                       12-stage core reset in ``cfg_clk``.
    Block reset         ``core_rst_n`` and ``smp_rst_n`` low together, as at
                        power-up. Each acts through its own synchronizers as it
                        does alone.
    ``cfg_rst_n``       Asserted and released synchronously to ``cfg_clk``
-                       through 2 stages, for the register file, the AXI
-                       handshake registers and the ready outputs together.
+                       through 2 stages, for the register file and the AXI
+                       handshake registers. A second 2-stage synchronizer
+                       clears the AXI ready and valid outputs at once and
+                       releases them at the same edge.
    ``smp_rst_n``       Asserted and released synchronously to ``smp_clk``
                        through 2 stages, for the capture register.
    FIFO reset          Asserted while ``smp_rst_n`` or ``core_rst_n`` is low.
@@ -506,7 +515,11 @@ clears.
                    before the read side is reset. The FIFO is then emptied on
                    both sides and a window in progress is discarded.
                    Complete windows, the reference and the corner-turn are
-                   kept. Capture restarts at the first ``start`` after release.
+                   kept. Capture restarts with a ``start`` that comes 16 or
+                   more ``smp_clk`` cycles after release. An earlier one may
+                   be accepted or ignored together with the rest of its
+                   window, because the FIFO write side leaves reset after
+                   the capture register.
    ``core_rst_n``  All processing, corner-turn state, FFT, accumulator control
                    and the result stream return to idle and ``res_valid`` is
                    low. The FIFO is emptied and the sample port ignores

@@ -539,17 +539,14 @@ module pca_tb;
   // Port checks during resets
   // ==========================================================================
   int cfg_edges_core_low;
-  int cfg_edges_cfg_low = 0;
 
-  // cfg_rst_n acts at the second rising edge of cfg_clk after it falls
   always @(negedge cfg_clk) begin
     cfg_edges_core_low = core_rst_n ? 0 : cfg_edges_core_low + 1;
-    cfg_edges_cfg_low  = cfg_rst_n ? 0 : cfg_edges_cfg_low + 1;
     if (cfg_edges_core_low > 4
         && (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0)) begin
       fail("AXI ready high during core reset");
     end
-    if (cfg_edges_cfg_low > 2
+    if (!cfg_rst_n
         && (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0
             || axi_bvalid !== 1'b0 || axi_rvalid !== 1'b0)) begin
       fail("AXI slave active during cfg reset");
@@ -2036,8 +2033,12 @@ module pca_tb;
   always @(negedge dut.u_axi_regs.rst_n) begin
     probe_clear("register file", "cfg_clk", probe_cfg_rise);
   end
+  // The AXI reset may clear the AXI outputs at once, as the master is then
+  // in reset too
   always @(negedge dut.axi_awready or negedge dut.axi_wready or negedge dut.axi_arready) begin
-    probe_clear("AXI ready output", "cfg_clk", probe_cfg_rise);
+    if (cfg_rst_n) begin
+      probe_clear("AXI ready output", "cfg_clk", probe_cfg_rise);
+    end
   end
 
   // Result output registers

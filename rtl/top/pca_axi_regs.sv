@@ -4,6 +4,7 @@
 module pca_axi_regs (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
   input  logic        scan_en,
   input  logic        core_active,
   input  logic        core_rst_n,
@@ -109,11 +110,9 @@ module pca_axi_regs (
       write_address <= '0;
       write_data    <= '0;
       write_strobe  <= '0;
-      axi_bvalid    <= 1'b0;
     end else begin
       address_full <= address_full_next;
       data_full    <= data_full_next;
-      axi_bvalid   <= bvalid_next;
       if (address_handshake) begin
         write_address <= axi_awaddr;
       end
@@ -124,11 +123,14 @@ module pca_axi_regs (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // Output registers
+  always_ff @(posedge clk or negedge port_rst_n) begin
+    if (!port_rst_n) begin
       axi_awready <= 1'b0;
       axi_wready  <= 1'b0;
+      axi_bvalid  <= 1'b0;
     end else begin
+      axi_bvalid  <= bvalid_next;
       axi_awready <= open && !address_full_next && !bvalid_next;
       axi_wready  <= open && !data_full_next && !bvalid_next;
     end
@@ -245,11 +247,9 @@ module pca_axi_regs (
     if (!rst_n) begin
       read_full    <= 1'b0;
       read_address <= '0;
-      axi_rvalid   <= 1'b0;
       axi_rdata    <= '0;
     end else begin
       read_full   <= read_full_next;
-      axi_rvalid  <= rvalid_next;
       if (read_handshake) begin
         read_address <= axi_araddr;
       end
@@ -259,10 +259,12 @@ module pca_axi_regs (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge port_rst_n) begin
+    if (!port_rst_n) begin
       axi_arready <= 1'b0;
+      axi_rvalid  <= 1'b0;
     end else begin
+      axi_rvalid  <= rvalid_next;
       axi_arready <= open && !read_full_next && !rvalid_next;
     end
   end

@@ -57,6 +57,7 @@ module pca_top (
   logic smp_clock;
   logic core_reset_n;
   logic cfg_reset_n;
+  logic port_reset_n;
   logic core_active;
 
   pca_clock_mux u_core_clock_mux (
@@ -93,7 +94,7 @@ module pca_top (
     .rst_out_n (core_reset_n)
   );
 
-  // Register file, AXI handshakes and ready outputs together
+  // Register file and AXI handshakes
   pca_reset_sync #(
     .STAGES      (2),
     .SYNC_ASSERT (1'b1)
@@ -102,6 +103,19 @@ module pca_top (
     .rst_in_n  (cfg_rst_n),
     .scan_mode (scan_mode),
     .rst_out_n (cfg_reset_n)
+  );
+
+  // AXI ready and valid outputs. cfg_rst_n is the AXI side's own reset, and
+  // the valid outputs must be low while it is asserted, so it clears them at
+  // once. They are released at the same edge as the register file.
+  pca_reset_sync #(
+    .STAGES      (2),
+    .SYNC_ASSERT (1'b0)
+  ) u_port_reset (
+    .clk       (cfg_clock),
+    .rst_in_n  (cfg_rst_n),
+    .scan_mode (scan_mode),
+    .rst_out_n (port_reset_n)
   );
 
   // Core reset seen in cfg_clk, ahead of the core's own 12 stages
@@ -453,6 +467,7 @@ module pca_top (
   pca_axi_regs u_axi_regs (
     .clk           (cfg_clock),
     .rst_n         (cfg_reset_n),
+    .port_rst_n    (port_reset_n),
     .scan_en       (scan_en),
     .core_active   (core_active),
     .core_rst_n    (core_reset_n),
