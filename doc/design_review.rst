@@ -641,3 +641,88 @@ different paths under different extractions.
        (integration notes, section 4.4).
      - ``make probe-mouth-vias``; run R29's IR figure (0.271% VDD,
        0.266% VSS) and global route (no overflow).
+
+7. Review of the release 1.5 plan
+=================================
+
+The plan for release 1.5 (three window buffers, the estimate of sections
+3.4 to 3.6, and resets asserted on clock edges) was read by a reviewer who
+had only the requirements and the specification, with models of the
+arithmetic and of the buffer schedule. The three-buffer bound held at
+``LANES`` 2 to 8, and the estimate gave lag 8, fraction 0 and zero phase on
+every window tried equal to its reference's source. The findings are
+listed below.
+
+.. list-table:: Findings on the release 1.5 plan
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RF-1
+     - A pulse of flat envelope over samples 8 to 39, delayed by 1 to 8
+       samples, gives equal correlation at lags 8 to 8 + s, because the
+       correlation sees only the reference's span, and is estimated at
+       half a sample.
+     - serious
+     - None in this release. The span rule is the largest set of
+       products for which a window equal to the reference's source gives
+       conjugate lags 8 - d and 8 + d, which the fixed reference needs for
+       any window content, so no rule of this form can also see the
+       delayed energy. The limit is stated in specification 3.4.
+     - Open. Model cases of flat pulses delayed 1 to 8 samples.
+   * - RF-2
+     - After ``core_rst_n`` rises, the AXI ready outputs could rise before
+       the 12-stage core reset ends.
+     - minor
+     - Not a fault of the design: the AXI slave raises its ready outputs
+       only once it has seen the released 12-stage core reset in
+       ``cfg_clk``. The specification did not say so and now does
+       (section 5).
+     - ``reset_core``, phase ``block_reset`` of ``axi``: no request taken
+       until the 6th ``cfg_clk`` edge after release.
+   * - RF-3
+     - After ``smp_rst_n`` rises, the capture register runs while the FIFO
+       write side is still in reset, so a ``start`` in those cycles is lost
+       with its window, while the plan said that capture restarts at the
+       first ``start``.
+     - minor
+     - The plan states the 16-cycle rule of the interface: a window that
+       starts 16 or more ``smp_clk`` cycles after release is accepted, and
+       an earlier one may be accepted or ignored with the rest of its
+       window (section 5).
+     - ``reset_smp``: the cut windows are sent again from the first live
+       cycle.
+   * - RF-4
+     - The plan gave no minimum reset width, while its synchronizers act
+       only on clock edges, and nothing is reset at power-up before the
+       clocks run.
+     - minor
+     - The plan states the interface's 16 cycles with ``core_clk`` and
+       ``cfg_clk`` running, and that nothing is reset before the clocks
+       run (section 5).
+     - Every run starts with its resets held low for 20 ``core_clk``
+       cycles.
+   * - RF-5
+     - ``cfg_rst_n`` asserted with a write response waiting left BVALID
+       high for two ``cfg_clk`` edges, where the AXI specification
+       requires the valid outputs low during reset.
+     - serious
+     - A second synchronizer of ``cfg_rst_n`` clears the AXI ready and
+       valid outputs at once and releases them at the register file's
+       edge. The register file and handshake registers keep the
+       synchronous reset (section 5).
+     - The reset monitor: the AXI slave idle while ``cfg_rst_n`` is low,
+       in every run.
+   * - RF-6
+     - Three sentences overstated the design: a window cut short by the
+       next ``start`` is neither accepted nor counted, the FIFO write side
+       is written while its pointer is cleared (the entry is never read),
+       and the core registers can leave reset one cycle apart when the
+       port changes within a setup time of an edge.
+     - minor
+     - Specification 3.1 and 5 say so.
+     - None needed.

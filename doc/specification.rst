@@ -78,14 +78,16 @@ lowest number is taken.
 
 A buffer is held from its window's sample 0 until the realignment has read
 the window, about T + 64 core cycles after the window's slot start (section
-3.2). When window starts are at least T apart, each window is complete
-before the next one starts, so its slot starts no later than about the
-cycle in which the next window's sample 0 reaches the assembler. Its buffer
-is free again about T + 64 cycles after that, before the window after next
-begins, because T is at least 128 cycles at every ``LANES`` from 2 to 8.
-Three buffers therefore accept every such window, whatever its gaps in
-``smp_valid``. With two, the window after next would need the buffer about
-64 cycles before its release.
+3.2). When window starts are at least T apart, a window that completes
+does so before the next one starts, so its slot starts no later than about
+the cycle in which the next window's sample 0 reaches the assembler. Its
+buffer is free again about T + 64 cycles after that, before the window
+after next begins, because T is at least 128 cycles at every ``LANES`` from
+2 to 8. Three buffers therefore accept every such window, whatever its gaps
+in ``smp_valid``. With two, the window after next would need the buffer
+about 64 cycles before its release. A window that has not received its 48
+samples when the next ``start`` arrives is discarded by that start and is
+neither processed nor counted.
 
 3.2 Slot schedule
 -----------------
@@ -159,6 +161,17 @@ of ``C[k]`` is a 22-bit signed integer of magnitude at most 2**20.
 For a window equal to the one that loaded the reference, ``x8[j + 8] =
 r8[j]``, so ``C[8 - d] = conj(C[8 + d])``, ``C[8]`` is real and not negative,
 and ``|C[8 + d]| < C[8]`` for every d other than 0 unless every ``r8`` is 0.
+
+The span rule is what gives this for any content. Products with window
+samples outside the span would make ``C[8 - d]`` and ``conj(C[8 + d])``
+differ wherever the window has energy at samples 0 to 7 or 40 to 47. It
+costs delay resolution for a pulse that fills the span, because energy
+that a delay moves out of samples 8 to 39 is not seen. A pulse of flat
+envelope over samples 8 to 39, delayed by s = 1 to 8 samples, gives equal
+``|C|`` at lags 8 to 8 + s and is estimated at a delay of half a sample, so
+it is realigned up to 7.5 samples off (and a delayed pulse with 4-sample
+edges up to 4.5 samples off). A pulse whose energy stays within the span at
+every delay is found at its lag.
 
 3.5 Peak and fraction
 ---------------------
@@ -480,7 +493,8 @@ running, and nothing is reset at power-up before the clocks run.
    ``core_rst_n``      Asserted and released synchronously to ``core_clk``
                        through 12 stages, at both levels alike, so that every
                        core register of the block enters and leaves reset in
-                       the same cycle. In the top it is also synchronized into
+                       the same cycle, or one cycle apart where the port
+                       changes within a setup time of an edge. In the top it is also synchronized into
                        ``cfg_clk`` through 2 stages, which lowers the AXI ready
                        outputs before the core enters reset. The AXI slave
                        raises them again only once it has seen the released
