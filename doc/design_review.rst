@@ -673,7 +673,8 @@ listed below.
        conjugate lags 8 - d and 8 + d, which the fixed reference needs for
        any window content, so no rule of this form can also see the
        delayed energy. The limit is stated in specification 3.4.
-     - Open. Model cases of flat pulses delayed 1 to 8 samples.
+     - Open. Shown by the review's model of sections 3.4 and 3.5; no
+       test of the project covers it.
    * - RF-2
      - After ``core_rst_n`` rises, the AXI ready outputs could rise before
        the 12-stage core reset ends.
