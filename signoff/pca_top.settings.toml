@@ -59,9 +59,9 @@ reason = "the raw resets go on to every partition, whose own reset synchronizers
 
 [[crossing]]
 scheme = "reset"
-from   = ["core_rst_n", "cfg_rst_n", "smp_rst_n"]
+from   = ["core_rst_n", "cfg_rst_n"]
 modes  = ["func"]
-reason = "reset ports from outside, each taken by the top's reset synchronizers, which assert and release the core and configuration resets on edges of their own clocks"
+reason = "reset ports from outside, each taken by the top's reset synchronizers, which assert and release the core and configuration resets on edges of their own clocks; the AXI outputs' synchronizer asserts at once and releases on a cfg_clk edge. smp_rst_n reaches only the partitions"
 
 [[crossing]]
 scheme = "other"
