@@ -221,15 +221,16 @@ block. The table below gives how each pin acts and is released.
                    outputs fall at a ``cfg_clk`` edge
                    before it acts.
    ``cfg_rst_n``   at the second ``cfg_clk`` edge after the   2 ``cfg_clk`` edges. The AXI
-                   pin falls                                  ready outputs rise at the fifth
-                                                              or sixth ``cfg_clk`` edge.
+                   pin falls. The AXI ready and valid         ready outputs rise at the fifth
+                   outputs fall at once, with the AXI         or sixth ``cfg_clk`` edge.
+                   master's own reset.
    ``smp_rst_n``   at the second ``smp_clk`` edge after the   2 ``smp_clk`` edges
                    pin falls, at the capture registers
    ==============  =========================================  ==================================
 
 An edge that comes within a setup time of the pin's fall may miss it, and
 the reset then acts one edge later. No output changes between edges of its
-own clock during a reset.
+own clock during a reset, except the AXI outputs when ``cfg_rst_n`` falls.
 
 Asserted alone, the core reset stops all processing and holds ``res_valid`` and the AXI ready outputs
 low, and keeps the register contents on ``cfg_clk``. The configuration
