@@ -19,11 +19,15 @@ FILL_RULES_FILE         = $(ROOT)/flow/fill_rules.json
 FILL_LAYERS_pca_channel = Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
 FILL_LAYERS_pca_top     = $(FILL_LAYERS_pca_channel) TopMetal2
 
-# Keep-out regions, in um around each object. The SRAM halo is the
-# placement halo. Spare groups keep Metal1 and Metal2 free for a
+# Keep-out regions, in um around each object. The partition's SRAM halo
+# is the placement halo. The top's is 2 um, because the top's global
+# Metal2 density stood at 34.78% against the 35% minimum in run R32, where
+# the partitions' added cells left their own fill 50,700 um2 of Metal2
+# each below release 1.4's. Spare groups keep Metal1 and Metal2 free for a
 # metal-only change. Fill stays 2 um inside the die and 2 um off each
 # partition, so fill of the two levels is at least 4 um apart.
-FILL_SETTINGS = FILL_MACRO_HALO=10 FILL_PIN_HALO=10 FILL_EDGE=2 \
+FILL_MACRO_HALO = 10
+FILL_SETTINGS = FILL_MACRO_HALO=$(FILL_MACRO_HALO) FILL_PIN_HALO=10 FILL_EDGE=2 \
                 FILL_SPARE_LAYERS="Metal1 Metal2" FILL_SPARE_HALO=2 \
                 FILL_PARTITION_MASTERS=pca_channel FILL_PARTITION_LAYERS="$(FILL_LAYERS_pca_channel)" \
                 FILL_PARTITION_HALO=2
@@ -34,6 +38,8 @@ FILL_SETTINGS = FILL_MACRO_HALO=10 FILL_PIN_HALO=10 FILL_EDGE=2 \
 
 .PHONY: $(addprefix fill-,$(LEVELS))
 $(addprefix fill-,$(LEVELS)): fill-%: $(BUILD)/%/fill.odb ;
+
+$(BUILD)/pca_top/fill.stamp $(BUILD)/pca_top/fill.odb: FILL_MACRO_HALO = 2
 
 $(addprefix $(BUILD)/,$(addsuffix /fill.stamp,$(LEVELS))): $(BUILD)/%/fill.stamp: FORCE $(BUILD)/%/route.def
 	@$(STAMP) $@ $(PNR_VALUES) LEVEL=$* 'settings=$(FILL_SETTINGS)' 'layers=$(FILL_LAYERS_$*)' \
