@@ -39,7 +39,7 @@ FILL_SETTINGS = FILL_MACRO_HALO=$(FILL_MACRO_HALO) FILL_PIN_HALO=10 FILL_EDGE=2 
 .PHONY: $(addprefix fill-,$(LEVELS))
 $(addprefix fill-,$(LEVELS)): fill-%: $(BUILD)/%/fill.odb ;
 
-$(BUILD)/pca_top/fill.stamp $(BUILD)/pca_top/fill.odb: FILL_MACRO_HALO = 2
+$(BUILD)/pca_top/fill.stamp $(BUILD)/pca_top/fill.odb: private FILL_MACRO_HALO = 2
 
 $(addprefix $(BUILD)/,$(addsuffix /fill.stamp,$(LEVELS))): $(BUILD)/%/fill.stamp: FORCE $(BUILD)/%/route.def
 	@$(STAMP) $@ $(PNR_VALUES) LEVEL=$* 'settings=$(FILL_SETTINGS)' 'layers=$(FILL_LAYERS_$*)' \
