@@ -12,7 +12,7 @@ behind AXI4-Lite.
 
 <img src="doc/images/pca_top_routed.png" alt="Routed top level" width="300">
 
-*The routed top of release 1.4 (run R29): the four channel partitions in
+*The routed top of release 1.5 (run R33): the four channel partitions in
 one column, the accumulator SRAMs at the east edge, the AXI and result
 ports on the north and east.*
 
@@ -34,57 +34,56 @@ empty folder and run `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release`.
 The thread count is part of the recipe, because the layout repeats exactly
 only at a fixed count.
 
-**Release 1.4.** Release 1.4 (flow of `0e3a4ae`, named by its commit in the table above) keeps
-release 1.3's function, every cycle that a port shows, the floorplan, the
-fill and density, the spare cells and the ECO scripts, and freezes what a
-chip team integrating the block relies on. Every signal pin of both levels
-is placed from a committed pin plan (`flow/LEVEL/pins.csv`, made from
-release 1.3's run R22), and `make check-pins` holds the routed DEFs, the
-partition's abstract and the hand-off LEFs to it. Release 1.4's pins equal
-release 1.3's. Flat timing, the setup margins, the interface figures and
-the partition's views are extracted at each corner's own RC as sign-off's
-corners are (capacitance times 0.88 fast and 1.12 slow), with and without
-fill, and flat hold at the fast corner is gated at +0.011 ns in both
-modes. The top's hold repair no longer pads the shift outputs by 0.30 ns,
-which took its hold cells from 1.997% to 1.49%, and flat hold at the fast
-corner keeps +0.065 ns with fill and +0.057 ns without, where release 1.3
-read -0.002 ns and -0.017 ns at the same RC (run R24). TopMetal1 feeds
-from the nearest TopMetal2 straps, outside the channel mouths, took the
-top's worst static drop from 0.363% to 0.271% (VDD).
+**Release 1.5.** Release 1.5 (flow of `ee1513e`) mends five faults of
+release 1.4's function and keeps its outline and every pin. A window equal
+to the one that loaded the reference is now estimated at lag 8, fraction 0
+and zero phase (the correlation covers the reference's span, samples 8 to
+39, the lag power is taken at full precision with lag 8 winning ties, and
+zero phase bypasses the rotator), so identical windows give identical
+gates in every pulse of a CPI at every ALPHA and for any window content.
+Each channel has three window buffers, so windows whose starts are at
+least one slot apart are all accepted whatever their gaps. Every reset is
+asserted on an edge of its own clock, so no output changes between edges
+and no register of a running domain samples one being cleared, except the
+AXI outputs, which the AXI reset clears at once as the AXI specification
+asks. The corner-turn ignores a release while `cpi_ready` is low, as the
+interface says. Each fault has a testbench run or phase that fails on
+release 1.4's RTL (tb/README.rst, sections 3.4 to 3.7 and 8). The scheduled
+offsets are now measured at the slow corner's RC, and the ACC offset cells
+are resized on the routed top, which took bank 7 from 0.526 ns at sign-off
+(release 1.4) into the plan.
 
-One `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` from a clean clone
-of commit `0e3a4ae` (run R29) gave SIGNOFF PASS at both levels (29 and
-30 checks, density in at the top) and the IR budget passed. Its final
-DEFs equal those of run R27 byte for byte. Every project measurement
-passed with fill counted and without it, except setup at the slow
-corner's RC with fill (open, below), once the grid current check had been
-mended for the new via stacks (commit `ab1903e`, run again on R29's
-databases): top hold cells 1.49%, flat hold +0.065 ns (fast, with fill),
-partition clock pins within 0.005 ns, `core_clk` insertion 3.412 ns flat,
-worst grid current 0.42 of its limit (own script, estimate at 125 C). The
-top's sign-off hold is +0.076 ns (release 1.3: +0.036 ns). The top's
-sign-off reads the partition's views extracted without fill, as sign-off
-extracts, because with fill the slow view's minimum period failed the
-top (run R27). The release bars, the hand-off and the ECO rehearsal
-(run R28, on databases equal to R29's) are recorded in
-[runs/r27_r29_release_1_4.rst](runs/r27_r29_release_1_4.rst) and
-[runs/r28_eco_rehearsal.rst](runs/r28_eco_rehearsal.rst).
+Run R32 (`make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`, clean clone of
+`c7f34d9`) gave SIGNOFF PASS for the partition (29 checks) and its release
+bar (30 checks). The top failed the kit's global Metal2 density (34.78%
+against 35%) and a crossing entry that no longer matched. Run R33 refilled
+the top with a 2 um SRAM halo (commit `ee1513e`) and signed it off again:
+TOP_RESULT. A clean clone of `ee1513e` rebuilt both final DEFs byte for byte.
+The release bars and hand-off are recorded in
+[runs/r31_r33_release_1_5.rst](runs/r31_r33_release_1_5.rst), with the
+project's measurements, several of which now miss (open, below).
 
-The table below compares release 1.3 under the corrected extraction with
-release 1.4.
+The table below compares release 1.4 with release 1.5.
 
-| Figure | Release 1.3 (R22, R24) | Release 1.4 (R29) |
+| Figure | Release 1.4 (R29) | Release 1.5 (R32, R33) |
 |---|---|---|
-| Flat hold, fast corner, with fill | -0.002 ns | +0.065 ns |
-| Flat hold, fast corner, without fill | -0.017 ns | +0.057 ns |
-| Top hold cells, share | 1.997% | 1.49% |
-| Top static drop, VDD / VSS | 0.363% / 0.241% | 0.271% / 0.266% |
-| Pins moved | 203 of 383 since 1.2 | none since 1.3 |
+| Partition standard-cell area | 605,940 um2 | 689,002 um2 |
+| Partition utilization, routed, fixed outline | 62.8% | 67.8% |
+| Partition sign-off hold | +0.093 ns | +0.104 ns |
+| Top sign-off hold | +0.076 ns | TOP_HOLD |
+| Top hold cells, share | 1.49% | 1.99% |
+| Flat hold, fast corner, with / without fill | +0.065 / +0.057 ns | +0.017 / +0.001 ns |
+| Flat setup, slow corner, with / without fill | -0.095 / 0.000 ns | -0.311 / -0.138 ns |
+| ACC offsets, slow corner RC, with / without fill | 0.620 to 0.831 / 0.560 to 0.769 ns (R30) | 0.730 to 0.827 / 0.634 to 0.737 ns |
+| Power, typical, workload, partition / top | 12.73 / 64.39 mW | 13.47 / TOP_POWER mW |
 
-Release 1.3 is rebuilt from its flow commit `df7b604`: clone the
-repository, `git checkout df7b604`, link `build/` to an empty folder and
-run `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`. Release 1.2 is
-rebuilt from `ea27d0f` and release 1.1 from `6963d9b` in the same way.
+Release 1.4 is rebuilt from its flow commit `0e3a4ae`, release 1.3 from
+`df7b604`, release 1.2 from `ea27d0f` and release 1.1 from `6963d9b`: clone
+the repository, `git checkout` the commit, link `build/` to an empty folder
+and run `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`. The ECO
+rehearsal's patch (`eco/rehearsal.patch`, `make eco-rehearsal`) last ran on
+release 1.4's databases at commit `ab1903e` (run R28) and was not run on
+release 1.5's.
 
 **Open.**
 - The die: 8.225 mm2 against the 7.0 mm2 of the requirements' size
@@ -93,30 +92,35 @@ rebuilt from `ea27d0f` and release 1.1 from `6963d9b` in the same way.
   0.32 mm2 at the top, and the strip rule sets the top's width, so the
   outline is not expected at fixed function (`signoff/pending`,
   specification 9.4).
-- Setup at the slow corner's RC with fill counted: the partition's
-  correlator path reads -0.095 ns and the top's FFT twiddle path
-  -0.042 ns (+0.054 and +0.132 ns without fill, as sign-off extracts).
-  Sign-off cannot see the fill, so both stand in `signoff/pending` (own
-  script, run R29). Setup margins in the repair moved the miss or broke
-  the top's global route at a partition pin (run R26).
+- The estimate sees only the reference's span, so a pulse of flat
+  envelope that fills samples 8 to 39 and is delayed by 1 to 8 samples is
+  estimated at half a sample (review finding RF-1, specification 3.4). No
+  rule of this form can both keep the reference of identical windows
+  fixed for any content and see energy delayed out of the span. No project
+  test covers it.
+- The top's FFT twiddle path (`u_fft.u_twiddle2.rounded_im[18]`) reads
+  -0.311 ns at the slow corner's RC with fill and -0.138 ns without, in
+  the project's flat timing, while sign-off's slack check passes the top
+  (run R33, `signoff/pending`). Release 1.4 read -0.042 and +0.132 ns on
+  the same path. The cause of the difference from sign-off was not traced.
+- Flat hold at the fast corner without fill reads +0.001 ns (a scan input
+  of `u_accum.sum_register[26]` from spare flip-flop `spare_04`) against
+  the +0.011 ns floor. With fill it passes (+0.017 ns).
+- The top's hold cells take 1.99% of its cell area (922 cells), within the
+  2% limit but above release 1.4's target of 1.8% (release 1.4: 1.49%).
+  Their classes and surplus were not measured on release 1.5's layout.
 - Sign-off's extraction leaves fill out, so the top's sign-off reads the
   partition's views extracted without fill, while the flow and
   `make measure` count it.
-- The top's hold repair still places cells that routed slack shows to be
-  surplus: 623 cells, 5,350.7 um2 (0.99%), most on the sample inputs in
-  shift mode and the partition outputs (run R27, the layout of R29). They
-  were not removed, and the cause of the repair on the sample inputs was
-  not traced.
 - Dynamic IR drop is not analysed. The grid's current limits at 125 C are
   derated from the kit's 105 C figures with typical, not the kit's,
   values, and the kit gives no limits for alternating current, so clock
   wires are held to none.
-- The top's worst static drop stands at the south channel mouth (0.271%
-  VDD, 0.266% VSS), where the rule of no supply via within 50 um of a
-  mouth leaves the feed 43 to 49 um away (integration notes, section 4.4).
-- Testbench survivors are listed with their reasons in
-  [tb/README.rst](tb/README.rst). The write-queue mutant survives because
-  the queue never fills.
+- The top's worst static drop is TOP_IR (run R33, own figure from
+  sign-off's IR run).
+- Testbench survivors and the sample driver's one known weakness are
+  listed with their reasons in [tb/README.rst](tb/README.rst). The
+  write-queue mutant survives because the queue never fills.
 
 Figures marked "own script" come from the project's measurement scripts
 (`make measure`, `flow/ir_budget.py`), since the sign-off command does not
