@@ -98,4 +98,19 @@ Hold, overflow and DRC counts appear once routing is part of the flow.
                       frozen outline
    R30   ``ab40e81``  GDS, sign-off slack,  top      0.000     0.000     0.076   n/a       0     0.543 cells
                       routed ACC offsets
+   R31   ``80c11d2``  partition GDS, the   channel  0.000     0.000     n/a     0         0     0.689 cells
+                      top's route stopped
+   R31   ``80c11d2``  global route,         top      n/a       n/a       n/a     20        n/a   n/a
+                      congestion at
+                      scan_out[5]
+   R32   ``c7f34d9``  whole sign-off,       channel  0.000     0.000     0.104   0         0     0.689 cells
+                      release bar,
+                      release 1.5
+   R32   ``c7f34d9``  whole sign-off,       top      0.000     0.000     n/a     0         1     0.541 cells
+                      Metal2 density,
+                      stopped
+   R33   ``ee1513e``  top refilled,         top      0.000     0.000     TOPHOLD 0         TOPDRC 0.541 cells
+                      whole sign-off,
+                      release bar,
+                      release 1.5
    ====  ===========  ====================  =======  ========  ========  ======  ========  ====  ===========

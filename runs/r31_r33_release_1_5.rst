@@ -1,0 +1,127 @@
+.. ===========================================================================
+.. r31_r33_release_1_5.rst : repaired function in one new layout
+.. ===========================================================================
+
+===============================================
+R31 to R33: release 1.5 in one new layout
+===============================================
+
+1. Changes
+==========
+
+Release 1.5 changes the RTL in five places, each with a testbench run
+that fails on release 1.4's RTL and passes on release 1.5's, and keeps
+the outline and every pin of release 1.4.
+
+.. table:: RTL changes of release 1.5
+
+   =================================  ==========================================  ===============================
+   Change                             Cause                                       Test
+   =================================  ==========================================  ===============================
+   Correlation over samples 8 to 39,  the reference walked: a window equal to     phase ``steady`` of run
+   full-precision lag power, lag 8    its source was estimated off zero, and      ``first_pulse``, model property
+   wins ties, zero phase unrotated    each update moved the reference by it       test
+   Three window buffers               windows with gaps at the rated interval     phase ``gaps`` of run
+                                      were dropped                                ``overload``, partition bench
+                                                                                  run ``gaps`` (LANES = 8)
+   No block-reset clear, resets       the ready outputs and ``res_valid`` fell    phase ``block_reset`` of run
+   asserted on edges of their own     between clock edges, and the register file  ``axi``, the reset edge
+   clocks                             and capture registers were cleared while    probe
+                                      a running domain sampled them
+   AXI outputs cleared at once by     BVALID and RVALID stayed high for two       the reset monitor of every run
+   ``cfg_rst_n``                      edges of the AXI reset (review RF-5)
+   Release judged against the shown   an assertion rejected a release while       partition bench run
+   ``cpi_ready``                      ``cpi_ready`` was low, and such a release   ``release``
+                                      could free a buffer that had just filled
+   =================================  ==========================================  ===============================
+
+The flow keeps release 1.4's outlines from committed settings, measures
+the scheduled offsets at the slow corner's RC, and resizes the ACC offset
+cells on the routed top (run R30). Only the first 2 um of a partition pin
+wire join its port in the abstract (section 2).
+
+2. R31: the top's global route at a partition pin
+=================================================
+
+Run R31 was ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` from a
+clean clone of commit ``80c11d2`` with an empty build folder. The
+partition routed without a router marker, but the top's global route
+stopped with congestion (GRT-0116) on four nets:
+
+.. code-block:: text
+
+   Metal3    437857    52843    12.07%    1 / 0 / 20
+   net2650 ( u_channel1 scan_out[5] ) ( rebuffer7783 A )
+   net2656 ( u_channel2 scan_out[5] ) ( output2656 A )
+   net2663 ( u_channel3 scan_out[5] ) ( output2663 A )
+   net2667 ( u_channel0 scan_out[5] ) ( rebuffer7773 A )
+
+Each overflowed five gcells of Metal3 (capacity 0) from 28 um inside the
+partition to 8 um outside it. The partition's router had taken the wire
+from ``scan_out[5]`` to two more tracks within 0.6 um of the edge and on
+for 25 um inside, and the whole wire was the pin's port in the abstract,
+so the top's router entered the port at its far end and crossed the
+partition's blocked gcells to it. In the development run on six threads
+the same pin's wire stayed on its own track and routed. Commit
+``867790e`` joins only the first 2 um of a pin wire to the port, and the
+rest stays under the obstruction, which is still cut back to the layer's
+spacing from the port (the abstract check passes, 0 of 141 pins too close).
+The top then routed with the partition of R31 unchanged.
+
+The run was stopped during the partition's sign-off, because the
+review of the release 1.5 plan found the AXI valid outputs high during the
+AXI reset (RF-5), which changed the RTL (commit ``c7f34d9``).
+
+3. R32: whole sign-off
+======================
+
+Run R32 was ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` from a
+clean clone of commit ``c7f34d9`` with an empty build folder. Both levels
+routed with no router marker, and every ACC offset came inside the routed
+window in two rounds of the offset step. The partition gave SIGNOFF PASS:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2117 s
+   PASS  gatesim      24 of 24 items passed, 2700 s
+   PASS  mutants      2 of 2 items passed, 2811 s
+   SIGNOFF PASS pca_channel: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The partition's release bar (``signoff run signoff/pca_channel.toml -j 6
+--release``, on the same databases, beside the top's sign-off) gave
+SIGNOFF PASS with 30 checks. The top failed two items:
+
+.. code-block:: text
+
+   FAIL  crossings    4 of 5 items passed, 249 s
+         fail reset/core_rst_n: smp_rst_n: matches no crossing that an earlier entry has not taken
+   FAIL  drc          3 of 4 items passed, 2897 s
+         fail rule/M2.j: 1 of '5.17. M2.j: Min. global Metal2 density [%]: 35.00.' at (1163.52, 1767.15) in pca_top
+
+Without the block reset, ``smp_rst_n`` reaches only the partitions, so the
+top's reset crossing entry no longer matched it (commit ``0040f49``). The
+kit's global Metal2 density stood at 34.783%, 17,876 um2 short: each
+partition, with about 83,000 um2 more cells, holds 282,120 um2 of Metal2
+fill against 332,838 um2 in release 1.4. The top's SRAMs kept fill 10 um
+off, their placement halo, and now keep it 2 um off as the partitions'
+edges do (commits ``25ff3aa`` and ``ee1513e``). The first form of that
+setting reached the partition's fill through the top's prerequisites and
+refilled it in a scratch rebuild; the partition was filled again with its
+own setting and its final DEF then equalled run R32's. The run was stopped
+during the top's mutants.
+
+4. R33: the top refilled and signed off
+=======================================
+
+Run R33 rebuilt the top from its floorplan with ``make finish-pca_top
+NUM_CORES=8`` at commit ``ee1513e`` in R32's build folder, with R32's
+partition unchanged. The top's Metal2 fill rose from 442,542 to 463,934
+um2, and the project's density script gave 35.04% global Metal2. The top
+was signed off with ``signoff run signoff/pca_top.toml -j 4 --record`` and
+its release bar ran beside it (``--release``, on the same databases).
+
+The top's sign-off figures are added below when its runs end.
+
+A clean clone of commit ``ee1513e`` with an empty build folder (``make
+finish-pca_top NUM_CORES=8``) gave final DEFs equal to R32's partition and
+R33's top byte for byte.
