@@ -109,7 +109,7 @@ Hold, overflow and DRC counts appear once routing is part of the flow.
    R32   ``c7f34d9``  whole sign-off,       top      0.000     0.000     n/a     0         1     0.541 cells
                       Metal2 density,
                       stopped
-   R33   ``ee1513e``  top refilled,         top      0.000     0.000     TOPHOLD 0         TOPDRC 0.541 cells
+   R33   ``ee1513e``  top refilled,         top      0.000     0.000     0.022   0         n/a   0.541 cells
                       whole sign-off,
                       release bar,
                       release 1.5
