@@ -98,7 +98,7 @@ Hold, overflow and DRC counts appear once routing is part of the flow.
                       frozen outline
    R30   ``ab40e81``  GDS, sign-off slack,  top      0.000     0.000     0.076   n/a       0     0.543 cells
                       routed ACC offsets
-   R31   ``80c11d2``  partition GDS, the   channel  0.000     0.000     n/a     0         0     0.689 cells
+   R31   ``80c11d2``  partition GDS, the    channel  0.000     0.000     n/a     0         0     0.689 cells
                       top's route stopped
    R31   ``80c11d2``  global route,         top      n/a       n/a       n/a     20        n/a   n/a
                       congestion at
