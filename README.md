@@ -53,13 +53,21 @@ offsets are now measured at the slow corner's RC, and the ACC offset cells
 are resized on the routed top, which took bank 7 from 0.526 ns at sign-off
 (release 1.4) into the plan.
 
-Run R32 (`make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`, clean clone of
+Release 1.5 is a candidate and is not yet signed off at the top. Run R32
+(`make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`, clean clone of
 `c7f34d9`) gave SIGNOFF PASS for the partition (29 checks) and its release
 bar (30 checks). The top failed the kit's global Metal2 density (34.78%
 against 35%) and a crossing entry that no longer matched. Run R33 refilled
-the top with a 2 um SRAM halo (commit `ee1513e`) and signed it off again:
-TOP_RESULT. A clean clone of `ee1513e` rebuilt both final DEFs byte for byte.
-The release bars and hand-off are recorded in
+the top with a 2 um SRAM halo (commit `ee1513e`, 35.04% Metal2 by the
+project's density script) and ran the top's sign-off again. It passed 21
+checks, among them slack (48 items, hold +0.022 ns), and the kit's
+density rules found nothing in the part of its DRC that finished, before
+it was stopped by the machine running out of memory with three sign-offs
+at once. Its LVS had then reported the partition as not
+shown clean, because a scratch refill had rewritten the partition's GDS
+(the same layout, new dates in the file). The partition was signed off
+again on that file, SIGNOFF PASS with 30 checks and the figures of R32. A clean clone of `ee1513e` rebuilt both final DEFs
+byte for byte. The records are in
 [runs/r31_r33_release_1_5.rst](runs/r31_r33_release_1_5.rst), with the
 project's measurements, several of which now miss (open, below).
 
@@ -70,12 +78,12 @@ The table below compares release 1.4 with release 1.5.
 | Partition standard-cell area | 605,940 um2 | 689,002 um2 |
 | Partition utilization, routed, fixed outline | 62.8% | 67.8% |
 | Partition sign-off hold | +0.093 ns | +0.104 ns |
-| Top sign-off hold | +0.076 ns | TOP_HOLD |
+| Top sign-off hold | +0.076 ns | +0.022 ns (R33, slack check) |
 | Top hold cells, share | 1.49% | 1.99% |
 | Flat hold, fast corner, with / without fill | +0.065 / +0.057 ns | +0.017 / +0.001 ns |
 | Flat setup, slow corner, with / without fill | -0.095 / 0.000 ns | -0.311 / -0.138 ns |
 | ACC offsets, slow corner RC, with / without fill | 0.620 to 0.831 / 0.560 to 0.769 ns (R30) | 0.730 to 0.827 / 0.634 to 0.737 ns |
-| Power, typical, workload, partition / top | 12.73 / 64.39 mW | 13.47 / TOP_POWER mW |
+| Power, typical, workload, partition | 12.73 mW | 13.47 mW |
 
 Release 1.4 is rebuilt from its flow commit `0e3a4ae`, release 1.3 from
 `df7b604`, release 1.2 from `ea27d0f` and release 1.1 from `6963d9b`: clone
@@ -86,6 +94,11 @@ release 1.4's databases at commit `ab1903e` (run R28) and was not run on
 release 1.5's.
 
 **Open.**
+- The top of release 1.5 is not signed off: its sign-off of run R33 did
+  not finish (DRC, LVS, IR, gate simulation and mutants), its release bar
+  was not run, and neither were the hand-off and the top's static drop.
+  The next step is `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` from
+  a clean clone, alone on the machine.
 - The die: 8.225 mm2 against the 7.0 mm2 of the requirements' size
   estimate. The fixed part of the function (latch arrays, correlator copy,
   corner-turn, capture FIFO and FFT) takes 0.26 mm2 in each partition and
@@ -116,8 +129,6 @@ release 1.5's.
   derated from the kit's 105 C figures with typical, not the kit's,
   values, and the kit gives no limits for alternating current, so clock
   wires are held to none.
-- The top's worst static drop is TOP_IR (run R33, own figure from
-  sign-off's IR run).
 - Testbench survivors and the sample driver's one known weakness are
   listed with their reasons in [tb/README.rst](tb/README.rst). The
   write-queue mutant survives because the queue never fills.
