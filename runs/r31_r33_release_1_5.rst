@@ -120,7 +120,62 @@ um2, and the project's density script gave 35.04% global Metal2. The top
 was signed off with ``signoff run signoff/pca_top.toml -j 4 --record`` and
 its release bar ran beside it (``--release``, on the same databases).
 
-The top's sign-off figures are added below when its runs end.
+The top's sign-off passed 21 checks before the machine ran out of memory
+with three sign-offs running (the top's record run, its release bar and
+the partition's second sign-off below) and killed it:
+
+.. code-block:: text
+
+   PASS  crossings    5 of 5 items passed
+   PASS  slack        48 of 48 items passed
+   PASS  bench        18 of 18 items passed
+   ERROR lvs          11 of 12 items passed
+         error inside/pca_channel: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
+
+The kit's density rules had found nothing (Metal2 global density passes),
+while the other DRC decks, gate simulation and mutants had not finished.
+The top's worst hold slack was +0.022 ns (fast corner, func). The LVS
+error came from the scratch refill of section 3, which wrote the
+partition's GDS again: the layout is the same (its DEF equals R32's, and
+the two GDS files differ in 880 bytes of structure dates only), but the
+bytes are not those that the partition's sign-off had judged. The
+partition was therefore signed off again on that file (``signoff run
+signoff/pca_channel.toml -j 6``): SIGNOFF PASS, 30 checks, with the
+record check matching R32's figures. A release bar of the top was started
+after it and had not ended when this record was written. The top of
+release 1.5 is not signed off.
+
+The project's measurements on R33 (``make measure`` with fill, ``make
+measure-nofill`` without) are listed below where they changed or miss.
+
+.. table:: Measurements of run R33
+
+   ============================================  ==================  ==================
+   Item                                          With fill           Without fill
+   ============================================  ==================  ==================
+   Partition flip-flop setup, slow corner's RC   +0.024 ns           +0.138 ns
+   Top flip-flop setup, slow corner's RC         -0.311 ns (miss)    -0.138 ns (miss)
+   Flat hold, fast corner's RC, func             +0.017 ns           +0.001 ns (miss)
+   Flat hold, fast corner's RC, shift            +0.017 ns           +0.001 ns (miss)
+   Top hold cells                                1.99 %, 922 cells   same
+   Partition hold cells                          0.31 %, 155 cells   same
+   ACC offsets                                   0.730 to 0.827 ns   0.634 to 0.737 ns
+   CT offsets                                    0.677 to 0.758 ns   0.652 to 0.726 ns
+   ``core_clk`` insertion, flat                  3.454 ns            n/a
+   Utilization, partition (routed)               67.8 %              n/a
+   ============================================  ==================  ==================
+
+With sign-off's slow parasitics (``make skew-report SKEW_RUN=R33``) the
+ACC offsets are 0.662 to 0.768 ns, bank 7 at 0.694 ns. The grid current
+items of the top could not be judged, because the top's sign-off did not
+reach its IR check. The top's flip-flop setup miss is on
+``u_fft.u_twiddle2.rounded_im[18]`` from ``factor_im[2]``, a path inside
+the top that sign-off's slack check passes; its cause was not traced.
+The flat hold miss without fill is one scan input,
+``u_accum.sum_register[26]`` from ``spare_04_sdfrbpq_0``.
+
+CI from a clean clone of commit ``de7e525`` with an empty HOME passed 23
+steps with none failed, in 50 min 46 s beside the sign-off runs.
 
 A clean clone of commit ``ee1513e`` with an empty build folder (``make
 finish-pca_top NUM_CORES=8``) gave final DEFs equal to R32's partition and
