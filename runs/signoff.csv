@@ -1,19 +1,19 @@
 name,figure,value
 pca_channel,bench_pulse_interval_cycles,320
 pca_channel,bench_result_latency_cycles,88
-pca_channel,cell_area_um2,605941
+pca_channel,cell_area_um2,689002
 pca_channel,core_area_um2,1.47661e+06
 pca_channel,die_area_um2,1.51192e+06
-pca_channel,excepted_endpoints,152
+pca_channel,excepted_endpoints,102
 pca_channel,exceptions,10
-pca_channel,hold_slack_ns,0.093461
+pca_channel,hold_slack_ns,0.10386
 pca_channel,max_delays_ns,10.692
 pca_channel,period_ns,7.692
-pca_channel,power_mw,12.7253
+pca_channel,power_mw,13.4731
 pca_channel,setup_slack_ns,0
-pca_channel,synth_cells,34525
-pca_channel,timed_endpoints,24623
-pca_channel,wire_length_um,1.69928e+06
+pca_channel,synth_cells,39296
+pca_channel,timed_endpoints,28527
+pca_channel,wire_length_um,1.93858e+06
 pca_channel_eco,bench_pulse_interval_cycles,320
 pca_channel_eco,bench_result_latency_cycles,88
 pca_channel_eco,cell_area_um2,605941
