@@ -85,6 +85,31 @@ The table below compares release 1.4 with release 1.5.
 | ACC offsets, slow corner RC, with / without fill | 0.620 to 0.831 / 0.560 to 0.769 ns (R30) | 0.730 to 0.827 / 0.634 to 0.737 ns |
 | Power, typical, workload, partition | 12.73 mW | 13.47 mW |
 
+The specification's targets stand against release 1.5's figures below
+(slow corner unless named; "own script" marks the project's measurements).
+
+| Target | Limit | Measured | Run | State |
+|---|---|---|---|---|
+| Pulse interval (bench) | 320 cycles | 320 cycles at LANES = 2 | R32 | met |
+| Result latency, last column read to east port | 90 cycles | 88 cycles (bench bound) | R32 | met |
+| Setup and hold, partition, both modes and corners | 0 ns | setup 0.000, hold +0.104 ns | R32 | met |
+| Setup and hold, top (partition views) | 0 ns | setup 0.000, hold +0.022 ns | R33 | met (slack check only) |
+| Flip-flop setup, slow corner's RC with fill | 0 ns | +0.024 ns partition, -0.311 ns top | R33 | open (own script) |
+| Flat hold, fast corner, with and without fill | +0.011 ns | +0.017 and +0.001 ns | R33 | open (own script) |
+| `core_clk` insertion delay | 5.1 ns | 3.454 ns flat | R33 | met (own script) |
+| Skew outside scheduled offsets | 0.6 ns | 0.237 ns flat | R33 | met (own script) |
+| Partition clock pins, spread | 0.15 ns | 0.013 ns | R33 | met (own script) |
+| Offsets CT and ACC, slow corner | 0.7 ns, within 0.15 | CT 0.652 to 0.758 ns, ACC 0.634 to 0.827 ns | R32, R33 | met (own script) |
+| Hold buffers | 2% of cell area | 0.31% partition, 1.99% top | R33 | met (own script) |
+| Utilization, partition and top | 62% and 60% at least | 67.8% and 60.2% | R33 | met (own script) |
+| Die area, goal | 1.62 mm2 partition, 8.8 mm2 top | 1.512 and 8.224 mm2 | R33 | met |
+| Die area, size estimate of the requirements | 7.0 mm2 | 8.224 mm2 | R33 | open, pending |
+| Static IR drop, each level | 1.5% | 0.077% partition, top not run | R32 | open at the top |
+| DRC and LVS, both levels | clean | partition clean, top not finished | R32, R33 | open at the top |
+| Coverage, lines and branches | 90% | 100% and 99.7% partition | R32 | met at the partition |
+| Mutants caught | 85% of all, 70% of control | 90% and 95% partition | R32 | met at the partition |
+| Whole sign-off | SIGNOFF PASS | partition PASS (29 and 30 checks), top not finished | R32, R33 | open at the top |
+
 Release 1.4 is rebuilt from its flow commit `0e3a4ae`, release 1.3 from
 `df7b604`, release 1.2 from `ea27d0f` and release 1.1 from `6963d9b`: clone
 the repository, `git checkout` the commit, link `build/` to an empty folder
