@@ -141,8 +141,9 @@ the two GDS files differ in 880 bytes of structure dates only), but the
 bytes are not those that the partition's sign-off had judged. The
 partition was therefore signed off again on that file (``signoff run
 signoff/pca_channel.toml -j 6``): SIGNOFF PASS, 30 checks, with the
-record check matching R32's figures. A release bar of the top was started
-after it and had not ended when this record was written. The top of
+record check matching R32's figures. A release bar of the top, started
+after it (``--release``, alone with the partition's sign-off), passed its
+first 21 checks again and was stopped unfinished in its DRC. The top of
 release 1.5 is not signed off.
 
 The project's measurements on R33 (``make measure`` with fill, ``make

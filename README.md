@@ -120,8 +120,9 @@ release 1.5's.
 
 **Open.**
 - The top of release 1.5 is not signed off: its sign-off of run R33 did
-  not finish (DRC, LVS, IR, gate simulation and mutants), its release bar
-  was not run, and neither were the hand-off and the top's static drop.
+  not finish (DRC, LVS, IR, gate simulation and mutants), a second start
+  as a release bar was stopped unfinished in its DRC, and the hand-off and
+  the top's static drop were not made.
   The next step is `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` from
   a clean clone, alone on the machine.
 - The die: 8.225 mm2 against the 7.0 mm2 of the requirements' size
