@@ -142,8 +142,8 @@ bytes are not those that the partition's sign-off had judged. The
 partition was therefore signed off again on that file (``signoff run
 signoff/pca_channel.toml -j 6``): SIGNOFF PASS, 30 checks, with the
 record check matching R32's figures. A release bar of the top, started
-after it (``--release``, alone with the partition's sign-off), passed its
-first 21 checks again and was stopped unfinished in its DRC. The top of
+after it (``--release``, alone with the partition's sign-off), passed 15
+checks, slack among them, and was stopped unfinished in its DRC. The top of
 release 1.5 is not signed off.
 
 The project's measurements on R33 (``make measure`` with fill, ``make
