@@ -208,10 +208,9 @@ floorplan, scan chains, macros and supplies, routed nets, router markers and
 slack at both corners, proves each routed netlist equal to its RTL, and runs
 the mutants. A miss passes CI only where `signoff/pending` lists it, and
 the routed DEFs and the partition's abstract must hold the pin plan. From a
-clean clone of commit `22f44c2` (the flow of release 1.4 with its records)
-in an empty `HOME`, with an empty build folder, its steps took 27 min 3 s
-beside the release bars and the ECO rehearsal's sign-off, with 22 passed
-and none failed.
+clean clone of commit `1d68567` (release 1.5's candidate) in an empty
+`HOME`, with an empty build folder, its 23 steps passed with none failed
+in 29 min 11 s.
 
 Only a `SIGNOFF PASS` from `signoff run` at every level counts as signed
 off.
