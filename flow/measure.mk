@@ -403,6 +403,44 @@ measure:
 skew-report:
 	@status=0; $(skew_report) exit $$status
 
+# ----------------------------------------------------------------------------
+# Setup trace
+# ----------------------------------------------------------------------------
+
+# The top's setup at the slow corner, four times: with the kit's cell library
+# (which the flow and make measure read) or the flow platform's copy (which
+# sign-off reads), and with make measure's slow SPEF (fill kept) or
+# sign-off's slow parasitics. Each line gives the worst slack, the total
+# negative slack and the slack at TRACE_ENDPOINT, the path that make measure
+# finds worst. The partition's view goes with the parasitics: extracted with
+# fill for make measure's, without for sign-off's, as each reads it. Needs
+# make measure and the top's sign-off of the same layout.
+TRACE               = $(MEASURE)/setup_trace
+TRACE_ENDPOINT     ?= u_fft.u_twiddle2.rounded_im[18]$$_DFF_PN0_/D
+TRACE_LIBS_kit      = $(MEASURE_LIBS_slow)
+TRACE_LIBS_platform = $(SKEW_LIBS_slow)
+TRACE_VIEW_measure  = $(MEASURE_VIEW_pca_top)
+TRACE_VIEW_signoff  = $(PARTITION)/signoff_views/pca_channel_slow.lib
+TRACE_SPEF_measure  = $(MEASURE_SPEF_pca_top)
+TRACE_SPEF_signoff  = $(call SKEW_SPEF,pca_top,slow)
+
+.PHONY: setup-trace
+setup-trace:
+	@mkdir -p $(TRACE); status=0; \
+	for lib in kit platform; do for spef in measure signoff; do \
+	  if [ $$lib = kit ]; then libs="$(TRACE_LIBS_kit)"; else libs="$(TRACE_LIBS_platform)"; fi; \
+	  if [ $$spef = measure ]; then file=$(TRACE_SPEF_measure); view=$(TRACE_VIEW_measure); \
+	  else file=$(TRACE_SPEF_signoff); view=$(TRACE_VIEW_signoff); fi; \
+	  $(call pnr_script,$(ROOT)/flow/measure_setup_trace.tcl,TRACE_DB=$(MEASURE_DB_pca_top) \
+	    TRACE_SPEF=$$file TRACE_SDC=$(SDC_pca_top) TRACE_LIBS="$$libs $$view" \
+	    TRACE_ENDPOINT='$(TRACE_ENDPOINT)' TRACE_NAME=$$lib-library/$$spef-parasitics) \
+	    > $(TRACE)/$$lib.$$spef.log 2>&1 || status=1; \
+	  grep -q "^TRACE " $(TRACE)/$$lib.$$spef.log || { echo "SETUP TRACE FAIL $$lib $$spef: no result"; status=1; }; \
+	done; done; \
+	{ echo 'library/parasitics  worst_ns  tns_ns  endpoint_ns  worst_pin  (endpoint $(TRACE_ENDPOINT))'; \
+	  grep -h "^TRACE " $(TRACE)/*.log; } | tee $(TRACE)/setup_trace.rpt; \
+	exit $$status
+
 # The flat hold gate's own test: in a copy of the top's netlist, one hold
 # delay cell is bypassed, its loads moved to its input net, and the flat
 # functional session at the fast corner must then fail on a hold item, with
