@@ -171,7 +171,26 @@ ACC offsets are 0.662 to 0.768 ns, bank 7 at 0.694 ns. The grid current
 items of the top could not be judged, because the top's sign-off did not
 reach its IR check. The top's flip-flop setup miss is on
 ``u_fft.u_twiddle2.rounded_im[18]`` from ``factor_im[2]``, a path inside
-the top that sign-off's slack check passes; its cause was not traced.
+the top that sign-off's slack check passes. ``make setup-trace`` (commit
+``62ca0f8``, on R33's databases, make measure's SPEF and the top's sign-off
+parasitics) times the top four times:
+
+.. table:: Top setup at the slow corner, by cell library and parasitics
+
+   ==========================================  ==========  ===========  ==============
+   Cell library / parasitics                   Worst       Total neg.   Twiddle path
+   ==========================================  ==========  ===========  ==============
+   kit (0.1.4) / make measure's, fill kept     -0.311 ns   -5.629 ns    -0.311 ns
+   kit (0.1.4) / sign-off's                    -0.002 ns   -0.002 ns    -0.002 ns
+   platform copy (0.1.3) / make measure's      -0.007 ns   -0.007 ns    -0.007 ns
+   platform copy (0.1.3) / sign-off's           0.000 ns    0.000 ns    +0.295 ns
+   ==========================================  ==========  ===========  ==============
+
+The flow and ``make measure`` read the kit's cell library, revision 0.1.4;
+sign-off reads the flow platform's copy, revision 0.1.3. Each of the two
+differences costs the twiddle path about 0.30 ns. With neither, the
+worst path is a latch of the FFT's delay lines at zero slack (time
+borrowed), and sign-off's own timer reads the twiddle path at +0.317 ns.
 The flat hold miss without fill is one scan input,
 ``u_accum.sum_register[26]`` from ``spare_04_sdfrbpq_0``.
 

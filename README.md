@@ -141,7 +141,13 @@ release 1.5's.
   -0.311 ns at the slow corner's RC with fill and -0.138 ns without, in
   the project's flat timing, while sign-off's slack check passes the top
   (run R33, `signoff/pending`). Release 1.4 read -0.042 and +0.132 ns on
-  the same path. The cause of the difference from sign-off was not traced.
+  the same path. `make setup-trace` on R33's layout parts the difference
+  from sign-off into two causes of about 0.30 ns each: the kit's cell
+  library (revision 0.1.4), which the flow and `make measure` read, against
+  the flow platform's copy (revision 0.1.3), which sign-off reads; and
+  `make measure`'s extraction at the slow corner's RC, fill kept, against
+  sign-off's parasitics. With both the path reads -0.311 ns, with one
+  -0.002 or -0.007 ns, and with neither +0.295 ns.
 - Flat hold at the fast corner without fill reads +0.001 ns (a scan input
   of `u_accum.sum_register[26]` from spare flip-flop `spare_04`) against
   the +0.011 ns floor. With fill it passes (+0.017 ns).
@@ -182,6 +188,7 @@ Make `build/` a link to a folder with room for the databases, then:
     make handoff HANDOFF_RUN=R29   # views for integration from a signed-off run, pin check included
     make skew-report    # scheduled SRAM clock offsets and their hold cost
     make measure-nofill # the same measurements with fill left out of extraction
+    make setup-trace    # the top's slow setup with either cell library and either parasitics
     make probe-routed-check   # the routed check must fail on an idle buffer
     make probe-grid-em        # the grid current check must fail on a narrowed strap
     make probe-abstract-check # the abstract check must fail on the raw abstract
