@@ -110,7 +110,14 @@ Hold, overflow and DRC counts appear once routing is part of the flow.
                       Metal2 density,
                       stopped
    R33   ``ee1513e``  top refilled,         top      0.000     0.000     0.022   0         n/a   0.541 cells
+                      sign-off stopped
+                      unfinished
+   R34   ``362f70b``  clean rebuild,        channel  0.000     0.000     0.104   0         0     0.689 cells
                       whole sign-off,
-                      release bar,
+                      release bars,
+                      release 1.5
+   R34   ``362f70b``  clean rebuild,        top      0.000     0.000     0.022   0         0     0.541 cells
+                      whole sign-off,
+                      release bars,
                       release 1.5
    ====  ===========  ====================  =======  ========  ========  ======  ========  ====  ===========
