@@ -3,7 +3,7 @@
 .. ===========================================================================
 
 ===============================================
-R31 to R33: release 1.5 in one new layout
+R31 to R34: release 1.5 in one new layout
 ===============================================
 
 1. Changes
@@ -200,3 +200,86 @@ steps with none failed, in 50 min 46 s beside the sign-off runs.
 A clean clone of commit ``ee1513e`` with an empty build folder (``make
 finish-pca_top NUM_CORES=8``) gave final DEFs equal to R32's partition and
 R33's top byte for byte.
+
+5. R34: both levels rebuilt and signed off
+==========================================
+
+Run R34 was ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` from a
+clean clone of commit ``362f70b`` (flow of ``ee1513e``: no flow, RTL,
+constraint or sign-off configuration file changed between them) with an
+empty build folder, alone on the machine. Both final DEFs and netlists
+equal R32's partition and R33's top byte for byte. It ran from 17:52 to
+19:33, the partition's sign-off first (38 minutes) and the top's after it
+(61 minutes, four jobs):
+
+.. code-block:: text
+
+   SIGNOFF PASS pca_channel: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   PASS  slack        48 of 48 items passed, 1562 s
+   PASS  lvs          11 of 11 items passed, 1763 s
+   PASS  drc          3 of 3 items passed, 2211 s
+   PASS  ir           2 of 2 items passed, 2427 s
+   PASS  gatesim      24 of 24 items passed, 2726 s
+   PASS  mutants      2 of 2 items passed, 3628 s
+   SIGNOFF PASS pca_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+   IR BUDGET PASS
+
+The partition's record equalled R32's figure for figure. The top's
+figures (``runs/signoff.csv``): setup met at every corner and mode, hold
++0.022 ns (fast corner, func, ``scan_in[23]`` to ``u_channel3/scan_in[5]``),
+static drop 0.566% on VDD and 0.230% on VSS against 1.5%, 67.37 mW
+typical on the workload, cell area 540,844 um2, lines 100% and branches
+99.65% (570 of 572), mutants 26 of 30 caught (86.7%, 4 more proved
+equivalent) and 18 of 20 control mutants (90%), LVS over 101,707
+instances with no fault, DRC with no marker over 862 rules and the
+density rules. Gate simulation passed all twelve runs from four starting
+states each, on the synthesised and the final netlist. The IR budget of
+each partition pin, top drop and the partition's own added, is at most
+1.789 mV (0.149%) against 3%.
+
+The release bars ran on the same databases, the partition's beside the
+top's sign-off and the top's after the partition's bar (``signoff run
+signoff/NAME.toml --release``, six and four jobs, each with its own
+``--out``):
+
+.. code-block:: text
+
+   SIGNOFF PASS pca_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS pca_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+The project's measurements on R34 (``make measure`` within ``make
+signoff``, and ``make measure-nofill``) gave R33's figures: the top's
+flip-flop and flat setup at the slow corner's RC, -0.311 ns with fill and
+-0.138 ns without, and flat hold at the fast corner without fill, +0.001
+ns (``core_clk``, ``scan_clk``) and +0.009 ns (``smp_clk``) against the
++0.011 ns floor, miss, as listed in ``signoff/pending``; every other item
+passed, the grid current items of both levels among them (18 and 22
+items, read on sign-off's IR). ``make setup-trace`` gave section 4's
+table unchanged. ``make skew-report SKEW_RUN=R34`` gave the offsets of
+section 4 (ACC 0.662 to 0.768 ns, CT 0.652 to 0.744 ns with sign-off's
+slow parasitics).
+
+``make handoff HANDOFF_RUN=R34`` matched the 43 and 48 inputs of the
+two sign-off reports by their sha256, wrote each level's views, read them
+back in both modes and checked both hand-off LEFs against the pin plan:
+
+.. code-block:: text
+
+   PASS   LEF build/handoff/pca_channel/pca_channel.lef (pca_channel): 141 pins as planned
+   PASS   LEF build/handoff/pca_top/pca_top.lef (pca_top): 383 pins as planned
+   CHECK res_valid: clock-to-output ns slow 3.674..5.564  typ 2.288..3.557  fast 1.518..2.374
+
+The shift simulation of the routed netlists passed every chain (``make
+scan-shift-pca_channel``: 6 of 6; ``make scan-shift-pca_top``: 30 of 30)
+and the four-state check after reset (``make xcheck``) 28 of 28.
+
+``make hold-classes HOLD_RUN=R34`` sorted the top's 922 hold cells (656
+chains) by repaired path. 771 cells (8,643.8 um2, 1.60% of the cell area)
+are surplus: every view and mode keeps the +0.011 ns floor with a 0.010
+ns guard without them. Most repair the sample inputs to the partitions
+(191 cells) and the partitions' outputs to top registers (195 cells),
+whose paths keep the floor in every view and mode without them. They
+were not removed: that is a new
+layout or an ECO, and the released layout keeps them.
+

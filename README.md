@@ -12,7 +12,7 @@ behind AXI4-Lite.
 
 <img src="doc/images/pca_top_routed.png" alt="Routed top level" width="300">
 
-*The routed top of release 1.5 (run R33): the four channel partitions in
+*The routed top of release 1.5 (run R34): the four channel partitions in
 one column, the accumulator SRAMs at the east edge, the AXI and result
 ports on the north and east.*
 
@@ -53,63 +53,58 @@ offsets are now measured at the slow corner's RC, and the ACC offset cells
 are resized on the routed top, which took bank 7 from 0.526 ns at sign-off
 (release 1.4) into the plan.
 
-Release 1.5 is a candidate and is not yet signed off at the top. Run R32
-(`make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`, clean clone of
-`c7f34d9`) gave SIGNOFF PASS for the partition (29 checks) and its release
-bar (30 checks). The top failed the kit's global Metal2 density (34.78%
-against 35%) and a crossing entry that no longer matched. Run R33 refilled
-the top with a 2 um SRAM halo (commit `ee1513e`, 35.04% Metal2 by the
-project's density script) and ran the top's sign-off again. It passed 21
-checks, among them slack (48 items, hold +0.022 ns), and the kit's
-density rules found nothing in the part of its DRC that finished, before
-it was stopped by the machine running out of memory with three sign-offs
-at once. Its LVS had then reported the partition as not
-shown clean, because a scratch refill had rewritten the partition's GDS
-(the same layout, new dates in the file). The partition was signed off
-again on that file, SIGNOFF PASS with 30 checks and the figures of R32. A clean clone of `ee1513e` rebuilt both final DEFs
-byte for byte. The records are in
+Release 1.5 is signed off at both levels. Run R34 (`make signoff
+NUM_CORES=8 SIGNOFF_FLAGS=--record` from a clean clone of `362f70b`, whose
+flow, RTL, constraints and sign-off configuration are those of `ee1513e`)
+gave SIGNOFF PASS for the partition (29 checks) and the top (30 checks),
+and the release bars passed at both levels (30 and 31 checks). Both final
+DEFs equal those of runs R32 (partition) and R33 (top) byte for byte. Since
+release 1.4 the top's fill keeps 2 um from the SRAMs (the kit's global
+Metal2 density was 34.78% with 10 um) and a partition's abstract port is
+the first 2 um of its pin wire (the top's global route had overflowed at
+`scan_out[5]`). The records are in
 [runs/r31_r33_release_1_5.rst](runs/r31_r33_release_1_5.rst), with the
-project's measurements, several of which now miss (open, below).
+project's measurements, some of which miss (open, below).
 
 The table below compares release 1.4 with release 1.5.
 
-| Figure | Release 1.4 (R29) | Release 1.5 (R32, R33) |
+| Figure | Release 1.4 (R29) | Release 1.5 (R34) |
 |---|---|---|
 | Partition standard-cell area | 605,940 um2 | 689,002 um2 |
 | Partition utilization, routed, fixed outline | 62.8% | 67.8% |
 | Partition sign-off hold | +0.093 ns | +0.104 ns |
-| Top sign-off hold | +0.076 ns | +0.022 ns (R33, slack check) |
+| Top sign-off hold | +0.076 ns | +0.022 ns |
 | Top hold cells, share | 1.49% | 1.99% |
 | Flat hold, fast corner, with / without fill | +0.065 / +0.057 ns | +0.017 / +0.001 ns |
 | Flat setup, slow corner, with / without fill | -0.095 / 0.000 ns | -0.311 / -0.138 ns |
 | ACC offsets, slow corner RC, with / without fill | 0.620 to 0.831 / 0.560 to 0.769 ns (R30) | 0.730 to 0.827 / 0.634 to 0.737 ns |
 | Power, typical, workload, partition | 12.73 mW | 13.47 mW |
+| Power, typical, workload, top | 64.39 mW | 67.37 mW |
 
 The specification's targets stand against release 1.5's figures below
 (slow corner unless named; "own script" marks the project's measurements).
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Pulse interval (bench) | 320 cycles | 320 cycles at LANES = 2 | R32 | met |
-| Result latency, last column read to east port | 90 cycles | 88 cycles (bench bound) | R32 | met |
-| Setup and hold, partition, both modes and corners | 0 ns | setup 0.000, hold +0.104 ns | R32 | met |
-| Setup and hold, top (partition views) | 0 ns | setup 0.000, hold +0.022 ns | R33 | met (slack check only) |
-| Flip-flop setup, slow corner's RC with fill | 0 ns | +0.024 ns partition, -0.311 ns top | R33 | open (own script) |
-| Flat hold, fast corner, with and without fill | +0.011 ns | +0.017 and +0.001 ns | R33 | open (own script) |
-| `core_clk` insertion delay | 5.1 ns | 3.454 ns flat | R33 | met (own script) |
-| Skew outside scheduled offsets | 0.6 ns | 0.237 ns flat | R33 | met (own script) |
-| Partition clock pins, spread | 0.15 ns | 0.013 ns | R33 | met (own script) |
-| Offsets CT and ACC, slow corner | 0.7 ns, within 0.15 | CT 0.652 to 0.758 ns, ACC 0.634 to 0.827 ns | R32, R33 | met (own script) |
-| Hold buffers | 2% of cell area | 0.31% partition, 1.99% top | R33 | met (own script) |
-| Utilization, partition and top | 62% and 60% at least | 67.8% and 60.2% | R33 | met (own script) |
-| Die area, goal | 1.62 mm2 partition, 8.8 mm2 top | 1.512 and 8.224 mm2 | R33 | met |
-| Die area, size estimate of the requirements | 7.0 mm2 | 8.224 mm2 | R33 | open, pending |
-| Static IR drop, each level | 1.5% | 0.077% partition, top not run | R32 | open at the top |
-| DRC and LVS, both levels | clean | partition clean, top not finished | R32, R33 | open at the top |
-| Coverage, lines and branches | 90% | 100% and 99.7% partition | R32 | met at the partition |
-| Mutants caught | 85% of all, 70% of control | 90% and 95% partition | R32 | met at the partition |
-| Whole sign-off | SIGNOFF PASS | partition PASS (29 and 30 checks), top not finished | R32, R33 | open at the top |
-
+| Pulse interval (bench) | 320 cycles | 320 cycles at LANES = 2 | R34 | met |
+| Result latency, last column read to east port | 90 cycles | 88 cycles (bench bound) | R34 | met |
+| Setup and hold, partition, both modes and corners | 0 ns | setup 0.000, hold +0.104 ns | R34 | met |
+| Setup and hold, top (partition views) | 0 ns | setup 0.000, hold +0.022 ns | R34 | met |
+| Flip-flop setup, slow corner's RC with fill | 0 ns | +0.024 ns partition, -0.311 ns top | R34 | open (own script) |
+| Flat hold, fast corner, with and without fill | +0.011 ns | +0.017 and +0.001 ns | R34 | open (own script) |
+| `core_clk` insertion delay | 5.1 ns | 3.454 ns flat | R34 | met (own script) |
+| Skew outside scheduled offsets | 0.6 ns | 0.237 ns flat | R34 | met (own script) |
+| Partition clock pins, spread | 0.15 ns | 0.013 ns | R34 | met (own script) |
+| Offsets CT and ACC, slow corner | 0.7 ns, within 0.15 | CT 0.652 to 0.758 ns, ACC 0.634 to 0.827 ns | R34 | met (own script) |
+| Hold buffers | 2% of cell area | 0.31% partition, 1.99% top | R34 | met (own script) |
+| Utilization, partition and top | 62% and 60% at least | 67.8% and 60.2% | R34 | met (own script) |
+| Die area, goal | 1.62 mm2 partition, 8.8 mm2 top | 1.512 and 8.224 mm2 | R34 | met |
+| Die area, size estimate of the requirements | 7.0 mm2 | 8.224 mm2 | R34 | open, pending |
+| Static IR drop, each level | 1.5% | 0.077% partition, 0.566% top | R34 | met |
+| DRC and LVS, both levels | clean | clean at both levels | R34 | met |
+| Coverage, lines and branches | 90% | 100% and 99.70% partition, 100% and 99.65% top | R34 | met |
+| Mutants caught | 85% of all, 70% of control | 90% and 95% partition, 86.7% and 90% top | R34 | met |
+| Whole sign-off | SIGNOFF PASS | PASS at both levels (29 and 30 checks), release bars (30 and 31) | R34 | met |
 Release 1.4 is rebuilt from its flow commit `0e3a4ae`, release 1.3 from
 `df7b604`, release 1.2 from `ea27d0f` and release 1.1 from `6963d9b`: clone
 the repository, `git checkout` the commit, link `build/` to an empty folder
@@ -119,12 +114,6 @@ release 1.4's databases at commit `ab1903e` (run R28) and was not run on
 release 1.5's.
 
 **Open.**
-- The top of release 1.5 is not signed off: its sign-off of run R33 did
-  not finish (DRC, LVS, IR, gate simulation and mutants), a second start
-  as a release bar was stopped unfinished in its DRC, and the hand-off and
-  the top's static drop were not made.
-  The next step is `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` from
-  a clean clone, alone on the machine.
 - The die: 8.225 mm2 against the 7.0 mm2 of the requirements' size
   estimate. The fixed part of the function (latch arrays, correlator copy,
   corner-turn, capture FIFO and FFT) takes 0.26 mm2 in each partition and
@@ -139,9 +128,9 @@ release 1.5's.
   test covers it.
 - The top's FFT twiddle path (`u_fft.u_twiddle2.rounded_im[18]`) reads
   -0.311 ns at the slow corner's RC with fill and -0.138 ns without, in
-  the project's flat timing, while sign-off's slack check passes the top
-  (run R33, `signoff/pending`). Release 1.4 read -0.042 and +0.132 ns on
-  the same path. `make setup-trace` on R33's layout parts the difference
+  the project's flat timing, while sign-off passes the top
+  (run R34, `signoff/pending`). Release 1.4 read -0.042 and +0.132 ns on
+  the same path. `make setup-trace` on R34's layout (R33's, byte for byte) parts the difference
   from sign-off into two causes of about 0.30 ns each: the kit's cell
   library (revision 0.1.4), which the flow and `make measure` read, against
   the flow platform's copy (revision 0.1.3), which sign-off reads; and
@@ -153,7 +142,10 @@ release 1.5's.
   the +0.011 ns floor. With fill it passes (+0.017 ns).
 - The top's hold cells take 1.99% of its cell area (922 cells), within the
   2% limit but above release 1.4's target of 1.8% (release 1.4: 1.49%).
-  Their classes and surplus were not measured on release 1.5's layout.
+  `make hold-classes HOLD_RUN=R34` finds 771 of them (8,643.8 um2, 1.60%)
+  surplus in every view and mode, most on the sample inputs to the
+  partitions and on the partitions' outputs; the released layout keeps
+  them.
 - Sign-off's extraction leaves fill out, so the top's sign-off reads the
   partition's views extracted without fill, while the flow and
   `make measure` count it.
