@@ -27,6 +27,7 @@ the runs that made it and its verdicts.
 | 1.2 | `3ab4ae9` | `ea27d0f` | R18, R19 | SIGNOFF PASS, release bars, 30 checks | SIGNOFF PASS, release bars, 31 checks | 8.225 mm2 |
 | 1.3 | `03228b9` | `df7b604` | R22 | SIGNOFF PASS, release bars, 30 checks | SIGNOFF PASS, release bars, 31 checks | 8.225 mm2 |
 | 1.4 | `cc8aa57` | `0e3a4ae` | R29 | SIGNOFF PASS, release bars, 30 checks | SIGNOFF PASS, release bars, 31 checks | 8.225 mm2 |
+| 1.5 | `00fbcc1` | `ee1513e` | R34 | SIGNOFF PASS, release bars, 30 checks | SIGNOFF PASS, release bars, 31 checks | 8.225 mm2 |
 
 A release is rebuilt from its own flow commit: clone the repository,
 `git checkout` the commit in the "Flow of" column, link `build/` to an
@@ -105,8 +106,9 @@ The specification's targets stand against release 1.5's figures below
 | Coverage, lines and branches | 90% | 100% and 99.70% partition, 100% and 99.65% top | R34 | met |
 | Mutants caught | 85% of all, 70% of control | 90% and 95% partition, 86.7% and 90% top | R34 | met |
 | Whole sign-off | SIGNOFF PASS | PASS at both levels (29 and 30 checks), release bars (30 and 31) | R34 | met |
-Release 1.4 is rebuilt from its flow commit `0e3a4ae`, release 1.3 from
-`df7b604`, release 1.2 from `ea27d0f` and release 1.1 from `6963d9b`: clone
+
+Release 1.5 is rebuilt from its flow commit `ee1513e`, release 1.4 from
+`0e3a4ae`, release 1.3 from `df7b604`, release 1.2 from `ea27d0f` and release 1.1 from `6963d9b`: clone
 the repository, `git checkout` the commit, link `build/` to an empty folder
 and run `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`. The ECO
 rehearsal's patch (`eco/rehearsal.patch`, `make eco-rehearsal`) last ran on
