@@ -128,7 +128,7 @@ wires (section 3.4). The plan holds at the slow corner only. At the fast
 corner the same cells give 0.289 to 0.331 ns (CT) and 0.176 to 0.318 ns
 (ACC), because the registers' own tree is faster there too.
 
-In the layout of release 1.5 (run R33, with the routed offset step) the
+In the layout of release 1.5 (run R33, rebuilt and signed off as run R34, with the routed offset step) the
 ACC offsets with sign-off's slow parasitics are 0.662 to 0.768 ns (bank 7
 at 0.694 ns), and ``make measure`` gives 0.730 to 0.827 ns at the slow
 corner's RC with fill and 0.634 to 0.737 ns without. The partition's CT

@@ -143,8 +143,8 @@ partition was therefore signed off again on that file (``signoff run
 signoff/pca_channel.toml -j 6``): SIGNOFF PASS, 30 checks, with the
 record check matching R32's figures. A release bar of the top, started
 after it (``--release``, alone with the partition's sign-off), passed 15
-checks, slack among them, and was stopped unfinished in its DRC. The top of
-release 1.5 is not signed off.
+checks, slack among them, and was stopped unfinished in its DRC. R33 did
+not sign off the top; run R34 did, on the same layout (section 5).
 
 The project's measurements on R33 (``make measure`` with fill, ``make
 measure-nofill`` without) are listed below where they changed or miss.
