@@ -283,3 +283,7 @@ whose paths keep the floor in every view and mode without them. They
 were not removed: that is a new
 layout or an ECO, and the released layout keeps them.
 
+
+CI from a clean clone of commit ``00fbcc1`` (release 1.5) with an empty
+HOME and an empty build folder passed 23 steps with none failed, in 26 min
+25 s, alone on the machine.

@@ -209,9 +209,9 @@ floorplan, scan chains, macros and supplies, routed nets, router markers and
 slack at both corners, proves each routed netlist equal to its RTL, and runs
 the mutants. A miss passes CI only where `signoff/pending` lists it, and
 the routed DEFs and the partition's abstract must hold the pin plan. From a
-clean clone of commit `1d68567` (release 1.5's candidate) in an empty
+clean clone of commit `00fbcc1` (release 1.5) in an empty
 `HOME`, with an empty build folder, its 23 steps passed with none failed
-in 29 min 11 s.
+in 26 min 25 s.
 
 Only a `SIGNOFF PASS` from `signoff run` at every level counts as signed
 off.
