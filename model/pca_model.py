@@ -16,7 +16,7 @@ FFT_POINTS = 64
 CORDIC_STEPS = 12
 INVERSE_GAIN = 19898
 FIRST_PULSE_LAG = 8
-SPAN = range(FIRST_PULSE_LAG, FIRST_PULSE_LAG + REFERENCE_SAMPLES)
+FRACTION_FULL = 128
 
 # Every model branch that a case reaches is counted here, so that the case
 # generator can show which parts of the arithmetic a case exercises.
@@ -98,27 +98,44 @@ def reference_copy(reference):
     return [(hi8(real), hi8(imag)) for real, imag in as_pairs(reference, REFERENCE_SAMPLES, "reference")]
 
 
+def window_copy(window):
+    """8-bit copy of the 48 window samples."""
+    return [(hi8(real), hi8(imag)) for real, imag in as_pairs(window, WINDOW_SAMPLES, "window")]
+
+
+def product(sample, ref):
+    a, b = sample
+    c, d = ref
+    return a * c + b * d, b * c - a * d
+
+
 def correlate(window, refcopy):
-    x = as_pairs(window, WINDOW_SAMPLES, "window")
+    x8 = window_copy(window)
     assert len(refcopy) == REFERENCE_SAMPLES
     for c, d in refcopy:
         fits(c, 8, "reference copy")
         fits(d, 8, "reference copy")
 
-    # Only the reference's span, window samples 8 to 39, is correlated; the
-    # samples outside it count as 0.
-    x8 = [(hi8(real), hi8(imag)) if i in SPAN else (0, 0) for i, (real, imag) in enumerate(x)]
     result = []
     for lag in range(LAGS):
         real = 0
         imag = 0
         for j in range(REFERENCE_SAMPLES):
-            a, b = x8[j + lag]
-            c, d = refcopy[j]
-            real += a * c + b * d
-            imag += b * c - a * d
+            p_re, p_im = product(x8[j + lag], refcopy[j])
+            real += p_re
+            imag += p_im
         result.append((fits(real, 22, "lane real"), fits(imag, 22, "lane imag")))
     return result
+
+
+def lag_energy(window):
+    """Energy of the 32 window samples that each lag covers."""
+    x8 = window_copy(window)
+    energies = []
+    for lag in range(LAGS):
+        energy = sum(a * a + b * b for a, b in x8[lag:lag + REFERENCE_SAMPLES])
+        energies.append(fits_unsigned(energy, 21, "lag energy"))
+    return energies
 
 
 def lag_power(correlation):
@@ -130,45 +147,74 @@ def lag_power(correlation):
     return powers
 
 
-def peak_and_fraction(powers):
-    # Lag 8 (zero delay) wins any tie; among the other lags the lower lag wins.
-    peak_lag = 0
+def peak_lag(powers, energies):
+    # The largest power over energy, compared by cross products, with an
+    # energy of 0 taken as 1. Lag 8 (zero delay) wins any tie; among the
+    # other lags the lower lag wins.
+    best = 0
     for lag in range(1, LAGS):
-        if powers[lag] > powers[peak_lag] or (lag == FIRST_PULSE_LAG and powers[lag] == powers[peak_lag]):
-            peak_lag = lag
-    if powers[peak_lag] > 0 and powers.count(powers[peak_lag]) > 1:
-        branches["lag_tie"] += 1
-    if powers[peak_lag] == 0:
+        new = powers[lag] * max(energies[best], 1)
+        old = powers[best] * max(energies[lag], 1)
+        if new > old or (lag == FIRST_PULSE_LAG and new == old):
+            best = lag
+    if powers[best] == 0:
         branches["all_powers_zero"] += 1
+    if energies[best] == 0:
+        branches["peak_energy_zero"] += 1
+    ratios = [powers[lag] * max(energies[best], 1) == powers[best] * max(energies[lag], 1) for lag in range(LAGS)]
+    if powers[best] > 0 and ratios.count(True) > 1:
+        branches["lag_tie"] += 1
+    if max(powers) > powers[best]:
+        branches["peak_below_largest_power"] += 1
+    return best
 
-    if peak_lag in (0, LAGS - 1):
-        branches[f"peak_lag_{peak_lag}"] += 1
-        return peak_lag, 0
 
-    minus = powers[peak_lag - 1]
-    centre = powers[peak_lag]
-    plus = powers[peak_lag + 1]
+def neighbours(window, refcopy, correlation, peak):
+    """Neighbour powers restricted to the peak's 32 window samples."""
+    x8 = window_copy(window)
+    minus_re, minus_im = correlation[peak - 1]
+    p_re, p_im = product(x8[peak - 1], refcopy[0])
+    minus = (fits(minus_re - p_re, 22, "minus real"), fits(minus_im - p_im, 22, "minus imag"))
+    plus_re, plus_im = correlation[peak + 1]
+    p_re, p_im = product(x8[peak + REFERENCE_SAMPLES], refcopy[REFERENCE_SAMPLES - 1])
+    plus = (fits(plus_re - p_re, 22, "plus real"), fits(plus_im - p_im, 22, "plus imag"))
+    return minus[0] ** 2 + minus[1] ** 2, plus[0] ** 2 + plus[1] ** 2
+
+
+def fraction(minus, centre, plus):
     numerator = plus - minus
     denominator = 2 * centre - minus - plus
-    assert denominator >= 0 and abs(numerator) <= denominator, (numerator, denominator)
     if denominator <= 0:
         branches["denominator_not_positive"] += 1
-        return peak_lag, 0
+        return 0
+    if abs(numerator) > denominator:
+        branches["fraction_clamped"] += 1
+        return FRACTION_FULL if numerator > 0 else -FRACTION_FULL
 
     # Truncate toward zero, not toward minus infinity.
-    fraction = abs(numerator) * 128 // denominator
+    value = abs(numerator) * 128 // denominator
     if numerator < 0:
-        fraction = -fraction
-    assert -128 <= fraction <= 128, f"fraction {fraction}"
-    if fraction > 0:
+        value = -value
+    if value > 0:
         branches["fraction_positive"] += 1
-    elif fraction < 0:
+    elif value < 0:
         branches["fraction_negative"] += 1
     else:
         branches["fraction_zero_interior"] += 1
-    if abs(fraction) == 128:
+    if abs(value) == FRACTION_FULL:
         branches["fraction_full"] += 1
-    return peak_lag, fraction
+    return value
+
+
+def peak_and_fraction(window, refcopy, correlation):
+    powers = lag_power(correlation)
+    energies = lag_energy(window)
+    peak = peak_lag(powers, energies)
+    if peak in (0, LAGS - 1):
+        branches[f"peak_lag_{peak}"] += 1
+        return powers, energies, peak, 0
+    minus, plus = neighbours(window, refcopy, correlation, peak)
+    return powers, energies, peak, fraction(minus, powers[peak], plus)
 
 
 # ----------------------------------------------------------------------------
@@ -208,15 +254,15 @@ def cordic_vector(real, imag):
 
 def estimate(window, refcopy):
     correlation = correlate(window, refcopy)
-    powers = lag_power(correlation)
-    peak_lag, fraction = peak_and_fraction(powers)
-    position = 256 * peak_lag + fraction
-    unrotated, negate, directions = cordic_vector(*correlation[peak_lag])
+    powers, energies, peak, frac = peak_and_fraction(window, refcopy, correlation)
+    position = 256 * peak + frac
+    unrotated, negate, directions = cordic_vector(*correlation[peak])
     return {
         "C": correlation,
         "Pw": powers,
-        "kp": peak_lag,
-        "frac": fraction,
+        "E": energies,
+        "kp": peak,
+        "frac": frac,
         "base": position >> 8,
         "mu": position & 255,
         "unrotated": unrotated,
@@ -527,8 +573,8 @@ def trace_case(case, channel, pulse):
         print("first pulse (window samples 8 to 39, no estimate)")
     else:
         est = record["estimate"]
-        for lag, ((real, imag), power) in enumerate(zip(est["C"], est["Pw"])):
-            print(f"lag {lag:2d}  C {real:9d} {imag:9d}  Pw {power:10d}")
+        for lag, ((real, imag), power, energy) in enumerate(zip(est["C"], est["Pw"], est["E"])):
+            print(f"lag {lag:2d}  C {real:9d} {imag:9d}  Pw {power:13d}  E {energy:8d}")
         print(f"kp {est['kp']}  frac {est['frac']}  base {est['base']}  mu {est['mu']}")
         dirs = "".join(str(bit) for bit in est["dirs"])
         print(f"unrotated {int(est['unrotated'])}  neg {est['neg']}  d[0..11] {dirs}")

@@ -95,16 +95,20 @@ check("zero window is unrotated at lag 8",
 check("coefficients at mu 0", model.interpolation_coefficients(0) == [0, 4096, 0, 0])
 check("coefficients at mu 128", model.interpolation_coefficients(128) == [-256, 2304, 2304, -256])
 
-check("fraction rounds toward zero", model.peak_and_fraction([0] * 7 + [10, 30, 11] + [0] * 7) == (8, 3))
-check("fraction rounds toward zero below 0", model.peak_and_fraction([0] * 7 + [11, 30, 10] + [0] * 7) == (8, -3))
-check("tie goes to the lower lag", model.peak_and_fraction([0] * 7 + [5, 30, 30] + [0] * 7) == (8, 128))
-check("tie goes to the lower lag away from lag 8",
-      model.peak_and_fraction([0] * 3 + [5, 30, 30] + [0] * 11) == (4, 128))
-check("lag 8 wins a tie with a lower lag", model.peak_and_fraction([0] * 6 + [30, 30, 30, 5] + [0] * 7) == (8, -128))
-check("lag 8 wins when every power is 0", model.peak_and_fraction([0] * 17) == (8, 0))
-check("edge samples are not correlated",
-      model.correlate([(32767, -32768)] * 8 + [(0, 0)] * 32 + [(-32768, 32767)] * 8, [(127, -128)] * 32)
-      == [(0, 0)] * 17)
+flat = [1] * 17
+check("fraction rounds toward zero", model.fraction(10, 30, 11) == 3)
+check("fraction rounds toward zero below 0", model.fraction(11, 30, 10) == -3)
+check("fraction is 0 without a positive denominator", model.fraction(30, 20, 10) == 0)
+check("fraction is clamped at 128", model.fraction(5, 30, 40) == 128 and model.fraction(40, 30, 5) == -128)
+check("tie goes to the lower lag", model.peak_lag([0] * 9 + [30, 30] + [0] * 6, flat) == 9)
+check("lag 8 wins a tie with a lower lag", model.peak_lag([0] * 6 + [30, 30, 30, 5] + [0] * 7, flat) == 8)
+check("lag 8 wins when every power is 0", model.peak_lag([0] * 17, flat) == 8)
+check("power is judged over energy", model.peak_lag([0] * 7 + [40, 30] + [0] * 8, [1] * 7 + [4, 2] + [1] * 8) == 8
+      and model.peak_lag([0] * 7 + [40, 30] + [0] * 8, [1] * 7 + [2, 4] + [1] * 8) == 7)
+check("an energy of 0 counts as 1", model.peak_lag([0] * 3 + [1] + [0] * 13, [0] * 17) == 3)
+check("edge samples are correlated",
+      model.correlate([(32767, -32768)] * 8 + [(0, 0)] * 32 + [(-32768, 32767)] * 8, [(127, -128)] * 32)[0]
+      == (8 * (127 * 127 + 128 * 128), 0))
 check("zero phase is unrotated", model.cordic_vector(12345, 0)[0] and not model.cordic_vector(-12345, 0)[0])
 
 window = pulse_window(2)
@@ -204,6 +208,44 @@ for kind, window in fixed_point_windows():
 check("a window equal to the reference's source gives lag 8, fraction 0, no rotation and z = R",
       not fixed_point_failures,
       f"({fixed_point_count} windows and alphas; failed: {dict(fixed_point_failures)})")
+
+# ----------------------------------------------------------------------------
+# Delayed pulses: a copy of the reference's source moved by whole samples
+# ----------------------------------------------------------------------------
+
+def tone_pulse(first, last, edge):
+    window = []
+    for n in range(48):
+        gain = 0.0
+        if first <= n <= last:
+            gain = 1.0
+            for distance in (n - first, last - n):
+                if distance < edge:
+                    gain = min(gain, 0.5 - 0.5 * math.cos(math.pi * (distance + 0.5) / edge))
+        angle = 0.7 * n + 0.4
+        window.append((round(20000 * gain * math.cos(angle)), round(20000 * gain * math.sin(angle))))
+    return window
+
+
+def delayed(window, shift):
+    return [window[n - shift] if 0 <= n - shift < 48 else (0, 0) for n in range(48)]
+
+
+delay_failures = []
+for first, last, edge in ((8, 39, 0), (8, 39, 4), (16, 31, 0)):
+    source = tone_pulse(first, last, edge)
+    for shift in range(-8, 9):
+        channel = model.Channel()
+        reference_gates = channel.pulse(source, 3)["gates"]
+        for _ in range(3):
+            record = channel.pulse(delayed(source, shift), 3)
+            est = record["estimate"]
+            if (est["kp"], est["frac"], est["unrotated"], record["gates"]) != (8 + shift, 0, True, reference_gates):
+                delay_failures.append((first, last, edge, shift, est["kp"], est["frac"]))
+                break
+check("a pulse delayed by s samples within the window is found at lag 8 + s and gives the reference's gates",
+      not delay_failures, f"(failed: {delay_failures[:4]})")
+
 
 # ----------------------------------------------------------------------------
 # Channel sequence and report
