@@ -71,6 +71,12 @@ module pca_channel #(
   logic [3:0]            pass_index;
   logic [LANES-1:0][21:0] lane_re;
   logic [LANES-1:0][21:0] lane_im;
+  logic [LANES-1:0][15:0] lane_first;
+  logic [LANES-1:0][15:0] lane_last;
+  logic                  last_valid;
+  logic [20:0]           lag_energy;
+  logic [15:0]           ref_first;
+  logic [15:0]           ref_last;
   logic                  passes_done;
   logic                  peak_done;
   logic [4:0]            peak_lag;
@@ -306,6 +312,12 @@ module pca_channel #(
     .pass_index  (pass_index),
     .lane_re     (lane_re),
     .lane_im     (lane_im),
+    .lane_first  (lane_first),
+    .lane_last   (lane_last),
+    .last_valid  (last_valid),
+    .energy      (lag_energy),
+    .ref_first   (ref_first),
+    .ref_last    (ref_last),
     .passes_done (passes_done)
   );
 
@@ -320,6 +332,12 @@ module pca_channel #(
     .pass_index (pass_index),
     .lane_re    (lane_re),
     .lane_im    (lane_im),
+    .lane_first (lane_first),
+    .lane_last  (lane_last),
+    .last_valid (last_valid),
+    .energy     (lag_energy),
+    .ref_first  (ref_first),
+    .ref_last   (ref_last),
     .done       (peak_done),
     .peak_lag   (peak_lag),
     .frac       (peak_frac),

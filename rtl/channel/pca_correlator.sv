@@ -17,6 +17,12 @@ module pca_correlator #(
   output logic [3:0]             pass_index,
   output logic [LANES-1:0][21:0] lane_re,
   output logic [LANES-1:0][21:0] lane_im,
+  output logic [LANES-1:0][15:0] lane_first,
+  output logic [LANES-1:0][15:0] lane_last,
+  output logic                   last_valid,
+  output logic [20:0]            energy,
+  output logic [15:0]            ref_first,
+  output logic [15:0]            ref_last,
   output logic                   passes_done
 );
 
@@ -114,6 +120,7 @@ module pca_correlator #(
   end
 
   assign pass_valid  = pass_valid_q;
+  assign last_valid  = result_q;
   assign pass_index  = pass_index_q;
   assign passes_done = passes_done_q;
 
@@ -149,7 +156,6 @@ module pca_correlator #(
   logic [15:0] refc_q;
   logic        shadow_take;
   logic        shadow_take_q;
-  logic        span_q;
 
   assign tap[LANES-1] = sample_q;
 
@@ -159,24 +165,13 @@ module pca_correlator #(
 
   assign shadow_take = !prime_q && (beat_q >= 5'd2) && (beat_q <= 5'(LANES));
 
-  // Only the reference's span, window samples 8 to 39, is correlated: the
-  // span flag follows the read address as the window's read register does,
-  // and a sample read from outside the span enters the lanes as 0.
-  always_ff @(posedge gclk or negedge rst_n) begin
-    if (!rst_n) begin
-      span_q <= 1'b0;
-    end else if (win_re) begin
-      span_q <= (win_addr >= 6'd8) && (win_addr <= 6'd39);
-    end
-  end
-
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       sample_q      <= '0;
       refc_q        <= '0;
       shadow_take_q <= 1'b0;
     end else begin
-      sample_q      <= span_q ? {win_data[31:24], win_data[15:8]} : 16'd0;
+      sample_q      <= {win_data[31:24], win_data[15:8]};
       refc_q        <= refc_data;
       shadow_take_q <= shadow_take;
     end
@@ -228,6 +223,59 @@ module pca_correlator #(
       .acc_im (lane_im[l])
     );
   end
+
+  // --------------------------------------------------------------------------
+  // Samples and energy for the peak search
+  // --------------------------------------------------------------------------
+
+  // The lanes take their first product in the cycle of first_q and their
+  // last in the cycle of result_q, so the taps then hold each lag's first
+  // and last window sample. The last samples are read straight from the
+  // taps with last_valid, and the first ones are held to pass_valid.
+  logic [15:0]        first_sample_q [LANES];
+  logic [15:0]        ref_first_q;
+  logic [15:0]        ref_last_q;
+  logic signed [7:0]  energy_re;
+  logic signed [7:0]  energy_im;
+  logic [16:0]        energy_step;
+  logic [20:0]        energy_q;
+
+  assign energy_re   = tap[0][15:8];
+  assign energy_im   = tap[0][7:0];
+  assign energy_step = 17'(16'(energy_re * energy_re)) + 17'(16'(energy_im * energy_im));
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int l = 0; l < LANES; l++) begin
+        first_sample_q[l] <= '0;
+      end
+      ref_first_q <= '0;
+      ref_last_q  <= '0;
+      energy_q    <= '0;
+    end else begin
+      if (first_q) begin
+        for (int l = 0; l < LANES; l++) begin
+          first_sample_q[l] <= tap[l];
+        end
+        ref_first_q <= refc_q;
+        energy_q    <= 21'(energy_step);
+      end else begin
+        energy_q <= energy_q + 21'(energy_step);
+      end
+      if (result_q) begin
+        ref_last_q <= refc_q;
+      end
+    end
+  end
+
+  for (genvar l = 0; l < LANES; l++) begin : g_sample
+    assign lane_first[l] = first_sample_q[l];
+    assign lane_last[l]  = tap[l];
+  end
+
+  assign energy    = energy_q;
+  assign ref_first = ref_first_q;
+  assign ref_last  = ref_last_q;
 
   // --------------------------------------------------------------------------
   // Checks
