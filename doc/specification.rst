@@ -153,44 +153,51 @@ result for lag k (0 to 16) is
 ``C[k] = sum over j = 0..31 of x8[j + k] * conj(r8[j])``
 
 where ``x8`` and ``r8`` take ``hi8`` of each component (bits 31 to 24 and
-15 to 8 of the word). Only the reference's span is correlated: ``x8[i]`` is
-0 for window samples i below 8 or above 39. With ``x8 = a + jb`` and
-``r8 = c + jd`` the product is ``(a*c + b*d) + j(b*c - a*d)``. Each component
-of ``C[k]`` is a 22-bit signed integer of magnitude at most 2**20.
+15 to 8 of the word). With ``x8 = a + jb`` and ``r8 = c + jd`` the product is
+``(a*c + b*d) + j(b*c - a*d)``. Each component of ``C[k]`` is a 22-bit
+signed integer of magnitude at most 2**20.
+
+The energy of lag k is that of the 32 window samples it covers,
+
+``E[k] = sum over j = 0..31 of |x8[j + k]|**2``
+
+an unsigned integer of at most 2**20, with ``|a + jb|**2 = a*a + b*b``.
 
 For a window equal to the one that loaded the reference, ``x8[j + 8] =
-r8[j]``, so ``C[8 - d] = conj(C[8 + d])``, ``C[8]`` is real and not negative,
-and ``|C[8 + d]| < C[8]`` for every d other than 0 unless every ``r8`` is 0.
-
-The span rule is what gives this for any content. Products with window
-samples outside the span would make ``C[8 - d]`` and ``conj(C[8 + d])``
-differ wherever the window has energy at samples 0 to 7 or 40 to 47. It
-costs delay resolution for a pulse that fills the span, because energy
-that a delay moves out of samples 8 to 39 is not seen. A pulse of flat
-envelope over samples 8 to 39, delayed by s = 1 to 8 samples, gives equal
-``|C|`` at lags 8 to 8 + s and is estimated at a delay of half a sample, so
-it is realigned up to 7.5 samples off (and a delayed pulse with 4-sample
-edges up to 4.5 samples off). A pulse whose energy stays within the span at
-every delay is found at its lag.
+r8[j]``, so ``C[8] = E[8]`` is real and not negative, and by the
+Cauchy-Schwarz inequality ``|C[k]|**2 * E[8] <= |C[8]|**2 * E[k]`` at every
+lag, whatever the window holds outside samples 8 to 39. A window that
+equals the reference's source delayed by s samples (-8 to 8), with all its
+energy inside the window, meets the same bound with equality at lag 8 + s.
 
 3.5 Peak and fraction
 ---------------------
 
-The lag power of the full lane result is ``Pw[k] = C_re**2 + C_im**2``
-(unsigned, at most 2**40). The peak lag ``kp`` is the lag of the largest
-``Pw``. Lag 8 wins any tie; among the other lags the lower lag wins a tie.
-With every power 0, kp is 8. With ``Pm = Pw[kp-1]``, ``P0 = Pw[kp]`` and
-``Pp = Pw[kp+1]``:
+The lag power is ``Pw[k] = C_re**2 + C_im**2`` (unsigned, at most 2**40).
+The peak lag ``kp`` is the lag of the largest ``Pw[k] / E'[k]``, where
+``E'[k]`` is ``E[k]``, or 1 where ``E[k]`` is 0. Lags are compared by cross
+products: lag k beats lag b when ``Pw[k] * E'[b] > Pw[b] * E'[k]`` (62-bit
+unsigned). Lag 8 wins any tie; among the other lags the lower lag wins a
+tie. With every power 0, kp is 8.
 
-- ``N = Pp - Pm`` and ``D = 2 * P0 - Pm - Pp``, at full width;
-- if ``kp`` is 0 or 16, or ``D <= 0``, the fraction is ``f = 0``;
-- otherwise ``f = sign(N) * floor(|N| * 128 / D)``, an integer in -128 to
-  128, in units of 1/256 sample.
+The fraction takes the neighbours restricted to the peak's 32 window samples
+``kp`` to ``kp + 31``. Each neighbour loses the one product that lies
+outside them:
 
-``P0`` is at least ``Pm`` and ``Pp``, so D is never negative and ``|N|`` never
-exceeds D. D is 0 only when ``Pm = P0 = Pp``, for instance when every power is
-0, and N is then 0 as well. For a window equal to the one that loaded the
-reference, kp is 8 and ``Pm = Pp``, so f is 0.
+- ``Cm = C[kp-1] - x8[kp-1] * conj(r8[0])`` and ``Pm = |Cm|**2``;
+- ``Cp = C[kp+1] - x8[kp+32] * conj(r8[31])`` and ``Pp = |Cp|**2``;
+- ``P0 = Pw[kp]``, ``N = Pp - Pm`` and ``D = 2 * P0 - Pm - Pp``, at full
+  width.
+
+The fraction f, in units of 1/256 sample, is
+
+- 0 if ``kp`` is 0 or 16, or if ``D <= 0``;
+- ``sign(N) * 128`` if ``|N| > D``;
+- otherwise ``sign(N) * floor(|N| * 128 / D)``.
+
+For a window equal to the one that loaded the reference, kp is 8 and
+``Cp = conj(Cm)``, so f is 0. The same holds at lag 8 + s for the delayed
+copy of section 3.4.
 
 The delay position is ``pos = 256 * kp + f``. Its integer part is
 ``base = pos >> 8`` and its fraction ``mu = pos & 255``.
@@ -309,9 +316,17 @@ clock). Read ports of arrays return data one cycle after the address.
        ``refc_addr[4:0]`` to the copy, ``pass_valid`` (one cycle at the end
        of each pass), ``pass_index[3:0]``, ``lane_re`` and ``lane_im``
        (``LANES`` x 22 bits packed, lane l holding lag p x LANES + l, valid
-       with ``pass_valid``), ``passes_done`` (cycle 32P + LANES - 1)
+       with ``pass_valid``), ``lane_first`` (``LANES`` x 16 bits, each
+       lag's first window sample ``x8[k]``, with ``pass_valid``),
+       ``last_valid`` (the cycle before ``pass_valid``) and ``lane_last``
+       (each lag's last window sample ``x8[k + 31]``, with
+       ``last_valid``), ``energy[20:0]`` (``E`` of lane 0, with
+       ``pass_valid``), ``ref_first`` and ``ref_last`` (``r8[0]`` and
+       ``r8[31]``), ``passes_done`` (cycle 32P + LANES - 1)
    * - ``pca_peak``
-     - ``start``, ``pass_valid``, ``pass_index``, ``lane_re``, ``lane_im``
+     - ``start``, ``pass_valid``, ``pass_index``, ``lane_re``, ``lane_im``,
+       ``lane_first``, ``last_valid``, ``lane_last``, ``energy``,
+       ``ref_first``, ``ref_last``
      - ``done`` (one cycle), ``peak_lag[4:0]``, ``frac[8:0]`` (signed),
        ``peak_re[21:0]``, ``peak_im[21:0]``
    * - ``pca_cordic_vec``
