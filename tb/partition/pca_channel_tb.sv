@@ -24,6 +24,19 @@ module pca_channel_tb;
   localparam int SPAN_WINDOWS = 8;
   localparam int SPANS [SPAN_STEPS] = '{48, 56, 62, 64, 66, 68, 72, 78, 84, 90, 94, 97, 99};
 
+  // Delayed pulses, one CPI for each envelope and delay
+  localparam int  ENVELOPES     = 3;
+  localparam int  DELAY_MAX     = 8;
+  localparam int  DELAY_CPIS    = ENVELOPES * (2 * DELAY_MAX + 1);
+  localparam int  SECOND_START  = 200;
+  localparam int  EDGE_SAMPLES  = 4;
+  localparam real AMPLITUDE     = 20000.0;
+  localparam real PI            = 3.141592653589793;
+
+  // Watchdogs in ns
+  localparam real WATCHDOG        = 200000.0;
+  localparam real DELAYS_WATCHDOG = 4000000.0;
+
   // ==========================================================================
   // Clocks and resets
   // ==========================================================================
@@ -102,11 +115,12 @@ module pca_channel_tb;
   // Errors and end of run
   // ==========================================================================
   int errors;
+  int error_limit = ERROR_LIMIT;
 
   function automatic void fail(input string message);
     errors++;
     $display("[%0t] MISMATCH %s", $time, message);
-    if (errors >= ERROR_LIMIT) begin
+    if (errors >= error_limit) begin
       $display("PARTITION BENCH FAIL (%0d errors, stopped at the limit)", errors);
       $error("bench stopped after %0d errors", errors);
       $finish;
@@ -209,10 +223,73 @@ module pca_channel_tb;
     end
   end
 
+  // ==========================================================================
+  // Column check
+  // ==========================================================================
+  // Each CPI read must repeat its own expected gates in every pulse. A CPI
+  // is judged once, after its last word, so that one failing case gives one
+  // line with its first mismatch and its largest errors.
+  bit          check_columns;
+  logic [31:0] expected_gates [$];
+  string       cpi_names [$];
+  int          cpi_mismatches;
+  int          cpi_largest;
+  int          delayed_largest;
+  string       cpi_first;
+
+  function automatic int word_error(input logic [31:0] got, input logic [31:0] expected);
+    int i = int'($signed(got[31:16])) - int'($signed(expected[31:16]));
+    int q = int'($signed(got[15:0])) - int'($signed(expected[15:0]));
+    if (i < 0) i = -i;
+    if (q < 0) q = -q;
+    return (i > q) ? i : q;
+  endfunction
+
+  function automatic void check_word(input logic [31:0] word);
+    int cpi   = words_read / (GATES * CPI_PULSES);
+    int gate  = words_read / CPI_PULSES % GATES;
+    int pulse = words_read % CPI_PULSES;
+    logic [31:0] expected;
+    int error;
+
+    if (cpi >= cpi_names.size()) begin
+      fail($sformatf("column word %h of CPI %0d, which was never sent", word, cpi + 1));
+      return;
+    end
+    expected = expected_gates[cpi * GATES + gate];
+
+    if (word !== expected) begin
+      error = $isunknown(word) ? 0 : word_error(word, expected);
+      if (cpi_mismatches == 0) begin
+        cpi_first = $sformatf("pulse %0d gate %0d expected %08h got %08h (%0d LSB)", pulse, gate,
+                              expected, word, error);
+      end
+      cpi_mismatches++;
+      if (error > cpi_largest) cpi_largest = error;
+      if (pulse == 1 && error > delayed_largest) delayed_largest = error;
+    end
+
+    if (gate == GATES - 1 && pulse == CPI_PULSES - 1) begin
+      if (cpi_mismatches != 0) begin
+        fail($sformatf({"CPI %0d (%s): %0d of %0d words differ, first at %s, ",
+                        "largest error %0d LSB, %0d LSB in pulse 1"},
+                       cpi + 1, cpi_names[cpi], cpi_mismatches, GATES * CPI_PULSES, cpi_first,
+                       cpi_largest, delayed_largest));
+      end else begin
+        $display("[%0t] CPI %0d (%s): every word equals the first pulse's gates", $time, cpi + 1,
+                 cpi_names[cpi]);
+      end
+      cpi_mismatches  = 0;
+      cpi_largest     = 0;
+      delayed_largest = 0;
+    end
+  endfunction
+
   always @(negedge core_clk) begin
     if (col_valid === 1'b1) begin
-      words_read++;
       if ($isunknown(col_data)) fail($sformatf("column word %h has unknown bits", col_data));
+      if (check_columns) check_word(col_data);
+      words_read++;
     end
   end
 
@@ -315,23 +392,137 @@ module pca_channel_tb;
   endtask
 
   // ==========================================================================
+  // Run: delayed pulses
+  // ==========================================================================
+  typedef logic [31:0] window_t [WINDOW];
+
+  function automatic string envelope_name(input int envelope);
+    case (envelope)
+      0:       return "flat";
+      1:       return "tapered";
+      default: return "short";
+    endcase
+  endfunction
+
+  // Flat over samples 8 to 39, the same with raised-cosine edges of 4
+  // samples, or flat over samples 16 to 31
+  function automatic real envelope_weight(input int envelope, input int n);
+    int depth;
+
+    if (envelope == 2) return (n >= 16 && n <= 31) ? 1.0 : 0.0;
+    if (n < 8 || n > 39) return 0.0;
+    if (envelope == 0) return 1.0;
+    depth = (n - 7 < 40 - n) ? n - 7 : 40 - n;
+    if (depth > EDGE_SAMPLES) return 1.0;
+    return 0.5 * (1.0 - $cos(PI * depth / (EDGE_SAMPLES + 1)));
+  endfunction
+
+  // The cast rounds to nearest
+  function automatic logic [31:0] pulse_sample(input int envelope, input int n);
+    real weight = envelope_weight(envelope, n);
+    real phase  = 0.7 * n + 0.4;
+    int  i      = int'(AMPLITUDE * weight * $cos(phase));
+    int  q      = int'(AMPLITUDE * weight * $sin(phase));
+    return {16'(i), 16'(q)};
+  endfunction
+
+  // A first pulse takes z[n] = x[n + 8]
+  function automatic logic [31:0] first_pulse_gate(input window_t window, input int gate);
+    logic [31:0] even = window[8 + 2 * gate];
+    logic [31:0] odd  = window[9 + 2 * gate];
+    int i = (int'($signed(even[31:16])) + int'($signed(odd[31:16])) + 1) >>> 1;
+    int q = (int'($signed(even[15:0])) + int'($signed(odd[15:0])) + 1) >>> 1;
+    return {16'(i), 16'(q)};
+  endfunction
+
+  // Entered at a falling edge of smp_clk
+  task automatic send_samples(input window_t window, input int interval);
+    for (int k = 0; k < interval; k++) begin
+      smp_valid = (k < WINDOW);
+      smp_start = (k == 0);
+      if (k < WINDOW) smp_data = window[k];
+      @(negedge smp_clk);
+    end
+    windows_sent++;
+  endtask
+
+  // One CPI per envelope and delay s: window A as a first pulse, then A
+  // delayed by s samples in the 63 other pulses, the first of them 200
+  // cycles after A's start. Every pulse must give A's own gates.
+  task automatic run_delays();
+    int      interval = slot_interval();
+    window_t source;
+    window_t delayed;
+
+    // A CPI fails at most once, so every case is reported before the limit
+    error_limit   = ERROR_LIMIT + DELAY_CPIS;
+    check_columns = 1'b1;
+    reset_block();
+    reader_on = 1'b1;
+
+    for (int envelope = 0; envelope < ENVELOPES; envelope++) begin
+      for (int delay = -DELAY_MAX; delay <= DELAY_MAX; delay++) begin
+
+        // Windows and expected gates
+        for (int n = 0; n < WINDOW; n++) source[n] = pulse_sample(envelope, n);
+        for (int n = 0; n < WINDOW; n++) begin
+          delayed[n] = (n - delay >= 0 && n - delay < WINDOW) ? source[n - delay] : '0;
+        end
+        for (int gate = 0; gate < GATES; gate++) begin
+          expected_gates.push_back(first_pulse_gate(source, gate));
+        end
+        cpi_names.push_back($sformatf("%s, s = %0d", envelope_name(envelope), delay));
+
+        // Clear, so that A is a first pulse
+        @(negedge core_clk);
+        ctl_clear = 1'b1;
+        @(negedge core_clk);
+        ctl_clear = 1'b0;
+
+        @(negedge smp_clk);
+        send_samples(source, SECOND_START);
+        for (int pulse = 1; pulse < CPI_PULSES; pulse++) send_samples(delayed, interval);
+
+        // Last slot start, then status
+        repeat (SLOT_CYCLES) @(negedge core_clk);
+        if (sts_pulses !== 16'(windows_sent) || sts_drops !== 16'd0) begin
+          fail($sformatf("%s: sts_pulses %0d sts_drops %0d for %0d windows", cpi_names[$],
+                         sts_pulses, sts_drops, windows_sent));
+        end
+      end
+    end
+
+    wait (cpis_read == DELAY_CPIS);
+    repeat (20) @(negedge core_clk);
+    if (words_read != DELAY_CPIS * GATES * CPI_PULSES) begin
+      fail($sformatf("%0d column words for %0d CPIs", words_read, DELAY_CPIS));
+    end
+    finish_run("delays");
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
   string test;
 
   initial begin
-    #200000;
-    fail("watchdog");
-    finish_run(test);
-  end
-
-  initial begin
     if (!$value$plusargs("test=%s", test)) begin
       test = "gaps";
     end
+
+    // Watchdog
+    fork
+      begin
+        #((test == "delays") ? DELAYS_WATCHDOG : WATCHDOG);
+        fail("watchdog");
+        finish_run(test);
+      end
+    join_none
+
     case (test)
       "gaps":    run_gaps();
       "release": run_release();
+      "delays":  run_delays();
       default:   begin fail({"unknown test ", test}); finish_run(test); end
     endcase
   end
