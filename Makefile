@@ -406,7 +406,7 @@ handoff-check:
 # run (Rectorite-PCA testbench, section 8)
 PARTITION_BENCH      ?= $(BUILD)/partition_bench
 PARTITION_BENCH_RTL  ?= $(RTL_pca_channel)
-PARTITION_BENCH_RUNS  = gaps release
+PARTITION_BENCH_RUNS  = gaps release delays
 
 .PHONY: bench-partition
 bench-partition: $(addprefix bench-partition-,$(PARTITION_BENCH_RUNS))
