@@ -78,6 +78,7 @@ module pca_channel #(
   logic [15:0]           ref_first;
   logic [15:0]           ref_last;
   logic                  passes_done;
+  logic                  peak_found;
   logic                  peak_done;
   logic [4:0]            peak_lag;
   logic [8:0]            peak_frac;
@@ -338,6 +339,7 @@ module pca_channel #(
     .energy     (lag_energy),
     .ref_first  (ref_first),
     .ref_last   (ref_last),
+    .found      (peak_found),
     .done       (peak_done),
     .peak_lag   (peak_lag),
     .frac       (peak_frac),
@@ -349,7 +351,7 @@ module pca_channel #(
     .clk       (core_clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
-    .start     (peak_done),
+    .start     (peak_found),
     .x         (peak_re),
     .y         (peak_im),
     .done      (cordic_done),

@@ -62,6 +62,8 @@ module pca_channel_ctrl #(
   logic [2:0]  estimate_alpha_q;
   logic [12:0] position;
   logic        launch_pending_q;
+  logic        fraction_ready_q;
+  logic        phase_ready_q;
   logic        launch;
   logic        load;
   logic        rlg_active_q;
@@ -124,6 +126,8 @@ module pca_channel_ctrl #(
       estimate_buf_q   <= '0;
       estimate_alpha_q <= '0;
       launch_pending_q <= 1'b0;
+      fraction_ready_q <= 1'b0;
+      phase_ready_q    <= 1'b0;
       rlg_base         <= '0;
       rlg_mu           <= '0;
       rlg_unrotated    <= 1'b0;
@@ -145,14 +149,24 @@ module pca_channel_ctrl #(
         rlg_base <= position[12:8];
         rlg_mu   <= position[7:0];
       end
-      if (cordic_done && estimate_q) begin
-        launch_pending_q <= 1'b1;
-        rlg_unrotated    <= cordic_unrotated;
-        rlg_neg          <= cordic_neg;
-        rlg_dirs         <= cordic_dirs;
-      end else if (launch) begin
+      if (launch) begin
         launch_pending_q <= 1'b0;
         estimate_q       <= 1'b0;
+        fraction_ready_q <= 1'b0;
+        phase_ready_q    <= 1'b0;
+      end else if (estimate_q) begin
+        if (peak_done) begin
+          fraction_ready_q <= 1'b1;
+        end
+        if (cordic_done) begin
+          phase_ready_q <= 1'b1;
+          rlg_unrotated <= cordic_unrotated;
+          rlg_neg       <= cordic_neg;
+          rlg_dirs      <= cordic_dirs;
+        end
+        if ((fraction_ready_q || peak_done) && (phase_ready_q || cordic_done)) begin
+          launch_pending_q <= 1'b1;
+        end
       end
     end
   end

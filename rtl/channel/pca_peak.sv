@@ -18,6 +18,7 @@ module pca_peak #(
   input  logic [20:0]            energy,
   input  logic [15:0]            ref_first,
   input  logic [15:0]            ref_last,
+  output logic                   found,
   output logic                   done,
   output logic [4:0]             peak_lag,
   output logic [8:0]             frac,
@@ -75,18 +76,22 @@ module pca_peak #(
   // --------------------------------------------------------------------------
 
   // After the last lag the squarer takes the two neighbours, one part a
-  // cycle, and the numerator and denominator are registered after it.
+  // cycle, and the numerator and denominator are registered after it. The
+  // peak's lag and value are final with found, so the phase runs beside
+  // the fraction. At LANES = 6 and 7 the fraction ends after the next
+  // slot's start, which therefore leaves it running.
   logic [2:0] step_q;
   logic       fraction_go_q;
+
+  logic       found_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step_q        <= '0;
       fraction_go_q <= 1'b0;
-    end else if (start) begin
-      step_q        <= '0;
-      fraction_go_q <= 1'b0;
+      found_q       <= 1'b0;
     end else begin
+      found_q       <= last_compare;
       fraction_go_q <= step_q == 3'd5;
       if (last_compare) begin
         step_q <= 3'd1;
@@ -357,6 +362,7 @@ module pca_peak #(
     end
   end
 
+  assign found    = found_q;
   assign peak_lag = peak_lag_q;
   assign peak_re  = peak_re_q;
   assign peak_im  = peak_im_q;
@@ -428,9 +434,6 @@ module pca_peak #(
     if (!rst_n) begin
       divide_q <= 1'b0;
       frac_q   <= '0;
-      done_q   <= 1'b0;
-    end else if (start) begin
-      divide_q <= 1'b0;
       done_q   <= 1'b0;
     end else begin
       done_q <= 1'b0;
