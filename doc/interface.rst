@@ -75,7 +75,8 @@ Each clock domain has its own active-low reset port (``core_rst_n``,
 regard to any clock, and must be held low for at least 16 cycles of its own
 clock, with ``core_clk`` and ``cfg_clk`` running. Release may also be
 asynchronous. Each port is synchronized inside the block and acts at a
-rising edge of its own clock, so no output changes between clock edges.
+rising edge of its own clock, so no output changes between clock edges,
+except the AXI ready and valid outputs, which ``cfg_rst_n`` clears at once.
 
 The core reset acts within 12 ``core_clk`` edges after ``core_rst_n`` falls
 and ends 12 edges after it rises, at the same edge in every partition and in
