@@ -64,76 +64,60 @@ the flow and timed by sign-off in both modes.
 2.1 Achieved values
 -------------------
 
-The values below are read from the routed and filled databases of run
-R29 with sign-off's own parasitics of each corner and the cell libraries
-that sign-off reads, one corner at a time, with propagated clocks. ``make
-skew-report SKEW_RUN=R29`` wrote them to ``build/measure/skew/skew.rpt``.
-The slow error is against the plan of 0.7 ns.
+The values below are those of release 1.5's layout, built and signed off
+in run R34. ``make skew-report SKEW_RUN=R34`` read the routed databases
+with sign-off's own parasitics of each corner and the cell libraries that
+sign-off reads, one corner at a time, with propagated clocks, and wrote
+them to ``build/measure/skew/skew.rpt``. *Slow* and *Fast* are the offsets
+at the two corners, and *Error* is the slow offset against the plan of
+0.7 ns. *Measure* and *No fill* are the offsets that ``make measure`` and
+``make measure-nofill`` printed for the same run. Both time the slow
+corner's RC (the flow's extraction with its capacitance times 1.12), the
+first with the metal fill and the second without it. Sign-off's slow
+parasitics also scale the capacitance by 1.12 and leave the fill out. The
+report reproduces ``make measure``'s offsets from its SPEF to the
+picosecond before it reads sign-off's parasitics.
 
-``make measure`` judges every offset at the slow corner's RC, from the
-same SPEF as the setup margins (the flow's extraction with its capacitance
-times 1.12, fill counted), and ``make measure-nofill`` judges it from that
-SPEF without fill. Sign-off's slow SPEF scales the capacitance by 1.12 as
-well and leaves the fill out. The report reads ``make measure``'s SPEF
-first and must reproduce its offsets to the picosecond before it reads
-sign-off's parasitics. The column *measure* below is the figure that
-``make measure`` printed for run R29, which still timed the offsets with
-the nominal extraction and the fill. Against it, sign-off's parasitics
-move the reference by 0.007 ns in the partition and by 0.038 ns in the
-top, the CT offsets by +0.002 to +0.023 ns and the ACC offsets by -0.079
-to -0.006 ns. The report of run R29 does not print the effect of the two
-copies of the cell libraries, which was 1 ps at most in run R10.
+The four CT pins of the partition are listed below. The reference is
+1.584 ns at the slow corner and 0.650 ns at the fast one (1.637 ns with
+``make measure``'s SPEF).
 
-The four CT pins of the partition are listed below. The partition is the
-same as in release 1.3, and so are its figures. The reference is 1.588 ns
-at the slow corner and 0.666 ns at the fast one.
+.. table:: CT offsets, each partition, run R34
 
-.. table:: CT offsets, each partition, run R29
+   ======  ==========  ==========  ==========  ==========  ==========
+   Bank    Slow        Error       Measure     No fill     Fast
+   ======  ==========  ==========  ==========  ==========  ==========
+   0       0.741 ns    +0.041 ns   0.751 ns    0.721 ns    0.321 ns
+   1       0.652 ns    -0.048 ns   0.677 ns    0.652 ns    0.272 ns
+   2       0.744 ns    +0.044 ns   0.758 ns    0.726 ns    0.322 ns
+   3       0.677 ns    -0.023 ns   0.684 ns    0.661 ns    0.293 ns
+   ======  ==========  ==========  ==========  ==========  ==========
 
-   ======  ==========  ==========  ==========  ==========
-   Bank    Slow        Error       Measure     Fast
-   ======  ==========  ==========  ==========  ==========
-   0       0.738 ns    +0.038 ns   0.715 ns    0.331 ns
-   1       0.649 ns    -0.051 ns   0.647 ns    0.289 ns
-   2       0.733 ns    +0.033 ns   0.728 ns    0.330 ns
-   3       0.676 ns    -0.024 ns   0.659 ns    0.304 ns
-   ======  ==========  ==========  ==========  ==========
+The eight ACC pins of the top are listed below. The reference is 3.082 ns
+at the slow corner and 1.292 ns at the fast one (3.155 ns with ``make
+measure``'s SPEF).
 
-The eight ACC pins of the top are listed below. The reference is 3.087 ns
-at the slow corner and 1.308 ns at the fast one.
+.. table:: ACC offsets, top, run R34
 
-.. table:: ACC offsets, top, run R29
+   ======  ==========  ==========  ==========  ==========  ==========
+   Bank    Slow        Error       Measure     No fill     Fast
+   ======  ==========  ==========  ==========  ==========  ==========
+   0       0.732 ns    +0.032 ns   0.777 ns    0.699 ns    0.280 ns
+   1       0.768 ns    +0.068 ns   0.827 ns    0.737 ns    0.297 ns
+   2       0.662 ns    -0.038 ns   0.730 ns    0.634 ns    0.252 ns
+   3       0.707 ns    +0.007 ns   0.780 ns    0.677 ns    0.271 ns
+   4       0.685 ns    -0.015 ns   0.753 ns    0.651 ns    0.260 ns
+   5       0.692 ns    -0.008 ns   0.756 ns    0.657 ns    0.264 ns
+   6       0.727 ns    +0.027 ns   0.785 ns    0.693 ns    0.279 ns
+   7       0.694 ns    -0.006 ns   0.764 ns    0.671 ns    0.259 ns
+   ======  ==========  ==========  ==========  ==========  ==========
 
-   ======  ==========  ==========  ==========  ==========
-   Bank    Slow        Error       Measure     Fast
-   ======  ==========  ==========  ==========  ==========
-   0       0.784 ns    +0.084 ns   0.810 ns    0.318 ns
-   1       0.763 ns    +0.063 ns   0.803 ns    0.308 ns
-   2       0.764 ns    +0.064 ns   0.788 ns    0.308 ns
-   3       0.764 ns    +0.064 ns   0.789 ns    0.310 ns
-   4       0.758 ns    +0.058 ns   0.764 ns    0.303 ns
-   5       0.764 ns    +0.064 ns   0.772 ns    0.305 ns
-   6       0.728 ns    +0.028 ns   0.754 ns    0.295 ns
-   7       0.526 ns    -0.174 ns   0.605 ns    0.176 ns
-   ======  ==========  ==========  ==========  ==========
-
-Every CT pin and ACC banks 0 to 6 meet their plan within 0.15 ns at the
-slow corner by both extractions, and no pin comes near the 1.2 ns limit.
-ACC bank 7 lies 0.095 ns below the plan by the nominal extraction, but
-0.174 ns below it with sign-off's parasitics, outside the 0.15 ns that the
-specification allows. In run R22 the same pin lay 0.060 ns below the plan
-with sign-off's parasitics (0.640 ns). Routing took more from it in run
-R29, and the flow now measures and corrects every ACC offset on the routed
-wires (section 3.4). The plan holds at the slow corner only. At the fast
-corner the same cells give 0.289 to 0.331 ns (CT) and 0.176 to 0.318 ns
-(ACC), because the registers' own tree is faster there too.
-
-In the layout of release 1.5 (run R33, rebuilt and signed off as run R34, with the routed offset step) the
-ACC offsets with sign-off's slow parasitics are 0.662 to 0.768 ns (bank 7
-at 0.694 ns), and ``make measure`` gives 0.730 to 0.827 ns at the slow
-corner's RC with fill and 0.634 to 0.737 ns without. The partition's CT
-offsets are 0.677 to 0.758 ns with fill and 0.652 to 0.726 ns without
-(run R32). Every scheduled offset meets its plan within 0.15 ns.
+Every CT and ACC pin meets its plan within 0.15 ns at the slow corner
+with all three sets of parasitics, and no pin comes near the 1.2 ns limit.
+The largest error is +0.127 ns, on ACC bank 1 with the fill counted. The
+plan holds at the slow corner only. At the fast corner the same cells give
+0.272 to 0.322 ns (CT) and 0.252 to 0.297 ns (ACC), because the
+registers' own tree is faster there too.
 
 2.2 Hold cost at the fast corner
 --------------------------------
