@@ -1028,13 +1028,9 @@ The items below rest on a model or were not checked in run R22.
   setup at the slow corner misses by 0.095 ns in the partition and by
   0.042 ns at the top in run R29.
 - ``make measure`` checks the scheduled SRAM clock offsets at the slow
-  corner's RC with fill, and ``make measure-nofill`` without it. In run R29
-  one accumulator SRAM clock lay 0.174 ns below its plan with sign-off's
-  parasitics, beyond the 0.15 ns of the specification, because the router
-  detoured its wire. The flow now measures the accumulator offsets on the
-  routed wires and resizes their cells, which brought all eight within
-  0.002 to 0.066 ns of the plan with sign-off's parasitics in run R30 (the
-  Rectorite-PCA clock skew schedule, sections 2.1 and 3.4).
+  corner's RC with fill, and ``make measure-nofill`` without it. With
+  sign-off's parasitics every offset of run R34 lies within 0.068 ns of its
+  plan (the Rectorite-PCA clock skew schedule, section 2.1).
 - The top's own LEF and Liberty views are abstract models and were not
   judged by sign-off. The ``smp_clk`` pin's clock path in the top's
   Liberty view was last read in run R14 (section 7).
