@@ -965,15 +965,12 @@ the channel mouths.
 ---------------
 
 The RTL was frozen at commit ``f0ef263``, the last change that the first
-whole sign-off runs called for: gate simulation from random starts failed
-in runs R5 and R6 because the core reset was asserted only through its
-12-stage synchronizer, and a block reset that cleared the synchronizers at
-once was added. Release 1.5 removes that clear again, because it changed
-the ready outputs and ``res_valid`` between clock edges (section 5). Gate
-simulation from random starts then passes because the testbench holds its
-checks until the first reset has acted. From the freeze on, an RTL change needs a reason from a
-report, a review finding or a failing test, and its run record names which.
-Coverage runs in CI from the freeze on.
+whole sign-off runs called for. The block reset acts through the
+synchronizers of its two domains (section 5), and gate simulation from
+random starts passes because the testbench holds its checks until the
+first reset has acted. From the freeze on, an RTL change needs a reason
+from a report, a review finding or a failing test, and its run record
+names which. Coverage runs in CI from the freeze on.
 
 The area recovery of release 1.1 changed the RTL under that rule, with the
 die-area row of the pending list as its reason (run R13). Every changed
