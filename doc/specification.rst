@@ -103,9 +103,10 @@ Within a slot the passes run back to back. Pass p computes lags
 ``p * LANES`` to ``p * LANES + LANES - 1`` (lags above 16 are computed and
 discarded). The passes end at cycle ``32 * P + LANES - 1`` of the slot (103
 at ``LANES = 8``). At that cycle the correlator copy of the reference for
-the next slot is loaded, word by word, from the reference. The peak search,
-divider and CORDIC follow. The realignment of the pulse then starts at once
-and never waits for another pulse. At the rated interval it ends in the
+the next slot is loaded, word by word, from the reference. The peak search
+follows, three cycles a lag, and then the fraction's divider and the CORDIC
+run side by side. The realignment of the pulse starts once both are done
+and the copy has ended, and never waits for another pulse. At the rated interval it ends in the
 first 64 cycles of the next slot.
 
 Every pulse carries the settings taken at its own slot start through its
@@ -327,8 +328,9 @@ clock). Read ports of arrays return data one cycle after the address.
      - ``start``, ``pass_valid``, ``pass_index``, ``lane_re``, ``lane_im``,
        ``lane_first``, ``last_valid``, ``lane_last``, ``energy``,
        ``ref_first``, ``ref_last``
-     - ``done`` (one cycle), ``peak_lag[4:0]``, ``frac[8:0]`` (signed),
-       ``peak_re[21:0]``, ``peak_im[21:0]``
+     - ``found`` (one cycle, ``peak_lag``, ``peak_re`` and ``peak_im``
+       final), ``done`` (one cycle, ``frac`` final), ``peak_lag[4:0]``,
+       ``frac[8:0]`` (signed), ``peak_re[21:0]``, ``peak_im[21:0]``
    * - ``pca_cordic_vec``
      - ``start``, ``x[21:0]``, ``y[21:0]``
      - ``done`` (one cycle), ``unrotated``, ``neg``, ``dirs[11:0]`` (bit i
@@ -340,8 +342,10 @@ clock). Read ports of arrays return data one cycle after the address.
      - ``col_valid``, ``col_data[31:0]``, ``cpi_ready``, ``cpi_buf``,
        ``sts_overrun``, ``sts_wq_overflow`` (registered)
 
-The sequencer in ``pca_channel_ctrl`` starts the realignment on
-``pca_cordic_vec``'s ``done`` with the pulse's window buffer, ``base``,
+The CORDIC starts on the peak search's ``found``. The sequencer in
+``pca_channel_ctrl`` starts the realignment once it has seen both
+``pca_peak``'s ``done`` and ``pca_cordic_vec``'s ``done``, with the pulse's
+window buffer, ``base``,
 ``mu``, the phase bits, ``alpha`` and its first-pulse flag, and has
 ``pca_reference`` stream its words into the correlator copy on
 ``passes_done`` (or at the end of a first pulse's load).

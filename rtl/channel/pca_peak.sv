@@ -222,6 +222,10 @@ module pca_peak #(
     return 16'(re * re) + 16'(im * im);
   endfunction
 
+  function automatic logic [20:0] energy_prime(logic [20:0] energy_value);
+    return {energy_value[20:1], energy_value[0] || (energy_value == '0)};
+  endfunction
+
   logic [15:0] prev_first_q;
   logic [15:0] step_in_first;
   logic [15:0] step_in_last;
@@ -233,7 +237,7 @@ module pca_peak #(
   assign step_in_first = pass_valid ? prev_first_q : cap_first[0];
   assign step_in_last  = pass_valid ? cap_last[0] : cap_last[1];
   assign energy_next   = energy_q - 21'(sample_energy(step_in_first)) + 21'(sample_energy(step_in_last));
-  assign energy_used   = {energy_q[20:1], energy_q[0] || (energy_q == '0)};
+  assign energy_used   = energy_prime(energy_q);
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -255,23 +259,39 @@ module pca_peak #(
 
   // A lag beats the peak so far when its power times the peak's energy
   // exceeds the peak's power times its own energy. One 41 x 21 multiplier
-  // forms both products, each from two halves of the energy that are added
-  // in the next cycle.
+  // forms both products from registered operands, each in two halves of the
+  // energy that are added in the next cycle: the peak's power and the lag's
+  // energy in phase 0, the lag's power and the peak's energy in phase 1.
   logic [40:0] centre_q;
-  logic [40:0] mult_power;
-  logic [20:0] mult_energy;
+  logic [40:0] operand_power_q;
+  logic [20:0] operand_energy_q;
   logic [51:0] mult_low;
   logic [50:0] mult_high;
   logic [51:0] low_q;
   logic [50:0] high_q;
   logic [61:0] mult_sum;
   logic [61:0] old_cross_q;
+  logic        new_peak;
 
-  assign mult_power  = (phase_q == 2'd0) ? centre_q : power_q;
-  assign mult_energy = (phase_q == 2'd0) ? energy_used : best_energy_q;
-  assign mult_low    = mult_power * mult_energy[10:0];
-  assign mult_high   = mult_power * mult_energy[20:11];
-  assign mult_sum    = {high_q, 11'd0} + 62'(low_q);
+  assign mult_low  = operand_power_q * operand_energy_q[10:0];
+  assign mult_high = operand_power_q * operand_energy_q[20:11];
+  assign mult_sum  = {high_q, 11'd0} + 62'(low_q);
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      operand_power_q  <= '0;
+      operand_energy_q <= '0;
+    end else if (pass_valid) begin
+      operand_power_q  <= centre_q;
+      operand_energy_q <= energy_prime(pass_index == 4'd0 ? energy : energy_next);
+    end else if (compare) begin
+      operand_power_q  <= new_peak ? power_q : centre_q;
+      operand_energy_q <= energy_prime(energy_next);
+    end else if (busy && (phase_q == 2'd0)) begin
+      operand_power_q  <= power_q + square;
+      operand_energy_q <= best_energy_q;
+    end
+  end
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -288,21 +308,16 @@ module pca_peak #(
   end
 
   // --------------------------------------------------------------------------
-  // Peak search
+  // Neighbours outside the peak's samples
   // --------------------------------------------------------------------------
 
-  // Lag 0 opens the search. Lag 8, zero delay, wins a tie with the peak so
-  // far, and any other lag only a larger product, so the lower lag wins a
-  // tie among the others. The neighbours lose the one product that lies
-  // outside the peak's 32 samples: the left one its first sample against
-  // reference sample 0, the right one its last against reference sample 31.
-  logic        new_peak;
-  logic        want_plus_q;
+  // Each neighbour loses the one product that lies outside the peak's 32
+  // samples: the left one its first sample against reference sample 0, the
+  // right one its last against reference sample 31. Both candidates of a
+  // lag are formed ahead of its compare, the left in phase 0 from the lag
+  // before and the right in phase 1 from the lag itself.
   logic [21:0] prev_re_q;
   logic [21:0] prev_im_q;
-  logic [4:0]  peak_lag_q;
-  logic [21:0] peak_re_q;
-  logic [21:0] peak_im_q;
   logic [15:0] edge_sample;
   logic [15:0] edge_ref;
   logic signed [7:0]  edge_a;
@@ -311,22 +326,49 @@ module pca_peak #(
   logic signed [7:0]  edge_d;
   logic signed [16:0] edge_re;
   logic signed [16:0] edge_im;
-  logic [21:0] outer_re;
-  logic [21:0] outer_im;
+  logic [21:0] left_re_q;
+  logic [21:0] left_im_q;
+  logic [21:0] right_re_q;
+  logic [21:0] right_im_q;
 
-  assign new_peak = (lag_q == 5'd0) || (mult_sum > old_cross_q)
-                 || ((lag_q == 5'(FIRST_PULSE_LAG)) && (mult_sum == old_cross_q));
-
-  assign edge_sample = new_peak ? prev_first_q : cap_last[0];
-  assign edge_ref    = new_peak ? ref_first : ref_last;
+  assign edge_sample = (phase_q == 2'd0) ? prev_first_q : cap_last[0];
+  assign edge_ref    = (phase_q == 2'd0) ? ref_first : ref_last;
   assign edge_a      = edge_sample[15:8];
   assign edge_b      = edge_sample[7:0];
   assign edge_c      = edge_ref[15:8];
   assign edge_d      = edge_ref[7:0];
   assign edge_re     = 17'(edge_a * edge_c) + 17'(edge_b * edge_d);
   assign edge_im     = 17'(edge_b * edge_c) - 17'(edge_a * edge_d);
-  assign outer_re    = (new_peak ? prev_re_q : cap_re[0]) - 22'(edge_re);
-  assign outer_im    = (new_peak ? prev_im_q : cap_im[0]) - 22'(edge_im);
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      left_re_q  <= '0;
+      left_im_q  <= '0;
+      right_re_q <= '0;
+      right_im_q <= '0;
+    end else if (busy && (phase_q == 2'd0)) begin
+      left_re_q <= prev_re_q - 22'(edge_re);
+      left_im_q <= prev_im_q - 22'(edge_im);
+    end else if (busy && (phase_q == 2'd1)) begin
+      right_re_q <= cap_re[0] - 22'(edge_re);
+      right_im_q <= cap_im[0] - 22'(edge_im);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Peak search
+  // --------------------------------------------------------------------------
+
+  // Lag 0 opens the search. Lag 8, zero delay, wins a tie with the peak so
+  // far, and any other lag only a larger product, so the lower lag wins a
+  // tie among the others.
+  logic        want_plus_q;
+  logic [4:0]  peak_lag_q;
+  logic [21:0] peak_re_q;
+  logic [21:0] peak_im_q;
+
+  assign new_peak = (lag_q == 5'd0) || (mult_sum > old_cross_q)
+                 || ((lag_q == 5'(FIRST_PULSE_LAG)) && (mult_sum == old_cross_q));
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -348,15 +390,15 @@ module pca_peak #(
       if (new_peak) begin
         centre_q      <= power_q;
         best_energy_q <= energy_used;
-        minus_re_q    <= outer_re;
-        minus_im_q    <= outer_im;
+        minus_re_q    <= left_re_q;
+        minus_im_q    <= left_im_q;
         want_plus_q   <= 1'b1;
         peak_lag_q    <= lag_q;
         peak_re_q     <= cap_re[0];
         peak_im_q     <= cap_im[0];
       end else if (want_plus_q) begin
-        plus_re_q   <= outer_re;
-        plus_im_q   <= outer_im;
+        plus_re_q   <= right_re_q;
+        plus_im_q   <= right_im_q;
         want_plus_q <= 1'b0;
       end
     end
