@@ -22,11 +22,11 @@ TOP_PARTITION = $(PARTITION_VIEWS) $(PARTITION)/final_clocks.rpt
 
 TOP_CTS_INPUTS    = $(TOP)/placed.odb $(TOP)/placed.sdc $(SDC_pca_top) $(SDC_DIR)/pca_top.shift.sdc \
                     $(addprefix $(ROOT)/flow/pca_top/,pre_cts.tcl post_cts.tcl clock_trunk.tcl \
-                      clock_schedule.tcl) \
+                      clock_schedule.tcl layer_rc.tcl) \
                     $(addprefix $(ROOT)/flow/,timing_modes.tcl pin_arrival.tcl clock_prune.tcl) \
                     $(TOP_PARTITION) $(TOP_CONFIG) $(KIT_VIEWS) $(PNR_FILES)
 TOP_ROUTE_INPUTS  = $(TOP)/cts.odb $(TOP)/cts.sdc $(SDC_DIR)/pca_top.shift.sdc \
-                    $(addprefix $(ROOT)/flow/pca_top/,pre_grt.tcl post_grt.tcl post_drt.tcl fastroute.tcl) \
+                    $(addprefix $(ROOT)/flow/pca_top/,pre_grt.tcl post_grt.tcl post_drt.tcl fastroute.tcl layer_rc.tcl) \
                     $(addprefix $(ROOT)/flow/,pre_grt.tcl pre_drt.tcl timing_modes.tcl spare_keep.tcl scan_map.tcl \
                       pin_arrival.tcl corner_rc.tcl fill_extraction.tcl) $(RC_RULES_slow) \
                     $(TOP_PARTITION) $(TOP_CONFIG) $(KIT_VIEWS) $(PNR_FILES)

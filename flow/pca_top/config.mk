@@ -16,6 +16,15 @@ export SDC_FILE            = $(PCA_SDC)
 export SYNTH_NETLIST_FILES = $(PCA_BUILD)/synth.v
 
 # ----------------------------------------------------------------------------
+# Wire estimates
+# ----------------------------------------------------------------------------
+
+# Every stage estimates wires with the resistance of the extraction rules on
+# Metal2 to Metal5, in kohm per um (flow/pca_top/layer_rc.tcl).
+export LAYER_PARASITICS_FILE = $(PCA_ROOT)/flow/pca_top/layer_rc.tcl
+export WIRE_RES              = 4.4e-4
+
+# ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
 
@@ -121,7 +130,7 @@ export PRE_CTS_TCL      = $(PCA_ROOT)/flow/pca_top/pre_cts.tcl
 export POST_CTS_TCL     = $(PCA_ROOT)/flow/pca_top/post_cts.tcl
 
 # Trunks to the partition pins. The wire values are the clock wire RC of
-# the platform's setRC.tcl (kohm and pF per um), which the estimates use.
+# the platform's setRC.tcl (kohm and pF per um).
 export TRUNK_BUFFER       = sg13g2_buf_16
 export CLOCK_PORT_BUFFER  = sg13g2_buf_8
 export TRUNK_SEGMENT      = 480
