@@ -446,6 +446,11 @@ if {$lag > $tolerance} {
 # until both arrive together, since inside the partition smp_clk is
 # balanced to the mean of core_clk. The core side is delayed on the scan
 # input of its muxes only, which leaves the functional clocks alone.
+# The core side aims one tolerance short of the smp_clk pins, so that it
+# never arrives after them. The capture FIFO's write pointer and data
+# cross from smp_clk to core_clk with little hold to spare in shift, while
+# the read pointer keeps about 1 ns, and the fill slows the longer core_clk
+# trunk more than the smp_clk one.
 set smp_pins [lmap sink [dict get $::trunk_sinks smp_clk] {string cat [lindex $sink 0] /smp_clk}]
 set shift_scene shift_$scene
 set core_shift [::pins_mean $partition_pins $shift_scene scan_clk]
@@ -463,7 +468,7 @@ if {$smp_shift < $core_shift - $tolerance} {
     lappend scan_pins [$mux getName]/A1
   }
   ::delay_chain core_shift $scan_pins [::center_of $mux] \
-    [list ::pins_mean $partition_pins $shift_scene scan_clk] $smp_shift
+    [list ::pins_mean $partition_pins $shift_scene scan_clk] [expr {$smp_shift - $tolerance}]
 }
 
 # ----------------------------------------------------------------------------
