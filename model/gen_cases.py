@@ -394,6 +394,45 @@ def hann_pulse(first=10, last=34, carrier=0.7):
     return window
 
 
+def tied_window(rng, factor, period, first, last, spread, free=0):
+    """8-bit samples with x8[n + period] = factor * x8[n] from sample first
+    to sample last, scaled by 256 so that hi8 is exact."""
+    samples = [(rng.randint(-free, free), rng.randint(-free, free)) for _ in range(model.WINDOW_SAMPLES)]
+    for n in range(first, first + period):
+        samples[n] = (rng.randint(-spread, spread), rng.randint(-spread, spread))
+    for n in range(first + period, last + 1):
+        real, imag = samples[n - period]
+        samples[n] = (factor[0] * real - factor[1] * imag, factor[0] * imag + factor[1] * real)
+    assert all(-127 <= value <= 127 for sample in samples for value in sample)
+    return [(256 * real, 256 * imag) for real, imag in samples]
+
+
+def tie_lags(window):
+    estimate = model.estimate(window, model.reference_copy(window[8:40]))
+    powers, energies = estimate["Pw"], estimate["E"]
+    ties = [lag for lag in range(model.LAGS)
+            if powers[lag] * max(energies[8], 1) == powers[8] * max(energies[lag], 1)]
+    return estimate, ties
+
+
+def steady_tie_pulses():
+    """Windows whose power over energy at lag 8 is tied exactly by other lags."""
+    # Seed 3460 gives tied cross products in channels 1 to 3 whose low
+    # 11-bit energy halves give partial products that differ in bit 14. A
+    # compare that splits the product there is then exercised by the tie.
+    rng = random.Random(3460)
+    return [
+        # Period 4 under rotation by j ties lags 0, 4, 12 and 16 at equal energy
+        tied_window(rng, (0, 1), 4, 0, 47, 127),
+        # Period 8 under (1 + j), lags 0 and 16 at half and twice the energy
+        tied_window(rng, (1, 1), 8, 0, 47, 15),
+        # Period 8 doubling from sample 8, lag 16 alone at four times the energy
+        tied_window(rng, (2, 0), 8, 8, 47, 7, free=60),
+        # Period 4 under (1 - j) within samples 4 to 44, lags 4 and 12
+        tied_window(rng, (1, -1), 4, 4, 44, 3, free=20),
+    ]
+
+
 def steady():
     # Identical windows on every channel, 64 per case. Case steady_a runs at
     # ALPHA 3 after a reset; case steady_b follows, after the bench has
@@ -402,13 +441,16 @@ def steady():
     # pulse, in steady_b at another delay; channel 1 a Hann pulse within
     # samples 10 to 34; channel 2 a pulse with much of its energy outside
     # samples 8 to 39; channel 3 random full-scale samples, then random
-    # samples of a few LSB.
+    # samples of a few LSB. Case steady_c follows in the same way at ALPHA 5,
+    # with windows in which other lags tie lag 8 exactly, so that lag 8 wins
+    # only by the tie rule.
     rng = random.Random(2900)
     noise = [(rng.randint(-32768, 32767), rng.randint(-32768, 32767)) for _ in range(model.WINDOW_SAMPLES)]
     tiny = [(rng.randint(-600, 600), rng.randint(-600, 600)) for _ in range(model.WINDOW_SAMPLES)]
     cases = (
         ("steady_a", 3, [gaussian_pulse(27.7), hann_pulse(), gaussian_pulse(37.0), noise]),
         ("steady_b", 0, [gaussian_pulse(20.3), hann_pulse(carrier=-1.3), gaussian_pulse(7.0, -2.2), tiny]),
+        ("steady_c", 5, steady_tie_pulses()),
     )
     for name, alpha, pulses in cases:
         windows = [[pulse] * model.CPI_PULSES for pulse in pulses]
@@ -419,6 +461,14 @@ def steady():
             assert all(fields(word)[2] == 0 for word in results[channel]), f"{name} channel {channel}: sideband"
             assert any(fields(word)[1] > 0 for word in results[channel]), f"{name} channel {channel}: no power"
         print(f"{name:14s} every pulse's gates identical, every sideband 0")
+
+    for channel, pulse in enumerate(cases[2][2]):
+        estimate, ties = tie_lags(pulse)
+        energies = sorted({estimate["E"][lag] for lag in ties})
+        others = [lag for lag in ties if lag != 8]
+        assert estimate["kp"] == 8 and estimate["frac"] == 0 and estimate["unrotated"], f"steady_c channel {channel}"
+        assert others, f"steady_c channel {channel}: no tie"
+        print(f"{'steady_c':14s} channel {channel}: lag 8 tied by lags {others}, energies {energies}")
 
 
 def main():
