@@ -1698,9 +1698,11 @@ module pca_tb;
   // every pulse of a CPI, the first pulse included, so the peak sideband of
   // every gate is 0. Case steady_a runs at ALPHA 3 after a reset; case
   // steady_b follows without a reset, after a CLEAR of every channel, with
-  // ALPHA 0 and pulses at other delays. Besides comparing the results with the
-  // model's, the run checks on its own that each result's peak sideband
-  // power is 0 or at least 85 dB below its zero-Doppler power.
+  // ALPHA 0 and pulses at other delays. Case steady_c follows in the same
+  // way at ALPHA 5, with windows in which other lags tie lag 8 exactly, so
+  // a wrong winner of the tie shows in the gates. Besides comparing the
+  // results with the model's, the run checks on its own that each result's
+  // peak sideband power is 0 or at least 85 dB below its zero-Doppler power.
   localparam real STEADY_MIN_DB = 85.0;
 
   bit steady_on;
@@ -1731,7 +1733,7 @@ module pca_tb;
     int pulses[CHANNELS];
     int drops[CHANNELS];
 
-    deadline_ns = $realtime + run_limit(2 * 64);
+    deadline_ns = $realtime + run_limit(3 * 64);
     reset_all();
     ready_mode     = READY_HIGH;
     steady_on      = 1'b1;
@@ -1755,10 +1757,27 @@ module pca_tb;
     end
     check_counters(pulses, drops);
     check_status(32'd0);
+
+    // Third case, with lag 8 tied exactly by other lags
+    axi_write(ADDR_CLEAR, 32'h0000_000F);
+    load_case("steady_c");
+    configure();
+    arm_results();
+    watch_settings();
+    feed_case(FEED_RATED, 1'b0);
+    $display("[%0t] case steady_c sent, %0d results so far", $time, results_total);
+    wait_results(200000.0);
+    quiet(2000);
+    for (int c = 0; c < CHANNELS; c++) begin
+      pulses[c] = enabled(c) ? 3 * windows : 0;
+      drops[c]  = 0;
+    end
+    check_counters(pulses, drops);
+    check_status(32'd0);
     steady_on = 1'b0;
-    if (steady_checked != 2 * CHANNELS * GATES) begin
+    if (steady_checked != 3 * CHANNELS * GATES) begin
       fail($sformatf("steady: %0d results checked for their sidebands, expected %0d", steady_checked,
-                     2 * CHANNELS * GATES));
+                     3 * CHANNELS * GATES));
     end
     $display("[%0t] steady: %0d results, every peak sideband 0 or at least %0.0f dB below zero-Doppler",
              $time, steady_checked, STEADY_MIN_DB);
