@@ -22,7 +22,8 @@ CTS_INPUTS    = $(PARTITION)/placed.odb $(PARTITION)/placed.sdc $(SDC_pca_channe
                   clock_offset.tcl clock_prune.tcl pin_arrival.tcl) \
                 $(CHANNEL_CONFIG) $(KIT_VIEWS) $(PNR_FILES)
 ROUTE_INPUTS  = $(PARTITION)/cts.odb $(PARTITION)/cts.sdc \
-                $(addprefix $(ROOT)/flow/,pre_grt.tcl pre_drt.tcl timing_modes.tcl fastroute.tcl) \
+                $(addprefix $(ROOT)/flow/,pre_grt.tcl pre_drt.tcl timing_modes.tcl fastroute.tcl \
+                  corner_rc.tcl fill_extraction.tcl pca_channel/post_drt.tcl) $(RC_RULES_slow) \
                 $(SDC_DIR)/pca_channel.shift.sdc \
                 $(CHANNEL_CONFIG) $(KIT_VIEWS) $(PNR_FILES)
 FINISH_INPUTS = $(PARTITION)/fill.odb $(PARTITION)/route.sdc \
@@ -85,6 +86,9 @@ $(PARTITION)/cts.def: $(PARTITION)/cts.stamp
 $(PARTITION)/route.stamp: FORCE $(PARTITION)/cts.def
 	@$(STAMP) $@ $(PNR_VALUES) -- $(ROUTE_INPUTS)
 
+# The setup ECO after detailed routing extracts at the slow corner's RC
+$(PARTITION)/route.def: export SETUP_ECO_RC_RULES = $(RC_RULES_slow)
+$(PARTITION)/route.def: export SETUP_ECO_RC_CAP   = $(RC_CAP_slow)
 $(PARTITION)/route.def: $(PARTITION)/route.stamp
 	rm -f $(CHANNEL_RESULTS)/5_* $(CHANNEL_LOGS)/5_*
 	cp $(PARTITION)/cts.odb $(CHANNEL_RESULTS)/4_cts.odb

@@ -116,6 +116,15 @@ export HOLD_SLACK_MARGIN      = 0.1
 # ----------------------------------------------------------------------------
 
 export PRE_GLOBAL_ROUTE_TCL = $(PCA_ROOT)/flow/pre_grt.tcl
+
+# After detailed routing the cells along paths within 0.12 ns of zero at
+# the slow corner's RC are sized up (flow/pca_channel/post_drt.tcl). The
+# estimates before routing left the interpolator's worst path at -0.005 ns
+# once the fill was drawn, 0.097 ns below its slack without fill.
+export POST_DETAIL_ROUTE_TCL = $(PCA_ROOT)/flow/pca_channel/post_drt.tcl
+export SETUP_ECO_MARGIN      = 0.12
+export SETUP_ECO_ROUNDS      = 2
+export SETUP_ECO_ENDPOINTS   = 200
 export PORT_BUFFER_CELL     = sg13g2_buf_4
 export SRAM_OUTPUT_BUFFER   = sg13g2_buf_4
 export SRAM_OUTPUT_REACH    = 100
