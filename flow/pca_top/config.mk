@@ -175,12 +175,13 @@ export CLOCK_OFFSET_ROUTED_BIAS = 0.10
 # constraints are read again.
 export SKIP_CTS_REPAIR_TIMING = 1
 export SHIFT_SDC              = $(PCA_ROOT)/constraints/pca_top.shift.sdc
-# Setup repair aims 0.40 ns above zero at every stage, because the
+# Setup repair aims 0.55 ns above zero at every stage, because the
 # estimates leave out the capacitance that make measure's slow extraction
 # adds (its corner factor of 1.12 and the fill). With the extraction's
 # resistance the global-route estimate read the FFT's worst endpoints 0.37
-# to 0.50 ns above their slack with fill.
-export SETUP_SLACK_MARGIN     = 0.40
+# to 0.50 ns above their slack with fill, and at 0.40 ns the twiddle path
+# of the partitions' release 1.6 views missed by 0.182 ns.
+export SETUP_SLACK_MARGIN     = 0.55
 # Routing left the top's hold 0.09 ns above the 0.1 ns margin in run R8, so
 # the margin was 0.08 ns, and 0.07 ns since release 1.3. The shift outputs
 # are no longer padded by 0.30 ns: at each corner's own RC their 58 hold
