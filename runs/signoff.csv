@@ -1,19 +1,19 @@
 name,figure,value
 pca_channel,bench_pulse_interval_cycles,320
 pca_channel,bench_result_latency_cycles,88
-pca_channel,cell_area_um2,689002
+pca_channel,cell_area_um2,829253
 pca_channel,core_area_um2,1.47661e+06
 pca_channel,die_area_um2,1.51192e+06
 pca_channel,excepted_endpoints,102
 pca_channel,exceptions,10
-pca_channel,hold_slack_ns,0.10386
+pca_channel,hold_slack_ns,0.101497
 pca_channel,max_delays_ns,10.692
 pca_channel,period_ns,7.692
-pca_channel,power_mw,13.4731
+pca_channel,power_mw,16.1414
 pca_channel,setup_slack_ns,0
-pca_channel,synth_cells,39296
-pca_channel,timed_endpoints,28527
-pca_channel,wire_length_um,1.93858e+06
+pca_channel,synth_cells,48637
+pca_channel,timed_endpoints,32235
+pca_channel,wire_length_um,2.29648e+06
 pca_channel_eco,bench_pulse_interval_cycles,320
 pca_channel_eco,bench_result_latency_cycles,88
 pca_channel_eco,cell_area_um2,605941
