@@ -200,6 +200,7 @@ export FASTROUTE_TCL         = $(PCA_ROOT)/flow/pca_top/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL  = $(PCA_ROOT)/flow/pca_top/pre_grt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PCA_ROOT)/flow/pca_top/post_grt.tcl
 export PORT_REPEATER_LENGTH  = 1000
+export LOAD_REPEATER_LENGTH  = 1500
 export PORT_BUFFER_CELL      = sg13g2_buf_4
 export SRAM_OUTPUT_BUFFER    = sg13g2_buf_4
 export SRAM_OUTPUT_REACH     = 100

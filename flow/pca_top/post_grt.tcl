@@ -79,6 +79,55 @@ foreach bterm [$block getBTerms] {
 }
 puts "REPEATER $direct wires straight into output ports"
 
+# Setup repair can leave a rebuffer far from some of its loads, which no
+# later design repair sees: the scan input of u_axi_regs.axi_rdata[8] sat
+# 2.6 mm from its rebuffer, estimated at 0.82 ns of slew and extracted at
+# 4.24 ns against the 2.507 ns limit (release 1.6, first sign-off). Loads
+# of a top cell farther than LOAD_REPEATER_LENGTH get one repeater a net,
+# halfway to their centre. Partition pins and clocks are left alone.
+set far_loads 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] getType] ne "CORE"} {
+    continue
+  }
+  set from [[$driver getInst] getBBox]
+  set pins {}
+  set x 0.0
+  set y 0.0
+  foreach iterm [$net getITerms] {
+    set load [$iterm getInst]
+    if {[$iterm isOutputSignal] || [[$load getMaster] getType] ne "CORE"} {
+      continue
+    }
+    set to [$load getBBox]
+    set length [expr {double(abs([$from xCenter] - [$to xCenter]) + abs([$from yCenter] - [$to yCenter])) / $dbu}]
+    if {$length >= $::env(LOAD_REPEATER_LENGTH)} {
+      lappend pins [$load getName]/[[$iterm getMTerm] getName]
+      set x [expr {$x + [$to xCenter]}]
+      set y [expr {$y + [$to yCenter]}]
+    }
+  }
+  if {[llength $pins] == 0} {
+    continue
+  }
+  set count [llength $pins]
+  set middle [list [expr {([$from xCenter] + $x / $count) / 2.0 / $dbu}] \
+                   [expr {([$from yCenter] + $y / $count) / 2.0 / $dbu}]]
+  set kept [[$driver getInst] isDoNotTouch]
+  [$driver getInst] setDoNotTouch 0
+  insert_buffer -buffer_cell $::env(PORT_BUFFER_CELL) -load_pins [get_pins $pins] -location $middle \
+    -buffer_name load_repeater_$far_loads -net_name load_repeater_net_$far_loads
+  [$driver getInst] setDoNotTouch $kept
+  puts [format "REPEATER %s: %d loads beyond %.0f um, at %.1f %.1f" [$net getName] $count \
+    $::env(LOAD_REPEATER_LENGTH) {*}$middle]
+  incr far_loads
+}
+puts "REPEATER $far_loads nets with far loads"
+
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repeaters.rpt
