@@ -31,19 +31,19 @@ pca_channel_eco,timed_endpoints,24627
 pca_channel_eco,wire_length_um,1.69957e+06
 pca_top,bench_pulse_interval_cycles,320
 pca_top,bench_result_latency_cycles,88
-pca_top,cell_area_um2,540844
+pca_top,cell_area_um2,540786
 pca_top,core_area_um2,7.99469e+06
 pca_top,die_area_um2,8.22446e+06
 pca_top,excepted_endpoints,54
 pca_top,exceptions,6
-pca_top,hold_slack_ns,0.021905
+pca_top,hold_slack_ns,0.062202
 pca_top,max_delays_ns,6
 pca_top,period_ns,7.692
-pca_top,power_mw,67.3705
+pca_top,power_mw,77.9699
 pca_top,setup_slack_ns,0
 pca_top,synth_cells,28382
 pca_top,timed_endpoints,22898
-pca_top,wire_length_um,2.24058e+06
+pca_top,wire_length_um,2.27118e+06
 pca_top_eco,bench_pulse_interval_cycles,320
 pca_top_eco,bench_result_latency_cycles,88
 pca_top_eco,cell_area_um2,551362
