@@ -1029,7 +1029,7 @@ The items below rest on a model or were not checked in run R22.
   0.042 ns at the top in run R29.
 - ``make measure`` checks the scheduled SRAM clock offsets at the slow
   corner's RC with fill, and ``make measure-nofill`` without it. With
-  sign-off's parasitics every offset of run R34 lies within 0.068 ns of its
+  sign-off's parasitics every offset of run R35 lies within 0.049 ns of its
   plan (the Rectorite-PCA clock skew schedule, section 2.1).
 - The top's own LEF and Liberty views are abstract models and were not
   judged by sign-off. The ``smp_clk`` pin's clock path in the top's

@@ -64,8 +64,8 @@ the flow and timed by sign-off in both modes.
 2.1 Achieved values
 -------------------
 
-The values below are those of release 1.5's layout, built and signed off
-in run R34. ``make skew-report SKEW_RUN=R34`` read the routed databases
+The values below are those of release 1.6's layout, built and signed off
+in run R35. ``make skew-report SKEW_RUN=R35`` read the routed databases
 with sign-off's own parasitics of each corner and the cell libraries that
 sign-off reads, one corner at a time, with propagated clocks, and wrote
 them to ``build/measure/skew/skew.rpt``. *Slow* and *Fast* are the offsets
@@ -79,44 +79,44 @@ report reproduces ``make measure``'s offsets from its SPEF to the
 picosecond before it reads sign-off's parasitics.
 
 The four CT pins of the partition are listed below. The reference is
-1.584 ns at the slow corner and 0.650 ns at the fast one (1.637 ns with
+1.735 ns at the slow corner and 0.716 ns at the fast one (1.778 ns with
 ``make measure``'s SPEF).
 
-.. table:: CT offsets, each partition, run R34
+.. table:: CT offsets, each partition, run R35
 
    ======  ==========  ==========  ==========  ==========  ==========
    Bank    Slow        Error       Measure     No fill     Fast
    ======  ==========  ==========  ==========  ==========  ==========
-   0       0.741 ns    +0.041 ns   0.751 ns    0.721 ns    0.321 ns
-   1       0.652 ns    -0.048 ns   0.677 ns    0.652 ns    0.272 ns
-   2       0.744 ns    +0.044 ns   0.758 ns    0.726 ns    0.322 ns
-   3       0.677 ns    -0.023 ns   0.684 ns    0.661 ns    0.293 ns
+   0       0.749 ns    +0.049 ns   0.762 ns    0.735 ns    0.315 ns
+   1       0.703 ns    +0.003 ns   0.718 ns    0.697 ns    0.296 ns
+   2       0.697 ns    -0.003 ns   0.704 ns    0.684 ns    0.297 ns
+   3       0.655 ns    -0.045 ns   0.629 ns    0.621 ns    0.324 ns
    ======  ==========  ==========  ==========  ==========  ==========
 
-The eight ACC pins of the top are listed below. The reference is 3.082 ns
-at the slow corner and 1.292 ns at the fast one (3.155 ns with ``make
+The eight ACC pins of the top are listed below. The reference is 3.057 ns
+at the slow corner and 1.291 ns at the fast one (3.127 ns with ``make
 measure``'s SPEF).
 
-.. table:: ACC offsets, top, run R34
+.. table:: ACC offsets, top, run R35
 
    ======  ==========  ==========  ==========  ==========  ==========
    Bank    Slow        Error       Measure     No fill     Fast
    ======  ==========  ==========  ==========  ==========  ==========
-   0       0.732 ns    +0.032 ns   0.777 ns    0.699 ns    0.280 ns
-   1       0.768 ns    +0.068 ns   0.827 ns    0.737 ns    0.297 ns
-   2       0.662 ns    -0.038 ns   0.730 ns    0.634 ns    0.252 ns
-   3       0.707 ns    +0.007 ns   0.780 ns    0.677 ns    0.271 ns
-   4       0.685 ns    -0.015 ns   0.753 ns    0.651 ns    0.260 ns
-   5       0.692 ns    -0.008 ns   0.756 ns    0.657 ns    0.264 ns
-   6       0.727 ns    +0.027 ns   0.785 ns    0.693 ns    0.279 ns
-   7       0.694 ns    -0.006 ns   0.764 ns    0.671 ns    0.259 ns
+   0       0.659 ns    -0.041 ns   0.715 ns    0.651 ns    0.256 ns
+   1       0.657 ns    -0.043 ns   0.715 ns    0.647 ns    0.256 ns
+   2       0.661 ns    -0.039 ns   0.722 ns    0.649 ns    0.259 ns
+   3       0.678 ns    -0.022 ns   0.743 ns    0.665 ns    0.265 ns
+   4       0.683 ns    -0.017 ns   0.750 ns    0.671 ns    0.266 ns
+   5       0.669 ns    -0.031 ns   0.733 ns    0.654 ns    0.263 ns
+   6       0.681 ns    -0.019 ns   0.743 ns    0.672 ns    0.265 ns
+   7       0.688 ns    -0.012 ns   0.761 ns    0.683 ns    0.256 ns
    ======  ==========  ==========  ==========  ==========  ==========
 
 Every CT and ACC pin meets its plan within 0.15 ns at the slow corner
 with all three sets of parasitics, and no pin comes near the 1.2 ns limit.
-The largest error is +0.127 ns, on ACC bank 1 with the fill counted. The
-plan holds at the slow corner only. At the fast corner the same cells give
-0.272 to 0.322 ns (CT) and 0.252 to 0.297 ns (ACC), because the
+The largest error is -0.079 ns, on CT bank 3 without the fill. The plan
+holds at the slow corner only. At the fast corner the same cells give
+0.296 to 0.324 ns (CT) and 0.256 to 0.266 ns (ACC), because the
 registers' own tree is faster there too.
 
 2.2 Hold cost at the fast corner
