@@ -120,4 +120,11 @@ Hold, overflow and DRC counts appear once routing is part of the flow.
                       whole sign-off,
                       release bars,
                       release 1.5
+   R35   ``f0ffdf1``  clean rebuild,        channel  0.000     0.000     0.101   0         0     0.829 cells
+                      whole sign-off,
+                      release bar,
+                      candidate 1.6
+   R35   ``27678f7``  top rebuilt, release  top      0.000     0.000     0.062   0         2     0.541 cells
+                      bar fails global
+                      M2 and M3 density
    ====  ===========  ====================  =======  ========  ========  ======  ========  ====  ===========

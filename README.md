@@ -12,7 +12,7 @@ behind AXI4-Lite.
 
 <img src="doc/images/pca_top_routed.png" alt="Routed top level" width="300">
 
-*The routed top of release 1.5 (run R34): the four channel partitions in
+*The routed top of release 1.6 (run R35): the four channel partitions in
 one column, the accumulator SRAMs at the east edge, the AXI and result
 ports on the north and east.*
 
@@ -35,85 +35,81 @@ empty folder and run `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release`.
 The thread count is part of the recipe, because the layout repeats exactly
 only at a fixed count.
 
-**Release 1.5.** Release 1.5 (flow of `ee1513e`) mends five faults of
-release 1.4's function and keeps its outline and every pin. A window equal
-to the one that loaded the reference is now estimated at lag 8, fraction 0
-and zero phase (the correlation covers the reference's span, samples 8 to
-39, the lag power is taken at full precision with lag 8 winning ties, and
-zero phase bypasses the rotator), so identical windows give identical
-gates in every pulse of a CPI at every ALPHA and for any window content.
-Each channel has three window buffers, so windows whose starts are at
-least one slot apart are all accepted whatever their gaps. Every reset is
-asserted on an edge of its own clock, so no output changes between edges
-and no register of a running domain samples one being cleared, except the
-AXI outputs, which the AXI reset clears at once as the AXI specification
-asks. The corner-turn ignores a release while `cpi_ready` is low, as the
-interface says. Each fault has a testbench run or phase that fails on
-release 1.4's RTL (tb/README.rst, sections 3.4 to 3.7 and 8). The scheduled
-offsets are now measured at the slow corner's RC, and the ACC offset cells
-are resized on the routed top, which took bank 7 from 0.526 ns at sign-off
-(release 1.4) into the plan.
+**Release 1.6 candidate.** The candidate (flow of `27678f7`, run R35)
+mends the estimate of delayed pulses and the top's setup at the slow
+corner, and keeps release 1.5's outline and every pin. The correlator now
+takes the whole 48-sample window, the peak lag is the lag of the largest
+power over the energy of its 32 samples (lag 8 winning ties), and the
+parabolic fraction takes the two neighbours restricted to the peak's
+samples (specification 3.4 and 3.5). A pulse equal to the reference's
+source delayed by -8 to 8 samples within the window is found at its lag
+with a zero fraction and realigned onto the reference exactly, and
+identical windows still give identical gates at every ALPHA and for any
+content. Partition bench run `delays` shows it for 51 cases and fails on
+release 1.5's RTL in 32 of them (tb/README.rst, section 8.1), and run
+`steady` adds exact lag ties (case `steady_c`). The peak search costs
+about 140,000 um2 of cells in each partition, which stays in its frozen
+outline at 77.3% utilization. The top's wire estimates take the
+extraction's resistance, its setup repair aims 0.55 ns above zero and
+long loads get a repeater, and the routed partition gets a scripted setup
+ECO, so both levels meet setup at the slow corner's RC with and without
+fill in the project's own timing.
 
-Release 1.5 is signed off at both levels. Run R34 (`make signoff
-NUM_CORES=8 SIGNOFF_FLAGS=--record` from a clean clone of `362f70b`, whose
-flow, RTL, constraints and sign-off configuration are those of `ee1513e`)
-gave SIGNOFF PASS for the partition (29 checks) and the top (30 checks),
-and the release bars passed at both levels (30 and 31 checks). Both final
-DEFs equal those of runs R32 (partition) and R33 (top) byte for byte. Since
-release 1.4 the top's fill keeps 2 um from the SRAMs (the kit's global
-Metal2 density was 34.78% with 10 um) and a partition's abstract port is
-the first 2 um of its pin wire (the top's global route had overflowed at
-`scan_out[5]`). The records are in
-[runs/r31_r33_release_1_5.rst](runs/r31_r33_release_1_5.rst), with the
-project's measurements, some of which miss (open, below).
+The candidate is not released. In run R35 (a clean clone of `27678f7`),
+the partition gave SIGNOFF PASS (28 checks, with `--record`) and passed its
+release bar (SIGNOFF PASS, 30 checks). The top's release bar passed 30
+checks and failed one, DRC: the kit's global Metal2 and Metal3 densities
+are 33.19% and 34.73% against the 35% minimum, because the partitions,
+with more of their rows in cells, take less fill (`signoff/pending`).
+Release 1.5 remains the released block. The records are in
+[runs/r35_release_1_6.rst](runs/r35_release_1_6.rst).
 
-The table below compares release 1.4 with release 1.5.
+The table below compares release 1.5 with the release 1.6 candidate.
 
-| Figure | Release 1.4 (R29) | Release 1.5 (R34) |
+| Figure | Release 1.5 (R34) | Candidate 1.6 (R35) |
 |---|---|---|
-| Partition standard-cell area | 605,940 um2 | 689,002 um2 |
-| Partition utilization, routed, fixed outline | 62.8% | 67.8% |
-| Partition sign-off hold | +0.093 ns | +0.104 ns |
-| Top sign-off hold | +0.076 ns | +0.022 ns |
-| Top hold cells, share | 1.49% | 1.99% |
-| Flat hold, fast corner, with / without fill | +0.065 / +0.057 ns | +0.017 / +0.001 ns |
-| Flat setup, slow corner, with / without fill | -0.095 / 0.000 ns | -0.311 / -0.138 ns |
-| ACC offsets, slow corner RC, with / without fill | 0.620 to 0.831 / 0.560 to 0.769 ns (R30) | 0.730 to 0.827 / 0.634 to 0.737 ns |
-| Power, typical, workload, partition | 12.73 mW | 13.47 mW |
-| Power, typical, workload, top | 64.39 mW | 67.37 mW |
+| Partition standard-cell area | 689,002 um2 | 829,253 um2 |
+| Partition utilization, routed, fixed outline | 67.8% | 77.3% |
+| Partition sign-off hold | +0.104 ns | +0.101 ns |
+| Top sign-off hold | +0.022 ns | +0.062 ns |
+| Top hold cells, share | 1.99% | 1.62% |
+| Flat hold, fast corner, with / without fill | +0.017 / +0.001 ns | +0.027 / +0.019 ns |
+| Flip-flop setup, slow corner, with / without fill, top | -0.311 / -0.138 ns | +0.108 / +0.253 ns |
+| Flip-flop setup, slow corner, with / without fill, partition | +0.024 / +0.138 ns | +0.166 / +0.244 ns |
+| ACC offsets, slow corner RC, with / without fill | 0.730 to 0.827 / 0.634 to 0.737 ns | 0.715 to 0.761 / 0.647 to 0.683 ns |
+| Power, typical, workload, partition | 13.47 mW | 16.14 mW |
+| Power, typical, workload, top | 67.37 mW | 77.97 mW |
 
-The specification's targets stand against release 1.5's figures below
+The specification's targets stand against the candidate's figures below
 (slow corner unless named; "own script" marks the project's measurements).
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Pulse interval (bench) | 320 cycles | 320 cycles at LANES = 2 | R34 | met |
-| Result latency, last column read to east port | 90 cycles | 88 cycles (bench bound) | R34 | met |
-| Setup and hold, partition, both modes and corners | 0 ns | setup 0.000, hold +0.104 ns | R34 | met |
-| Setup and hold, top (partition views) | 0 ns | setup 0.000, hold +0.022 ns | R34 | met |
-| Flip-flop setup, slow corner's RC with fill | 0 ns | +0.024 ns partition, -0.311 ns top | R34 | open (own script) |
-| Flat hold, fast corner, with and without fill | +0.011 ns | +0.017 and +0.001 ns | R34 | open (own script) |
-| `core_clk` insertion delay | 5.1 ns | 3.454 ns flat | R34 | met (own script) |
-| Skew outside scheduled offsets | 0.6 ns | 0.237 ns flat | R34 | met (own script) |
-| Partition clock pins, spread | 0.15 ns | 0.013 ns | R34 | met (own script) |
-| Offsets CT and ACC, slow corner | 0.7 ns, within 0.15 | CT 0.652 to 0.758 ns, ACC 0.634 to 0.827 ns | R34 | met (own script) |
-| Hold buffers | 2% of cell area | 0.31% partition, 1.99% top | R34 | met (own script) |
-| Utilization, partition and top | 62% and 60% at least | 67.8% and 60.2% | R34 | met (own script) |
-| Die area, goal | 1.62 mm2 partition, 8.8 mm2 top | 1.512 and 8.224 mm2 | R34 | met |
-| Die area, size estimate of the requirements | 7.0 mm2 | 8.224 mm2 | R34 | open, pending |
-| Static IR drop, each level | 1.5% | 0.077% partition, 0.566% top | R34 | met |
-| DRC and LVS, both levels | clean | clean at both levels | R34 | met |
-| Coverage, lines and branches | 90% | 100% and 99.70% partition, 100% and 99.65% top | R34 | met |
-| Mutants caught | 85% of all, 70% of control | 90% and 95% partition, 86.7% and 90% top | R34 | met |
-| Whole sign-off | SIGNOFF PASS | PASS at both levels (29 and 30 checks), release bars (30 and 31) | R34 | met |
+| Pulse interval (bench) | 320 cycles | 320 cycles at LANES = 2 | R35 | met |
+| Result latency, last column read to east port | 90 cycles | 88 cycles (bench bound) | R35 | met |
+| Setup and hold, partition, both modes and corners | 0 ns | setup 0.000, hold +0.101 ns | R35 | met |
+| Setup and hold, top (partition views) | 0 ns | setup 0.000, hold +0.062 ns | R35 | met |
+| Flip-flop setup, slow corner's RC with fill | 0 ns | +0.166 ns partition, +0.108 ns top | R35 | met (own script) |
+| Flat hold, fast corner, with and without fill | +0.011 ns | +0.027 and +0.019 ns | R35 | met (own script) |
+| `core_clk` insertion delay | 5.1 ns | 3.558 ns flat | R35 | met (own script) |
+| Skew outside scheduled offsets | 0.6 ns | 0.321 ns flat | R35 | met (own script) |
+| Offsets CT and ACC, slow corner | 0.7 ns, within 0.15 | CT 0.621 to 0.762 ns, ACC 0.647 to 0.761 ns | R35 | met (own script) |
+| Hold buffers | 2% of cell area | 0.34% partition, 1.62% top | R35 | met (own script) |
+| Utilization, partition and top | 62% and 60% at least | 77.3% and 60.2% | R35 | met (own script); partition 75.1% in the floorplan check against 62% +- 8, pending |
+| Die area, goal | 1.62 mm2 partition, 8.8 mm2 top | 1.512 and 8.224 mm2 | R35 | met |
+| Die area, size estimate of the requirements | 7.0 mm2 | 8.224 mm2 | R35 | open, pending |
+| Static IR drop, each level | 1.5% | 0.062% partition, 0.349% top | R35 | met |
+| DRC and LVS, both levels | clean | LVS clean at both levels; DRC clean in the partition, global Metal2 and Metal3 density 33.19% and 34.73% (35% minimum) at the top | R35 | open, pending |
+| Coverage, lines and branches | 90% | 100% and 99.50% partition, 100% and 99.53% top | R35 | met |
+| Mutants caught | 85% of all, 70% of control | 86.7% and 95% partition, 86.7% and 100% top | R35 | met |
+| Whole sign-off | SIGNOFF PASS | partition PASS and release bar; top release bar fails DRC alone | R35 | open |
 
-Release 1.5 is rebuilt from its flow commit `ee1513e`, release 1.4 from
-`0e3a4ae`, release 1.3 from `df7b604`, release 1.2 from `ea27d0f` and release 1.1 from `6963d9b`: clone
-the repository, `git checkout` the commit, link `build/` to an empty folder
-and run `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`. The ECO
-rehearsal's patch (`eco/rehearsal.patch`, `make eco-rehearsal`) last ran on
-release 1.4's databases at commit `ab1903e` (run R28) and was not run on
-release 1.5's.
+Release 1.5 is rebuilt from its flow commit `ee1513e`, release 1.4 from `0e3a4ae`, release 1.3 from `df7b604`, release
+1.2 from `ea27d0f` and release 1.1 from `6963d9b`: clone the repository,
+`git checkout` the commit, link `build/` to an empty folder and run `make
+signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`. The ECO rehearsal's patch
+(`eco/rehearsal.patch`, `make eco-rehearsal`) last ran on release 1.4's
+databases at commit `ab1903e` (run R28) and was not run on later layouts.
 
 **Open.**
 - The die: 8.225 mm2 against the 7.0 mm2 of the requirements' size
@@ -122,32 +118,23 @@ release 1.5's.
   0.32 mm2 at the top, and the strip rule sets the top's width, so the
   outline is not expected at fixed function (`signoff/pending`,
   specification 9.4).
-- The estimate sees only the reference's span, so a pulse of flat
-  envelope that fills samples 8 to 39 and is delayed by 1 to 8 samples is
-  estimated at half a sample (review finding RF-1, specification 3.4). No
-  rule of this form can both keep the reference of identical windows
-  fixed for any content and see energy delayed out of the span. No project
-  test covers it.
-- The top's FFT twiddle path (`u_fft.u_twiddle2.rounded_im[18]`) reads
-  -0.311 ns at the slow corner's RC with fill and -0.138 ns without, in
-  the project's flat timing, while sign-off passes the top
-  (run R34, `signoff/pending`). Release 1.4 read -0.042 and +0.132 ns on
-  the same path. `make setup-trace` on R34's layout (R33's, byte for byte) parts the difference
-  from sign-off into two causes of about 0.30 ns each: the kit's cell
-  library (revision 0.1.4), which the flow and `make measure` read, against
-  the flow platform's copy (revision 0.1.3), which sign-off reads; and
-  `make measure`'s extraction at the slow corner's RC, fill kept, against
-  sign-off's parasitics. With both the path reads -0.311 ns, with one
-  -0.002 or -0.007 ns, and with neither +0.295 ns.
-- Flat hold at the fast corner without fill reads +0.001 ns (a scan input
-  of `u_accum.sum_register[26]` from spare flip-flop `spare_04`) against
-  the +0.011 ns floor. With fill it passes (+0.017 ns).
-- The top's hold cells take 1.99% of its cell area (922 cells), within the
-  2% limit but above release 1.4's target of 1.8% (release 1.4: 1.49%).
-  `make hold-classes HOLD_RUN=R34` finds 771 of them (8,643.8 um2, 1.60%)
-  surplus in every view and mode, most on the sample inputs to the
-  partitions and on the partitions' outputs; the released layout keeps
-  them.
+- The top's global Metal2 and Metal3 densities (33.19% and 34.73%
+  against 35%) fail the top's DRC, so the candidate is not released.
+  Denser Metal2 and Metal3 fill in the partitions and a 2 um SRAM halo
+  raised the fill by about 208,000 and 258,000 um2 (about 35.7% and 37.9%
+  by the fill reports), but the partitions' new timing views placed the
+  top again, whose twiddle path then missed setup by 0.21 to 0.34 ns with
+  fill, and a setup ECO on the routed top did not close it. That work is
+  not in the tree.
+- The partition's floorplan check reads 75.1% utilization against the
+  specified 62% (plus or minus 8 points) in the frozen outline
+  (`signoff/pending`).
+- Flat hold at the fast corner without fill reads +0.019 ns on `smp_clk`
+  and +0.036 ns on `core_clk`, above the +0.011 ns floor but below release
+  1.4's +0.057 ns.
+- The top's setup margin of 0.55 ns covers the largest gap seen between
+  the global-route estimate and the routed extraction with fill (0.50 ns
+  on the FFT). The gap follows placement, so a new netlist can need more.
 - Sign-off's extraction leaves fill out, so the top's sign-off reads the
   partition's views extracted without fill, while the flow and
   `make measure` count it.
