@@ -64,8 +64,8 @@ the flow and timed by sign-off in both modes.
 2.1 Achieved values
 -------------------
 
-The values below are those of release 1.6's layout, built and signed off
-in run R35. ``make skew-report SKEW_RUN=R35`` read the routed databases
+The values below are those of the release 1.6 candidate's layout, run
+R35. ``make skew-report SKEW_RUN=R35`` read the routed databases
 with sign-off's own parasitics of each corner and the cell libraries that
 sign-off reads, one corner at a time, with propagated clocks, and wrote
 them to ``build/measure/skew/skew.rpt``. *Slow* and *Fast* are the offsets
