@@ -12,7 +12,7 @@ behind AXI4-Lite.
 
 <img src="doc/images/pca_top_routed.png" alt="Routed top level" width="300">
 
-*The routed top of release 1.6 (run R35): the four channel partitions in
+*The routed top of the release 1.6 candidate (run R35): the four channel partitions in
 one column, the accumulator SRAMs at the east edge, the AXI and result
 ports on the north and east.*
 
@@ -55,7 +55,8 @@ long loads get a repeater, and the routed partition gets a scripted setup
 ECO, so both levels meet setup at the slow corner's RC with and without
 fill in the project's own timing.
 
-The candidate is not released. In run R35 (a clean clone of `27678f7`),
+The candidate is not released. In run R35 (a clean clone, at `f0ffdf1`
+for the partition and at `27678f7` for the top, whose flow alone changed),
 the partition gave SIGNOFF PASS (28 checks, with `--record`) and passed its
 release bar (SIGNOFF PASS, 30 checks). The top's release bar passed 30
 checks and failed one, DRC: the kit's global Metal2 and Metal3 densities
