@@ -36,16 +36,20 @@ SDC_DIR ?= $(ROOT)/constraints
 SDC_pca_channel = $(SDC_DIR)/pca_channel.func.sdc
 SDC_pca_top     = $(SDC_DIR)/pca_top.func.sdc
 
-# Views of the placed partition that the top reads
+# Views of the routed partition. The top is placed, clocked and routed
+# against the plan views, those of the partition with its plan fill, and
+# finished, measured and signed off with the release views (flow/fill.mk).
 PARTITION       = $(BUILD)/pca_channel
 PARTITION_VIEWS = $(PARTITION)/pca_channel.lef $(PARTITION)/pca_channel_slow.lib \
                   $(PARTITION)/pca_channel_fast.lib $(PARTITION)/pca_channel_typ.lib
+PARTITION_PLAN  = $(PARTITION)/plan
+PLAN_VIEWS      = $(patsubst $(PARTITION)/%,$(PARTITION_PLAN)/%,$(PARTITION_VIEWS))
 
 VIEWS_pca_channel =
-VIEWS_pca_top     = $(PARTITION_VIEWS)
+VIEWS_pca_top     = $(PLAN_VIEWS)
 
 LIBS_pca_channel = $(KIT_LIB) $(SRAM_LIB)
-LIBS_pca_top     = $(KIT_LIB) $(SRAM_LIB) $(PARTITION)/pca_channel_slow.lib
+LIBS_pca_top     = $(KIT_LIB) $(SRAM_LIB) $(PARTITION_PLAN)/pca_channel_slow.lib
 
 CORNER_slow      = slow_1p08V_125C
 CORNER_fast      = fast_1p32V_m40C
@@ -208,7 +212,7 @@ $(ROOT)/doc/images/%_placed.png: $(BUILD)/%/image.stamp
 # The routed top for the README, small enough to open with the page
 ROUTED_DRAW_WIDTH = 1200
 
-$(BUILD)/pca_top/image_routed.stamp: FORCE $(BUILD)/pca_top/final.def $(VIEWS_pca_top)
+$(BUILD)/pca_top/image_routed.stamp: FORCE $(BUILD)/pca_top/final.def $(PARTITION_VIEWS)
 	@$(STAMP) $@ $(IMAGE_VALUES) DRAW_WIDTH=$(ROUTED_DRAW_WIDTH) \
 	  -- $(BUILD)/pca_top/final.def $(IMAGE_LEFS_pca_top) $(ROOT)/flow/draw_layout.tcl $(ROOT)/tools/flow.mk
 

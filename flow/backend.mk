@@ -43,13 +43,13 @@ ABSTRACT_INPUTS = $(PARTITION)/final.odb $(ROOT)/flow/write_views.tcl $(PIN_PORT
 CORNER_LIBS = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(CORNER_$(1)).lib \
               $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_$(SRAM_CORNER_$(1)).lib
 
-# $(call report_clocks,STAGE,ROUTED)
+# $(call report_clocks,STAGE,ROUTED[,DB,FOLDER])
 define report_clocks
-$(call pnr_script,$(ROOT)/flow/report_clocks.tcl,REPORT_DB=$(PARTITION)/$(1).odb \
+$(call pnr_script,$(ROOT)/flow/report_clocks.tcl,REPORT_DB=$(or $(3),$(PARTITION)/$(1).odb) \
   REPORT_SDC=$(SDC_pca_channel) REPORT_ROUTED=$(2) REPORT_CLOCKS="core_clk smp_clk" \
   REPORT_CORNERS="slow fast" REPORT_LIBS_SLOW="$(call CORNER_LIBS,slow)" \
   REPORT_LIBS_FAST="$(call CORNER_LIBS,fast)" REPORT_OFFSETS=$(PARTITION)/clock_offsets.txt \
-  REPORT_FILE=$(PARTITION)/$(1)_clocks.rpt)
+  REPORT_FILE=$(or $(4),$(PARTITION))/$(1)_clocks.rpt)
 endef
 
 # ----------------------------------------------------------------------------
@@ -152,10 +152,10 @@ python3 -B $(ROOT)/flow/abstract_pins.py --lef $(2) --pin-wires $(3)/pin_wires.t
 python3 $(ROOT)/flow/check_abstract.py --lef $(4) --tech $(ROUTER_TECH_LEF)
 endef
 
-# $(call write_abstract,FOLDER,LEF)
+# $(call write_abstract,FOLDER,LEF[,DB])
 define write_abstract
-$(call pnr_script,$(ROOT)/flow/write_views.tcl,VIEW_DB=$(1)/final.odb VIEW_LEF=$(1)/abstract_raw.lef)
-$(call pin_ports,PIN_WIRES_DB=$(1)/final.odb,$(1)/abstract_raw.lef,$(1),$(2))
+$(call pnr_script,$(ROOT)/flow/write_views.tcl,VIEW_DB=$(or $(3),$(1)/final.odb) VIEW_LEF=$(1)/abstract_raw.lef)
+$(call pin_ports,PIN_WIRES_DB=$(or $(3),$(1)/final.odb),$(1)/abstract_raw.lef,$(1),$(2))
 endef
 
 # The top reads the routed partition. Each corner's view is written in a
@@ -198,3 +198,42 @@ $(SIGNOFF_VIEW_FILES): $(SIGNOFF_VIEWS)/pca_channel_%.lib: $(SIGNOFF_VIEWS)/view
 	$(call pnr_script,$(ROOT)/flow/timing_view.tcl,FILL_EXTRACTION=remove VIEW_DB=$(PARTITION)/final.odb \
 	  VIEW_SDC=$(SDC_pca_channel) VIEW_NAME=pca_channel_$* VIEW_LIB=$@ \
 	  VIEW_LIBS="$(call CORNER_LIBS,$*)" $(call corner_rc,$*))
+
+# ----------------------------------------------------------------------------
+# Plan views
+# ----------------------------------------------------------------------------
+
+# Views of the partition with its plan fill (flow/fill.mk), which the top
+# is placed, clocked and routed against. They are written as the release
+# views are, from the filled database, which gives the same views as the
+# finished one.
+PLAN_VIEW_STAMPS = $(addprefix $(PARTITION_PLAN)/view_,$(addsuffix .stamp,slow typ fast))
+PLAN_VIEW_FILES  = $(addprefix $(PARTITION_PLAN)/pca_channel_,$(addsuffix .lib,slow typ fast))
+
+.PHONY: plan-pca_channel
+plan-pca_channel: $(PLAN_VIEWS) $(PARTITION_PLAN)/final_clocks.rpt ;
+
+$(PARTITION_PLAN)/abstract.stamp: FORCE $(PARTITION_PLAN)/fill.odb
+	@$(STAMP) $@ $(PNR_VALUES) PIN_PORT_REACH=$(PIN_PORT_REACH) \
+	  -- $(PARTITION_PLAN)/fill.odb $(ROOT)/flow/write_views.tcl $(PIN_PORT_FILES) $(PNR_FILES)
+
+$(PARTITION_PLAN)/pca_channel.lef: $(PARTITION_PLAN)/abstract.stamp
+	$(call write_abstract,$(PARTITION_PLAN),$@,$(PARTITION_PLAN)/fill.odb)
+
+$(PLAN_VIEW_STAMPS): $(PARTITION_PLAN)/view_%.stamp: FORCE $(PARTITION_PLAN)/fill.odb
+	@$(STAMP) $@ $(PNR_VALUES) CORNER=$* $(call corner_rc,$*) \
+	  -- $(PARTITION_PLAN)/fill.odb $(SDC_pca_channel) $(ROOT)/flow/timing_view.tcl $(ROOT)/flow/fill_extraction.tcl \
+	  $(ROOT)/flow/corner_rc.tcl $(RC_RULES_$*) $(call CORNER_LIBS,$*) $(PNR_FILES)
+
+$(PLAN_VIEW_FILES): $(PARTITION_PLAN)/pca_channel_%.lib: $(PARTITION_PLAN)/view_%.stamp
+	$(call pnr_script,$(ROOT)/flow/timing_view.tcl,VIEW_DB=$(PARTITION_PLAN)/fill.odb \
+	  VIEW_SDC=$(SDC_pca_channel) VIEW_NAME=pca_channel_$* VIEW_LIB=$@ \
+	  VIEW_LIBS="$(call CORNER_LIBS,$*)" $(call corner_rc,$*))
+
+$(PARTITION_PLAN)/clocks.stamp: FORCE $(PARTITION_PLAN)/fill.odb
+	@$(STAMP) $@ $(PNR_VALUES) -- $(PARTITION_PLAN)/fill.odb $(PARTITION)/clock_offsets.txt $(SDC_pca_channel) \
+	  $(addprefix $(ROOT)/flow/,report_clocks.tcl pin_arrival.tcl fill_extraction.tcl) \
+	  $(call CORNER_LIBS,slow) $(call CORNER_LIBS,fast) $(PNR_FILES)
+
+$(PARTITION_PLAN)/final_clocks.rpt: $(PARTITION_PLAN)/clocks.stamp
+	$(call report_clocks,final,1,$(PARTITION_PLAN)/fill.odb,$(PARTITION_PLAN))

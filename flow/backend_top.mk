@@ -17,8 +17,10 @@ TOP_BACKEND_SCRIPTS = $(ROOT)/flow/backend_top.mk \
                         clock_schedule.tcl pre_grt.tcl post_grt.tcl post_drt.tcl)
 SIDE_SCRIPTS += $(TOP_BACKEND_SCRIPTS)
 
-# The partition enters through its views, its clock report and its layout.
-TOP_PARTITION = $(PARTITION_VIEWS) $(PARTITION)/final_clocks.rpt
+# The partition enters through its views, its clock report and its layout:
+# those with the plan fill up to routing, as released from the fill on.
+TOP_PARTITION         = $(PLAN_VIEWS) $(PARTITION_PLAN)/final_clocks.rpt
+TOP_PARTITION_RELEASE = $(PARTITION_VIEWS) $(PARTITION)/final_clocks.rpt $(PARTITION)/final.gds
 
 TOP_CTS_INPUTS    = $(TOP)/placed.odb $(TOP)/placed.sdc $(SDC_pca_top) $(SDC_DIR)/pca_top.shift.sdc \
                     $(addprefix $(ROOT)/flow/pca_top/,pre_cts.tcl post_cts.tcl clock_trunk.tcl \
@@ -34,17 +36,17 @@ TOP_FINISH_INPUTS = $(TOP)/fill.odb $(TOP)/route.sdc \
                     $(addprefix $(ROOT)/flow/,check_grid.tcl check_gds.py report_clocks.tcl pin_arrival.tcl \
                       fill_extraction.tcl device_fill.py fill.mk) \
                     $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
-                    $(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds $(PARTITION)/final.gds \
+                    $(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds \
                     $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
-                    $(TOP_PARTITION) $(TOP_CONFIG) $(KIT_VIEWS) $(PNR_FILES)
+                    $(TOP_PARTITION_RELEASE) $(TOP_CONFIG) $(KIT_VIEWS) $(PNR_FILES)
 
-# $(call report_top_clocks,STAGE,ROUTED)
+# $(call report_top_clocks,STAGE,ROUTED,VIEWS)
 define report_top_clocks
 $(call pnr_script,$(ROOT)/flow/report_clocks.tcl,REPORT_DB=$(TOP)/$(1).odb \
   REPORT_SDC=$(SDC_pca_top) REPORT_ROUTED=$(2) REPORT_CLOCKS="core_clk cfg_clk" \
   REPORT_CORNERS="slow fast" \
-  REPORT_LIBS_SLOW="$(call CORNER_LIBS,slow) $(PARTITION)/pca_channel_slow.lib" \
-  REPORT_LIBS_FAST="$(call CORNER_LIBS,fast) $(PARTITION)/pca_channel_fast.lib" \
+  REPORT_LIBS_SLOW="$(call CORNER_LIBS,slow) $(3)/pca_channel_slow.lib" \
+  REPORT_LIBS_FAST="$(call CORNER_LIBS,fast) $(3)/pca_channel_fast.lib" \
   REPORT_OFFSETS=$(TOP)/clock_offsets.txt REPORT_FILE=$(TOP)/$(1)_clocks.rpt)
 endef
 
@@ -73,7 +75,7 @@ $(TOP)/cts.def: $(TOP)/cts.stamp
 	cp $(TOP_RESULTS)/4_cts.odb $(TOP)/cts.odb
 	cp $(TOP_RESULTS)/4_cts.sdc $(TOP)/cts.sdc
 	$(call pnr_script,$(ROOT)/flow/write_views.tcl,VIEW_DB=$(TOP)/cts.odb VIEW_DEF=$@)
-	$(call report_top_clocks,cts,0)
+	$(call report_top_clocks,cts,0,$(PARTITION_PLAN))
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -108,6 +110,7 @@ $(TOP)/route.def: $(TOP)/route.stamp
 $(TOP)/final.stamp: FORCE $(TOP)/fill.odb
 	@$(STAMP) $@ $(PNR_VALUES) $(GDS_VALUES) -- $(TOP_FINISH_INPUTS)
 
+$(TOP)/final.def: private export PARTITION_DIR = $(PARTITION)
 $(TOP)/final.def: $(TOP)/final.stamp
 	rm -f $(TOP_RESULTS)/6_* $(TOP_LOGS)/6_*
 	cp $(TOP)/fill.odb $(TOP_RESULTS)/5_route.odb
@@ -121,7 +124,7 @@ $(TOP)/final.def: $(TOP)/final.stamp
 	$(call device_fill,$(TOP_RESULTS)/6_final.gds,$(TOP)/final.gds,pca_top)
 	$(call pnr_script,$(ROOT)/flow/check_grid.tcl,GRID_DB=$(TOP)/final.odb GRID_NETS="VDD VSS" \
 	  GRID_REPORT_DIR=$(TOP))
-	$(call report_top_clocks,final,1)
+	$(call report_top_clocks,final,1,$(PARTITION))
 	cp $(TOP_RESULTS)/6_final.def $@
 
 $(TOP)/final.v $(TOP)/final.gds $(TOP)/final.odb: $(TOP)/final.def ;

@@ -5,13 +5,15 @@
 export DESIGN_NAME     = pca_top
 export DESIGN_NICKNAME = pca_top
 
-PARTITION_VIEWS     = $(PCA_BUILD_ROOT)/pca_channel
-PARTITION_SLOW_LIBS = $(PARTITION_VIEWS)/pca_channel_slow.lib
-PARTITION_FAST_LIBS = $(PARTITION_VIEWS)/pca_channel_fast.lib
+# The partition's plan views up to routing, its release views from the
+# finish on, where flow/backend_top.mk sets PARTITION_DIR.
+PARTITION_DIR      ?= $(PCA_BUILD_ROOT)/pca_channel/plan
+PARTITION_SLOW_LIBS = $(PARTITION_DIR)/pca_channel_slow.lib
+PARTITION_FAST_LIBS = $(PARTITION_DIR)/pca_channel_fast.lib
 
 include $(PCA_ROOT)/flow/common.mk
 
-export ADDITIONAL_LEFS    += $(PARTITION_VIEWS)/pca_channel.lef
+export ADDITIONAL_LEFS    += $(PARTITION_DIR)/pca_channel.lef
 export SDC_FILE            = $(PCA_SDC)
 export SYNTH_NETLIST_FILES = $(PCA_BUILD)/synth.v
 
@@ -140,7 +142,7 @@ export TRUNK_PIN_SPREAD   = 0.15
 
 # Mean register arrival behind the partition's clock pin at the slow
 # corner, from the routed partition's clock report
-export PARTITION_CLOCK_REPORT = $(PARTITION_VIEWS)/final_clocks.rpt
+export PARTITION_CLOCK_REPORT = $(PARTITION_DIR)/final_clocks.rpt
 
 # The top's registers of core_clk and cfg_clk are delayed at their roots
 # to the partitions' register mean. Delay cells are tried from the longest.
@@ -229,7 +231,7 @@ export CLOCK_OFFSET_ROUTED_SLEW      = 0.50
 # ----------------------------------------------------------------------------
 
 # The partition's layout is merged with the kit's and the SRAM's.
-export ADDITIONAL_GDS += $(PARTITION_VIEWS)/final.gds
+export ADDITIONAL_GDS += $(PCA_BUILD_ROOT)/pca_channel/final.gds
 
 # Decap cells break rule M1.b, so the rows get plain fill only.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
