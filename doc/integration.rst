@@ -635,12 +635,14 @@ top cell, in the databases from which the views are made and in the
 shipped GDS. The partition fills Metal1 to TopMetal1 over its own area. The
 top fills its own area on every metal layer, and fills TopMetal2 over the
 whole die between its straps, the partitions included, because TopMetal2 is
-the top's alone. Fill on Metal1 to Metal5 is made of rectangles from 1 to
-5 um and keeps 0.5 um from other metal. Fill on TopMetal1 and TopMetal2 is
-made of 10 x 5 and 5 x 5 um rectangles and keeps 3 um. Fill stays 2 um
-inside the die's edge. It is kept out of the regions below:
+the top's alone. Fill on Metal1, Metal4 and Metal5 is made of rectangles
+from 1 to 5 um and keeps 0.5 um from other metal. Fill on Metal2 and
+Metal3 is made of squares from 1 to 5 um and bars of 5 x 1 um, and keeps
+0.42 um from other metal. Fill on TopMetal1 and TopMetal2 is made of 10 x
+5 and 5 x 5 um rectangles and keeps 3 um. Fill stays 2 um inside the
+die's edge. It is kept out of the regions below:
 
-- every SRAM with a 10 um halo
+- every SRAM with a 2 um halo
 - 10 um around every signal pin at the edges
 - Metal1 and Metal2 of each spare group and 2 um around it, so that a
   metal-only change can reach the spare cells
@@ -655,51 +657,52 @@ of the block's outline on every layer.
 
 Sign-off of the top ran the kit's density rules on the merged GDS, the
 partitions and SRAMs included, and every rule passed. The table below gives
-each layer's density over the whole die from that report, with the rule's
-minimum and maximum for the whole die. Beside it stand the lowest and
-highest coverage of the 40 windows of 800 x 800 um, stepped by 400 um over
-the die, from the project's own density script on the same GDS. For such
-windows the kit's rules require 25% to 65% on Activ and 25% to 75% on
+each layer's density over the whole die from the project's own density
+script on the same GDS, which agrees with the kit's density deck to the
+hundredth of a point on Metal2 and Metal3, with the rule's minimum and
+maximum for the whole die. Beside it stand the lowest and highest coverage
+of the 40 windows of 800 x 800 um, stepped by 400 um over the die. For
+such windows the kit's rules require 25% to 65% on Activ and 25% to 75% on
 Metal1 to Metal5, and give no window rule for the other layers. No window
 failed.
 
-.. table:: Density of the top, run R22
+.. table:: Density of the top, run R36
 
    ==========  ========  ========  ========  ==============  ==============
    Layer       Density   Minimum   Maximum   Lowest window   Highest window
    ==========  ========  ========  ========  ==============  ==============
-   Activ       37.81%    35%       55%       34.07%          40.65%
-   GatPoly     23.11%    15%       none      20.69%          25.17%
-   Metal1      40.31%    35%       60%       37.63%          42.37%
-   Metal2      36.51%    35%       60%       33.76%          38.02%
-   Metal3      38.05%    35%       60%       35.44%          40.60%
-   Metal4      43.66%    35%       60%       39.83%          46.46%
-   Metal5      41.08%    35%       60%       32.98%          51.25%
-   TopMetal1   32.85%    25%       70%       16.04%          43.31%
-   TopMetal2   38.19%    25%       70%       25.38%          41.27%
+   Activ       38.06%    35%       55%       34.16%          41.24%
+   GatPoly     20.64%    15%       none      18.80%          23.35%
+   Metal1      41.02%    35%       60%       39.76%          42.51%
+   Metal2      35.70%    35%       60%       31.91%          39.47%
+   Metal3      37.78%    35%       60%       34.24%          42.02%
+   Metal4      41.68%    35%       60%       36.27%          44.76%
+   Metal5      38.44%    35%       60%       32.98%          48.16%
+   TopMetal1   33.60%    25%       70%       18.62%          43.31%
+   TopMetal2   38.31%    25%       70%       25.84%          41.27%
    ==========  ========  ========  ========  ==============  ==============
 
 The partition's sign-off leaves the density rules out, because the
 partition alone has no TopMetal2 and cannot meet that layer's minimum. The
-kit's density rules were run once on the filled GDS of the partition from
-run R22, apart from sign-off. Every layer met its rule except TopMetal2,
-which the top fills over the partitions. The partition's figures are listed
-below, with the coverage of its 8 windows from the project's own script as
-above.
+partition is not delivered alone, and the top's figures above include its
+four copies. On its own, by the project's script on its GDS of run R36,
+the partition stands under the whole-die minimum on Metal2 as well
+(33.92%); the kit's density deck was not run on it. Its figures are listed
+below, with the coverage of its 8 windows.
 
-.. table:: Density of the partition, run R22
+.. table:: Density of the partition alone, run R36
 
    ==========  ========  ========  ========  ==============  ==============
    Layer       Density   Minimum   Maximum   Lowest window   Highest window
    ==========  ========  ========  ========  ==============  ==============
-   Activ       38.98%    35%       55%       37.45%          41.56%
-   GatPoly     23.85%    15%       none      22.31%          25.35%
-   Metal1      40.17%    35%       60%       38.89%          41.93%
-   Metal2      36.09%    35%       60%       34.40%          35.58%
-   Metal3      37.68%    35%       60%       36.19%          36.99%
-   Metal4      43.80%    35%       60%       41.66%          45.12%
-   Metal5      40.60%    35%       60%       34.88%          45.26%
-   TopMetal1   34.52%    25%       70%       26.81%          44.12%
+   Activ       39.35%    35%       55%       37.67%          42.17%
+   GatPoly     20.46%    15%       none      19.38%          21.40%
+   Metal1      40.75%    35%       60%       40.42%          41.36%
+   Metal2      33.92%    35%       60%       31.68%          34.63%
+   Metal3      36.03%    35%       60%       33.83%          36.52%
+   Metal4      40.79%    35%       60%       36.23%          42.90%
+   Metal5      36.65%    35%       60%       33.53%          39.12%
+   TopMetal1   35.02%    25%       70%       27.64%          44.12%
    TopMetal2   0.00%     25%       70%       0.00%           0.00%
    ==========  ========  ========  ========  ==============  ==============
 

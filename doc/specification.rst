@@ -1149,13 +1149,25 @@ project's own rules, tried from the largest down in each gap.
 
 .. table:: Metal fill rules
 
-   ======================  ============================  ===========
+   ======================  ============================  =====================
    Layers                  Shapes (um)                   Spacing
-   ======================  ============================  ===========
-   Metal1 to Metal5        5.0 x 2.0, 2.5 x 1.5,         0.5 um
-                           1.5 x 1.5, 1.0 x 1.0
+   ======================  ============================  =====================
+   Metal1, Metal4,         5.0 x 2.0, 2.5 x 1.5,         0.5 um
+   Metal5                  1.5 x 1.5, 1.0 x 1.0
+   Metal2, Metal3          squares of 5.0, 4.0, 3.0,     0.5 um to fill,
+                           2.0, 1.5 and 1.0, bars of     0.42 um to other
+                           5.0 x 1.0 both ways           metal
    TopMetal1, TopMetal2    10.0 x 5.0, 5.0 x 5.0         3.0 um
-   ======================  ============================  ===========
+   ======================  ============================  =====================
+
+The top is placed, clocked and routed against views of the partition with
+a plan fill, which takes the Metal1 to Metal5 rule of the table for Metal2
+and Metal3 as well and keeps a 10 um halo round the SRAMs. The release
+fill of the table is the partition's last stage, and the top's own fill,
+its finish, ``make measure`` and sign-off read the partition with it, so
+that a change of the fill alone does not place the top again. Sign-off
+extracts without fill, so its views of the partition are the same for
+either fill.
 
 Fill is kept out of the regions below, and the fill stage fails if a
 shape is left in one.
@@ -1165,7 +1177,7 @@ shape is left in one.
    ====================================  ========================================
    Region                                Layers
    ====================================  ========================================
-   SRAMs and a 10 um halo                every layer
+   SRAMs and a 2 um halo                 every layer
    Signal pins, 10 um around each        every layer
    Spare groups, 2 um around each        Metal1, Metal2
    Partitions at the top, 2 um around    Metal1 to TopMetal1
@@ -1178,8 +1190,10 @@ before detailed routing, because the filler cells carry no Activ. Activ
 squares of 3.4 um on a 5 um pitch are added to the GDS outside every
 cell's outline with 1.1 um of margin. Density is judged by sign-off with
 the kit's rules on the top's merged GDS. The partition's sign-off leaves
-those rules out, because the partition alone has no TopMetal2, and the
-rules were run once on the filled partition (run R22).
+those rules out, because the partition alone has no TopMetal2; alone, it
+also stands under the Metal2 minimum (33.92% in run R36), which its four
+copies and the top's own fill make up on the die (Rectorite-PCA
+integration notes, section 5.4).
 
 10.8 Grid current density
 -------------------------
