@@ -127,4 +127,10 @@ Hold, overflow and DRC counts appear once routing is part of the flow.
    R35   ``27678f7``  top rebuilt, release  top      0.000     0.000     0.062   0         2     0.541 cells
                       bar fails global
                       M2 and M3 density
+   R36   ``14ff1fa``  release fill, both    channel  0.000     0.000     0.101   0         0     0.829 cells
+                      release bars,
+                      release 1.6
+   R36   ``14ff1fa``  release fill, both    top      0.000     0.000     0.062   0         0     0.541 cells
+                      release bars,
+                      release 1.6
    ====  ===========  ====================  =======  ========  ========  ======  ========  ====  ===========
