@@ -12,7 +12,7 @@ behind AXI4-Lite.
 
 <img src="doc/images/pca_top_routed.png" alt="Routed top level" width="300">
 
-*The routed top of the release 1.6 candidate (run R35): the four channel partitions in
+*The routed top of release 1.6 (run R36): the four channel partitions in
 one column, the accumulator SRAMs at the east edge, the AXI and result
 ports on the north and east.*
 
@@ -35,7 +35,7 @@ empty folder and run `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release`.
 The thread count is part of the recipe, because the layout repeats exactly
 only at a fixed count.
 
-**Release 1.6 candidate.** The candidate (flow of `27678f7`, run R35)
+**Release 1.6.** Release 1.6 (flow of `14ff1fa`, runs R35 and R36)
 mends the estimate of delayed pulses and the top's setup at the slow
 corner, and keeps release 1.5's outline and every pin. The correlator now
 takes the whole 48-sample window, the peak lag is the lag of the largest
@@ -55,57 +55,64 @@ long loads get a repeater, and the routed partition gets a scripted setup
 ECO, so both levels meet setup at the slow corner's RC with and without
 fill in the project's own timing.
 
-The candidate is not released. In run R35 (a clean clone, at `f0ffdf1`
-for the partition and at `27678f7` for the top, whose flow alone changed),
-the partition gave SIGNOFF PASS (28 checks, with `--record`) and passed its
-release bar (SIGNOFF PASS, 30 checks). The top's release bar passed 30
-checks and failed one, DRC: the kit's global Metal2 and Metal3 densities
-are 33.19% and 34.73% against the 35% minimum, because the partitions,
-with more of their rows in cells, take less fill (`signoff/pending`).
-Release 1.5 remains the released block. The records are in
-[runs/r35_release_1_6.rst](runs/r35_release_1_6.rst).
+Run R35 built this layout from a clean clone, and its top failed only
+the kit's global Metal2 and Metal3 density (33.19% and 34.73% against
+35%), because the partitions, with more of their rows in cells, took less
+fill. Release 1.6 fills Metal2 and Metal3 with squares and 5 x 1 um bars
+at the rule's 0.42 um from other metal, and the partition's fill keeps
+2 um from its SRAMs in place of 10 um. The top is placed, clocked and
+routed against plan views of the partition with the former fill, which
+equal R35's views, so its routed layout is R35's, and it is finished,
+measured and signed off with the partition as released. In run R36 the
+kit's density deck read 35.70% Metal2 and 37.78% Metal3; the partition
+gave SIGNOFF PASS (29 checks with `--record`, 30 with its release bar) and
+the top's release bar gave SIGNOFF PASS (31 checks). A clean clone of
+`14ff1fa` in the CI script gives both levels' final DEFs byte for byte.
+The records are in [runs/r35_release_1_6.rst](runs/r35_release_1_6.rst)
+and [runs/r36_release_1_6.rst](runs/r36_release_1_6.rst).
 
-The table below compares release 1.5 with the release 1.6 candidate.
+The table below compares release 1.5 with release 1.6.
 
-| Figure | Release 1.5 (R34) | Candidate 1.6 (R35) |
+| Figure | Release 1.5 (R34) | Release 1.6 (R36) |
 |---|---|---|
 | Partition standard-cell area | 689,002 um2 | 829,253 um2 |
 | Partition utilization, routed, fixed outline | 67.8% | 77.3% |
 | Partition sign-off hold | +0.104 ns | +0.101 ns |
 | Top sign-off hold | +0.022 ns | +0.062 ns |
 | Top hold cells, share | 1.99% | 1.62% |
-| Flat hold, fast corner, with / without fill | +0.017 / +0.001 ns | +0.027 / +0.019 ns |
-| Flip-flop setup, slow corner, with / without fill, top | -0.311 / -0.138 ns | +0.108 / +0.253 ns |
-| Flip-flop setup, slow corner, with / without fill, partition | +0.024 / +0.138 ns | +0.166 / +0.244 ns |
-| ACC offsets, slow corner RC, with / without fill | 0.730 to 0.827 / 0.634 to 0.737 ns | 0.715 to 0.761 / 0.647 to 0.683 ns |
+| Flat hold, fast corner, with / without fill | +0.017 / +0.001 ns | +0.026 / +0.019 ns |
+| Flip-flop setup, slow corner, with / without fill, top | -0.311 / -0.138 ns | +0.106 / +0.253 ns |
+| Flip-flop setup, slow corner, with / without fill, partition | +0.024 / +0.138 ns | +0.162 / +0.244 ns |
+| ACC offsets, slow corner RC, with / without fill | 0.730 to 0.827 / 0.634 to 0.737 ns | 0.714 to 0.761 / 0.647 to 0.683 ns |
+| Global Metal2 / Metal3 density, top | 35.04% / 36.85% | 35.70% / 37.78% |
 | Power, typical, workload, partition | 13.47 mW | 16.14 mW |
 | Power, typical, workload, top | 67.37 mW | 77.97 mW |
 
-The specification's targets stand against the candidate's figures below
+The specification's targets stand against release 1.6's figures below
 (slow corner unless named; "own script" marks the project's measurements).
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Pulse interval (bench) | 320 cycles | 320 cycles at LANES = 2 | R35 | met |
-| Result latency, last column read to east port | 90 cycles | 88 cycles (bench bound) | R35 | met |
-| Setup and hold, partition, both modes and corners | 0 ns | setup 0.000, hold +0.101 ns | R35 | met |
-| Setup and hold, top (partition views) | 0 ns | setup 0.000, hold +0.062 ns | R35 | met |
-| Flip-flop setup, slow corner's RC with fill | 0 ns | +0.166 ns partition, +0.108 ns top | R35 | met (own script) |
-| Flat hold, fast corner, with and without fill | +0.011 ns | +0.027 and +0.019 ns | R35 | met (own script) |
-| `core_clk` insertion delay | 5.1 ns | 3.558 ns flat | R35 | met (own script) |
-| Skew outside scheduled offsets | 0.6 ns | 0.321 ns flat | R35 | met (own script) |
-| Offsets CT and ACC, slow corner | 0.7 ns, within 0.15 | CT 0.621 to 0.762 ns, ACC 0.647 to 0.761 ns | R35 | met (own script) |
-| Hold buffers | 2% of cell area | 0.34% partition, 1.62% top | R35 | met (own script) |
-| Utilization, partition and top | 62% and 60% at least | 77.3% and 60.2% | R35 | met (own script); partition 75.1% in the floorplan check against 62% +- 8, pending |
-| Die area, goal | 1.62 mm2 partition, 8.8 mm2 top | 1.512 and 8.224 mm2 | R35 | met |
-| Die area, size estimate of the requirements | 7.0 mm2 | 8.224 mm2 | R35 | open, pending |
-| Static IR drop, each level | 1.5% | 0.062% partition, 0.349% top | R35 | met |
-| DRC and LVS, both levels | clean | LVS clean at both levels; DRC clean in the partition, global Metal2 and Metal3 density 33.19% and 34.73% (35% minimum) at the top | R35 | open, pending |
-| Coverage, lines and branches | 90% | 100% and 99.50% partition, 100% and 99.53% top | R35 | met |
-| Mutants caught | 85% of all, 70% of control | 86.7% and 95% partition, 86.7% and 100% top | R35 | met |
-| Whole sign-off | SIGNOFF PASS | partition PASS and release bar; top release bar fails DRC alone | R35 | open |
+| Pulse interval (bench) | 320 cycles | 320 cycles at LANES = 2 | R36 | met |
+| Result latency, last column read to east port | 90 cycles | 88 cycles (bench bound) | R36 | met |
+| Setup and hold, partition, both modes and corners | 0 ns | setup 0.000, hold +0.101 ns | R36 | met |
+| Setup and hold, top (partition views) | 0 ns | setup 0.000, hold +0.062 ns | R36 | met |
+| Flip-flop setup, slow corner's RC with fill | 0 ns | +0.162 ns partition, +0.106 ns top | R36 | met (own script) |
+| Flat hold, fast corner, with and without fill | +0.011 ns | +0.026 and +0.019 ns | R36 | met (own script) |
+| `core_clk` insertion delay | 5.1 ns | 3.558 ns flat | R36 | met (own script) |
+| Skew outside scheduled offsets | 0.6 ns | 0.323 ns flat | R36 | met (own script) |
+| Offsets CT and ACC, slow corner | 0.7 ns, within 0.15 | CT 0.621 to 0.762 ns, ACC 0.647 to 0.761 ns | R36 | met (own script) |
+| Hold buffers | 2% of cell area | 0.34% partition, 1.62% top | R36 | met (own script) |
+| Utilization, partition and top | 62% and 60% at least | 77.3% and 60.2% | R36 | met (own script); partition 75.1% in the floorplan check against 62% +- 8, pending |
+| Die area, goal | 1.62 mm2 partition, 8.8 mm2 top | 1.512 and 8.224 mm2 | R36 | met |
+| Die area, size estimate of the requirements | 7.0 mm2 | 8.224 mm2 | R36 | open, pending |
+| Static IR drop, each level | 1.5% | 0.062% partition, 0.349% top | R36 | met |
+| DRC and LVS, both levels | clean | clean at both levels; global Metal2 and Metal3 density 35.70% and 37.78% at the top (35% minimum) | R36 | met |
+| Coverage, lines and branches | 90% | 100% and 99.50% partition, 100% and 99.53% top | R36 | met |
+| Mutants caught | 85% of all, 70% of control | 86.7% and 95% partition, 86.7% and 100% top | R36 | met |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS and release bars at both levels | R36 | met |
 
-Release 1.5 is rebuilt from its flow commit `ee1513e`, release 1.4 from `0e3a4ae`, release 1.3 from `df7b604`, release
+Release 1.6 is rebuilt from its flow commit `14ff1fa`, release 1.5 from `ee1513e`, release 1.4 from `0e3a4ae`, release 1.3 from `df7b604`, release
 1.2 from `ea27d0f` and release 1.1 from `6963d9b`: clone the repository,
 `git checkout` the commit, link `build/` to an empty folder and run `make
 signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`. The ECO rehearsal's patch
@@ -119,14 +126,13 @@ databases at commit `ab1903e` (run R28) and was not run on later layouts.
   0.32 mm2 at the top, and the strip rule sets the top's width, so the
   outline is not expected at fixed function (`signoff/pending`,
   specification 9.4).
-- The top's global Metal2 and Metal3 densities (33.19% and 34.73%
-  against 35%) fail the top's DRC, so the candidate is not released.
-  Denser Metal2 and Metal3 fill in the partitions and a 2 um SRAM halo
-  raised the fill by about 208,000 and 258,000 um2 (about 35.7% and 37.9%
-  by the fill reports), but the partitions' new timing views placed the
-  top again, whose twiddle path then missed setup by 0.21 to 0.34 ns with
-  fill, and a setup ECO on the routed top did not close it. That work is
-  not in the tree.
+- The top's global Metal2 density stands 0.70 points above the 35%
+  minimum (35.70%, run R36). Fill takes what routing leaves, so a layout
+  whose partitions hold more cells can fall below it again.
+- The top is placed and routed against the partition's plan views, whose
+  fill is lighter than the released one (specification 10.7). The top's
+  flip-flop setup with the released fill, +0.106 ns by `make measure`, is
+  read after routing and is not a target of the top's repair.
 - The partition's floorplan check reads 75.1% utilization against the
   specified 62% (plus or minus 8 points) in the frozen outline
   (`signoff/pending`).
@@ -197,9 +203,9 @@ floorplan, scan chains, macros and supplies, routed nets, router markers and
 slack at both corners, proves each routed netlist equal to its RTL, and runs
 the mutants. A miss passes CI only where `signoff/pending` lists it, and
 the routed DEFs and the partition's abstract must hold the pin plan. From a
-clean clone of commit `00fbcc1` (release 1.5) in an empty
+clean clone of commit `14ff1fa` (release 1.6's flow) in an empty
 `HOME`, with an empty build folder, its 23 steps passed with none failed
-in 26 min 25 s.
+in 28 min 24 s.
 
 Only a `SIGNOFF PASS` from `signoff run` at every level counts as signed
 off.
