@@ -5,3 +5,4 @@ release,commit,flow_commit,runs,pca_channel,pca_top,die_mm2
 1.3,03228b9,df7b604,R22,SIGNOFF PASS (release bars; 30 checks),SIGNOFF PASS (release bars; 31 checks),8.225
 1.4,cc8aa57,0e3a4ae,R29,SIGNOFF PASS (release bars; 30 checks),SIGNOFF PASS (release bars; 31 checks),8.225
 1.5,00fbcc1,ee1513e,R34,SIGNOFF PASS (release bars; 30 checks),SIGNOFF PASS (release bars; 31 checks),8.225
+1.6,aef5576,14ff1fa,R35 R36,SIGNOFF PASS (release bars; 30 checks),SIGNOFF PASS (release bars; 31 checks),8.225

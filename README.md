@@ -28,6 +28,7 @@ the runs that made it and its verdicts.
 | 1.3 | `03228b9` | `df7b604` | R22 | SIGNOFF PASS, release bars, 30 checks | SIGNOFF PASS, release bars, 31 checks | 8.225 mm2 |
 | 1.4 | `cc8aa57` | `0e3a4ae` | R29 | SIGNOFF PASS, release bars, 30 checks | SIGNOFF PASS, release bars, 31 checks | 8.225 mm2 |
 | 1.5 | `00fbcc1` | `ee1513e` | R34 | SIGNOFF PASS, release bars, 30 checks | SIGNOFF PASS, release bars, 31 checks | 8.225 mm2 |
+| 1.6 | `aef5576` | `14ff1fa` | R35, R36 | SIGNOFF PASS, release bars, 30 checks | SIGNOFF PASS, release bars, 31 checks | 8.225 mm2 |
 
 A release is rebuilt from its own flow commit: clone the repository,
 `git checkout` the commit in the "Flow of" column, link `build/` to an
