@@ -104,7 +104,8 @@ The specification's targets stand against release 1.6's figures below
 | Skew outside scheduled offsets | 0.6 ns | 0.323 ns flat | R36 | met (own script) |
 | Offsets CT and ACC, slow corner | 0.7 ns, within 0.15 | CT 0.621 to 0.762 ns, ACC 0.647 to 0.761 ns | R36 | met (own script) |
 | Hold buffers | 2% of cell area | 0.34% partition, 1.62% top | R36 | met (own script) |
-| Utilization, partition and top | 62% and 60% at least | 77.3% and 60.2% | R36 | met (own script); partition 75.1% in the floorplan check against 62% +- 8, pending |
+| Utilization, partitions | 62% in the partitions | 75.1% by the floorplan check, 77.3% routed | R35, R36 | missed; pending row `pca_channel/floorplan/utilization` |
+| Utilization, top | 60% at the top | 60.2% | R36 | met (own script) |
 | Die area, goal | 1.62 mm2 partition, 8.8 mm2 top | 1.512 and 8.224 mm2 | R36 | met |
 | Die area, size estimate of the requirements | 7.0 mm2 | 8.224 mm2 | R36 | open, pending |
 | Static IR drop, each level | 1.5% | 0.062% partition, 0.349% top | R36 | met |
