@@ -929,56 +929,51 @@ cell into an output port buffer gets a repeater at its middle.
 10.3 Margins as built
 ---------------------
 
-Run R29 (release 1.4) leaves the margins below at the slow corner in mode
-``func``, unless another corner or mode is named. The figures of ``make
-measure`` are at each corner's RC with the fill counted. Setup slack reads
-0.000 ns at both levels, because latches borrow up to their slack, so the
-flip-flop, SRAM and borrow figures come from ``make measure``. The hold
-figures at sign-off are the partition's sign-off report and the top's
-sign-off timing. Release 1.3's figures (run R22) are given beside them,
-measured then with the nominal extraction at every corner.
+Release 1.6 leaves the margins below at the slow corner in mode ``func``,
+unless another corner or mode is named. The layout is that of run R35,
+and the figures are from run R36, which added the release fill. Setup
+slack reads 0.000 ns at both levels, because latches borrow up to their
+slack, so the flip-flop, SRAM and borrow figures come from ``make
+measure`` at the slow corner's RC with the fill counted (``make
+measure-nofill`` in brackets). The hold figures at sign-off are those of
+the release sign-off of each level.
 
-.. table:: Margins, runs R29 and R22
+.. table:: Margins, release 1.6 (run R36)
 
-   ==========================================  ===============  ===============  ===============
-   Figure                                      ``pca_channel``  ``pca_top``      R22, both
-   ==========================================  ===============  ===============  ===============
-   Setup, flip-flop and partition-pin ends     -0.095 ns        -0.042 ns        0.093, 0.298 ns
-   Setup, SRAM inputs                          4.066 ns         0.934 ns         4.191, 1.422 ns
-   Largest latch borrow, share of open phase   1.780 ns, 46%    1.264 ns, 33%    45%, 30%
-   Slack after borrowing                       0.569 ns         0.445 ns         0.761, 0.693 ns
-   Hold at sign-off, worst mode and corner     0.093 ns         0.076 ns         0.093, 0.036 ns
-   Hold, flat (fast)                                            0.065 ns         0.014 ns
-   Hold buffers, share of cell area            0.45%            1.49%            0.45%, 2.00%
-   Static IR drop, worst rail                  0.058%           0.271%           0.058%, 0.363%
-   ==========================================  ===============  ===============  ===============
+   ==========================================  ==================  ==================
+   Figure                                      ``pca_channel``     ``pca_top``
+   ==========================================  ==================  ==================
+   Setup, flip-flop ends                       0.162 (0.244) ns    0.106 (0.253) ns
+   Setup, partition-pin ends                                       0.613 (0.714) ns
+   Setup, SRAM inputs                          3.140 (3.308) ns    0.610 (0.859) ns
+   Largest latch borrow, share of open phase   1.827 ns, 47.5%     1.108 ns, 28.8%
+   Slack after borrowing                       0.873 (1.000) ns    0.477 (0.644) ns
+   Hold at sign-off, worst mode and corner     0.101 ns            0.062 ns
+   Hold, flat (fast), with and without fill                        0.026, 0.019 ns
+   Hold buffers, share of cell area            0.34%               1.62%
+   Static IR drop, worst rail                  0.062%              0.349%
+   ==========================================  ==================  ==================
 
-Setup with the fill counted misses at the slow corner at both levels. In
-the partition the flip-flop ``u_correlator.g_lane[1].u_lane.acc_re_q[21]``
-reads -0.095 ns, and at the top ``u_fft.u_twiddle2.rounded_im[15]`` reads
--0.042 ns. Without the fill they read +0.054 ns and +0.132 ns. Under the
-same extraction release 1.3 read -0.095 ns and +0.168 ns (run R24), so the
-partition's miss is as before and the top's is new. Sign-off extracts
-without fill and does not see either miss, and both stand in the
-pending list. The top's partition-pin ends keep 0.623 ns. Read with the
-fill, the partition's slow view gave its ``core_clk`` pin a minimum period
-of 7.770 ns against the period of 7.692 ns (run R27), so the top's
-sign-off reads partition views extracted as sign-off extracts, without
-fill (7.618 ns). The flow and ``make measure`` keep the views with the
-fill (section 10.7).
+The worst flip-flop end is ``u_correlator.g_lane[0].u_lane.acc_re_q[21]``
+in the partition and ``u_power.square_im[40]`` at the top, and the
+top's worst SRAM input is bit 8 of ``A_ADDR`` of accumulator bank 7.
+Sign-off extracts without fill, and so the top's sign-off reads the
+partition's views extracted without fill. The flow and ``make measure``
+keep the views with the fill (section 10.7).
 
 The hold repair margins of 0.1 ns (partition) and 0.07 ns (top) leave
-0.076 to 0.093 ns at sign-off. The top's figure is from the sign-off
-timing of the same layout in run R27, on a path between top registers. At
-each corner's RC flat hold at the fast corner keeps +0.065 ns in both
-modes with fill, and +0.065 ns (``func``) and +0.057 ns (``shift``)
-without it, against a floor of +0.011 ns. Release 1.3 read -0.002 ns with
-fill and -0.017 ns without under the same extraction (run R24), so the
-hold margin no longer rests on the fill. The top's hold buffers take
-8,099.5 of the 10,852.3 um2 that the 2% budget allows, within the release
-target of 1.8%. The static drop of the top's worst rail is VDD's 0.271%
-(VSS 0.266%), down from 0.363% in release 1.3, after the supply feeds at
-the channel mouths.
+0.101 ns and 0.062 ns at sign-off, both at the fast corner. The
+partition's worst hold path runs from ``u_reference.refc_data[8]`` to
+``u_correlator.refc_q[8]`` in both modes. The top's runs from
+``scan_in[23]`` to the partition pin ``u_channel3/scan_in[5]`` in mode
+``func``, and to the scan input of ``u_report.sideband[23]`` at 0.075 ns
+in mode ``shift``. At each corner's RC flat hold at the fast corner keeps
++0.026 ns (``core_clk``), +0.031 ns (``smp_clk``) and +0.072 ns
+(``scan_clk``) with fill, and +0.036, +0.019 and +0.066 ns without it,
+against a floor of +0.011 ns. The top's hold buffers take 8,756.3 of the
+10,815.7 um2 that the 2% budget allows, within the release target of
+1.8%. The static drop of the top's worst rail is VDD's 0.349% (VSS
+0.278%), and the partition's VDD's 0.062% (VSS 0.052%).
 
 10.4 RTL freeze
 ---------------
