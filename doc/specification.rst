@@ -1065,8 +1065,9 @@ they are then kept from resizing, buffering and removal.
 The outline estimate of each level adds 1% of its placed standard cells
 for the spares, so that the function's own cells still meet the
 utilization targets. The targets are judged without the spares, and the
-spares add at most one point. The figures below are those of the routed
-levels of release 1.3 (run R22), beside release 1.1 (run R14).
+spares add at most one point. The table below gives release 1.6's routed
+levels (run R36, ``make measure``), and the die before the spares went in
+(release 1.1, run R14) beside the frozen outline that holds them.
 
 .. table:: Cost of the spare cells
 
@@ -1075,12 +1076,12 @@ levels of release 1.3 (run R22), beside release 1.1 (run R14).
    ===================================  ===============  ===============
    Groups                               36               36
    Spare area                           6,139.9 um2      6,139.9 um2
-   Share of routed standard cells       1.01%            1.11%
-   Die, release 1.1                     1.4987 mm2       8.1622 mm2
+   Share of routed standard cells       0.74%            1.14%
+   Die without spares, release 1.1      1.4987 mm2       8.1622 mm2
    Die with spares                      1.5119 mm2       8.2245 mm2
    Die cost                             0.88%            0.76%
-   Utilization without spares           62.2%            60.8%
-   Utilization with spares              62.6%            61.1%
+   Utilization without spares           77.3%            60.2%
+   Utilization with spares              77.8%            60.5%
    ===================================  ===============  ===============
 
 The partition's die is 1739.04 x 869.40 um and the top's 2327.04 x
