@@ -141,5 +141,27 @@ of 24. The partition's DRC, which leaves out the kit's density rules
 ``make handoff HANDOFF_RUN=R36`` on the release runs
 (``HANDOFF_SIGNOFF=build/release``) matched 43 and 48 inputs of the two
 reports by sha256, read the views back in both modes, and found the 141
-and 383 signal pins as planned. ``make hold-classes`` was not run; the
-top's hold cells are R35's.
+and 383 signal pins as planned.
+
+``make hold-classes HOLD_RUN=R36`` was run afterwards on R36's databases,
+with ``HOLD_SPEF`` naming the release runs' parasitics
+(``build/release/LEVEL/parasitics``), 36 s on 4 threads. It traced the top's
+757 hold cells in 596 chains (8,756.3 um2, 1.619%) and found 643 of them
+(7,361.0 um2) above the floor with its guard. The worst hold slack of each
+view at the fast corner is given below, in ns.
+
+.. code-block:: text
+
+   view            core_clk  cfg_clk  smp_clk  scan_clk
+   top               0.075    0.163    0.069    0.075
+   flat              0.025    0.163    0.071    0.050
+   flat_kit         -0.010    0.151    0.044    0.016
+   measure           0.026    0.152    0.031    0.072
+   measure_nofill    0.036    0.150    0.019    0.066
+
+The ``flat_kit`` view, the kit's cell library (revision 0.1.4) on
+sign-off's min-RC parasitics, misses by 0.010 ns on ``res_data[0]``, an
+output whose hold is budgeted against a partition register's clock. Each
+view on one library, sign-off's or the kit's, keeps the +0.011 ns floor,
+and the mixed view was below it in run R25 as well (run R25's record,
+section 6, on the two library revisions).
