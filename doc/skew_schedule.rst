@@ -12,10 +12,13 @@ Rectorite-PCA clock skew schedule
 ``core_clk`` is balanced over both levels, so that every register of the
 block, in the top and in the four partitions, sees one arrival within the
 skew limit. Two groups of SRAM clock pins are clocked early on purpose. All
-figures are at the slow corner (1.08 V, 125 C) unless a corner is named,
-and they come from run R29 (commit ``0e3a4ae``), the layout of release 1.4,
-unless another run is named. They were measured on the build of run R27,
-whose final DEFs are the same as run R29's byte for byte at both levels.
+figures are at the slow corner (1.08 V, 125 C) unless a corner is named.
+They describe release 1.6 (commit ``aef5576``, flow of ``14ff1fa``). Run
+R35 placed, clocked and routed its layout, and run R36 filled, finished,
+measured and signed off that layout, whose routed databases are R35's at
+both levels. Tree, placement and routing figures are therefore R35's, and
+figures that count the release fill, ``make measure``, sign-off and ``make
+hold-classes`` are R36's.
 
 The limits below are the specification's.
 
@@ -64,51 +67,49 @@ the flow and timed by sign-off in both modes.
 2.1 Achieved values
 -------------------
 
-The values below are those of the release 1.6 candidate's layout, run
-R35. ``make skew-report SKEW_RUN=R35`` read the routed databases
+``make skew-report SKEW_RUN=R35`` read the routed databases of run R35
 with sign-off's own parasitics of each corner and the cell libraries that
 sign-off reads, one corner at a time, with propagated clocks, and wrote
 them to ``build/measure/skew/skew.rpt``. *Slow* and *Fast* are the offsets
 at the two corners, and *Error* is the slow offset against the plan of
 0.7 ns. *Measure* and *No fill* are the offsets that ``make measure`` and
-``make measure-nofill`` printed for the same run. Both time the slow
-corner's RC (the flow's extraction with its capacitance times 1.12), the
-first with the metal fill and the second without it. Sign-off's slow
-parasitics also scale the capacitance by 1.12 and leave the fill out. The
-report reproduces ``make measure``'s offsets from its SPEF to the
-picosecond before it reads sign-off's parasitics.
+``make measure-nofill`` printed in run R36. Both time the slow corner's RC
+(the flow's extraction with its capacitance times 1.12), the first with
+the release fill and the second without it. Sign-off's slow parasitics
+also scale the capacitance by 1.12 and leave the fill out, so they are the
+same for both runs. The report first reproduces ``make measure``'s
+offsets from its SPEF, which it did to the picosecond in run R35, and then
+reads sign-off's parasitics.
 
 The four CT pins of the partition are listed below. The reference is
-1.735 ns at the slow corner and 0.716 ns at the fast one (1.778 ns with
-``make measure``'s SPEF).
+1.735 ns at the slow corner and 0.716 ns at the fast one.
 
-.. table:: CT offsets, each partition, run R35
+.. table:: CT offsets, each partition, runs R35 and R36
 
    ======  ==========  ==========  ==========  ==========  ==========
    Bank    Slow        Error       Measure     No fill     Fast
    ======  ==========  ==========  ==========  ==========  ==========
    0       0.749 ns    +0.049 ns   0.762 ns    0.735 ns    0.315 ns
-   1       0.703 ns    +0.003 ns   0.718 ns    0.697 ns    0.296 ns
+   1       0.703 ns    +0.003 ns   0.714 ns    0.697 ns    0.296 ns
    2       0.697 ns    -0.003 ns   0.704 ns    0.684 ns    0.297 ns
-   3       0.655 ns    -0.045 ns   0.629 ns    0.621 ns    0.324 ns
+   3       0.655 ns    -0.045 ns   0.628 ns    0.621 ns    0.324 ns
    ======  ==========  ==========  ==========  ==========  ==========
 
 The eight ACC pins of the top are listed below. The reference is 3.057 ns
-at the slow corner and 1.291 ns at the fast one (3.127 ns with ``make
-measure``'s SPEF).
+at the slow corner and 1.291 ns at the fast one.
 
-.. table:: ACC offsets, top, run R35
+.. table:: ACC offsets, top, runs R35 and R36
 
    ======  ==========  ==========  ==========  ==========  ==========
    Bank    Slow        Error       Measure     No fill     Fast
    ======  ==========  ==========  ==========  ==========  ==========
-   0       0.659 ns    -0.041 ns   0.715 ns    0.651 ns    0.256 ns
-   1       0.657 ns    -0.043 ns   0.715 ns    0.647 ns    0.256 ns
-   2       0.661 ns    -0.039 ns   0.722 ns    0.649 ns    0.259 ns
-   3       0.678 ns    -0.022 ns   0.743 ns    0.665 ns    0.265 ns
-   4       0.683 ns    -0.017 ns   0.750 ns    0.671 ns    0.266 ns
-   5       0.669 ns    -0.031 ns   0.733 ns    0.654 ns    0.263 ns
-   6       0.681 ns    -0.019 ns   0.743 ns    0.672 ns    0.265 ns
+   0       0.659 ns    -0.041 ns   0.714 ns    0.651 ns    0.256 ns
+   1       0.657 ns    -0.043 ns   0.714 ns    0.647 ns    0.256 ns
+   2       0.661 ns    -0.039 ns   0.721 ns    0.649 ns    0.259 ns
+   3       0.678 ns    -0.022 ns   0.742 ns    0.665 ns    0.265 ns
+   4       0.683 ns    -0.017 ns   0.749 ns    0.671 ns    0.266 ns
+   5       0.669 ns    -0.031 ns   0.732 ns    0.654 ns    0.263 ns
+   6       0.681 ns    -0.019 ns   0.742 ns    0.672 ns    0.265 ns
    7       0.688 ns    -0.012 ns   0.761 ns    0.683 ns    0.256 ns
    ======  ==========  ==========  ==========  ==========  ==========
 
