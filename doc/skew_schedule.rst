@@ -123,99 +123,141 @@ registers' own tree is faster there too.
 2.2 Hold cost at the fast corner
 --------------------------------
 
-Hold repair names its buffers ``hold1``, ``hold2`` and so on. Each hold
-buffer of run R29 is traced back to the clock pins and input ports that
-launch through it and forward to the pins that capture. A buffer belongs
-to an offset when one of that offset's SRAMs launches or captures there.
-The share is the buffer area over the level's standard-cell area, fill
-cells left out, as ``make measure`` counts it, and the budget is 2% of
-that area.
+Hold repair names its buffers ``hold1``, ``hold2`` and so on. The skew
+report traces each hold buffer back to the clock pins and input ports
+that launch through it and forward to the pins that capture. A buffer
+belongs to an offset when one of that offset's SRAMs launches or captures
+there. Any other buffer goes to the first of these groups that fits: a
+path from an input port, a path to an output port, a path from a partition
+pin (at the top), and a path between registers. The share is the buffer
+area over the level's standard-cell area, fill cells left out, as ``make
+measure`` counts it, and the budget is 2% of that area. The buffers are
+those of run R35's layout, which run R36 left unchanged.
 
-The partition's 202 hold buffers (605,940.7 um2 of standard cells) fall
+The partition's 221 hold buffers (829,253.4 um2 of standard cells) fall
 into the groups below.
 
-.. table:: Hold buffers of the partition, run R29
+.. table:: Hold buffers of the partition, run R35
 
    =========================================  =====  ==========  ======  =========
    Paths                                      Cells  Area        Share   Of budget
    =========================================  =====  ==========  ======  =========
-   Captured at a CT SRAM                      10     114.3 um2   0.019%  0.9%
+   Captured at a CT SRAM                      14     116.1 um2   0.014%  0.7%
    Launched from a CT SRAM                    0      0           0       0
-   Launched from an input port                18     170.6 um2   0.028%  1.4%
-   Captured at an output port                 81     1192.1 um2  0.197%  9.8%
-   Between registers                          93     1226.5 um2  0.202%  10.1%
-   Total                                      202    2703.5 um2  0.446%  22.3%
+   Launched from an input port                14     201.4 um2   0.024%  1.2%
+   Captured at an output port                 79     1144.9 um2  0.138%  6.9%
+   Between registers                          114    1389.8 um2  0.168%  8.4%
+   Total                                      221    2852.2 um2  0.344%  17.2%
    =========================================  =====  ==========  ======  =========
 
-The top's 813 hold buffers (542,616.3 um2 of standard cells) fall into
+The top's 757 hold buffers (540,785.5 um2 of standard cells) fall into
 the groups below. Every one of them on a path to a partition pin starts
-at an input port. The paths that the partitions launch into the top's
+at an input port, and the paths that the partitions launch into the top's
 registers carry a group of their own.
 
-.. table:: Hold buffers of the top, run R29
+.. table:: Hold buffers of the top, run R35
 
    =========================================  =====  ===========  ======  =========
    Paths                                      Cells  Area         Share   Of budget
    =========================================  =====  ===========  ======  =========
-   Captured at an ACC SRAM                    9      107.0 um2    0.020%  1.0%
+   Captured at an ACC SRAM                    2      32.7 um2     0.006%  0.3%
    Launched from an ACC SRAM                  0      0            0       0
-   Launched from an input port                298    2785.1 um2   0.513%  25.7%
-   Captured at an output port                 153    1507.8 um2   0.278%  13.9%
-   Launched from a partition                  82     851.0 um2    0.157%  7.8%
-   Between registers                          271    2848.6 um2   0.525%  26.2%
-   Total                                      813    8099.5 um2   1.493%  74.6%
+   Launched from an input port                249    3363.9 um2   0.622%  31.1%
+   Captured at an output port                 54     533.4 um2    0.099%  4.9%
+   Launched from a partition                  124    1478.7 um2   0.273%  13.7%
+   Between registers                          328    3347.6 um2   0.619%  31.0%
+   Total                                      757    8756.3 um2   1.619%  81.0%
    =========================================  =====  ===========  ======  =========
 
-The totals are those of ``make measure`` for run R29 (0.45% and 1.49%),
-within the 2% budget at both levels. In run R22 the top held 936 buffers
-and 1.997%. The offsets' paths carry 10 buffers in the partition, all on
-the data inputs (``A_DIN``) of the SRAMs and none on ``A_ADDR``. The top's
-paths carry 9. Two of them feed ``A_DIN`` (bit 18 of banks 4 and 5, and
-bit 22 of banks 4 to 7), and seven feed bits 4 to 8 of ``A_ADDR`` of bank
-7, whose clock is the least early of the eight. These buffers meet the
+The totals are those of ``make measure`` in run R36 (0.34% and 1.62%),
+within the 2% budget at both levels. The offsets' paths carry 14 buffers
+in the partition, all on the data inputs (``A_DIN``) of the SRAMs and none
+on ``A_ADDR``: one on bit 26 of bank 0, and 13 on bits 2, 5, 6, 7, 9, 10,
+11, 15 and 19 of bank 3. The top's paths carry 2, both from the
+accumulator's sum register to ``A_DIN``. One feeds bit 11 of banks 4 to 7
+(and 39 registers), and the other bit 1 of bank 5. These buffers meet the
 SRAM's own hold requirement, about 0.305 ns at the fast corner in the
 kit's Liberty, together with the flow's hold margin. The early SRAM clock
 works in their favour, so they are not a cost of the offset. The read
 side, where an early clock does cost hold, carries none, because the
 SRAM's clock-to-output time at the fast corner (about 2.2 ns) far exceeds
-the 0.18 to 0.33 ns of offset left there.
+the 0.26 to 0.32 ns of offset left there.
 
 Each SRAM's share and its worst hold slacks at the fast corner are listed
 below. A buffer that feeds several SRAMs is counted at each of them, so
-the ACC column adds up to 13. The slacks include the 50 ps hold
-uncertainty. The least input slack of the partition (CT bank 1,
-0.093 ns) is also its worst hold slack in sign-off's report of run R29.
-The least input slack of the top (ACC bank 2, 0.117 ns) is not. The top's
-worst hold slack in sign-off's timing is 0.076 ns at the fast corner in
-both modes, on the scan data input of ``u_report.sideband_bin[2]`` from
-``col_data_in[2][3]``, a path between top registers that no SRAM launches
-or captures. That figure is from the top's sign-off timing of the same
-layout in run R27, which timed the partitions by their views with fill.
+the ACC column adds up to 5. The slacks include the 50 ps hold
+uncertainty.
 
-.. table:: Hold cost by SRAM at the fast corner, run R29
+.. table:: Hold cost by SRAM at the fast corner, run R35
 
    ======  ====  =======  ===============  ==============
    Offset  Bank  Buffers  Slack from SRAM  Slack into SRAM
    ======  ====  =======  ===============  ==============
-   CT      0     3        1.957 ns         0.134 ns
-   CT      1     5        1.904 ns         0.093 ns
-   CT      2     2        1.945 ns         0.194 ns
-   CT      3     0        1.883 ns         0.135 ns
-   ACC     0     0        1.851 ns         0.361 ns
-   ACC     1     0        1.865 ns         0.350 ns
-   ACC     2     0        1.860 ns         0.117 ns
-   ACC     3     0        1.871 ns         0.137 ns
-   ACC     4     2        1.855 ns         0.156 ns
-   ACC     5     2        1.891 ns         0.233 ns
-   ACC     6     1        1.959 ns         0.358 ns
-   ACC     7     8        1.972 ns         0.236 ns
+   CT      0     1        1.878 ns         0.163 ns
+   CT      1     0        1.897 ns         0.105 ns
+   CT      2     0        1.892 ns         0.102 ns
+   CT      3     13       1.836 ns         0.133 ns
+   ACC     0     0        1.882 ns         0.280 ns
+   ACC     1     0        1.881 ns         0.279 ns
+   ACC     2     0        1.883 ns         0.121 ns
+   ACC     3     0        1.873 ns         0.101 ns
+   ACC     4     1        1.884 ns         0.163 ns
+   ACC     5     2        1.875 ns         0.203 ns
+   ACC     6     1        1.843 ns         0.307 ns
+   ACC     7     1        1.851 ns         0.409 ns
    ======  ====  =======  ===============  ==============
 
-The ports' paths carry 4,292.9 um2, over half of the top's hold buffer
-area. The sample inputs that cross the top into the partitions carry 234
-of the 298 buffers on input paths, because their minimum input delay is
-0.8 ns. The result stream and the read data of the register interface
-carry 145 of the 153 on output paths.
+Sign-off's timing of run R36 finds each level's worst hold slack at the
+fast corner, on a path that no SRAM launches or captures. In the partition
+it is 0.101 ns in both modes, from ``u_reference.refc_data[8]`` to
+``u_correlator.refc_q[8]``, 0.001 ns below the least slack into a CT SRAM
+(bank 2). At the top, with the
+partitions timed by their sign-off views, it is 0.062 ns in function mode,
+from the input port ``scan_in[23]`` to the partition pin
+``u_channel3/scan_in[5]``, and 0.075 ns in shift mode, on the scan data
+input of ``u_report.sideband[23]`` from ``pulses_in[2][3]``. The least
+slack into an ACC SRAM is 0.101 ns (bank 3).
+
+``make hold-classes HOLD_RUN=R36`` sorts the top's hold buffers by the path
+that each chain of them repairs. It times every path at the fast corner in
+both modes in five views: the top with the partition's views, the flat
+block with sign-off's parasitics, the same with the kit's cell libraries,
+and the flat block with ``make measure``'s parasitics with and without
+fill. It then estimates which cells could come out while every path keeps
+0.011 ns, the flat hold floor, plus a guard of 0.010 ns in every view. The
+families are listed below. *Worst* is the least slack of a family's paths
+over all views and both modes with the buffers in place, and *Surplus*
+counts the cells that the estimate would take out.
+
+.. table:: Hold buffers of the top by repaired path, run R36
+
+   ======================================  =====  ===========  ======  ========  =======
+   Paths                                   Cells  Area         Share   Worst     Surplus
+   ======================================  =====  ===========  ======  ========  =======
+   AXI inputs                              90     1072.3 um2   0.198%  0.203 ns  71
+   AXI outputs                             25     308.4 um2    0.057%  0.119 ns  25
+   SRAM pins                               2      32.7 um2     0.006%  0.429 ns  2
+   ``cfg_clk`` and ``core_clk`` crossings  85     1088.6 um2   0.201%  0.166 ns  62
+   Functional, between top registers       37     372.0 um2    0.069%  0.098 ns  32
+   Partition outputs to top registers      124    1478.7 um2   0.273%  0.319 ns  124
+   ``res_ready`` input                     2      21.8 um2     0.004%  0.231 ns  2
+   Reset inputs                            5      63.5 um2     0.012%  0.298 ns  3
+   Result stream outputs                   27     196.0 um2    0.036%  0.014 ns  0
+   Sample inputs to partitions             136    1981.3 um2   0.366%  0.344 ns  136
+   Scan chain ports                        18     254.0 um2    0.047%  0.044 ns  11
+   Scan data between top registers         206    1887.0 um2   0.349%  0.066 ns  175
+   Total                                   757    8756.3 um2   1.619%            643
+   ======================================  =====  ===========  ======  ========  =======
+
+The ports' paths carry 3,897.3 um2, 45% of the top's hold buffer area. The
+sample inputs carry 136 of the 249 buffers on input paths, and their worst
+path is in shift mode, where the tester drives them with a minimum input
+delay of 0 ns. The estimate keeps all 27 buffers of the result stream,
+whose worst path lies 0.003 ns above the floor. The estimate's 643 cells
+(7,361.0 um2) would leave the top at 0.258% of its standard-cell area.
+``make hold-surplus``, which times the views with those cells taken out,
+was not run on the delivered layout, so the estimate is unchecked and the
+buffers stay.
 
 3. Method
 =========
