@@ -284,17 +284,17 @@ point lies at the fraction x of L from subtree 1, where
    x = ((t2 - t1) + a L (C2 + b L / 2)) / (a L (b L + C1 + C2))
 
 Pins are joined first in neighbouring pairs, with t = 0 and C the pin
-capacitance of the partition's slow Liberty view (55.3 fF for
-``core_clk`` in run R29, 50.0 fF in run R22). The pairs are then joined
+capacitance of the partition's slow plan view, which the top is built
+against (73.0 fF for ``core_clk`` in run R35). The pairs are then joined
 with the branch buffer's input capacitance as load (17.3 fF for
 ``sg13g2_buf_16``, the top of its rise range in the kit's slow Liberty).
 The wire values are the clock wire RC of the platform, 2.486 ohm and
-0.145 fF per um. The merges of run R29, from the top's clock tree log,
+0.145 fF per um. The merges of run R35, from the top's clock tree log,
 give the points below. The log does not print the loads, but the delay
-that it prints below each merge agrees with them (0.098 ns below each
-pair and 0.275 ns below the centre).
+that it prints below each merge agrees with them (0.1175 ns below each
+pair and 0.2950 ns below the centre).
 
-.. table:: core_clk merge points, run R29 (x = 1,772.04 um)
+.. table:: core_clk merge points, run R35 (x = 1,772.04 um)
 
    =================================  ==========  ========  ===========
    Merge                              Wire        Fraction  Point (y)
@@ -306,16 +306,18 @@ pair and 0.275 ns below the centre).
 
 The four pins carry the same load, so every merge falls at the middle of
 its wire, and the formula places any difference in load or in a
-partition's pin position without a change of script. In run R29 the four
-pins arrived within 0.001 ns of one another at placement, at 1.487 ns.
+partition's pin position without a change of script. The wires and points
+follow from the frozen outline and pins. In run R35 the four pins arrived
+at 1.366 ns at placement, the same to the picosecond.
 
 ``smp_clk`` enters on the west edge at the height of the middle channel.
 Its port buffer and mux stand in the 15.36 um sample band west of the
 partitions (x = 10.08 um), and its root buffer beside the mux. The same
 merging places its tree on a column in the middle of the sample band
-(x = 17.76 um). In run R29 the pin load was 69.5 fF in the slow view.
-The pair wires were 896.8 um, with points at 886.41 um and 2,647.89 um
-and the centre at 1,767.15 um.
+(x = 17.76 um). In run R35 the pin load was 76.4 fF in the slow plan
+view. The pair wires were 896.8 um, with points at 886.41 um and
+2,647.89 um and the centre at 1,767.15 um, and the four pins arrived at
+0.867 to 0.868 ns at placement.
 
 3.2 CT offset
 -------------
@@ -335,16 +337,16 @@ replaces the guess with what it measures. A miss beyond 0.05 ns is undone
 and the next pair is tried. Where no pair comes within 0.05 ns, the best
 try is kept if it lies within 0.10 ns.
 
-In run R29, as in run R22, the mean register arrival at placement was
-1.546 ns, so the target was 0.846 ns, and 102 taps were candidates. All
-four pins hang on one tap net (``clknet_1_0_0_core_clk``), banks 0 and 2
-through ``sg13g2_buf_2`` heads and banks 1 and 3 through ``sg13g2_buf_4``
-heads.
-Banks 0 and 2 came within 0.016 ns at the first try, and bank 3 came
-within 0.041 ns at the second. For bank 1 no pair came closer than
-0.053 ns late, and that try was kept. The placement estimate gave offsets
-of 0.692, 0.649, 0.720 and 0.664 ns. Routing moved them by -0.005 to
-+0.023 ns by the flow's extraction.
+In run R35 the mean register arrival at placement was 1.661 ns, so the
+target was 0.961 ns, and 107 taps were candidates. Banks 0 and 1 hang on
+``clknet_2_1_0_core_clk`` and bank 2 on ``clknet_2_0__f_core_clk``, each
+through an ``sg13g2_buf_8`` head, and came within 0.026 ns at the first
+try. For bank 3 no pair came within 0.05 ns in 16 tries, and the best,
+0.067 ns late, was kept. It hangs on the root net ``clknet_0_core_clk``
+through an ``sg13g2_dlygate4sd1_1`` head. The placement estimate gave
+offsets of 0.728, 0.689, 0.684 and 0.643 ns. Routing moved them by -0.013
+to +0.013 ns by the flow's extraction (the partition's final clock report,
+nominal RC with fill).
 
 3.3 Top registers
 -----------------
@@ -354,19 +356,20 @@ by 2 outside the block and edge-aligned) are one group. Their trees are
 built by the tree builder from the two root buffers, with the partition
 pins and the ACC pins taken off the clock nets. The mean register arrival
 behind the partition pin is read from the partition's clock report
-(1.581 ns in run R29). The goal of the top's mean is the mean arrival at
+(1.713 ns in run R35). The goal of the top's mean is the mean arrival at
 the partition pins plus that figure. A chain of delay cells at the root
 of the top's tree, and another at the root of the ``cfg_clk`` tree,
 brings each mean to the goal within 0.05 ns. Where the top's tree is the
 later one, the chain goes in front of the partition trunk instead.
 
-In run R29 the goal was 3.068 ns. The top's ``core_clk`` tree came
-0.249 ns before it and got two ``sg13g2_buf_4`` cells, which left it
-0.014 ns late, so the partition trunk got no chain. The ``cfg_clk`` tree
-was 0.831 ns early and got two cells (``sg13g2_dlygate4sd3_1`` and
-``sg13g2_dlygate4sd1_1``), which left it 0.021 ns early. After the ACC
-taps the top's registers arrived 0.019 ns after the partitions', within
-0.05 ns, so no final chain went in front of the trunk.
+In run R35 the goal was 3.079 ns. The top's ``core_clk`` tree came
+0.272 ns before it and got one ``sg13g2_dlygate4sd1_1``, which left it
+0.025 ns early, so the partition trunk got no chain. The ``cfg_clk`` tree
+was 1.039 ns early and got three cells (``sg13g2_dlygate4sd3_1``,
+``sg13g2_dlygate4sd2_1`` and ``sg13g2_dlygate4sd1_1``), which left it
+0.046 ns late. After the ACC taps the top's registers arrived 0.025 ns
+before the partitions', within 0.05 ns, so no final chain went in front
+of the trunk.
 
 3.4 ACC offset
 --------------
@@ -374,30 +377,26 @@ taps the top's registers arrived 0.019 ns after the partitions', within
 The ACC pins are gated by the accumulator's clock gate and stay behind it.
 The gate is fed from the root buffer over its own repeaters, and a delay
 chain at its output brings the registers behind it back to their arrival.
-In run R29 the tree builder had left the gate output at 2.165 ns, with
-354 registers behind it, and the gate's clock input came at 1.127 ns once
-fed from the root. Two cells (``sg13g2_dlygate4sd3_1`` and
-``sg13g2_dlygate4sd1_1``) restored the registers to within 0.010 ns.
+In run R35 the tree builder had left the gate output at 2.331 ns, with
+354 registers behind it at 3.057 ns, and the gate's clock input came at
+1.077 ns once fed from the root. Three cells (``sg13g2_dlygate4sd3_1``,
+``sg13g2_dlygate4sd2_1`` and ``sg13g2_buf_4``) restored the registers to
+within 0.017 ns.
 
 A strong tap buffer on the gate output feeds one head buffer for each
 SRAM, which drives the long wire to a delay cell beside the SRAM pin. The
 delay cell is chosen by trial, and small trim cells are added in front of
-it where no choice meets the target within 0.05 ns. In run R29 banks 0,
-1, 4 and 5 needed one trim cell each, and banks 2, 3, 6 and 7 none. No
-pin had moved beyond 0.05 ns once all were in place, so none was placed
-again.
+it where no choice meets the target within 0.05 ns. In run R35 banks 0, 1
+and 6 met it at the first try with an ``sg13g2_dlygate4sd3_1``, banks 2
+to 5 kept that cell with one trim cell each, and bank 7 an
+``sg13g2_dlygate4sd2_1`` with two. No pin had moved beyond 0.05 ns once
+all were in place, so none was placed again.
 
 The SRAM pins are aimed 0.10 ns earlier than the plan, because routing
 makes these paths slower against the registers than the placement
-estimate does. In run R29 the placement estimate gave offsets of 0.755 to
-0.827 ns. By the nominal extraction routing added 0.017 ns to bank 0 and
-took 0.007 to 0.069 ns from banks 1 to 6. Bank 7 was the nearest to the
-plan at placement (0.755 ns) and lost 0.150 ns to routing (0.070 ns in run
-R22). Its head wire runs 900 um from the tap to the delay cell beside the
-SRAM's north edge, and the global router led it east over the SRAM, up
-the east margin and back west, 1,505 um in all (run R30, which laid out
-the same RTL with the same tree). No placement estimate foresees such a
-detour.
+estimate does. In run R35 the placement estimate gave offsets of 0.767 to
+0.802 ns. Routed, at the slow corner's RC without fill, banks 0 to 6 came
+0.115 to 0.136 ns lower and bank 7 0.192 ns lower.
 
 After detailed routing, the flow therefore extracts the top at the slow
 corner's RC without fill, as sign-off does, and measures every ACC offset
@@ -406,43 +405,36 @@ outside 0.60 to 0.77 ns has its head, trim and delay cells resized in
 place, to masters no wider than their own, so that no other cell moves.
 The choice nearest 0.685 ns on the routed parasitics is kept, where each
 resized cell counts as 0.02 ns further off and a head may leave at most
-0.5 ns of slew on its wire (the slowest edge of the top's tree is
-0.21 ns). The nets of the resized cells are routed again and the top is
-measured once more, for at most three rounds. The window stops 0.07 ns
-above the plan, because the fill, drawn afterwards, added 0.060 to
-0.073 ns to every ACC offset in run R30.
+0.5 ns of slew on its wire. The nets of the resized cells are routed
+again and the top is measured once more, for at most three rounds. The
+window stops 0.07 ns above the plan, because the fill, drawn afterwards,
+adds 0.063 to 0.078 ns to every ACC offset (run R36, ``make measure``
+against ``make measure-nofill``).
 
-In run R30 the first measurement found bank 0 at 0.771 ns and bank 7 at
-0.558 ns. Bank 0's trim cell became an ``sg13g2_dlygate4sd2_1``. Bank 7's
-delay cell became an ``sg13g2_dlygate4sd1_1`` and its head an
-``sg13g2_buf_4``, and the router then took a path of 1,072 um, which
-brought the pin to 0.834 ns. The second round made the delay cell an
-``sg13g2_dlygate4sd2_1``, and the third measurement found all eight pins
-inside the window. The step took 10 s. The table below gives the ACC
-offsets of run R30 at the slow corner before and after it, in ns.
+In run R35 the first measurement found banks 0 to 6 inside the window and
+bank 7 at 0.579 ns. Bank 7's first trim cell became an ``sg13g2_buf_1``
+in place of an ``sg13g2_dlygate4sd1_1``, and the second measurement found
+all eight pins inside the window. The table below gives the ACC offsets
+of run R35 at the slow corner before and after the step, in ns. Section
+2.1 gives them after the fill and with sign-off's parasitics.
 
-.. table:: ACC offsets before and after the routed step in ns, run R30
+.. table:: ACC offsets before and after the routed step in ns, run R35
 
-   ======  =========  ========  ========  ========  ========  ========
-   Bank    Tree       Before the step     After the step
-   ------  ---------  ------------------  ----------------------------
-   \       Estimate   Fill      No fill   Fill      No fill   Sign-off
-   ======  =========  ========  ========  ========  ========  ========
-   0       0.793      0.831     0.769     0.747     0.685     0.702
-   1       0.810      0.824     0.752     0.827     0.754     0.765
-   2       0.812      0.816     0.745     0.818     0.747     0.766
-   3       0.827      0.817     0.744     0.819     0.746     0.766
-   4       0.821      0.800     0.734     0.802     0.737     0.760
-   5       0.824      0.809     0.740     0.811     0.743     0.766
-   6       0.823      0.779     0.713     0.781     0.716     0.731
-   7       0.755      0.620     0.560     0.825     0.759     0.741
-   ======  =========  ========  ========  ========  ========  ========
+   ======  ==========  ==========  ==========
+   Bank    Estimate    Before      After
+   ======  ==========  ==========  ==========
+   0       0.767       0.652       0.652
+   1       0.780       0.648       0.648
+   2       0.776       0.650       0.650
+   3       0.788       0.667       0.667
+   4       0.797       0.672       0.672
+   5       0.792       0.656       0.656
+   6       0.802       0.673       0.673
+   7       0.771       0.579       0.684
+   ======  ==========  ==========  ==========
 
-*Fill* and *No fill* are ``make measure`` and ``make measure-nofill``,
-and *Sign-off* is the skew report with sign-off's parasitics. Every ACC
-pin now meets its plan within 0.15 ns by all three. Bank 7 keeps its 8
-hold buffers, which went in before the step, and its least input hold
-slack at the fast corner rose from 0.236 ns (run R29) to 0.373 ns.
+*Estimate* is the placement estimate after the tree, and *Before* and
+*After* are the step's own measurements on the routed wires without fill.
 
 3.5 Scan shift
 --------------
@@ -450,16 +442,24 @@ slack at the fast corner rose from 0.236 ns (run R29) to 0.373 ns.
 In shift mode ``scan_clk`` drives both trees through the muxes. It rises
 in the same gap to the ``core_clk`` and ``cfg_clk`` muxes and runs on
 west along the middle channel to the ``smp_clk`` mux in the sample band.
-In release 1.0 the partition's ``smp_clk`` tree was delayed at its root
-to the mean of ``core_clk`` (in run R10 one ``sg13g2_dlygate4sd1_1`` left
-0.028 ns of a 0.422 ns gap). From release 1.1 on it keeps its own latency,
-and the few shift paths between the two trees are padded in the partition,
-because the delay had to be made up again on every sample input at the
-top (run R13). The partition's two clock pins still arrive together. In
-run R29 the ``core_clk`` side came 0.387 ns early at placement, and a chain
-on the scan inputs of the ``core_clk`` and ``cfg_clk`` muxes delays it,
-which leaves the functional clocks alone. Where the ``smp_clk`` side is
-the earlier one, its chain sits at the root of its tree.
+The partition's ``smp_clk`` tree keeps its own latency (its registers
+arrive 0.868 ns after the pin, against 1.713 ns for ``core_clk``, in run
+R35), because a delay at its root would have to be made up again on every
+sample input at the top. The few shift
+paths between the two trees are padded in the partition.
+
+At the top, the earlier of the partitions' two clock pins is delayed in
+shift mode. Where the ``core_clk`` side is the earlier one, a chain on the
+scan inputs of the ``core_clk`` and ``cfg_clk`` muxes delays it, which
+leaves the functional clocks alone. It aims one tolerance (0.05 ns) before
+the ``smp_clk`` pins, because the capture FIFO's write pointer and data
+cross from ``smp_clk`` to ``core_clk`` with little hold to spare in shift,
+and the fill slows the longer ``core_clk`` trunk more than the ``smp_clk``
+one. Where the ``smp_clk`` side is the earlier one, its chain sits at the
+root of its tree. In run R35 the ``core_clk`` side came 0.386 ns early at
+placement (1.475 against 1.861 ns), and one ``sg13g2_dlygate4sd2_1`` left
+it 0.065 ns early (1.793 against 1.858 ns). Section 4 gives the routed
+arrivals.
 
 4. Achieved balance
 ===================
