@@ -464,37 +464,44 @@ arrivals.
 4. Achieved balance
 ===================
 
-The figures below are ``make measure``'s for run R29, with the flow's own
-extraction, which counts the metal fill. Flat figures are measured at each
-corner's RC with every partition copy read as its routed netlist and
-parasitics. The figures of one level were then taken at the nominal RC,
-and ``make measure`` now takes them at the slow corner's RC. Register
-counts include latches, while the reference of section 2 counts flip-flops
-only.
+The figures below are ``make measure``'s for run R36, with the flow's own
+extraction at the slow corner's RC, which counts the release fill. The
+figures of one level use that level's routed parasitics, and the flat
+figures read every partition copy as its routed netlist and parasitics.
+Register counts include latches, while the reference of section 2 counts
+flip-flops only.
 
-.. table:: Clock figures, run R29
+.. table:: Clock figures, run R36
 
    ================================================  ===============  ========
    Figure                                            Value            Limit
    ================================================  ===============  ========
-   Partition ``core_clk`` pin spread                 0.005 ns         0.15 ns
-   ``core_clk`` insertion, port to any register      3.412 ns         5.1 ns
-   ``core_clk`` insertion, partition tree            1.784 ns         5.1 ns
-   ``core_clk`` skew, all registers, flat            0.182 ns         0.6 ns
-   ``core_clk`` skew, top registers                  0.169 ns         0.6 ns
-   ``core_clk`` skew, partition registers            0.146 ns         0.6 ns
-   ``cfg_clk`` skew, top registers                   0.028 ns         0.6 ns
-   ``smp_clk`` skew, flat                            0.034 ns         0.6 ns
-   Top flip-flop mean, ``core_clk`` and ``cfg_clk``  3.049, 2.984 ns
+   Partition ``core_clk`` pin spread                 0.010 ns         0.15 ns
+   ``core_clk`` insertion, port to any register      3.558 ns         5.1 ns
+   ``core_clk`` insertion, top tree                  3.424 ns         5.1 ns
+   ``core_clk`` insertion, partition tree            2.027 ns         5.1 ns
+   ``core_clk`` skew, all registers, flat            0.323 ns         0.6 ns
+   ``core_clk`` skew, top registers                  0.191 ns         0.6 ns
+   ``core_clk`` skew, partition registers            0.233 ns         0.6 ns
+   ``cfg_clk`` skew, top registers                   0.008 ns         0.6 ns
+   ``smp_clk`` skew, flat                            0.022 ns         0.6 ns
+   Top flip-flop mean, ``core_clk`` and ``cfg_clk``  3.044, 3.137 ns
    ================================================  ===============  ========
 
-The top's flip-flop means are from the top's final clock report of the
-same build. The routed ``cfg_clk`` registers arrive 0.065 ns ahead of the
-``core_clk`` registers, against 0.057 ns ahead in the top's clock report
-after the tree, which uses placement parasitics. In run R22 they arrived
-together to the picosecond.
+The top's flip-flop means are from the top's final clock report of run
+R36 (the flow's extraction at nominal RC, with fill). The routed
+``cfg_clk`` registers arrive 0.093 ns after the ``core_clk`` registers,
+and 0.106 ns after them in the top's clock report after the tree (run
+R35), which uses placement parasitics.
 
-In shift mode the estimate at placement put the partitions' ``core_clk``
-and ``smp_clk`` pins at 2.044 ns and 1.997 ns. The routed shift arrivals
-were not measured apart from the flat shift timing, whose worst hold slack
-is 0.092 ns at the slow corner and 0.065 ns at the fast one.
+In shift mode the placement estimate put the partitions' ``core_clk`` and
+``smp_clk`` pins at 1.793 ns and 1.858 ns (run R35). Routed, with ``make
+measure``'s slow parasitics of run R36, they arrive at 1.833 ns and
+1.797 ns (means of the four pins, midway between early and late), so the
+``core_clk`` side ends 0.036 ns after the ``smp_clk`` side, not before it
+as the shift chain aimed. Without fill it ends 0.033 ns after, and with
+sign-off's slow parasitics 0.023 ns after. The flat shift timing of
+``make measure`` in run R36 gives a worst hold slack of 0.278 ns at the
+slow corner and 0.072 ns at the fast one, and 0.066 ns at the fast corner
+without fill. With sign-off's parasitics the flat shift hold at the fast
+corner is 0.050 ns (``make hold-classes``, run R36).
