@@ -128,8 +128,8 @@ report traces each hold buffer back to the clock pins and input ports
 that launch through it and forward to the pins that capture. A buffer
 belongs to an offset when one of that offset's SRAMs launches or captures
 there. Any other buffer goes to the first of these groups that fits: a
-path from an input port, a path to an output port, a path from a partition
-pin (at the top), and a path between registers. The share is the buffer
+path from an input port, a path to an output port, a path from or to a
+partition pin (at the top), and a path between registers. The share is the buffer
 area over the level's standard-cell area, fill cells left out, as ``make
 measure`` counts it, and the budget is 2% of that area. The buffers are
 those of run R35's layout, which run R36 left unchanged.
