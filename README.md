@@ -141,6 +141,11 @@ databases at commit `ab1903e` (run R28) and was not run on later layouts.
 - Flat hold at the fast corner without fill reads +0.019 ns on `smp_clk`
   and +0.036 ns on `core_clk`, above the +0.011 ns floor but below release
   1.4's +0.057 ns.
+- In shift mode the partitions' routed `core_clk` pins arrive 0.036 ns
+  after their `smp_clk` pins (slow corner's RC with fill, run R36), where
+  the top's shift chain aims 0.05 ns before them for the capture FIFO's
+  crossing. Flat shift hold at the fast corner keeps +0.072 ns with fill
+  and +0.050 ns with sign-off's parasitics (clock skew schedule, section 4).
 - The top's setup margin of 0.55 ns covers the largest gap seen between
   the global-route estimate and the routed extraction with fill (0.50 ns
   on the FFT). The gap follows placement, so a new netlist can need more.
