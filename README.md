@@ -146,6 +146,11 @@ databases at commit `ab1903e` (run R28) and was not run on later layouts.
   the top's shift chain aims 0.05 ns before them for the capture FIFO's
   crossing. Flat shift hold at the fast corner keeps +0.072 ns with fill
   and +0.050 ns with sign-off's parasitics (clock skew schedule, section 4).
+- Sign-off reads the flow platform's copy of the cell library (revision
+  0.1.3), the flow and `make measure` the kit's (0.1.4). The kit's library
+  on sign-off's min-RC parasitics puts flat hold on `res_data[0]` at
+  -0.010 ns (`make hold-classes`, run R36), while each library on its own
+  parasitics keeps the +0.011 ns floor.
 - The top's setup margin of 0.55 ns covers the largest gap seen between
   the global-route estimate and the routed extraction with fill (0.50 ns
   on the FFT). The gap follows placement, so a new netlist can need more.
