@@ -251,38 +251,6 @@ SKEW_DIR=$(SKEW) SKEW_MEASURE_DIR=$(MEASURE) SKEW_LEVELS="$(LEVELS)" SKEW_RUN=$(
 endef
 
 # ----------------------------------------------------------------------------
-# Register arrivals
-# ----------------------------------------------------------------------------
-
-# Mean flip-flop arrival of each clock from its port or pin, which the port
-# budgets count from, for the interface's tables. One corner per session,
-# with the flow's extraction of the final database (nominal RC, fill kept).
-ARRIVALS = $(MEASURE)/arrivals
-ARRIVAL_SETS = pca_channel.func pca_top.func pca_top.shift
-ARRIVAL_CLOCKS_pca_channel.func = core_clk smp_clk
-ARRIVAL_CLOCKS_pca_top.func     = core_clk cfg_clk
-ARRIVAL_CLOCKS_pca_top.shift    = scan_clk
-
-# $(call arrival_session,LEVEL,MODE,CORNER)
-define arrival_session
-$(call pnr_script,$(ROOT)/flow/report_clocks.tcl,REPORT_DB=$(MEASURE_DB_$(1)) \
-  REPORT_SDC=$(SDC_DIR)/$(1).$(2).sdc REPORT_ROUTED=1 REPORT_CLOCKS="$(ARRIVAL_CLOCKS_$(1).$(2))" \
-  REPORT_CORNERS=$(3) REPORT_LIBS_$(shell echo $(3) | tr a-z A-Z)="$(MEASURE_LIBS_$(3)) \
-  $(if $(filter pca_top,$(1)),$(PARTITION)/pca_channel_$(3).lib)" \
-  REPORT_OFFSETS=/dev/null REPORT_FILE=$(ARRIVALS)/$(1).$(2).$(3).rpt) \
-  > $(ARRIVALS)/$(1).$(2).$(3).log 2>&1 || { tail -5 $(ARRIVALS)/$(1).$(2).$(3).log; status=1; }; \
-grep -h " registers " $(ARRIVALS)/$(1).$(2).$(3).rpt || status=1; \
-
-endef
-
-.PHONY: measure-arrivals
-measure-arrivals:
-	@mkdir -p $(ARRIVALS); rm -f $(ARRIVALS)/*.rpt; status=0; \
-	$(foreach set,$(ARRIVAL_SETS),$(foreach corner,$(MEASURE_CORNERS),\
-	  $(call arrival_session,$(basename $(set)),$(patsubst .%,%,$(suffix $(set))),$(corner)))) \
-	exit $$status
-
-# ----------------------------------------------------------------------------
 # Area breakdown
 # ----------------------------------------------------------------------------
 

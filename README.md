@@ -199,7 +199,6 @@ Make `build/` a link to a folder with room for the databases, then:
     make probe-pins-check     # the pin check must fail on one pin moved one track
     make probe-flat-hold-gate # the flat hold gate must fail with one hold cell bypassed
     make hold-classes HOLD_RUN=R29  # the top's hold cells by repaired path, with their surplus
-    make measure-arrivals     # mean flip-flop arrival of each clock and corner, one corner a session
     make hold-surplus         # the surplus taken out together must keep the floor
     make probe-hold-surplus   # the surplus check must fail with every hold cell out
     make drop-map DROP_RUN=R29      # the top's drop around the channel mouths
