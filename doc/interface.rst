@@ -348,17 +348,16 @@ clock port. The neighbouring blocks (the reporting block on the east and
 the control fabric on the north) must therefore be clocked with the same
 insertion delay from the chip clock as this block's registers, so that a
 budget means the same on both sides. The mean arrival at the block's
-registers, from the clock port, is given below for release 1.6 (run R36,
-``make measure-arrivals``: one corner per session, the flow's extraction of
-the final layout with its fill).
+registers, from the clock port, is given below for release 1.6, as
+sign-off's clock check of run R36 reports it.
 
 No ``smp_clk`` register lies in the top itself. Each channel's sample
 budgets and its ``smp_clk`` scan chain budgets count from the ``smp_clk``
 edge at that channel's partition pin. The partition's own constraints
 count from its registers' mean arrival, which is later, so the pin
 reference is the stricter one for hold. The partitions' ``smp_clk``
-registers lie 0.87 ns behind that pin at the slow corner (0.55 ns typical,
-0.38 ns fast, run R36). The partitions' scan outputs are built
+registers lie 0.88 ns behind that pin at the slow corner (0.57 ns typical,
+0.39 ns fast, run R36). The partitions' scan outputs are built
 to drive 0.20 pF at a slew of at most 0.4 ns, since the top carries the
 chain ends to its south edge without repeaters.
 
@@ -367,8 +366,8 @@ chain ends to its south edge without repeaters.
    ============  ==========  ==========  ==========
    Clock         Slow        Typical     Fast
    ============  ==========  ==========  ==========
-   ``core_clk``  3.04 ns     1.94 ns     1.31 ns
-   ``cfg_clk``   3.14 ns     2.00 ns     1.37 ns
+   ``core_clk``  3.06 ns     1.93 ns     1.29 ns
+   ``cfg_clk``   3.19 ns     2.02 ns     1.37 ns
    ============  ==========  ==========  ==========
 
 The budgets and the driver and load that the constraints assume at each port
@@ -431,7 +430,7 @@ delay bound of 6.0 ns to every synchronizer and no hold check. In
 functional mode ``scan_in`` and ``scan_out`` of each chain are timed on that
 chain's clock at half its period. In scan shift every port is timed on
 ``scan_clk`` with 8.0 ns in and out, counted from the mean arrival of
-``scan_clk`` at the registers (3.42 ns slow, 2.18 ns typical and 1.47 ns fast
+``scan_clk`` at the registers (3.45 ns slow, 2.17 ns typical and 1.46 ns fast
 in run R36).
 
 8. Channel partition
@@ -528,9 +527,10 @@ overflow in operation. ``sts_wq_overflow`` pulses if it ever does.
 ---------------
 
 The partition's budgets count from the mean arrival of each clock at the
-partition's own registers, measured from its clock pin. In run R36 that is
-1.71 ns (slow), 1.10 ns (typical) and 0.73 ns (fast) for ``core_clk`` and
-0.87 ns, 0.55 ns and 0.38 ns for ``smp_clk``. The budgets are listed below.
+partition's own registers, measured from its clock pin. In sign-off's
+clock check of run R36 that is 1.77 ns (slow), 1.11 ns (typical) and
+0.73 ns (fast) for ``core_clk`` and 0.88 ns, 0.57 ns and 0.39 ns for
+``smp_clk``. The budgets are listed below.
 
 .. table:: Partition port budgets, ``func``
 
