@@ -971,9 +971,9 @@ in mode ``shift``. At each corner's RC flat hold at the fast corner keeps
 +0.026 ns (``core_clk``), +0.031 ns (``smp_clk``) and +0.072 ns
 (``scan_clk``) with fill, and +0.036, +0.019 and +0.066 ns without it,
 against a floor of +0.011 ns. The top's hold buffers take 8,756.3 of the
-10,815.7 um2 that the 2% budget allows, within the release target of
-1.8%. The static drop of the top's worst rail is VDD's 0.349% (VSS
-0.278%), and the partition's VDD's 0.062% (VSS 0.052%).
+10,815.7 um2 that the 2% budget allows. The static drop of the top's
+worst rail is VDD's 0.349% (VSS 0.278%), and the partition's VDD's
+0.062% (VSS 0.052%).
 
 10.4 RTL freeze
 ---------------
