@@ -91,7 +91,8 @@ hold-classes:
 	exit $$status
 
 # The surplus is checked in every view and mode with its cells taken out
-# together, and every clock's worst hold must keep the floor.
+# together, and the worst path through each of them must keep the floor.
+# Paths through no hold cell do not change and are not judged here.
 HOLD_SURPLUS      ?= $(HOLD)/hold_classes.surplus
 HOLD_SURPLUS_DIR  ?= $(HOLD)/surplus
 
@@ -100,7 +101,7 @@ hold-surplus:
 	@test -s $(HOLD_SURPLUS) || { echo "no surplus list $(HOLD_SURPLUS): run make hold-classes"; exit 1; }
 	@rm -rf $(HOLD_SURPLUS_DIR); mkdir -p $(HOLD_SURPLUS_DIR); status=0; \
 	$(call hold_sessions,$(HOLD_SURPLUS_DIR),HOLD_DROP=$(HOLD_SURPLUS) HOLD_FLOOR=$(HOLD_FLOOR)) \
-	if [ $$status = 0 ]; then echo "hold-surplus: $$(wc -l < $(HOLD_SURPLUS)) cells out, every view keeps $(HOLD_FLOOR) ns"; \
+	if [ $$status = 0 ]; then echo "hold-surplus: $$(wc -l < $(HOLD_SURPLUS)) cells out, every path through them keeps $(HOLD_FLOOR) ns in every view"; \
 	else echo "hold-surplus: FAIL"; fi; exit $$status
 
 # The check's own test: with every hold cell of the top taken out, the
