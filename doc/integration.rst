@@ -17,29 +17,25 @@ edge and the control fabric on its north edge. Clocks, resets and test
 controls enter on the south edge. The function of every port and register is
 given in the Rectorite-PCA interface document.
 
-Every figure in these notes describes release 1.3 and is from run R22
-unless another run is named. Run R22 was ``make signoff`` on 8 threads from
-a clean clone of commit ``df7b604`` with an empty build folder, alone on the
-machine, and took 93 minutes. Both levels gave SIGNOFF PASS in the modes
-``func`` and ``shift`` at the slow (1.08 V, 125 C), typical (1.20 V, 25 C)
-and fast (1.32 V, -40 C) corners, the partition with 29 checks passed and
-the top with 30, metal density included at the top. The IR budget across
-the levels and every measurement of ``make measure`` passed in the same
-run.
+These notes describe release 1.6, commit ``aef5576`` with the flow of
+``14ff1fa``, and every figure names the run that made it. Run R35 placed,
+clocked and routed both levels. Run R36 continued R35's build at
+``14ff1fa`` with the release fill, finished both levels, and ran ``make
+measure``, ``make measure-nofill``, sign-off and ``make handoff`` on them.
+The top's routed database of R36 equals R35's, and only its fill and final
+database differ. In run R36 sign-off gave SIGNOFF PASS with the release
+bar at both levels, 30 checks in the partition and 31 at the top, metal
+density included at the top, in the modes ``func`` and ``shift`` at the
+slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C)
+corners. Every measurement of ``make measure`` and ``make measure-nofill``
+passed.
 
-Release 1.4 keeps release 1.3's partition and signal pins. It changes the
-top's hold cells and feeds the supply rails at the channel mouths. Its
-layout is run R29, a clean ``make signoff`` of commit ``0e3a4ae``. The
-hold, IR drop, flat timing and clock figures below are run R29's where a
-table or sentence names that run. They were measured on the build of run
-R27, whose final DEFs are the same as run R29's byte for byte at both
-levels.
+The outline and every signal pin are frozen. They are fixed in the flow's
+settings of each level and in the pin plan (section 5.2.1), so a change of
+the logic moves neither an edge nor a pin. The outline is given below, as
+run R36 has it.
 
-The outline is given below. It is fixed in the flow's settings of each
-level at these figures, so a change of the logic moves neither an edge nor
-a pin.
-
-.. table:: Outline, run R22
+.. table:: Outline, run R36
 
    =============================  ===============================
    Figure                         Value
@@ -78,19 +74,19 @@ same insertion delay, measured from this block's clock pin, so that a budget
 means the same on both sides. The mean arrivals are listed below, with the
 largest difference between a port register of the block and that mean.
 
-.. table:: Mean register arrival from the clock pin, run R22
+.. table:: Mean register arrival from the clock pin, sign-off of run R36
 
    ==========================  =========  =========  =========  ==================
    Clock                       Slow       Typical    Fast       Port registers
    ==========================  =========  =========  =========  ==================
-   ``core_clk``, ``func``      3.07 ns    1.93 ns    1.29 ns    within 0.130 ns
-   ``cfg_clk``, ``func``       3.08 ns    1.95 ns    1.33 ns    within 0.005 ns
-   ``scan_clk``, ``shift``     3.61 ns    2.27 ns    1.52 ns    within 0.132 ns
+   ``core_clk``, ``func``      3.06 ns    1.93 ns    1.29 ns    within 0.091 ns
+   ``cfg_clk``, ``func``       3.19 ns    2.02 ns    1.37 ns    within 0.007 ns
+   ``scan_clk``, ``shift``     3.45 ns    2.17 ns    1.46 ns    within 0.127 ns
    ==========================  =========  =========  =========  ==================
 
-``core_clk`` reaches every register of the block within 3.41 ns of its pin
-at the slow corner, with a skew of 0.18 ns outside the scheduled SRAM
-offsets (flat timing of run R29, 3.33 ns and 0.21 ns in run R22).
+``core_clk`` reaches every register of the block within 3.558 ns of its
+pin at the slow corner, with a skew of 0.323 ns outside the scheduled SRAM
+offsets (flat timing of ``make measure`` with fill, run R36).
 
 2.3 Phase of ``cfg_clk``
 ------------------------
@@ -114,24 +110,23 @@ setup of the paths from ``cfg_clk`` to ``core_clk`` and from the hold of
 the paths back, and an early edge the opposite, so each tolerance is 0.15 ns
 plus the smaller of those two slacks.
 
-.. table:: Worst slack between ``cfg_clk`` and ``core_clk``, and phase tolerance, run R29
+.. table:: Worst slack between ``cfg_clk`` and ``core_clk``, and phase tolerance, run R36
 
    ==================================  =========  =========  =========
    Figure                              Slow       Typical    Fast
    ==================================  =========  =========  =========
-   ``cfg_clk`` to ``core_clk`` setup   2.655 ns   4.600 ns   5.619 ns
-   ``cfg_clk`` to ``core_clk`` hold    0.681 ns   0.325 ns   0.140 ns
-   ``core_clk`` to ``cfg_clk`` setup   0.465 ns   3.345 ns   4.885 ns
-   ``core_clk`` to ``cfg_clk`` hold    1.102 ns   0.589 ns   0.305 ns
-   Tolerance, ``cfg_clk`` late         1.252 ns   0.739 ns   0.455 ns
-   Tolerance, ``cfg_clk`` early        0.615 ns   0.475 ns   0.290 ns
+   ``cfg_clk`` to ``core_clk`` setup   3.499 ns   5.040 ns   5.886 ns
+   ``cfg_clk`` to ``core_clk`` hold    0.623 ns   0.331 ns   0.178 ns
+   ``core_clk`` to ``cfg_clk`` setup   0.650 ns   3.462 ns   4.970 ns
+   ``core_clk`` to ``cfg_clk`` hold    0.979 ns   0.482 ns   0.214 ns
+   Tolerance, ``cfg_clk`` late         1.129 ns   0.632 ns   0.364 ns
+   Tolerance, ``cfg_clk`` early        0.773 ns   0.481 ns   0.328 ns
    ==================================  =========  =========  =========
 
 The fast corner binds in both directions. The chip clock block must hold
 the ``cfg_clk`` pin within 0.15 ns of the ``core_clk`` pin, the spread
 that the constraints allow for. Beyond that the block still meets timing,
-without margin, up to 0.455 ns late and 0.290 ns early (0.396 ns and
-0.376 ns in run R22). The hold of the
+without margin, up to 0.364 ns late and 0.328 ns early. The hold of the
 ``cfg_clk`` registers that take the status of the core (``core_clk`` to
 ``cfg_clk``) and of the ``core_clk`` registers that take the configuration
 (``cfg_clk`` to ``core_clk``) sets the fast figures.
@@ -150,33 +145,34 @@ at the pin is the stricter one for hold. The delay T of the trunk from the
 block's ``smp_clk`` pin to the partition pins is listed below, early and
 late, as the timing of the top uses them.
 
-.. table:: ``smp_clk`` trunk delay T, block pin to partition pins, run R29
+.. table:: ``smp_clk`` trunk delay T, block pin to partition pins, run R36
 
    ==========  ===================  ===================
    Corner      T early              T late
    ==========  ===================  ===================
-   Slow        0.764 to 0.772 ns    0.867 to 0.876 ns
-   Typical     0.476 to 0.483 ns    0.542 to 0.550 ns
-   Fast        0.316 to 0.321 ns    0.361 to 0.367 ns
+   Slow        0.764 to 0.766 ns    0.865 to 0.867 ns
+   Typical     0.477 to 0.478 ns    0.542 to 0.543 ns
+   Fast        0.317 to 0.318 ns    0.362 to 0.363 ns
    ==========  ===================  ===================
 
-Channels 0 and 1 have the longer trunk and channels 2 and 3 the shorter,
-by at most 9 ps. Against the block's ``smp_clk`` pin the sample window is
-therefore [0.8 + T, 4.0 + T] ns: the hold side counts from the early edge
-and the setup side from the late one. The capture block must launch the
-samples so that they change at the block's pins no earlier than the start
-and settle no later than the end of the window below, measured from the
-``smp_clk`` edge at the block's pin, for every channel. The chip team
-balances the capture block's clock to it.
+The four trunks agree within 2 ps. Against the block's ``smp_clk`` pin
+the sample window is therefore [0.8 + T, 4.0 + T] ns. The hold side counts
+from the early edge and the setup side from the late one. The capture
+block must launch the samples so that they change at the block's pins no
+earlier than the start and settle no later than the end of the window
+below, measured from the ``smp_clk`` edge at the block's pin, for every
+channel. The window below is the one that holds for all four channels,
+from the latest start and the earliest end. The chip team balances the
+capture block's clock to it.
 
-.. table:: Sample window against the block's ``smp_clk`` pin, all channels, run R29
+.. table:: Sample window against the block's ``smp_clk`` pin, all channels, run R36
 
    ==========  ===========  ===========
    Corner      Start        End
    ==========  ===========  ===========
-   Slow        1.572 ns     4.867 ns
-   Typical     1.283 ns     4.542 ns
-   Fast        1.121 ns     4.361 ns
+   Slow        1.566 ns     4.865 ns
+   Typical     1.278 ns     4.542 ns
+   Fast        1.118 ns     4.362 ns
    ==========  ===========  ===========
 
 Inside each partition the ``smp_clk`` tree reaches 320 registers, two spare
@@ -185,20 +181,23 @@ below from flat timing of both levels. The partition's ``smp_clk`` tree is
 not delayed to match its ``core_clk`` tree. Only the sample FIFO of each
 partition crosses between ``smp_clk`` and ``core_clk``.
 
-.. table:: ``smp_clk`` insertion delay to the partitions' registers, run R29
+.. table:: ``smp_clk`` insertion delay to the partitions' registers, run R36
 
    ==========  ==================  ==================  ==================
    Corner      Earliest            Mean                Latest
    ==========  ==================  ==================  ==================
-   Slow        1.499 to 1.509 ns   1.618 to 1.628 ns   1.734 to 1.744 ns
-   Typical     0.938 to 0.946 ns   1.014 to 1.022 ns   1.090 to 1.099 ns
-   Fast        0.621 to 0.627 ns   0.672 to 0.679 ns   0.725 to 0.732 ns
+   Slow        1.567 to 1.570 ns   1.676 to 1.679 ns   1.798 to 1.801 ns
+   Typical     0.982 to 0.984 ns   1.052 to 1.054 ns   1.132 to 1.135 ns
+   Fast        0.652 to 0.653 ns   0.701 to 0.703 ns   0.756 to 0.757 ns
    ==========  ==================  ==================  ==================
 
 The figures of sections 2.3 and 2.4 come from ``make measure`` on the
-routed levels of release 1.4 (run R29), with the flow's own extraction at
-each corner's RC, which counts the metal fill (section 5.5), and each
-partition timed by its Liberty view with the fill. ``make measure`` fails when it cannot measure one of them.
+finished levels of run R36, with the flow's own extraction at each
+corner's RC, which counts the metal fill (section 5.5), and each partition
+timed by its Liberty view with the fill. ``make measure`` fails when it
+cannot measure one of them. Without the fill (``make measure-nofill``, run
+R36) T is up to 10 ps shorter at the slow corner, and the window moves by
+as much.
 
 3. Resets
 =========
