@@ -258,7 +258,7 @@ block's TopMetal2 straps, which run across the whole width from the west
 edge to the east edge. The table below gives their positions, measured from
 the lower left corner of the block.
 
-.. table:: Supply pins, run R22
+.. table:: Supply pins, run R36
 
    =====  =========  ======  ======  ==========  ============================
    Net    Layer      Count   Width   Pitch       Centre of the first and last
@@ -282,7 +282,7 @@ need to connect them.
 
 The grid that the chip's straps feed is built as listed below.
 
-.. table:: Supply grid, run R22
+.. table:: Supply grid, run R36
 
    ==========  ==========  ============================================================
    Level       Layer       Shapes
@@ -291,9 +291,10 @@ The grid that the chip's straps feed is built as listed below.
    Top         TopMetal1   vertical VDD and VSS pairs of 2.2 um stripes 3.0 um apart,
                            one pair in the sample band and three pairs 171.80 um
                            apart over the accumulator SRAMs, the middle pair
-                           over their centre line, and a shorter VDD stripe
+                           over their centre line, a shorter VDD stripe
                            (x = 1815.48 um) and VSS stripe (x = 1822.04 um)
-                           in the logic column beside the SRAMs
+                           in the logic column beside the SRAMs, and the stubs
+                           at the north channel mouth (section 4.4)
    Top         Metal5      2.0 um stripes at 15.12 um over each SRAM's supply pins
    Top         Metal1      0.44 um rails along every row
    Partition   TopMetal1   the partition's supply pins, joined by the top's straps
@@ -304,25 +305,26 @@ The grid that the chip's straps feed is built as listed below.
 4.3 Current
 -----------
 
-Power was computed at the typical corner with the activity of the
-testbench's workload, in which all four channels are fed at the rated pulse
-interval for 368.8 us. The currents per rail follow from it at 1.20 V and are listed
-below. They are estimates for other workloads.
+Power was computed by sign-off at the typical corner with the activity of
+the testbench's workload, in which all four channels are fed at the rated
+pulse interval for 368.8 us. The currents per rail follow from it at
+1.20 V and are listed below. They are estimates for other workloads.
 
-.. table:: Power and current from the workload, run R22
+.. table:: Power and current from the workload, sign-off of run R36
 
    ====================================  ==========  ===================
    Part                                  Power       Current per rail
    ====================================  ==========  ===================
-   Block                                 64.59 mW    53.8 mA
-   Four partitions, 12.73 mW each        50.90 mW    42.4 mA
-   Top logic, clock trees and 8 SRAMs    13.69 mW    11.4 mA
+   Block                                 77.97 mW    65.0 mA
+   Four partitions, 16.14 mW each        64.57 mW    53.8 mA
+   Top logic, clock trees and 8 SRAMs    13.40 mW    11.2 mA
    ====================================  ==========  ===================
 
 VDD carries the current in and VSS carries it out. Spread over the 92 feed
-points of VDD and the 94 of VSS this is 0.59 and 0.57 mA per strap end on
-average. The largest current in one segment of the top's grid is 1.16 mA
-on VDD and 1.15 mA on VSS, in TopMetal2 straps beside the west edge.
+points of VDD and the 94 of VSS this is 0.71 and 0.69 mA per strap end on
+average. The largest current in one segment of the top's grid is 1.43 mA
+on VDD and 1.42 mA on VSS, in TopMetal2 straps beside the west edge
+(``make measure``, run R36).
 
 4.4 IR drop
 -----------
@@ -331,129 +333,55 @@ The specification allows a static drop of 3% of the supply per rail and
 shares it out as 1.5% for the top's grid and 1.5% for the partition's own
 grid, the limits that sign-off applied at each level. Both were judged with
 ideal supplies at the strap ends, so the drop of the chip's grid up to those
-ends is not in these figures. The figures of release 1.4 are listed
-below, from the sign-off drop analysis of both levels on the layout of run
-R29, beside those of release 1.3.
+ends is not in these figures. The table below gives sign-off's static drop
+analysis of both levels in run R36, and the drop at each partition's supply
+pin in the top added to the partition's own worst drop (``flow/ir_budget.py``
+on the same sign-off outputs).
 
-.. table:: Static IR drop, runs R29 and R22
+.. table:: Static IR drop, run R36
 
-   ======================================================  =========  =========  =========  =========
-   Figure                                                  VDD, R29   VSS, R29   VDD, R22   VSS, R22
-   ======================================================  =========  =========  =========  =========
-   Top's grid, worst cell                                  0.271%     0.266%     0.363%     0.241%
-   Partition's own grid, worst cell                        0.058%     0.058%     0.058%     0.058%
-   Top at a partition pin plus the partition's own, worst  0.127%     0.120%     0.127%     0.120%
-   Left to the chip's grid within 3%                       2.73%      2.73%      2.64%      2.76%
-   ======================================================  =========  =========  =========  =========
+   ======================================================  ==================  ==================
+   Figure                                                  VDD                 VSS
+   ======================================================  ==================  ==================
+   Top's grid, worst cell                                  0.349%, 4.19 mV     0.278%, 3.33 mV
+   Partition's own grid, worst cell                        0.062%, 0.748 mV    0.052%, 0.626 mV
+   Top at a partition pin plus the partition's own, worst  0.148%, 1.774 mV    0.129%, 1.550 mV
+   Left to the chip's grid within 3%                       2.65%               2.72%
+   ======================================================  ==================  ==================
 
-In run R29 the worst drop of both rails lies in the top, at the middle
-branch buffer of the ``core_clk`` trunk, ``core_clk_trunk_center``, in the
-gap at the middle channel's mouth, 3.25 mV on VDD and 3.19 mV on VSS. The share left to the chip is 3% less the block's worst figure for
-that rail, and rests on the workload above. The rest of this section
-describes how release 1.3's figures arose and what the supply feeds at the
-mouths changed.
+The share left to the chip is 3% less the block's worst figure for that
+rail, and rests on the workload of section 4.3. The worst drop of both
+rails lies in the top, in the 15.12 um gap east of the partitions, at a
+channel mouth. VDD reads 4.19 mV on the Metal1 rail that feeds the middle
+branch buffer of the ``core_clk`` trunk (``core_clk_trunk_center``) and the
+cells beside it at the middle mouth, and sign-off names
+``cfg_top_delay_29760`` on that rail. VSS reads 3.33 mV on the rail shared
+by the south branch buffer ``core_clk_trunk_center_0`` and the port rise's
+repeater ``core_clk_rise_2`` at the south mouth. No supply via may stand in
+the gap, so these cells are fed along their rails from the first via
+stack of the net to the east, the stripes at x = 1815.48 um (VDD) and
+1822.04 um (VSS).
 
-In run R22 the worst drop of both rails lay at buffers of the ``core_clk``
-trunk beside the partition column (VDD at y = 2653.05 um and VSS at
-y = 888.69 um). The two worst cells were the trunk's branch buffers at the
-channel mouths, ``core_clk_trunk_center_1`` between ``u_channel0`` and ``u_channel1``, and
-``core_clk_trunk_center_0`` between ``u_channel2`` and ``u_channel3``. Each
-is an ``sg13g2_buf_16`` that draws 61 to 64 uW (51 to 53 uA) and stands in
-the 15.12 um gap east of the partitions. No supply via may stand there, so
-each buffer is fed along its Metal1 rail from the first via stack of the
-net to the east. At the north mouth that stack is on the TopMetal1 pair at
-x = 1909.16 um, 136 um from the buffer. At the south mouth it is on the
-stripes at x = 1815.48 um (VDD) and 1822.04 um (VSS), 43 to 49 um from the
-buffer. The map below shows the drop of each rail around both buffers, from
-the layout and the sign-off cell powers of run R22 (``make drop-map``, which
-gives sign-off's figures of R22 again).
-
-.. figure:: images/pca_top_drop_R22.png
-   :width: 100%
-
-   Static drop on Metal1 around the two branch buffers, run R22. Each map
-   has its own scale. The vertical bars are TopMetal1 stripes and the
-   horizontal bars TopMetal2 straps.
-
-Release 1.2 (run R19) had the same grid and the same buffers at nearly the
-same power, and gave 0.216% on VDD and 0.232% on VSS. Two changes of
-release 1.3 raised the figures:
-
-- Decap cells fill the row gaps from release 1.3 on, for Activ density.
-  Their Metal1 supply pins overlap the rails, and the analysis then carries
-  part of the rail current through the pin shapes rather than along the
-  rail, which changes the analysed rail resistance in either direction.
-  With the same buffer, rail, feed and current, ``core_clk_trunk_center_0``
-  reads 1.94 mV on VDD in R19 and 3.86 mV in R22, and 1.97 mV when R22's
-  decap cells are replaced by fill cells of the same width. The middle
-  buffer ``core_clk_trunk_center`` moves the other way, from 2.22 mV to
-  2.73 mV. Physically the pins only add metal beside the rail, so this part
-  of the figure comes from the analysis and not from the layout.
-- The north merge point (y = 2647.89 um in both runs) lies exactly halfway
-  between two rows. Placement put ``core_clk_trunk_center_1`` in the row at
-  y = 2646.00 um in R19 and in the row at y = 2649.78 um in R22, on the VDD
-  rail at y = 2653.56 um, where it reads 4.36 mV. Moved back to its row of
-  R19 in R22's layout, it reads 2.77 mV. At the south mouth the port rise's
-  repeater ``core_clk_rise_2`` now shares the VSS rail at y = 888.30 um with
-  ``core_clk_trunk_center_0``, 101 uW on one rail.
-
-The gap near the mouths is kept free of supply vias. A via stack there
-takes the Metal2 to Metal5 tracks where the channel's wires turn into the
-gap, and those tracks overflowed in runs R9, R10 and R16. Two rules
-therefore bind every change of the top's grid:
+The gap near the mouths is kept free of supply vias, because a via stack
+there takes the Metal2 to Metal5 tracks where the channel's wires turn into
+the gap. Two rules therefore bind every change of the top's grid:
 
 - No supply via stands in the gap within 50 um of a channel mouth, from 50
   um below the channel to 50 um above it (``make check-mouth-vias`` on the
   globally routed top).
 - Global routing of the top ends with zero overflow.
 
-Within these rules the north mouth is now fed from TopMetal2. Where the
-rails within two rows of a channel have no via stack of their net within
-the mouth reach plus one pair width, a 2.2 um TopMetal1 stub runs from the
+Within these rules the north mouth is fed from TopMetal2. Where the rails
+within two rows of a channel have no via stack of their net within the
+mouth reach plus one pair width, a 2.2 um TopMetal1 stub runs from the
 nearest TopMetal2 strap of the net past those rails, and each of them gets
 a via stack. The stubs stand 50 um east of the partition edge, VDD at
 x = 1815.58 um and VSS at x = 1820.78 um, so they are outside the gap. The
 south and middle mouths are already fed at that distance by the stripes
-beside the SRAMs (their vias' west edges are 49.90 um from the partition
-edge, also outside the gap), and get no stub. The stubs add 42 vias to the
-top's 24535 supply vias. The map below shows R22's cells and currents on
-the new grid, and the table compares both grids on that basis
-(``make drop-map`` and ``make drop-grid``).
-
-.. figure:: images/pca_top_drop_R22_mouth_feeds.png
-   :width: 100%
-
-   Static drop on Metal1 around the two branch buffers, with the cells and
-   cell powers of run R22 on the grid with mouth feeds. Each map has its
-   own scale.
-
-.. table:: Static IR drop of the top's grid with R22's cells and currents
-
-   ======================================  ============  ============  ==============  ==============
-   Figure                                  VDD, R22      VSS, R22      VDD, new grid   VSS, new grid
-   ======================================  ============  ============  ==============  ==============
-   Worst cell                              0.363%        0.241%        0.322%          0.241%
-   ``core_clk_trunk_center_1`` (north)     4.361 mV      2.884 mV      1.595 mV        1.652 mV
-   ``core_clk_trunk_center_0`` (south)     3.861 mV      2.893 mV      3.861 mV        2.893 mV
-   ``core_clk_trunk_center`` (middle)      2.218 mV      2.250 mV      2.218 mV        2.249 mV
-   ======================================  ============  ============  ==============  ==============
-
-The north buffer falls to 0.133% of the supply. The worst cell of both rails
-is then the south buffer, whose feed already stands at the mouth reach, so
-the grid cannot bring it closer within the rules. With R22's decap cells
-also replaced by fill cells, the new grid gives 0.228% on VDD and 0.224% on
-VSS, both at the middle buffer. With the new grid the
-top routed to zero overflow and no router violation, and no supply via lies
-in the gap within the mouth reach. Run R29 has the new grid with its own
-cells and currents. Its worst VDD drop is 0.271%, below the 0.322% of the
-table above, and its VSS drop is 0.266%, above release 1.3's 0.241%. Both
-now lie at the middle buffer.
-
-.. figure:: images/pca_top_drop_R29.png
-   :width: 100%
-
-   Static drop on Metal1 around the north and south branch buffers, run
-   R29 (``make drop-map DROP_RUN=R29``). Each map has its own scale.
+beside the SRAMs, and get no stub. The stubs hold 42 of the top's 24,577
+supply vias. On the globally routed top of run R36 the check found no
+supply via within the reach, the nearest 49.90 um from the south and
+middle mouths and 50.00 um from the north one.
 
 4.5 Current density of the grid
 -------------------------------
@@ -473,31 +401,31 @@ The limits and the worst ratio of current to limit on each layer are
 listed below, with the net that holds the worst segment. Metal2 and Metal3
 carry no supply wire.
 
-.. table:: Grid current density, worst ratio to the limit, run R22 (estimate)
+.. table:: Grid current density, worst ratio to the limit, run R36 (estimate)
 
    ============  ============================  ===========================  ==========  ==========
    Layer         Limit at 105 C                Limit at 125 C               Partition   Top
    ============  ============================  ===========================  ==========  ==========
-   Metal1        0.36 mA to 0.36 um wide,      0.18 mA to 0.36 um wide,     0.245 VDD   0.472 VSS
+   Metal1        0.36 mA to 0.36 um wide,      0.18 mA to 0.36 um wide,     0.222 VDD   0.563 VSS
                  1 mA/um wider                 0.50 mA/um wider
-   Via1 to Via4  0.4 mA per cut                0.20 mA per cut              0.034 both  0.090 VSS
-   Metal4        0.6 mA to 0.30 um wide,       0.30 mA to 0.30 um wide,     0.001 both  0.008 VSS
+   Via1 to Via4  0.4 mA per cut                0.20 mA per cut              0.034 VDD   0.107 VSS
+   Metal4        0.6 mA to 0.30 um wide,       0.30 mA to 0.30 um wide,     0.001 both  0.009 both
                  2 mA/um wider                 1.00 mA/um wider
-   Metal5        as Metal4                     as Metal4                    0.001 both  0.011 VDD
-   TopVia1       1.4 mA per cut                0.70 mA per cut              0.024 both  0.064 VSS
-   TopMetal1     15 mA/um                      7.50 mA/um                   0.006 VSS   0.048 VSS
-   TopVia2       10 mA per cut                 5.00 mA per cut              not used    0.045 VDD
-   TopMetal2     16 mA/um                      8.00 mA/um                   not used    0.036 both
+   Metal5        as Metal4                     as Metal4                    0.001 both  0.013 VDD
+   TopVia1       1.4 mA per cut                0.70 mA per cut              0.024 VDD   0.077 VSS
+   TopMetal1     15 mA/um                      7.50 mA/um                   0.007 VDD   0.060 VSS
+   TopVia2       10 mA per cut                 5.00 mA per cut              not used    0.055 VDD
+   TopMetal2     16 mA/um                      8.00 mA/um                   not used    0.045 VDD
    ============  ============================  ===========================  ==========  ==========
 
-The worst segment of the top carries 0.085 mA on VSS in the 0.26 um Metal1
-stub of an ``sg13g2_sdfrbpq_1`` supply pin against 0.18 mA (0.472). In the
-partition the worst carries 0.044 mA on VDD in the 0.27 um Metal1 pin of an
-``sg13g2_decap_4`` (0.245). Every strap and via stays at or below 0.090 of
-its limit. The currents rest on the power of the typical corner with the
-testbench's workload (section 4.3), so the ratios are estimates for that
-workload. ``make measure`` runs the check and fails when a current file, a
-layer's limit or a row of the currents cannot be read.
+The worst segment of the top carries 0.101 mA on VSS in the 0.26 um Metal1
+pin of an ``sg13g2_sdfrbpq_1`` near the south mouth, against 0.18 mA
+(0.563). In the partition the worst carries 0.040 mA on VDD in the 0.27 um
+Metal1 pin of an ``sg13g2_a22oi_1`` (0.222). Every strap and via stays at
+or below 0.107 of its limit. The currents rest on the power of the typical
+corner with the testbench's workload (section 4.3), so the ratios are
+estimates for that workload. ``make measure`` runs the check and fails when
+a current file, a layer's limit or a row of the currents cannot be read.
 ``make probe-grid-em`` narrows the top's most heavily loaded VDD strap on
 TopMetal2 to 0.1 um in a copy of the database and shows the check failing
 on that strap alone.
@@ -509,12 +437,12 @@ Clock nets switch every cycle, so their wires carry alternating current.
 The kit's documents that can be read here give no limit for alternating
 current (RMS or peak), so the clock wires are not held to one. One example
 is given for the chip team to judge. A net of the top's ``core_clk`` trunk
-in the routed top of release 1.2 (run R19) has 0.375 pF. Its average
-current, C x V x f at 1.32 V and 130 MHz, is 64.4 uA. Its RMS current,
-estimated from the shape of the current pulse at each clock edge, is
-0.66 mA. This is above the 0.6 mA DC limit of a minimum-width wire on
-Metal2 to Metal5 at 105 C, which is not a limit for alternating current.
-These figures are estimates and were not measured again in run R22.
+in the routed top of run R19 has 0.375 pF. Its average current, C x V x f
+at 1.32 V and 130 MHz, is 64.4 uA. Its RMS current, estimated from the
+shape of the current pulse at each clock edge, is 0.66 mA. This is above
+the 0.6 mA DC limit of a minimum-width wire on Metal2 to Metal5 at 105 C,
+which is not a limit for alternating current. These figures are estimates
+from run R19 and were not measured on the delivered layout.
 
 5. Placement
 ============
