@@ -464,9 +464,10 @@ Every signal pin is a rectangle of 0.20 x 0.72 um that reaches 0.72 um into
 the block from its edge, on a pitch of at least 0.84 um. ``smp_rst_n``
 stands alone on the west edge, between the sample pins of channels 3
 and 2. The pins lie on the edges listed below, with the centre of the first
-and last pin of each group.
+and last pin of each group, as the frozen pin plan holds them and run R36's
+abstract has them.
 
-.. table:: Pin sides, run R22
+.. table:: Pin sides, run R36
 
    ======  =======  ==================================  ==============================
    Edge    Layer    Pins                                Position
@@ -505,8 +506,8 @@ each signal pin's layer and rectangle in um. The floorplan places every
 signal pin from it and fixes it, and stops when the netlist and the plan
 name different pins. The placement stops if the pin placement step after
 global placement has moved any of them. The plan was generated from the
-routed layouts of run R22 (flow commit ``df7b604``), so the pins of
-release 1.4 equal those of release 1.3.
+routed layouts of run R22 (flow commit ``df7b604``) and has not changed
+since, so the pins of the delivered layout are the plan's.
 
 A pin moves only for a reason given in a report or a review. The reason is
 written in this section, with the pins that moved, in the same change as
@@ -515,33 +516,25 @@ and the partition's abstract with the plan, and ``make handoff`` compares
 every hand-off abstract. A pin differs if it is missing or extra, or if its
 layer or rectangle changed. In an abstract, the wire that a pin's port
 carries must also reach the pin's rectangle and stay inside the outline.
-The table below gives the check on run R22.
+The table below gives the check on run R36. The hand-off abstracts were
+checked by ``make handoff``, and the final DEFs and the partition's
+abstracts by the check script of ``make check-pins`` on R36's build.
 
-.. table:: Pin check on run R22
+.. table:: Pin check on run R36
 
-   ===========  ==================================  =====  ======
-   Level        Layout                              Pins   Result
-   ===========  ==================================  =====  ======
-   pca_channel  routed DEF                          141    PASS
-   pca_channel  abstract read by the top            141    PASS
-   pca_channel  hand-off abstract                   141    PASS
-   pca_top      routed DEF                          383    PASS
-   pca_top      hand-off abstract                   383    PASS
-   ===========  ==================================  =====  ======
+   ===========  ========================================  =====  ======
+   Level        Layout                                    Pins   Result
+   ===========  ========================================  =====  ======
+   pca_channel  final DEF                                 141    PASS
+   pca_channel  plan abstract, read by the top's layout   141    PASS
+   pca_channel  released abstract, read by the top's      141    PASS
+                finish and sign-off
+   pca_channel  hand-off abstract                         141    PASS
+   pca_top      final DEF                                 383    PASS
+   pca_top      hand-off abstract                         383    PASS
+   ===========  ========================================  =====  ======
 
-The check's summary lines on run R22 were::
-
-   plan   flow/pca_channel/pins.csv: 141 signal pins
-   PASS   DEF build/pca_channel/final.def: 141 pins as planned
-   PASS   LEF build/pca_channel/pca_channel.lef (pca_channel): 141 pins as planned
-   PASS   LEF build/handoff/pca_channel/pca_channel.lef (pca_channel): 141 pins as planned
-   pins moved: none
-   plan   flow/pca_top/pins.csv: 383 signal pins
-   PASS   DEF build/pca_top/final.def: 383 pins as planned
-   PASS   LEF build/handoff/pca_top/pca_top.lef (pca_top): 383 pins as planned
-   pins moved: none
-
-No pin has moved since release 1.3.
+Every check reported no pin moved.
 
 5.3 Keep-outs and routing layers
 --------------------------------
@@ -604,7 +597,7 @@ failed.
    Metal2      35.70%    35%       60%       31.91%          39.47%
    Metal3      37.78%    35%       60%       34.24%          42.02%
    Metal4      41.68%    35%       60%       36.27%          44.76%
-   Metal5      38.44%    35%       60%       32.98%          48.16%
+   Metal5      38.44%    35%       60%       32.92%          48.16%
    TopMetal1   33.60%    25%       70%       18.62%          43.31%
    TopMetal2   38.31%    25%       70%       25.84%          41.27%
    ==========  ========  ========  ========  ==============  ==============
@@ -637,148 +630,134 @@ below, with the coverage of its 8 windows.
 -------------------
 
 Fill adds capacitance beside every wire, the clock wires included. The
-router's extraction counts the fill of a database as floating metal (in run
-R22 the total net capacitance rose by 9.4% in the partition and by 6.0% at
-the top).
-Sign-off's own extraction leaves fill out, and its SPEF is the same with
-and without fill. The partition's Liberty views, the top's parasitics in
-the flow and ``make measure`` therefore count the fill, and sign-off's
-timing and its SPEF views do not. ``make measure-nofill`` repeats the
-measurements with the fill taken out of the extraction.
+router's extraction counts the fill of a database as floating metal. In
+run R36 the fill raised the total net capacitance by 7.0% in the partition
+and by 6.7% at the top (typical corner). Sign-off's own extraction leaves
+fill out, and its SPEF is the same with and without fill. The partition's
+Liberty views, the top's parasitics in the flow and ``make measure``
+therefore count the fill, and sign-off's timing and its SPEF views do not.
+``make measure-nofill`` repeats the measurements with the fill taken out
+of the extraction.
 
 Each corner is extracted as sign-off's corners are: the platform's rules,
 with the capacitance scaled by 0.88 at the fast corner and 1.12 at the
 slow one and the resistance unchanged. The flat timing reads one SPEF per
 level and corner, the setup margins read the slow corner's, the interface
 figures read the top's SPEF of each corner, and each of the partition's
-Liberty views is extracted at its own corner. The kit's min, nom and max
-rule sets give 2.1 to 2.9 times sign-off's capacitance and are not used
-(run R24). Flat hold at the fast corner must be at least +0.011 ns in both
-modes, with fill and without it.
+Liberty views is extracted at its own corner. Flat hold at the fast corner
+must be at least +0.011 ns in both modes, with fill and without it.
 
-Run R22 was measured with the nominal extraction at every corner. The
-margins that fill can move are compared below. The worst setup slack reads
-0 at both levels because latches borrow, so the flip-flop setup margins
-are given instead.
+The margins that fill can move are listed below. The worst setup slack
+reads 0 at both levels because latches borrow, so the flip-flop setup
+margins are given instead.
 
-.. table:: Margins with and without fill, nominal extraction, run R22
+.. table:: Margins with and without fill, each corner's RC, run R36
 
-   =====================================  ==================  ==================  ===============
+   =====================================  ==================  ==================  ===================
    Margin                                 With fill           Without fill        Limit
-   =====================================  ==================  ==================  ===============
-   Flat hold, ``core_clk``, fast corner   +0.014 ns           -0.003 ns           at least 0
-   Flat hold, ``scan_clk``, fast corner   +0.014 ns           -0.003 ns           at least 0
-   ``core_clk`` insertion, partition      1.784 ns            1.723 ns            at most 5.1 ns
-   ``core_clk`` insertion, top            3.333 ns            3.275 ns            at most 5.1 ns
-   CT offsets                             0.647 to 0.728 ns   0.625 to 0.708 ns   0.55 to 0.85 ns
-   ACC offsets                            0.688 to 0.802 ns   0.597 to 0.707 ns   0.55 to 0.85 ns
-   Flip-flop setup, partition             0.093 ns            0.200 ns            at least 0
-   Flip-flop setup, top                   0.298 ns            0.333 ns            at least 0
-   =====================================  ==================  ==================  ===============
+   =====================================  ==================  ==================  ===================
+   Flat hold, ``core_clk``, fast corner   +0.026 ns           +0.036 ns           at least +0.011 ns
+   Flat hold, ``smp_clk``, fast corner    +0.031 ns           +0.019 ns           at least +0.011 ns
+   Flat hold, ``scan_clk``, fast corner   +0.072 ns           +0.066 ns           at least +0.011 ns
+   ``core_clk`` insertion, partition      2.027 ns            1.947 ns            at most 5.1 ns
+   ``core_clk`` insertion, block (flat)   3.558 ns            3.421 ns            at most 5.1 ns
+   CT offsets                             0.628 to 0.762 ns   0.621 to 0.735 ns   0.55 to 0.85 ns
+   ACC offsets                            0.714 to 0.761 ns   0.647 to 0.683 ns   0.55 to 0.85 ns
+   Flip-flop setup, partition, slow       +0.162 ns           +0.244 ns           at least 0
+   Flip-flop setup, top, slow             +0.106 ns           +0.253 ns           at least 0
+   =====================================  ==================  ==================  ===================
 
-Without fill the flat hold of release 1.3 at the fast corner would miss
-by 3 ps, so its hold margin rested on the fill being present. Release 1.4
-keeps +0.057 ns or more without fill, so its hold no longer does. A change
-at chip level that removes fill over the block is still not allowed,
-because every metal layer then falls under its density minimum. A metal-only
-change inside the block clears and refills the fill only where it
-reroutes.
+The hold margin does not rest on the fill, since both modes keep the
++0.011 ns floor with it and without it. A change at chip level that
+removes fill over the block is still not allowed, because every metal
+layer then falls under its density minimum. A metal-only change inside the
+block clears and refills the fill only where it reroutes.
 
-The same databases at each corner's RC are compared below with the
-nominal figures.
-
-.. table:: Release 1.3 at nominal and at each corner's RC, runs R22 and R24
-
-   =====================================  ===========  ===========  ===========  ===========
-   Margin                                 Nominal,     Corner RC,   Nominal,     Corner RC,
-                                          fill         fill         no fill      no fill
-   =====================================  ===========  ===========  ===========  ===========
-   Flat hold, ``core_clk``, fast corner   +0.014 ns    -0.002 ns    -0.003 ns    -0.017 ns
-   Flat hold, ``scan_clk``, fast corner   +0.014 ns    -0.002 ns    -0.003 ns    -0.017 ns
-   Flat setup, ``core_clk``, slow corner  0.000 ns     -0.095 ns    0.000 ns     0.000 ns
-   Flip-flop setup, partition             0.093 ns     -0.095 ns    0.200 ns     0.054 ns
-   Flip-flop setup, top                   0.298 ns     0.168 ns     0.333 ns     0.238 ns
-   =====================================  ===========  ===========  ===========  ===========
-
-At each corner's RC release 1.3 misses the +0.011 ns hold floor with and
-without fill, on a path inside the top into the scan data pin of
-``u_accum.select[6]``. With fill it also misses setup at the slow corner in
-the partition's correlator (``u_correlator.g_lane[1].u_lane.acc_re_q[21]``),
-which sign-off, without fill, passes.
-
-Release 1.4 is compared below with release 1.3, both at each corner's RC
-(runs R24 and R29). The hold share is the top's, and the IR drop is the
-top's worst cell from sign-off's drop analysis.
-
-.. table:: Release 1.3 and release 1.4 at each corner's RC, runs R24 and R29
-
-   =====================================  ==============  ===========  ==============  ===========
-   Margin                                 1.3, fill       1.3, none    1.4, fill       1.4, none
-   =====================================  ==============  ===========  ==============  ===========
-   Flat hold, ``core_clk``, fast corner   -0.002 ns       -0.017 ns    +0.065 ns       +0.065 ns
-   Flat hold, ``scan_clk``, fast corner   -0.002 ns       -0.017 ns    +0.065 ns       +0.057 ns
-   Flip-flop setup, partition             -0.095 ns       0.054 ns     -0.095 ns       0.054 ns
-   Flip-flop setup, top                   0.168 ns        0.238 ns     -0.042 ns       0.132 ns
-   Hold buffers, top                      2.00%                        1.49%
-   IR drop, top, VDD and VSS              0.363%, 0.241%               0.271%, 0.266%
-   =====================================  ==============  ===========  ==============  ===========
-
-Release 1.4 meets the +0.011 ns hold floor in both modes with and without
-fill, so its hold margin no longer rests on the fill. The worst path
-depends on the fill. In mode ``func`` with fill it runs from the spare
-flip-flop ``spare_29_sdfrbpq_0`` to a scan data pin in ``u_fft.u_stage2``,
-and without fill into the corner-turn SRAM data input of ``u_channel2``.
-In mode ``shift`` it lies in the capture FIFO of ``u_channel3`` with fill,
-and starts at the input ``axi_araddr[11]`` without.
-
-Setup at the slow corner with fill misses at both levels, by 0.095 ns at
-the same correlator flip-flop of the partition and by 0.042 ns at the top
-(``u_fft.u_twiddle2.rounded_im[15]``). Without fill both pass. Sign-off
-extracts without fill and does not see either miss, and both stand in the
-pending list.
+The worst flat hold path depends on the fill. With fill it ends at the
+result stream output ``res_data[0]`` from ``u_result_fifo.res_data[0]`` in
+both modes. Without fill it runs in mode ``func`` from ``scan_in[17]`` to
+the scan data pin of ``u_channel2/u_smp_reset.chain[1]`` (``smp_clk``), and
+in mode ``shift`` from the spare flip-flop ``spare_05_sdfrbpq_0`` to the
+scan data pin of ``u_accum.g_bank[4].u_bank.read_value[0]``. The
+flip-flop setup margins end at ``u_correlator.g_lane[0].u_lane.acc_re_q[21]``
+in the partition and at ``u_power.square_im[40]`` at the top, with and
+without fill.
 
 Sign-off of the top reads partition views extracted as sign-off extracts
 both levels, at each corner's RC without fill, while the flow and ``make
-measure`` keep the views with fill. Read with fill, the partition's slow
-view gave its ``core_clk`` pin a minimum period of 7.770 ns against the
-7.692 ns period, from the correlator path above, and the top's sign-off
-failed on it in run R27 (-0.078 ns). Without fill the minimum
-period is 7.618 ns, and the partition's own sign-off passes the same path.
+measure`` keep the views with fill. The partition's slow view gives its
+``core_clk`` pin a minimum period of 7.502 ns with fill and 7.420 ns
+without it, against the 7.692 ns period (run R36). The top itself is
+placed, clocked and routed against plan views of the partition, written
+with a lighter fill than the released one (specification 10.7), so its
+flip-flop setup with the released fill is read after routing by ``make
+measure`` and is not a target of its repair.
 
 5.6 Hold cells and room for a late change
 -----------------------------------------
 
-Hold buffers may take at most 2% of each level's standard-cell area, and
-release 1.4 aims at 1.8%. The share in run R29 and the room left are
-listed below, in um2 and in hold buffers of 14.5 um2, the size of
-``sg13g2_dlygate4sd2_1``.
+Hold buffers may take at most 2% of each level's standard-cell area. The
+share in run R36 and the room left are listed below, in um2 and in hold
+buffers of 14.5 um2, the size of ``sg13g2_dlygate4sd2_1``.
 
-.. table:: Hold buffers and room, run R29
+.. table:: Hold buffers and room, run R36
 
-   ===========  =====  ===========  =============  ======  ======================  ======================
-   Level        Cells  Area         Standard       Share   Left within 2%          Left within 1.8%
+   ===========  =====  ===========  =============  ======  ======================
+   Level        Cells  Area         Standard       Share   Left within 2%
                                     cells
-   ===========  =====  ===========  =============  ======  ======================  ======================
-   Partition    202    2,703.5 um2  605,940.7 um2  0.45%   9,415.3 um2, 648 cells  8,203.4 um2, 565 cells
-   Top          813    8,099.5 um2  542,616.3 um2  1.49%   2,752.8 um2, 189 cells  1,667.6 um2, 114 cells
-   ===========  =====  ===========  =============  ======  ======================  ======================
+   ===========  =====  ===========  =============  ======  ======================
+   Partition    221    2,852.2 um2  829,253.4 um2  0.34%   13,732.9 um2, 946 cells
+   Top          757    8,756.3 um2  540,785.5 um2  1.62%   2,059.4 um2, 141 cells
+   ===========  =====  ===========  =============  ======  ======================
 
-The partition is the same as in release 1.3. At the top, release 1.3 held
-936 cells, 11,011.6 of 551,361.7 um2 (1.997%, run R22), which left 15.6 um2,
-about one hold buffer. Release 1.4 leaves room for 114 buffers within its
-1.8% target and 189 within the limit.
+The top's routed slack shows more room still. ``make hold-classes`` traces
+the worst hold path through every hold cell of the top at the fast corner,
+in both modes and in five views: the top alone with sign-off's partition
+views, flat on sign-off's parasitics with either cell library, and flat on
+``make measure``'s parasitics with and without fill. It estimates which
+cells can go with a guard of 10 ps over the +0.011 ns floor. Its groups on
+run R36 are listed below, with the worst slack of all views and the
+surplus.
 
-The top's routed slack shows more room still. By the hold classes of run
-R29, 623 of the top's 813 hold cells, 5,350.7 um2 or 0.986% of its
-standard-cell area, are surplus, because their paths keep their hold
-without them. Most of them (468 cells) stand on the sample inputs to the
-partitions, on the partition outputs to top registers and on scan data
+.. table:: Hold cells of the top by repaired path, run R36
+
+   =======================================  =====  ========  =======  =======  =========
+   Group                                    Cells  um2       Worst,   Surplus  Surplus
+                                                             ns       cells    um2
+   =======================================  =====  ========  =======  =======  =========
+   Scan data between top registers          206    1,887.0   0.066    175      1,562.2
+   Sample inputs to partitions              136    1,981.3   0.344    136      1,981.3
+   Partition outputs to top registers       124    1,478.7   0.319    124      1,478.7
+   AXI inputs                               90     1,072.3   0.203    71       762.0
+   ``cfg_clk`` and ``core_clk`` crossings   85     1,088.6   0.166    62       713.1
+   Functional paths between top registers   37     372.0     0.098    32       319.3
+   Result stream outputs                    27     196.0     0.014    0        0.0
+   AXI outputs                              25     308.4     0.119    25       308.4
+   Scan chain ports                         18     254.0     0.044    11       150.6
+   Reset inputs                             5      63.5      0.298    3        30.8
+   ``res_ready`` input and SRAM pins        4      54.5      0.231    4        54.5
+   Total                                    757    8,756.3            643      7,361.0
+   =======================================  =====  ========  =======  =======  =========
+
+By this estimate 643 of the top's 757 hold cells, 7,361.0 um2 or 1.361%
+of its standard-cell area, are surplus, because their paths keep their
+hold without them. Most of them (435 cells) stand on the sample inputs to
+the partitions, on the partition outputs to top registers and on scan data
 between top registers, every cell of the first two groups included. They
-were not removed,
-because the release meets its 1.8% target with them. A late change at the
-top that needs more hold cells than the room above can take them back
-first, at those paths.
+were not removed, because the level meets its 2% limit with them, and
+``make hold-surplus``, which times every view with those cells given no
+delay, was not run on R36's databases. A late change at the top that needs more
+hold cells than the room above can take them back first, at those paths.
 
+Sign-off and the flow read different revisions of the kit's standard-cell
+library. The flow and ``make measure`` read the kit's own library
+(revision 0.1.4), and sign-off reads the flow platform's copy (revision
+0.1.3). The kit's library on sign-off's min-RC parasitics, a pairing that
+neither check times, puts flat ``core_clk`` hold at the fast corner at
+-0.010 ns, on the result stream output ``res_data[0]``, a path without a
+hold cell (view ``flat_kit`` of ``make hold-classes``, run R36). Sign-off
+reads the top's hold at +0.062 ns, and ``make measure`` reads flat
+``core_clk`` hold at +0.026 ns with fill and +0.036 ns without it.
 
 6. Test
 =======
