@@ -786,22 +786,22 @@ The ``smp_clk`` chain of channel C counts, like its samples, from the
 The chains are stitched by location in the layout and have the lengths
 listed below.
 
-.. table:: Scan chains, run R22
+.. table:: Scan chains, run R35
 
    ===========  ===================  ============  =========  ====================
    Chains       Level                Clock         Length     Scan pins
    ===========  ===================  ============  =========  ====================
-   6c to 6c+4   channel c (0 to 3)   ``core_clk``  405, 406   ``scan_in[6c+4:6c]``
+   6c to 6c+4   channel c (0 to 3)   ``core_clk``  555, 556   ``scan_in[6c+4:6c]``
    6c+5         channel c (0 to 3)   ``smp_clk``   320        ``scan_in[6c+5]``
    24 to 28     top                  ``core_clk``  588, 589   ``scan_in[28:24]``
    29           top                  ``cfg_clk``   132        ``scan_in[29]``
    ===========  ===================  ============  =========  ====================
 
 ``scan_out`` has the same bit numbers as ``scan_in``. In each channel chains
-6c, 6c+1 and 6c+3 hold 405 flip-flops and chains 6c+2 and 6c+4 hold 406.
-In the top chains 24 to 27 hold 588 and chain 28 holds 589. The chains hold
-12,461 flip-flops in all, the 180 spare flip-flops included, and a full
-load takes 589 ``scan_clk`` cycles (23.6 us). The latch arrays of the
+6c to 6c+3 hold 555 flip-flops and chain 6c+4 holds 556. In the top chains
+24 to 27 hold 588 and chain 28 holds 589. The chains hold 15,457
+flip-flops in all, the 180 spare flip-flops included, and a full load
+takes 589 ``scan_clk`` cycles (23.6 us), set by the top's chain 28. The latch arrays of the
 partitions and of the FFT and the SRAMs are not in any chain.
 
 6.3 SRAM test pins
@@ -827,13 +827,14 @@ None of these pins reaches a port of the block.
 7. Views
 ========
 
-``make handoff HANDOFF_RUN=R22`` builds the views of release 1.3 below from
-the databases of run R22, one folder per level under ``build/handoff``,
-11 files and a manifest for each level and 463 MB in all. Their headers
-name run R22 and commit ``df7b604``. The target first checks that each
-level's sign-off report says PASS and that every file that sign-off read
-still has its recorded sha256, so a view can come only from the signed-off
-layout. Every text file opens with a comment that names the run, the
+``make handoff HANDOFF_RUN=R36 HANDOFF_SIGNOFF=build/release`` builds the
+views below from the databases of run R36 and its release sign-off runs,
+one folder per level under ``build/handoff``, 11 files and a manifest for
+each level and 559 MB in all. Their headers name run R36 and commit
+``14ff1fa``. The target first checks that each level's sign-off report
+says PASS and that every file that sign-off read still has its recorded
+sha256 (43 files of the partition and 48 of the top in run R36), so a view
+can come only from the signed-off layout. Every text file opens with a comment that names the run, the
 commit, the source database and the sign-off verdict, and ``manifest.tsv``
 gives the sha256 and source of every file, the GDS included.
 
@@ -870,44 +871,41 @@ In the partition's abstract each signal pin's port holds the wire that
 leaves the pin on its layer, and the obstruction is cut back to the layer's
 minimum spacing from that wire. A router at the level above therefore
 treats the wire as part of the pin and not as a foreign obstruction, and
-the top routed with no router marker in run R22. The top's own abstract is
-built the same way, and none of its 383 signal pins has an obstruction
-closer than the layer's spacing (run R22).
+the top routed with no router violation in run R35. The top's own abstract
+is built the same way, and none of its 383 signal pins has an obstruction
+closer than the layer's spacing (run R36).
 
 Each channel's sample pins (``chC_smp_*``) carry, against ``smp_clk``, the
 sample window of section 2.4 for that channel and corner, and not the arcs
 of the abstract model. The hold tables hold 0.8 ns plus T early, and the
 setup tables the 10 ns period less 4.0 ns plus T late, at every slew, with
-T timed in the view's own session (0.763 to 0.770 ns early and 0.866 to
-0.874 ns late at the slow corner in run R22). The abstract model alone
-asked for less (in run R14 at the slow corner, a hold of 1.07 to 1.10 ns
-and a setup of -0.70 to -0.74 ns against a window of about [1.5, 4.8] ns),
-which sign-off never judged. The view reads sign-off's parasitics, which are scaled at
-the slow and fast corners and leave out fill, so its T may differ from the
-figure of section 2.4, which rests on the flow's extraction with fill. With
-the flow's extraction the view gave the same T to the picosecond (run
-R14). The ``smp_clk`` pin's clock tree path is that of the model. In the
-view of run R14 it was 1.56 to 1.69 ns at the slow corner at the smallest
-slew, between the mean and the latest register arrival. It was not read
-again in run R19 or run R22, so that figure is still the one of run R14.
+T timed in the view's own session (0.769 to 0.771 ns early and 0.871 to
+0.873 ns late at the slow corner in run R36). The view reads sign-off's
+parasitics, which are scaled at the slow and fast corners and leave out
+fill, so its T differs from the figure of section 2.4, which rests on the
+flow's extraction with fill. In run R36 the view's T at the slow corner is
+4 to 6 ps longer. The ``smp_clk`` pin's clock tree path is that of the
+model. In the slow view of run R36 it is 1.644 ns (minimum) to 1.713 ns
+(maximum) for a rising edge at zero input slew, within the span of the
+register arrivals of section 2.4.
 
-The partition's models are the ones that the top's sign-off read in run
-R22, and were written with the flow's nominal extraction at every corner,
-which counts the fill. The flow now writes each view with its own corner's
-RC (section 5.5), which makes the fast view's clock-to-output 29 to 36 ps
-earlier and the slow view's 70 to 89 ps later on the outputs of run R24.
-The top's own LEF and Liberty are new. They read
-sign-off's SPEF of each corner, and no sign-off run judged them. ``make handoff`` reads every view
-back, compares each abstract's size with its die, and checks that
+The partition's models are the flow's views of run R36, each extracted at
+its own corner's RC with the release fill, the views that the top's finish
+and ``make measure`` read. The top's sign-off read views of the same
+layout without fill (section 5.5). The top's own LEF and Liberty read the
+partition's views and sign-off's SPEF of the top at each corner, and no
+sign-off run judged them. ``make handoff`` reads every view back in both
+modes, compares each abstract's size with its die, and checks that
 clock-to-output falls from slow to typical to fast on three or four
-outputs of each level (``res_valid`` 4.145 to 6.036 ns slow, 1.734 to
-2.592 ns fast at the top in run R22, an estimate). The models were not
+outputs of each level (``res_valid`` 3.596 to 5.500 ns slow, 1.498 to
+2.361 ns fast at the top in run R36, an estimate). The models were not
 compared with flat timing of the routed block.
 
 8. Estimates and items not checked
 ==================================
 
-The items below rest on a model or were not checked in run R22.
+The items below rest on a model or were not checked on the layout of runs
+R35 and R36.
 
 - The static IR drop rests on ideal supplies at the 92 strap ends of VDD
   and the 94 of VSS. Dynamic IR drop was not analysed.
@@ -916,47 +914,59 @@ The items below rest on a model or were not checked in run R22.
   delays, so glitch power is left out. The SRAMs' access energy is added
   from the workload's access rates (0.1636 mW per top SRAM, 0.0975 mW per
   partition SRAM), because the power analysis counts only a fraction of it.
-  Every partition counts in the top with the 12.73 mW of its own run.
+  Every partition counts in the top with the 16.14 mW of its own run.
 - Electromigration of the supply grid is checked by the project's own
   script, not by sign-off (section 4.5). Its limits at 125 C are derated
   from the kit's 105 C figures with textbook values, and its currents rest
   on the typical corner's workload power, so its ratios are estimates.
 - The kit's documents that can be read here give no limits for
   alternating current, so the clock wires were not held to one. The example
-  of section 4.6 is an estimate from release 1.2 (run R19).
+  of section 4.6 is an estimate from run R19 and was not measured on the
+  delivered layout.
 - The slow and fast parasitics are the nominal extraction with its
   capacitance scaled by 1.12 and 0.88. The kit's min, nom and max rule sets
-  give 2.1 to 2.9 times sign-off's capacitance and are not used (run R24).
-- The flow's extraction gives about a ninth of sign-off's wire resistance,
-  because it leaves out the vias' resistance (run R24). The partition's
-  Liberty views and ``make measure`` rest on it.
+  are not used. They gave 2.1 to 2.9 times sign-off's capacitance in run
+  R24, which was not measured again on the delivered layout.
+- The flow's extraction leaves out the vias' resistance and gave about a
+  ninth of sign-off's wire resistance in run R24, not measured again on the
+  delivered layout. The partition's Liberty views and ``make measure`` rest
+  on it.
 - Sign-off's extraction leaves the metal fill out, so sign-off's timing and
   the SPEF views do not count it. The partition's Liberty views in the
   flow, the flow's parasitics and ``make measure`` count it, and the top's
   sign-off reads partition views without it (section 5.5). With the fill,
-  setup at the slow corner misses by 0.095 ns in the partition and by
-  0.042 ns at the top in run R29.
+  flip-flop setup at the slow corner is +0.162 ns in the partition and
+  +0.106 ns at the top (run R36).
+- The top is placed, clocked and routed against plan views of the
+  partition with a lighter fill than the released one. Its finish, ``make
+  measure``, sign-off and hand-off read the released partition (section
+  5.5).
+- Sign-off reads the flow platform's copy of the standard-cell library
+  (revision 0.1.3), and the flow and ``make measure`` read the kit's
+  (revision 0.1.4). The kit's
+  library on sign-off's min-RC parasitics puts flat ``core_clk`` hold at
+  -0.010 ns at the fast corner (section 5.6), a pairing that no check of
+  the release judges.
 - ``make measure`` checks the scheduled SRAM clock offsets at the slow
   corner's RC with fill, and ``make measure-nofill`` without it. With
   sign-off's parasitics every offset of run R35 lies within 0.049 ns of its
   plan (the Rectorite-PCA clock skew schedule, section 2.1).
 - The top's own LEF and Liberty views are abstract models and were not
-  judged by sign-off. The ``smp_clk`` pin's clock path in the top's
-  Liberty view was last read in run R14 (section 7).
+  judged by sign-off (section 7).
+- The hold surplus of section 5.6 is an estimate of ``make hold-classes``.
+  ``make hold-surplus`` was not run on R36's databases, and no hold cell
+  was removed.
 - DRC at the top treats the partitions and the SRAMs as black boxes. The
-  partitions passed DRC and LVS in their own sign-off of run R22, and the
-  SRAMs are the kit's. Metal density is checked by sign-off at the top on
-  the merged GDS. The partition's sign-off leaves density out, and its
-  density is recorded from one run of the kit's rules (section 5.4).
+  partitions passed DRC and LVS in their own sign-off of run R36, with the
+  release fill, and the SRAMs are the kit's. Metal density is checked by
+  sign-off at the top on the merged GDS. The partition's sign-off leaves
+  density out, and its density is recorded by the project's density script
+  alone (section 5.4).
 - The phase tolerance, the ``smp_clk`` trunk delay, the sample window and
   the ``smp_clk`` insertion delay of sections 2.3 and 2.4 rest on the
-  flow's extraction at each corner's RC, with fill, as run R29 measured
+  flow's extraction at each corner's RC, with fill, as run R36 measured
   them. Sign-off's parasitics were not used for them.
 - Scan is timed in shift mode only. No test patterns have been generated.
   A shift simulation through every chain (``make scan-shift-pca_channel``
   and ``scan-shift-pca_top``) passed 6 of 6 and 30 of 30 chains on the
-  final netlists of run R22, run apart from ``make signoff``.
-- The pins other than the sample pins and the clock pins are placed by
-  the pin placer within their edge's range, and 203 of the 385 signal pins
-  stand elsewhere than in release 1.2 (run R19), on the same edges. The
-  positions of section 5.2 and the LEF view of this release hold.
+  final netlists of run R36.
