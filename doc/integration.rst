@@ -379,9 +379,8 @@ a via stack. The stubs stand 50 um east of the partition edge, VDD at
 x = 1815.58 um and VSS at x = 1820.78 um, so they are outside the gap. The
 south and middle mouths are already fed at that distance by the stripes
 beside the SRAMs, and get no stub. The stubs hold 42 of the top's 24,577
-supply vias. On the globally routed top of run R36 the check found no
-supply via within the reach, the nearest 49.90 um from the south and
-middle mouths and 50.00 um from the north one.
+supply vias. On the globally routed top of run R36 the check found none
+of them within the reach.
 
 4.5 Current density of the grid
 -------------------------------
@@ -526,7 +525,8 @@ abstracts by the check script of ``make check-pins`` on R36's build.
    Level        Layout                                    Pins   Result
    ===========  ========================================  =====  ======
    pca_channel  final DEF                                 141    PASS
-   pca_channel  plan abstract, read by the top's layout   141    PASS
+   pca_channel  plan abstract, read by the top's          141    PASS
+                placement and routing
    pca_channel  released abstract, read by the top's      141    PASS
                 finish and sign-off
    pca_channel  hand-off abstract                         141    PASS
@@ -746,8 +746,9 @@ the partitions, on the partition outputs to top registers and on scan data
 between top registers, every cell of the first two groups included. They
 were not removed, because the level meets its 2% limit with them, and
 ``make hold-surplus``, which times every view with those cells given no
-delay, was not run on R36's databases. A late change at the top that needs more
-hold cells than the room above can take them back first, at those paths.
+delay, was not run on R36's databases. A late change at the top that needs
+more hold cells than the room above can take them back first, at those
+paths.
 
 Sign-off and the flow read different revisions of the kit's standard-cell
 library. The flow and ``make measure`` read the kit's own library
@@ -801,8 +802,9 @@ listed below.
 6c to 6c+3 hold 555 flip-flops and chain 6c+4 holds 556. In the top chains
 24 to 27 hold 588 and chain 28 holds 589. The chains hold 15,457
 flip-flops in all, the 180 spare flip-flops included, and a full load
-takes 589 ``scan_clk`` cycles (23.6 us), set by the top's chain 28. The latch arrays of the
-partitions and of the FFT and the SRAMs are not in any chain.
+takes 589 ``scan_clk`` cycles (23.6 us), set by the top's chain 28. The
+latch arrays of the partitions and of the FFT and the SRAMs are not in any
+chain.
 
 6.3 SRAM test pins
 ------------------
@@ -834,9 +836,10 @@ each level and 559 MB in all. Their headers name run R36 and commit
 ``14ff1fa``. The target first checks that each level's sign-off report
 says PASS and that every file that sign-off read still has its recorded
 sha256 (43 files of the partition and 48 of the top in run R36), so a view
-can come only from the signed-off layout. Every text file opens with a comment that names the run, the
-commit, the source database and the sign-off verdict, and ``manifest.tsv``
-gives the sha256 and source of every file, the GDS included.
+can come only from the signed-off layout. Every text file opens with a
+comment that names the run, the commit, the source database and the
+sign-off verdict, and ``manifest.tsv`` gives the sha256 and source of every
+file, the GDS included.
 
 .. table:: Hand-off views, each level
 
@@ -921,8 +924,7 @@ R35 and R36.
   on the typical corner's workload power, so its ratios are estimates.
 - The kit's documents that can be read here give no limits for
   alternating current, so the clock wires were not held to one. The example
-  of section 4.6 is an estimate from run R19 and was not measured on the
-  delivered layout.
+  of section 4.6 is an estimate.
 - The slow and fast parasitics are the nominal extraction with its
   capacitance scaled by 1.12 and 0.88. The kit's min, nom and max rule sets
   are not used. They gave 2.1 to 2.9 times sign-off's capacitance in run
@@ -937,10 +939,8 @@ R35 and R36.
   sign-off reads partition views without it (section 5.5). With the fill,
   flip-flop setup at the slow corner is +0.162 ns in the partition and
   +0.106 ns at the top (run R36).
-- The top is placed, clocked and routed against plan views of the
-  partition with a lighter fill than the released one. Its finish, ``make
-  measure``, sign-off and hand-off read the released partition (section
-  5.5).
+- The top's repair did not see the released partition's fill, because the
+  top is placed, clocked and routed against plan views (section 5.5).
 - Sign-off reads the flow platform's copy of the standard-cell library
   (revision 0.1.3), and the flow and ``make measure`` read the kit's
   (revision 0.1.4). The kit's
