@@ -669,7 +669,7 @@ margins are given instead.
 
 The hold margin does not rest on the fill, since both modes keep the
 +0.011 ns floor with it and without it. A change at chip level that
-removes fill over the block is still not allowed, because every metal
+removes fill over the block is not allowed, because every metal
 layer then falls under its density minimum. A metal-only change inside the
 block clears and refills the fill only where it reroutes.
 
