@@ -17,29 +17,25 @@ edge and the control fabric on its north edge. Clocks, resets and test
 controls enter on the south edge. The function of every port and register is
 given in the Rectorite-PCA interface document.
 
-Every figure in these notes describes release 1.3 and is from run R22
-unless another run is named. Run R22 was ``make signoff`` on 8 threads from
-a clean clone of commit ``df7b604`` with an empty build folder, alone on the
-machine, and took 93 minutes. Both levels gave SIGNOFF PASS in the modes
-``func`` and ``shift`` at the slow (1.08 V, 125 C), typical (1.20 V, 25 C)
-and fast (1.32 V, -40 C) corners, the partition with 29 checks passed and
-the top with 30, metal density included at the top. The IR budget across
-the levels and every measurement of ``make measure`` passed in the same
-run.
+These notes describe release 1.6, commit ``aef5576`` with the flow of
+``14ff1fa``, and every figure names the run that made it. Run R35 placed,
+clocked and routed both levels. Run R36 continued R35's build at
+``14ff1fa`` with the release fill, finished both levels, and ran ``make
+measure``, ``make measure-nofill``, sign-off and ``make handoff`` on them.
+The top's routed database of R36 equals R35's, and only its fill and final
+database differ. In run R36 sign-off gave SIGNOFF PASS with the release
+bar at both levels, 30 checks in the partition and 31 at the top, metal
+density included at the top, in the modes ``func`` and ``shift`` at the
+slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C)
+corners. Every measurement of ``make measure`` and ``make measure-nofill``
+passed.
 
-Release 1.4 keeps release 1.3's partition and signal pins. It changes the
-top's hold cells and feeds the supply rails at the channel mouths. Its
-layout is run R29, a clean ``make signoff`` of commit ``0e3a4ae``. The
-hold, IR drop, flat timing and clock figures below are run R29's where a
-table or sentence names that run. They were measured on the build of run
-R27, whose final DEFs are the same as run R29's byte for byte at both
-levels.
+The outline and every signal pin are frozen. They are fixed in the flow's
+settings of each level and in the pin plan (section 5.2.1), so a change of
+the logic moves neither an edge nor a pin. The outline is given below, as
+run R36 has it.
 
-The outline is given below. It is fixed in the flow's settings of each
-level at these figures, so a change of the logic moves neither an edge nor
-a pin.
-
-.. table:: Outline, run R22
+.. table:: Outline, run R36
 
    =============================  ===============================
    Figure                         Value
@@ -78,19 +74,19 @@ same insertion delay, measured from this block's clock pin, so that a budget
 means the same on both sides. The mean arrivals are listed below, with the
 largest difference between a port register of the block and that mean.
 
-.. table:: Mean register arrival from the clock pin, run R22
+.. table:: Mean register arrival from the clock pin, sign-off of run R36
 
    ==========================  =========  =========  =========  ==================
    Clock                       Slow       Typical    Fast       Port registers
    ==========================  =========  =========  =========  ==================
-   ``core_clk``, ``func``      3.07 ns    1.93 ns    1.29 ns    within 0.130 ns
-   ``cfg_clk``, ``func``       3.08 ns    1.95 ns    1.33 ns    within 0.005 ns
-   ``scan_clk``, ``shift``     3.61 ns    2.27 ns    1.52 ns    within 0.132 ns
+   ``core_clk``, ``func``      3.06 ns    1.93 ns    1.29 ns    within 0.091 ns
+   ``cfg_clk``, ``func``       3.19 ns    2.02 ns    1.37 ns    within 0.007 ns
+   ``scan_clk``, ``shift``     3.45 ns    2.17 ns    1.46 ns    within 0.127 ns
    ==========================  =========  =========  =========  ==================
 
-``core_clk`` reaches every register of the block within 3.41 ns of its pin
-at the slow corner, with a skew of 0.18 ns outside the scheduled SRAM
-offsets (flat timing of run R29, 3.33 ns and 0.21 ns in run R22).
+``core_clk`` reaches every register of the block within 3.558 ns of its
+pin at the slow corner, with a skew of 0.323 ns outside the scheduled SRAM
+offsets (flat timing of ``make measure`` with fill, run R36).
 
 2.3 Phase of ``cfg_clk``
 ------------------------
@@ -114,24 +110,23 @@ setup of the paths from ``cfg_clk`` to ``core_clk`` and from the hold of
 the paths back, and an early edge the opposite, so each tolerance is 0.15 ns
 plus the smaller of those two slacks.
 
-.. table:: Worst slack between ``cfg_clk`` and ``core_clk``, and phase tolerance, run R29
+.. table:: Worst slack between ``cfg_clk`` and ``core_clk``, and phase tolerance, run R36
 
    ==================================  =========  =========  =========
    Figure                              Slow       Typical    Fast
    ==================================  =========  =========  =========
-   ``cfg_clk`` to ``core_clk`` setup   2.655 ns   4.600 ns   5.619 ns
-   ``cfg_clk`` to ``core_clk`` hold    0.681 ns   0.325 ns   0.140 ns
-   ``core_clk`` to ``cfg_clk`` setup   0.465 ns   3.345 ns   4.885 ns
-   ``core_clk`` to ``cfg_clk`` hold    1.102 ns   0.589 ns   0.305 ns
-   Tolerance, ``cfg_clk`` late         1.252 ns   0.739 ns   0.455 ns
-   Tolerance, ``cfg_clk`` early        0.615 ns   0.475 ns   0.290 ns
+   ``cfg_clk`` to ``core_clk`` setup   3.499 ns   5.040 ns   5.886 ns
+   ``cfg_clk`` to ``core_clk`` hold    0.623 ns   0.331 ns   0.178 ns
+   ``core_clk`` to ``cfg_clk`` setup   0.650 ns   3.462 ns   4.970 ns
+   ``core_clk`` to ``cfg_clk`` hold    0.979 ns   0.482 ns   0.214 ns
+   Tolerance, ``cfg_clk`` late         1.129 ns   0.632 ns   0.364 ns
+   Tolerance, ``cfg_clk`` early        0.773 ns   0.481 ns   0.328 ns
    ==================================  =========  =========  =========
 
 The fast corner binds in both directions. The chip clock block must hold
 the ``cfg_clk`` pin within 0.15 ns of the ``core_clk`` pin, the spread
 that the constraints allow for. Beyond that the block still meets timing,
-without margin, up to 0.455 ns late and 0.290 ns early (0.396 ns and
-0.376 ns in run R22). The hold of the
+without margin, up to 0.364 ns late and 0.328 ns early. The hold of the
 ``cfg_clk`` registers that take the status of the core (``core_clk`` to
 ``cfg_clk``) and of the ``core_clk`` registers that take the configuration
 (``cfg_clk`` to ``core_clk``) sets the fast figures.
@@ -150,33 +145,34 @@ at the pin is the stricter one for hold. The delay T of the trunk from the
 block's ``smp_clk`` pin to the partition pins is listed below, early and
 late, as the timing of the top uses them.
 
-.. table:: ``smp_clk`` trunk delay T, block pin to partition pins, run R29
+.. table:: ``smp_clk`` trunk delay T, block pin to partition pins, run R36
 
    ==========  ===================  ===================
    Corner      T early              T late
    ==========  ===================  ===================
-   Slow        0.764 to 0.772 ns    0.867 to 0.876 ns
-   Typical     0.476 to 0.483 ns    0.542 to 0.550 ns
-   Fast        0.316 to 0.321 ns    0.361 to 0.367 ns
+   Slow        0.764 to 0.766 ns    0.865 to 0.867 ns
+   Typical     0.477 to 0.478 ns    0.542 to 0.543 ns
+   Fast        0.317 to 0.318 ns    0.362 to 0.363 ns
    ==========  ===================  ===================
 
-Channels 0 and 1 have the longer trunk and channels 2 and 3 the shorter,
-by at most 9 ps. Against the block's ``smp_clk`` pin the sample window is
-therefore [0.8 + T, 4.0 + T] ns: the hold side counts from the early edge
-and the setup side from the late one. The capture block must launch the
-samples so that they change at the block's pins no earlier than the start
-and settle no later than the end of the window below, measured from the
-``smp_clk`` edge at the block's pin, for every channel. The chip team
-balances the capture block's clock to it.
+The four trunks agree within 2 ps. Against the block's ``smp_clk`` pin
+the sample window is therefore [0.8 + T, 4.0 + T] ns. The hold side counts
+from the early edge and the setup side from the late one. The capture
+block must launch the samples so that they change at the block's pins no
+earlier than the start and settle no later than the end of the window
+below, measured from the ``smp_clk`` edge at the block's pin, for every
+channel. The window below is the one that holds for all four channels,
+from the latest start and the earliest end. The chip team balances the
+capture block's clock to it.
 
-.. table:: Sample window against the block's ``smp_clk`` pin, all channels, run R29
+.. table:: Sample window against the block's ``smp_clk`` pin, all channels, run R36
 
    ==========  ===========  ===========
    Corner      Start        End
    ==========  ===========  ===========
-   Slow        1.572 ns     4.867 ns
-   Typical     1.283 ns     4.542 ns
-   Fast        1.121 ns     4.361 ns
+   Slow        1.566 ns     4.865 ns
+   Typical     1.278 ns     4.542 ns
+   Fast        1.118 ns     4.362 ns
    ==========  ===========  ===========
 
 Inside each partition the ``smp_clk`` tree reaches 320 registers, two spare
@@ -185,20 +181,23 @@ below from flat timing of both levels. The partition's ``smp_clk`` tree is
 not delayed to match its ``core_clk`` tree. Only the sample FIFO of each
 partition crosses between ``smp_clk`` and ``core_clk``.
 
-.. table:: ``smp_clk`` insertion delay to the partitions' registers, run R29
+.. table:: ``smp_clk`` insertion delay to the partitions' registers, run R36
 
    ==========  ==================  ==================  ==================
    Corner      Earliest            Mean                Latest
    ==========  ==================  ==================  ==================
-   Slow        1.499 to 1.509 ns   1.618 to 1.628 ns   1.734 to 1.744 ns
-   Typical     0.938 to 0.946 ns   1.014 to 1.022 ns   1.090 to 1.099 ns
-   Fast        0.621 to 0.627 ns   0.672 to 0.679 ns   0.725 to 0.732 ns
+   Slow        1.567 to 1.570 ns   1.676 to 1.679 ns   1.798 to 1.801 ns
+   Typical     0.982 to 0.984 ns   1.052 to 1.054 ns   1.132 to 1.135 ns
+   Fast        0.652 to 0.653 ns   0.701 to 0.703 ns   0.756 to 0.757 ns
    ==========  ==================  ==================  ==================
 
 The figures of sections 2.3 and 2.4 come from ``make measure`` on the
-routed levels of release 1.4 (run R29), with the flow's own extraction at
-each corner's RC, which counts the metal fill (section 5.5), and each
-partition timed by its Liberty view with the fill. ``make measure`` fails when it cannot measure one of them.
+finished levels of run R36, with the flow's own extraction at each
+corner's RC, which counts the metal fill (section 5.5), and each partition
+timed by its Liberty view with the fill. ``make measure`` fails when it
+cannot measure one of them. Without the fill (``make measure-nofill``, run
+R36) T is up to 10 ps shorter at the slow corner, and the window moves by
+as much.
 
 3. Resets
 =========
@@ -259,7 +258,7 @@ block's TopMetal2 straps, which run across the whole width from the west
 edge to the east edge. The table below gives their positions, measured from
 the lower left corner of the block.
 
-.. table:: Supply pins, run R22
+.. table:: Supply pins, run R36
 
    =====  =========  ======  ======  ==========  ============================
    Net    Layer      Count   Width   Pitch       Centre of the first and last
@@ -283,7 +282,7 @@ need to connect them.
 
 The grid that the chip's straps feed is built as listed below.
 
-.. table:: Supply grid, run R22
+.. table:: Supply grid, run R36
 
    ==========  ==========  ============================================================
    Level       Layer       Shapes
@@ -292,9 +291,10 @@ The grid that the chip's straps feed is built as listed below.
    Top         TopMetal1   vertical VDD and VSS pairs of 2.2 um stripes 3.0 um apart,
                            one pair in the sample band and three pairs 171.80 um
                            apart over the accumulator SRAMs, the middle pair
-                           over their centre line, and a shorter VDD stripe
+                           over their centre line, a shorter VDD stripe
                            (x = 1815.48 um) and VSS stripe (x = 1822.04 um)
-                           in the logic column beside the SRAMs
+                           in the logic column beside the SRAMs, and the stubs
+                           at the north channel mouth (section 4.4)
    Top         Metal5      2.0 um stripes at 15.12 um over each SRAM's supply pins
    Top         Metal1      0.44 um rails along every row
    Partition   TopMetal1   the partition's supply pins, joined by the top's straps
@@ -305,25 +305,26 @@ The grid that the chip's straps feed is built as listed below.
 4.3 Current
 -----------
 
-Power was computed at the typical corner with the activity of the
-testbench's workload, in which all four channels are fed at the rated pulse
-interval for 368.8 us. The currents per rail follow from it at 1.20 V and are listed
-below. They are estimates for other workloads.
+Power was computed by sign-off at the typical corner with the activity of
+the testbench's workload, in which all four channels are fed at the rated
+pulse interval for 368.8 us. The currents per rail follow from it at
+1.20 V and are listed below. They are estimates for other workloads.
 
-.. table:: Power and current from the workload, run R22
+.. table:: Power and current from the workload, sign-off of run R36
 
    ====================================  ==========  ===================
    Part                                  Power       Current per rail
    ====================================  ==========  ===================
-   Block                                 64.59 mW    53.8 mA
-   Four partitions, 12.73 mW each        50.90 mW    42.4 mA
-   Top logic, clock trees and 8 SRAMs    13.69 mW    11.4 mA
+   Block                                 77.97 mW    65.0 mA
+   Four partitions, 16.14 mW each        64.57 mW    53.8 mA
+   Top logic, clock trees and 8 SRAMs    13.40 mW    11.2 mA
    ====================================  ==========  ===================
 
 VDD carries the current in and VSS carries it out. Spread over the 92 feed
-points of VDD and the 94 of VSS this is 0.59 and 0.57 mA per strap end on
-average. The largest current in one segment of the top's grid is 1.16 mA
-on VDD and 1.15 mA on VSS, in TopMetal2 straps beside the west edge.
+points of VDD and the 94 of VSS this is 0.71 and 0.69 mA per strap end on
+average. The largest current in one segment of the top's grid is 1.43 mA
+on VDD and 1.42 mA on VSS, in TopMetal2 straps beside the west edge
+(``make measure``, run R36).
 
 4.4 IR drop
 -----------
@@ -332,129 +333,54 @@ The specification allows a static drop of 3% of the supply per rail and
 shares it out as 1.5% for the top's grid and 1.5% for the partition's own
 grid, the limits that sign-off applied at each level. Both were judged with
 ideal supplies at the strap ends, so the drop of the chip's grid up to those
-ends is not in these figures. The figures of release 1.4 are listed
-below, from the sign-off drop analysis of both levels on the layout of run
-R29, beside those of release 1.3.
+ends is not in these figures. The table below gives sign-off's static drop
+analysis of both levels in run R36, and the drop at each partition's supply
+pin in the top added to the partition's own worst drop (``flow/ir_budget.py``
+on the same sign-off outputs).
 
-.. table:: Static IR drop, runs R29 and R22
+.. table:: Static IR drop, run R36
 
-   ======================================================  =========  =========  =========  =========
-   Figure                                                  VDD, R29   VSS, R29   VDD, R22   VSS, R22
-   ======================================================  =========  =========  =========  =========
-   Top's grid, worst cell                                  0.271%     0.266%     0.363%     0.241%
-   Partition's own grid, worst cell                        0.058%     0.058%     0.058%     0.058%
-   Top at a partition pin plus the partition's own, worst  0.127%     0.120%     0.127%     0.120%
-   Left to the chip's grid within 3%                       2.73%      2.73%      2.64%      2.76%
-   ======================================================  =========  =========  =========  =========
+   ======================================================  ==================  ==================
+   Figure                                                  VDD                 VSS
+   ======================================================  ==================  ==================
+   Top's grid, worst cell                                  0.349%, 4.19 mV     0.278%, 3.33 mV
+   Partition's own grid, worst cell                        0.062%, 0.748 mV    0.052%, 0.626 mV
+   Top at a partition pin plus the partition's own, worst  0.148%, 1.774 mV    0.129%, 1.550 mV
+   Left to the chip's grid within 3%                       2.65%               2.72%
+   ======================================================  ==================  ==================
 
-In run R29 the worst drop of both rails lies in the top, at the middle
-branch buffer of the ``core_clk`` trunk, ``core_clk_trunk_center``, in the
-gap at the middle channel's mouth, 3.25 mV on VDD and 3.19 mV on VSS. The share left to the chip is 3% less the block's worst figure for
-that rail, and rests on the workload above. The rest of this section
-describes how release 1.3's figures arose and what the supply feeds at the
-mouths changed.
+The share left to the chip is 3% less the block's worst figure for that
+rail, and rests on the workload of section 4.3. The worst drop of both
+rails lies in the top, in the 15.12 um gap east of the partitions, at a
+channel mouth. VDD reads 4.19 mV on the Metal1 rail that feeds the middle
+branch buffer of the ``core_clk`` trunk (``core_clk_trunk_center``) and the
+cells beside it at the middle mouth, and sign-off names
+``cfg_top_delay_29760`` on that rail. VSS reads 3.33 mV on the rail shared
+by the south branch buffer ``core_clk_trunk_center_0`` and the port rise's
+repeater ``core_clk_rise_2`` at the south mouth. No supply via may stand in
+the gap, so these cells are fed along their rails from the first via
+stack of the net to the east, the stripes at x = 1815.48 um (VDD) and
+1822.04 um (VSS).
 
-In run R22 the worst drop of both rails lay at buffers of the ``core_clk``
-trunk beside the partition column (VDD at y = 2653.05 um and VSS at
-y = 888.69 um). The two worst cells were the trunk's branch buffers at the
-channel mouths, ``core_clk_trunk_center_1`` between ``u_channel0`` and ``u_channel1``, and
-``core_clk_trunk_center_0`` between ``u_channel2`` and ``u_channel3``. Each
-is an ``sg13g2_buf_16`` that draws 61 to 64 uW (51 to 53 uA) and stands in
-the 15.12 um gap east of the partitions. No supply via may stand there, so
-each buffer is fed along its Metal1 rail from the first via stack of the
-net to the east. At the north mouth that stack is on the TopMetal1 pair at
-x = 1909.16 um, 136 um from the buffer. At the south mouth it is on the
-stripes at x = 1815.48 um (VDD) and 1822.04 um (VSS), 43 to 49 um from the
-buffer. The map below shows the drop of each rail around both buffers, from
-the layout and the sign-off cell powers of run R22 (``make drop-map``, which
-gives sign-off's figures of R22 again).
-
-.. figure:: images/pca_top_drop_R22.png
-   :width: 100%
-
-   Static drop on Metal1 around the two branch buffers, run R22. Each map
-   has its own scale. The vertical bars are TopMetal1 stripes and the
-   horizontal bars TopMetal2 straps.
-
-Release 1.2 (run R19) had the same grid and the same buffers at nearly the
-same power, and gave 0.216% on VDD and 0.232% on VSS. Two changes of
-release 1.3 raised the figures:
-
-- Decap cells fill the row gaps from release 1.3 on, for Activ density.
-  Their Metal1 supply pins overlap the rails, and the analysis then carries
-  part of the rail current through the pin shapes rather than along the
-  rail, which changes the analysed rail resistance in either direction.
-  With the same buffer, rail, feed and current, ``core_clk_trunk_center_0``
-  reads 1.94 mV on VDD in R19 and 3.86 mV in R22, and 1.97 mV when R22's
-  decap cells are replaced by fill cells of the same width. The middle
-  buffer ``core_clk_trunk_center`` moves the other way, from 2.22 mV to
-  2.73 mV. Physically the pins only add metal beside the rail, so this part
-  of the figure comes from the analysis and not from the layout.
-- The north merge point (y = 2647.89 um in both runs) lies exactly halfway
-  between two rows. Placement put ``core_clk_trunk_center_1`` in the row at
-  y = 2646.00 um in R19 and in the row at y = 2649.78 um in R22, on the VDD
-  rail at y = 2653.56 um, where it reads 4.36 mV. Moved back to its row of
-  R19 in R22's layout, it reads 2.77 mV. At the south mouth the port rise's
-  repeater ``core_clk_rise_2`` now shares the VSS rail at y = 888.30 um with
-  ``core_clk_trunk_center_0``, 101 uW on one rail.
-
-The gap near the mouths is kept free of supply vias. A via stack there
-takes the Metal2 to Metal5 tracks where the channel's wires turn into the
-gap, and those tracks overflowed in runs R9, R10 and R16. Two rules
-therefore bind every change of the top's grid:
+The gap near the mouths is kept free of supply vias, because a via stack
+there takes the Metal2 to Metal5 tracks where the channel's wires turn into
+the gap. Two rules therefore bind every change of the top's grid:
 
 - No supply via stands in the gap within 50 um of a channel mouth, from 50
   um below the channel to 50 um above it (``make check-mouth-vias`` on the
   globally routed top).
 - Global routing of the top ends with zero overflow.
 
-Within these rules the north mouth is now fed from TopMetal2. Where the
-rails within two rows of a channel have no via stack of their net within
-the mouth reach plus one pair width, a 2.2 um TopMetal1 stub runs from the
+Within these rules the north mouth is fed from TopMetal2. Where the rails
+within two rows of a channel have no via stack of their net within the
+mouth reach plus one pair width, a 2.2 um TopMetal1 stub runs from the
 nearest TopMetal2 strap of the net past those rails, and each of them gets
 a via stack. The stubs stand 50 um east of the partition edge, VDD at
 x = 1815.58 um and VSS at x = 1820.78 um, so they are outside the gap. The
 south and middle mouths are already fed at that distance by the stripes
-beside the SRAMs (their vias' west edges are 49.90 um from the partition
-edge, also outside the gap), and get no stub. The stubs add 42 vias to the
-top's 24535 supply vias. The map below shows R22's cells and currents on
-the new grid, and the table compares both grids on that basis
-(``make drop-map`` and ``make drop-grid``).
-
-.. figure:: images/pca_top_drop_R22_mouth_feeds.png
-   :width: 100%
-
-   Static drop on Metal1 around the two branch buffers, with the cells and
-   cell powers of run R22 on the grid with mouth feeds. Each map has its
-   own scale.
-
-.. table:: Static IR drop of the top's grid with R22's cells and currents
-
-   ======================================  ============  ============  ==============  ==============
-   Figure                                  VDD, R22      VSS, R22      VDD, new grid   VSS, new grid
-   ======================================  ============  ============  ==============  ==============
-   Worst cell                              0.363%        0.241%        0.322%          0.241%
-   ``core_clk_trunk_center_1`` (north)     4.361 mV      2.884 mV      1.595 mV        1.652 mV
-   ``core_clk_trunk_center_0`` (south)     3.861 mV      2.893 mV      3.861 mV        2.893 mV
-   ``core_clk_trunk_center`` (middle)      2.218 mV      2.250 mV      2.218 mV        2.249 mV
-   ======================================  ============  ============  ==============  ==============
-
-The north buffer falls to 0.133% of the supply. The worst cell of both rails
-is then the south buffer, whose feed already stands at the mouth reach, so
-the grid cannot bring it closer within the rules. With R22's decap cells
-also replaced by fill cells, the new grid gives 0.228% on VDD and 0.224% on
-VSS, both at the middle buffer. With the new grid the
-top routed to zero overflow and no router violation, and no supply via lies
-in the gap within the mouth reach. Run R29 has the new grid with its own
-cells and currents. Its worst VDD drop is 0.271%, below the 0.322% of the
-table above, and its VSS drop is 0.266%, above release 1.3's 0.241%. Both
-now lie at the middle buffer.
-
-.. figure:: images/pca_top_drop_R29.png
-   :width: 100%
-
-   Static drop on Metal1 around the north and south branch buffers, run
-   R29 (``make drop-map DROP_RUN=R29``). Each map has its own scale.
+beside the SRAMs, and get no stub. The stubs hold 42 of the top's 24,577
+supply vias. On the globally routed top of run R36 the check found none
+of them within the reach.
 
 4.5 Current density of the grid
 -------------------------------
@@ -474,31 +400,31 @@ The limits and the worst ratio of current to limit on each layer are
 listed below, with the net that holds the worst segment. Metal2 and Metal3
 carry no supply wire.
 
-.. table:: Grid current density, worst ratio to the limit, run R22 (estimate)
+.. table:: Grid current density, worst ratio to the limit, run R36 (estimate)
 
    ============  ============================  ===========================  ==========  ==========
    Layer         Limit at 105 C                Limit at 125 C               Partition   Top
    ============  ============================  ===========================  ==========  ==========
-   Metal1        0.36 mA to 0.36 um wide,      0.18 mA to 0.36 um wide,     0.245 VDD   0.472 VSS
+   Metal1        0.36 mA to 0.36 um wide,      0.18 mA to 0.36 um wide,     0.222 VDD   0.563 VSS
                  1 mA/um wider                 0.50 mA/um wider
-   Via1 to Via4  0.4 mA per cut                0.20 mA per cut              0.034 both  0.090 VSS
-   Metal4        0.6 mA to 0.30 um wide,       0.30 mA to 0.30 um wide,     0.001 both  0.008 VSS
+   Via1 to Via4  0.4 mA per cut                0.20 mA per cut              0.034 VDD   0.107 VSS
+   Metal4        0.6 mA to 0.30 um wide,       0.30 mA to 0.30 um wide,     0.001 both  0.009 both
                  2 mA/um wider                 1.00 mA/um wider
-   Metal5        as Metal4                     as Metal4                    0.001 both  0.011 VDD
-   TopVia1       1.4 mA per cut                0.70 mA per cut              0.024 both  0.064 VSS
-   TopMetal1     15 mA/um                      7.50 mA/um                   0.006 VSS   0.048 VSS
-   TopVia2       10 mA per cut                 5.00 mA per cut              not used    0.045 VDD
-   TopMetal2     16 mA/um                      8.00 mA/um                   not used    0.036 both
+   Metal5        as Metal4                     as Metal4                    0.001 both  0.013 VDD
+   TopVia1       1.4 mA per cut                0.70 mA per cut              0.024 VDD   0.077 VSS
+   TopMetal1     15 mA/um                      7.50 mA/um                   0.007 VDD   0.060 VSS
+   TopVia2       10 mA per cut                 5.00 mA per cut              not used    0.055 VDD
+   TopMetal2     16 mA/um                      8.00 mA/um                   not used    0.045 VDD
    ============  ============================  ===========================  ==========  ==========
 
-The worst segment of the top carries 0.085 mA on VSS in the 0.26 um Metal1
-stub of an ``sg13g2_sdfrbpq_1`` supply pin against 0.18 mA (0.472). In the
-partition the worst carries 0.044 mA on VDD in the 0.27 um Metal1 pin of an
-``sg13g2_decap_4`` (0.245). Every strap and via stays at or below 0.090 of
-its limit. The currents rest on the power of the typical corner with the
-testbench's workload (section 4.3), so the ratios are estimates for that
-workload. ``make measure`` runs the check and fails when a current file, a
-layer's limit or a row of the currents cannot be read.
+The worst segment of the top carries 0.101 mA on VSS in the 0.26 um Metal1
+pin of an ``sg13g2_sdfrbpq_1`` near the south mouth, against 0.18 mA
+(0.563). In the partition the worst carries 0.040 mA on VDD in the 0.27 um
+Metal1 pin of an ``sg13g2_a22oi_1`` (0.222). Every strap and via stays at
+or below 0.107 of its limit. The currents rest on the power of the typical
+corner with the testbench's workload (section 4.3), so the ratios are
+estimates for that workload. ``make measure`` runs the check and fails when
+a current file, a layer's limit or a row of the currents cannot be read.
 ``make probe-grid-em`` narrows the top's most heavily loaded VDD strap on
 TopMetal2 to 0.1 um in a copy of the database and shows the check failing
 on that strap alone.
@@ -510,12 +436,12 @@ Clock nets switch every cycle, so their wires carry alternating current.
 The kit's documents that can be read here give no limit for alternating
 current (RMS or peak), so the clock wires are not held to one. One example
 is given for the chip team to judge. A net of the top's ``core_clk`` trunk
-in the routed top of release 1.2 (run R19) has 0.375 pF. Its average
-current, C x V x f at 1.32 V and 130 MHz, is 64.4 uA. Its RMS current,
-estimated from the shape of the current pulse at each clock edge, is
-0.66 mA. This is above the 0.6 mA DC limit of a minimum-width wire on
-Metal2 to Metal5 at 105 C, which is not a limit for alternating current.
-These figures are estimates and were not measured again in run R22.
+in the routed top of run R19 has 0.375 pF. Its average current, C x V x f
+at 1.32 V and 130 MHz, is 64.4 uA. Its RMS current, estimated from the
+shape of the current pulse at each clock edge, is 0.66 mA. This is above
+the 0.6 mA DC limit of a minimum-width wire on Metal2 to Metal5 at 105 C,
+which is not a limit for alternating current. These figures are estimates
+from run R19 and were not measured on the delivered layout.
 
 5. Placement
 ============
@@ -537,9 +463,10 @@ Every signal pin is a rectangle of 0.20 x 0.72 um that reaches 0.72 um into
 the block from its edge, on a pitch of at least 0.84 um. ``smp_rst_n``
 stands alone on the west edge, between the sample pins of channels 3
 and 2. The pins lie on the edges listed below, with the centre of the first
-and last pin of each group.
+and last pin of each group, as the frozen pin plan holds them and run R36's
+abstract has them.
 
-.. table:: Pin sides, run R22
+.. table:: Pin sides, run R36
 
    ======  =======  ==================================  ==============================
    Edge    Layer    Pins                                Position
@@ -578,8 +505,8 @@ each signal pin's layer and rectangle in um. The floorplan places every
 signal pin from it and fixes it, and stops when the netlist and the plan
 name different pins. The placement stops if the pin placement step after
 global placement has moved any of them. The plan was generated from the
-routed layouts of run R22 (flow commit ``df7b604``), so the pins of
-release 1.4 equal those of release 1.3.
+routed layouts of run R22 (flow commit ``df7b604``) and has not changed
+since, so the pins of the delivered layout are the plan's.
 
 A pin moves only for a reason given in a report or a review. The reason is
 written in this section, with the pins that moved, in the same change as
@@ -588,33 +515,26 @@ and the partition's abstract with the plan, and ``make handoff`` compares
 every hand-off abstract. A pin differs if it is missing or extra, or if its
 layer or rectangle changed. In an abstract, the wire that a pin's port
 carries must also reach the pin's rectangle and stay inside the outline.
-The table below gives the check on run R22.
+The table below gives the check on run R36. The hand-off abstracts were
+checked by ``make handoff``, and the final DEFs and the partition's
+abstracts by the check script of ``make check-pins`` on R36's build.
 
-.. table:: Pin check on run R22
+.. table:: Pin check on run R36
 
-   ===========  ==================================  =====  ======
-   Level        Layout                              Pins   Result
-   ===========  ==================================  =====  ======
-   pca_channel  routed DEF                          141    PASS
-   pca_channel  abstract read by the top            141    PASS
-   pca_channel  hand-off abstract                   141    PASS
-   pca_top      routed DEF                          383    PASS
-   pca_top      hand-off abstract                   383    PASS
-   ===========  ==================================  =====  ======
+   ===========  ========================================  =====  ======
+   Level        Layout                                    Pins   Result
+   ===========  ========================================  =====  ======
+   pca_channel  final DEF                                 141    PASS
+   pca_channel  plan abstract, read by the top's          141    PASS
+                placement and routing
+   pca_channel  released abstract, read by the top's      141    PASS
+                finish and sign-off
+   pca_channel  hand-off abstract                         141    PASS
+   pca_top      final DEF                                 383    PASS
+   pca_top      hand-off abstract                         383    PASS
+   ===========  ========================================  =====  ======
 
-The check's summary lines on run R22 were::
-
-   plan   flow/pca_channel/pins.csv: 141 signal pins
-   PASS   DEF build/pca_channel/final.def: 141 pins as planned
-   PASS   LEF build/pca_channel/pca_channel.lef (pca_channel): 141 pins as planned
-   PASS   LEF build/handoff/pca_channel/pca_channel.lef (pca_channel): 141 pins as planned
-   pins moved: none
-   plan   flow/pca_top/pins.csv: 383 signal pins
-   PASS   DEF build/pca_top/final.def: 383 pins as planned
-   PASS   LEF build/handoff/pca_top/pca_top.lef (pca_top): 383 pins as planned
-   pins moved: none
-
-No pin has moved since release 1.3.
+Every check reported no pin moved.
 
 5.3 Keep-outs and routing layers
 --------------------------------
@@ -677,7 +597,7 @@ failed.
    Metal2      35.70%    35%       60%       31.91%          39.47%
    Metal3      37.78%    35%       60%       34.24%          42.02%
    Metal4      41.68%    35%       60%       36.27%          44.76%
-   Metal5      38.44%    35%       60%       32.98%          48.16%
+   Metal5      38.44%    35%       60%       32.92%          48.16%
    TopMetal1   33.60%    25%       70%       18.62%          43.31%
    TopMetal2   38.31%    25%       70%       25.84%          41.27%
    ==========  ========  ========  ========  ==============  ==============
@@ -710,148 +630,135 @@ below, with the coverage of its 8 windows.
 -------------------
 
 Fill adds capacitance beside every wire, the clock wires included. The
-router's extraction counts the fill of a database as floating metal (in run
-R22 the total net capacitance rose by 9.4% in the partition and by 6.0% at
-the top).
-Sign-off's own extraction leaves fill out, and its SPEF is the same with
-and without fill. The partition's Liberty views, the top's parasitics in
-the flow and ``make measure`` therefore count the fill, and sign-off's
-timing and its SPEF views do not. ``make measure-nofill`` repeats the
-measurements with the fill taken out of the extraction.
+router's extraction counts the fill of a database as floating metal. In
+run R36 the fill raised the total net capacitance by 7.0% in the partition
+and by 6.7% at the top (typical corner). Sign-off's own extraction leaves
+fill out, and its SPEF is the same with and without fill. The partition's
+Liberty views, the top's parasitics in the flow and ``make measure``
+therefore count the fill, and sign-off's timing and its SPEF views do not.
+``make measure-nofill`` repeats the measurements with the fill taken out
+of the extraction.
 
 Each corner is extracted as sign-off's corners are: the platform's rules,
 with the capacitance scaled by 0.88 at the fast corner and 1.12 at the
 slow one and the resistance unchanged. The flat timing reads one SPEF per
 level and corner, the setup margins read the slow corner's, the interface
 figures read the top's SPEF of each corner, and each of the partition's
-Liberty views is extracted at its own corner. The kit's min, nom and max
-rule sets give 2.1 to 2.9 times sign-off's capacitance and are not used
-(run R24). Flat hold at the fast corner must be at least +0.011 ns in both
-modes, with fill and without it.
+Liberty views is extracted at its own corner. Flat hold at the fast corner
+must be at least +0.011 ns in both modes, with fill and without it.
 
-Run R22 was measured with the nominal extraction at every corner. The
-margins that fill can move are compared below. The worst setup slack reads
-0 at both levels because latches borrow, so the flip-flop setup margins
-are given instead.
+The margins that fill can move are listed below. The worst setup slack
+reads 0 at both levels because latches borrow, so the flip-flop setup
+margins are given instead.
 
-.. table:: Margins with and without fill, nominal extraction, run R22
+.. table:: Margins with and without fill, each corner's RC, run R36
 
-   =====================================  ==================  ==================  ===============
+   =====================================  ==================  ==================  ===================
    Margin                                 With fill           Without fill        Limit
-   =====================================  ==================  ==================  ===============
-   Flat hold, ``core_clk``, fast corner   +0.014 ns           -0.003 ns           at least 0
-   Flat hold, ``scan_clk``, fast corner   +0.014 ns           -0.003 ns           at least 0
-   ``core_clk`` insertion, partition      1.784 ns            1.723 ns            at most 5.1 ns
-   ``core_clk`` insertion, top            3.333 ns            3.275 ns            at most 5.1 ns
-   CT offsets                             0.647 to 0.728 ns   0.625 to 0.708 ns   0.55 to 0.85 ns
-   ACC offsets                            0.688 to 0.802 ns   0.597 to 0.707 ns   0.55 to 0.85 ns
-   Flip-flop setup, partition             0.093 ns            0.200 ns            at least 0
-   Flip-flop setup, top                   0.298 ns            0.333 ns            at least 0
-   =====================================  ==================  ==================  ===============
+   =====================================  ==================  ==================  ===================
+   Flat hold, ``core_clk``, fast corner   +0.026 ns           +0.036 ns           at least +0.011 ns
+   Flat hold, ``smp_clk``, fast corner    +0.031 ns           +0.019 ns           at least +0.011 ns
+   Flat hold, ``scan_clk``, fast corner   +0.072 ns           +0.066 ns           at least +0.011 ns
+   ``core_clk`` insertion, partition      2.027 ns            1.947 ns            at most 5.1 ns
+   ``core_clk`` insertion, block (flat)   3.558 ns            3.421 ns            at most 5.1 ns
+   CT offsets                             0.628 to 0.762 ns   0.621 to 0.735 ns   0.55 to 0.85 ns
+   ACC offsets                            0.714 to 0.761 ns   0.647 to 0.683 ns   0.55 to 0.85 ns
+   Flip-flop setup, partition, slow       +0.162 ns           +0.244 ns           at least 0
+   Flip-flop setup, top, slow             +0.106 ns           +0.253 ns           at least 0
+   =====================================  ==================  ==================  ===================
 
-Without fill the flat hold of release 1.3 at the fast corner would miss
-by 3 ps, so its hold margin rested on the fill being present. Release 1.4
-keeps +0.057 ns or more without fill, so its hold no longer does. A change
-at chip level that removes fill over the block is still not allowed,
-because every metal layer then falls under its density minimum. A metal-only
-change inside the block clears and refills the fill only where it
-reroutes.
+The hold margin does not rest on the fill, since both modes keep the
++0.011 ns floor with it and without it. A change at chip level that
+removes fill over the block is not allowed, because every metal
+layer then falls under its density minimum. A metal-only change inside the
+block clears and refills the fill only where it reroutes.
 
-The same databases at each corner's RC are compared below with the
-nominal figures.
-
-.. table:: Release 1.3 at nominal and at each corner's RC, runs R22 and R24
-
-   =====================================  ===========  ===========  ===========  ===========
-   Margin                                 Nominal,     Corner RC,   Nominal,     Corner RC,
-                                          fill         fill         no fill      no fill
-   =====================================  ===========  ===========  ===========  ===========
-   Flat hold, ``core_clk``, fast corner   +0.014 ns    -0.002 ns    -0.003 ns    -0.017 ns
-   Flat hold, ``scan_clk``, fast corner   +0.014 ns    -0.002 ns    -0.003 ns    -0.017 ns
-   Flat setup, ``core_clk``, slow corner  0.000 ns     -0.095 ns    0.000 ns     0.000 ns
-   Flip-flop setup, partition             0.093 ns     -0.095 ns    0.200 ns     0.054 ns
-   Flip-flop setup, top                   0.298 ns     0.168 ns     0.333 ns     0.238 ns
-   =====================================  ===========  ===========  ===========  ===========
-
-At each corner's RC release 1.3 misses the +0.011 ns hold floor with and
-without fill, on a path inside the top into the scan data pin of
-``u_accum.select[6]``. With fill it also misses setup at the slow corner in
-the partition's correlator (``u_correlator.g_lane[1].u_lane.acc_re_q[21]``),
-which sign-off, without fill, passes.
-
-Release 1.4 is compared below with release 1.3, both at each corner's RC
-(runs R24 and R29). The hold share is the top's, and the IR drop is the
-top's worst cell from sign-off's drop analysis.
-
-.. table:: Release 1.3 and release 1.4 at each corner's RC, runs R24 and R29
-
-   =====================================  ==============  ===========  ==============  ===========
-   Margin                                 1.3, fill       1.3, none    1.4, fill       1.4, none
-   =====================================  ==============  ===========  ==============  ===========
-   Flat hold, ``core_clk``, fast corner   -0.002 ns       -0.017 ns    +0.065 ns       +0.065 ns
-   Flat hold, ``scan_clk``, fast corner   -0.002 ns       -0.017 ns    +0.065 ns       +0.057 ns
-   Flip-flop setup, partition             -0.095 ns       0.054 ns     -0.095 ns       0.054 ns
-   Flip-flop setup, top                   0.168 ns        0.238 ns     -0.042 ns       0.132 ns
-   Hold buffers, top                      2.00%                        1.49%
-   IR drop, top, VDD and VSS              0.363%, 0.241%               0.271%, 0.266%
-   =====================================  ==============  ===========  ==============  ===========
-
-Release 1.4 meets the +0.011 ns hold floor in both modes with and without
-fill, so its hold margin no longer rests on the fill. The worst path
-depends on the fill. In mode ``func`` with fill it runs from the spare
-flip-flop ``spare_29_sdfrbpq_0`` to a scan data pin in ``u_fft.u_stage2``,
-and without fill into the corner-turn SRAM data input of ``u_channel2``.
-In mode ``shift`` it lies in the capture FIFO of ``u_channel3`` with fill,
-and starts at the input ``axi_araddr[11]`` without.
-
-Setup at the slow corner with fill misses at both levels, by 0.095 ns at
-the same correlator flip-flop of the partition and by 0.042 ns at the top
-(``u_fft.u_twiddle2.rounded_im[15]``). Without fill both pass. Sign-off
-extracts without fill and does not see either miss, and both stand in the
-pending list.
+The worst flat hold path depends on the fill. With fill it ends at the
+result stream output ``res_data[0]`` from ``u_result_fifo.res_data[0]`` in
+both modes. Without fill it runs in mode ``func`` from ``scan_in[17]`` to
+the scan data pin of ``u_channel2/u_smp_reset.chain[1]`` (``smp_clk``), and
+in mode ``shift`` from the spare flip-flop ``spare_05_sdfrbpq_0`` to the
+scan data pin of ``u_accum.g_bank[4].u_bank.read_value[0]``. The
+flip-flop setup margins end at ``u_correlator.g_lane[0].u_lane.acc_re_q[21]``
+in the partition and at ``u_power.square_im[40]`` at the top, with and
+without fill.
 
 Sign-off of the top reads partition views extracted as sign-off extracts
 both levels, at each corner's RC without fill, while the flow and ``make
-measure`` keep the views with fill. Read with fill, the partition's slow
-view gave its ``core_clk`` pin a minimum period of 7.770 ns against the
-7.692 ns period, from the correlator path above, and the top's sign-off
-failed on it in run R27 (-0.078 ns). Without fill the minimum
-period is 7.618 ns, and the partition's own sign-off passes the same path.
+measure`` keep the views with fill. The partition's slow view gives its
+``core_clk`` pin a minimum period of 7.502 ns with fill and 7.420 ns
+without it, against the 7.692 ns period (run R36). The top itself is
+placed, clocked and routed against plan views of the partition, written
+with a lighter fill than the released one (specification 10.7), so its
+flip-flop setup with the released fill is read after routing by ``make
+measure`` and is not a target of its repair.
 
 5.6 Hold cells and room for a late change
 -----------------------------------------
 
-Hold buffers may take at most 2% of each level's standard-cell area, and
-release 1.4 aims at 1.8%. The share in run R29 and the room left are
-listed below, in um2 and in hold buffers of 14.5 um2, the size of
-``sg13g2_dlygate4sd2_1``.
+Hold buffers may take at most 2% of each level's standard-cell area. The
+share in run R36 and the room left are listed below, in um2 and in hold
+buffers of 14.5 um2, the size of ``sg13g2_dlygate4sd2_1``.
 
-.. table:: Hold buffers and room, run R29
+.. table:: Hold buffers and room, run R36
 
-   ===========  =====  ===========  =============  ======  ======================  ======================
-   Level        Cells  Area         Standard       Share   Left within 2%          Left within 1.8%
+   ===========  =====  ===========  =============  ======  ======================
+   Level        Cells  Area         Standard       Share   Left within 2%
                                     cells
-   ===========  =====  ===========  =============  ======  ======================  ======================
-   Partition    202    2,703.5 um2  605,940.7 um2  0.45%   9,415.3 um2, 648 cells  8,203.4 um2, 565 cells
-   Top          813    8,099.5 um2  542,616.3 um2  1.49%   2,752.8 um2, 189 cells  1,667.6 um2, 114 cells
-   ===========  =====  ===========  =============  ======  ======================  ======================
+   ===========  =====  ===========  =============  ======  ======================
+   Partition    221    2,852.2 um2  829,253.4 um2  0.34%   13,732.9 um2, 946 cells
+   Top          757    8,756.3 um2  540,785.5 um2  1.62%   2,059.4 um2, 141 cells
+   ===========  =====  ===========  =============  ======  ======================
 
-The partition is the same as in release 1.3. At the top, release 1.3 held
-936 cells, 11,011.6 of 551,361.7 um2 (1.997%, run R22), which left 15.6 um2,
-about one hold buffer. Release 1.4 leaves room for 114 buffers within its
-1.8% target and 189 within the limit.
+The top's routed slack shows more room still. ``make hold-classes`` traces
+the worst hold path through every hold cell of the top at the fast corner,
+in both modes and in five views: the top alone with sign-off's partition
+views, flat on sign-off's parasitics with either cell library, and flat on
+``make measure``'s parasitics with and without fill. It estimates which
+cells can go with a guard of 10 ps over the +0.011 ns floor. Its groups on
+run R36 are listed below, with the worst slack of all views and the
+surplus.
 
-The top's routed slack shows more room still. By the hold classes of run
-R29, 623 of the top's 813 hold cells, 5,350.7 um2 or 0.986% of its
-standard-cell area, are surplus, because their paths keep their hold
-without them. Most of them (468 cells) stand on the sample inputs to the
-partitions, on the partition outputs to top registers and on scan data
+.. table:: Hold cells of the top by repaired path, run R36
+
+   =======================================  =====  ========  =======  =======  =========
+   Group                                    Cells  um2       Worst,   Surplus  Surplus
+                                                             ns       cells    um2
+   =======================================  =====  ========  =======  =======  =========
+   Scan data between top registers          206    1,887.0   0.066    175      1,562.2
+   Sample inputs to partitions              136    1,981.3   0.344    136      1,981.3
+   Partition outputs to top registers       124    1,478.7   0.319    124      1,478.7
+   AXI inputs                               90     1,072.3   0.203    71       762.0
+   ``cfg_clk`` and ``core_clk`` crossings   85     1,088.6   0.166    62       713.1
+   Functional paths between top registers   37     372.0     0.098    32       319.3
+   Result stream outputs                    27     196.0     0.014    0        0.0
+   AXI outputs                              25     308.4     0.119    25       308.4
+   Scan chain ports                         18     254.0     0.044    11       150.6
+   Reset inputs                             5      63.5      0.298    3        30.8
+   ``res_ready`` input and SRAM pins        4      54.5      0.231    4        54.5
+   Total                                    757    8,756.3            643      7,361.0
+   =======================================  =====  ========  =======  =======  =========
+
+By this estimate 643 of the top's 757 hold cells, 7,361.0 um2 or 1.361%
+of its standard-cell area, are surplus, because their paths keep their
+hold without them. Most of them (435 cells) stand on the sample inputs to
+the partitions, on the partition outputs to top registers and on scan data
 between top registers, every cell of the first two groups included. They
-were not removed,
-because the release meets its 1.8% target with them. A late change at the
-top that needs more hold cells than the room above can take them back
-first, at those paths.
+were not removed, because the level meets its 2% limit with them, and
+``make hold-surplus``, which times every view with those cells given no
+delay, was not run on R36's databases. A late change at the top that needs
+more hold cells than the room above can take them back first, at those
+paths.
 
+Sign-off and the flow read different revisions of the kit's standard-cell
+library. The flow and ``make measure`` read the kit's own library
+(revision 0.1.4), and sign-off reads the flow platform's copy (revision
+0.1.3). The kit's library on sign-off's min-RC parasitics, a pairing that
+neither check times, puts flat ``core_clk`` hold at the fast corner at
+-0.010 ns, on the result stream output ``res_data[0]``, a path without a
+hold cell (view ``flat_kit`` of ``make hold-classes``, run R36). Sign-off
+reads the top's hold at +0.062 ns, and ``make measure`` reads flat
+``core_clk`` hold at +0.026 ns with fill and +0.036 ns without it.
 
 6. Test
 =======
@@ -880,23 +787,24 @@ The ``smp_clk`` chain of channel C counts, like its samples, from the
 The chains are stitched by location in the layout and have the lengths
 listed below.
 
-.. table:: Scan chains, run R22
+.. table:: Scan chains, run R35
 
    ===========  ===================  ============  =========  ====================
    Chains       Level                Clock         Length     Scan pins
    ===========  ===================  ============  =========  ====================
-   6c to 6c+4   channel c (0 to 3)   ``core_clk``  405, 406   ``scan_in[6c+4:6c]``
+   6c to 6c+4   channel c (0 to 3)   ``core_clk``  555, 556   ``scan_in[6c+4:6c]``
    6c+5         channel c (0 to 3)   ``smp_clk``   320        ``scan_in[6c+5]``
    24 to 28     top                  ``core_clk``  588, 589   ``scan_in[28:24]``
    29           top                  ``cfg_clk``   132        ``scan_in[29]``
    ===========  ===================  ============  =========  ====================
 
 ``scan_out`` has the same bit numbers as ``scan_in``. In each channel chains
-6c, 6c+1 and 6c+3 hold 405 flip-flops and chains 6c+2 and 6c+4 hold 406.
-In the top chains 24 to 27 hold 588 and chain 28 holds 589. The chains hold
-12,461 flip-flops in all, the 180 spare flip-flops included, and a full
-load takes 589 ``scan_clk`` cycles (23.6 us). The latch arrays of the
-partitions and of the FFT and the SRAMs are not in any chain.
+6c to 6c+3 hold 555 flip-flops and chain 6c+4 holds 556. In the top chains
+24 to 27 hold 588 and chain 28 holds 589. The chains hold 15,457
+flip-flops in all, the 180 spare flip-flops included, and a full load
+takes 589 ``scan_clk`` cycles (23.6 us), set by the top's chain 28. The
+latch arrays of the partitions and of the FFT and the SRAMs are not in any
+chain.
 
 6.3 SRAM test pins
 ------------------
@@ -921,15 +829,17 @@ None of these pins reaches a port of the block.
 7. Views
 ========
 
-``make handoff HANDOFF_RUN=R22`` builds the views of release 1.3 below from
-the databases of run R22, one folder per level under ``build/handoff``,
-11 files and a manifest for each level and 463 MB in all. Their headers
-name run R22 and commit ``df7b604``. The target first checks that each
-level's sign-off report says PASS and that every file that sign-off read
-still has its recorded sha256, so a view can come only from the signed-off
-layout. Every text file opens with a comment that names the run, the
-commit, the source database and the sign-off verdict, and ``manifest.tsv``
-gives the sha256 and source of every file, the GDS included.
+``make handoff HANDOFF_RUN=R36 HANDOFF_SIGNOFF=build/release`` builds the
+views below from the databases of run R36 and its release sign-off runs,
+one folder per level under ``build/handoff``, 11 files and a manifest for
+each level and 559 MB in all. Their headers name run R36 and commit
+``14ff1fa``. The target first checks that each level's sign-off report
+says PASS and that every file that sign-off read still has its recorded
+sha256 (43 files of the partition and 48 of the top in run R36), so a view
+can come only from the signed-off layout. Every text file opens with a
+comment that names the run, the commit, the source database and the
+sign-off verdict, and ``manifest.tsv`` gives the sha256 and source of every
+file, the GDS included.
 
 .. table:: Hand-off views, each level
 
@@ -964,44 +874,41 @@ In the partition's abstract each signal pin's port holds the wire that
 leaves the pin on its layer, and the obstruction is cut back to the layer's
 minimum spacing from that wire. A router at the level above therefore
 treats the wire as part of the pin and not as a foreign obstruction, and
-the top routed with no router marker in run R22. The top's own abstract is
-built the same way, and none of its 383 signal pins has an obstruction
-closer than the layer's spacing (run R22).
+the top routed with no router violation in run R35. The top's own abstract
+is built the same way, and none of its 383 signal pins has an obstruction
+closer than the layer's spacing (run R36).
 
 Each channel's sample pins (``chC_smp_*``) carry, against ``smp_clk``, the
 sample window of section 2.4 for that channel and corner, and not the arcs
 of the abstract model. The hold tables hold 0.8 ns plus T early, and the
 setup tables the 10 ns period less 4.0 ns plus T late, at every slew, with
-T timed in the view's own session (0.763 to 0.770 ns early and 0.866 to
-0.874 ns late at the slow corner in run R22). The abstract model alone
-asked for less (in run R14 at the slow corner, a hold of 1.07 to 1.10 ns
-and a setup of -0.70 to -0.74 ns against a window of about [1.5, 4.8] ns),
-which sign-off never judged. The view reads sign-off's parasitics, which are scaled at
-the slow and fast corners and leave out fill, so its T may differ from the
-figure of section 2.4, which rests on the flow's extraction with fill. With
-the flow's extraction the view gave the same T to the picosecond (run
-R14). The ``smp_clk`` pin's clock tree path is that of the model. In the
-view of run R14 it was 1.56 to 1.69 ns at the slow corner at the smallest
-slew, between the mean and the latest register arrival. It was not read
-again in run R19 or run R22, so that figure is still the one of run R14.
+T timed in the view's own session (0.769 to 0.771 ns early and 0.871 to
+0.873 ns late at the slow corner in run R36). The view reads sign-off's
+parasitics, which are scaled at the slow and fast corners and leave out
+fill, so its T differs from the figure of section 2.4, which rests on the
+flow's extraction with fill. In run R36 the view's T at the slow corner is
+4 to 6 ps longer. The ``smp_clk`` pin's clock tree path is that of the
+model. In the slow view of run R36 it is 1.644 ns (minimum) to 1.713 ns
+(maximum) for a rising edge at zero input slew, within the span of the
+register arrivals of section 2.4.
 
-The partition's models are the ones that the top's sign-off read in run
-R22, and were written with the flow's nominal extraction at every corner,
-which counts the fill. The flow now writes each view with its own corner's
-RC (section 5.5), which makes the fast view's clock-to-output 29 to 36 ps
-earlier and the slow view's 70 to 89 ps later on the outputs of run R24.
-The top's own LEF and Liberty are new. They read
-sign-off's SPEF of each corner, and no sign-off run judged them. ``make handoff`` reads every view
-back, compares each abstract's size with its die, and checks that
+The partition's models are the flow's views of run R36, each extracted at
+its own corner's RC with the release fill, the views that the top's finish
+and ``make measure`` read. The top's sign-off read views of the same
+layout without fill (section 5.5). The top's own LEF and Liberty read the
+partition's views and sign-off's SPEF of the top at each corner, and no
+sign-off run judged them. ``make handoff`` reads every view back in both
+modes, compares each abstract's size with its die, and checks that
 clock-to-output falls from slow to typical to fast on three or four
-outputs of each level (``res_valid`` 4.145 to 6.036 ns slow, 1.734 to
-2.592 ns fast at the top in run R22, an estimate). The models were not
+outputs of each level (``res_valid`` 3.596 to 5.500 ns slow, 1.498 to
+2.361 ns fast at the top in run R36, an estimate). The models were not
 compared with flat timing of the routed block.
 
 8. Estimates and items not checked
 ==================================
 
-The items below rest on a model or were not checked in run R22.
+The items below rest on a model or were not checked on the layout of runs
+R35 and R36.
 
 - The static IR drop rests on ideal supplies at the 92 strap ends of VDD
   and the 94 of VSS. Dynamic IR drop was not analysed.
@@ -1010,47 +917,56 @@ The items below rest on a model or were not checked in run R22.
   delays, so glitch power is left out. The SRAMs' access energy is added
   from the workload's access rates (0.1636 mW per top SRAM, 0.0975 mW per
   partition SRAM), because the power analysis counts only a fraction of it.
-  Every partition counts in the top with the 12.73 mW of its own run.
+  Every partition counts in the top with the 16.14 mW of its own run.
 - Electromigration of the supply grid is checked by the project's own
   script, not by sign-off (section 4.5). Its limits at 125 C are derated
   from the kit's 105 C figures with textbook values, and its currents rest
   on the typical corner's workload power, so its ratios are estimates.
 - The kit's documents that can be read here give no limits for
   alternating current, so the clock wires were not held to one. The example
-  of section 4.6 is an estimate from release 1.2 (run R19).
+  of section 4.6 is an estimate.
 - The slow and fast parasitics are the nominal extraction with its
   capacitance scaled by 1.12 and 0.88. The kit's min, nom and max rule sets
-  give 2.1 to 2.9 times sign-off's capacitance and are not used (run R24).
-- The flow's extraction gives about a ninth of sign-off's wire resistance,
-  because it leaves out the vias' resistance (run R24). The partition's
-  Liberty views and ``make measure`` rest on it.
+  are not used. They gave 2.1 to 2.9 times sign-off's capacitance in run
+  R24, which was not measured again on the delivered layout.
+- The flow's extraction leaves out the vias' resistance and gave about a
+  ninth of sign-off's wire resistance in run R24, not measured again on the
+  delivered layout. The partition's Liberty views and ``make measure`` rest
+  on it.
 - Sign-off's extraction leaves the metal fill out, so sign-off's timing and
   the SPEF views do not count it. The partition's Liberty views in the
   flow, the flow's parasitics and ``make measure`` count it, and the top's
   sign-off reads partition views without it (section 5.5). With the fill,
-  setup at the slow corner misses by 0.095 ns in the partition and by
-  0.042 ns at the top in run R29.
+  flip-flop setup at the slow corner is +0.162 ns in the partition and
+  +0.106 ns at the top (run R36).
+- The top's repair did not see the released partition's fill, because the
+  top is placed, clocked and routed against plan views (section 5.5).
+- Sign-off reads the flow platform's copy of the standard-cell library
+  (revision 0.1.3), and the flow and ``make measure`` read the kit's
+  (revision 0.1.4). The kit's
+  library on sign-off's min-RC parasitics puts flat ``core_clk`` hold at
+  -0.010 ns at the fast corner (section 5.6), a pairing that no check of
+  the release judges.
 - ``make measure`` checks the scheduled SRAM clock offsets at the slow
   corner's RC with fill, and ``make measure-nofill`` without it. With
   sign-off's parasitics every offset of run R35 lies within 0.049 ns of its
   plan (the Rectorite-PCA clock skew schedule, section 2.1).
 - The top's own LEF and Liberty views are abstract models and were not
-  judged by sign-off. The ``smp_clk`` pin's clock path in the top's
-  Liberty view was last read in run R14 (section 7).
+  judged by sign-off (section 7).
+- The hold surplus of section 5.6 is an estimate of ``make hold-classes``.
+  ``make hold-surplus`` was not run on R36's databases, and no hold cell
+  was removed.
 - DRC at the top treats the partitions and the SRAMs as black boxes. The
-  partitions passed DRC and LVS in their own sign-off of run R22, and the
-  SRAMs are the kit's. Metal density is checked by sign-off at the top on
-  the merged GDS. The partition's sign-off leaves density out, and its
-  density is recorded from one run of the kit's rules (section 5.4).
+  partitions passed DRC and LVS in their own sign-off of run R36, with the
+  release fill, and the SRAMs are the kit's. Metal density is checked by
+  sign-off at the top on the merged GDS. The partition's sign-off leaves
+  density out, and its density is recorded by the project's density script
+  alone (section 5.4).
 - The phase tolerance, the ``smp_clk`` trunk delay, the sample window and
   the ``smp_clk`` insertion delay of sections 2.3 and 2.4 rest on the
-  flow's extraction at each corner's RC, with fill, as run R29 measured
+  flow's extraction at each corner's RC, with fill, as run R36 measured
   them. Sign-off's parasitics were not used for them.
 - Scan is timed in shift mode only. No test patterns have been generated.
   A shift simulation through every chain (``make scan-shift-pca_channel``
   and ``scan-shift-pca_top``) passed 6 of 6 and 30 of 30 chains on the
-  final netlists of run R22, run apart from ``make signoff``.
-- The pins other than the sample pins and the clock pins are placed by
-  the pin placer within their edge's range, and 203 of the 385 signal pins
-  stand elsewhere than in release 1.2 (run R19), on the same edges. The
-  positions of section 5.2 and the LEF view of this release hold.
+  final netlists of run R36.
