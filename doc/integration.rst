@@ -324,7 +324,7 @@ VDD carries the current in and VSS carries it out. Spread over the 92 feed
 points of VDD and the 94 of VSS this is 0.71 and 0.69 mA per strap end on
 average. The largest current in one segment of the top's grid is 1.43 mA
 on VDD and 1.42 mA on VSS, in TopMetal2 straps beside the west edge
-(``make measure``, run R36).
+(sign-off's static IR analysis, run R36).
 
 4.4 IR drop
 -----------
