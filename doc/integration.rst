@@ -743,12 +743,12 @@ By this estimate 643 of the top's 757 hold cells, 7,361.0 um2 or 1.361%
 of its standard-cell area, are surplus, because their paths keep their
 hold without them. Most of them (435 cells) stand on the sample inputs to
 the partitions, on the partition outputs to top registers and on scan data
-between top registers, every cell of the first two groups included. They
-were not removed, because the level meets its 2% limit with them, and
-``make hold-surplus``, which times every view with those cells given no
-delay, was not run on R36's databases. A late change at the top that needs
-more hold cells than the room above can take them back first, at those
-paths.
+between top registers, every cell of the first two groups included.
+``make hold-surplus`` timed every view in both modes with the 643 cells
+given no delay together, and the worst path through them kept 0.023 ns,
+above the floor (run R36). They were not removed, because the level meets
+its 2% limit with them. A late change at the top that needs more hold
+cells than the room above can take them back first, at those paths.
 
 Sign-off and the flow read different revisions of the kit's standard-cell
 library. The flow and ``make measure`` read the kit's own library
@@ -953,9 +953,9 @@ R35 and R36.
   plan (the Rectorite-PCA clock skew schedule, section 2.1).
 - The top's own LEF and Liberty views are abstract models and were not
   judged by sign-off (section 7).
-- The hold surplus of section 5.6 is an estimate of ``make hold-classes``.
-  ``make hold-surplus`` was not run on R36's databases, and no hold cell
-  was removed.
+- The hold surplus of section 5.6 was timed with the cells given no delay
+  (``make hold-surplus``), not laid out without them, and no hold cell was
+  removed.
 - DRC at the top treats the partitions and the SRAMs as black boxes. The
   partitions passed DRC and LVS in their own sign-off of run R36, with the
   release fill, and the SRAMs are the kit's. Metal density is checked by

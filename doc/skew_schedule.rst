@@ -255,9 +255,9 @@ path is in shift mode, where the tester drives them with a minimum input
 delay of 0 ns. The estimate keeps all 27 buffers of the result stream,
 whose worst path lies 0.003 ns above the floor. The estimate's 643 cells
 (7,361.0 um2) would leave the top at 0.258% of its standard-cell area.
-``make hold-surplus``, which times the views with those cells taken out,
-was not run on the delivered layout, so the estimate is unchecked and the
-buffers stay.
+``make hold-surplus`` timed every view in both modes with those cells
+taken out together, and the worst path through them kept 0.023 ns (run
+R36). The buffers stay, since the top meets its 2% budget with them.
 
 3. Method
 =========

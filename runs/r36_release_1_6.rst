@@ -165,3 +165,9 @@ output whose hold is budgeted against a partition register's clock. Each
 view on one library, sign-off's or the kit's, keeps the +0.011 ns floor,
 and the mixed view was below it in run R25 as well (run R25's record,
 section 6, on the two library revisions).
+
+``make hold-surplus`` then timed every view and mode with the 643 cells
+given no delay together (40 s on 4 threads). The worst path through them
+kept 0.023 ns (``measure_nofill``), 0.024 ns with the kit's library on
+sign-off's parasitics and 0.051 ns in the top and flat views, so none fell
+under the floor. No cell was removed.
