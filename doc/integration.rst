@@ -362,6 +362,14 @@ the gap, so these cells are fed along their rails from the first via
 stack of the net to the east, the stripes at x = 1815.48 um (VDD) and
 1822.04 um (VSS).
 
+The picture below shows both rails around the three trunk buffers at the
+channel mouths, north first, from ``make drop-map DROP_RUN=R36`` on the
+routed top with the cell powers of R36's release sign-off, which gives
+sign-off's worst figures again (4.192 mV on VDD, 3.334 mV on VSS).
+
+.. image:: images/pca_top_drop_R36.png
+   :alt: Static drop around the core_clk trunk buffers at the three channel mouths, run R36
+
 The gap near the mouths is kept free of supply vias, because a via stack
 there takes the Metal2 to Metal5 tracks where the channel's wires turn into
 the gap. Two rules therefore bind every change of the top's grid:

@@ -14,7 +14,7 @@ DROP_DEF        ?= $(TOP)/final.def
 DROP_SIGNOFF    ?= $(BUILD)/signoff
 DROP_DIR        ?= $(TOP)/drop/$(DROP_RUN)
 DROP_CELLS       = core_clk_trunk_center*
-DROP_VIEW_CELLS  = core_clk_trunk_center_1 core_clk_trunk_center_0
+DROP_VIEW_CELLS  = core_clk_trunk_center_1 core_clk_trunk_center core_clk_trunk_center_0
 DROP_VIEW_SIZE   = 200 72
 DROP_RESOLUTION  = 0.4
 DROP_PNG        ?= $(ROOT)/doc/images/pca_top_drop_$(DROP_RUN).png
@@ -35,8 +35,8 @@ env DROP_LEFS="$(IMAGE_LEFS_pca_top)" DROP_DEF=$(1) DROP_OUT=$(2) \
 grep "^DROP" $(2)/drop.log
 endef
 
-# Each row of the picture is one branch buffer, north first, with VDD on the
-# left and VSS on the right.
+# Each row of the picture is one trunk buffer at a channel mouth, north
+# first, with VDD on the left and VSS on the right.
 drop_panel = \( $(1)/$(2)_$(3).png -background white -font DejaVu-Sans -pointsize 14 \
              label:'$(3) at $(2), $(4)' -gravity center -append -bordercolor white -border 4 \)
 drop_row   = \( $(call drop_panel,$(1),$(2),VDD,$(3)) $(call drop_panel,$(1),$(2),VSS,$(3)) +append \)
