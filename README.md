@@ -201,7 +201,7 @@ Make `build/` a link to a folder with room for the databases, then:
     make hold-classes HOLD_RUN=R29  # the top's hold cells by repaired path, with their surplus
     make hold-surplus         # the surplus taken out together must keep the floor
     make probe-hold-surplus   # the surplus check must fail with every hold cell out
-    make drop-map DROP_RUN=R29      # the top's drop around the channel mouths
+    make drop-map DROP_RUN=R36      # the top's drop around the channel mouths (doc/images)
     make check-mouth-vias     # no supply via in the gap near a channel mouth
     make probe-mouth-vias     # the mouth check must fail on one via in the gap
     make eco-rehearsal-pins   # the ECO result against the pin plan
