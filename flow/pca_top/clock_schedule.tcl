@@ -443,14 +443,14 @@ if {$lag > $tolerance} {
 
 # scan_clk reaches the partitions' smp_clk pins through the west mux and
 # their core_clk pins through the south one. The earlier side is delayed
-# until both arrive together, since inside the partition smp_clk is
-# balanced to the mean of core_clk. The core side is delayed on the scan
+# until both arrive together, since the partition's shift constraints put
+# one scan_clk edge on both pins. The core side is delayed on the scan
 # input of its muxes only, which leaves the functional clocks alone.
-# The core side aims one tolerance short of the smp_clk pins, so that it
-# never arrives after them. The capture FIFO's write pointer and data
-# cross from smp_clk to core_clk with little hold to spare in shift, while
-# the read pointer keeps about 1 ns, and the fill slows the longer core_clk
-# trunk more than the smp_clk one.
+# The core side aims one tolerance short of the smp_clk pins at placement.
+# The capture FIFO's write pointer and data cross from smp_clk to core_clk
+# with little hold to spare in shift, while the read pointer keeps about
+# 1 ns, and routing and fill slow the longer core_clk trunk more than the
+# smp_clk one, so that the routed core side can still end after them.
 set smp_pins [lmap sink [dict get $::trunk_sinks smp_clk] {string cat [lindex $sink 0] /smp_clk}]
 set shift_scene shift_$scene
 set core_shift [::pins_mean $partition_pins $shift_scene scan_clk]
