@@ -111,7 +111,10 @@ four-state check 28 of 28 on the run's netlists.
 A clean clone of ``14ff1fa`` in the continuous-integration script (empty
 ``HOME``, empty build folder, ``NUM_CORES=8``) passed its 23 steps in 28 min
 24 s, and its routed and final DEFs of both levels equal R36's byte for
-byte, so release 1.6 rebuilds from its flow commit.
+byte, so release 1.6 rebuilds from its flow commit. The same script on a
+clean clone of ``649f329``, whose top clock schedule differs from
+``14ff1fa`` in a comment, passed its 23 steps in 29 min 21 s with the
+same DEFs.
 
 4. Sign-off
 ===========
